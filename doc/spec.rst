@@ -1,0 +1,415 @@
+Lorne-ASU specification
+=======================
+
+Lorne-ASU stages pixel attributes for one graphics cluster. The setup unit writes
+the plane equations of each primitive's attributes (FP32 A, B and C of a vec4,
+384 bits) into one of 128 primitive slots. The rasterizer launches warps of
+eight quads, each quad naming the slot of its primitive. A shader then reads one
+attribute of a warp at a time and gets back one plane set for each distinct
+primitive of the warp, with the mask of the quads that use it, on one of two
+credit-based shader ports.
+
+The slots live in four bank partitions (`asu_bank`, slot modulo four), each with
+three 256x128 SRAMs for the A, B and C planes. The hub (`asu_hub`) at the west
+end owns the slot ring, the warp table and the shader ports, and drives the long
+buses that run east to the banks. This document is the specification that the
+RTL, the reference model and the testbench are written from. The interface
+document (Lorne-ASU interface) gives every port and register and the outcome
+wherever two requests meet on one resource.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - `asu_top`
+     - `asu_hub`, four `asu_bank` (`u_bank0` to `u_bank3`, west to east), bus repeaters
+   * - hub
+     - `asu_hub`
+     - reset synchronizer and reset pipeline, four input stations, slot ring and
+       write issue (`asu_hub_setup`), warp tracking and retire (`asu_hub_warps`),
+       read path (`asu_hub_read`: warp table, merge, descriptor queue, arbiter,
+       return stations, crossbar, shader credits), APB registers with their
+       clock-domain crossings (`asu_hub_apb`)
+   * - partition
+     - `asu_bank`
+     - write station, holding queue with read-after-write forwarding
+       (`asu_bank_queue`), request station, return station, three
+       `fakeram_256x128` behind `asu_sram_256x128`
+
+SRAMs, clock gates and synchronizers sit behind the wrappers `asu_sram_256x128`,
+`asu_sram_64x28`, `asu_clock_gate` (ICGx1) and `asu_sync`.
+
+Timing convention
+-----------------
+
+Every interface is sampled at the rising edge of `clk` (APB at `pclk`). A
+transfer takes place at an edge at which both `valid` and `ready` are high.
+Latencies below count edges: a latency of n means that the effect is sampled n
+edges after the edge of the cause.
+
+Slot ring
+---------
+
+Slots open and free in ring order (slot 127 is followed by slot 0). The hub keeps
+the oldest open slot (the tail), the newest open slot (the head) and the number
+of open slots (0 to 128). Internally each position on the ring carries an 8-bit
+sequence number, so that a slot number can name either its current primitive or
+the next one.
+
+Opening and updating
+~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the ring is empty and has no origin. A setup write to slot s
+is taken as follows, when it reaches the head of the setup station:
+
+1. If the ring has no origin, slot s opens and becomes both tail and head.
+2. If s is the slot after the head, the write opens a new primitive in s. It
+   waits while all 128 slots are open, which is the only case in which it waits
+   for a slot. This rule comes first, so while all 128 slots are open the oldest
+   slot cannot be updated: a write to it is the next primitive.
+3. Otherwise, if s is open, the write updates s.
+4. Otherwise the write is a protocol error. It is dropped and flags
+   `SETUP_SLOT`.
+
+A write that opens a primitive clears the slot's record of warps that named it.
+
+Naming, passes and the reached position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub keeps the reached position R, the newest ring position that a launch or
+a pass has named. R starts at the origin when the first setup write opens it.
+Launches and passes wait in the launch station until that write.
+
+Each quad slot of a launch is mapped to the first ring position at or after R
+that has that slot number. Launches must name positions in non-decreasing order,
+within and across warps, and within 127 positions after the tail. The hub does
+not check these rules, and a launch that breaks them gets the plane sets of
+whichever primitives the mapping gives.
+
+A launch with no valid quad is a slot pass. It names in quad 0 the slot that
+the rasterizer has reached, moves R there, takes no warp entry and is never
+retired. A pass never waits once the ring has an origin, and it may name a
+slot that is not open yet.
+
+A launch whose quads name only open positions moves R to its last valid quad
+and enters the warp table. A launch that names a position beyond the head (a
+slot whose setup write has not opened it yet) waits in the launch station until
+that position opens. While it waits, R moves to its quad 0 as if it were a pass,
+because otherwise the tail could never free and the write that opens the slot
+would wait for ever.
+
+Freeing
+~~~~~~~
+
+The tail frees, one slot per cycle at most, when R is beyond it and every warp
+that named it has retired. Warps carry an 8-bit launch index in launch order,
+and the hub keeps the index of the oldest warp in flight. A slot's last user is
+the index of the newest warp that named it. The tail frees when no warp named
+it, when no warp is in flight, or when the oldest warp in flight is younger than
+its last user. Retires can come in any order, and the oldest pointer advances
+over retired indices one per cycle, so a slot can free a few cycles after its
+last retire. At most 64 warps are in flight, and a launch also waits while 64
+launch indices separate it from the oldest warp in flight.
+
+This bounds primitive throughput: a new primitive needs a free slot, and a slot
+frees only when the rasterizer has moved past it and its warps have retired.
+
+Warps
+-----
+
+Launch
+~~~~~~
+
+A launch carries a warp ID (0 to 63), eight 7-bit quad slots and eight quad
+valid bits. It leaves the launch station for the launch holding register when
+all of the following hold: the holding register is free or is written to the
+table in that cycle, the warp ID is not in flight (a relaunch waits until the
+retire of the previous warp with that ID has taken effect), every valid quad
+names an open position, and fewer than 64 launch indices are in use. At that
+edge the warp is in flight, gets the next launch index, and becomes the last
+user of each slot that it names.
+
+The holding register writes the warp table, two `fakeram7_64x28` (quads 0 to 3
+and 4 to 7, 7 bits each) and the 64 x 8 array of quad valid bits, in a cycle
+with no table read. It takes the table in preference to a read when another
+launch waits in the launch station, so that reads cannot starve launches. A read
+of a warp that is in the holding register takes the register's contents.
+
+Read
+~~~~
+
+A read names a warp and an attribute. The hub looks up the warp's quads (from
+the holding register, or the table), merges quads that share a slot into one
+request with a quad mask, and puts one descriptor of up to eight requests into
+the descriptor queue. Requests in a descriptor are ordered by their first quad.
+The hub keeps the descriptor of the last read and reuses it when the next read
+names the same warp, so a warp's attributes read in a row use the table once.
+The kept descriptor is dropped when the retire of its warp takes effect.
+
+A read of a warp that is not in flight (or whose retire has taken effect) is a
+protocol error. It flags `READ_WARP`, its descriptor has no requests, and no
+plane set is returned.
+
+A read of a warp whose launch still waits in the launch station waits at the
+head of the read station, and the reads behind it wait too. Such a launch waits
+only for a relaunch (the retire of the old warp takes effect once its earlier
+reads are granted) or, with all 128 slots open, for its slot to open. In the
+second case the shader must not make the retire of a warp on the oldest slot
+depend on a read issued after the read of the waiting warp, or the unit
+deadlocks.
+
+Retire
+~~~~~~
+
+A retire waits in the retire station while any read of the warp is in flight,
+counting the read station, the table lookup, the merge, the descriptor queue and
+requests of the head descriptor not yet granted, and while the warp is in the
+launch holding register. When it takes effect, the warp leaves flight, its quad
+valid bits clear, its launch index is marked retired and the kept descriptor is
+dropped if it belongs to the warp. A retire of a warp that is not in flight is a
+protocol error: it flags `RETIRE_WARP` and is dropped. A read accepted at the
+same edge as the retire, or earlier, is always served before the retire takes
+effect. A read accepted after the retire is served only if the retire has not
+taken effect yet, so the shader must not send one.
+
+Arbitration and return scheduling
+---------------------------------
+
+Each cycle the arbiter grants up to two requests of the head descriptor. It
+ranks the banks by the number of requests left in the head descriptor, takes the
+two banks with the most (the lower bank index first on a tie), and grants in
+each its first remaining request. A bank is left out while a setup write waits
+for its holding-queue credit (see Setup writes). Each grant also needs a credit
+on the shader port that it is given: the bank ranked first gets the lower
+numbered port with a credit, the second bank the other port. With one port
+credit only one request is granted. A descriptor with no requests leaves the
+head in one cycle without a grant.
+
+This schedule takes max(ceil(n / 2), m) cycles for a descriptor with n requests
+of which at most m are in one bank, with credits and no write waiting. Two
+primitives in different banks take one cycle, and eight primitives take four,
+whatever their order.
+
+A grant fixes the cycle and the port of its return, because the latency from
+grant to port is the same for every bank and a port gets at most one grant a
+cycle. The hub keeps, for each port, a delay line of the bank index and uses it
+to steer the crossbar.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where
+     - register that loads
+   * - 0
+     - hub
+     - read station (the read transfer)
+   * - 1
+     - hub
+     - table lookup stage, warp table SRAM address
+   * - 2
+     - hub
+     - merged descriptor
+   * - 3
+     - hub
+     - descriptor queue head
+   * - 4
+     - hub
+     - request station (the grant)
+   * - 5
+     - bank
+     - bank request station
+   * - 6
+     - bank
+     - SRAM address, forwarded planes
+   * - 7
+     - bank
+     - return station
+   * - 8
+     - hub
+     - hub return station
+   * - 9
+     - hub
+     - shader port register
+
+An uncontended read accepted at edge 0, whose descriptor reaches an empty queue
+and is granted at once, is sampled on its port (`sp_valid` high) at edge 10. The
+grant-to-port latency is 5 edges (edge 4 to edge 9) for every bank, against the
+limit of 9. Reads behind a busy head descriptor wait in the queue; reads of the
+same warp take the same path with the kept descriptor.
+
+Shader ports and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a credit counter of 0 to 15 that starts at zero after a core
+reset. A grant to the port takes one credit. `sp_credit` is sampled into a flop
+at each edge and added to the counter at the next edge. A credit is counted only
+if it is sampled at an edge at which the ready outputs are high after reset
+(the first legal credit cycle), and credits sampled before it are ignored.
+The shader side of each port is reset with the core. A credit that would take
+the counter past 15 is dropped and flags `SP0_CREDIT` or `SP1_CREDIT`.
+
+The round trip from a grant to the grant that reuses its credit is 8 edges when
+the shader returns the credit in the cycle in which it sees `sp_valid`. A port
+therefore needs at least 8 credits to take one plane set a cycle.
+
+Setup writes
+------------
+
+A setup write leaves the setup station when its slot rule lets it (it is an
+update, or a new primitive with a slot to open) and its bank has a
+holding-queue credit. At that edge the hub write station loads and the slot
+opens if the write is a new primitive. The bank's write station loads one edge
+later, and the write enters the holding queue at the next edge. A queued write
+drains into the SRAMs in a cycle with no read, which returns its credit on
+`rt_credit`.
+
+Ordering against reads
+~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter grants nothing to a bank while the setup station holds a write to an
+open slot of that bank, unless the head of the station is a new primitive
+waiting for a slot. The write bus and the request bus take the same number of
+edges to every bank, and a read in the bank takes the data of the newest queued
+write to its address, or of the write arriving in the same cycle. Together:
+
+- A read sees every write to its slot and attribute accepted at an earlier edge.
+- A write accepted at the same edge as a read or later may or may not be seen
+  by it (the order is free).
+- Exception: while the station's head is a new primitive waiting for a slot
+  (all 128 slots open), a following update of another slot does not hold the
+  arbiter, because holding it could deadlock. Reads accepted after that update
+  may then miss it until it leaves the station.
+
+Reads are not held while a write waits for a free slot, because no launch can
+name that slot before it opens.
+
+Setup write rate
+~~~~~~~~~~~~~~~~
+
+All eight attributes of a primitive go to one bank, so the setup rate is set by
+that bank's credit loop. The loop from a write leaving the setup station to the
+write that reuses its credit is 7 edges when the bank drains at once, so a bank
+takes WQ_DEPTH writes every 7 cycles (table below). A read of the same bank in a
+cycle delays a drain by one cycle. While a write waits for its credit the
+arbiter holds reads of that bank, so the queue drains and setup writes cannot
+starve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WQ_DEPTH
+     - writes a cycle, one bank
+     - cycles for a primitive of eight attributes
+   * - 2
+     - 2/7
+     - 28
+   * - 3
+     - 3/7
+     - about 19
+   * - 4
+     - 4/7
+     - 14
+   * - 5
+     - 5/7
+     - about 11
+
+Bank partition
+--------------
+
+The bank registers every input at its edge: the write station from `wq_`, the
+request station from `rq_`, and its own copy of `rst_n`. A request in the
+request station reads the three SRAMs at address {slot, attribute}, and the
+forwarding logic compares that address with every valid holding-queue entry and
+with the write station, and registers the planes of the newest match. At the
+next edge the return station loads the forwarded planes on a match, else the
+SRAM data, with the request's mask, warp and attribute. The return station
+drives `rt_` directly.
+
+The holding queue has `WQ_DEPTH` entries (2 to 5, a default of `asu_bank` that
+is never overridden at the instance). A counter of credits owed starts at
+`WQ_DEPTH` in reset, adds one at each drain, and sends one `rt_credit` pulse in
+each cycle while it is not zero. The hub starts with no write credit and keeps
+no copy of the depth.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - what it resets
+   * - `rst_n`
+     - `clk`
+     - 4 `clk` cycles low
+     - every `clk` register of the hub and the banks, the shader side of both
+       ports, the clock-domain crossing registers on the `clk` side
+   * - `presetn`
+     - `pclk`
+     - 4 `pclk` cycles low
+     - the APB registers and the crossing registers on the `pclk` side
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer in its own clock, and the logic uses synchronous reset.
+The synchronizer's output for the core reset loads two registers: the hub reset
+register, which resets the hub, and a register at the hub's east side, which
+drives `rst_n` of the four banks. Each bank registers it once more.
+
+After `rst_n` rises and is first sampled high at edge 0, the hub leaves reset at
+edge 2 and the banks at edge 3. Each bank sends its first credit at edge 4, the
+hub return stations hold it at edge 5, and the hub raises its ready outputs
+after edge 6. Every `ready` stays low, and credit inputs are ignored, until then,
+because no port may accept a transfer while the logic behind it is in reset. The
+first transfer can take place at edge 7.
+
+While `rst_n` is low the ready outputs fall within three edges, as the
+synchronizer delays the reset. A transfer accepted in those edges is lost with
+the rest of the state, which is correct because the units on the other side of
+each port are reset with the core.
+
+A core reset alone empties the ring, the warp table's valid bits, every queue
+and credit, and the error flags, and leaves the APB side running. APB reads then
+return the last values that crossed before the reset (see the interface
+document). An APB reset alone leaves the core running; the crossing registers
+resynchronize within a few `pclk` cycles. The SRAM contents are not reset and
+are never read before they are written, because a read needs an open slot.
+
+Clock gating and scan
+---------------------
+
+Register banks with an enable (holding-queue entries, station payloads, the hub
+return stations, the descriptor queue, the APB registers) are gated by ICGx1
+with `SE` on `scan_en`. The domain's reset is ORed into every gate's enable.
+Valid bits, credits, pointers and every other bit with a reset value sit in
+flops that are not gated, because a synchronous reset needs a clock edge.
+
+Every flop is a scan flop, and scan flops have no asynchronous reset. In mode
+`shift` both clocks run at 200 MHz with `scan_en` high, and in mode `func`
+`scan_en` is low. Each partition has four chains (`scan_in[3:0]` to
+`scan_out[3:0]`). The top has eight: chains 0 to 3 run through the same chain of
+all four banks and the hub's `clk` flops, chains 4 to 6 hold the rest of the
+hub's `clk` flops, and chain 7 holds the `pclk` flops. Chains never mix `clk`
+and `pclk`, and never end on a synchronizer's first stage.
+
+APB registers
+-------------
+
+The APB registers run on `pclk` and are listed in the interface document. Core
+state reaches them through a snapshot handshake: the `clk` side captures the
+status, error flags and counters into a snapshot register and toggles a request,
+and the `pclk` side copies the snapshot after the request has passed its
+synchronizer and toggles an acknowledge back. The snapshot is stable while
+either toggle is in flight. Writing the clear register toggles a one-bit request
+to the `clk` side, which clears the error flags when the toggle arrives.
