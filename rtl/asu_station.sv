@@ -47,9 +47,13 @@ module asu_station #(
       .clk_gated  (entry_clock[index])
     );
 
+    logic [WIDTH-1:0] data;
+
     always_ff @(posedge entry_clock[index]) begin
-      entry[index] <= in_data;
+      data <= in_data;
     end
+
+    assign entry[index] = data;
   end
 
   // Track occupancy in order
