@@ -330,10 +330,13 @@ The bank registers every input at its edge: the write station from `wq_`, the
 request station from `rq_`, and its own copy of `rst_n`. A request in the
 request station reads the three SRAMs at address {slot, attribute}, and the
 forwarding logic compares that address with every valid holding-queue entry and
-with the write station, and registers the planes of the newest match. At the
-next edge the return station loads the forwarded planes on a match, else the
-SRAM data, with the request's mask, warp and attribute. The return station
-drives `rt_` directly.
+with the write station, and registers which entry holds the newest match. In the
+next cycle that entry's planes are selected, and the return station loads them
+on a match, else the SRAM data, with the request's mask, warp and attribute.
+The matched entry cannot change in between, because a read cycle never drains
+and a write always lands in a free entry. Registering the entry select instead
+of 384 planes saves about 380 flops and shortens the forwarding path.
+The return station drives `rt_` directly.
 
 The holding queue has `WQ_DEPTH` entries (2 to 5, a default of `asu_bank` that
 is never overridden at the instance). A counter of credits owed starts at
