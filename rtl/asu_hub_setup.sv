@@ -1,0 +1,190 @@
+// Slot ring and setup write issue
+
+module asu_hub_setup (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         head_valid,
+  input  logic [6:0]   head_slot,
+  input  logic [2:0]   head_attr,
+  input  logic [383:0] head_planes,
+  input  logic         second_valid,
+  input  logic [6:0]   second_slot,
+  output logic         head_take,
+  input  logic [3:0]   bank_credit,
+  output logic [3:0]   wq_valid,
+  output logic [4:0]   wq_slot,
+  output logic [2:0]   wq_attr,
+  output logic [383:0] wq_planes,
+  output logic [3:0]   bank_block,
+  output logic         origin,
+  output logic         origin_open,
+  output logic [7:0]   origin_position,
+  output logic [7:0]   next_position,
+  output logic [7:0]   open_count,
+  input  logic [7:0]   reach,
+  input  logic         warps_idle,
+  input  logic         oldest_live,
+  input  logic [7:0]   oldest_first,
+  output logic         setup_error
+);
+
+  logic [7:0] tail;
+  logic [6:0] tail_slot;
+  logic [6:0] next_slot;
+  logic       ring_full;
+  logic       ring_wraps;
+  logic       head_new;
+  logic       head_open;
+  logic       head_waits_for_slot;
+  logic       head_error;
+  logic [1:0] head_bank;
+  logic       second_update;
+  logic       credit_ok;
+  logic       write_issue;
+  logic       slot_open;
+  logic       tail_free;
+  logic [3:0] credit_available;
+  logic [3:0] credit_spend;
+  logic [3:0] block_next;
+  logic       write_clock;
+
+  // Test a slot against the open range
+  function automatic logic slot_in_ring(input logic [6:0] slot);
+    if (ring_full)
+      return 1'b1;
+    if (ring_wraps)
+      return slot >= tail_slot || slot < next_slot;
+    return slot >= tail_slot && slot < next_slot;
+  endfunction
+
+  assign tail_slot = tail[6:0];
+  assign next_slot = next_position[6:0];
+  assign ring_full = open_count[7];
+  assign ring_wraps = next_slot < tail_slot;
+
+  // Classify the write at the station head
+  // The slot after the head is tested first, so with all 128 slots open a
+  // write to the tail slot is the next primitive and waits.
+  assign head_new = !origin || head_slot == next_slot;
+  assign head_open = slot_in_ring(head_slot);
+  assign head_waits_for_slot = origin && head_new && ring_full;
+  assign head_error = !head_new && !head_open;
+  assign head_bank = head_slot[1:0];
+
+  // Issue the write with a bank credit
+  assign credit_ok = credit_available[head_bank];
+  assign write_issue = head_valid && !head_error && !head_waits_for_slot && credit_ok;
+  assign head_take = write_issue || (head_valid && head_error);
+  assign setup_error = head_valid && head_error;
+
+  assign slot_open = write_issue && head_new;
+  assign origin_open = slot_open && !origin;
+  assign origin_position = {1'b0, head_slot};
+
+  // Count the write credits of each bank
+  for (genvar bank = 0; bank < 4; bank++) begin : g_credit
+    logic [2:0] credit;
+
+    assign credit_spend[bank] = write_issue && head_bank == 2'(bank);
+    assign credit_available[bank] = credit != 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        credit <= 3'd0;
+      else if (bank_credit[bank] && !credit_spend[bank])
+        credit <= credit + 3'd1;
+      else if (!bank_credit[bank] && credit_spend[bank])
+        credit <= credit - 3'd1;
+    end
+
+    credit_wrap: assert property (@(posedge clk) disable iff (reset) !(bank_credit[bank] && credit == 3'd7));
+  end
+
+  // Load the write station
+  always_ff @(posedge clk) begin
+    if (reset)
+      wq_valid <= 4'b0000;
+    else
+      wq_valid <= credit_spend;
+  end
+
+  // The payload loads whenever the head is valid, which keeps the slot
+  // classification off the gate enable. wq_valid alone marks an issued write.
+  asu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (head_valid || reset),
+    .test_enable (scan_en),
+    .clk_gated   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    wq_slot <= head_slot[6:2];
+    wq_attr <= head_attr;
+    wq_planes <= head_planes;
+  end
+
+  // Hold grants to banks with a waiting write
+  // A new primitive at the head holds its bank as well, so that reads cannot
+  // starve its credit. Registering the mask is safe because a read reaches the
+  // grant at least four edges after its transfer, so a write accepted earlier
+  // is seen here.
+  assign second_update = second_valid && second_slot != next_slot && slot_in_ring(second_slot);
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      block_next[bank] = 1'b0;
+      if (head_valid && !head_error && head_bank == 2'(bank))
+        block_next[bank] = 1'b1;
+      if (second_update && second_slot[1:0] == 2'(bank))
+        block_next[bank] = 1'b1;
+      if (head_valid && head_waits_for_slot)
+        block_next[bank] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      bank_block <= 4'b0000;
+    else
+      bank_block <= block_next;
+  end
+
+  // Free the tail
+  // Launches name positions in order, so a warp in flight never names a slot
+  // before its own first quad. The tail is therefore still named exactly when
+  // the oldest warp in flight starts at the tail.
+  assign tail_free = open_count != 8'd0
+                     && reach != tail
+                     && (warps_idle || (oldest_live && oldest_first != tail));
+
+  // Move the ring pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      origin <= 1'b0;
+      tail <= 8'd0;
+      next_position <= 8'd0;
+      open_count <= 8'd0;
+    end else begin
+      if (origin_open) begin
+        origin <= 1'b1;
+        tail <= origin_position;
+        next_position <= origin_position + 8'd1;
+      end else begin
+        if (slot_open)
+          next_position <= next_position + 8'd1;
+        if (tail_free)
+          tail <= tail + 8'd1;
+      end
+      if (slot_open && !tail_free)
+        open_count <= open_count + 8'd1;
+      else if (!slot_open && tail_free)
+        open_count <= open_count - 8'd1;
+    end
+  end
+
+  // Check the ring bounds
+  ring_count_range: assert property (@(posedge clk) disable iff (reset) open_count <= 8'd128);
+  ring_count_match: assert property (@(posedge clk) disable iff (reset) !origin || next_position - tail == open_count);
+
+endmodule
