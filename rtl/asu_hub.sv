@@ -257,6 +257,8 @@ module asu_hub (
     .read_attr         (read_attr),
     .launch_wait_valid (launch_wait_valid),
     .launch_wait_warp  (launch_wait_warp),
+    .launch_arrive     (launch_valid && launch_ready && launch_quads != 8'h00),
+    .launch_arrive_warp (launch_warp),
     .hold_free         (hold_free),
     .launch_take       (launch_take),
     .launch_warp       (launch_head[5:0]),

@@ -11,6 +11,8 @@ module asu_hub_read (
   input  logic [2:0]    read_attr,
   input  logic [1:0]    launch_wait_valid,
   input  logic [11:0]   launch_wait_warp,
+  input  logic          launch_arrive,
+  input  logic [5:0]    launch_arrive_warp,
   output logic          hold_free,
   input  logic          launch_take,
   input  logic [5:0]    launch_warp,
@@ -59,13 +61,18 @@ module asu_hub_read (
   localparam logic [2:0] FLIGHT_LIMIT = 3'(QUEUE_DEPTH + 1);
 
   logic                     station_valid;
-  logic [8:0]               station_data;
+  logic [9:0]               station_data;
   logic                     second_valid;
-  // Only the warp of the second entry is read, by the retire check.
+  // Only the warp and tag of the second entry are read, by the retire check.
   // verilator lint_off UNUSEDSIGNAL
-  logic [8:0]               second_data;
+  logic [9:0]               second_data;
   // verilator lint_on UNUSEDSIGNAL
   logic [5:0]               station_warp;
+  logic                     station_new;
+  logic                     read_new;
+  logic                     accept_new;
+  logic                     head_new_waits;
+  logic                     second_new_waits;
   logic                     launch_blocked;
   logic                     read_request;
   logic                     read_reuse;
@@ -104,8 +111,15 @@ module asu_hub_read (
   logic [1:0]               port_credit;
 
   // Accept reads into the read station
+  // Tag reads sent with or after a launch that still waits
+  // A read of a warp whose launch is queued belongs to the new warp, while a
+  // read accepted before that launch belongs to the old one and must go on,
+  // or the old warp's retire and the relaunch wait for each other.
+  assign read_new = launch_blocked_by(read_warp)
+                 || (launch_arrive && launch_arrive_warp == read_warp);
+
   asu_station #(
-    .WIDTH (9)
+    .WIDTH (10)
   ) u_station (
     .clk          (clk),
     .reset        (reset),
@@ -113,7 +127,7 @@ module asu_hub_read (
     .enable       (alive),
     .in_valid     (read_valid),
     .in_ready     (read_ready),
-    .in_data      ({read_warp, read_attr}),
+    .in_data      ({read_new, read_warp, read_attr}),
     .head_valid   (station_valid),
     .head_data    (station_data),
     .second_valid (second_valid),
@@ -122,6 +136,7 @@ module asu_hub_read (
   );
 
   assign station_warp = station_data[8:3];
+  assign station_new = station_data[9];
 
   // Count read transfers
   always_ff @(posedge clk) begin
@@ -131,9 +146,13 @@ module asu_hub_read (
       read_accepted <= read_valid && read_ready;
   end
 
-  // Hold a read of a warp whose launch is still in the launch station
-  assign launch_blocked = (launch_wait_valid[0] && launch_wait_warp[5:0] == station_warp)
-                       || (launch_wait_valid[1] && launch_wait_warp[11:6] == station_warp);
+  // Hold a tagged read while the launch of its warp is still in the launch station
+  function automatic logic launch_blocked_by(input logic [5:0] warp);
+    return (launch_wait_valid[0] && launch_wait_warp[5:0] == warp)
+        || (launch_wait_valid[1] && launch_wait_warp[11:6] == warp);
+  endfunction
+
+  assign launch_blocked = station_new && launch_blocked_by(station_warp);
 
   assign read_request = station_valid && !launch_blocked && in_flight < FLIGHT_LIMIT;
 
@@ -307,14 +326,19 @@ module asu_hub_read (
     .planeset_sent (planeset_sent)
   );
 
+  // Leave out reads that wait for the relaunch of their warp
+  assign accept_new = read_new;
+  assign head_new_waits = launch_blocked;
+  assign second_new_waits = second_data[9] && launch_blocked_by(second_data[8:3]);
+
   // Report a read of the retiring warp anywhere before its last grant
   // The read offered in this cycle counts too. A retire checked in the cycle
   // of a read transfer of its warp then waits for that read.
   always_comb begin
-    retire_busy = read_valid && read_ready && read_warp == retire_query_warp;
-    if (station_valid && station_warp == retire_query_warp)
+    retire_busy = read_valid && read_ready && !accept_new && read_warp == retire_query_warp;
+    if (station_valid && !head_new_waits && station_warp == retire_query_warp)
       retire_busy = 1'b1;
-    if (second_valid && second_data[8:3] == retire_query_warp)
+    if (second_valid && !second_new_waits && second_data[8:3] == retire_query_warp)
       retire_busy = 1'b1;
     if (lookup_valid && lookup_warp == retire_query_warp)
       retire_busy = 1'b1;

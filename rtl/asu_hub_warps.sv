@@ -68,6 +68,7 @@ module asu_hub_warps (
   logic        retire_check_valid;
   logic        retire_check_busy;
   logic        retire_check_known;
+  logic        retire_check_queued;
   logic        hold_was_free;
   logic        retire_clear;
   logic [5:0]  retire_clear_index;
@@ -296,10 +297,13 @@ module asu_hub_warps (
   always_ff @(posedge clk) begin
     retire_check_busy <= retire_busy;
     retire_check_known <= in_flight[retire_head_warp];
+    retire_check_queued <= (launch_wait_valid[0] && head_warp == retire_head_warp)
+                        || (launch_wait_valid[1] && second_warp == retire_head_warp);
   end
 
   assign retire_take = retire_check_valid && !retire_check_busy && retire_check_known;
-  assign retire_error = retire_check_valid && !retire_check_busy && !retire_check_known;
+  // Wait for a queued launch of an unknown warp, which the retire was sent after
+  assign retire_error = retire_check_valid && !retire_check_busy && !retire_check_known && !retire_check_queued;
   assign retire_pop = retire_take || retire_error;
 
   // Check the warp bookkeeping
