@@ -100,8 +100,10 @@ module asu_hub_return (
   always_ff @(posedge clk) begin
     delay_bank[0][0] <= port_bank[1:0];
     delay_bank[0][1] <= port_bank[3:2];
-    for (int stage = 1; stage < DELAY; stage++)
-      delay_bank[stage] <= delay_bank[stage-1];
+    for (int stage = 1; stage < DELAY; stage++) begin
+      delay_bank[stage][0] <= delay_bank[stage-1][0];
+      delay_bank[stage][1] <= delay_bank[stage-1][1];
+    end
   end
 
   // Steer each port to its bank and load the port register
