@@ -100,22 +100,25 @@ slot that is not open yet.
 A launch whose quads name only open positions moves R to its last valid quad
 and enters the warp table. A launch that names a position beyond the head (a
 slot whose setup write has not opened it yet) waits in the launch station until
-that position opens. While it waits, R moves to its quad 0 as if it were a pass,
-because otherwise the tail could never free and the write that opens the slot
-would wait for ever.
+that position opens. While it waits, R moves to its first valid quad as if it
+were a pass, because otherwise the tail could never free and the write that
+opens the slot would wait for ever. The hub checks a launch or a pass one cycle
+before it leaves the station, so launches leave at most every second cycle.
 
 Freeing
 ~~~~~~~
 
 The tail frees, one slot per cycle at most, when R is beyond it and every warp
 that named it has retired. Warps carry an 8-bit launch index in launch order,
-and the hub keeps the index of the oldest warp in flight. A slot's last user is
-the index of the newest warp that named it. The tail frees when no warp named
-it, when no warp is in flight, or when the oldest warp in flight is younger than
-its last user. Retires can come in any order, and the oldest pointer advances
-over retired indices one per cycle, so a slot can free a few cycles after its
-last retire. At most 64 warps are in flight, and a launch also waits while 64
-launch indices separate it from the oldest warp in flight.
+and the hub keeps the index of the oldest warp in flight and the first position
+that each warp named. Because launches name positions in order, no warp in
+flight names the tail exactly when no warp is in flight or the oldest warp in
+flight starts beyond the tail, so the hub needs no record of each slot's users.
+Retires can come in any order, and the oldest pointer advances over retired
+indices one per cycle, so a slot can free a few cycles after its last retire. At
+most 64 warps are in flight, and a launch also waits while 64 launch indices
+separate it from the oldest warp in flight. A launch that breaks the ordering
+rules can free a slot that one of its quads still names.
 
 This bounds primitive throughput: a new primitive needs a free slot, and a slot
 frees only when the rasterizer has moved past it and its warps have retired.
@@ -156,21 +159,29 @@ A read of a warp that is not in flight (or whose retire has taken effect) is a
 protocol error. It flags `READ_WARP`, its descriptor has no requests, and no
 plane set is returned.
 
-A read of a warp whose launch still waits in the launch station waits at the
-head of the read station, and the reads behind it wait too. Such a launch waits
-only for a relaunch (the retire of the old warp takes effect once its earlier
-reads are granted) or, with all 128 slots open, for its slot to open. In the
-second case the shader must not make the retire of a warp on the oldest slot
-depend on a read issued after the read of the waiting warp, or the unit
-deadlocks.
+A read accepted at the same edge as a launch of its warp, or while that launch
+waits in the launch station, belongs to the new warp. It is tagged when it
+enters the read station, waits at the head of the station while the launch
+waits, and holds the reads behind it. A read accepted before the launch belongs
+to the previous warp with that ID and goes on, so a relaunch never waits for its
+own reads. Such a launch waits only for a relaunch (the retire of the old warp
+takes effect once its earlier reads are granted) or, with all 128 slots open,
+for its slot to open. In the second case the shader must not make the retire of
+a warp on the oldest slot depend on a read issued after the read of the waiting
+warp, or the unit deadlocks.
 
 Retire
 ~~~~~~
 
 A retire waits in the retire station while any read of the warp is in flight,
-counting the read station, the table lookup, the merge, the descriptor queue and
-requests of the head descriptor not yet granted, and while the warp is in the
-launch holding register. When it takes effect, the warp leaves flight, its quad
+counting the read station (except tagged reads of a waiting relaunch), the table
+lookup, the merge, the descriptor queue and requests of the head descriptor not
+yet granted, and while the warp is in the launch holding register. A retire of a
+warp that is not in flight while a launch of that warp waits in the launch
+station waits for that launch, because it was sent after it. The hub checks a
+retire one cycle before it takes effect, so a retire takes effect two edges
+after its transfer at the earliest, and at most every second cycle. When it
+takes effect, the warp leaves flight, its quad
 valid bits clear, its launch index is marked retired and the kept descriptor is
 dropped if it belongs to the warp. A retire of a warp that is not in flight is a
 protocol error: it flags `RETIRE_WARP` and is dropped. A read accepted at the
@@ -276,9 +287,12 @@ drains into the SRAMs in a cycle with no read, which returns its credit on
 Ordering against reads
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter grants nothing to a bank while the setup station holds a write to an
-open slot of that bank, unless the head of the station is a new primitive
-waiting for a slot. The write bus and the request bus take the same number of
+The arbiter grants nothing to a bank while the head of the setup station waits
+for that bank's credit (an update, or a new primitive with a slot to open), or
+while the second entry is an update of an open slot of that bank and the head
+does not wait for a free slot. A write that is a protocol error holds nothing.
+The mask is registered, which is safe because a read reaches its grant at least
+four edges after its transfer. The write bus and the request bus take the same number of
 edges to every bank, and a read in the bank takes the data of the newest queued
 write to its address, or of the write arriving in the same cycle. Together:
 
@@ -362,7 +376,7 @@ Resets
    * - `presetn`
      - `pclk`
      - 4 `pclk` cycles low
-     - the APB registers and the crossing registers on the `pclk` side
+     - the APB registers and the clear toggle (the snapshot handshake runs on)
 
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in its own clock, and the logic uses synchronous reset.
@@ -414,5 +428,12 @@ state reaches them through a snapshot handshake: the `clk` side captures the
 status, error flags and counters into a snapshot register and toggles a request,
 and the `pclk` side copies the snapshot after the request has passed its
 synchronizer and toggles an acknowledge back. The snapshot is stable while
-either toggle is in flight. Writing the clear register toggles a one-bit request
+either toggle is in flight, and it holds its value through a core reset. The
+32-bit counters count in 16-bit halves with a registered carry, and no snapshot
+is taken in a carry cycle. Writing the clear register toggles a one-bit request
 to the `clk` side, which clears the error flags when the toggle arrives.
+
+The request and acknowledge toggles and their synchronizers are not reset by
+`presetn`, so the snapshot handshake runs on through an APB reset. The clear
+toggle is reset by `presetn`, and the `clk` side ignores it while it sees the
+APB reset, so an APB reset alone never clears the error flags.
