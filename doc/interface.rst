@@ -174,7 +174,7 @@ Protocol errors
      - the credit is dropped
 
 The hub does not check the launch ordering rules. A launch that names slots
-out of ring order, or more than 127 positions after the oldest open slot, reads
+out of ring order, or more than 127 positions after the last named one, reads
 whichever primitives the mapping in the specification gives.
 
 Requests that meet

@@ -88,7 +88,7 @@ Launches and passes wait in the launch station until that write.
 
 Each quad slot of a launch is mapped to the first ring position at or after R
 that has that slot number. Launches must name positions in non-decreasing order,
-within and across warps, and within 127 positions after the tail. The hub does
+within and across warps, and at most 127 positions after R. The hub does
 not check these rules, and a launch that breaks them gets the plane sets of
 whichever primitives the mapping gives.
 
@@ -119,6 +119,11 @@ indices one per cycle, so a slot can free a few cycles after its last retire. At
 most 64 warps are in flight, and a launch also waits while 64 launch indices
 separate it from the oldest warp in flight. A launch that breaks the ordering
 rules can free a slot that one of its quads still names.
+
+The tail also stays open while the setup station holds an update of it, because
+otherwise a pass could free it under the update, which would then be dropped or
+taken as the next primitive. With all 128 slots open a write to the tail's slot
+is the next primitive and waits for the tail to free, so it holds nothing.
 
 This bounds primitive throughput: a new primitive needs a free slot, and a slot
 frees only when the rasterizer has moved past it and its warps have retired.

@@ -44,6 +44,7 @@ module asu_hub_setup (
   logic       write_issue;
   logic       slot_open;
   logic       tail_free;
+  logic       tail_written;
   logic [3:0] credit_available;
   logic [3:0] credit_spend;
   logic [3:0] block_next;
@@ -154,8 +155,17 @@ module asu_hub_setup (
   // Launches name positions in order, so a warp in flight never names a slot
   // before its own first quad. The tail is therefore still named exactly when
   // the oldest warp in flight starts at the tail.
+  // Keep the tail open while the setup station holds an update of it, or a
+  // pass could free it under the update, which would then be dropped or taken
+  // as the next primitive. With all 128 slots open a write to the tail's slot is
+  // the next primitive and waits for this very free, so it holds nothing.
+  assign tail_written = !ring_full
+                        && ((head_valid && head_slot == tail[6:0])
+                            || (second_valid && second_slot == tail[6:0]));
+
   assign tail_free = open_count != 8'd0
                      && reach != tail
+                     && !tail_written
                      && (warps_idle || (oldest_live && oldest_first != tail));
 
   // Move the ring pointers
