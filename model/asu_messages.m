@@ -1,271 +1,188 @@
 -- Lorne-ASU message model
 
 const
-  SLOTS: 4;
-  BANKS: 2;
-  ATTRS: 1;
+  SLOTS: 3;
   WARPS: 2;
   QUADS: 2;
-  POSITIONS: 8;
-  INDICES: 4;
-  WQ_DEPTH: 2;
   SETUP_DEPTH: 2;
-  STATION_DEPTH: 1;
-  QUEUE_DEPTH: 1;
-  PORTS: 1;
-  SHADER_DEPTH: 1;
+  WQ_DEPTH: 1;
 
 type
+  -- Positions and slots count from the tail, so the ring has no rotated copies.
+  position_t: 0..SLOTS;
   slot_t: 0..SLOTS-1;
-  bank_t: 0..BANKS-1;
-  attr_t: 0..ATTRS-1;
-  warp_t: 0..WARPS-1;
+  warp_t: scalarset(WARPS);
   quad_t: 0..QUADS-1;
-  position_t: 0..POSITIONS-1;
-  index_t: 0..INDICES-1;
-  port_t: 0..PORTS-1;
-  open_count_t: 0..SLOTS;
-  station_count_t: 0..STATION_DEPTH;
-  setup_count_t: 0..SETUP_DEPTH;
-  queue_count_t: 0..QUEUE_DEPTH;
-  credit_t: 0..WQ_DEPTH;
-  shader_credit_t: 0..SHADER_DEPTH;
-
-  setup_entry_t: record
-    slot: slot_t;
-    attr: attr_t;
-    planes: position_t;
-  end;
+  index_t: 0..WARPS-1;
 
   launch_entry_t: record
+    pass: boolean;
     warp: warp_t;
     valid: array [quad_t] of boolean;
-    slot: array [quad_t] of slot_t;
     position: array [quad_t] of position_t;
   end;
 
   read_entry_t: record
     warp: warp_t;
-    attr: attr_t;
-    position: array [quad_t] of position_t;
-    ahead: setup_count_t;
+    expected: array [quad_t] of position_t;
+    ahead: 0..SETUP_DEPTH;
+    tagged: boolean;
   end;
 
-  request_t: record
-    present: boolean;
-    slot: slot_t;
-    mask: array [quad_t] of boolean;
-    granted: boolean;
+  quads_t: record
+    valid: array [quad_t] of boolean;
+    position: array [quad_t] of position_t;
   end;
 
   descriptor_t: record
     read: read_entry_t;
-    request: array [quad_t] of request_t;
+    quads: quads_t;
+    granted: array [quad_t] of boolean;
   end;
 
   warp_record_t: record
     in_flight: boolean;
-    held: boolean;
     index: index_t;
-    valid: array [quad_t] of boolean;
-    slot: array [quad_t] of slot_t;
+    quads: quads_t;
   end;
 
 var
   -- slot ring
   has_origin: boolean;
-  tail: position_t;
-  open_count: open_count_t;
+  open_count: 0..SLOTS;
   reached: position_t;
-  last_user: array [slot_t] of index_t;
+  data: array [slot_t] of position_t;
 
-  -- launch indices
-  oldest: index_t;
-  next_index: index_t;
+  -- launch indices, oldest first
+  index_count: 0..WARPS;
   retired: array [index_t] of boolean;
+  first: array [index_t] of position_t;
 
   -- input stations
-  setup_station: array [0..SETUP_DEPTH-1] of setup_entry_t;
-  setup_count: setup_count_t;
-  launch_station: launch_entry_t;
+  setup_station: array [0..SETUP_DEPTH-1] of position_t;
+  setup_count: 0..SETUP_DEPTH;
   launch_full: boolean;
-  read_station: array [0..STATION_DEPTH-1] of read_entry_t;
-  read_count: station_count_t;
-  retire_station: warp_t;
+  launch_station: launch_entry_t;
+  read_full: boolean;
+  read_station: read_entry_t;
   retire_full: boolean;
+  retire_station: warp_t;
 
   -- read path
   warps: array [warp_t] of warp_record_t;
-  descriptors: array [0..QUEUE_DEPTH-1] of descriptor_t;
-  descriptor_count: queue_count_t;
+  descriptor_full: boolean;
+  descriptor: descriptor_t;
   kept_warp: warp_t;
-  kept: array [quad_t] of request_t;
-
-  -- banks and credits
-  write_credits: array [bank_t] of credit_t;
-  queued: array [bank_t] of credit_t;
-  owed: array [bank_t] of credit_t;
-  bank_started: array [bank_t] of boolean;
-  planes: array [slot_t] of array [attr_t] of position_t;
-  port_credits: array [port_t] of shader_credit_t;
-  shader_held: array [port_t] of shader_credit_t;
+  kept: quads_t;
+  write_credit: 0..WQ_DEPTH;
 
   -- environment
-  newest_sent: position_t;
-  raster_reached: position_t;
-  newest_written: 0..ATTRS;
-  warp_live: array [warp_t] of boolean;
-  warp_position: array [warp_t] of array [quad_t] of position_t;
-  warp_valid: array [warp_t] of array [quad_t] of boolean;
+  next_new: 0..SLOTS+1;
+  live: array [warp_t] of boolean;
 
 
-function bank_of(slot: slot_t): bank_t;
+function slot_of(position: position_t): slot_t;
 begin
-  return slot % BANKS;
-end;
-
-function ports_open(): boolean;
-begin
-  return forall b: bank_t do bank_started[b] end;
-end;
-
-function offset(position: position_t): position_t;
-begin
-  return (position - tail + POSITIONS) % POSITIONS;
-end;
-
-function position_open(position: position_t): boolean;
-begin
-  return has_origin & offset(position) < open_count;
-end;
-
-function slot_open(slot: slot_t): boolean;
-begin
-  return has_origin & (slot - tail % SLOTS + SLOTS) % SLOTS < open_count;
-end;
-
-function open_position(slot: slot_t): position_t;
-begin
-  return (tail + (slot - tail % SLOTS + SLOTS) % SLOTS) % POSITIONS;
-end;
-
-function next_open_slot(): slot_t;
-begin
-  return (tail + open_count) % SLOTS;
+  return position % SLOTS;
 end;
 
 function map_slot(slot: slot_t): position_t;
 begin
-  return (reached + (slot - reached % SLOTS + SLOTS) % SLOTS) % POSITIONS;
+  return reached + (slot - reached % SLOTS + SLOTS) % SLOTS;
 end;
 
-function setup_head_waits_for_slot(): boolean;
+function head_waits_for_slot(): boolean;
 begin
   return setup_count > 0 & has_origin & open_count = SLOTS
-         & setup_station[0].slot = next_open_slot();
+         & slot_of(setup_station[0]) = open_count % SLOTS;
 end;
 
-function bank_blocked(bank: bank_t): boolean;
+function holds_update(i: 0..SETUP_DEPTH-1): boolean;
 begin
-  if setup_head_waits_for_slot() then
+  return i < setup_count & has_origin & slot_of(setup_station[i]) < open_count;
+end;
+
+-- Keep every update in the station ahead of reads, not only one waiting for
+-- its credit, because rules here fire in any order and a head with a credit
+-- need not leave before a read is granted.
+function bank_blocked(): boolean;
+begin
+  if head_waits_for_slot() then
     return false;
   end;
-  for i: 0..SETUP_DEPTH-1 do
-    if i < setup_count then
-      if bank_of(setup_station[i].slot) = bank & slot_open(setup_station[i].slot) then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return (setup_count > 0 & write_credit = 0)
+         | exists i: 0..SETUP_DEPTH-1 do holds_update(i) end;
 end;
 
-function index_in_flight(index: index_t): boolean;
+function tail_written(): boolean;
 begin
-  return (index - oldest + INDICES) % INDICES < (next_index - oldest + INDICES) % INDICES;
+  return open_count < SLOTS
+         & exists i: 0..SETUP_DEPTH-1 do i < setup_count & slot_of(setup_station[i]) = 0 end;
+end;
+
+function launch_waits(warp: warp_t): boolean;
+begin
+  return launch_full & !launch_station.pass & launch_station.warp = warp;
 end;
 
 function reads_pending(warp: warp_t): boolean;
 begin
-  for i: 0..STATION_DEPTH-1 do
-    if i < read_count then
-      if read_station[i].warp = warp then
-        return true;
-      end;
-    end;
-  end;
-  for i: 0..QUEUE_DEPTH-1 do
-    if i < descriptor_count then
-      if descriptors[i].read.warp = warp then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return (read_full & read_station.warp = warp
+          & !(read_station.tagged & launch_waits(warp)))
+         | (descriptor_full & descriptor.read.warp = warp);
 end;
 
-function launch_waits_for_slot(): boolean;
+function expected_quads(warp: warp_t): quads_t;
+var quads: quads_t;
 begin
-  if !launch_full | !has_origin then
-    return false;
+  if launch_waits(warp) then
+    quads.valid := launch_station.valid;
+    quads.position := launch_station.position;
+  else
+    quads := warps[warp].quads;
   end;
-  return exists q: quad_t do
-    launch_station.valid[q] & !position_open(map_slot(launch_station.slot[q]))
-  end;
+  return quads;
 end;
 
-function setup_names_tail(): boolean;
+function merged_into(quads: quads_t; q: quad_t; m: quad_t): boolean;
 begin
-  for i: 0..SETUP_DEPTH-1 do
-    if i < setup_count then
-      if setup_station[i].slot = tail % SLOTS & !(i = 0 & setup_head_waits_for_slot()) then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return quads.valid[q] & quads.valid[m] & quads.position[m] = quads.position[q]
+         & !exists p: quad_t do p < q & quads.valid[p] & quads.position[p] = quads.position[q] end;
 end;
 
-function holding_busy(): boolean;
+procedure lower(var position: position_t);
 begin
-  return exists w: warp_t do warps[w].in_flight & warps[w].held end;
+  if !isundefined(position) then
+    assert position > 0 "position freed while still named";
+    position := position - 1;
+  end;
 end;
 
 
 -- Setup unit
 
-rule "setup opens next primitive"
-  ports_open() & setup_count < SETUP_DEPTH
-  & (isundefined(newest_sent) | newest_written = ATTRS)
+-- Send a new primitive only while no other waits in the station. Two of them
+-- never share the station when a primitive has more attributes than the station
+-- has entries.
+rule "setup sends new primitive"
+  setup_count < SETUP_DEPTH & next_new <= SLOTS
+  & !exists i: 0..SETUP_DEPTH-1 do i < setup_count & setup_station[i] >= open_count end
 ==>
-var position: position_t;
 begin
-  if isundefined(newest_sent) then
-    position := 0;
-  else
-    position := (newest_sent + 1) % POSITIONS;
-  end;
-  setup_station[setup_count].slot := position % SLOTS;
-  setup_station[setup_count].attr := 0;
-  setup_station[setup_count].planes := position;
+  setup_station[setup_count] := next_new;
   setup_count := setup_count + 1;
-  newest_sent := position;
-  newest_written := 1;
+  next_new := next_new + 1;
 end;
 
-ruleset attr: attr_t do
-  rule "setup writes newest primitive"
-    ports_open() & setup_count < SETUP_DEPTH & !isundefined(newest_sent)
-    & attr <= newest_written
+-- Update only the newest SLOTS-1 primitives. With every slot open, a write to
+-- an older one is taken as the next primitive.
+ruleset age: 0..SLOTS-2 do
+  rule "setup sends update"
+    setup_count < SETUP_DEPTH & age < next_new
   ==>
   begin
-    setup_station[setup_count].slot := newest_sent % SLOTS;
-    setup_station[setup_count].attr := attr;
-    setup_station[setup_count].planes := newest_sent;
+    setup_station[setup_count] := next_new - 1 - age;
     setup_count := setup_count + 1;
-    if attr = newest_written then
-      newest_written := newest_written + 1;
-    end;
   end;
 end;
 
@@ -273,103 +190,77 @@ end;
 -- Rasterizer
 
 ruleset step: 1..SLOTS-1 do
-  rule "raster passes slot"
-    ports_open() & !launch_full & !isundefined(newest_sent)
-    & step <= (newest_sent - raster_reached + POSITIONS) % POSITIONS
+  rule "rasterizer passes slot"
+    !launch_full & next_new > 0
+    & (has_origin ? reached : 0) + step < next_new
   ==>
-  var position: position_t;
   begin
-    position := (raster_reached + step) % POSITIONS;
-    launch_station.warp := 0;
+    undefine launch_station;
+    launch_station.pass := true;
     for q: quad_t do
       launch_station.valid[q] := false;
     end;
-    launch_station.slot[0] := position % SLOTS;
-    launch_station.position[0] := position;
+    launch_station.position[0] := (has_origin ? reached : 0) + step;
     launch_full := true;
-    raster_reached := position;
   end;
 end;
 
-ruleset warp: warp_t; first: 0..SLOTS-1; second: 0..SLOTS do
-  rule "raster launches warp"
-    ports_open() & !launch_full & !warp_live[warp] & !isundefined(newest_sent)
-    & first <= (newest_sent - raster_reached + POSITIONS) % POSITIONS
-    & (second = SLOTS | (first <= second & second <= (newest_sent - raster_reached + POSITIONS) % POSITIONS))
+ruleset warp: warp_t; head: 0..SLOTS-1; second: 0..SLOTS do
+  rule "rasterizer launches warp"
+    !launch_full & !live[warp] & next_new > 0
+    & (has_origin ? reached : 0) + head < next_new
+    & (second = SLOTS | (head <= second & (has_origin ? reached : 0) + second < next_new))
   ==>
-  var position: position_t;
-      base: position_t;
   begin
-    base := raster_reached;
+    undefine launch_station;
+    launch_station.pass := false;
     launch_station.warp := warp;
-    for q: quad_t do
-      if q = 0 then
-        position := (base + first) % POSITIONS;
-        launch_station.valid[q] := true;
-      elsif second < SLOTS then
-        position := (base + second) % POSITIONS;
-        launch_station.valid[q] := true;
-      else
-        undefine position;
-        launch_station.valid[q] := false;
-      end;
-      if launch_station.valid[q] then
-        launch_station.slot[q] := position % SLOTS;
-        launch_station.position[q] := position;
-        warp_position[warp][q] := position;
-        raster_reached := position;
-      end;
-      warp_valid[warp][q] := launch_station.valid[q];
+    launch_station.valid[0] := true;
+    launch_station.position[0] := (has_origin ? reached : 0) + head;
+    launch_station.valid[1] := second < SLOTS;
+    if second < SLOTS then
+      launch_station.position[1] := (has_origin ? reached : 0) + second;
     end;
     launch_full := true;
-    warp_live[warp] := true;
+    live[warp] := true;
   end;
 end;
 
 
 -- Shader
 
-ruleset warp: warp_t; attr: attr_t do
+ruleset warp: warp_t do
   rule "shader reads warp"
-    ports_open() & warp_live[warp] & read_count < STATION_DEPTH
-    & (forall q: quad_t do
-         !warp_valid[warp][q] | warp_position[warp][q] != newest_sent | attr < newest_written
-       end)
-    & !(launch_waits_for_slot()
-        & exists i: 0..STATION_DEPTH-1 do i < read_count & read_station[i].warp = launch_station.warp end)
+    live[warp] & !read_full
   ==>
+  var quads: quads_t;
   begin
-    read_station[read_count].warp := warp;
-    read_station[read_count].attr := attr;
-    read_station[read_count].ahead := setup_count;
+    quads := expected_quads(warp);
+    undefine read_station;
+    read_station.warp := warp;
     for q: quad_t do
-      if warp_valid[warp][q] then
-        read_station[read_count].position[q] := warp_position[warp][q];
+      if quads.valid[q] then
+        read_station.expected[q] := quads.position[q];
       end;
     end;
-    read_count := read_count + 1;
+    read_station.ahead := setup_count;
+    read_station.tagged := launch_waits(warp);
+    read_full := true;
   end;
 
-  rule "rasterizer retires warp"
-    ports_open() & warp_live[warp] & !retire_full & attr = 0
+  -- Never retire a warp whose launch waits for a slot or a launch index. That
+  -- retire would wait for its launch at the head of the retire station, and
+  -- the retires that free the slot or the index could not pass it.
+  rule "shader retires warp"
+    live[warp] & !retire_full
+    & !(launch_waits(warp) & has_origin
+        & (index_count = WARPS
+           | exists q: quad_t do launch_station.valid[q] & launch_station.position[q] >= open_count end))
   ==>
   begin
     retire_station := warp;
     retire_full := true;
-    warp_live[warp] := false;
-    undefine warp_position[warp];
-    undefine warp_valid[warp];
-  end;
-end;
-
-ruleset port: port_t do
-  rule "shader returns credit"
-    ports_open() & shader_held[port] > 0
-  ==>
-  begin
-    assert port_credits[port] < SHADER_DEPTH "shader credit beyond buffer depth";
-    shader_held[port] := shader_held[port] - 1;
-    port_credits[port] := port_credits[port] + 1;
+    live[warp] := false;
   end;
 end;
 
@@ -377,86 +268,56 @@ end;
 -- Hub setup station
 
 rule "setup write leaves station"
-  setup_count > 0 & write_credits[bank_of(setup_station[0].slot)] > 0
-  & !setup_head_waits_for_slot()
+  setup_count > 0 & write_credit > 0 & !head_waits_for_slot()
 ==>
-var entry: setup_entry_t;
-    bank: bank_t;
+var position: position_t;
+    slot: slot_t;
 begin
-  entry := setup_station[0];
-  bank := bank_of(entry.slot);
+  position := setup_station[0];
+  slot := slot_of(position);
 
   -- classify against the ring
   if !has_origin then
+    assert position = 0 "first write is not the origin";
     has_origin := true;
-    tail := entry.planes;
     open_count := 1;
-    reached := entry.planes;
-  elsif entry.slot = next_open_slot() then
-    assert (tail + open_count) % POSITIONS = entry.planes "write opens the wrong primitive";
-    assert forall w: warp_t do
-             !warps[w].in_flight
-             | forall q: quad_t do !warps[w].valid[q] | warps[w].slot[q] != entry.slot end
-           end "slot reopened while a warp that named it is in flight";
+    reached := 0;
+  elsif slot = open_count % SLOTS then
+    assert position = open_count "write opens the wrong primitive";
     open_count := open_count + 1;
-  elsif slot_open(entry.slot) then
-    assert open_position(entry.slot) = entry.planes "update reaches another primitive";
+  elsif slot < open_count then
+    assert position = slot "update reaches another primitive";
   else
     error "setup write to a slot neither open nor next";
   end;
 
   -- issue to the bank
-  write_credits[bank] := write_credits[bank] - 1;
-  assert queued[bank] < WQ_DEPTH "holding queue overflow";
-  queued[bank] := queued[bank] + 1;
-  planes[entry.slot][entry.attr] := entry.planes;
+  write_credit := write_credit - 1;
+  data[slot] := position;
 
-  -- pop and age the reads that were accepted behind it
-  for i: 0..STATION_DEPTH-1 do
-    if i < read_count then
-      if read_station[i].ahead > 0 then
-        read_station[i].ahead := read_station[i].ahead - 1;
-      end;
-    end;
+  -- pop and age the reads behind it
+  if read_full & read_station.ahead > 0 then
+    read_station.ahead := read_station.ahead - 1;
   end;
-  for i: 0..QUEUE_DEPTH-1 do
-    if i < descriptor_count then
-      if descriptors[i].read.ahead > 0 then
-        descriptors[i].read.ahead := descriptors[i].read.ahead - 1;
-      end;
-    end;
+  if descriptor_full & descriptor.read.ahead > 0 then
+    descriptor.read.ahead := descriptor.read.ahead - 1;
   end;
   for i: 0..SETUP_DEPTH-2 do
-    setup_station[i] := setup_station[i + 1];
+    if i + 1 < setup_count then
+      setup_station[i] := setup_station[i + 1];
+    end;
   end;
-  undefine setup_station[SETUP_DEPTH-1];
+  undefine setup_station[setup_count - 1];
   setup_count := setup_count - 1;
 end;
 
-
--- Banks
-
-ruleset bank: bank_t do
-  rule "bank sends reset credit"
-    owed[bank] > 0
-  ==>
-  begin
-    owed[bank] := owed[bank] - 1;
-    assert write_credits[bank] < WQ_DEPTH "write credit beyond queue depth";
-    write_credits[bank] := write_credits[bank] + 1;
-    bank_started[bank] := true;
-  end;
-
-  -- Drain and credit return are one step here. The delay between them only
-  -- stretches the credit wait, which the block on the bank already covers.
-  rule "bank drains write"
-    queued[bank] > 0
-  ==>
-  begin
-    queued[bank] := queued[bank] - 1;
-    assert write_credits[bank] < WQ_DEPTH "write credit beyond queue depth";
-    write_credits[bank] := write_credits[bank] + 1;
-  end;
+-- Drain and credit return are one step. The delay between them only stretches
+-- the credit wait, which the bank block already covers.
+rule "bank drains write"
+  write_credit < WQ_DEPTH
+==>
+begin
+  write_credit := write_credit + 1;
 end;
 
 
@@ -466,170 +327,135 @@ rule "launch station takes head"
   launch_full & has_origin
 ==>
 var warp: warp_t;
-    position: position_t;
-    waits: boolean;
 begin
-  warp := launch_station.warp;
-
   -- check the hub mapping
   for q: quad_t do
     if launch_station.valid[q] | q = 0 then
-      assert map_slot(launch_station.slot[q]) = launch_station.position[q] "launch maps to another position";
+      assert map_slot(slot_of(launch_station.position[q])) = launch_station.position[q]
+             "launch maps to another position";
     end;
   end;
 
-  -- slot pass
-  if !launch_station.valid[0] then
-    reached := map_slot(launch_station.slot[0]);
+  -- take a pass
+  if launch_station.pass then
+    reached := launch_station.position[0];
     undefine launch_station;
     launch_full := false;
     return;
   end;
 
-  -- launch beyond the head moves the reached position to quad 0
-  waits := false;
-  for q: quad_t do
-    if launch_station.valid[q] then
-      if !position_open(map_slot(launch_station.slot[q])) then
-        waits := true;
-      end;
-    end;
-  end;
-  if waits then
-    reached := map_slot(launch_station.slot[0]);
+  -- hold a launch beyond the head, moving the reached position to quad 0
+  if exists q: quad_t do launch_station.valid[q] & launch_station.position[q] >= open_count end then
+    reached := launch_station.position[0];
     return;
   end;
 
-  -- accept into the holding register
-  if holding_busy() | warps[warp].in_flight
-     | (next_index - oldest + INDICES) % INDICES >= WARPS then
+  -- hold a relaunch or a full index window
+  warp := launch_station.warp;
+  if warps[warp].in_flight | index_count = WARPS then
     return;
   end;
+
+  -- enter the warp table
   warps[warp].in_flight := true;
-  warps[warp].held := true;
-  warps[warp].index := next_index;
-  retired[next_index] := false;
+  warps[warp].index := index_count;
+  warps[warp].quads.valid := launch_station.valid;
+  warps[warp].quads.position := launch_station.position;
+  retired[index_count] := false;
+  first[index_count] := launch_station.position[0];
+  index_count := index_count + 1;
   for q: quad_t do
-    warps[warp].valid[q] := launch_station.valid[q];
     if launch_station.valid[q] then
-      position := map_slot(launch_station.slot[q]);
-      warps[warp].slot[q] := launch_station.slot[q];
-      last_user[launch_station.slot[q]] := next_index;
-      reached := position;
+      reached := launch_station.position[q];
     end;
   end;
-  next_index := (next_index + 1) % INDICES;
+
+  -- Clear the tag of a read that waited for this launch. A tag left set would
+  -- hold the read for a later relaunch of the warp, and the retire would then
+  -- no longer count it.
+  if read_full & read_station.warp = warp then
+    read_station.tagged := false;
+  end;
   undefine launch_station;
   launch_full := false;
-end;
-
-ruleset warp: warp_t do
-  rule "holding register writes table"
-    warps[warp].in_flight & warps[warp].held
-  ==>
-  begin
-    warps[warp].held := false;
-  end;
 end;
 
 
 -- Hub read path
 
 rule "read leaves station"
-  read_count > 0 & descriptor_count < QUEUE_DEPTH
-  & !(launch_full & launch_station.warp = read_station[0].warp & launch_station.valid[0])
+  read_full & !descriptor_full
+  & !(read_station.tagged & launch_waits(read_station.warp))
 ==>
-var entry: read_entry_t;
-    warp: warp_t;
+var warp: warp_t;
 begin
-  entry := read_station[0];
-  warp := entry.warp;
+  warp := read_station.warp;
   if !warps[warp].in_flight then
     error "read of a warp that is not in flight";
   end;
 
-  -- merge quads or reuse the kept descriptor
-  if isundefined(kept_warp) | kept_warp != warp then
-    undefine kept;
-    for q: quad_t do
-      kept[q].present := false;
-      if warps[warp].valid[q] then
-        if !exists p: quad_t do p < q & warps[warp].valid[p] & warps[warp].slot[p] = warps[warp].slot[q] end then
-          kept[q].present := true;
-          kept[q].slot := warps[warp].slot[q];
-          for m: quad_t do
-            kept[q].mask[m] := warps[warp].valid[m] & warps[warp].slot[m] = warps[warp].slot[q];
-          end;
-        end;
-      end;
-    end;
+  -- reuse the kept descriptor or look up the table
+  if isundefined(kept_warp) then
     kept_warp := warp;
+    kept := warps[warp].quads;
+  elsif kept_warp != warp then
+    kept_warp := warp;
+    kept := warps[warp].quads;
   end;
 
-  descriptors[descriptor_count].read := entry;
-  descriptors[descriptor_count].request := kept;
   for q: quad_t do
-    if kept[q].present then
-      descriptors[descriptor_count].request[q].granted := false;
-    end;
+    assert kept.valid[q] = !isundefined(read_station.expected[q]) "descriptor covers other quads";
   end;
-  descriptor_count := descriptor_count + 1;
 
-  for i: 0..STATION_DEPTH-1 do
-    if i + 1 < STATION_DEPTH then
-      read_station[i] := read_station[i + 1];
+  undefine descriptor;
+  descriptor.read := read_station;
+  descriptor.quads := kept;
+  for q: quad_t do
+    if kept.valid[q] then
+      descriptor.granted[q] := false;
     end;
   end;
-  undefine read_station[STATION_DEPTH-1];
-  read_count := read_count - 1;
+  descriptor_full := true;
+  undefine read_station;
+  read_full := false;
 end;
 
-ruleset q: quad_t; port: port_t do
+ruleset q: quad_t do
   rule "arbiter grants request"
-    descriptor_count > 0 & port_credits[port] > 0
-    & descriptors[0].request[q].present & !descriptors[0].request[q].granted
-    & !bank_blocked(bank_of(descriptors[0].request[q].slot))
+    descriptor_full & descriptor.quads.valid[q] & !descriptor.granted[q]
+    & !exists p: quad_t do p < q & merged_into(descriptor.quads, p, q) end
+    & !bank_blocked()
   ==>
-  var request: request_t;
-      data: position_t;
+  var planes: position_t;
   begin
-    request := descriptors[0].request[q];
-    data := planes[request.slot][descriptors[0].read.attr];
+    planes := data[slot_of(descriptor.quads.position[q])];
 
-    -- check the plane set against what the warp named
+    -- check the plane set against what each quad of the mask named
     for m: quad_t do
-      if request.mask[m] then
-        assert !isundefined(data) "read returns unwritten planes";
-        assert data = descriptors[0].read.position[m] "read returns another primitive";
-      end;
-    end;
-    for i: 0..SETUP_DEPTH-1 do
-      if i < descriptors[0].read.ahead then
-        for m: quad_t do
-          if request.mask[m] then
-            assert setup_station[i].planes != descriptors[0].read.position[m]
-                   | setup_station[i].attr != descriptors[0].read.attr
-                   "read overtakes a setup write accepted before it";
-          end;
-        end;
+      if merged_into(descriptor.quads, q, m) then
+        assert !isundefined(planes) "read returns unwritten planes";
+        assert planes = descriptor.read.expected[m] "read returns another primitive";
       end;
     end;
 
-    port_credits[port] := port_credits[port] - 1;
-    shader_held[port] := shader_held[port] + 1;
-    descriptors[0].request[q].granted := true;
+    -- The station may let an update pass while its head waits for a slot.
+    for i: 0..SETUP_DEPTH-1 do
+      if i < descriptor.read.ahead & !(i = 1 & head_waits_for_slot()) then
+        assert setup_station[i] != planes "read overtakes a setup write accepted before it";
+      end;
+    end;
+
+    descriptor.granted[q] := true;
+    for m: quad_t do
+      if merged_into(descriptor.quads, q, m) then
+        descriptor.granted[m] := true;
+      end;
+    end;
 
     -- pop the descriptor when done
-    if forall m: quad_t do
-         !descriptors[0].request[m].present | descriptors[0].request[m].granted
-       end then
-      for i: 0..QUEUE_DEPTH-1 do
-        if i + 1 < QUEUE_DEPTH then
-          descriptors[i] := descriptors[i + 1];
-        end;
-      end;
-      undefine descriptors[QUEUE_DEPTH-1];
-      descriptor_count := descriptor_count - 1;
+    if forall m: quad_t do !descriptor.quads.valid[m] | descriptor.granted[m] end then
+      undefine descriptor;
+      descriptor_full := false;
     end;
   end;
 end;
@@ -637,12 +463,9 @@ end;
 
 -- Hub retire and slot release
 
--- A retire also waits behind a launch of its warp that is still in the launch
--- station. Without it a warp retired with no reads is dropped as an error and
--- its launch then stays in flight for good.
 rule "retire takes effect"
-  retire_full & !reads_pending(retire_station) & !warps[retire_station].held
-  & !(launch_full & launch_station.warp = retire_station & launch_station.valid[0])
+  retire_full & !reads_pending(retire_station)
+  & !(launch_waits(retire_station) & !warps[retire_station].in_flight)
 ==>
 var warp: warp_t;
 begin
@@ -653,7 +476,6 @@ begin
   retired[warps[warp].index] := true;
   undefine warps[warp];
   warps[warp].in_flight := false;
-  warps[warp].held := false;
   if !isundefined(kept_warp) then
     if kept_warp = warp then
       undefine kept_warp;
@@ -665,28 +487,77 @@ begin
 end;
 
 rule "oldest index advances"
-  oldest != next_index & retired[oldest]
+  index_count > 0 & retired[0]
 ==>
 begin
-  undefine retired[oldest];
-  oldest := (oldest + 1) % INDICES;
+  undefine retired[0];
+  undefine first[0];
+  for i: 0..WARPS-2 do
+    if i + 1 < index_count then
+      retired[i] := retired[i + 1];
+      first[i] := first[i + 1];
+    end;
+  end;
+  undefine retired[WARPS-1];
+  undefine first[WARPS-1];
+  index_count := index_count - 1;
+  for w: warp_t do
+    if warps[w].in_flight then
+      warps[w].index := warps[w].index - 1;
+    end;
+  end;
 end;
 
--- Hold the tail while a write to its slot waits in the setup station, unless
--- that write is the head waiting for this very slot. A pass can move beyond a
--- primitive whose update is still queued, and the update would then miss its
--- slot.
 rule "tail frees"
-  has_origin & open_count > 0 & reached != tail
-  & !setup_names_tail()
-  & (isundefined(last_user[tail % SLOTS]) | !index_in_flight(last_user[tail % SLOTS]))
+  has_origin & open_count > 0 & reached > 0 & !tail_written()
+  & (index_count = 0 | (!retired[0] & first[0] != 0))
 ==>
-var slot: slot_t;
 begin
-  slot := tail % SLOTS;
-  undefine last_user[slot];
-  undefine planes[slot];
-  tail := (tail + 1) % POSITIONS;
+  -- check that nothing still names the tail
+  for w: warp_t do
+    if warps[w].in_flight then
+      for q: quad_t do
+        assert !warps[w].quads.valid[q] | warps[w].quads.position[q] != 0
+               "slot freed while a warp in flight names it";
+      end;
+    end;
+  end;
+  for i: 0..SETUP_DEPTH-1 do
+    if i < setup_count then
+      assert setup_station[i] != 0 "slot freed under an update of it";
+    end;
+  end;
+
+  -- shift every position down by one
+  lower(reached);
+  for s: slot_t do
+    if s + 1 < SLOTS then
+      undefine data[s];
+      if !isundefined(data[s + 1]) then
+        data[s] := data[s + 1] - 1;
+      end;
+    end;
+  end;
+  undefine data[SLOTS-1];
+  for i: 0..SETUP_DEPTH-1 do
+    lower(setup_station[i]);
+  end;
+  for i: index_t do
+    lower(first[i]);
+  end;
+  for q: quad_t do
+    lower(launch_station.position[q]);
+    lower(read_station.expected[q]);
+    lower(descriptor.read.expected[q]);
+    lower(descriptor.quads.position[q]);
+    lower(kept.position[q]);
+  end;
+  for w: warp_t do
+    for q: quad_t do
+      lower(warps[w].quads.position[q]);
+    end;
+  end;
+  next_new := next_new - 1;
   open_count := open_count - 1;
 end;
 
@@ -695,42 +566,31 @@ startstate
 begin
   has_origin := false;
   open_count := 0;
-  oldest := 0;
-  next_index := 0;
+  index_count := 0;
   setup_count := 0;
   launch_full := false;
-  read_count := 0;
+  read_full := false;
   retire_full := false;
-  descriptor_count := 0;
+  descriptor_full := false;
+  write_credit := WQ_DEPTH;
+  next_new := 0;
   for w: warp_t do
     warps[w].in_flight := false;
-    warps[w].held := false;
-    warp_live[w] := false;
+    live[w] := false;
   end;
-  for b: bank_t do
-    write_credits[b] := 0;
-    queued[b] := 0;
-    owed[b] := WQ_DEPTH;
-    bank_started[b] := false;
-  end;
-  for p: port_t do
-    port_credits[p] := 0;
-    shader_held[p] := SHADER_DEPTH;
-  end;
-  raster_reached := 0;
 end;
 
 
 -- Checks
 
-invariant "reached position stays inside the live window"
-  !has_origin | offset(reached) <= SLOTS + 1;
-
-invariant "open warp names only open slots"
+invariant "warp in flight names only open positions"
   forall w: warp_t do
     !warps[w].in_flight
-    | forall q: quad_t do !warps[w].valid[q] | slot_open(warps[w].slot[q]) end
+    | forall q: quad_t do !warps[w].quads.valid[q] | warps[w].quads.position[q] < open_count end
   end;
 
+invariant "reached position never passes the newest primitive"
+  !has_origin | reached < next_new;
+
 liveness "every accepted request completes"
-  setup_count = 0 & !launch_full & read_count = 0 & descriptor_count = 0 & !retire_full;
+  setup_count = 0 & !launch_full & !read_full & !descriptor_full & !retire_full;

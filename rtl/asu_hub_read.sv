@@ -61,15 +61,17 @@ module asu_hub_read (
   localparam logic [2:0] FLIGHT_LIMIT = 3'(QUEUE_DEPTH + 1);
 
   logic                     station_valid;
-  logic [9:0]               station_data;
+  logic [8:0]               station_data;
   logic                     second_valid;
-  // Only the warp and tag of the second entry are read, by the retire check.
+  // Only the warp of the second entry is read, by the retire check.
   // verilator lint_off UNUSEDSIGNAL
-  logic [9:0]               second_data;
+  logic [8:0]               second_data;
   // verilator lint_on UNUSEDSIGNAL
   logic [5:0]               station_warp;
-  logic                     station_new;
-  logic                     read_new;
+  logic [1:0]               read_new;
+  logic [1:0]               wait_count [2];
+  logic                     wait_head;
+  logic                     wait_tail;
   logic                     accept_new;
   logic                     head_new_waits;
   logic                     second_new_waits;
@@ -111,15 +113,19 @@ module asu_hub_read (
   logic [1:0]               port_credit;
 
   // Accept reads into the read station
-  // Tag reads sent with or after a launch that still waits
+  // Count the queued launches that a new read waits for
   // A read of a warp whose launch is queued belongs to the new warp, while a
   // read accepted before that launch belongs to the old one and must go on,
-  // or the old warp's retire and the relaunch wait for each other.
-  assign read_new = launch_blocked_by(read_warp)
-                 || (launch_arrive && launch_arrive_warp == read_warp);
+  // or the old warp's retire and the relaunch wait for each other. The count
+  // falls as launches of the warp leave, so a read never waits for a later
+  // relaunch of its warp.
+  assign read_new = 2'(launch_lane_match(0, read_warp))
+                  + 2'(launch_lane_match(1, read_warp))
+                  + 2'(launch_arrive && launch_arrive_warp == read_warp)
+                  - 2'(launch_take && launch_warp == read_warp);
 
   asu_station #(
-    .WIDTH (10)
+    .WIDTH (9)
   ) u_station (
     .clk          (clk),
     .reset        (reset),
@@ -127,7 +133,7 @@ module asu_hub_read (
     .enable       (alive),
     .in_valid     (read_valid),
     .in_ready     (read_ready),
-    .in_data      ({read_new, read_warp, read_attr}),
+    .in_data      ({read_warp, read_attr}),
     .head_valid   (station_valid),
     .head_data    (station_data),
     .second_valid (second_valid),
@@ -136,7 +142,30 @@ module asu_hub_read (
   );
 
   assign station_warp = station_data[8:3];
-  assign station_new = station_data[9];
+
+  // Track the wait counts beside the station entries
+  // The station fills and drains its two entries in ring order, so two pointers
+  // stepped by the same transfers follow its head and tail.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_head <= 1'b0;
+      wait_tail <= 1'b0;
+      wait_count[0] <= '0;
+      wait_count[1] <= '0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (read_valid && read_ready && wait_tail == entry[0])
+          wait_count[entry] <= read_new;
+        else if (launch_take && wait_count[entry] != '0
+                 && launch_warp == (wait_head == entry[0] ? station_warp : second_data[8:3]))
+          wait_count[entry] <= wait_count[entry] - 2'd1;
+      end
+      if (read_valid && read_ready)
+        wait_tail <= !wait_tail;
+      if (read_issue)
+        wait_head <= !wait_head;
+    end
+  end
 
   // Count read transfers
   always_ff @(posedge clk) begin
@@ -146,13 +175,12 @@ module asu_hub_read (
       read_accepted <= read_valid && read_ready;
   end
 
-  // Hold a tagged read while the launch of its warp is still in the launch station
-  function automatic logic launch_blocked_by(input logic [5:0] warp);
-    return (launch_wait_valid[0] && launch_wait_warp[5:0] == warp)
-        || (launch_wait_valid[1] && launch_wait_warp[11:6] == warp);
+  // Hold a read while launches that it counted are still queued
+  function automatic logic launch_lane_match(input int lane, input logic [5:0] warp);
+    return launch_wait_valid[lane] && launch_wait_warp[6*lane +: 6] == warp;
   endfunction
 
-  assign launch_blocked = station_new && launch_blocked_by(station_warp);
+  assign launch_blocked = wait_count[wait_head] != '0;
 
   assign read_request = station_valid && !launch_blocked && in_flight < FLIGHT_LIMIT;
 
@@ -327,9 +355,9 @@ module asu_hub_read (
   );
 
   // Leave out reads that wait for the relaunch of their warp
-  assign accept_new = read_new;
+  assign accept_new = read_new != '0;
   assign head_new_waits = launch_blocked;
-  assign second_new_waits = second_data[9] && launch_blocked_by(second_data[8:3]);
+  assign second_new_waits = wait_count[!wait_head] != '0;
 
   // Report a read of the retiring warp anywhere before its last grant
   // The read offered in this cycle counts too. A retire checked in the cycle

@@ -1,0 +1,182 @@
+Lorne-ASU protocol models
+=========================
+
+Two Murphi models check the hub protocol at a size far below the real unit.
+The message model follows setup writes, launches, passes, reads and retires
+through the hub stations, the slot ring and the warp table, and checks slot
+ownership, returned data, read-after-write order and deadlock. The bank
+pipeline model follows one bank cycle by cycle and checks forwarding and the
+holding-queue credits. Both are written from the Lorne-ASU specification.
+
+Running the models
+------------------
+
+You run both models with `make model`, which calls `model/run.sh`. The models
+are not part of CI. The script needs Debian's `rumur` package and a C compiler.
+For each model it generates the checker with two threads, compiles it with
+`cc -O2 -mcx16` and runs it with a limit of 300 s. Output goes to `build/model/`.
+The script reports PASS with the state count and time only when the checker
+prints "No error found". A missing tool, a compile error, a time-out or any
+error trace makes it fail.
+
+Message model
+-------------
+
+Every position on the ring is stored relative to the tail, and every slot
+relative to the tail's slot, so a state has no rotated copies. When the tail
+frees, all stored positions move down by one, and a position that would go
+below the tail fails the check. Warp IDs are a scalarset. Free station entries,
+free warp records and the data of freed slots are left undefined.
+
+The environment sends new primitives, updates, launches of one or two quads,
+passes, reads and retires in any order that the specification allows. The hub
+side implements the slot rules, the reached position, the freeing rule by first
+position of the oldest warp in flight, the launch index window, tagged reads of
+a relaunch, the kept descriptor, the bank block and the retire conditions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - model
+     - unit
+   * - slots
+     - 3
+     - 128
+   * - warp IDs (launch index window)
+     - 2
+     - 64
+   * - quads a warp
+     - 2
+     - 8
+   * - attributes
+     - 1
+     - 8
+   * - banks
+     - 1
+     - 4
+   * - holding-queue credits
+     - 1
+     - `WQ_DEPTH`
+   * - setup, launch, read, retire stations
+     - 2, 1, 1, 1
+     - 2 each
+   * - descriptor queue
+     - 1
+     - 4
+
+Three slots are used so that a full ring still has an open slot between the
+tail and the head, and an update of an older primitive can meet the next
+primitive on the tail's slot. Two warp IDs are needed for a relaunch to meet
+another warp. Smaller sizes were not run.
+
+The checks are the following:
+
+- No warp in flight, setup write, read or launch names the tail when it frees.
+- A warp in flight names only open positions.
+- Each write opens or updates exactly the primitive that it was sent for.
+- Each plane set carries the primitive that every quad of its mask named.
+- A read is never granted while a write accepted before it to the same
+  primitive waits in the setup station.
+- From every state the unit can return to having no request in any station
+  (Rumur liveness), and no state is stuck.
+
+What the message model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The holding register is merged into the launch, so a launch writes the table in
+the same step, and the retire wait on the holding register is not checked.
+Shader port credits, the arbiter's bank ranking and the return path are left
+out because they cannot block a request in an untimed model. Cycle timing is
+not modelled. The bank block is wider than in the unit: every update in the
+setup station holds the grant, not only one that waits for its credit, because
+a head with a credit is not forced to leave before a grant. With one bank, a
+block of the wrong bank cannot be seen. A new primitive enters the setup
+station only while no other new primitive is in it, which holds whenever a
+primitive has more attributes than the station has entries.
+
+Bank pipeline model
+-------------------
+
+One rule is one clock edge of the hub write issue, the bank write station, the
+holding queue with forwarding, the request station, the lookup register and the
+return station, with the credit loop between bank and hub. It checks that every
+read returns the planes of the newest write to its address at the time of its
+grant, that the queue never overflows, that credits are conserved, and that a
+waiting setup write always issues. The model uses `WQ_DEPTH` 2, two addresses
+and five plane versions. It leaves out the slot ring and the warps.
+
+Results
+-------
+
+These are the figures of `model/run.sh` on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+     - result
+   * - message
+     - 3 110 541
+     - 80 s
+     - no error
+   * - bank pipeline
+     - 18 772
+     - below 1 s
+     - no error
+
+Before the cut, the message model explored about 27 million states in five
+minutes at every size tried and did not finish.
+
+Findings
+--------
+
+Each finding below was a counterexample of the message model or a choice that
+the model forced. The specification sections named are those of the Lorne-ASU
+specification unless the Lorne-ASU interface is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - bench case
+   * - A pass frees the tail while an update of it waits for its credit, and
+       the update is then dropped or taken as the next primitive.
+     - Freeing: the tail stays open while the setup station holds an update of
+       it. Dropping this rule gives "slot freed under an update of it" after
+       410 states.
+     - none directed
+   * - Without the bank block, a read is granted while a write accepted before
+       it waits for its credit.
+     - Ordering against reads. Dropping the block gives "read overtakes a setup
+       write accepted before it" after 1020 states.
+     - `test=review` (write waiting for its credit, then a read of its slot)
+   * - A read tagged for a launch stays tagged after that launch leaves. When a
+       relaunch of the same warp then waits, the read waits for the relaunch,
+       the retire of the old warp no longer counts it, and the read is served
+       with the new warp's quads.
+     - Not answered. Read says only that a tagged read waits while a launch of
+       its warp waits. The model clears the tag when the launch leaves, and the
+       unit needs the same change (with two launch entries, a count of the
+       launches of the warp still waiting). Without it the model fails with
+       "descriptor covers other quads".
+     - none
+   * - A retire of a warp whose launch waits for a slot or a launch index sits
+       at the head of the retire station, so the retire that would free the
+       slot or the index cannot enter, and the unit deadlocks.
+     - Not answered. Read states the shader rule for reads only. The model's
+       shader never sends such a retire.
+     - none
+   * - With every slot open, an update of the oldest primitive, sent before
+       the newest primitive opened, is taken as the next primitive.
+     - Opening and updating, rule 2, and the Lorne-ASU interface, Requests
+       that meet. The model's setup unit updates only the newest two
+       primitives (127 in the unit).
+     - `test=cases` (case 4)
+   * - While the setup station's head waits for a slot, a read may be granted
+       ahead of an update behind it.
+     - Ordering against reads, exception. The order check allows it.
+     - none directed
