@@ -165,9 +165,11 @@ protocol error. It flags `READ_WARP`, its descriptor has no requests, and no
 plane set is returned.
 
 A read accepted at the same edge as a launch of its warp, or while that launch
-waits in the launch station, belongs to the new warp. It is tagged when it
-enters the read station, waits at the head of the station while the launch
-waits, and holds the reads behind it. A read accepted before the launch belongs
+waits in the launch station, belongs to the new warp. When it enters the read
+station it counts the launches of its warp that are queued, and it waits at the
+head of the station until those launches have left, holding the reads behind
+it. The count falls as each launch of the warp leaves, so a read never waits
+for a relaunch sent after it. A read accepted before the launch belongs
 to the previous warp with that ID and goes on, so a relaunch never waits for its
 own reads. Such a launch waits only for a relaunch (the retire of the old warp
 takes effect once its earlier reads are granted) or, with all 128 slots open,
@@ -183,7 +185,10 @@ counting the read station (except tagged reads of a waiting relaunch), the table
 lookup, the merge, the descriptor queue and requests of the head descriptor not
 yet granted, and while the warp is in the launch holding register. A retire of a
 warp that is not in flight while a launch of that warp waits in the launch
-station waits for that launch, because it was sent after it. The hub checks a
+station waits for that launch, because it was sent after it. Such a retire holds
+the retires behind it, so while all 128 slots are open, or 64 warps are in
+flight, the shader must not retire a warp whose launch may still wait ahead of
+the retires that free the oldest slot or the oldest launch index. The hub checks a
 retire one cycle before it takes effect, so a retire takes effect two edges
 after its transfer at the earliest, and at most every second cycle. When it
 takes effect, the warp leaves flight, its quad
