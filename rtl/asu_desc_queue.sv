@@ -13,6 +13,8 @@ module asu_desc_queue #(
   input  logic [63:0]        push_masks,
   input  logic [31:0]        push_requests,
   input  logic [3:0]         grant_bank,
+  input  logic [3:0]         bank_block,
+  input  logic [1:0]         port_credit,
   output logic               head_valid,
   output logic [5:0]         head_warp,
   output logic [2:0]         head_attr,
@@ -36,6 +38,12 @@ module asu_desc_queue #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic                    front_valid;
   logic                    head_done;
+  logic                    head_granted;
+  logic [3:0]              has_request;
+  logic                    many_in_bank;
+  logic                    blocked_request;
+  logic                    two_banks;
+  logic                    three_banks;
   logic                    head_load;
   logic                    enqueue;
   logic                    dequeue;
@@ -93,13 +101,43 @@ module asu_desc_queue #(
   endfunction
 
   // Retire the head when this cycle grants its last requests
+  // The arbiter grants every request left exactly when each bank has at most
+  // one, none of those banks is blocked, and there is a port credit for each
+  // of at most two. That is decided here from registers alone, so the head
+  // reload does not wait for the arbiter's ranking.
   always_comb begin
-    head_done = head_valid;
+    many_in_bank = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
-      if (count[bank][1] || (count[bank][0] && !grant_bank[bank]))
-        head_done = 1'b0;
+      has_request[bank] = count[bank][0];
+      many_in_bank = many_in_bank | count[bank][1];
     end
   end
+
+  assign blocked_request = |(has_request & bank_block);
+  assign two_banks = (has_request[0] & (has_request[1] | has_request[2] | has_request[3]))
+                   | (has_request[1] & (has_request[2] | has_request[3]))
+                   | (has_request[2] & has_request[3]);
+  assign three_banks = (has_request[0] & has_request[1] & (has_request[2] | has_request[3]))
+                     | ((has_request[0] | has_request[1]) & has_request[2] & has_request[3]);
+
+  always_comb begin
+    head_done = head_valid && !many_in_bank && !blocked_request && !three_banks;
+    if (two_banks)
+      head_done = head_done && port_credit[0] && port_credit[1];
+    else if (has_request != 4'b0000)
+      head_done = head_done && (port_credit[0] || port_credit[1]);
+  end
+
+  // Check the direct form against the grants
+  always_comb begin
+    head_granted = head_valid;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (count[bank][1] || (count[bank][0] && !grant_bank[bank]))
+        head_granted = 1'b0;
+    end
+  end
+
+  head_done_matches_grants: assert property (@(posedge clk) disable iff (reset) head_done == head_granted);
 
   assign pop = head_done;
   assign front_valid = entry_valid[read_pointer];

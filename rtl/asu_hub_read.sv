@@ -287,6 +287,8 @@ module asu_hub_read (
     .push_masks    (desc_masks),
     .push_requests (desc_requests),
     .grant_bank    (grant_bank),
+    .bank_block    (bank_block),
+    .port_credit   (port_credit),
     .head_valid    (head_valid),
     .head_warp     (head_warp),
     .head_attr     (head_attr),
