@@ -47,7 +47,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=review",
+      "+test=cases",
+      "+test=resets",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_bank0"
   },

@@ -69,6 +69,7 @@ module asu_hub_apb (
 
   logic        presetn_sync;
   logic        apb_reset;
+  logic        ready_after_reset;
   logic        request_sync;
   logic        acknowledge;
   logic        copy;
@@ -81,7 +82,6 @@ module asu_hub_apb (
   logic [31:0] shadow_planes;
 
   logic [9:0]  word;
-  logic        setup_phase;
   logic        access_done;
   logic        word_known;
   logic        access_error;
@@ -200,7 +200,17 @@ module asu_hub_apb (
     apb_reset <= !presetn_sync;
   end
 
-  assign apb_ready = !apb_reset;
+  // Raise ready one cycle after the reset ends
+  // An access that starts in the reset then loads its response once out of
+  // reset, in the cycle before it completes.
+  always_ff @(posedge pclk) begin
+    if (apb_reset)
+      ready_after_reset <= 1'b0;
+    else
+      ready_after_reset <= 1'b1;
+  end
+
+  assign apb_ready = ready_after_reset && !apb_reset;
 
   // Copy the snapshot when its request arrives
   // The acknowledge is left out of the APB reset, so the handshake keeps
@@ -235,7 +245,6 @@ module asu_hub_apb (
 
   // Decode the access
   assign word = apb_addr[11:2];
-  assign setup_phase = apb_sel && !apb_enable;
   assign access_done = apb_sel && apb_enable && apb_ready;
   assign word_known = word <= WORD_PLANE_SETS;
   assign access_error = !word_known || (apb_write && word != WORD_CLEAR);
@@ -251,25 +260,25 @@ module asu_hub_apb (
     endcase
   end
 
-  // Register the response in the setup phase
-  // A setup phase in the last cycle of an APB reset still loads its response,
-  // because its access phase completes once apb_ready rises.
+  // Register the response in every cycle of an access
+  // The address holds through the access, so the value loaded in the cycle
+  // before apb_ready is the one returned.
   asu_clock_gate u_response_gate (
     .clk         (pclk),
-    .enable      (setup_phase || apb_reset),
+    .enable      (apb_sel || apb_reset),
     .test_enable (scan_en),
     .clk_gated   (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    if (setup_phase && !apb_write)
+    if (apb_sel && !apb_write)
       apb_rdata <= read_value;
     else
       apb_rdata <= 32'd0;
   end
 
   always_ff @(posedge pclk) begin
-    apb_slverr <= setup_phase && access_error;
+    apb_slverr <= apb_sel && access_error;
   end
 
   // Toggle the clear request
