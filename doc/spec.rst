@@ -447,3 +447,122 @@ The request and acknowledge toggles and their synchronizers are not reset by
 `presetn`, so the snapshot handshake runs on through an APB reset. The clear
 toggle is reset by `presetn`, and the `clk` side ignores it while it sees the
 APB reset, so an APB reset alone never clears the error flags.
+
+Sizes
+-----
+
+The first synthesis gave the sizes below (mapped cells before the scan swap,
+without SRAMs; the run is recorded in the runs folder as the bank sizing). Each
+holding-queue entry costs about 900 cells and 396 flops. `WQ_DEPTH` is 5, the
+deepest accepted value, because even then a bank comes to about 7,100 cells
+against the 20,000 that the architecture plan estimated. The planned bank size
+is corrected to 7,100 cells, and the design is not padded to reach the old
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area (um2)
+     - with SRAMs (um2)
+   * - `asu_bank`, `WQ_DEPTH` 5
+     - 7,102
+     - 2,822
+     - 1,196
+     - 5,410
+   * - `asu_hub` (top level without the banks)
+     - 22,602
+     - 6,707
+     - 3,434
+     - 3,584
+
+Floorplan
+---------
+
+Both levels are 648 rows of 0.27 um, 174.96 um tall. About 1,710 bus wires
+cross `u_bank0` on M6 (1,612 return bits of banks 1 to 3, 396 write bits and
+69 request bits, less the bits that end at `u_bank0`). With 10% of the tracks
+under supply via stacks, a global-route adjustment of 0.05 and demand held to
+80%, they need 1710 / (0.9 x 0.95 x 0.8) = 2,500 tracks of 0.064 um, or 160 um.
+Planes A and B stacked take 168 um, which sets the height. The 2,733 M6 tracks
+are then 73% used after the same losses.
+
+The partition is 54.0 um wide, the least that its SRAM columns allow. Planes A
+and B stand at the east edge, one above the other, with their pin edges facing
+west. Plane C stands in the middle column on the south half, with its back to a
+10 um channel in front of A and B that holds their hold buffers and the SRAM
+input logic. The west strip holds the stations, and the band above C holds the
+holding queue. Every partition pin is on the west edge, on M4, at y of 24 um or
+more, in the order of the buses. The partition routes on M1 to M5.
+
+The top is 311.472 um long. From the west it holds the hub (45.36 um and a
+2.16 um halo), `u_bank0` and `u_bank1` with a 9.94 um channel between them, a
+28.08 um gap, `u_bank2` and `u_bank3` with a 9.94 um channel, all banks in R0.
+The process monitor keep-out, 20 x 20 um, is centred in the gap on the south
+edge. It has a placement blockage and routing blockages on M1 to M6, so signals
+cross it on M7 only. The setup, launch, read and retire ports are on the west
+edge, the shader ports on the north edge over the hub (M5 and M7, two-track
+spacing), and APB, clocks, resets and scan on the south edge west of the
+monitor. The top routes signals on M1 to M7.
+
+Utilization
+~~~~~~~~~~~
+
+At 53% the cells and SRAMs (25,223 um2 at synthesis) would need a core 272 um
+long. The widths above allow no less than 311.5 um, so the top reads about 46%
+at synthesis and 48% with scan flops. The target of 53% cannot be met while the
+banks stay 54 um or wider, and it stands as an open item with its figure. The
+partition itself reads about 61% after placement.
+
+Power grid
+----------
+
+The partition's grid has M1 and M2 rails and M5 straps 0.12 um wide at a pitch
+of 5.4 um, which are its supply pins (VDD and VSS). The SRAM rings on M4 reach
+the M5 straps that cross them. The top adds M8 straps 1.0 um wide and M9
+straps 1.6 um wide, each rail every 40 um, with via stacks from M8 down to the
+M5 straps of the hub and of the partitions. The stacks stand only where an M8
+strap crosses an M5 strap, so they take about 5% of the M6 tracks over a
+partition.
+
+The bumps sit on the M9 straps, one for each rail every 40 um along the strap,
+so that each rail is fed on a 40 x 40 um grid, with VDD and VSS offset by 20 um.
+Sign-off is given them as power sources. The static drop limit of 2.5% is split
+as 0.5% inside a partition, which is fed along its whole M5 straps, and 2.0% at
+the top. The SRAMs draw 6 mW (256x128) and 1 mW (64x28) each.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside (func)
+     - reference
+   * - `setup_`, `launch_`, `read_`
+     - 360 ps in and out
+     - mean `clk` arrival
+   * - `retire_`
+     - 400 ps
+     - mean `clk` arrival
+   * - `sp0_`, `sp1_`
+     - 480 ps
+     - mean `clk` arrival
+   * - `apb_`
+     - 4 ns
+     - mean `pclk` arrival
+   * - partition `wq_`, `rq_`, `rst_n` in, `rt_` out
+     - 533 ps (60% of the cycle)
+     - mean `clk` arrival at the partition
+   * - scan ports
+     - half the cycle
+     - their chain's clock
+
+The partition budgets leave 356 ps inside the partition for a port path. Flat
+timing must show that they hold in all four places. The worst long-bus segment
+runs from `u_bank3` to the hub, about 250 um. At SS it has 889 - 25
+(uncertainty) - 20 (skew) - 150 (scan flop clock to output and setup) - 35 (5%
+derate) = about 660 ps for wire and repeaters.
