@@ -482,8 +482,8 @@ Floorplan
 ---------
 
 Both levels are 648 rows of 0.27 um, 174.96 um tall. About 1,710 bus wires
-cross `u_bank0` on M6 (1,612 return bits of banks 1 to 3, 396 write bits and
-69 request bits, less the bits that end at `u_bank0`). With 10% of the tracks
+cross `u_bank0` on M6 (1,209 return bits of banks 1 to 3, 396 write bits, 69
+request bits of banks 1 to 3, and the reset and scan wires). With 10% of the tracks
 under supply via stacks, a global-route adjustment of 0.05 and demand held to
 80%, they need 1710 / (0.9 x 0.95 x 0.8) = 2,500 tracks of 0.064 um, or 160 um.
 Planes A and B stacked take 168 um, which sets the height. The 2,733 M6 tracks
