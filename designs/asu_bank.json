@@ -61,7 +61,8 @@
   "spec": "doc/spec.rst",
   "model": "model/asu_ref.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {
