@@ -54,7 +54,10 @@
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=ordering",
+      "+test=wrap +seed=1",
+      "+test=wrap +seed=2"
     ],
     "instance": "dut.u_bank0"
   },

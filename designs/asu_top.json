@@ -66,7 +66,10 @@
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=ordering",
+      "+test=wrap +seed=1",
+      "+test=wrap +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -125,9 +125,10 @@ module asu_hub_setup (
     wq_planes <= head_planes;
   end
 
-  // Hold grants to banks with a waiting write
-  // A new primitive at the head holds its bank as well, so that reads cannot
-  // starve its credit. Registering the mask is safe because a read reaches the
+  // Hold grants to banks whose write waits for its credit
+  // A write with a credit leaves at this edge and meets any read granted now in
+  // the bank, so only a waiting write holds. A new primitive at the head holds
+  // its bank as well, so that reads cannot starve its credit. Registering the mask is safe because a read reaches the
   // grant at least four edges after its transfer, so a write accepted earlier
   // is seen here.
   assign second_update = second_valid && second_slot != next_slot && slot_in_ring(second_slot);
@@ -135,7 +136,7 @@ module asu_hub_setup (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       block_next[bank] = 1'b0;
-      if (head_valid && !head_error && head_bank == 2'(bank))
+      if (head_valid && !head_error && head_bank == 2'(bank) && !credit_available[bank])
         block_next[bank] = 1'b1;
       if (second_update && second_slot[1:0] == 2'(bank))
         block_next[bank] = 1'b1;
