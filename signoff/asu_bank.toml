@@ -6,6 +6,74 @@ synth = "build/asu_bank/synth.v"
 odb = "build/asu_bank/final.odb"
 gds = "build/asu_bank/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/asu_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asu_bank.sdc"]
+
+# Partition port budgets: 60% of the cycle outside
+[[timing.port]]
+name = "wq_*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "rq_*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "rt_*"
+modes = ["func"]
+output_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Bus ports in shift keep 60% of the shift cycle
+[[timing.port]]
+name = "wq_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rq_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rt_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# Scan ports: a tenth of the cycle in func, where they are idle, half in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0889]
+output_ns = [0.0, 0.0889]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
