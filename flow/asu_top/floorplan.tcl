@@ -1,0 +1,112 @@
+# Top floorplan
+
+# Bank positions, west to east, snapped to 0.432 um so that the bank's rows,
+# tracks and pins fall on the top's. Plain channels stay at or under 10 um.
+set grid_x 0.432
+set bank_width [expr {[[[ord::get_db] findMaster asu_bank] getWidth] / 1000.0}]
+set bank_x {}
+set x [expr {ceil(($hub_width + $bank_halo) / $grid_x) * $grid_x}]
+foreach gap [list $bank_channel $monitor_gap $bank_channel] {
+  lappend bank_x $x
+  set x [expr {$x + $bank_width + $gap}]
+  if {$gap eq $bank_channel} {
+    set x [expr {floor($x / $grid_x) * $grid_x}]
+  } else {
+    set x [expr {round($x / $grid_x) * $grid_x}]
+  }
+}
+lappend bank_x $x
+set die_width [expr {$x + $bank_width}]
+
+# Outline and rows. The core spans the die, because the banks stand full
+# height, and the outer rows go so that the outer rails and their vias lie
+# inside the die.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set dbu 1000
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == round($die_height * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+puts "flow: outline $die_width x $die_height um, banks at [lmap x $bank_x {format %.3f $x}]"
+
+# Banks stand full height in R0. They reach past the core rows, so they are
+# placed in odb rather than by place_macro.
+foreach inst [bank_instances] x $bank_x {
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * 1000)}] 0
+  $inst setPlacementStatus FIRM
+}
+
+# Warp table SRAMs in the hub, pins west towards the input stations
+set sram_x 12.96
+set sram_y 80.64
+foreach inst [sram_instances] {
+  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
+  $inst setPlacementStatus FIRM
+  set sram_y [expr {$sram_y + 8.64}]
+}
+
+# Process monitor keep-out on the south edge, centred in the gap after u_bank1.
+# No cells go there and signals cross it on M7 only.
+set gap_west [expr {[lindex $bank_x 1] + $bank_width}]
+set gap_east [lindex $bank_x 2]
+set monitor_x [expr {($gap_west + $gap_east - $monitor_size) / 2.0}]
+set monitor_box [list $monitor_x 0 [expr {$monitor_x + $monitor_size}] $monitor_size]
+create_blockage -region $monitor_box
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value $monitor_box {expr {round($value * $dbu)}}]
+}
+
+# Cut rows around the macros and the monitor
+cut_rows -halo_width_x $bank_halo -halo_width_y 1.08
+set monitor_rows {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $monitor_size * $dbu && [$box xMax] > $monitor_x * $dbu && [$box xMin] < ($monitor_x + $monitor_size) * $dbu} {
+    lappend monitor_rows $row
+  }
+}
+foreach row $monitor_rows {
+  odb::dbRow_destroy $row
+}
+
+# Pins: setup, warp and retire on the west edge; shader ports on the north edge
+# over the hub, at two tracks on M5 and M7; APB, clocks, resets and scan on
+# the south edge under the hub, west of the monitor
+proc ports_in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [get_ports -quiet $pattern] {
+      lappend matched [get_full_name $port]
+    }
+    if {![llength $matched]} {
+      error "floorplan: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+set west_pins [ports_in_order {setup_valid setup_ready setup_slot* setup_attr* setup_planes*
+                              launch_valid launch_ready launch_warp* launch_slots* launch_quads*
+                              read_valid read_ready read_warp* read_attr* retire_valid retire_ready retire_warp*}]
+set north_pins [ports_in_order {sp0_valid sp0_planes* sp0_mask* sp0_warp* sp0_attr* sp0_credit
+                               sp1_valid sp1_planes* sp1_mask* sp1_warp* sp1_attr* sp1_credit}]
+set south_pins [ports_in_order {clk rst_n pclk presetn apb_* scan_en scan_in* scan_out*}]
+set placed [expr {[llength $west_pins] + [llength $north_pins] + [llength $south_pins]}]
+if {$placed != [llength [get_ports *]]} {
+  error "floorplan: [llength [get_ports *]] ports, but $placed placed by interface"
+}
+
+set hub_east [lindex $bank_x 0]
+set_io_pin_constraint -pin_names $west_pins -region left:1-[expr {$die_height - 1}] -group -order
+set_io_pin_constraint -pin_names $north_pins -region top:0.5-[expr {$hub_east - 0.5}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width - 1}] -group -order
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,90 @@
+# Top level settings
+
+set sdc_file constraints/asu_top.sdc
+
+# Synthesis
+set vt_list {L R SL}
+set sram_masters {fakeram7_64x28}
+set blackbox_modules {asu_bank}
+# The bank's SRAM is read only because the parser sees the bank's own files
+set elaboration_masters {fakeram_256x128}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *DC*_ASAP7*}
+set abc_delay_ps 700
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set port_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Macros: the warp table SRAMs and the placed bank's own views
+set bank_dir build/asu_bank
+set macro_lefs [list $platform_dir/lef/fakeram7_64x28.lef $bank_dir/asu_bank.lef]
+
+# Give the SRAM its only (typical) view at every corner, the bank its own
+proc macro_liberty {corner} {
+  return [list $::platform_dir/lib/NLDM/fakeram7_64x28.lib $::bank_dir/asu_bank_$corner.lib]
+}
+
+# Floorplan
+# Length: cells and SRAMs came to 25,223 um2 at synthesis (four banks of
+# 5,410 at the default depth of 5 and the hub with its SRAMs at 3,584), so 53%
+# would need a core 272 um long. The widths below allow no less than 311.5 um
+# (hub 45.36 um and a 2.16 um halo, four banks of 54 um, channels of 9.94 um
+# and a 28.08 um gap for the monitor), so the outline takes that length and
+# reads about 46%.
+set hub_width 45.36
+set bank_halo 2.16
+set bank_channel 10.0
+set monitor_gap 28.0
+set monitor_size 20.0
+set die_height 174.96
+set max_route_layer M7
+set target_utilization 53.0
+set utilization_tolerance 5.0
+
+# Power grid
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.2
+set m8_strap_width 1.0
+set m8_strap_pitch 40.0
+set m9_strap_width 1.6
+set m9_strap_pitch 40.0
+
+# Placement
+set place_density 0.62
+set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *DC*_ASAP7*}
+set slvt_limit_pct 35
+
+# Global route estimate, with M6 kept nearly whole for the long buses
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.05 M7 0.25}
+
+# Scan: chains 0 to 3 run through the banks in the RTL, 4 to 6 take the hub's
+# clk flops and 7 its pclk flops
+set scan_first_chain 4
+set scan_chain_counts {clk 3 pclk 1}
+set scan_stripe 5.4
+set scan_direction columns
+set scan_out_buffer BUFx4_ASAP7_75t_L
+set sync_first_pattern {*_sync.first_stage*}
+
+# Picture
+set image_width 1100
+
+# SRAM and bank instances, in name order
+proc instances_of {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+proc sram_instances {} {
+  return [instances_of $::sram_masters]
+}
+
+proc bank_instances {} {
+  return [instances_of asu_bank]
+}

@@ -1,0 +1,18 @@
+#!/bin/sh
+# Stage input key
+
+# Rewrite the key only when the content of an input has changed, so that make
+# follows content and not the dates of a fresh checkout.
+key=$1
+shift
+{
+  printf '%s\n' "$FLOW_TOOLS"
+  for file in "$@"; do
+    printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
+  done
+} > "$key.tmp" || exit 1
+if cmp -s "$key.tmp" "$key"; then
+  rm -f "$key.tmp"
+else
+  mv "$key.tmp" "$key"
+fi

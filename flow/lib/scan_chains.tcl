@@ -1,0 +1,190 @@
+# Scan chain stitching
+
+# Return the clock port behind a clock pin, through buffers, inverters and gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set net [$candidate getNet]
+        }
+      }
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Collect the scan flops as chain elements {name si so x y weight clock}
+proc scan_flop_elements {} {
+  set elements {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      error "scan: no clock port reaches [$inst getName]"
+    }
+    lappend elements [dict create name [$inst getName] si [$inst findITerm SI] so [$inst findITerm QN] \
+      x $x y $y weight 1 clock $clock]
+  }
+  return $elements
+}
+
+# Order elements along stripes of rows or columns, turning at each stripe's end
+proc serpentine {elements stripe direction} {
+  set across [expr {$direction eq "rows" ? "y" : "x"}]
+  set along [expr {$direction eq "rows" ? "x" : "y"}]
+  set keyed {}
+  foreach element $elements {
+    set band [expr {int([dict get $element $across] / $stripe)}]
+    set position [dict get $element $along]
+    if {$band % 2} {
+      set position [expr {-$position}]
+    }
+    lappend keyed [list $band $position $element]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Cut an ordered list into count chains of about equal weight
+proc split_chains {elements count} {
+  set total 0
+  foreach element $elements {
+    incr total [dict get $element weight]
+  }
+  set chains [lrepeat $count {}]
+  set sum 0
+  foreach element $elements {
+    set index [expr {min($count - 1, int($sum * $count / $total))}]
+    lset chains $index [concat [lindex $chains $index] [list $element]]
+    incr sum [dict get $element weight]
+  }
+  return $chains
+}
+
+# Move a synchronizer's first stage away from the end of a chain
+proc avoid_sync_end {chain pattern} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [dict get [lindex $chain $index] name]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: every element of a chain is a synchronizer's first stage"
+  }
+  if {$index != $last} {
+    set keep [lindex $chain $index]
+    set chain [lreplace $chain $index $index]
+    lappend chain $keep
+  }
+  return $chain
+}
+
+# Net on an iterm or bterm, created when missing
+proc net_of {term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# Wire scan_in[index] through the chain to scan_out[index]
+proc stitch_chain {chain index} {
+  set block_db [ord::get_db_block]
+  set scan_in [$block_db findBTerm "scan_in\[$index\]"]
+  set scan_out [$block_db findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan: no port scan_in\[$index\] or scan_out\[$index\]"
+  }
+
+  set net [net_of $scan_in "scan_in\[$index\]"]
+  foreach element $chain {
+    set si [dict get $element si]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $net
+    set net [net_of [dict get $element so] "scan_[dict get $element name]"]
+  }
+
+  # Drop the tie cell that held the port before
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    $scan_out disconnect
+    set loads 0
+    set ties {}
+    foreach iterm [$old getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  # Buffer the port beside the last flop, so that its functional output does
+  # not also drive the wire to the scan_out pin
+  set last [[ord::get_db_block] findInst [dict get [lindex $chain end] name]]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block_db "scan_out_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Write one line a chain: index, clock, length, first and last element
+proc write_chains {chains first file} {
+  set out [open $file w]
+  set index $first
+  foreach chain $chains {
+    set length 0
+    foreach element $chain {
+      incr length [dict get $element weight]
+    }
+    puts $out [format "%d %s %d %s %s" $index [dict get [lindex $chain 0] clock] $length \
+      [dict get [lindex $chain 0] name] [dict get [lindex $chain end] name]]
+    incr index
+  }
+  close $out
+}
