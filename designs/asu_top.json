@@ -76,7 +76,8 @@
   "model": "model/asu_ref.sv",
   "macros": [
     "fakeram7_64x28",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "asu_bank"
   ],
   "platform": "asap7",
   "flow": {
