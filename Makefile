@@ -139,7 +139,7 @@ model:
 	model/run.sh
 
 # The test command
-ci: ci-signoff ci-flow ci-early check-floorplan-asu_bank four-state
+ci: ci-signoff ci-flow ci-early check-floorplan four-state
 	@echo "ci: every check passed"
 
 
