@@ -137,7 +137,7 @@ Sign-off's mutant check (`signoff run signoff/NAME.toml --only mutants`) draws
      - lines
      - branches
    * - `asu_top`
-     - 28 of 30
+     - 30 of 30
      - 20 of 20
      - 100%
      - 100%
@@ -147,22 +147,29 @@ Sign-off's mutant check (`signoff run signoff/NAME.toml --only mutants`) draws
      - 100%
      - 100%
 
-These survivors remain, each answered by a test or an argument:
+At the top level every mutant of the draw is caught since the ordering run
+gained a held-burst case: for each bank and eight start offsets, a warp whose
+eight primitives sit in that bank is read without a gap while twelve updates go
+to one slot of the bank, and a read of that slot accepted one edge after the
+last update must return it. The two mutants of the write hold in
+`asu_hub_arbiter` (the hold of bank 3 stuck off, and the hold ignored) are
+caught by this case only in its last rounds (bank 3, offset 0), because idle
+cycles elsewhere let the queue drain before the read is granted. A check of the
+burst time, which grows from 17 edges to about 50 without the hold, would catch
+them in every round, and is not written yet.
 
-- Top, `asu_hub_arbiter` line 63, the write hold of bank 3 stuck off and the
-  hold ignored altogether. The ordering run's read is granted only after the
-  waiting write has left the station in every case that it builds, because
-  idle cycles in the read stream let the queue drain. The message model finds
-  the fault when the hold is dropped.
-- Bank, `sram_enable` with the queue head stuck valid: the SRAMs are read in
-  idle cycles, and the return station loads only on a read, so no port shows
-  it.
-- Bank, the write station's gate held open: the station reloads only after the
-  queue has taken its entry, so no port shows it.
-- Bank, `rt_valid` stuck high in reset: it loads only the hub return station,
-  whose contents no grant uses before they are overwritten.
+Three bank mutants survive. Each changes nothing that a port of `asu_top` can
+see, by the argument given (read from the RTL, not proved):
 
-The last three rest on reading the RTL, not on a proof.
+- `sram_enable` with the queue head stuck valid: the SRAMs are read in idle
+  cycles, no write happens then, and the return station loads only in the cycle
+  after a request.
+- The write station's gate held open: the payload loads the same value at every
+  edge with `wq_valid` high, and is read only through the push that follows.
+- `rt_valid` stuck high in reset: it loads only the hub return station, and the
+  first grant comes at edge 11 at the earliest, after those loads are
+  overwritten. A check at the partition port is not possible in the top-level
+  bench.
 
 Four-state reset check
 ----------------------
