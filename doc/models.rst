@@ -143,12 +143,17 @@ specification unless the Lorne-ASU interface is named.
    * - finding
      - answer
      - bench case
+   * - A warp retired with no reads before its launch leaves the launch
+       station flags `RETIRE_WARP`, and the warp then stays in flight.
+     - Retire: a retire of a warp that is not in flight waits while a launch
+       of that warp waits in the launch station.
+     - `test=cases`
    * - A pass frees the tail while an update of it waits for its credit, and
        the update is then dropped or taken as the next primitive.
      - Freeing: the tail stays open while the setup station holds an update of
        it. Dropping this rule gives "slot freed under an update of it" after
        410 states.
-     - none directed
+     - `test=cases`
    * - Without the bank block, a read is granted while a write accepted before
        it waits for its credit.
      - Ordering against reads. Dropping the block gives "read overtakes a setup
@@ -158,18 +163,19 @@ specification unless the Lorne-ASU interface is named.
        relaunch of the same warp then waits, the read waits for the relaunch,
        the retire of the old warp no longer counts it, and the read is served
        with the new warp's quads.
-     - Not answered. Read says only that a tagged read waits while a launch of
-       its warp waits. The model clears the tag when the launch leaves, and the
-       unit needs the same change (with two launch entries, a count of the
-       launches of the warp still waiting). Without it the model fails with
-       "descriptor covers other quads".
-     - none
+     - Read: a read counts the launches of its warp queued when it arrives
+       and waits until those have left, so it never waits for a later
+       relaunch. The model clears its tag when the launch leaves. Without that
+       it fails with "descriptor covers other quads".
+     - `test=cases`
    * - A retire of a warp whose launch waits for a slot or a launch index sits
        at the head of the retire station, so the retire that would free the
        slot or the index cannot enter, and the unit deadlocks.
-     - Not answered. Read states the shader rule for reads only. The model's
-       shader never sends such a retire.
-     - none
+     - Retire: while all 128 slots are open or 64 warps are in flight, the
+       shader must not retire a warp whose launch may still wait ahead of the
+       retires that free the oldest slot or launch index. The model's shader
+       never sends such a retire.
+     - none, because the rule forbids the case
    * - With every slot open, an update of the oldest primitive, sent before
        the newest primitive opened, is taken as the next primitive.
      - Opening and updating, rule 2, and the Lorne-ASU interface, Requests
