@@ -97,10 +97,14 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
-# In the flow's own mode scan_en is left free, and it changes only around
-# shift, so it gets the whole core cycle inside instead of an exception
+# In the flow's own mode scan_en is left free, so that repair sees the shift
+# paths into SI as well. Give its paths five core cycles for setup, because the
+# tester changes it only around shift, which runs at 5 ns, and keep their hold
+# check at the launching edge. Sign-off never reads this: it holds scan_en
+# constant by case analysis in both func and shift.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # Resets
