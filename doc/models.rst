@@ -147,7 +147,7 @@ specification unless the Lorne-ASU interface is named.
        station flags `RETIRE_WARP`, and the warp then stays in flight.
      - Retire: a retire of a warp that is not in flight waits while a launch
        of that warp waits in the launch station.
-     - `test=cases`
+     - `test=cases` (case 8)
    * - A pass frees the tail while an update of it waits for its credit, and
        the update is then dropped or taken as the next primitive.
      - Freeing: the tail stays open while the setup station holds an update of

@@ -52,6 +52,12 @@ does this for you. Add `+trace` to print every transfer, plane set and credit.
        warp relaunched; a launch on slot 0 while the next primitive waits for
        it; a write to the oldest slot of a full ring, which is the next
        primitive; and reads accepted at every edge at one cycle per attribute.
+       Then three cases from the protocol models: a pass that would free the
+       tail while an update of it waits for its credit (case 6), a read that
+       counted a queued launch and must not wait for a later relaunch of its
+       warp (case 7), and a retire of a warp whose launch still waits in the
+       launch station (case 8). Each fails on a copy of the RTL with its rule
+       removed.
    * - `+test=resets`
      - Each reset alone in traffic, APB accesses during a core reset and
        through an APB reset, accesses in the first cycle after each reset, and
