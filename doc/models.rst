@@ -153,7 +153,7 @@ specification unless the Lorne-ASU interface is named.
      - Freeing: the tail stays open while the setup station holds an update of
        it. Dropping this rule gives "slot freed under an update of it" after
        410 states.
-     - `test=cases`
+     - `test=cases` (case 6)
    * - Without the bank block, a read is granted while a write accepted before
        it waits for its credit.
      - Ordering against reads. Dropping the block gives "read overtakes a setup
@@ -167,7 +167,7 @@ specification unless the Lorne-ASU interface is named.
        and waits until those have left, so it never waits for a later
        relaunch. The model clears its tag when the launch leaves. Without that
        it fails with "descriptor covers other quads".
-     - `test=cases`
+     - `test=cases` (case 7)
    * - A retire of a warp whose launch waits for a slot or a launch index sits
        at the head of the retire station, so the retire that would free the
        slot or the index cannot enter, and the unit deadlocks.
