@@ -57,14 +57,14 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # Scan
 set scan_first_chain 0
-
-# Picture
-set image_width 360
 set scan_chain_counts {clk 4}
 set scan_stripe 5.4
 set scan_direction rows
 set scan_out_buffer BUFx4_ASAP7_75t_L
 set sync_first_pattern {*_sync.first_stage*}
+
+# Picture
+set image_width 360
 
 # SRAM of each plane, by instance name
 set sram_planes {A *u_sram_a* B *u_sram_b* C *u_sram_c*}

@@ -63,6 +63,13 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     {*}[lmap value $monitor_box {expr {round($value * $dbu)}}]
 }
 
+# Keep the hub's own logic in the hub during global placement. Its stations
+# would otherwise drift towards the bank pins and fill the channels, which
+# are meant for repeaters.
+foreach west [lrange $bank_x 0 end-1] east [lrange $bank_x 1 end] {
+  create_blockage -region [list [expr {$west + $bank_width}] 0 $east $die_height] -max_density $channel_density
+}
+
 # Cut rows around the macros and the monitor
 cut_rows -halo_width_x $bank_halo -halo_width_y 1.08
 set monitor_rows {}

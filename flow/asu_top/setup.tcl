@@ -37,6 +37,7 @@ set bank_halo 2.16
 set bank_channel 10.0
 set monitor_gap 28.0
 set monitor_size 20.0
+set channel_density 20
 set die_height 174.96
 set max_route_layer M7
 set target_utilization 53.0

@@ -16,13 +16,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# Legalize
-detailed_placement
+# Legalize. Buffers that repair put over a bank have to move up to half a
+# bank's width to reach a channel, past the legalizer's default reach.
+set displacement {60 20}
+detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
 repair_timing -setup -skip_last_gasp -max_passes 5
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -54,11 +56,10 @@ foreach chain $chains {
 write_chains $chains $scan_first_chain $build_dir/scan_chains.txt
 puts "scan: stitched [llength $elements] flops into [llength $chains] chains"
 
-# Drive the long scan wires and legalize their buffers. A buffer that lands
-# over a bank has to move up to half a bank's width to a channel.
+# Drive the long scan wires and legalize their buffers
 estimate_parasitics -placement
 repair_design
-detailed_placement -max_displacement {60 20}
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 global_connect
 

@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization_pct,slvt_pct,record,note
+bank-1,asu_bank,place,-33.1,-1045.0,-10.1,not recorded,not routed,1621.4,8786,55.8,1.6,asu_bank_scan_enable.rst,59.94 um wide; scan_en timed at the core clock
+bank-2,asu_bank,place,111.5,0.0,-10.1,not recorded,not routed,1612.0,8280,61.8,3.5,asu_bank_scan_enable.rst,54 um wide; flow-mode multicycle on scan_en
+bank-3,asu_bank,place,118.7,0.0,-10.1,not recorded,not routed,1372.0,6371,59.3,0.2,,RTL with WQ_DEPTH 4 and no forwarding register
+bank-4,asu_bank,place,119.6,0.0,-10.1,14562,not routed,1582.3,7225,61.5,0.3,asu_bank_congestion.rst,WQ_DEPTH 5; pins in bus order; 50 rip-up iterations
+bank-5,asu_bank,place,122.1,0.0,-10.1,13839,not routed,1582.7,7227,61.5,0.3,asu_bank_congestion.rst,passage under C; return bus low
+bank-6,asu_bank,place,41.5,0.0,-10.1,7382,not routed,1593.2,7362,61.7,0.3,asu_bank_congestion.rst,partial blockage over the channel
+bank-7,asu_bank,place,162.7,0.0,-10.1,0,not routed,1575.4,7125,61.5,0.3,asu_bank_congestion.rst,pins beside the band above C
+bank-8,asu_bank,place,16.6,0.0,-10.1,not recorded,not routed,1571.2,7094,61.4,0.5,,SDC without the flow-mode scan_en multicycle; paths not analysed
+bank-9,asu_bank,place,167.6,0.0,-10.1,0,not routed,1575.4,7128,61.5,0.3,,current
+top-1,asu_top,place,-52.9,-1408.9,-9.4,not recorded,not routed,4294.1,23835,50.7,3.3,asu_top_place.rst,global route stopped at 13 of 50 iterations
+top-2,asu_top,place,-151.5,-1179.7,-9.4,230877,not routed,4333.0,23942,50.8,2.3,asu_top_place.rst,chain end drove scan_out across the die
+top-3,asu_top,place,-36.1,-451.7,-9.5,155325,not routed,4425.1,24569,50.9,3.1,asu_top_place.rst,buffered chain ends
+top-4,asu_top,place,-752.3,-109153.9,-9.4,not recorded,not routed,4467.9,24847,51.0,2.6,,SDC without the flow-mode scan_en multicycle; paths not analysed
+top-5,asu_top,global (place failed),,,,,,,,,,asu_top_place.rst,detailed placement failed (DPL-0036) on hub return-station flops
+top-6,asu_top,place,-50.3,-183.0,-9.5,166574,not routed,4412.1,24653,50.9,2.3,asu_top_place.rst,current; hub kept out of the channels
