@@ -85,3 +85,20 @@ utilization is 50.9% and SLVT is 2.3% of the top's cells. The global route of
 the first run was stopped after 13 of 50 iterations and its overflow was not
 recorded. No detailed route has been run, so the DRC count is unknown. The M6
 figures come from the global router's estimate and are not a routed result.
+
+Open count from the ring pointers
+---------------------------------
+
+The worst path of the last run ends in the open-slot counter, whose adder sits
+behind the classification of the setup station's head. One run derived the
+count as the difference of the ring pointers instead, which takes the adder off
+that path. All eleven bench runs passed on it, but placement then read
+-69.3 ps, with a new worst path from ``u_hub.u_launch_station.head_index`` to
+the quad valid bits of the warp table through 14 cells::
+
+    -69.3      14    u_hub.u_launch_station.head_index$_SDFFE_PP0P_/QN  u_hub.u_read.u_table.quad_valid[401]$_SDFF_PP0_/D
+
+The change moved the miss rather than removing it, so it was not kept. Both
+paths start at a station's head pointer, whose 2:1 selection of a whole entry
+loads it heavily. Selecting the few control fields from each entry before the
+pointer, or duplicating the pointer for them, is the next step.
