@@ -14,4 +14,4 @@ top-3,asu_top,place,-36.1,-451.7,-9.5,155325,not routed,4425.1,24569,50.9,3.1,as
 top-4,asu_top,place,-752.3,-109153.9,-9.4,not recorded,not routed,4467.9,24847,51.0,2.6,,SDC without the flow-mode scan_en multicycle; paths not analysed
 top-5,asu_top,global (place failed),,,,,,,,,,asu_top_place.rst,detailed placement failed (DPL-0036) on hub return-station flops
 top-6,asu_top,place,-50.3,-183.0,-9.5,166574,not routed,4412.1,24653,50.9,2.3,asu_top_place.rst,current; hub kept out of the channels
-top-7,asu_top,place,-69.3,-883.7,-9.4,not recorded,not routed,4408.6,24602,50.9,2.5,asu_top_place.rst,open count from the ring pointers; not kept
+top-7,asu_top,place,-69.3,-883.7,-9.4,not recorded,not routed,4408.6,24602,not measured,2.5,asu_top_place.rst,open count from the ring pointers; not kept
