@@ -6,7 +6,9 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
-OPENROAD := openroad -no_init -threads 8 -exit
+THREADS ?= 8
+export THREADS
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS := yosys
 
 # Tool versions join every stage key
@@ -26,8 +28,8 @@ asu_top_views := $(BUILD)/asu_bank/views.key
 .PHONY: all bank top views images ci-flow check-floorplan clean-bank clean-top FORCE
 all: bank top images
 
-bank: $(BUILD)/asu_bank/place.odb views
-top: $(BUILD)/asu_top/place.odb
+bank: $(BUILD)/asu_bank/final.gds views
+top: $(BUILD)/asu_top/final.gds
 views: $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_ss.lib $(BUILD)/asu_bank/asu_bank_ff.lib \
        $(BUILD)/asu_bank/asu_bank_tt.lib
 images: $(BUILD)/asu_bank/place.png $(BUILD)/asu_top/place.png
@@ -66,23 +68,48 @@ $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),floorplan
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),pdn,floorplan,flow/$(block)/pdn.tcl)))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),tap,pdn,)))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),scan,tap,)))
-$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),global,scan,)))
+$(eval $(call openroad_stage,asu_top,buses,scan,))
+$(eval $(call openroad_stage,asu_bank,global,scan,))
+$(eval $(call openroad_stage,asu_top,global,buses,))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),place,global,flow/lib/scan_chains.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),cts,place,flow/$(block)/finish.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),grt,cts,flow/$(block)/finish.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),route,grt,flow/$(block)/finish.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),eco,route,flow/$(block)/finish.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),final,eco,flow/$(block)/finish.tcl)))
+
+# GDS of each level, the top with the bank's
+asu_bank_gds_inputs := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+asu_top_gds_inputs := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(BUILD)/asu_bank/asu_bank.lef \
+  $(BUILD)/asu_bank/final.gds
+define gds_stage
+$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.key FORCE
+	@flow/lib/key.sh $$@ $(BUILD)/$(1)/final.key flow/lib/gds.sh $$(filter $(BUILD)/%,$$($(1)_gds_inputs))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key $(BUILD)/$(1)/final.odb $$($(1)_gds_inputs)
+	@echo "flow: $(1) GDS"
+	flow/lib/gds.sh $(1) $(BUILD)/$(1) $$($(1)_gds_inputs) > $(BUILD)/$(1)/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+$(foreach block,asu_bank asu_top,$(eval $(call gds_stage,$(block))))
 
 # The top reads the placed bank's views
 $(BUILD)/asu_top/floorplan.odb: $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_ss.lib \
   $(BUILD)/asu_bank/asu_bank_ff.lib $(BUILD)/asu_bank/asu_bank_tt.lib
 
-# Bank abstract and timing views, one corner a session
-$(BUILD)/asu_bank/views.key: $(BUILD)/asu_bank/place.key FORCE
-	@flow/lib/key.sh $@ $(BUILD)/asu_bank/place.key flow/lib/abstract.tcl flow/lib/timing_model.tcl \
+# Bank abstract and timing views, one corner a session, from the final
+# database with its extracted wires (VIEW_STAGE=place gives early views)
+VIEW_STAGE ?= final
+export VIEW_STAGE
+$(BUILD)/asu_bank/views.key: $(BUILD)/asu_bank/$(VIEW_STAGE).key FORCE
+	@flow/lib/key.sh $@ $(BUILD)/asu_bank/$(VIEW_STAGE).key flow/lib/abstract.tcl flow/lib/timing_model.tcl \
 	  flow/asu_bank/setup.tcl $(common_inputs) constraints/asu_bank.sdc
 
-$(BUILD)/asu_bank/asu_bank.lef: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/place.odb
+$(BUILD)/asu_bank/asu_bank.lef: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/$(VIEW_STAGE).odb
 	@echo "flow: asu_bank abstract"
 	$(call run_openroad,asu_bank,,flow/lib/abstract.tcl,$(BUILD)/asu_bank/abstract.log)
 
-$(BUILD)/asu_bank/asu_bank_%.lib: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/place.odb
+$(BUILD)/asu_bank/asu_bank_%.lib: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/$(VIEW_STAGE).odb
 	@echo "flow: asu_bank timing view $*"
 	$(call run_openroad,asu_bank,VIEW_CORNER=$*,flow/lib/timing_model.tcl,$(BUILD)/asu_bank/timing_model_$*.log)
 
@@ -144,3 +171,69 @@ ci: ci-signoff ci-flow ci-early check-floorplan four-state
 
 
 FORCE:
+, := ,
+
+# Sign-off of both levels, from their final databases, then the project's own
+# checks. Every step runs even when an earlier one fails, and the summary
+# fails if any did. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECK_OUT := $(BUILD)/checks
+RECORD ?=
+own_checks := scan-shift-bank scan-shift-top four-state flat-timing slvt-bank slvt-top utilization \
+  clock-tree-bank clock-tree-top latency
+.PHONY: signoff signoff-bank signoff-top own-checks $(addprefix check-,$(own_checks))
+
+# Run one step, keep its log and its exit status
+run_step = mkdir -p $(CHECK_OUT) && { $(2); } > $(CHECK_OUT)/$(1).log 2>&1; \
+  status=$$?; echo $$status > $(CHECK_OUT)/$(1).status; \
+  echo "check: $(1) $$( [ $$status = 0 ] && echo passed || echo FAILED), log $(CHECK_OUT)/$(1).log"
+
+signoff: signoff-bank signoff-top own-checks
+	@failed=0; for step in signoff-asu_bank signoff-asu_top $(own_checks); do \
+	  status=$$(cat $(CHECK_OUT)/$$step.status 2>/dev/null || echo missing); \
+	  printf '%-18s %s\n' $$step "$$( [ "$$status" = 0 ] && echo passed || echo "FAILED ($$status)")"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
+
+signoff-bank: $(BUILD)/asu_bank/final.gds views
+	@$(call run_step,signoff-asu_bank,signoff run signoff/asu_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/asu_bank $(RECORD))
+	@grep -E '^(FAIL|SIGNOFF)' $(CHECK_OUT)/signoff-asu_bank.log || true
+
+signoff-top: $(BUILD)/asu_top/final.gds signoff-bank
+	@$(call run_step,signoff-asu_top,signoff run signoff/asu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/asu_top $(RECORD))
+	@grep -E '^(FAIL|SIGNOFF)' $(CHECK_OUT)/signoff-asu_top.log || true
+
+own-checks: $(addprefix check-,$(own_checks))
+
+check-scan-shift-bank: signoff-bank
+	@$(call run_step,scan-shift-bank,tests/scan_shift.sh asu_bank $(SIGNOFF_OUT)/asu_bank/layout/final.v)
+
+check-scan-shift-top: signoff-top
+	@$(call run_step,scan-shift-top,tests/scan_shift.sh asu_top $(SIGNOFF_OUT)/asu_top/layout/final.v \
+	  $(SIGNOFF_OUT)/asu_bank/layout/final.v)
+
+check-four-state:
+	@$(call run_step,four-state,tests/four_state.sh)
+
+check-flat-timing: signoff-top
+	@$(call run_step,flat-timing,scripts/flat_timing.sh levels $(SIGNOFF_OUT)/asu_top $(SIGNOFF_OUT)/asu_bank \
+	  $(CHECK_OUT)/flat_timing)
+
+check-slvt-%: $(BUILD)/%/final.odb
+	@$(call run_step,slvt-$*,CHECK_ODB=$(BUILD)/$*/final.odb BLOCK=$* BUILD_DIR=$(BUILD)/$* \
+	  openroad -no_init -threads 2 -exit scripts/check_slvt.tcl)
+
+check-utilization: $(BUILD)/asu_top/final.odb $(BUILD)/asu_bank/final.odb
+	@$(call run_step,utilization,CHECK_ODB=$(BUILD)/asu_top/final.odb CHECK_PARTITION_ODB=$(BUILD)/asu_bank/final.odb \
+	  BLOCK=asu_top BUILD_DIR=$(BUILD)/asu_top openroad -no_init -threads 2 -exit scripts/check_utilization.tcl)
+
+# Clock limits in ps: the skew among one level's registers and their latency
+CLOCK_SKEW_LIMIT := 45
+CLOCK_INSERTION_LIMIT := 400
+check-clock-tree-%: $(BUILD)/%/final.odb
+	@$(call run_step,clock-tree-$*,CHECK_ODB=$(BUILD)/$*/final.odb BLOCK=$* BUILD_DIR=$(BUILD)/$* \
+	  CHECK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT) CHECK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT) \
+	  openroad -no_init -threads 2 -exit scripts/check_clock_tree.tcl)
+
+check-latency: signoff-top
+	@$(call run_step,latency,scripts/check_latency.sh $(SIGNOFF_OUT)/asu_top/bench/run.test=workload$(,)seed=1.log)

@@ -53,10 +53,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Bus ports get 60% of the cycle outside, rst_n with them because the hub's
-# reset pipeline drives it like data
+# reset pipeline drives it like data. Their inputs change no sooner than 25 ps
+# after the clock, because a hub scan flop launches each of them (33 ps from
+# clock to output at the fast corner) and flat timing holds the skew to less.
 set bus_budget [expr {0.6 * $period}]
+set bus_hold 25.0
 set_input_delay {*}$outside -max $bus_budget [get_ports {wq_* rq_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {wq_* rq_* rst_n}]
+set_input_delay {*}$outside -min $bus_hold [get_ports {wq_* rq_* rst_n}]
 set_output_delay {*}$outside -max $bus_budget [get_ports rt_*]
 set_output_delay {*}$outside -min 0 [get_ports rt_*]
 

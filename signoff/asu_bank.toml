@@ -14,21 +14,22 @@ sdc = ["constraints/asu_bank.sdc"]
 name = "shift"
 sdc = ["constraints/asu_bank.sdc"]
 
-# Partition port budgets: 60% of the cycle outside
+# Partition port budgets: 60% of the cycle outside, and inputs held 25 ps
+# after the clock by the hub's launching flops
 [[timing.port]]
 name = "wq_*"
 modes = ["func"]
-input_ns = [0.0, 0.5333]
+input_ns = [0.025, 0.5333]
 
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [0.0, 0.5333]
+input_ns = [0.025, 0.5333]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.5333]
+input_ns = [0.025, 0.5333]
 
 [[timing.port]]
 name = "rt_*"
@@ -44,17 +45,17 @@ load_ff = 4.0
 [[timing.port]]
 name = "wq_*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.025, 3.0]
 
 [[timing.port]]
 name = "rq_*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.025, 3.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.025, 3.0]
 
 [[timing.port]]
 name = "rt_*"
@@ -73,6 +74,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+
+# Scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains by location after placement"
 
 [[macro]]
 name = "fakeram_256x128"

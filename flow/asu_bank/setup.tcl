@@ -48,6 +48,7 @@ set m5_strap_pitch 5.4
 set m5_strap_offset 1.2
 
 # Placement
+set global_input scan
 set place_density 0.62
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *DC*_ASAP7*}
 set slvt_limit_pct 35

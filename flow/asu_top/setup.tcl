@@ -28,16 +28,17 @@ proc macro_liberty {corner} {
 # Floorplan
 # Length: cells and SRAMs came to 25,223 um2 at synthesis (four banks of
 # 5,410 at the default depth of 5 and the hub with its SRAMs at 3,584), so 53%
-# would need a core 272 um long. The widths below allow no less than 311.5 um
-# (hub 45.36 um and a 2.16 um halo, four banks of 54 um, channels of 9.94 um
-# and a 28.08 um gap for the monitor), so the outline takes that length and
-# reads about 46%.
-set hub_width 45.36
+# would need a core 272 um long. The hub is wider than its 45 um minimum,
+# because at that width its vertical layers overflowed where the four return
+# buses turn north to the crossbar. With four banks of 54 um, channels of
+# 9.94 um, a 2.16 um halo and a 28.08 um gap for the monitor, the outline is
+# about 331 um long and reads under 53%.
+set hub_width 64.8
 set bank_halo 2.16
 set bank_channel 10.0
 set monitor_gap 28.0
 set monitor_size 20.0
-set channel_density 20
+set channel_density 5
 set die_height 174.96
 set max_route_layer M7
 set target_utilization 53.0
@@ -50,6 +51,17 @@ set m8_strap_width 1.0
 set m8_strap_pitch 40.0
 set m9_strap_width 1.6
 set m9_strap_pitch 40.0
+
+# Long-bus repeaters. The return buses of u_bank2 and u_bank3 leave the pin
+# band, which u_bank1's return bus keeps over u_bank0, for bands of their own
+# further south. Each entry gives the bank's index, its pins and, for each
+# repeater station, the banks on either side of the channel and the band.
+set bus_repeater_cell BUFx4_ASAP7_75t_L
+set bus_repeaters {
+  2 rt_* {{0 1} 2.16 44.0}
+  3 rt_* {{1 2} 47.0 88.0 {0 1} 47.0 88.0}
+}
+set global_input buses
 
 # Placement
 set place_density 0.62

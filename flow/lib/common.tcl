@@ -5,8 +5,9 @@ source flow/lib/kit.tcl
 set block $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
 source flow/$block/setup.tcl
+source flow/$block/finish.tcl
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
 # Read LEF and Liberty for one corner, or for ss and ff together

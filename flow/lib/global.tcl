@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 
-load_stage scan ss
+load_stage $global_input ss
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use_place

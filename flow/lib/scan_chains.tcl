@@ -122,6 +122,36 @@ proc net_of {term name} {
   return $net
 }
 
+# Remove a net that only a tie cell drives, through buffers
+proc remove_tied_driver {net} {
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || [llength $drivers] != 1} {
+    return
+  }
+  set inst [[lindex $drivers 0] getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match BUF* $master]} {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$input ne "NULL"} {
+      remove_tied_driver $input
+    }
+  } else {
+    return
+  }
+  odb::dbNet_destroy $net
+}
+
 # Wire scan_in[index] through the chain to scan_out[index]
 proc stitch_chain {chain index} {
   set block_db [ord::get_db_block]
@@ -141,25 +171,12 @@ proc stitch_chain {chain index} {
     set net [net_of [dict get $element so] "scan_[dict get $element name]"]
   }
 
-  # Drop the tie cell that held the port before
+  # Drop the tie cell that held the port before, and the port buffer that
+  # synthesis put after it
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
-    set loads 0
-    set ties {}
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old
-    }
+    remove_tied_driver $old
   }
   # Buffer the port beside the last flop, so that its functional output does
   # not also drive the wire to the scan_out pin

@@ -1,0 +1,18 @@
+# Bank clock tree, routing and fill settings
+
+# Clock tree: LVT buffers, the SRAMs clocked from the root
+set clock_port clk
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_buffer_offset 4.0
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+
+# Hold margin in ps, because flat timing reads a few ps worse inside a block
+set hold_margin 5
+
+# Routing
+set grt_options {}
+set droute_options {}

@@ -1,0 +1,42 @@
+# Global route stage
+
+source flow/lib/common.tcl
+
+load_stage cts {ss ff}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
+set_dont_use $dont_use_place
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Route
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose {*}$grt_options
+
+# Repair on the routed wires, then route again where cells moved
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement -max_displacement {60 20}
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_final.rpt {*}$grt_options
+
+# Repair antennas ahead of detailed routing
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+save_stage grt
+
+# Report timing on the routed wires
+estimate_parasitics -global_routing
+set report $build_dir/grt_timing.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $report
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "flow: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps after global route"
