@@ -1,0 +1,181 @@
+#!/usr/bin/env bash
+# Self-test of the project's checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/checks/selftest
+threads=${THREADS:-2}
+export THREADS=$threads
+openroad=(openroad -no_init -threads "$threads" -exit)
+bank_odb=build/asu_bank/place.odb
+top_odb=build/asu_top/place.odb
+wrong=0
+cases=0
+mkdir -p "$out"
+
+command -v openroad >/dev/null || { echo "checks_selftest: openroad not found"; exit 1; }
+for file in "$bank_odb" "$top_odb"; do
+  [ -f "$file" ] || { echo "checks_selftest: $file not found, build both levels through placement first"; exit 1; }
+done
+
+# Run one case and compare its outcome and reason with the expected ones
+expect() {
+  local want=$1 name=$2 reason=$3
+  shift 3
+  local log=$out/$name.log got last
+  cases=$((cases + 1))
+  if "$@" >"$log" 2>&1; then got=pass; else got=fail; fi
+  last=$(grep -E 'PASS|FAIL|Error' "$log" | tail -n 1)
+  if [ "$got" = "$want" ] && grep -Eq -- "$reason" "$log"; then
+    echo "checks_selftest: ok $name, $got: $last"
+  else
+    echo "checks_selftest: WRONG $name, expected $want with /$reason/, got $got (see $log)"
+    tail -n 5 "$log"
+    wrong=$((wrong + 1))
+  fi
+}
+
+# Make bad databases from a copy of the placed bank
+echo "checks_selftest: making bad databases from $bank_odb"
+cat >"$out/make_bad.tcl" <<'END'
+read_db $::env(BANK_ODB)
+set block [ord::get_db_block]
+
+# Swap every logic cell to its SLVT variant
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && [regexp {^(.*)_ASAP7_75t_[LR]$} [$master getName] -> base]} {
+    set slvt [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$slvt ne "NULL"} {
+      $inst swapMaster $slvt
+    }
+  }
+}
+write_db $::env(OUT)/bank_slvt.odb
+
+# Remove the SRAMs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_db $::env(OUT)/bank_no_sram.odb
+
+# Widen the die by 1 um
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$block getDbUnitsPerMicron]}] [$die yMax]]
+write_db $::env(OUT)/bank_wide.odb
+puts "checks_selftest: bad databases written"
+END
+BANK_ODB=$bank_odb OUT=$out "${openroad[@]}" "$out/make_bad.tcl" >"$out/make_bad.log" 2>&1 ||
+  { tail -n 5 "$out/make_bad.log"; echo "checks_selftest: could not make the bad databases"; exit 1; }
+
+# SLVT share
+echo "checks_selftest: check_slvt"
+expect pass slvt_bank "PASS asu_bank" env CHECK_ODB=$bank_odb "${openroad[@]}" scripts/check_slvt.tcl
+expect pass slvt_top "PASS asu_top" env CHECK_ODB=$top_odb "${openroad[@]}" scripts/check_slvt.tcl
+expect fail slvt_all_sl "FAIL asu_bank .* cells are SLVT" \
+  env CHECK_ODB=$out/bank_slvt.odb "${openroad[@]}" scripts/check_slvt.tcl
+expect fail slvt_no_input "set CHECK_ODB" env -u CHECK_ODB "${openroad[@]}" scripts/check_slvt.tcl
+expect fail slvt_missing "cannot read" env CHECK_ODB=$out/none.odb "${openroad[@]}" scripts/check_slvt.tcl
+
+# Flat utilization of the top
+echo "checks_selftest: check_utilization"
+utilization=(env CHECK_ODB=$top_odb)
+expect fail utilization_target "FAIL flat .* against 53.0% less 0.0 points" \
+  "${utilization[@]}" "${openroad[@]}" scripts/check_utilization.tcl
+expect pass utilization_tolerance "PASS flat .* less 5.0 points" \
+  "${utilization[@]}" CHECK_UTILIZATION_TOLERANCE_PCT=5 "${openroad[@]}" scripts/check_utilization.tcl
+expect fail utilization_no_sram "FAIL flat .* less 5.0 points" \
+  "${utilization[@]}" CHECK_PARTITION_ODB=$out/bank_no_sram.odb CHECK_UTILIZATION_TOLERANCE_PCT=5 \
+  "${openroad[@]}" scripts/check_utilization.tcl
+expect fail utilization_outline "its database is 55.000 x" \
+  "${utilization[@]}" CHECK_PARTITION_ODB=$out/bank_wide.odb CHECK_UTILIZATION_TOLERANCE_PCT=5 \
+  "${openroad[@]}" scripts/check_utilization.tcl
+expect fail utilization_not_top "no top-level database" \
+  env CHECK_ODB=$bank_odb "${openroad[@]}" scripts/check_utilization.tcl
+
+# Build a trial clock tree of the bank, because the flow has no clock tree
+# stage yet. The limits of its cases are loose because it only has to be a
+# real tree.
+echo "checks_selftest: building a trial clock tree of the bank"
+tree_odb=$out/bank_tree.odb
+cat >"$out/make_tree.tcl" <<'END'
+source flow/lib/common.tcl
+set clock_tree_built 1
+load_stage place ss
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} -sink_clustering_enable
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+write_db $::env(OUT)/bank_tree.odb
+puts "checks_selftest: trial tree written"
+END
+BLOCK=asu_bank BUILD_DIR=build/asu_bank OUT=$out "${openroad[@]}" "$out/make_tree.tcl" >"$out/make_tree.log" 2>&1 ||
+  { tail -n 5 "$out/make_tree.log"; echo "checks_selftest: could not build the trial tree"; exit 1; }
+
+# Clock tree
+echo "checks_selftest: check_clock_tree"
+tree=(env BLOCK=asu_bank BUILD_DIR=build/asu_bank)
+expect pass tree_trial "PASS asu_bank at ss and ff" \
+  "${tree[@]}" CHECK_ODB=$tree_odb CHECK_SKEW_LIMIT_PS=1000 CHECK_INSERTION_LIMIT_PS=1000 \
+  "${openroad[@]}" scripts/check_clock_tree.tcl
+expect fail tree_ideal "clk has no clock tree" \
+  "${tree[@]}" CHECK_ODB=$bank_odb CHECK_SKEW_LIMIT_PS=1000 CHECK_INSERTION_LIMIT_PS=1000 \
+  "${openroad[@]}" scripts/check_clock_tree.tcl
+expect fail tree_skew "FAIL register skew" \
+  "${tree[@]}" CHECK_ODB=$tree_odb CHECK_CORNERS=ss CHECK_SKEW_LIMIT_PS=1 CHECK_INSERTION_LIMIT_PS=1000 \
+  "${openroad[@]}" scripts/check_clock_tree.tcl
+expect fail tree_insertion "FAIL registers .* against at most 1.0 ps" \
+  "${tree[@]}" CHECK_ODB=$tree_odb CHECK_CORNERS=ff CHECK_SKEW_LIMIT_PS=1000 CHECK_INSERTION_LIMIT_PS=1 \
+  "${openroad[@]}" scripts/check_clock_tree.tcl
+expect fail tree_no_limit "set CHECK_SKEW_LIMIT_PS" \
+  "${tree[@]}" CHECK_ODB=$tree_odb "${openroad[@]}" scripts/check_clock_tree.tcl
+
+# Write workload logs in the bench's format
+bench_log() {
+  local latencies=$1 cycles=$2 grant=$3 verdict=$4 bank=0
+  echo "[     1] workload: seed 1, clk period 889 ps"
+  for latency in $latencies; do
+    echo "FIGURE read_latency_bank$bank $latency"
+    bank=$((bank + 1))
+  done
+  echo "FIGURE read_latency_cycles $cycles"
+  if [ -n "$grant" ]; then
+    echo "FIGURE grant_to_port_cycles $grant"
+  fi
+  echo "FIGURE latency_spread 0"
+  echo "$verdict"
+}
+bench_log "10 10 10 10" 10 5 "BENCH PASS" >"$out/bench_good.log"
+bench_log "10 10 11 10" 11 6 "BENCH PASS" >"$out/bench_unequal.log"
+bench_log "15 15 15 15" 15 10 "BENCH PASS" >"$out/bench_slow.log"
+bench_log "10 10 10 10" 10 "" "BENCH PASS" >"$out/bench_no_figure.log"
+bench_log "10 10 10 10" 10 5 "BENCH FAIL 1 failed checks in workload" >"$out/bench_failed.log"
+bench_log "10 10 10" 10 5 "BENCH PASS" >"$out/bench_three_banks.log"
+sed 's/workload:/review:/' "$out/bench_good.log" >"$out/bench_review.log"
+
+# Grant-to-port latency
+echo "checks_selftest: check_latency"
+expect pass latency_good "check_latency: PASS" scripts/check_latency.sh "$out/bench_good.log"
+expect fail latency_unequal "differs between banks, 5 to 6" scripts/check_latency.sh "$out/bench_unequal.log"
+expect fail latency_slow "takes 10 cycles, over 9" scripts/check_latency.sh "$out/bench_slow.log"
+expect fail latency_no_figure "grant_to_port_cycles is printed 0 times" \
+  scripts/check_latency.sh "$out/bench_no_figure.log"
+expect fail latency_failed_run "workload run failed" scripts/check_latency.sh "$out/bench_failed.log"
+expect fail latency_three_banks "read_latency_bank3 is printed 0 times" \
+  scripts/check_latency.sh "$out/bench_three_banks.log"
+expect fail latency_other_run "not a log of the workload run" scripts/check_latency.sh "$out/bench_review.log"
+expect fail latency_missing "cannot read" scripts/check_latency.sh "$out/none.log"
+bench=build/checks/bench_top/bench/run.test=workload,seed=1.log
+if [ -f "$bench" ]; then
+  expect pass latency_bench "check_latency: PASS" scripts/check_latency.sh "$bench"
+else
+  echo "checks_selftest: $bench not found, so no log of the bench itself is read"
+fi
+
+echo "checks_selftest: $cases cases, $wrong wrong"
+[ "$wrong" -eq 0 ]
