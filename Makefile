@@ -146,11 +146,11 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-early four-state model
 
-# Sign-off's lock, design, bench and mutant checks of both levels
+# Sign-off's lock, design, bench, mutant and coverage checks of both levels
 ci-signoff:
 	signoff lock
-	signoff run signoff/asu_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_bank
-	signoff run signoff/asu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_top
+	signoff run signoff/asu_bank.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_bank
+	signoff run signoff/asu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_top
 
 # Constraints of each level before routing: the bank placed, the top synthesized
 ci-early: $(BUILD)/asu_bank/global.odb $(BUILD)/asu_top/synth.v views
@@ -165,9 +165,14 @@ four-state:
 model:
 	model/run.sh
 
-# The test command
-ci: ci-signoff ci-flow ci-early check-floorplan four-state
+# The test command. It takes the bank's views from its placed database, so
+# that CI builds no level past placement.
+ci:
+	$(MAKE) VIEW_STAGE=place ci-checks
 	@echo "ci: every check passed"
+
+.PHONY: ci-checks
+ci-checks: ci-signoff ci-flow ci-early check-floorplan four-state
 
 
 FORCE:

@@ -15,3 +15,4 @@ top-4,asu_top,place,-752.3,-109153.9,-9.4,not recorded,not routed,4467.9,24847,5
 top-5,asu_top,global (place failed),,,,,,,,,,asu_top_place.rst,detailed placement failed (DPL-0036) on hub return-station flops
 top-6,asu_top,place,-50.3,-183.0,-9.5,166574,not routed,4412.1,24653,50.9,2.3,asu_top_place.rst,current; hub kept out of the channels
 top-7,asu_top,place,-69.3,-883.7,-9.4,not recorded,not routed,4408.6,24602,not measured,2.5,asu_top_place.rst,open count from the ring pointers; not kept
+bank-10,asu_bank,final,17.6,0.0,4.0,0,0,1677.1,9026,63.2,0.3,asu_bank_route.rst,routed; signoff run build/signoff/asu_bank; scan_out buffer removed; DEF before extraction
