@@ -21,6 +21,16 @@ module asu_bank_queue #(
   output logic [383:0] forward_planes
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [WQ_DEPTH-1:0] entry_valid;
   logic [7:0]          entry_address [WQ_DEPTH];
   logic [383:0]        entry_planes [WQ_DEPTH];
@@ -155,6 +165,6 @@ module asu_bank_queue #(
 
   // Check the credit loop
   // The hub sends a write only with a credit, and a write into a full queue means that a credit was lost or duplicated.
-  write_without_credit: assert property (@(posedge clk) disable iff (reset) !push || entry_valid != '1);
+  write_without_credit: assert property (@(posedge clk) disable iff (reset || !checks_armed) !push || entry_valid != '1);
 
 endmodule

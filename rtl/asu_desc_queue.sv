@@ -27,6 +27,16 @@ module asu_desc_queue #(
   output logic [6*DEPTH-1:0] entry_warp
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
@@ -137,7 +147,7 @@ module asu_desc_queue #(
     end
   end
 
-  head_done_matches_grants: assert property (@(posedge clk) disable iff (reset) head_done == head_granted);
+  head_done_matches_grants: assert property (@(posedge clk) disable iff (reset || !checks_armed) head_done == head_granted);
 
   assign pop = head_done;
   assign front_valid = entry_valid[read_pointer];
@@ -280,6 +290,6 @@ module asu_desc_queue #(
   // Check the flow control
   // The read side issues a lookup only while the queue and head have room
   // for every descriptor in flight, and a push must not find the queue full.
-  queue_overflow: assert property (@(posedge clk) disable iff (reset) !enqueue || !entry_valid[write_pointer]);
+  queue_overflow: assert property (@(posedge clk) disable iff (reset || !checks_armed) !enqueue || !entry_valid[write_pointer]);
 
 endmodule

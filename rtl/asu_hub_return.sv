@@ -31,6 +31,16 @@ module asu_hub_return (
   output logic [1:0]    planeset_sent
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The grant loads at edge 4 and the port register at edge 9. The bank index
   // waits five stages, and the last stage steers the crossbar.
   localparam int DELAY = 5;
@@ -193,8 +203,8 @@ module asu_hub_return (
     assign due = delay_valid[DELAY-2][port];
     assign due_bank = delay_bank[DELAY-2][port];
 
-    grant_without_credit: assert property (@(posedge clk) disable iff (reset) !port_grant[port] || port_credit[port]);
-    return_missing: assert property (@(posedge clk) disable iff (reset) !due || rt_valid[due_bank]);
+    grant_without_credit: assert property (@(posedge clk) disable iff (reset || !checks_armed) !port_grant[port] || port_credit[port]);
+    return_missing: assert property (@(posedge clk) disable iff (reset || !checks_armed) !due || rt_valid[due_bank]);
   end
 
 endmodule

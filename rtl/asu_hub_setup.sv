@@ -29,6 +29,16 @@ module asu_hub_setup (
   output logic         setup_error
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [7:0] tail;
   logic [6:0] tail_slot;
   logic [6:0] next_slot;
@@ -99,7 +109,7 @@ module asu_hub_setup (
         credit <= credit - 3'd1;
     end
 
-    credit_wrap: assert property (@(posedge clk) disable iff (reset) !(bank_credit[bank] && credit == 3'd7));
+    credit_wrap: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(bank_credit[bank] && credit == 3'd7));
   end
 
   // Load the write station
@@ -195,7 +205,7 @@ module asu_hub_setup (
   end
 
   // Check the ring bounds
-  ring_count_range: assert property (@(posedge clk) disable iff (reset) open_count <= 8'd128);
-  ring_count_match: assert property (@(posedge clk) disable iff (reset) !origin || next_position - tail == open_count);
+  ring_count_range: assert property (@(posedge clk) disable iff (reset || !checks_armed) open_count <= 8'd128);
+  ring_count_match: assert property (@(posedge clk) disable iff (reset || !checks_armed) !origin || next_position - tail == open_count);
 
 endmodule

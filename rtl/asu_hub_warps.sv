@@ -34,6 +34,16 @@ module asu_hub_warps (
   output logic        retire_error
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [6:0]  slot [8];
   logic [6:0]  delta [8];
   logic [7:0]  position [8];
@@ -307,8 +317,8 @@ module asu_hub_warps (
   assign retire_pop = retire_take || retire_error;
 
   // Check the warp bookkeeping
-  warp_count_range: assert property (@(posedge clk) disable iff (reset) warp_count <= 7'd64);
-  window_range: assert property (@(posedge clk) disable iff (reset) window_used <= 8'd64);
-  launch_not_in_flight: assert property (@(posedge clk) disable iff (reset) !launch_take || !in_flight[head_warp]);
+  warp_count_range: assert property (@(posedge clk) disable iff (reset || !checks_armed) warp_count <= 7'd64);
+  window_range: assert property (@(posedge clk) disable iff (reset || !checks_armed) window_used <= 8'd64);
+  launch_not_in_flight: assert property (@(posedge clk) disable iff (reset || !checks_armed) !launch_take || !in_flight[head_warp]);
 
 endmodule

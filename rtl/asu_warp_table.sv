@@ -22,6 +22,16 @@ module asu_warp_table (
   input  logic [5:0]  retire_warp
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [55:0] hold_slots;
   logic [7:0]  hold_quads;
   logic        hold_match;
@@ -121,7 +131,7 @@ module asu_warp_table (
   assign lookup_slots = lookup_from_hold ? hold_slots : sram_slots;
 
   // Check the launch and retire handshakes
-  launch_into_full_hold: assert property (@(posedge clk) disable iff (reset) !launch_take || hold_free);
-  retire_of_held_warp: assert property (@(posedge clk) disable iff (reset) !(retire_take && hold_valid && retire_warp == hold_warp));
+  launch_into_full_hold: assert property (@(posedge clk) disable iff (reset || !checks_armed) !launch_take || hold_free);
+  retire_of_held_warp: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(retire_take && hold_valid && retire_warp == hold_warp));
 
 endmodule
