@@ -30,7 +30,7 @@ all: bank top images
 
 bank: $(BUILD)/asu_bank/final.gds views
 top: $(BUILD)/asu_top/final.gds
-views: $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_ss.lib $(BUILD)/asu_bank/asu_bank_ff.lib \
+views: $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_flow.lef $(BUILD)/asu_bank/asu_bank_ss.lib $(BUILD)/asu_bank/asu_bank_ff.lib \
        $(BUILD)/asu_bank/asu_bank_tt.lib
 images: $(BUILD)/asu_bank/place.png $(BUILD)/asu_top/place.png
 
@@ -94,7 +94,7 @@ endef
 $(foreach block,asu_bank asu_top,$(eval $(call gds_stage,$(block))))
 
 # The top reads the placed bank's views
-$(BUILD)/asu_top/floorplan.odb: $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_ss.lib \
+$(BUILD)/asu_top/floorplan.odb: $(BUILD)/asu_bank/asu_bank_flow.lef $(BUILD)/asu_bank/asu_bank_ss.lib \
   $(BUILD)/asu_bank/asu_bank_ff.lib $(BUILD)/asu_bank/asu_bank_tt.lib
 
 # Bank abstract and timing views, one corner a session, from the final
@@ -104,6 +104,8 @@ export VIEW_STAGE
 $(BUILD)/asu_bank/views.key: $(BUILD)/asu_bank/$(VIEW_STAGE).key FORCE
 	@flow/lib/key.sh $@ $(BUILD)/asu_bank/$(VIEW_STAGE).key flow/lib/abstract.tcl flow/lib/timing_model.tcl \
 	  flow/asu_bank/setup.tcl $(common_inputs) constraints/asu_bank.sdc
+
+$(BUILD)/asu_bank/asu_bank_flow.lef: $(BUILD)/asu_bank/asu_bank.lef
 
 $(BUILD)/asu_bank/asu_bank.lef: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/$(VIEW_STAGE).odb
 	@echo "flow: asu_bank abstract"
@@ -232,9 +234,11 @@ check-utilization: $(BUILD)/asu_top/final.odb $(BUILD)/asu_bank/final.odb
 	@$(call run_step,utilization,CHECK_ODB=$(BUILD)/asu_top/final.odb CHECK_PARTITION_ODB=$(BUILD)/asu_bank/final.odb \
 	  BLOCK=asu_top BUILD_DIR=$(BUILD)/asu_top openroad -no_init -threads 2 -exit scripts/check_utilization.tcl)
 
-# Clock limits in ps: the skew among one level's registers and their latency
+# Clock limits in ps. Skew among one level's registers is held to 5% of the
+# period, as sign-off holds the port registers, and insertion to 500 ps, so
+# that the 5% derate on the clock paths costs at most 25 ps.
 CLOCK_SKEW_LIMIT := 45
-CLOCK_INSERTION_LIMIT := 400
+CLOCK_INSERTION_LIMIT := 500
 check-clock-tree-%: $(BUILD)/%/final.odb
 	@$(call run_step,clock-tree-$*,CHECK_ODB=$(BUILD)/$*/final.odb BLOCK=$* BUILD_DIR=$(BUILD)/$* \
 	  CHECK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT) CHECK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT) \

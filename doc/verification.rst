@@ -190,6 +190,55 @@ offered. It passes with 1,920 checks and none unknown. Run with
 the check can fail. Icarus does not take concurrent assertions, so they are
 left out of this run.
 
+Scan shift
+----------
+
+`tests/scan_shift.sh` checks every chain of a level on its netlist. It traces
+each chain from `scan_in` through the flops, buffers and bank instances to
+`scan_out` and holds it to the chain list that the flow writes (no break,
+branch, loop or second driver, every scan flop on one chain). It then shifts
+each chain in Verilator with `scan_en` high, once with the resets asserted and
+once with them released, and checks the length, the polarity and every bit of
+a pattern longer than the chain. `--simulator icarus` runs the kit's own flop
+and clock gate models instead, which takes about 29 minutes at the top.
+`--self-test` cuts one chain and shortens another in a copy of the netlist
+and expects both to fail.
+
+============ ====== =============================================== ======================
+level        chains lengths                                         polarity
+============ ====== =============================================== ======================
+`asu_bank`   4      706, 705, 706, 705                              follows the flop count
+`asu_top`    8      2824, 2820, 2824, 2820, 2199, 2198, 2198, 126   follows the flop count
+============ ====== =============================================== ======================
+
+These lengths come from the placed netlists. The run on the final netlists is
+part of `make signoff`.
+
+Own layout and timing checks
+----------------------------
+
+`make signoff` runs these after sign-off at both levels. Each fails when it
+cannot read its input, and `tests/checks_selftest.sh` feeds each one a bad
+input that it must reject.
+
+======================== =========================================================
+script                   checks
+======================== =========================================================
+`check_slvt.tcl`         SLVT cells at most 35% of a level's standard cells
+`check_utilization.tcl`  flat utilization of the top, with the banks' own cells
+`check_clock_tree.tcl`   insertion delay and skew of a level's registers, at SS and FF
+`check_latency.sh`       grant-to-port latency of at most 9 cycles, equal for all banks
+`flat_timing.sh`         both levels' final netlists and SPEFs in OpenSTA, per corner
+                         and mode: setup, hold, every long-bus segment, the
+                         partition budgets at all four banks, and clock skew
+                         between hub and bank registers on the buses
+======================== =========================================================
+
+The SDCs set no limit on clock-path slew, so there is no check of it beyond
+sign-off's own. The flat timing script holds `scan_en` high at the scan flops'
+`SE` pins in shift instead of at the port, because OpenSTA passes no rising
+edge through an ASAP7 clock gate whose `SE` is held at 1.
+
 Protocol models
 ---------------
 
@@ -200,8 +249,7 @@ document.
 What is not verified yet
 ------------------------
 
-- Scan shift through the chains, and any run with `scan_en` high.
-- Gate-level simulation of the synthesized and placed netlists.
+- Scan shift with cell delays. The shift runs are zero-delay.
 - Clock periods other than 888.9 ps.
 - Launch ordering violations, which the unit does not check.
 - A retire while the launch of its warp waits for a slot with all 128 slots

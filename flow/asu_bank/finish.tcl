@@ -2,7 +2,6 @@
 
 # Clock tree: LVT buffers, the SRAMs clocked from the root
 set clock_port clk
-set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_buffer_offset 4.0
 set cts_root_buffer BUFx12f_ASAP7_75t_L
@@ -16,3 +15,9 @@ set hold_margin 5
 # Routing
 set grt_options {}
 set droute_options {}
+
+# Macro clocks: the SRAMs hang on the root, and there is no hardened block
+set macro_clock_pin clk
+set sram_clock_lead {}
+set clock_blocks {}
+set clock_buffer_delay 15.0

@@ -42,6 +42,14 @@ foreach inst [bank_instances] x $bank_x {
   $inst setPlacementStatus FIRM
 }
 
+# Block M5 over the banks here, because their flow abstract leaves it out to
+# keep M6 whole in the global router
+foreach inst [bank_instances] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Warp table SRAMs in the hub, pins west towards the input stations
 set sram_x 12.96
 set sram_y 80.64

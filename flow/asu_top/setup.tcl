@@ -16,9 +16,10 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
 
-# Macros: the warp table SRAMs and the placed bank's own views
-set bank_dir build/asu_bank
-set macro_lefs [list $platform_dir/lef/fakeram7_64x28.lef $bank_dir/asu_bank.lef]
+# Macros: the warp table SRAMs and the bank's own views, its abstract in the
+# copy without M5 obstructions
+set bank_dir [file dirname $build_dir]/asu_bank
+set macro_lefs [list $platform_dir/lef/fakeram7_64x28.lef $bank_dir/asu_bank_flow.lef]
 
 # Give the SRAM its only (typical) view at every corner, the bank its own
 proc macro_liberty {corner} {

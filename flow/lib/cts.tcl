@@ -11,13 +11,18 @@ set_dont_use $dont_use_place
 # platform's average of all layers
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree. The tree builder would put them on a
-# macro tree of their own, clocked well ahead of the registers.
-set sram_clock_pins {}
-foreach inst [sram_instances] {
-  set iterm [$inst findITerm $sram_clock_pin]
-  lappend sram_clock_pins [list $inst [$iterm getNet]]
-  $iterm disconnect
+# Take the SRAM and hardened-block clock pins off the tree. The tree builder
+# would put them on a macro tree of their own with the clock gates, which
+# spreads over the whole die and delays every register behind it.
+set block_db [ord::get_db_block]
+set held_pins {}
+foreach inst [$block_db getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters || $master in $clock_blocks} {
+    set iterm [$inst findITerm $macro_clock_pin]
+    lappend held_pins [list $inst [expr {$master in $sram_masters}]]
+    $iterm disconnect
+  }
 }
 
 # Build the tree. Legalizing reaches far because repair buffers over a macro
@@ -27,27 +32,227 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
+set root_net [[$block_db findBTerm $clock_port] getNet]
 
-# Clock each SRAM from the root through a buffer of its own, ahead of the
-# registers. The SRAMs need 50 ps of hold on every input, which an early clock
-# gives without hold buffers, and their read paths gain the same time.
-set root_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
-foreach item $sram_clock_pins {
-  lassign $item inst
-  set iterm [$inst findITerm $sram_clock_pin]
-  lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create [ord::get_db_block] $sram_buffer_master sram_clock_buffer_$index]
-  set net [odb::dbNet_create [ord::get_db_block] sram_clock_$index]
+# Add a clock buffer that drives one pin from a net, beside a place
+proc add_clock_buffer {name net_name master from_net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $net
+  [$inst findITerm A] connect $from_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Arrival in ps at SS of a pin given by name
+proc arrival_ps {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "cts: no clock arrival at $pin"
+  }
+  return $value
+}
+
+# Mean clock arrival at the registers of the core clock
+proc register_mean_ps {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $::clock_port -clock_pins] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [arrival_ps [get_full_name $pin]]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# The nets from the root to a register's clock pin, with the arrival at each,
+# or nothing when a clock gate lies on the way
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne $::root_net} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lappend path [list $net [arrival_ps $pin]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $path
+}
+
+estimate_parasitics -placement
+set register_mean [register_mean_ps]
+puts "flow: registers' mean clock arrival [format %.1f $register_mean] ps at SS"
+
+# Clock each SRAM ahead of the registers by its lead, through a buffer of its
+# own. The SRAMs need 50 ps of hold on every input, which an early clock gives
+# without hold buffers, and their read paths gain the same time. With no lead
+# given, the buffer hangs on the root.
+set index 0
+foreach item $held_pins {
+  lassign $item inst is_sram
+  if {!$is_sram} {
+    continue
+  }
+  set iterm [$inst findITerm $macro_clock_pin]
+  lassign [$iterm getAvgXY] found x y
+  set from_net $root_net
+  if {$sram_clock_lead ne ""} {
+    set target [expr {$register_mean - $sram_clock_lead - $clock_buffer_delay}]
+    set best_distance 1e12
+    set best_path {}
+    foreach register [all_registers -clock $clock_port -clock_pins] {
+      set register_iterm [$block_db findITerm [get_full_name $register]]
+      if {$register_iterm eq "NULL" || [[[$register_iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[$register_iterm getInst] getLocation] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best_distance} {
+        set path [clock_path $register_iterm]
+        if {[llength $path]} {
+          set best_distance $distance
+          set best_path $path
+        }
+      }
+    }
+    set best_error 1e12
+    foreach step $best_path {
+      lassign $step net arrival
+      if {abs($arrival - $target) < $best_error} {
+        set best_error [expr {abs($arrival - $target)}]
+        set from_net $net
+      }
+    }
+  }
+  set net [add_clock_buffer sram_clock_buffer_$index sram_clock_$index $sram_clock_buffer $from_net \
+    [expr {$x - $sram_buffer_offset * 1000}] $y]
   $iterm connect $net
-  $buffer setLocation [expr {$x - round($sram_buffer_offset * 1000)}] $y
-  $buffer setPlacementStatus PLACED
-  puts "flow: [$inst getName] clocked from $clock_port through [$buffer getName]"
+  puts "flow: [$inst getName] clocked from [$from_net getName] through sram_clock_buffer_$index"
   incr index
+}
+
+# Feed each hardened block from a trunk of its own that starts at the root
+# and runs at its clock pins' height, with one stage in front of each block.
+# Then delay the top's own tree, and pad each block's feed, so that each
+# block's registers land at the top's mean arrival: the block's pin must lead
+# the top's registers by the block's own insertion delay.
+set blocks {}
+foreach item $held_pins {
+  lassign $item inst is_sram
+  if {!$is_sram} {
+    lappend blocks [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set blocks [lmap item [lsort -integer -index 0 $blocks] {lindex $item 1}]
+if {[llength $blocks]} {
+  set hub_roots {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+      lappend hub_roots $iterm
+    }
+  }
+  lassign [[[lindex $hub_roots 0] getInst] getLocation] root_x root_y
+
+  # Read the blocks' insertion delay at SS from their timing view
+  set block_insertion_ps {}
+  foreach file [macro_liberty ss] {
+    set text [read [set channel [open $file]]]
+    close $channel
+    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+         $text -> value]} {
+      set block_insertion_ps $value
+    }
+  }
+  if {$block_insertion_ps eq ""} {
+    error "cts: no max_clock_tree_path in the blocks' SS views"
+  }
+  puts "flow: blocks' insertion delay $block_insertion_ps ps at SS"
+
+  set trunk_net [add_clock_buffer clock_trunk_root clock_trunk_root_net $clock_trunk_buffer $root_net \
+    $root_x [expr {$root_y + 1000}]]
+  set index 0
+  foreach inst $blocks {
+    set iterm [$inst findITerm $macro_clock_pin]
+    lassign [$iterm getAvgXY] found x y
+    set stage_x [expr {$x - $block_feed_offset * 1000}]
+    set trunk_net [add_clock_buffer clock_trunk_$index clock_trunk_${index}_net $clock_trunk_buffer \
+      $trunk_net $stage_x $y]
+    set feed_net [add_clock_buffer clock_feed_${index}_0 clock_feed_${index}_0_net $clock_trunk_buffer \
+      $trunk_net $stage_x [expr {$y - 1000}]]
+    $iterm connect $feed_net
+    incr index
+  }
+  global_connect
+  detailed_placement -max_displacement $displacement
+  estimate_parasitics -placement
+  repair_clock_nets
+  detailed_placement -max_displacement $displacement
+  estimate_parasitics -placement
+
+  # Delay the top's tree while even the latest block comes too late
+  proc block_lateness {} {
+    set worst -1e12
+    set mean [register_mean_ps]
+    foreach inst $::blocks {
+      set pin "[$inst getName]/$::macro_clock_pin"
+      set worst [expr {max($worst, [arrival_ps $pin] + $::block_insertion_ps - $mean)}]
+    }
+    return $worst
+  }
+  set pad 0
+  set pad_net $root_net
+  while {[block_lateness] > $clock_balance_ps} {
+    set pad_net [add_clock_buffer clock_pad_$pad clock_pad_${pad}_net $clock_pad_buffer $pad_net \
+      $root_x [expr {$root_y + 2000 + $pad * 270}]]
+    foreach iterm $hub_roots {
+      $iterm disconnect
+      $iterm connect $pad_net
+    }
+    estimate_parasitics -placement
+    incr pad
+    if {$pad > 40} {
+      error "cts: 40 pad buffers leave the blocks [format %.1f [block_lateness]] ps late"
+    }
+  }
+  puts "flow: the top's tree delayed by $pad buffers"
+
+  # Pad each early feed
+  set index 0
+  foreach inst $blocks {
+    set iterm [$inst findITerm $macro_clock_pin]
+    set pin "[$inst getName]/$macro_clock_pin"
+    set stage 1
+    while {[arrival_ps $pin] + $block_insertion_ps < [register_mean_ps] - $clock_balance_ps} {
+      lassign [$iterm getAvgXY] found x y
+      set feed_net [add_clock_buffer clock_feed_${index}_$stage clock_feed_${index}_${stage}_net \
+        $clock_pad_buffer [$iterm getNet] [expr {$x - $block_feed_offset * 1000}] \
+        [expr {$y - 1000 - $stage * 270}]]
+      $iterm disconnect
+      $iterm connect $feed_net
+      estimate_parasitics -placement
+      incr stage
+      if {$stage > 40} {
+        error "cts: 40 pad buffers leave [$inst getName] early"
+      }
+    }
+    puts "flow: [$inst getName] clock at [format %.1f [arrival_ps $pin]] ps, its registers at\
+      [format %.1f [expr {[arrival_ps $pin] + $block_insertion_ps}]] ps against the top's\
+      [format %.1f [register_mean_ps]] ps, [expr {$stage - 1}] pad buffers"
+    incr index
+  }
 }
 global_connect
 detailed_placement -max_displacement $displacement

@@ -22,7 +22,16 @@ save_stage final
 
 # Write the netlist and DEF ahead of extraction, which drops the router's
 # patches from the wires in memory
-write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $build_dir/final.v
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
+        [string match DECAP* [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build_dir/final.v
 write_def $build_dir/final.def
 
 # Extract, then time both corners on the same wires

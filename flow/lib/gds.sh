@@ -26,6 +26,11 @@ echo "flow: $block layer technology with ${#lefs[@]} LEFs"
   --template "$platform_dir/KLayout/asap7.lyt" --output "$build_dir/klayout.lyt" \
   --lef-files "${lefs[@]}" --reference-dir "$build_dir"
 
+# Read only the LEFs listed, not every LEF beside the DEF, where the block's
+# own abstracts lie
+sed -i 's|<lefdef>|<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>|' "$build_dir/klayout.lyt"
+grep -q '<read-lef-with-def>false' "$build_dir/klayout.lyt"
+
 # Merge the cells' layouts into the routed DEF. The SRAM models have no layout.
 echo "flow: $block stream out with ${#gds_files[@]} layouts"
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$block" -rd in_def="$build_dir/final.def" \

@@ -4,6 +4,7 @@ yosys -import
 
 set block $::env(BLOCK)
 set out_dir $::env(OUT_DIR)
+set build_dir $out_dir
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
