@@ -60,7 +60,8 @@ Slots open and free in ring order (slot 127 is followed by slot 0). The hub keep
 the oldest open slot (the tail), the newest open slot (the head) and the number
 of open slots (0 to 128). Internally each position on the ring carries an 8-bit
 sequence number, so that a slot number can name either its current primitive or
-the next one.
+the next one. The number of open slots is the difference of the two positions,
+and only whether the ring is full or has an open slot is held in flops.
 
 Opening and updating
 ~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +148,11 @@ The holding register writes the warp table, two `fakeram7_64x28` (quads 0 to 3
 and 4 to 7, 7 bits each) and the 64 x 8 array of quad valid bits, in a cycle
 with no table read. It takes the table in preference to a read when another
 launch waits in the launch station, so that reads cannot starve launches. A read
-of a warp that is in the holding register takes the register's contents.
+of a warp that is in the holding register takes the register's contents. The
+quad valid bits reach the array one edge after the table write, through a
+pending register, and a lookup in that cycle takes them from the pending
+register. A retire never meets its own warp there, because it waits while the
+warp is in the holding register and is checked one cycle ahead.
 
 Read
 ~~~~
@@ -422,13 +427,45 @@ with `SE` on `scan_en`. The domain's reset is ORed into every gate's enable.
 Valid bits, credits, pointers and every other bit with a reset value sit in
 flops that are not gated, because a synchronous reset needs a clock edge.
 
+Each input station keeps the fields that the hub decodes before it takes an
+entry (the slot of a setup write, and the whole of a launch, a read or a
+retire) in a head and a second register in arrival order, so that they come
+straight from flops. The head register loads when the entry is taken, which is
+decided late in the cycle, so it has a load enable and is not gated. The setup
+planes and attribute stay in two gated entries selected by a head pointer.
+
 Every flop is a scan flop, and scan flops have no asynchronous reset. In mode
 `shift` both clocks run at 200 MHz with `scan_en` high, and in mode `func`
 `scan_en` is low. Each partition has four chains (`scan_in[3:0]` to
-`scan_out[3:0]`). The top has eight: chains 0 to 3 run through the same chain of
-all four banks and the hub's `clk` flops, chains 4 to 6 hold the rest of the
-hub's `clk` flops, and chain 7 holds the `pclk` flops. Chains never mix `clk`
+`scan_out[3:0]`). The top has eight: chain k of 0 to 3 runs through chain k of
+all four banks in turn, chains 4 to 6 hold the hub's `clk` flops, and chain 7
+holds the `pclk` flops. Chains never mix `clk`
 and `pclk`, and never end on a synchronizer's first stage.
+
+Clock trees
+-----------
+
+Each level builds its own tree of LVT buffers for its registers. The clock
+gates of a level are sinks of the root tree, and each gated net gets a tree of
+its own below its gate. The SRAMs and the banks are kept off that tree,
+because the tree builder would put them on one macro tree with the clock
+gates, spread over the whole die.
+
+Every SRAM takes its clock through a buffer of its own, ahead of the
+registers, because each SRAM input needs 50 ps of hold and an early clock
+gives it without hold buffers. Their read paths gain the same time, and the
+paths into the SRAMs lose it. In the bank the buffer hangs on the root, about
+150 ps ahead of the registers at SS. In the hub it hangs on the net of the
+nearest register's clock path whose arrival is closest to 150 ps ahead of the
+hub's mean.
+
+At the top a trunk of BUFx12f runs from the root along the banks' clock pin
+height, with one stage in front of each bank, and each stage drives its bank
+through a buffer of its own. Each bank's registers lag its clock pin by the
+bank's insertion delay (223.6 ps at SS in its timing view). The flow delays
+the hub's tree until no bank comes late, then pads each bank's feed with
+BUFx4 stages until its registers meet the hub's mean arrival within 10 ps, so
+that hub and bank registers on the long buses are balanced.
 
 APB registers
 -------------
@@ -497,9 +534,11 @@ input logic. The west strip holds the stations, and the band above C holds the
 holding queue. Every partition pin is on the west edge, on M4, at y of 24 um or
 more, in the order of the buses. The partition routes on M1 to M5.
 
-The top is 311.472 um long. From the west it holds the hub (45.36 um and a
+The top is 330.912 um long. From the west it holds the hub (64.8 um and a
 2.16 um halo), `u_bank0` and `u_bank1` with a 9.94 um channel between them, a
 28.08 um gap, `u_bank2` and `u_bank3` with a 9.94 um channel, all banks in R0.
+The hub is wider than its 45 um minimum, because at that width its vertical
+layers overflowed where the four return buses turn north to the crossbar.
 The process monitor keep-out, 20 x 20 um, is centred in the gap on the south
 edge. It has a placement blockage and routing blockages on M1 to M6, so signals
 cross it on M7 only. The setup, launch, read and retire ports are on the west
@@ -507,12 +546,22 @@ edge, the shader ports on the north edge over the hub (M5 and M7, two-track
 spacing), and APB, clocks, resets and scan on the south edge west of the
 monitor. The top routes signals on M1 to M7.
 
+Every bank has its pins at the same heights, so the return buses of banks 1
+to 3 would all want the same M6 tracks over `u_bank0`. The return bus of
+`u_bank1` keeps its pin band. Those of `u_bank2` and `u_bank3` move south to
+bands of their own through BUFx4 repeaters that the flow places before global
+placement: `u_bank2`'s in the channel between `u_bank0` and `u_bank1` at y 2.2
+to 44 um, and `u_bank3`'s in the monitor gap and in that channel at y 47 to
+88 um. Each station is three columns of repeaters in the order of the bank's
+pins, so that the wires keep their order in the band. The bus plan gives the
+tracks, repeater sites and flat slack of every segment.
+
 Utilization
 ~~~~~~~~~~~
 
 At 53% the cells and SRAMs (25,223 um2 at synthesis) would need a core 272 um
-long. The widths above allow no less than 311.5 um, so the top reads about 46%
-at synthesis and 48% with scan flops. The target of 53% cannot be met while the
+long. The widths above give 330.9 um, so the top reads about 46% with scan
+flops and somewhat more once the trees and repair are in. The target of 53% cannot be met while the
 banks stay 54 um or wider, and it stands as an open item with its figure. The
 partition itself reads about 61% after placement.
 
@@ -560,6 +609,11 @@ Budgets
    * - scan ports
      - half the cycle
      - their chain's clock
+
+The partition's inputs (`wq_`, `rq_`, `rst_n`) change no sooner than 25 ps
+after the mean `clk` arrival, because a hub scan flop launches each of them
+and takes 33 ps from clock to output at FF. The partition's hold checks use
+that figure, and flat timing checks the real one.
 
 The partition budgets leave 356 ps inside the partition for a port path. Flat
 timing must show that they hold in all four places. The worst long-bus segment

@@ -44,6 +44,7 @@ module asu_desc_queue #(
   logic [39:0]             entry_slots [DEPTH];
   logic [63:0]             entry_masks [DEPTH];
   logic [31:0]             entry_requests [DEPTH];
+  logic [31:0]             entry_counts [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic                    front_valid;
@@ -64,7 +65,8 @@ module asu_desc_queue #(
   logic [39:0]             next_slots;
   logic [63:0]             next_masks;
   logic [31:0]             next_requests;
-  logic [7:0]              next_count [4];
+  logic [31:0]             push_counts;
+  logic [31:0]             next_counts;
   logic [7:0]              remaining [4];
   logic [7:0]              count [4];
   logic [7:0]              first [4];
@@ -150,7 +152,10 @@ module asu_desc_queue #(
   head_done_matches_grants: assert property (@(posedge clk) disable iff (reset || !checks_armed) head_done == head_granted);
 
   assign pop = head_done;
-  assign front_valid = entry_valid[read_pointer];
+
+  // The valid entries run on from the read pointer, so any valid entry means
+  // the oldest is valid, without a select on the pointer.
+  assign front_valid = |entry_valid;
   assign head_load = (!head_valid || head_done) && (front_valid || push);
   assign dequeue = head_load && front_valid;
   assign enqueue = push && !(head_load && !front_valid);
@@ -184,6 +189,14 @@ module asu_desc_queue #(
       entry_valid <= (entry_valid & ~read_select) | write_select;
   end
 
+  // Count the requests of each bank on the way in
+  // Each entry keeps its counts beside its requests, so a head reload from
+  // the queue only selects them.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      push_counts[8*bank +: 8] = thermometer(push_requests[8*bank +: 8]);
+  end
+
   // Store each entry behind its own gate
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic        entry_clock;
@@ -192,6 +205,7 @@ module asu_desc_queue #(
     logic [39:0] slots;
     logic [63:0] masks;
     logic [31:0] requests;
+    logic [31:0] counts;
 
     asu_clock_gate u_gate (
       .clk         (clk),
@@ -206,6 +220,7 @@ module asu_desc_queue #(
       slots <= push_slots;
       masks <= push_masks;
       requests <= push_requests;
+      counts <= push_counts;
     end
 
     assign entry_warp[6*index +: 6] = warp;
@@ -213,6 +228,7 @@ module asu_desc_queue #(
     assign entry_slots[index] = slots;
     assign entry_masks[index] = masks;
     assign entry_requests[index] = requests;
+    assign entry_counts[index] = counts;
   end
 
   // Take the oldest entry, or the pushed descriptor when the queue is empty
@@ -223,18 +239,15 @@ module asu_desc_queue #(
       next_slots = entry_slots[read_pointer];
       next_masks = entry_masks[read_pointer];
       next_requests = entry_requests[read_pointer];
+      next_counts = entry_counts[read_pointer];
     end else begin
       next_warp = push_warp;
       next_attr = push_attr;
       next_slots = push_slots;
       next_masks = push_masks;
       next_requests = push_requests;
+      next_counts = push_counts;
     end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++)
-      next_count[bank] = thermometer(next_requests[8*bank +: 8]);
   end
 
   // Find the first remaining request of each bank
@@ -258,7 +271,7 @@ module asu_desc_queue #(
       head_valid <= 1'b1;
       for (int bank = 0; bank < 4; bank++) begin
         remaining[bank] <= next_requests[8*bank +: 8];
-        count[bank] <= next_count[bank];
+        count[bank] <= next_counts[8*bank +: 8];
       end
     end else begin
       if (head_done)

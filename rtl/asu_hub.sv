@@ -131,7 +131,8 @@ module asu_hub (
 
   // Setup station and slot ring
   asu_station #(
-    .WIDTH (394)
+    .WIDTH         (394),
+    .CONTROL_WIDTH (7)
   ) u_setup_station (
     .clk          (clk),
     .reset        (reset),
@@ -157,6 +158,7 @@ module asu_hub (
     .head_planes     (setup_head[393:10]),
     .second_valid    (setup_second_valid),
     .second_slot     (setup_second[6:0]),
+    .in_slot         (setup_slot),
     .head_take       (setup_take),
     .bank_credit     (bank_credit),
     .wq_valid        (wq_valid),

@@ -54,6 +54,16 @@ module asu_hub_read (
   output logic [1:0]    planeset_sent
 );
 
+  // Arm the assertions once a reset has acted, because every register starts
+  // at an arbitrary value
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int QUEUE_DEPTH = 4;
 
   // Lookups stop while lookup, merge, queue and head hold as many descriptors
@@ -118,11 +128,12 @@ module asu_hub_read (
   // read accepted before that launch belongs to the old one and must go on,
   // or the old warp's retire and the relaunch wait for each other. The count
   // falls as launches of the warp leave, so a read never waits for a later
-  // relaunch of its warp.
-  assign read_new = 2'(launch_lane_match(0, read_warp))
+  // relaunch of its warp. A launch that leaves is always the head lane, so
+  // that lane counts only while it stays, which keeps the subtraction off the
+  // path from the read port.
+  assign read_new = 2'(launch_lane_match(0, read_warp) && !launch_take)
                   + 2'(launch_lane_match(1, read_warp))
-                  + 2'(launch_arrive && launch_arrive_warp == read_warp)
-                  - 2'(launch_take && launch_warp == read_warp);
+                  + 2'(launch_arrive && launch_arrive_warp == read_warp);
 
   asu_station #(
     .WIDTH (9)
@@ -144,8 +155,8 @@ module asu_hub_read (
   assign station_warp = station_data[8:3];
 
   // Track the wait counts beside the station entries
-  // The station fills and drains its two entries in ring order, so two pointers
-  // stepped by the same transfers follow its head and tail.
+  // The station is first in, first out, so two pointers stepped by the same
+  // transfers tell which count belongs to its head and which to its second.
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_head <= 1'b0;
@@ -383,5 +394,9 @@ module asu_hub_read (
     if (hold_valid && hold_warp == retire_query_warp)
       retire_busy = 1'b1;
   end
+
+  // Check that a launch leaves from the head lane
+  launch_from_head: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !launch_take || (launch_wait_valid[0] && launch_wait_warp[5:0] == launch_warp));
 
 endmodule

@@ -10,6 +10,7 @@ module asu_hub_setup (
   input  logic [383:0] head_planes,
   input  logic         second_valid,
   input  logic [6:0]   second_slot,
+  input  logic [6:0]   in_slot,
   output logic         head_take,
   input  logic [3:0]   bank_credit,
   output logic [3:0]   wq_valid,
@@ -41,9 +42,13 @@ module asu_hub_setup (
 
   logic [7:0] tail;
   logic [6:0] tail_slot;
+  logic       ring_track;
   logic [6:0] next_slot;
   logic       ring_full;
+  logic       ring_used;
   logic       ring_wraps;
+  logic       count_up;
+  logic       count_down;
   logic       head_new;
   logic       head_open;
   logic       head_waits_for_slot;
@@ -69,9 +74,6 @@ module asu_hub_setup (
     return slot >= tail_slot && slot < next_slot;
   endfunction
 
-  assign tail_slot = tail[6:0];
-  assign next_slot = next_position[6:0];
-  assign ring_full = open_count[7];
   assign ring_wraps = next_slot < tail_slot;
 
   // Classify the write at the station head
@@ -174,38 +176,78 @@ module asu_hub_setup (
                         && ((head_valid && head_slot == tail[6:0])
                             || (second_valid && second_slot == tail[6:0]));
 
-  assign tail_free = open_count != 8'd0
+  assign tail_free = ring_used
                      && reach != tail
                      && !tail_written
                      && (warps_idle || (oldest_live && oldest_first != tail));
 
   // Move the ring pointers
+  // Until the ring has an origin, both pointers follow the slot of the write
+  // that enters the empty station, so that the first write opens its slot
+  // like any other and the open count stays zero.
+  assign ring_track = !origin && !head_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       origin <= 1'b0;
       tail <= 8'd0;
       next_position <= 8'd0;
-      open_count <= 8'd0;
+    end else if (ring_track) begin
+      tail <= {1'b0, in_slot};
+      next_position <= {1'b0, in_slot};
     end else begin
-      if (origin_open) begin
+      if (slot_open) begin
         origin <= 1'b1;
-        tail <= origin_position;
-        next_position <= origin_position + 8'd1;
-      end else begin
-        if (slot_open)
-          next_position <= next_position + 8'd1;
-        if (tail_free)
-          tail <= tail + 8'd1;
+        next_position <= next_position + 8'd1;
       end
-      if (slot_open && !tail_free)
-        open_count <= open_count + 8'd1;
-      else if (!slot_open && tail_free)
-        open_count <= open_count - 8'd1;
+      if (tail_free)
+        tail <= tail + 8'd1;
+    end
+  end
+
+  // Keep copies of the ring slots for the classification
+  // The pointers above also feed the warp side and the tail check, so the
+  // slot compares get light copies of their own. Each copy steps from its own
+  // value, which keeps synthesis from merging it into the pointer.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_slot <= 7'd0;
+      next_slot <= 7'd0;
+    end else if (ring_track) begin
+      tail_slot <= in_slot;
+      next_slot <= in_slot;
+    end else begin
+      if (slot_open)
+        next_slot <= next_slot + 7'd1;
+      if (tail_free)
+        tail_slot <= tail_slot + 7'd1;
+    end
+  end
+
+  // Count the open slots from the pointers
+  // Only the full and in-use flags are registered, so that the late issue and
+  // free decisions never pass an adder.
+  assign open_count = next_position - tail;
+  assign count_up = slot_open && !tail_free;
+  assign count_down = tail_free && !slot_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_full <= 1'b0;
+      ring_used <= 1'b0;
+    end else begin
+      ring_full <= (ring_full && !count_down) || (count_up && open_count == 8'd127);
+      ring_used <= (ring_used && !(count_down && open_count == 8'd1)) || count_up;
     end
   end
 
   // Check the ring bounds
   ring_count_range: assert property (@(posedge clk) disable iff (reset || !checks_armed) open_count <= 8'd128);
-  ring_count_match: assert property (@(posedge clk) disable iff (reset || !checks_armed) !origin || next_position - tail == open_count);
+  ring_slots_match: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    tail_slot == tail[6:0] && next_slot == next_position[6:0]);
+  ring_flags_match: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    ring_full == (open_count == 8'd128) && ring_used == (open_count != 8'd0));
+  ring_follows_head: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    origin || !head_valid || next_position == origin_position);
 
 endmodule

@@ -39,6 +39,11 @@ module asu_warp_table (
   logic        table_read;
   logic        hold_clock;
   logic [7:0]  quad_valid [64];
+  logic        quads_pending;
+  logic [5:0]  pending_warp;
+  logic [7:0]  pending_quads;
+  logic        pending_match;
+  logic [7:0]  side_quads;
   logic        lookup_from_hold;
   logic        lookup_clock;
   logic        sram_enable;
@@ -78,13 +83,30 @@ module asu_warp_table (
   end
 
   // Write and clear the quad valid bits
+  // The holding register's write is decided late, after the read arbitration,
+  // so its quad valid bits wait one edge in a register and reach the 64 x 8
+  // array from flops. A lookup in that cycle takes them from the register.
+  // A retire cannot clear the pending warp, because it checks one cycle ahead
+  // and waits for the warp in the holding register.
+  always_ff @(posedge clk) begin
+    if (reset)
+      quads_pending <= 1'b0;
+    else
+      quads_pending <= hold_write;
+  end
+
+  always_ff @(posedge clk) begin
+    pending_warp <= hold_warp;
+    pending_quads <= hold_quads;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int warp = 0; warp < 64; warp++)
         quad_valid[warp] <= '0;
     end else begin
-      if (hold_write)
-        quad_valid[hold_warp] <= hold_quads;
+      if (quads_pending)
+        quad_valid[pending_warp] <= pending_quads;
       if (retire_take)
         quad_valid[retire_warp] <= '0;
     end
@@ -120,10 +142,14 @@ module asu_warp_table (
     .clk_gated   (lookup_clock)
   );
 
+  // Pick the register's quads ahead of the array, which is the long path
+  assign pending_match = quads_pending && pending_warp == read_warp;
+  assign side_quads = hold_match ? hold_quads : pending_quads;
+
   always_ff @(posedge lookup_clock) begin
     lookup_from_hold <= hold_match;
-    if (hold_match)
-      lookup_quads <= hold_quads;
+    if (hold_match || pending_match)
+      lookup_quads <= side_quads;
     else
       lookup_quads <= quad_valid[read_warp];
   end
@@ -133,5 +159,7 @@ module asu_warp_table (
   // Check the launch and retire handshakes
   launch_into_full_hold: assert property (@(posedge clk) disable iff (reset || !checks_armed) !launch_take || hold_free);
   retire_of_held_warp: assert property (@(posedge clk) disable iff (reset || !checks_armed) !(retire_take && hold_valid && retire_warp == hold_warp));
+  retire_of_pending_warp: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !(retire_take && quads_pending && retire_warp == pending_warp));
 
 endmodule
