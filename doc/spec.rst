@@ -17,6 +17,9 @@ RTL, the reference model and the testbench are written from. The interface
 document (Lorne-ASU interface) gives every port and register and the outcome
 wherever two requests meet on one resource.
 
+The RTL that this specification describes is frozen as of commit 3da8d1a. A
+later change to it needs a reason from a report, a review or a failing test.
+
 Units
 -----
 
@@ -560,10 +563,10 @@ Utilization
 ~~~~~~~~~~~
 
 At 53% the cells and SRAMs (25,223 um2 at synthesis) would need a core 272 um
-long. The widths above give 330.9 um, so the top reads about 46% with scan
-flops and somewhat more once the trees and repair are in. The target of 53% cannot be met while the
-banks stay 54 um or wider, and it stands as an open item with its figure. The
-partition itself reads about 61% after placement.
+long. The widths above give 330.9 um, so the top reads 49.3% after placement,
+counting the routed banks. The target of 53% cannot be met while the banks
+stay 54 um or wider and the hub keeps its width, and it stands as an open item
+with its figure. The partition itself reads 63.2% once routed.
 
 Power grid
 ----------

@@ -16,3 +16,7 @@ top-5,asu_top,global (place failed),,,,,,,,,,asu_top_place.rst,detailed placemen
 top-6,asu_top,place,-50.3,-183.0,-9.5,166574,not routed,4412.1,24653,50.9,2.3,asu_top_place.rst,current; hub kept out of the channels
 top-7,asu_top,place,-69.3,-883.7,-9.4,not recorded,not routed,4408.6,24602,not measured,2.5,asu_top_place.rst,open count from the ring pointers; not kept
 bank-10,asu_bank,final,17.6,0.0,4.0,0,0,1677.1,9026,63.2,0.3,asu_bank_route.rst,routed; signoff run build/signoff/asu_bank; scan_out buffer removed; DEF before extraction
+top-8,asu_top,place,-44.1,-158.1,-9.5,14587,not routed,4560.0,26507,49.3,2.4,asu_top_route.rst,64.8 um hub; return-bus repeater stations; M5 blocked at the top over the banks; HEAD RTL of 8678ef9
+top-8,asu_top,cts,2.0,0.0,1.9,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,SRAMs and banks off the tree; banks on padded trunks; 2901 hold buffers
+top-8,asu_top,grt (stopped),,,,70065,not routed,,,,,asu_top_route.rst,50 rounds in 1 h 39 min; repair on routed wires stopped
+bank-11,asu_bank,final,36.6,0.0,3.4,0,0,1680.2,9058,63.2,0.2,asu_bank_route.rst,RTL 3da8d1a with armed assertions; ECO repairs slew; 6 threads; signoff PASS (build/signoff/asu_bank)

@@ -1,0 +1,101 @@
+Lorne-ASU bus plan
+==================
+
+Every long bus of the top is a single-cycle segment between a hub station and a
+bank station, with repeaters but no register on the way. This document gives,
+for each bus, its layers and tracks, its repeater sites and its route, and the
+flat slack of its segments where a run has measured it.
+
+Layers and tracks
+-----------------
+
+Over a bank the top has M6 as its only horizontal layer and M7 as its only
+vertical one, because the bank routes M1 to M5 and the top blocks M5 over each
+bank instance. M6 has 2,733 tracks of 0.064 um over the 174.96 um height. The
+bank's pins are on M4 at its west edge, in bands:
+
+======================== ================== =====
+pins                     y (um)             count
+======================== ================== =====
+`rt_` (return)           93.936 - 132.528   403
+`clk`, `rst_n`, scan     132.624 - 133.584  11
+`rq_` (request)          133.680 - 135.792  23
+`wq_` (write)            135.888 - 173.520  393
+======================== ================== =====
+
+Every bank has the same pins at the same heights, so the return buses of banks
+2 and 3 leave the return band for bands of their own further south, and the
+three return buses that cross `u_bank0` take three separate bands.
+
+Bus routes
+----------
+
+All four banks stand in R0 with their west edges at x = 66.960, 130.896,
+212.976 and 276.912 um. The hub is x 0 to 64.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - route
+     - repeater sites
+   * - write
+     - 393
+     - hub write station on the hub's east side, east on M6 in the write band
+       over all four banks, one tap into each bank's `wq_` pins
+     - chosen by repair on the long net, in the channels
+   * - request k
+     - 23 each
+     - hub request station k, east on M6 in the request band to bank k's `rq_`
+       pins; those of banks 1 to 3 share the band over `u_bank0` and jog to
+       neighbouring tracks
+     - chosen by repair
+   * - return 0
+     - 403
+     - `u_bank0`'s pins across the 2.16 um halo on M4 into hub return
+       station 0
+     - none
+   * - return 1
+     - 403
+     - west on M6 in the return band over `u_bank0` into hub return station 1,
+       about 66 um
+     - none
+   * - return 2
+     - 403
+     - west on M6 in the return band over `u_bank1`, down on M7 to y 2.2 to
+       44 um, west over `u_bank0` into hub return station 2
+     - one station of BUFx4, three columns, in the channel between `u_bank0`
+       and `u_bank1` at y 2.16 to 44 um
+   * - return 3
+     - 403
+     - west on M6 in the return band over `u_bank2`, down on M7 to y 47 to
+       88 um, west over `u_bank1` and `u_bank0` into hub return station 3
+     - two stations of BUFx4, three columns each, in the monitor gap and in
+       the channel between `u_bank0` and `u_bank1`, both at y 47 to 88 um
+
+The return stations' repeaters are placed, in the order of the bank's pins,
+by the flow's bus stage before global placement, so that the wires keep their
+order in the band. The longest segment is `u_bank2`'s return bus to its
+station, about 82 um west and 50 to 90 um down on M7.
+
+Flat slack of the segments
+--------------------------
+
+No flat run of the present layout exists yet, because the top has not been
+routed. `scripts/flat_timing.sh` reports every segment once it has. The only
+figures so far come from the placed netlists of run top-6, before the
+repeater stations and the wider hub, at SS in `func` with estimated wires and
+ideal clocks, as the margin left inside the 533 ps budget of each partition
+port:
+
+========= ========= ========= ========= =========
+bus       `u_bank0` `u_bank1` `u_bank2` `u_bank3`
+========= ========= ========= ========= =========
+write     165.2 ps  106.1 ps  60.3 ps   48.6 ps
+request   279.4 ps  270.4 ps  230.4 ps  435.9 ps
+return    427.1 ps  335.5 ps  244.3 ps  232.7 ps
+========= ========= ========= ========= =========
+
+These are not sign-off figures, and the hold side of the segments has not been
+measured on a clock tree.

@@ -12,62 +12,69 @@ SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
 ![Placed top level: hub at the west end, the four banks eastward, the monitor gap between u_bank1 and u_bank2](runs/asu_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized, scan-inserted and
-placed at full size; clock trees, routing, GDS and a whole `signoff` run are the
-next work.
+The design is **not signed off**. The bank partition is: its GDS passes every
+`signoff` check (SIGNOFF PASS, run bank-11). The top is placed and has its
+clock tree, but its global route still overflows, and it has no detailed route,
+GDS or sign-off run yet.
+
+The RTL is frozen as of commit 3da8d1a. From here on, a change to the RTL
+needs a reason from a report, a review or a failing test, given in its commit.
+The top's layout runs so far were built from the RTL before that commit, whose
+station and ring logic it retimes; the next top run is the first on the frozen
+RTL.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | placed WNS top -50.3 ps, bank +167.6 ps (SS, 5% OCV, 25 ps uncertainty, estimated wires, ideal clocks) | runs top-6, bank-9 |
+| core clock, bank | 888.9 ps | setup +36.6 ps, hold +3.4 ps, all modes and corners, extracted | sign-off of bank-11 |
+| core clock, top | 888.9 ps | placed WNS -44.1 ps; after the clock tree +2.0 ps, hold +1.9 ps (estimated wires) | top-8 |
 | attribute, two primitives in two banks | 100 (x100 cycles) | 100 | bench `test=workload` |
 | attribute, eight primitives | 400 (x100 cycles) | 400 | bench `test=workload` |
 | read latency spread over banks | 0 | 0 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank | bench `test=workload` |
-| utilization, top, flat | 53% | 50.9% (outline 311.47 x 174.96 um); bank 61.5% | runs top-6, bank-9 |
-| bank cells | 20,000 planned | 7,128 placed (7,102 at synthesis) | run bank-9 |
-| top cells, without the banks | 16,000 planned | 24,653 placed (22,630 at synthesis) | run top-6 |
-| SLVT share | 35% per level | top 2.3%, bank 0.3% | runs top-6, bank-9 |
+| utilization, top, flat | 53% | 49.3% at placement, with the routed banks (outline 330.91 x 174.96 um) | top-8, bank-11 |
+| utilization, bank | | 63.2% | sign-off of bank-11 |
+| SLVT share | 35% per level | bank 0.2%, top 2.4% | bank-11, top-8 |
+| static IR drop, bank | 0.5% | 0.15% | sign-off of bank-11 |
+| DRC and LVS, bank | clean | 0 and 0 | sign-off of bank-11 |
+| clock skew, bank | 45 ps (own check) | 64.0 ps at SS, 43.0 ps at FF | `check_clock_tree.tcl` on bank-11 |
+| hub to bank clock balance | about 20 ps | -8.9 to +34.7 ps (estimated) | top-8 |
 | line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 100%, bank 97% and 90% | `signoff run --only mutants` |
-| global-route overflow, top | none | 166,574 (85,592 on M6) | run top-6 |
-| setup and hold, flat, extracted | met | not run yet | |
-| static IR drop | 0.5% bank, 2.0% top | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| global-route overflow, top | none | 14,587 at placement, 70,065 after the tree | top-8 |
+| top DRC, LVS, IR, flat timing | clean, met | not run | |
 
-The flow figures come from commit 892dd9f and are rows of `runs/runs.csv`;
-the bench, coverage and mutant figures come from sign-off runs on the RTL of
-the same commit. Figures that rest on the SRAMs' Liberty
-views are estimates, because the kit ships those views for the typical corner
-only; the constraints derate the SRAMs by 10% for that reason.
+Bank-11 and top-8 are rows of `runs/runs.csv` (bank-11 on the RTL of
+3da8d1a, top-8 on the RTL of 8678ef9); their records, which give the flow
+commits, are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`, and the
+bank's sign-off figures are recorded in `runs/signoff.csv`. Figures that rest on the SRAMs' Liberty views are
+estimates, because the kit ships those views for the typical corner only; the
+constraints derate the SRAMs by 10% for that reason.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table, the RTL at
-full size, the testbench with its reference model (eleven runs, all passing,
-mutants and coverage above their bars), the four-state reset check, the two
-protocol models, the constraints of both levels in both modes, and the flow
-through placement with scan chains stitched.
+full size and frozen, the testbench with its reference model, the four-state
+reset check, the two protocol models, the constraints of both levels in both
+modes, the bank through GDS, the top through its clock tree, and the project's
+own checks (scan shift, flat timing, SLVT, utilization, clock tree, latency),
+each with a self-test that feeds it a bad input.
 
-Open:
+Open (the own checks' misses are rows of `signoff/pending`):
 
+- The top's global route overflows after the clock tree (70,065), so it has
+  no detailed route, GDS or sign-off run, and flat timing across the levels
+  has not run. The bus plan gives no measured flat slack yet.
 - Utilization at the top is under the 53% target. The banks cannot be narrower
-  than their SRAM columns, and the outline is already the shortest that the
-  floorplan allows (see the specification, Utilization).
-- The bank holds about 7,100 cells, not the 20,000 first planned, at the
-  deepest accepted holding queue. The specification corrects the planned size.
-- Clock trees, routing, GDS, extraction, flat timing across the levels, the
-  scan shift simulation, IR drop, DRC and LVS are not built or run yet.
-- The top misses setup at placement by 50.3 ps, on the setup station's head
-  pointer through the slot classification into the ring counters, a little
-  beyond the 45 ps (5%) aimed at. The bank meets with 167.6 ps to spare.
-- Global routing of the top overflows on M6 over the first banks, because all
-  four banks have their pins at the same heights and the return buses of
-  `u_bank1` to `u_bank3` want the same tracks; a track plan with M7 jogs in the
-  channels is needed before detailed routing.
-- Three bank mutants survive that change nothing visible at the ports as far as
-  the bench can tell (listed in the verification document).
+  than their SRAM columns, and the hub was widened to 64.8 um to relieve its
+  vertical layers (see the specification, Utilization).
+- The bank's register skew is 64.0 ps at SS, over the 45 ps of the own check.
+- `u_bank2`'s registers land 34.7 ps after the hub's at SS, beyond the 20 ps
+  aimed at.
+- The bank-11 layout came from a 6-thread run; `make` runs 8 threads, so a
+  rebuild from a clean checkout gives a different bank whose sign-off has not
+  been run.
 
 ## Using the repository
 
@@ -78,15 +85,16 @@ need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels, and the four-state reset check |
-| `make bank`, `make top` | each level through placement, with the bank's abstract and timing views |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
+| `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
+| `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the Icarus reset check |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Each flow stage saves a database under `build/` and is redone only when the
-content of its inputs changes. `make ci` took 19 minutes on a clean checkout of
-this machine (15 cores), with both levels placed.
+content of its inputs changes. Stages run with 8 threads unless `THREADS` says
+otherwise, and repeat exactly only at a fixed count.
 
 | folder | contents |
 |---|---|
@@ -94,11 +102,11 @@ this machine (15 cores), with both levels placed.
 | `sim/` | behavioural models of the two SRAM macros |
 | `tb/`, `model/asu_ref.sv` | the testbench and its reference model |
 | `model/` | the Murphi protocol models |
-| `tests/` | the four-state reset check |
+| `tests/` | the four-state reset check, the scan shift check and the self-test of the own checks |
 | `constraints/` | SDC of both levels, modes selected by `SIGNOFF_MODE` |
 | `flow/` | the Tcl flow library and each level's setup, floorplan and power grid |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan, SLVT, utilization, clock tree and latency checks, flat timing, and the bump source generator |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface, design review, protocol models |
+| `doc/` | specification, interface, bus plan, design review, verification, protocol models |
 | `runs/` | run table, run records and layout pictures |
