@@ -8,7 +8,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 THREADS ?= 8
 export THREADS
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# Threads of each block's stages. Placement, repair and the detailed router
+# give the same result again only at the same count, so the count joins every
+# stage key. The signed-off bank, bank-11, was built at 6 threads up to
+# detailed routing and at 8 from the post-route ECO on. The top runs at 6,
+# which leaves cores for the bank and for sign-off beside it.
+asu_bank_threads ?= 6
+asu_bank_eco_threads ?= 8
+asu_bank_final_threads ?= 8
+asu_bank_views_threads ?= 8
+asu_top_threads ?= 6
+threads = $(or $($(1)_$(2)_threads),$($(1)_threads))
 YOSYS := yosys
 
 # Tool versions join every stage key
@@ -38,13 +49,15 @@ $(BUILD)/asu_bank $(BUILD)/asu_top:
 	mkdir -p $@
 
 # Run one OpenROAD stage script, keep its log and show its progress lines
-run_openroad = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) $(OPENROAD) $(3) 2>&1 | tee $(4) | \
+run_openroad = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call threads,$(1),$(5)) $(2) \
+  openroad -no_init -threads $(call threads,$(1),$(5)) -exit $(3) 2>&1 | tee $(4) | \
   awk '/^(flow|scan|place|check|view|image|synth):|ERROR|Error/ { print; fflush() }'
 
 # Synthesis
 define synth_stage
 $(BUILD)/$(1)/synth.key: FORCE | $(BUILD)/$(1)
-	@flow/lib/key.sh $$@ $$($(1)_rtl) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
+	@THREADS=$(call threads,$(1),synth) flow/lib/key.sh $$@ $$($(1)_rtl) flow/lib/synth.tcl flow/lib/kit.tcl \
+	  flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	@echo "flow: $(1) synth"
@@ -55,12 +68,12 @@ endef
 # An OpenROAD stage: block, stage, stage it reads, other inputs
 define openroad_stage
 $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(3).key $(4) FORCE | $(BUILD)/$(1)
-	@flow/lib/key.sh $$@ $(BUILD)/$(1)/$(3).key flow/lib/$(2).tcl flow/$(1)/setup.tcl constraints/$(1).sdc \
-	  $(common_inputs) $(4)
+	@THREADS=$(call threads,$(1),$(2)) flow/lib/key.sh $$@ $(BUILD)/$(1)/$(3).key flow/lib/$(2).tcl \
+	  flow/$(1)/setup.tcl constraints/$(1).sdc $(common_inputs) $(4)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(if $(filter synth,$(3)),synth.v,$(3).odb)
 	@echo "flow: $(1) $(2)"
-	$$(call run_openroad,$(1),,flow/lib/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+	$$(call run_openroad,$(1),,flow/lib/$(2).tcl,$(BUILD)/$(1)/$(2).log,$(2))
 endef
 
 $(foreach block,asu_bank asu_top,$(eval $(call synth_stage,$(block))))
@@ -84,7 +97,8 @@ asu_top_gds_inputs := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(BUIL
   $(BUILD)/asu_bank/final.gds
 define gds_stage
 $(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.key FORCE
-	@flow/lib/key.sh $$@ $(BUILD)/$(1)/final.key flow/lib/gds.sh $$(filter $(BUILD)/%,$$($(1)_gds_inputs))
+	@THREADS=$(call threads,$(1),gds) flow/lib/key.sh $$@ $(BUILD)/$(1)/final.key flow/lib/gds.sh \
+	  $$(filter $(BUILD)/%,$$($(1)_gds_inputs))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key $(BUILD)/$(1)/final.odb $$($(1)_gds_inputs)
 	@echo "flow: $(1) GDS"
@@ -102,22 +116,23 @@ $(BUILD)/asu_top/floorplan.odb: $(BUILD)/asu_bank/asu_bank_flow.lef $(BUILD)/asu
 VIEW_STAGE ?= final
 export VIEW_STAGE
 $(BUILD)/asu_bank/views.key: $(BUILD)/asu_bank/$(VIEW_STAGE).key FORCE
-	@flow/lib/key.sh $@ $(BUILD)/asu_bank/$(VIEW_STAGE).key flow/lib/abstract.tcl flow/lib/timing_model.tcl \
+	@THREADS=$(call threads,asu_bank,views) flow/lib/key.sh $@ $(BUILD)/asu_bank/$(VIEW_STAGE).key \
+	  flow/lib/abstract.tcl flow/lib/timing_model.tcl \
 	  flow/asu_bank/setup.tcl $(common_inputs) constraints/asu_bank.sdc
 
 $(BUILD)/asu_bank/asu_bank_flow.lef: $(BUILD)/asu_bank/asu_bank.lef
 
 $(BUILD)/asu_bank/asu_bank.lef: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/$(VIEW_STAGE).odb
 	@echo "flow: asu_bank abstract"
-	$(call run_openroad,asu_bank,,flow/lib/abstract.tcl,$(BUILD)/asu_bank/abstract.log)
+	$(call run_openroad,asu_bank,,flow/lib/abstract.tcl,$(BUILD)/asu_bank/abstract.log,views)
 
 $(BUILD)/asu_bank/asu_bank_%.lib: $(BUILD)/asu_bank/views.key $(BUILD)/asu_bank/$(VIEW_STAGE).odb
 	@echo "flow: asu_bank timing view $*"
-	$(call run_openroad,asu_bank,VIEW_CORNER=$*,flow/lib/timing_model.tcl,$(BUILD)/asu_bank/timing_model_$*.log)
+	$(call run_openroad,asu_bank,VIEW_CORNER=$*,flow/lib/timing_model.tcl,$(BUILD)/asu_bank/timing_model_$*.log,views)
 
 # Layout pictures
 $(BUILD)/%/image.key: $(BUILD)/%/place.key FORCE
-	@flow/lib/key.sh $@ $(BUILD)/$*/place.key flow/lib/image.tcl flow/lib/image.py
+	@THREADS=$(call threads,$*,image) flow/lib/key.sh $@ $(BUILD)/$*/place.key flow/lib/image.tcl flow/lib/image.py
 
 .PRECIOUS: $(BUILD)/%/image.key
 $(BUILD)/%/place.png: $(BUILD)/%/image.key $(BUILD)/%/place.odb

@@ -30,8 +30,8 @@ three return buses that cross `u_bank0` take three separate bands.
 Bus routes
 ----------
 
-All four banks stand in R0 with their west edges at x = 66.960, 130.896,
-212.976 and 276.912 um. The hub is x 0 to 64.8 um.
+All four banks stand in R0 with their west edges at x = 77.760, 141.696,
+223.776 and 287.712 um. The hub is x 0 to 75.6 um.
 
 .. list-table::
    :header-rows: 1

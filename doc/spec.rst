@@ -462,6 +462,15 @@ paths into the SRAMs lose it. In the bank the buffer hangs on the root, about
 nearest register's clock path whose arrival is closest to 150 ps ahead of the
 hub's mean.
 
+The tree builder balances the branches behind clock gates against the free
+ones only coarsely: in run top-8 the hub's registers arrived from 440 to
+560 ps at SS. The flow therefore balances the leaves of the top's tree after
+building it. Each leaf net whose registers arrive, on average, earlier than the
+90th percentile of all the registers' arrivals at SS gets BUFx4 pad buffers of
+about 22 ps each in front of its driver. Where a leaf net also feeds further
+clock cells, its registers first move behind a buffer of their own. The bank
+does not do this.
+
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank
 through a buffer of its own. Each bank's registers lag its clock pin by the
@@ -537,11 +546,14 @@ input logic. The west strip holds the stations, and the band above C holds the
 holding queue. Every partition pin is on the west edge, on M4, at y of 24 um or
 more, in the order of the buses. The partition routes on M1 to M5.
 
-The top is 330.912 um long. From the west it holds the hub (64.8 um and a
+The top is 341.712 um long. From the west it holds the hub (75.6 um and a
 2.16 um halo), `u_bank0` and `u_bank1` with a 9.94 um channel between them, a
 28.08 um gap, `u_bank2` and `u_bank3` with a 9.94 um channel, all banks in R0.
 The hub is wider than its 45 um minimum, because at that width its vertical
-layers overflowed where the four return buses turn north to the crossbar.
+layers overflowed where the four return buses turn north to the crossbar. At
+64.8 um the global route of run top-8 after the clock tree still overflowed by
+about 15,500 on the hub's vertical layers, out of 19,714 in all; at 75.6 um
+the placement estimate of run top-9 overflowed by 3,386 in all.
 The process monitor keep-out, 20 x 20 um, is centred in the gap on the south
 edge. It has a placement blockage and routing blockages on M1 to M6, so signals
 cross it on M7 only. The setup, launch, read and retire ports are on the west
@@ -563,8 +575,8 @@ Utilization
 ~~~~~~~~~~~
 
 At 53% the cells and SRAMs (25,223 um2 at synthesis) would need a core 272 um
-long. The widths above give 330.9 um, so the top reads 49.3% after placement,
-counting the routed banks. The target of 53% cannot be met while the banks
+long. The widths above give 341.7 um, so the top reads under 53% after
+placement, counting the routed banks (49.3% at the 330.9 um of run top-8). The target of 53% cannot be met while the banks
 stay 54 um or wider and the hub keeps its width, and it stands as an open item
 with its figure. The partition itself reads 63.2% once routed.
 

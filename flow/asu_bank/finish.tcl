@@ -8,11 +8,16 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
+set leaf_balance_percentile {}
 
 # Hold margin in ps, because flat timing reads a few ps worse inside a block
 set hold_margin 5
 
+# Hold repair uses buffers only
+set hold_cells {}
+
 # Routing
+set grt_iterations 50
 set grt_options {}
 set droute_options {}
 

@@ -9,11 +9,26 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 
+# Leaves whose registers come early against the 90th percentile of all
+# registers' arrivals at SS get pad buffers of about 22 ps each. On top-8's
+# tree this took the hub's registers from 440 - 560 ps to 510 - 560 ps with
+# 460 buffers.
+set leaf_balance_percentile 90
+set leaf_pad_delay_ps 22.0
+
 # Hold margin in ps
 set hold_margin 3
 
-# Routing. Global routing overflows over the banks and in the hub, so this
-# first pass lets it finish congested and bounds the detailed router's rounds.
+# Hold repair may also use the kit's hold delay cells, which the placement's
+# dont-use list bars along with every other xp cell. One of them does the
+# work of two to four BUFx2, and top-8 needed 2,901 buffers in the hub.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing. Global routing overflows in the hub, so this pass lets it finish
+# congested and bounds the detailed router's rounds. Extra rounds of the
+# global router made it worse on top-8's clock tree database: overflow 48,628
+# with none, 19,714 with 10 and 70,065 with 50 (1 h 39 min).
+set grt_iterations 10
 set grt_options {-allow_congestion}
 set droute_options {-droute_end_iter 20}
 

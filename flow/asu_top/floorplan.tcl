@@ -109,9 +109,14 @@ proc ports_in_order {patterns} {
   return $names
 }
 
-set west_pins [ports_in_order {setup_valid setup_ready setup_slot* setup_attr* setup_planes*
-                              launch_valid launch_ready launch_warp* launch_slots* launch_quads*
-                              read_valid read_ready read_warp* read_attr* retire_valid retire_ready retire_warp*}]
+# The west ports run north in this order, in the upper part of the edge: the
+# setup ports highest, level with the write band that carries their data east,
+# and clear of the warp table SRAMs. Placed in the middle of the edge, as in
+# run top-9, the setup data crossed the SRAM row on its way north, and that
+# row carried most of the global route's overflow.
+set west_pins [ports_in_order {retire_warp* retire_ready retire_valid read_attr* read_warp* read_ready read_valid
+                              launch_quads* launch_slots* launch_warp* launch_ready launch_valid
+                              setup_planes* setup_attr* setup_slot* setup_ready setup_valid}]
 set north_pins [ports_in_order {sp0_valid sp0_planes* sp0_mask* sp0_warp* sp0_attr* sp0_credit
                                sp1_valid sp1_planes* sp1_mask* sp1_warp* sp1_attr* sp1_credit}]
 set south_pins [ports_in_order {clk rst_n pclk presetn apb_* scan_en scan_in* scan_out*}]
@@ -121,7 +126,7 @@ if {$placed != [llength [get_ports *]]} {
 }
 
 set hub_east [lindex $bank_x 0]
-set_io_pin_constraint -pin_names $west_pins -region left:1-[expr {$die_height - 1}] -group -order
+set_io_pin_constraint -pin_names $west_pins -region left:$west_pins_from-[expr {$die_height - 1}] -group -order
 set_io_pin_constraint -pin_names $north_pins -region top:0.5-[expr {$hub_east - 0.5}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width - 1}] -group -order
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

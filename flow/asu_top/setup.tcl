@@ -31,16 +31,19 @@ proc macro_liberty {corner} {
 # 5,410 at the default depth of 5 and the hub with its SRAMs at 3,584), so 53%
 # would need a core 272 um long. The hub is wider than its 45 um minimum,
 # because at that width its vertical layers overflowed where the four return
-# buses turn north to the crossbar. With four banks of 54 um, channels of
+# buses turn north to the crossbar. At 64.8 um, top-8's global route after
+# the clock tree still overflowed by 15,500 on the hub's vertical layers out
+# of 19,714, so the hub is 75.6 um. With four banks of 54 um, channels of
 # 9.94 um, a 2.16 um halo and a 28.08 um gap for the monitor, the outline is
-# about 331 um long and reads under 53%.
-set hub_width 64.8
+# about 342 um long and reads under 53%.
+set hub_width 75.6
 set bank_halo 2.16
 set bank_channel 10.0
 set monitor_gap 28.0
 set monitor_size 20.0
 set channel_density 5
 set die_height 174.96
+set west_pins_from 115.0
 set max_route_layer M7
 set target_utilization 53.0
 set utilization_tolerance 5.0

@@ -46,6 +46,18 @@ proc load_stage {stage corners} {
   read_sdc $::sdc_file
 }
 
+# Repair hold with the block's hold cells freed from dont-use for this call
+# only, so that setup repair never picks them as buffers
+proc repair_hold {args} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb.tmp
   file rename -force $::build_dir/$stage.odb.tmp $::build_dir/$stage.odb

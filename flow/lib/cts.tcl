@@ -60,7 +60,7 @@ proc register_mean_ps {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $::clock_port -clock_pins] {
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
@@ -92,7 +92,117 @@ proc clock_path {iterm} {
   return $path
 }
 
+# Mean clock arrival of each leaf net's registers: {net mean count}
+proc leaf_means {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $::clock_port -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend arrivals [[$iterm getNet] getName] [arrival_ps [get_full_name $pin]]
+  }
+  set means {}
+  dict for {net values} $arrivals {
+    lappend means [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+  return $means
+}
+
+# Pad each early leaf up to the given percentile of the registers' arrivals,
+# in front of the buffer or clock gate that drives it
+proc balance_leaves {percentile} {
+  set block [ord::get_db_block]
+  set padded 0
+  set pads 0
+  set means [lsort -real -index 1 [leaf_means]]
+  set total [tcl::mathop::+ {*}[lmap item $means {lindex $item 2}]]
+  set count 0
+  foreach item $means {
+    incr count [lindex $item 2]
+    set target [lindex $item 1]
+    if {$count >= $percentile / 100.0 * $total} {
+      break
+    }
+  }
+  puts "flow: leaf means [format %.1f [lindex $means 0 1]] to [format %.1f [lindex $means end 1]] ps,\
+    target [format %.1f $target] ps at the ${percentile}th percentile"
+  set split 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach item [leaf_means] {
+      lassign $item net_name mean
+      set steps [expr {int(round(($target - $mean) / $::leaf_pad_delay_ps))}]
+      if {$steps < 1} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      set driver {}
+      set flops {}
+      set others 0
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+          lappend flops $iterm
+        } else {
+          incr others
+        }
+      }
+      if {$driver eq ""} {
+        # Driven from a port: split its registers off as well
+        set others 1
+        lassign [[[lindex $flops 0] getInst] getLocation] x y
+      } else {
+        lassign [$driver getLocation] x y
+      }
+      if {$others} {
+        # The net also feeds further clock cells: move its registers behind a
+        # buffer of their own, which is the first step
+        set name leaf_pad_${pads}
+        set split_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer $net $x $y]
+        foreach iterm $flops {
+          $iterm disconnect
+          $iterm connect $split_net
+        }
+        set input [[$block findInst $name] findITerm A]
+        incr pads
+        incr steps -1
+        incr split
+      } else {
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+          set input [$driver findITerm A]
+        } elseif {[string match ICG* $master]} {
+          set input [$driver findITerm CLK]
+        } else {
+          error "cts: leaf net $net_name is driven by $master"
+        }
+      }
+      for {set step 0} {$step < $steps} {incr step} {
+        set name leaf_pad_${pads}
+        set new_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer [$input getNet] $x $y]
+        $input disconnect
+        $input connect $new_net
+        incr pads
+      }
+      incr padded
+    }
+    estimate_parasitics -placement
+  }
+  set means [lsort -real -index 1 [leaf_means]]
+  puts "flow: $pads pad buffers on $padded leaves, $split of them split off nets that feed\
+    other clock cells; leaf means now [format %.1f [lindex $means 0 1]] to [format %.1f [lindex $means end 1]] ps"
+}
+
 estimate_parasitics -placement
+# Balance the leaves. The tree builder balances the branches behind clock
+# gates against the free ones only coarsely: in top-8 the hub's registers
+# arrived from 440 to 560 ps at SS, which cost hold buffers on the scan and
+# port paths and put port registers outside sign-off's window around the mean.
+if {$leaf_balance_percentile ne ""} {
+  balance_leaves $leaf_balance_percentile
+}
 set register_mean [register_mean_ps]
 puts "flow: registers' mean clock arrival [format %.1f $register_mean] ps at SS"
 
@@ -114,7 +224,7 @@ foreach item $held_pins {
     set best_distance 1e12
     set best_path {}
     foreach register [all_registers -clock $clock_port -clock_pins] {
-      set register_iterm [$block_db findITerm [get_full_name $register]]
+      set register_iterm [sta::sta_to_db_pin $register]
       if {$register_iterm eq "NULL" || [[[$register_iterm getInst] getMaster] isBlock]} {
         continue
       }
@@ -229,19 +339,22 @@ if {[llength $blocks]} {
   }
   puts "flow: the top's tree delayed by $pad buffers"
 
-  # Pad each early feed
+  # Pad each early feed ahead of its last stage, so that the stage still drives
+  # the block's pin and each pad adds only its own small delay. A pad that
+  # drove the pin itself came in steps of about 50 ps at SS (top-10).
   set index 0
   foreach inst $blocks {
     set iterm [$inst findITerm $macro_clock_pin]
     set pin "[$inst getName]/$macro_clock_pin"
+    set feed_input [[$block_db findInst clock_feed_${index}_0] findITerm A]
     set stage 1
     while {[arrival_ps $pin] + $block_insertion_ps < [register_mean_ps] - $clock_balance_ps} {
       lassign [$iterm getAvgXY] found x y
       set feed_net [add_clock_buffer clock_feed_${index}_$stage clock_feed_${index}_${stage}_net \
-        $clock_pad_buffer [$iterm getNet] [expr {$x - $block_feed_offset * 1000}] \
+        $clock_pad_buffer [$feed_input getNet] [expr {$x - $block_feed_offset * 1000}] \
         [expr {$y - 1000 - $stage * 270}]]
-      $iterm disconnect
-      $iterm connect $feed_net
+      $feed_input disconnect
+      $feed_input connect $feed_net
       estimate_parasitics -placement
       incr stage
       if {$stage > 40} {
@@ -265,7 +378,7 @@ repair_clock_nets
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 global_connect

@@ -31,7 +31,7 @@ foreach inst [$block_db getInsts] {
 # that the hold buffers cost
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
 detailed_placement -max_displacement {60 20}
 foreach inst [$block_db getInsts] {

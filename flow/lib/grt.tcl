@@ -13,13 +13,13 @@ read_sdc $sdc_file
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose {*}$grt_options
+global_route -congestion_iterations $grt_iterations -congestion_report_file $build_dir/grt_congestion.rpt -verbose {*}$grt_options
 
 # Repair on the routed wires, then route again where cells moved
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement -max_displacement {60 20}
 check_placement -verbose
 global_connect

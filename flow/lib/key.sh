@@ -1,12 +1,12 @@
 #!/bin/sh
 # Stage input key
 
-# Rewrite the key only when the content of an input has changed, so that make
-# follows content and not the dates of a fresh checkout.
+# Rewrite the key only when the content of an input or the thread count has
+# changed, so that make follows content and not the dates of a fresh checkout.
 key=$1
 shift
 {
-  printf '%s\n' "$FLOW_TOOLS"
+  printf '%s\n' "$FLOW_TOOLS" "threads ${THREADS:?key: no thread count}"
   for file in "$@"; do
     printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
   done
