@@ -18,6 +18,7 @@ set hold_cells {}
 
 # Routing
 set grt_iterations 50
+set grt_hold_repair 1
 set grt_options {}
 set droute_options {}
 

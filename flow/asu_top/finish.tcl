@@ -29,6 +29,9 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # global router made it worse on top-8's clock tree database: overflow 48,628
 # with none, 19,714 with 10 and 70,065 with 50 (1 h 39 min).
 set grt_iterations 10
+# Hold waits for the post-route ECO on extracted wires: on global-route
+# wires, top-10's hold repair (2,020 endpoints) made no progress in 17 min.
+set grt_hold_repair 0
 set grt_options {-allow_congestion}
 set droute_options {-droute_end_iter 20}
 

@@ -19,7 +19,9 @@ global_route -congestion_iterations $grt_iterations -congestion_report_file $bui
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 5
-repair_hold -hold_margin $hold_margin -max_buffer_percent 40
+if {$grt_hold_repair} {
+  repair_hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 detailed_placement -max_displacement {60 20}
 check_placement -verbose
 global_connect
