@@ -82,3 +82,60 @@ top-8        grt     stopped  stopped  stopped   70,065
 
 Not run: detailed routing, fill, GDS, extraction and sign-off of the top, and
 flat timing across the levels.
+
+Runs top-9 and top-10
+---------------------
+
+Both runs start from the frozen RTL (3da8d1a) and bank-11's views. An
+analysis of top-8's databases came first:
+
+* Extra rounds of the global router made top-8 worse. On its clock tree
+  database the router overflowed by 48,628 with no extra round, 19,714 with
+  10 and 70,065 with 50. The top now runs 10.
+* With 10 rounds, 15,500 of the 19,714 were vertical, inside the hub.
+* Top-8's hold repair used 2,901 BUFx2 cells and 5,130 hold cells in all.
+  About 40% of them were on paths into the hub from its input ports, from
+  `u_bank0`'s return bus or on scan paths between hub flops. The hub's
+  registers arrived from 440 to 560 ps at SS, because the tree builder
+  balances the gated branches only coarsely.
+
+Top-9 widened the hub from 64.8 to 75.6 um. It also let hold repair use the
+kit's hold delay cells (HBnxp67) and padded the early clock leaves up to the
+90th percentile of the registers' arrivals. Its global route after the tree
+overflowed by 4,258. Of that, 3,483 was vertical in a band at y 80 to 95 um,
+the row of the warp table SRAMs. Of the nets there with a bus name, the
+setup planes came up most often: the west ports stood in the middle of the edge (y 64 to 111 um),
+and the setup data crossed the SRAM row on its way north to the write band.
+
+Top-10 moves the west ports to the upper part of the edge, with the setup
+ports highest. It was built with 6 threads.
+
+=============== ========================= ========= ========= ==========
+run             stage                     WNS (ps)  hold (ps) overflow
+=============== ========================= ========= ========= ==========
+top-9           place (estimate)          -79.1     -9.5      3,386
+top-9           cts                       -9.7      -61.1     not run
+top-9           grt, before repair        -165.6    -168.7    4,258
+top-10          place (estimate)          -60.3     -9.3      582
+top-10          cts                       -27.7     +1.7      not run
+top-10          grt, before repair        -123.4    -56.6     763
+=============== ========================= ========= ========= ==========
+
+Flat utilization of top-10 after placement is 47.97%, from
+`scripts/check_utilization.tcl`. After the leaf padding (573 buffers on 385
+leaves), the hub's leaf means at SS spread from 446.0 to 505.5 ps, against
+343.9 to 505.5 ps before.
+
+Top-10's first tree padded each bank's feed at the bank's pin, where one
+BUFx4 pad drives the 33 fF pin. The steps were about 50 ps, and `u_bank3`
+landed 40 ps late. The pads now go ahead of the feed's last stage. The
+banks' registers then landed -5.6, +5.6, +10.6 and +11.2 ps against the
+hub's mean of 498.7 ps at SS (estimated wires).
+
+Repair on global-route wires was slow at this size. In top-9 it went from
+-165.6 to -259.2 ps of setup, and its hold repair was stopped. In top-10 the
+hold repair (2,020 endpoints) made no progress in 17 minutes, so the top now
+leaves hold to the post-route ECO on extracted wires. The worst setup after
+top-10's repair, -51.7 ps, was on the scan enable of `pclk` registers. That
+path exists only in the flow's own mode, where `scan_en` is free; sign-off
+holds `scan_en` by case analysis in both of its modes.

@@ -34,8 +34,13 @@ check_placement -verbose
 
 save_stage grt
 
-# Report timing on the routed wires
-estimate_parasitics -global_routing
+# Report timing on the routed wires. After an incremental route that ends
+# congested the router may hold no routes to estimate from (EST-0005 in
+# top-10), and the report then says that it times placement estimates.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "flow: no global-route wires to time ($message); the report below times placement estimates"
+  estimate_parasitics -placement
+}
 set report $build_dir/grt_timing.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report
