@@ -20,3 +20,10 @@ top-8,asu_top,place,-44.1,-158.1,-9.5,14587,not routed,4560.0,26507,49.3,2.4,asu
 top-8,asu_top,cts,2.0,0.0,1.9,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,SRAMs and banks off the tree; banks on padded trunks; 2901 hold buffers
 top-8,asu_top,grt (stopped),,,,70065,not routed,,,,,asu_top_route.rst,50 rounds in 1 h 39 min; repair on routed wires stopped
 bank-11,asu_bank,final,36.6,0.0,3.4,0,0,1680.2,9058,63.2,0.2,asu_bank_route.rst,RTL 3da8d1a with armed assertions; ECO repairs slew; 6 threads; signoff PASS (build/signoff/asu_bank)
+top-9,asu_top,place,-79.1,-816.7,-9.5,3386,not routed,4680.8,27264,not measured,1.1,asu_top_route.rst,75.6 um hub; leaf padding; hold delay cells; 10 router rounds; frozen RTL 3da8d1a; 8 threads
+top-9,asu_top,cts,-9.7,not recorded,-61.1,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,2534 hold cells; an input-port hold of -61.1 ps left
+top-9,asu_top,grt (stopped),-165.6,not recorded,-168.7,4258,not routed,,,,,asu_top_route.rst,before repair; repair stopped in hold; 3483 of the overflow at the SRAM row
+top-10,asu_top,place,-60.3,-296.5,-9.3,582,not routed,4680.7,27261,47.97,1.1,asu_top_route.rst,west ports in the upper part of the edge; 6 threads; flat utilization from check_utilization.tcl
+top-10,asu_top,cts,-27.7,not recorded,1.7,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,573 leaf pads; bank feeds padded ahead of their last stage; banks -5.6 to +11.2 ps against the hub
+top-10,asu_top,grt,-20.5,not recorded,-77.0,763,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005); hold left to the ECO
+top-10,asu_top,route,-85.6,not recorded,-66.8,,21,,,,,asu_top_route.rst,extracted wires before the ECO; 21 router violations left after 21 rounds (1 h 37 min at 6 threads)

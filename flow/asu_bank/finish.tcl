@@ -21,6 +21,10 @@ set grt_iterations 50
 set grt_hold_repair 1
 set grt_options {}
 set droute_options {}
+set eco_droute_options {}
+# Bank-11's ECO left resized cells locked; the bank keeps that until it is
+# rebuilt
+set eco_free_resized 0
 
 # Macro clocks: the SRAMs hang on the root, and there is no hardened block
 set macro_clock_pin clk

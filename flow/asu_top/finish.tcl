@@ -34,6 +34,12 @@ set grt_iterations 10
 set grt_hold_repair 0
 set grt_options {-allow_congestion}
 set droute_options {-droute_end_iter 20}
+# The ECO's router stops after 8 rounds. In top-10's route, the rounds after
+# the fifth ran on one thread at about 4.5 minutes each, for a few violations.
+set eco_droute_options {-droute_end_iter 8}
+# Resized cells move in the ECO's legalization: locked, 36 overlaps stopped
+# top-10's first ECO
+set eco_free_resized 1
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and
 # each bank is fed from a trunk of its own so that its registers meet the

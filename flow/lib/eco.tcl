@@ -33,6 +33,15 @@ global_route -start_incremental
 repair_design
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
+if {$eco_free_resized} {
+  # A resized cell grows in place and must be free to move off its neighbours
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement -max_displacement {60 20}
 foreach inst [$block_db getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -66,7 +75,7 @@ puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $befo
 
 # Route the changes
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
 save_stage eco

@@ -93,8 +93,11 @@ need Debian's `rumur`.
 | `make model` | the Murphi protocol models (outside CI) |
 
 Each flow stage saves a database under `build/` and is redone only when the
-content of its inputs changes. Stages run with 8 threads unless `THREADS` says
-otherwise, and repeat exactly only at a fixed count.
+content of its inputs or its thread count changes. Placement, repair and the
+detailed router repeat exactly only at a fixed thread count, so the Makefile
+pins one for each level and stage (`asu_bank_threads`, its per-stage
+exceptions, and `asu_top_threads`): the bank runs at the counts that built the
+signed-off bank-11 (6, and 8 from the post-route ECO on), the top at 6.
 
 | folder | contents |
 |---|---|
