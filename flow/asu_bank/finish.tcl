@@ -25,6 +25,7 @@ set eco_droute_options {}
 # Bank-11's ECO left resized cells locked; the bank keeps that until it is
 # rebuilt
 set eco_free_resized 0
+set eco_enabled 1
 
 # Macro clocks: the SRAMs hang on the root, and there is no hardened block
 set macro_clock_pin clk

@@ -40,6 +40,11 @@ set eco_droute_options {-droute_end_iter 8}
 # Resized cells move in the ECO's legalization: locked, 36 overlaps stopped
 # top-10's first ECO
 set eco_free_resized 1
+# Top-10's ECO repaired 1,931 hold endpoints with 2,012 cells, and its
+# incremental global route then ran over 18 minutes with the router's default
+# 50 extra rounds, so this pass leaves the ECO out to reach fill, GDS and
+# sign-off. The ECO's incremental route now takes the level's rounds.
+set eco_enabled 0
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and
 # each bank is fed from a trunk of its own so that its registers meet the

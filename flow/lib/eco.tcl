@@ -3,6 +3,13 @@
 source flow/lib/common.tcl
 
 load_stage route {ss ff}
+
+# A level may pass its routed database on unchanged
+if {!$eco_enabled} {
+  puts "flow: no ECO at this level; the routed database passes on unchanged"
+  save_stage eco
+  return
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -74,7 +81,7 @@ dict for {name net} $changed {
 puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $before]}] cells in number and rerouted [dict size $changed] nets"
 
 # Route the changes
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/eco_antenna.rpt
 

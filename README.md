@@ -13,15 +13,13 @@ SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 ![Placed top level: hub at the west end, the four banks eastward, the monitor gap between u_bank1 and u_bank2](runs/asu_top_place.png)
 
 The design is **not signed off**. The bank partition is: its GDS passes every
-`signoff` check (SIGNOFF PASS, run bank-11). The top is placed and has its
-clock tree, but its global route still overflows, and it has no detailed route,
-GDS or sign-off run yet.
+`signoff` check (SIGNOFF PASS, run bank-11). The top, run top-10, is routed
+on the frozen RTL and taken through the post-route ECO; the section on what
+is open gives how far its fill, GDS and sign-off got.
 
 The RTL is frozen as of commit 3da8d1a. From here on, a change to the RTL
 needs a reason from a report, a review or a failing test, given in its commit.
-The top's layout runs so far were built from the RTL before that commit, whose
-station and ring logic it retimes; the next top run is the first on the frozen
-RTL.
+Runs top-9 and top-10 are the first top runs on the frozen RTL.
 
 ## Targets and results
 
