@@ -8,7 +8,7 @@ load_stage route {ss ff}
 if {!$eco_enabled} {
   puts "flow: no ECO at this level; the routed database passes on unchanged"
   save_stage eco
-  return
+  exit 0
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
