@@ -82,20 +82,33 @@ station, about 82 um west and 50 to 90 um down on M7.
 Flat slack of the segments
 --------------------------
 
-No flat run of the present layout exists yet, because the top has not been
-routed. `scripts/flat_timing.sh` reports every segment once it has. The only
-figures so far come from the placed netlists of run top-6, before the
-repeater stations and the wider hub, at SS in `func` with estimated wires and
-ideal clocks, as the margin left inside the 533 ps budget of each partition
-port:
+Run top-10 gives the first flat figures: `scripts/flat_timing.sh run` on the
+flow's final netlists and extracted SPEF of both levels (top-10 and bank-11),
+in `func`, with propagated clocks. Top-10 left out the post-route ECO, so its
+hold is unrepaired. Setup slack of each segment at SS, hold slack at FF, and
+the margin left inside the 533 ps budget of each partition port at SS:
 
-========= ========= ========= ========= =========
-bus       `u_bank0` `u_bank1` `u_bank2` `u_bank3`
-========= ========= ========= ========= =========
-write     165.2 ps  106.1 ps  60.3 ps   48.6 ps
-request   279.4 ps  270.4 ps  230.4 ps  435.9 ps
-return    427.1 ps  335.5 ps  244.3 ps  232.7 ps
-========= ========= ========= ========= =========
+========= ================ ================ ================ ================
+bus       `u_bank0`        `u_bank1`        `u_bank2`        `u_bank3`
+========= ================ ================ ================ ================
+write     +115.1 / -60.0   +57.3 / -116.2   -42.8 / -187.2   -84.7 / -220.2
+request   +311.9 / +139.9  +240.7 / +47.4   +202.4 / +52.2   +225.0 / +75.1
+return    +425.3 / +274.4  +309.7 / +257.0  +200.1 / +37.3   +228.7 / +71.6
+========= ================ ================ ================ ================
 
-These are not sign-off figures, and the hold side of the segments has not been
-measured on a clock tree.
+(setup at SS / budget margin at SS, in ps)
+
+========= ======== ======== ======== ========
+hold, FF  `u_bank0` `u_bank1` `u_bank2` `u_bank3`
+========= ======== ======== ======== ========
+write     +79.6    +120.4   +144.1   +148.5
+request   +74.4    +63.4    +75.1    +65.7
+return    -61.2    -14.2    +67.1    +57.9
+========= ======== ======== ======== ========
+
+On the extracted wires the hub's registers arrive at 531.5 ps at SS (mean of
+6,740) and each bank's at 459.8 to 479.3 ps, 52 to 72 ps earlier, where the
+clock tree stage's estimate had them within 11.2 ps. That early bank clock
+costs the write bus its setup and the return buses of `u_bank0` and `u_bank1`
+their hold. The shift mode was not run on this
+layout. The full reports are in `runs/flat_top10/`.

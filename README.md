@@ -26,53 +26,60 @@ Runs top-9 and top-10 are the first top runs on the frozen RTL.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, bank | 888.9 ps | setup +36.6 ps, hold +3.4 ps, all modes and corners, extracted | sign-off of bank-11 |
-| core clock, top | 888.9 ps | placed WNS -44.1 ps; after the clock tree +2.0 ps, hold +1.9 ps (estimated wires) | top-8 |
+| core clock, top | 888.9 ps | flat, extracted, no ECO: setup -85.6 ps at SS, hold -84.3 ps at SS and -61.2 ps at FF (func) | top-10 with bank-11, `flat_timing.sh run` |
 | attribute, two primitives in two banks | 100 (x100 cycles) | 100 | bench `test=workload` |
 | attribute, eight primitives | 400 (x100 cycles) | 400 | bench `test=workload` |
 | read latency spread over banks | 0 | 0 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank | bench `test=workload` |
-| utilization, top, flat | 53% | 49.3% at placement, with the routed banks (outline 330.91 x 174.96 um) | top-8, bank-11 |
+| utilization, top, flat | 53% | 47.97% at placement, with the routed banks (outline 341.71 x 174.96 um) | top-10, bank-11 |
 | utilization, bank | | 63.2% | sign-off of bank-11 |
-| SLVT share | 35% per level | bank 0.2%, top 2.4% | bank-11, top-8 |
+| SLVT share | 35% per level | bank 0.2%, top 1.1% at placement | bank-11, top-10 |
 | static IR drop, bank | 0.5% | 0.15% | sign-off of bank-11 |
 | DRC and LVS, bank | clean | 0 and 0 | sign-off of bank-11 |
 | clock skew, bank | 45 ps (own check) | 64.0 ps at SS, 43.0 ps at FF | `check_clock_tree.tcl` on bank-11 |
-| hub to bank clock balance | about 20 ps | -8.9 to +34.7 ps (estimated) | top-8 |
+| hub to bank clock balance | about 20 ps | banks 52 to 72 ps early at SS on extracted wires (estimate at the tree: -5.6 to +11.2 ps) | top-10, flat |
 | line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 100%, bank 97% and 90% | `signoff run --only mutants` |
-| global-route overflow, top | none | 14,587 at placement, 70,065 after the tree | top-8 |
-| top DRC, LVS, IR, flat timing | clean, met | not run | |
+| global-route overflow, top | none | 582 at placement, 763 after the tree; detailed route left 21 violations after 21 rounds | top-10 |
+| top sign-off | SIGNOFF PASS | failing; see `signoff/pending` for each miss and its figure | `signoff run signoff/asu_top.toml` on top-10 |
 
-Bank-11 and top-8 are rows of `runs/runs.csv` (bank-11 on the RTL of
-3da8d1a, top-8 on the RTL of 8678ef9); their records, which give the flow
-commits, are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`, and the
-bank's sign-off figures are recorded in `runs/signoff.csv`. Figures that rest on the SRAMs' Liberty views are
-estimates, because the kit ships those views for the typical corner only; the
-constraints derate the SRAMs by 10% for that reason.
+Bank-11, top-8, top-9 and top-10 are rows of `runs/runs.csv` (bank-11 and
+top-10 on the RTL of 3da8d1a); their records, which give the flow changes,
+are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`, and the bank's
+sign-off figures are recorded in `runs/signoff.csv`. The flat timing reports
+of top-10 are in `runs/flat_top10/`. Figures that rest on the SRAMs' Liberty
+views are estimates, because the kit ships those views for the typical corner
+only; the constraints derate the SRAMs by 10% for that reason.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table, the RTL at
 full size and frozen, the testbench with its reference model, the four-state
 reset check, the two protocol models, the constraints of both levels in both
-modes, the bank through GDS, the top through its clock tree, and the project's
-own checks (scan shift, flat timing, SLVT, utilization, clock tree, latency),
-each with a self-test that feeds it a bad input.
+modes, the bank through GDS and sign-off, the top through detailed routing,
+fill and GDS, and the project's own checks (scan shift, flat timing, SLVT,
+utilization, clock tree, latency), each with a self-test that feeds it a bad
+input.
 
-Open (the own checks' misses are rows of `signoff/pending`):
+Open (each miss is a row of `signoff/pending` with its figure):
 
-- The top's global route overflows after the clock tree (70,065), so it has
-  no detailed route, GDS or sign-off run, and flat timing across the levels
-  has not run. The bus plan gives no measured flat slack yet.
-- Utilization at the top is under the 53% target. The banks cannot be narrower
-  than their SRAM columns, and the hub was widened to 64.8 um to relieve its
-  vertical layers (see the specification, Utilization).
+- The top's sign-off (run on top-10) fails: setup, hold, slew, router shorts
+  in LVS, unlisted crossings and unread inputs, among others. Top-10 left out
+  the post-route ECO: its first ECO repaired hold with 2,012 cells, but its
+  incremental global route then ran over 18 minutes and was stopped.
+- Flat timing on top-10 (`func`, SS and FF) fails setup on the write buses of
+  `u_bank0` to `u_bank3` and hold on the return buses of `u_bank0` and
+  `u_bank1`. On the extracted wires the banks' registers arrive 52 to 72 ps
+  before the hub's at SS, where the clock tree stage estimated -5.6 to
+  +11.2 ps; the balance must be set on extracted clock wires.
+- Utilization at the top is 47.97% against the 53% target. The banks cannot be
+  narrower than their SRAM columns, and the hub was widened to 75.6 um to
+  relieve its vertical layers (see the specification, Utilization).
 - The bank's register skew is 64.0 ps at SS, over the 45 ps of the own check.
-- `u_bank2`'s registers land 34.7 ps after the hub's at SS, beyond the 20 ps
-  aimed at.
-- The bank-11 layout came from a 6-thread run; `make` runs 8 threads, so a
-  rebuild from a clean checkout gives a different bank whose sign-off has not
-  been run.
+- The bank's GDS was streamed again from the same database during top-10, so
+  its file differs from the one that bank-11's recorded sign-off read; the
+  bank's sign-off was run again on it (see `signoff/pending`).
+- `make signoff` has not been run end to end.
 
 ## Using the repository
 
