@@ -139,3 +139,46 @@ leaves hold to the post-route ECO on extracted wires. The worst setup after
 top-10's repair, -51.7 ps, was on the scan enable of `pclk` registers. That
 path exists only in the flow's own mode, where `scan_en` is free; sign-off
 holds `scan_en` by case analysis in both of its modes.
+
+Top-10 to GDS
+-------------
+
+Top-10's detailed route (6 threads) took 1 h 37 min. It fell from 31,244
+violations after the first round to 333 after the fourth, then by a few per
+round in rounds that ran on one thread at about 4.5 minutes each, and ended
+with 21 after 21 rounds. On the extracted wires, setup was -85.6 ps and hold
+-66.8 ps.
+
+The first ECO stopped in legalization with 36 overlaps, because cells that
+repair had resized stayed locked; the top's ECO now frees them. The second
+ECO repaired slew (713 buffers), hold (1,931 endpoints, 2,012 cells) and
+setup (to -48.0 ps, on a path that exists only in the flow's own mode), then
+spent over 18 minutes in the incremental global route with the router's
+default 50 extra rounds and was stopped. To reach fill, GDS and sign-off in
+this pass, top-10 leaves the ECO out (`eco_enabled 0`), and the ECO's
+incremental route now takes the level's rounds.
+
+Flat timing of top-10 with bank-11 (`scripts/flat_timing.sh run` on the
+flow's final netlists and SPEF, `func`) is in `runs/flat_top10/`:
+
+========= ============ ============ ==============================
+corner    setup WNS    hold WNS     worst segment
+========= ============ ============ ==============================
+SS        -85.6 ps     -84.3 ps     `u_bank3` write, budget -220.2 ps
+FF        +157.2 ps    -61.2 ps     `u_bank0` return hold
+========= ============ ============ ==============================
+
+The hub's registers arrive at 531.5 ps at SS on extracted wires, the banks'
+at 459.8 to 479.3 ps. The tree stage balanced them on estimated clock wires
+to within 11.2 ps, so the balance has to be set again on extracted wires.
+
+The own checks on top-10's final database: `check_slvt.tcl` passes (486 of
+31,864 cells SLVT, 1.53%); `check_clock_tree.tcl` fails, with the hub's
+registers from 486.3 to 592.7 ps at SS (skew 106.3 ps, 70.3 ps at FF, against
+45 ps) on extracted wires, where the leaf padding had them within 446.0 to
+505.5 ps on estimated wires.
+
+Sign-off of top-10 (`signoff run signoff/asu_top.toml -j 8`) fails. Each
+failing check is a row of `signoff/pending` with its figure: slack,
+electrical, clocks, ir, routing, lvs, macros, crossings and structure, as far
+as the run had reached when this record was written.

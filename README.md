@@ -33,7 +33,7 @@ Runs top-9 and top-10 are the first top runs on the frozen RTL.
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank | bench `test=workload` |
 | utilization, top, flat | 53% | 47.97% at placement, with the routed banks (outline 341.71 x 174.96 um) | top-10, bank-11 |
 | utilization, bank | | 63.2% | sign-off of bank-11 |
-| SLVT share | 35% per level | bank 0.2%, top 1.1% at placement | bank-11, top-10 |
+| SLVT share | 35% per level | bank 0.2%, top 1.53% (final) | bank-11, top-10 (`check_slvt.tcl`) |
 | static IR drop, bank | 0.5% | 0.15% | sign-off of bank-11 |
 | DRC and LVS, bank | clean | 0 and 0 | sign-off of bank-11 |
 | clock skew, bank | 45 ps (own check) | 64.0 ps at SS, 43.0 ps at FF | `check_clock_tree.tcl` on bank-11 |
@@ -76,9 +76,13 @@ Open (each miss is a row of `signoff/pending` with its figure):
   narrower than their SRAM columns, and the hub was widened to 75.6 um to
   relieve its vertical layers (see the specification, Utilization).
 - The bank's register skew is 64.0 ps at SS, over the 45 ps of the own check.
+  The top's is 106.3 ps at SS on extracted wires, with insertion up to
+  592.7 ps against 500 ps (`check_clock_tree.tcl` on top-10).
 - The bank's GDS was streamed again from the same database during top-10, so
-  its file differs from the one that bank-11's recorded sign-off read; the
-  bank's sign-off was run again on it (see `signoff/pending`).
+  its file differs from the one that bank-11's recorded sign-off read. Sign-off
+  was run again on it (`signoff run signoff/asu_bank.toml`, without
+  `--record`): SIGNOFF PASS, 28 checks passed. `runs/signoff.csv` still holds
+  the recorded run.
 - `make signoff` has not been run end to end.
 
 ## Using the repository
