@@ -178,7 +178,14 @@ registers from 486.3 to 592.7 ps at SS (skew 106.3 ps, 70.3 ps at FF, against
 45 ps) on extracted wires, where the leaf padding had them within 446.0 to
 505.5 ps on estimated wires.
 
-Sign-off of top-10 (`signoff run signoff/asu_top.toml -j 8`) fails. Each
-failing check is a row of `signoff/pending` with its figure: slack,
-electrical, clocks, ir, routing, lvs, macros, crossings and structure, as far
-as the run had reached when this record was written.
+`tests/scan_shift.sh asu_top` on top-10's and bank-11's final netlists
+passes: all 8 chains shift with resets asserted.
+
+Sign-off of top-10 (`signoff run signoff/asu_top.toml -j 8`, 20 minutes)
+ends SIGNOFF FAIL: 18 checks pass, and structure, crossings, macros, routing,
+ir, drc, lvs, slack, clocks, electrical, levels and record fail. Each failing
+check is a row of `signoff/pending` with its figure. The checks that pass
+include lock, design, bench, coverage, mutants, gatesim, equiv, rtl, sdc,
+constrained, exceptions, corners, power, grid, placement and goals. The
+levels check failed because the bank's run on its re-streamed GDS finished
+after it; run alone afterwards (`--only levels`), it passed.

@@ -63,8 +63,11 @@ input.
 
 Open (each miss is a row of `signoff/pending` with its figure):
 
-- The top's sign-off (run on top-10) fails: setup, hold, slew, router shorts
-  in LVS, unlisted crossings and unread inputs, among others. Top-10 left out
+- The top's sign-off (run on top-10) ends SIGNOFF FAIL with 18 checks passed
+  and 12 failed: slack, electrical, clocks, IR drop (18.7% at the warp table
+  SRAMs), routing, DRC and LVS (the router's 21 leftover violations and M6
+  width), macros, crossings and structure (configuration entries not yet
+  written), levels (an ordering miss, passed when run alone) and record. Top-10 left out
   the post-route ECO: its first ECO repaired hold with 2,012 cells, but its
   incremental global route then ran over 18 minutes and was stopped.
 - Flat timing on top-10 (`func`, SS and FF) fails setup on the write buses of
