@@ -557,7 +557,7 @@ the placement estimate of run top-9 overflowed by 3,386 in all.
 The process monitor keep-out, 20 x 20 um, is centred in the gap on the south
 edge. It has a placement blockage and routing blockages on M1 to M6, so signals
 cross it on M7 only. The setup, launch, read and retire ports are on the west
-edge, the shader ports on the north edge over the hub (M5 and M7, two-track
+edge from y 115 um north, the setup ports highest, level with the write band, the shader ports on the north edge over the hub (M5 and M7, two-track
 spacing), and APB, clocks, resets and scan on the south edge west of the
 monitor. The top routes signals on M1 to M7.
 
