@@ -30,7 +30,7 @@ asu_bank_rtl := rtl/asu_bank.sv rtl/asu_bank_queue.sv rtl/asu_clock_gate.sv rtl/
 asu_top_rtl := $(sort $(wildcard rtl/*.sv))
 
 # Files that every OpenROAD stage reads
-common_inputs := flow/lib/common.tcl flow/lib/kit.tcl
+common_inputs := flow/lib/common.tcl flow/lib/kit.tcl flow/lib/clock.tcl
 
 # Views of lower levels that a floorplan reads
 asu_bank_views :=

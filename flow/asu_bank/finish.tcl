@@ -26,6 +26,7 @@ set eco_droute_options {}
 # rebuilt
 set eco_free_resized 0
 set eco_enabled 1
+set eco_clock_slew_ps {}
 
 # Macro clocks: the SRAMs hang on the root, and there is no hardened block
 set macro_clock_pin clk

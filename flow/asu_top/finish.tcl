@@ -40,11 +40,16 @@ set eco_droute_options {-droute_end_iter 8}
 # Resized cells move in the ECO's legalization: locked, 36 overlaps stopped
 # top-10's first ECO
 set eco_free_resized 1
-# Top-10's ECO repaired 1,931 hold endpoints with 2,012 cells, and its
-# incremental global route then ran over 18 minutes with the router's default
-# 50 extra rounds, so this pass leaves the ECO out to reach fill, GDS and
-# sign-off. The ECO's incremental route now takes the level's rounds.
-set eco_enabled 0
+# Top-10's ECO repaired 1,931 hold endpoints with 2,012 cells. Its
+# incremental global route ran over 18 minutes with the router's default 50
+# extra rounds, so the ECO's incremental route takes the level's rounds.
+set eco_enabled 1
+# The ECO splits clock nets whose register pins exceed this slew at SS on the
+# routed wires. Sign-off holds clock pins to 60 ps at TT, and top-10's worst
+# pin read 162 ps there, on a station clock whose 14 registers spread over
+# 67 um.
+set eco_clock_slew_ps 80.0
+set eco_clock_split_buffer BUFx8_ASAP7_75t_L
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and
 # each bank is fed from a trunk of its own so that its registers meet the

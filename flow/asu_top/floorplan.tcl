@@ -50,13 +50,14 @@ foreach inst [bank_instances] {
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Warp table SRAMs in the hub, pins west towards the input stations
+# Warp table SRAMs in the hub, pins west towards the input stations, each
+# under a pair of M8 supply straps
 set sram_x 12.96
 set sram_y 80.64
 foreach inst [sram_instances] {
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
   $inst setPlacementStatus FIRM
-  set sram_y [expr {$sram_y + 8.64}]
+  set sram_y [expr {$sram_y + $m8_strap_pitch}]
 }
 
 # Process monitor keep-out on the south edge, centred in the gap after u_bank1.
@@ -130,3 +131,52 @@ set_io_pin_constraint -pin_names $west_pins -region left:$west_pins_from-[expr {
 set_io_pin_constraint -pin_names $north_pins -region top:0.5-[expr {$hub_east - 0.5}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width - 1}] -group -order
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Buffer each port whose net meets logic. Synthesis buffers only ports that
+# feed ports, and scan ports get theirs when the chains are stitched.
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {$name in {clk pclk} || [string match scan_* $name] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set passed [expr {[$port getIoType] eq "INPUT" ? {BUF* HB*} : {BUF* HB* INV*}}]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    set matched 0
+    foreach pattern $passed {
+      if {[string match $pattern $cell]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+
+  # Put the buffer next to the port: an input's loads move behind it, and an
+  # output's driver keeps its other loads
+  set block_db [ord::get_db_block]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster [lindex $port_buffer 0]] port_buffer_$port_buffers]
+  set buffered [odb::dbNet_create $block_db port_buffer_${port_buffers}_net]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm [lindex $port_buffer 1]] connect $net
+    [$buffer findITerm [lindex $port_buffer 2]] connect $buffered
+  } else {
+    $port disconnect
+    $port connect $buffered
+    [$buffer findITerm [lindex $port_buffer 1]] connect $net
+    [$buffer findITerm [lindex $port_buffer 2]] connect $buffered
+  }
+  incr port_buffers
+}
+puts "flow: $port_buffers port buffers"

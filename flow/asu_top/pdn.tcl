@@ -6,26 +6,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5 straps where the top has cells, M8 and M9 straps everywhere.
-# Each rail repeats every 40 um on M9, which gives the bump sites.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Rails and M5 straps where the top has cells, M8 and M9 straps everywhere
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 10.0 \
-  -spacing [expr {$m8_strap_pitch / 2.0 - $m8_strap_width}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset \
+  -spacing $m8_pair_spacing -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 10.0 \
   -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the cuts of stacks above M6 as the deck wants
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $m8_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: their M5 straps are their supply pins, reached by stacks from M8
 define_pdn_grid -name bank -macro -cells asu_bank -voltage_domains CORE
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.114 -max_rows $m8_stack_rows
 
 # Warp table SRAMs: their M4 rings reach the M5 straps
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}

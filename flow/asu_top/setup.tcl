@@ -48,13 +48,21 @@ set max_route_layer M7
 set target_utilization 53.0
 set utilization_tolerance 5.0
 
-# Power grid
+# Power grid. The M8 straps come in VDD and VSS pairs 5 um apart, one pair
+# every 20 um, so that each warp table SRAM lies under both rails. On top-10's
+# grid (1.0 um M8 straps, each rail every 40 um) the SRAMs read 18.7% of
+# static drop, fed over 10 to 20 um of M5.
 set m5_strap_pitch 5.4
 set m5_strap_offset 1.2
-set m8_strap_width 1.0
-set m8_strap_pitch 40.0
-set m9_strap_width 1.6
+set m8_strap_width 2.0
+set m8_strap_pitch 20.0
+set m8_pair_spacing 3.0
+set m8_strap_offset 1.14
+set m9_strap_width 3.2
 set m9_strap_pitch 40.0
+# Stacks from M5 to M8 keep 5 cuts, so that their M6 landing stays within
+# the 640 nm vertical width that the deck allows (M6.W.2)
+set m8_stack_rows 5
 
 # Long-bus repeaters. The return buses of u_bank2 and u_bank3 leave the pin
 # band, which u_bank1's return bus keeps over u_bank0, for bands of their own
@@ -82,6 +90,7 @@ set scan_chain_counts {clk 3 pclk 1}
 set scan_stripe 5.4
 set scan_direction columns
 set scan_out_buffer BUFx4_ASAP7_75t_L
+set scan_in_buffer BUFx2_ASAP7_75t_L
 set sync_first_pattern {*_sync.first_stage*}
 
 # Picture

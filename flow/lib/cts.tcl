@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 
 load_stage place {ss ff}
 source $platform_dir/setRC.tcl
@@ -33,42 +34,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 set root_net [[$block_db findBTerm $clock_port] getNet]
-
-# Add a clock buffer that drives one pin from a net, beside a place
-proc add_clock_buffer {name net_name master from_net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create [ord::get_db_block] $net_name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $from_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# Arrival in ps at SS of a pin given by name
-proc arrival_ps {pin} {
-  set value [get_property [get_pins $pin] arrival_max_rise]
-  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-    error "cts: no clock arrival at $pin"
-  }
-  return $value
-}
-
-# Mean clock arrival at the registers of the core clock
-proc register_mean_ps {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $::clock_port -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set sum [expr {$sum + [arrival_ps [get_full_name $pin]]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
 
 # The nets from the root to a register's clock pin, with the arrival at each,
 # or nothing when a clock gate lies on the way
@@ -276,19 +241,7 @@ if {[llength $blocks]} {
   }
   lassign [[[lindex $hub_roots 0] getInst] getLocation] root_x root_y
 
-  # Read the blocks' insertion delay at SS from their timing view
-  set block_insertion_ps {}
-  foreach file [macro_liberty ss] {
-    set text [read [set channel [open $file]]]
-    close $channel
-    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-         $text -> value]} {
-      set block_insertion_ps $value
-    }
-  }
-  if {$block_insertion_ps eq ""} {
-    error "cts: no max_clock_tree_path in the blocks' SS views"
-  }
+  set block_insertion_ps [block_insertion_ps]
   puts "flow: blocks' insertion delay $block_insertion_ps ps at SS"
 
   set trunk_net [add_clock_buffer clock_trunk_root clock_trunk_root_net $clock_trunk_buffer $root_net \

@@ -34,6 +34,90 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Pad each block's clock feed on the routed wires until its registers meet
+# the top's mean arrival within the balance. The tree stage sets the balance
+# on estimated wires, and top-10's extracted wires had the banks' registers
+# 52 to 72 ps ahead of the hub's.
+source flow/lib/clock.tcl
+if {[llength $clock_blocks]} {
+  set block_insertion [block_insertion_ps]
+  set register_mean [register_mean_ps]
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_blocks} {
+      continue
+    }
+    set pin "[$inst getName]/$macro_clock_pin"
+    set feed [[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput]
+    set feed_input [[$feed getInst] findITerm A]
+    lassign [[$feed getInst] getLocation] x y
+    set pads 0
+    while {[arrival_ps $pin] + $block_insertion < $register_mean - $clock_balance_ps} {
+      incr pads
+      set name clock_feed_eco_[$inst getName]_$pads
+      set net [add_clock_buffer $name ${name}_net $clock_pad_buffer [$feed_input getNet] $x \
+        [expr {$y - $pads * 270}]]
+      $feed_input disconnect
+      $feed_input connect $net
+      if {$pads > 20} {
+        error "eco: 20 pad buffers leave [$inst getName] early"
+      }
+    }
+    puts "flow: [$inst getName] registers at [format %.1f [expr {[arrival_ps $pin] + $block_insertion}]] ps\
+      against the top's [format %.1f $register_mean] ps, $pads pad buffers"
+  }
+}
+
+# Split each clock net whose register pins see a slow edge on the routed
+# wires: a buffer at the far half's centre takes those pins over. Clock nets
+# are left out of slew repair, and the tree stage sized them on estimates.
+if {$eco_clock_slew_ps ne ""} {
+  set splits 0
+  foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend sinks $iterm
+        set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst <= $eco_clock_slew_ps || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -real -index 0 $far] [expr {[llength $far] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      set sum_x [expr {$sum_x + [lindex $item 2]}]
+      set sum_y [expr {$sum_y + [lindex $item 3]}]
+    }
+    set name clock_split_$splits
+    set split_net [add_clock_buffer $name ${name}_net $eco_clock_split_buffer $net \
+      [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+    foreach item $far {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    incr splits
+  }
+  puts "flow: split $splits clock nets over [format %.0f $eco_clock_slew_ps] ps"
+}
+
 # Repair slew and capacitance on the routed wires, then hold, then any setup
 # that the hold buffers cost
 global_route -start_incremental

@@ -162,6 +162,17 @@ proc stitch_chain {chain index} {
   }
 
   set net [net_of $scan_in "scan_in\[$index\]"]
+  if {[info exists ::scan_in_buffer]} {
+    # Buffer the port beside the first flop, so that the port meets a buffer
+    # and not the flop's scan input
+    set first [$block_db findInst [dict get [lindex $chain 0] name]]
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $::scan_in_buffer] "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block_db "scan_in_net_$index"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+  }
   foreach element $chain {
     set si [dict get $element si]
     if {[$si getNet] ne "NULL"} {
