@@ -202,7 +202,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_OUT := $(BUILD)/checks
 RECORD ?=
 own_checks := scan-shift-bank scan-shift-top four-state flat-timing slvt-bank slvt-top utilization \
-  clock-tree-bank clock-tree-top latency
+  clock-tree-bank clock-tree-top latency ir-top
 .PHONY: signoff signoff-bank signoff-top own-checks $(addprefix check-,$(own_checks))
 
 # Run one step, keep its log and its exit status
@@ -217,7 +217,14 @@ signoff: signoff-bank signoff-top own-checks
 	  [ "$$status" = 0 ] || failed=1; \
 	done; exit $$failed
 
-signoff-bank: $(BUILD)/asu_bank/final.gds views
+# The bank's run is kept while its GDS, views, sources and configuration stand,
+# so that the top's runs reuse it. Remove $(CHECK_OUT) to run it again.
+signoff_bank_inputs := $(BUILD)/asu_bank/final.gds $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_ss.lib \
+  $(BUILD)/asu_bank/asu_bank_ff.lib $(BUILD)/asu_bank/asu_bank_tt.lib $(asu_bank_rtl) $(wildcard tb/* sim/* model/*.sv) \
+  constraints/asu_bank.sdc designs/asu_bank.json signoff/asu_bank.toml signoff/asu_bank.limits.toml
+signoff-bank: $(CHECK_OUT)/signoff-asu_bank.status
+
+$(CHECK_OUT)/signoff-asu_bank.status: $(signoff_bank_inputs)
 	@$(call run_step,signoff-asu_bank,signoff run signoff/asu_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/asu_bank $(RECORD))
 	@grep -E '^(FAIL|SIGNOFF)' $(CHECK_OUT)/signoff-asu_bank.log || true
 
@@ -258,6 +265,12 @@ check-clock-tree-%: $(BUILD)/%/final.odb
 	@$(call run_step,clock-tree-$*,CHECK_ODB=$(BUILD)/$*/final.odb BLOCK=$* BUILD_DIR=$(BUILD)/$* \
 	  CHECK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT) CHECK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT) \
 	  openroad -no_init -threads 2 -exit scripts/check_clock_tree.tcl)
+
+# Static drop of the top with each warp table SRAM at exactly 1 mW, which
+# sign-off's ir check cannot give (see signoff/pending)
+check-ir-top: $(BUILD)/asu_top/final.odb
+	@$(call run_step,ir-top,CHECK_ODB=$(BUILD)/asu_top/final.odb CHECK_SPEF=$(BUILD)/asu_top/final.spef \
+	  CHECK_IR_DIR=$(CHECK_OUT)/ir BLOCK=asu_top BUILD_DIR=$(BUILD)/asu_top openroad -no_init -threads 2 -exit scripts/check_ir.tcl)
 
 check-latency: signoff-top
 	@$(call run_step,latency,scripts/check_latency.sh $(SIGNOFF_OUT)/asu_top/bench/run.test=workload$(,)seed=1.log)

@@ -479,6 +479,16 @@ the hub's tree until no bank comes late, then pads each bank's feed with
 BUFx4 stages until its registers meet the hub's mean arrival within 10 ps, so
 that hub and bank registers on the long buses are balanced.
 
+That balance rests on estimated clock wires. On the routed wires of run
+top-10, the banks' registers landed 52 to 72 ps ahead of the hub's in flat
+timing, so the post-route ECO sets the balance again. It reads the routed
+parasitics and pads each bank's feed, ahead of its last stage, until the
+bank's registers (its clock pin's arrival plus its insertion delay) meet the
+hub's mean arrival within the same 10 ps. The ECO also splits any clock net
+whose register pins see more than 80 ps of slew at SS: a BUFx8 at the centre
+of the farther half of the pins takes those pins over. The tree stage sizes
+its nets on estimated wires, and repair of slew leaves clock nets out.
+
 APB registers
 -------------
 
@@ -585,17 +595,26 @@ Power grid
 
 The partition's grid has M1 and M2 rails and M5 straps 0.12 um wide at a pitch
 of 5.4 um, which are its supply pins (VDD and VSS). The SRAM rings on M4 reach
-the M5 straps that cross them. The top adds M8 straps 1.0 um wide and M9
-straps 1.6 um wide, each rail every 40 um, with via stacks from M8 down to the
-M5 straps of the hub and of the partitions. The stacks stand only where an M8
-strap crosses an M5 strap, so they take about 5% of the M6 tracks over a
-partition.
+the M5 straps that cross them. The top adds M8 straps 2.0 um wide, in VDD and
+VSS pairs 5 um apart with one pair every 20 um, and M9 straps 3.2 um wide,
+each rail every 40 um. Via stacks run from M8 down to the M5 straps of the hub
+and of the partitions, only where an M8 strap crosses an M5 strap. Each stack
+keeps five cuts in a row, so that its M6 landing is 0.51 um tall, within the
+640 nm vertical width that the deck allows on M6. The stacks take about 5% of
+the M6 tracks over a partition.
 
-The bumps sit on the M9 straps, one for each rail every 40 um along the strap,
-so that each rail is fed on a 40 x 40 um grid, with VDD and VSS offset by 20 um.
-Sign-off is given them as power sources. The static drop limit of 2.5% is split
-as 0.5% inside a partition, which is fed along its whole M5 straps, and 2.0% at
-the top. The SRAMs draw 6 mW (256x128) and 1 mW (64x28) each.
+Each warp table SRAM lies under one pair of M8 straps, so both rails reach
+its M4 rings through the M5 straps over it. The second SRAM stands 20 um
+north of the first for this reason. On the earlier grid, with M8 straps 1.0 um
+wide and each rail every 40 um, the SRAMs were fed over 10 to 20 um of M5 and
+read 18.7% of static drop in sign-off (run top-10).
+
+The bumps sit where a rail's M9 strap crosses every other M8 strap of the same
+rail, so that each rail is fed on a 40 x 40 um grid. A VSS bump stands 20 um
+east and 25 um north of the nearest VDD bump. Sign-off is given them as power
+sources. The static drop limit of 2.5% is split as 0.5% inside a partition,
+which is fed along its whole M5 straps, and 2.0% at the top. The SRAMs draw
+6 mW (256x128) and 1 mW (64x28) each.
 
 Budgets
 -------

@@ -177,5 +177,65 @@ else
   echo "checks_selftest: $bench not found, so no log of the bench itself is read"
 fi
 
+# Static IR drop of the top, on its final database unless IR_ODB names another
+ir_odb=${IR_ODB:-build/asu_top/final.odb}
+echo "checks_selftest: check_ir on $ir_odb"
+if [ -f "$ir_odb" ]; then
+  # Make bad bump lists and a grid whose VDD straps on M9 are cut off from M8
+  toml=signoff/asu_top.toml
+  awk '/^sources\.VDD = \[/ { print "sources.VDD = []"; skip = 1; next }
+       skip && /^\]/ { skip = 0; next }
+       !skip' "$toml" >"$out/ir_no_vdd.toml"
+  sed '0,/\["M9", \([0-9.]*\), \([0-9.]*\)\]/s//["M9", \1 \2]/' "$toml" >"$out/ir_garbled.toml"
+  vss_bump=$(grep -A 1 '^sources\.VSS' "$toml" | grep -o '\[.*\]')
+  awk -v bump="$vss_bump" '/^sources\.VDD/ { vdd = 1 }
+       vdd && !moved && /\["M9"/ { sub(/\[.*\]/, bump); moved = 1 }
+       { print }' "$toml" >"$out/ir_wrong_rail.toml"
+  cat >"$out/make_open.tcl" <<'END'
+read_db $::env(IR_ODB)
+set tech [[ord::get_db] getTech]
+set removed 0
+foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+  set vias {}
+  foreach box [$swire getWires] {
+    foreach via [list [$box getTechVia] [$box getBlockVia]] {
+      if {$via ne "NULL" && [$via getBottomLayer] eq [$tech findLayer M8]} {
+        lappend vias $box
+      }
+    }
+  }
+  foreach box $vias {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+write_db $::env(OUT)/ir_open.odb
+puts "checks_selftest: $removed VDD vias from M8 to M9 removed"
+END
+  IR_ODB=$ir_odb OUT=$out "${openroad[@]}" "$out/make_open.tcl" >"$out/make_open.log" 2>&1 ||
+    { tail -n 5 "$out/make_open.log"; echo "checks_selftest: could not make the open grid"; exit 1; }
+
+  # The pass case has a loose limit, because it only has to be a real grid
+  ir=(env BLOCK=asu_top BUILD_DIR=build/asu_top CHECK_ODB=$ir_odb CHECK_IR_DIR=$out/ir)
+  expect pass ir_loose "PASS asu_top VDD .* against at most 25.00%" \
+    "${ir[@]}" CHECK_IR_LIMIT_PCT=25 "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_limit "FAIL asu_top VDD .* against at most 0.01%" \
+    "${ir[@]}" CHECK_IR_LIMIT_PCT=0.01 "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_no_vdd "VDD has no sources" \
+    "${ir[@]}" CHECK_IR_TOML=$out/ir_no_vdd.toml "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_garbled "cannot parse line" \
+    "${ir[@]}" CHECK_IR_TOML=$out/ir_garbled.toml "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_wrong_rail "VDD bump at .* touches no VDD shape" \
+    "${ir[@]}" CHECK_IR_TOML=$out/ir_wrong_rail.toml "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_open "Check connectivity failed on VDD" \
+    "${ir[@]}" CHECK_ODB=$out/ir_open.odb "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_missing "cannot read" \
+    "${ir[@]}" CHECK_ODB=$out/none.odb "${openroad[@]}" scripts/check_ir.tcl
+else
+  echo "checks_selftest: WRONG check_ir, $ir_odb not found, so the IR check cannot run"
+  cases=$((cases + 1))
+  wrong=$((wrong + 1))
+fi
+
 echo "checks_selftest: $cases cases, $wrong wrong"
 [ "$wrong" -eq 0 ]
