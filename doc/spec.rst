@@ -496,8 +496,18 @@ The APB registers run on `pclk` and are listed in the interface document. Core
 state reaches them through a snapshot handshake: the `clk` side captures the
 status, error flags and counters into a snapshot register and toggles a request,
 and the `pclk` side copies the snapshot after the request has passed its
-synchronizer and toggles an acknowledge back. The snapshot is stable while
-either toggle is in flight, and it holds its value through a core reset. The
+synchronizer and toggles an acknowledge back. In normal operation the
+snapshot is stable while either toggle is in flight, and it holds its value
+through a core reset.
+
+A core reset clears the request toggle but not the `pclk` side. If the reset
+comes while a copy is in flight, the `clk` side can take its next snapshot as
+soon as the reset ends, before the acknowledge of the earlier toggle has come
+back, and that capture can fall in the setup window of the `pclk` edge that
+copies. The shadow registers can then hold mixed bits until the next copy, a
+few `pclk` cycles later. The testbench cannot show this, because the copy
+always samples cleanly in simulation. It is an open item of the frozen RTL,
+and holding the request out of the core reset would close it. The
 32-bit counters count in 16-bit halves with a registered carry, and no snapshot
 is taken in a carry cycle. Writing the clear register toggles a one-bit request
 to the `clk` side, which clears the error flags when the toggle arrives.

@@ -80,16 +80,25 @@ if {$eco_clock_slew_ps ne ""} {
     if {$driver eq "NULL"} {
       continue
     }
+    # Leaf nets only: a split on a net that drives further clock cells would
+    # delay the whole subtree behind its far half
     set sinks {}
     set worst 0.0
+    set leaf 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend sinks $iterm
-        set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
-        set worst [expr {max($worst, $slew)}]
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
     }
-    if {$worst <= $eco_clock_slew_ps || [llength $sinks] < 2} {
+    if {!$leaf || $worst <= $eco_clock_slew_ps || [llength $sinks] < 2} {
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
@@ -113,6 +122,7 @@ if {$eco_clock_slew_ps ne ""} {
       $iterm disconnect
       $iterm connect $split_net
     }
+    puts "flow: [$net getName] split, [llength $far] of [llength $sinks] pins up to [format %.1f $worst] ps moved to $name"
     incr splits
   }
   puts "flow: split $splits clock nets over [format %.0f $eco_clock_slew_ps] ps"
