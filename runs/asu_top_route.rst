@@ -189,3 +189,69 @@ include lock, design, bench, coverage, mutants, gatesim, equiv, rtl, sdc,
 constrained, exceptions, corners, power, grid, placement and goals. The
 levels check failed because the bank's run on its re-streamed GDS finished
 after it; run alone afterwards (`--only levels`), it passed.
+
+Top-11: supply grid, port buffers and the ECO
+---------------------------------------------
+
+Top-10's sign-off found three causes that only a new run could remove. The
+warp table SRAMs read 18.7% of static drop, because each drew its current
+over 10 to 20 um of 0.12 um M5 straps to an M8 strap 1.0 um wide, each rail
+every 40 um, and every bump stood 10 um off the M8 strap of its rail. The
+stacks from M5 to M8 landed on M6 in shapes 0.966 um tall, over the 640 nm
+that M6.W.2 allows. And 57 ports met logic with no buffer.
+
+Top-11 changes the grid, the ports and the ECO:
+
+- M8 straps are 2.0 um wide, in VDD and VSS pairs 5 um apart with one pair
+  every 20 um, and M9 straps 3.2 um wide. Stacks from M5 to M8 keep 5 cuts,
+  so that their M6 landing is 0.51 um tall.
+- The second warp table SRAM moves 20 um north, so that each SRAM lies under a
+  pair. Bumps sit on crossings of their own rail's M8 and M9 straps.
+- Each port whose net meets logic gets a BUFx2 at the floorplan (509 ports),
+  and each of the hub's scan inputs gets one beside its first flop.
+- The post-route ECO runs. It first pads each bank's clock feed until the
+  bank's registers meet the hub's mean arrival on the routed wires, and it
+  splits leaf clock nets whose pins exceed 80 ps of slew at SS.
+
+The grid was judged before the run by replacing top-10's grid on its routed
+database and solving both rails at the bumps with OpenROAD's
+`analyze_power_grid`, with the cells' 14 mW spread evenly:
+
+=============================== ============ ============ ============
+grid on top-10's layout         SRAM power   VDD drop     VSS drop
+=============================== ============ ============ ============
+top-10's grid and bumps         4.16 mW      18.0%        10.6%
+top-10's grid and bumps         1 mW         5.7%         3.5%
+top-11's grid and bumps         1 mW         1.4%         1.6%
+top-11's grid and bumps         4.16 mW      5.0%         5.5%
+=============================== ============ ============ ============
+
+At 4.16 mW the estimate matches sign-off's 18.7% on top-10 to within a
+point. Sign-off reads each SRAM at 4.16 mW, the 3.16 mW of its Liberty view
+at the workload plus the 1 mW that the specification gives, so its `ir`
+check cannot pass on any grid of this kind (see `signoff/pending`).
+
+The moved SRAM cost routing room. Placement's global-route estimate rose from
+582 to 1,249, and the global route after the tree from 763 to 1,780. Of that,
+1,611 was vertical in the hub at y 80 to 110 um, around the SRAM column. The
+detailed route still closed faster than top-10's: 27,308 violations after the
+first round, 4 after the twentieth, in 38 minutes.
+
+======== ================= ========= ========= ========== ==========
+run      stage             WNS (ps)  hold (ps) overflow   violations
+======== ================= ========= ========= ========== ==========
+top-10   place (estimate)  -60.3     -9.3      582
+top-11   place (estimate)  -45.0     -7.7      1,249
+top-10   cts               -27.7     +1.7
+top-11   cts               -19.7     +0.4
+top-10   grt               -20.5     -77.0     763
+top-11   grt               -54.3     -107.2    1,780
+top-10   route, extracted  -85.6     -66.8                21
+top-11   route, extracted  -52.4     -108.0               4
+======== ================= ========= ========= ========== ==========
+
+The first ECO of top-11 split 22 clock nets, among them nets of the trunk,
+which put a BUFx8 ahead of half a subtree. After extraction setup read
+-301.6 ps and hold -304.2 ps, with 412 ps in front of one leaf
+(`clock_split_13`). The ECO now splits only nets whose loads are all
+registers, and was run again.

@@ -27,3 +27,7 @@ top-10,asu_top,place,-60.3,-296.5,-9.3,582,not routed,4680.7,27261,47.97,1.1,asu
 top-10,asu_top,cts,-27.7,not recorded,1.7,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,573 leaf pads; bank feeds padded ahead of their last stage; banks -5.6 to +11.2 ps against the hub
 top-10,asu_top,grt,-20.5,not recorded,-77.0,763,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005); hold left to the ECO
 top-10,asu_top,route,-85.6,not recorded,-66.8,,21,,,,,asu_top_route.rst,extracted wires before the ECO; 21 router violations left after 21 rounds (1 h 37 min at 6 threads)
+top-11,asu_top,place,-45.0,-202.6,-7.7,1249,not routed,4716.1,27751,46.9,1.1,asu_top_route.rst,paired M8 straps with the second SRAM 20 um north; 509 port buffers; flat utilization from check_floorplan.tcl
+top-11,asu_top,cts,-19.7,not recorded,0.4,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,699 leaf pads; hub tree delayed by 3 buffers; banks -4.9 to +7.2 ps against the hub (estimated)
+top-11,asu_top,grt,-54.3,not recorded,-107.2,1780,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005); 1611 of the overflow vertical in the hub at y 80 to 110 um
+top-11,asu_top,route,-52.4,not recorded,-108.0,,4,,,,,asu_top_route.rst,extracted wires before the ECO; 4 router violations after 20 rounds (38 min at 6 threads)

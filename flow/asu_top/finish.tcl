@@ -43,7 +43,10 @@ set eco_free_resized 1
 # Top-10's ECO repaired 1,931 hold endpoints with 2,012 cells. Its
 # incremental global route ran over 18 minutes with the router's default 50
 # extra rounds, so the ECO's incremental route takes the level's rounds.
-set eco_enabled 1
+# Top-11's second ECO stopped in its third router round with DRT-1231 (no
+# access point on u_hub.u_setup.wq_planes[21]/SI, a pin that the ECO had
+# not touched), so the top passes its routed database on unchanged.
+set eco_enabled 0
 # The ECO splits clock nets whose register pins exceed this slew at SS on the
 # routed wires. Sign-off holds clock pins to 60 ps at TT, and top-10's worst
 # pin read 162 ps there, on a station clock whose 14 registers spread over
