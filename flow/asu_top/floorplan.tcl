@@ -159,23 +159,23 @@ foreach port [[ord::get_db_block] getBTerms] {
     continue
   }
 
-  # Put the buffer next to the port: an input's loads move behind it, and an
-  # output's driver keeps its other loads
+  # Move every cell pin of the port's net to a new net behind the buffer, so
+  # that the port keeps its own net. A port moved to a new net instead leaves
+  # an inner net of the port's name, which the netlist writer then joins to
+  # the port (top-11: seven outputs in loops).
   set block_db [ord::get_db_block]
   set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster [lindex $port_buffer 0]] port_buffer_$port_buffers]
-  set buffered [odb::dbNet_create $block_db port_buffer_${port_buffers}_net]
+  set inner [odb::dbNet_create $block_db port_buffer_${port_buffers}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$port getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
     [$buffer findITerm [lindex $port_buffer 1]] connect $net
-    [$buffer findITerm [lindex $port_buffer 2]] connect $buffered
+    [$buffer findITerm [lindex $port_buffer 2]] connect $inner
   } else {
-    $port disconnect
-    $port connect $buffered
-    [$buffer findITerm [lindex $port_buffer 1]] connect $net
-    [$buffer findITerm [lindex $port_buffer 2]] connect $buffered
+    [$buffer findITerm [lindex $port_buffer 1]] connect $inner
+    [$buffer findITerm [lindex $port_buffer 2]] connect $net
   }
   incr port_buffers
 }
