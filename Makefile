@@ -245,12 +245,17 @@ check-four-state:
 	@$(call run_step,four-state,tests/four_state.sh)
 
 check-flat-timing: signoff-top
-	@$(call run_step,flat-timing,scripts/flat_timing.sh levels $(SIGNOFF_OUT)/asu_top $(SIGNOFF_OUT)/asu_bank \
+	@$(call run_step,flat-timing,THREADS=2 scripts/flat_timing.sh levels $(SIGNOFF_OUT)/asu_top $(SIGNOFF_OUT)/asu_bank \
 	  $(CHECK_OUT)/flat_timing)
 
-check-slvt-%: $(BUILD)/%/final.odb
-	@$(call run_step,slvt-$*,CHECK_ODB=$(BUILD)/$*/final.odb BLOCK=$* BUILD_DIR=$(BUILD)/$* \
+# Phony targets take no pattern rule, so each level gets its own
+define slvt_check
+check-slvt-$(2): $(BUILD)/$(1)/final.odb
+	@$$(call run_step,slvt-$(2),CHECK_ODB=$(BUILD)/$(1)/final.odb BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) \
 	  openroad -no_init -threads 2 -exit scripts/check_slvt.tcl)
+endef
+$(eval $(call slvt_check,asu_bank,bank))
+$(eval $(call slvt_check,asu_top,top))
 
 check-utilization: $(BUILD)/asu_top/final.odb $(BUILD)/asu_bank/final.odb
 	@$(call run_step,utilization,CHECK_ODB=$(BUILD)/asu_top/final.odb CHECK_PARTITION_ODB=$(BUILD)/asu_bank/final.odb \
@@ -261,10 +266,14 @@ check-utilization: $(BUILD)/asu_top/final.odb $(BUILD)/asu_bank/final.odb
 # that the 5% derate on the clock paths costs at most 25 ps.
 CLOCK_SKEW_LIMIT := 45
 CLOCK_INSERTION_LIMIT := 500
-check-clock-tree-%: $(BUILD)/%/final.odb
-	@$(call run_step,clock-tree-$*,CHECK_ODB=$(BUILD)/$*/final.odb BLOCK=$* BUILD_DIR=$(BUILD)/$* \
+define clock_tree_check
+check-clock-tree-$(2): $(BUILD)/$(1)/final.odb
+	@$$(call run_step,clock-tree-$(2),CHECK_ODB=$(BUILD)/$(1)/final.odb BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) \
 	  CHECK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT) CHECK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT) \
 	  openroad -no_init -threads 2 -exit scripts/check_clock_tree.tcl)
+endef
+$(eval $(call clock_tree_check,asu_bank,bank))
+$(eval $(call clock_tree_check,asu_top,top))
 
 # Static drop of the top with each warp table SRAM at exactly 1 mW, which
 # sign-off's ir check cannot give (see signoff/pending)

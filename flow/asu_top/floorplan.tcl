@@ -133,12 +133,16 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width 
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # Buffer each port whose net meets logic. Synthesis buffers only ports that
-# feed ports, and scan ports get theirs when the chains are stitched.
+# feed ports, and the hub's scan inputs get theirs when their chains are
+# stitched.
 set port_buffers 0
 foreach port [[ord::get_db_block] getBTerms] {
   set name [$port getName]
   set net [$port getNet]
-  if {$name in {clk pclk} || [string match scan_* $name] || [$net getSigType] ne "SIGNAL"} {
+  if {$name in {clk pclk} || [string match scan_out* $name] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[regexp {^scan_in\[([0-9]+)\]$} $name -> chain] && $chain >= $scan_first_chain} {
     continue
   }
   set passed [expr {[$port getIoType] eq "INPUT" ? {BUF* HB*} : {BUF* HB* INV*}}]
