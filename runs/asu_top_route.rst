@@ -255,3 +255,44 @@ which put a BUFx8 ahead of half a subtree. After extraction setup read
 -301.6 ps and hold -304.2 ps, with 412 ps in front of one leaf
 (`clock_split_13`). The ECO now splits only nets whose loads are all
 registers, and was run again.
+
+The second ECO found 1,841 hold endpoints on the routed wires but inserted
+only 40 buffers (RSZ-0064), and split 2 leaf clock nets. Its router then
+stopped in the third round with DRT-1231, no access point on
+`u_hub.u_setup.wq_planes[21]/SI`, a pin that the ECO had not touched. Top-11
+therefore goes to fill and GDS from its detailed route (`eco_enabled 0`).
+The ECO's balance of the bank feeds had asked for one pad only (`u_bank0`),
+because on the library view of the bank its registers already read 529.2 to
+537.0 ps against the hub's 533.0 ps.
+
+Sign-off of top-11 (`make -j4 signoff RECORD=--record SIGNOFF_JOBS=8`, 25
+minutes for the top) ends SIGNOFF FAIL with 17 checks passed:
+
+============ ==================== ==========================================
+check        top-10               top-11
+============ ==================== ==========================================
+drc          148 markers (M6.W.2) pass
+lvs          7 shorts             pass
+ir           18.7% / 10.9%        5.07% / 6.23% (SRAM at 4.16 mW)
+routing      21 markers           4 markers (M5, apb_rdata pins)
+slack        -85.6 / -66.8 ps     -49.6 / -108.0 ps (setup / hold at SS)
+electrical   1,411 slew pins, 57  1,318 slew pins, 4 ports without a buffer
+             ports unbuffered
+structure    39 unread inputs     7 loops through buffered output ports
+equiv, rtl   pass                 fail on the same 7 outputs
+crossings    91 unlisted          pass
+============ ==================== ==========================================
+
+The loops come from the port buffers. The floorplan moved each buffered
+output port to a new net, and the cell pins stayed on a net with the port's
+name, which `write_verilog` then joined to the port with an assign. The
+floorplan now moves the cell pins instead and keeps the port on its own net.
+The same fault breaks scan chain 5 in `tests/scan_shift.sh`.
+
+The own checks on top-11's final database: `check_ir.tcl` reads 2.54% on VDD
+and 2.57% on VSS with each SRAM at 1 mW (fail, against 2.0%; top-10 read
+9.41% and 7.03%); `check_slvt.tcl` passes at 1.83%; `check_utilization.tcl`
+fails at 49.22%; `check_clock_tree.tcl` fails with the hub's registers from
+443.4 to 613.0 ps at SS. `flat_timing.sh levels` on the sign-off outputs
+stopped with no constrained setup path at SS in `func`, so top-11 has no
+flat figure. The latency and bank scan shift checks pass.

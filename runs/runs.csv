@@ -31,3 +31,4 @@ top-11,asu_top,place,-45.0,-202.6,-7.7,1249,not routed,4716.1,27751,46.9,1.1,asu
 top-11,asu_top,cts,-19.7,not recorded,0.4,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,699 leaf pads; hub tree delayed by 3 buffers; banks -4.9 to +7.2 ps against the hub (estimated)
 top-11,asu_top,grt,-54.3,not recorded,-107.2,1780,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005); 1611 of the overflow vertical in the hub at y 80 to 110 um
 top-11,asu_top,route,-52.4,not recorded,-108.0,,4,,,,,asu_top_route.rst,extracted wires before the ECO; 4 router violations after 20 rounds (38 min at 6 threads)
+top-11,asu_top,final,-49.6,not recorded,-108.0,,4,5252.9,32983,49.22,1.83,asu_top_route.rst,no ECO (second ECO stopped with DRT-1231); sign-off figures; DRC and LVS clean

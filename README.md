@@ -13,38 +13,42 @@ SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 ![Placed top level: hub at the west end, the four banks eastward, the monitor gap between u_bank1 and u_bank2](runs/asu_top_place.png)
 
 The design is **not signed off**. The bank partition is: its GDS passes every
-`signoff` check (SIGNOFF PASS, run bank-11). The top, run top-10, is routed
-on the frozen RTL and taken through the post-route ECO; the section on what
-is open gives how far its fill, GDS and sign-off got.
+`signoff` check (SIGNOFF PASS, run bank-11, recorded again at commit 70dcc8d).
+The top, run top-11, is routed on the frozen RTL with a new supply grid and
+taken through fill, GDS and a recorded sign-off run, without its post-route
+ECO. Its DRC and LVS are clean, and its misses are listed below and in
+`signoff/pending`.
 
 The RTL is frozen as of commit 3da8d1a. From here on, a change to the RTL
 needs a reason from a report, a review or a failing test, given in its commit.
-Runs top-9 and top-10 are the first top runs on the frozen RTL.
+Runs top-9, top-10 and top-11 are top runs on the frozen RTL.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, bank | 888.9 ps | setup +36.6 ps, hold +3.4 ps, all modes and corners, extracted | sign-off of bank-11 |
-| core clock, top | 888.9 ps | flat, extracted, no ECO: setup -85.6 ps at SS, hold -84.3 ps at SS and -61.2 ps at FF (func) | top-10 with bank-11, `flat_timing.sh run` |
+| core clock, top | 888.9 ps | setup -49.6 ps at SS, hold -108.0 ps at SS and -80.6 ps at FF, extracted, no ECO | sign-off of top-11 |
 | attribute, two primitives in two banks | 100 (x100 cycles) | 100 | bench `test=workload` |
 | attribute, eight primitives | 400 (x100 cycles) | 400 | bench `test=workload` |
 | read latency spread over banks | 0 | 0 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank | bench `test=workload` |
-| utilization, top, flat | 53% | 47.97% at placement, with the routed banks (outline 341.71 x 174.96 um) | top-10, bank-11 |
+| utilization, top, flat | 53% | 49.22% final, with the routed banks (outline 341.71 x 174.96 um) | top-11, bank-11 (`check_utilization.tcl`) |
 | utilization, bank | | 63.2% | sign-off of bank-11 |
-| SLVT share | 35% per level | bank 0.2%, top 1.53% (final) | bank-11, top-10 (`check_slvt.tcl`) |
+| SLVT share | 35% per level | bank 0.2%, top 1.83% (final) | bank-11, top-11 (`check_slvt.tcl`) |
 | static IR drop, bank | 0.5% | 0.15% | sign-off of bank-11 |
 | DRC and LVS, bank | clean | 0 and 0 | sign-off of bank-11 |
+| static IR drop, top | 2.0% | 2.54% VDD, 2.57% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 5.07% and 6.23% with 4.16 mW per SRAM | top-11 |
+| DRC and LVS, top | clean | 0 and 0 | sign-off of top-11 |
 | clock skew, bank | 45 ps (own check) | 64.0 ps at SS, 43.0 ps at FF | `check_clock_tree.tcl` on bank-11 |
-| hub to bank clock balance | about 20 ps | banks 52 to 72 ps early at SS on extracted wires (estimate at the tree: -5.6 to +11.2 ps) | top-10, flat |
+| hub to bank clock balance | about 20 ps | banks' register midpoints 71 to 101 ps before the hub's mean at SS (estimate at the tree: -4.9 to +7.2 ps) | top-11, `check_clock_tree.tcl` |
 | line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 100%, bank 97% and 90% | `signoff run --only mutants` |
-| global-route overflow, top | none | 582 at placement, 763 after the tree; detailed route left 21 violations after 21 rounds | top-10 |
-| top sign-off | SIGNOFF PASS | failing; see `signoff/pending` for each miss and its figure | `signoff run signoff/asu_top.toml` on top-10 |
+| global-route overflow, top | none | 1,249 at placement, 1,780 after the tree; detailed route left 4 violations after 20 rounds | top-11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 passed; see `signoff/pending` for each miss and its figure | `make signoff RECORD=--record` on top-11 |
 
-Bank-11, top-8, top-9 and top-10 are rows of `runs/runs.csv` (bank-11 and
-top-10 on the RTL of 3da8d1a); their records, which give the flow changes,
+Bank-11 and top-8 to top-11 are rows of `runs/runs.csv` (bank-11, top-10
+and top-11 on the RTL of 3da8d1a); their records, which give the flow changes,
 are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`, and the bank's
 sign-off figures are recorded in `runs/signoff.csv`. The flat timing reports
 of top-10 are in `runs/flat_top10/`. Figures that rest on the SRAMs' Liberty
@@ -63,30 +67,35 @@ input.
 
 Open (each miss is a row of `signoff/pending` with its figure):
 
-- The top's sign-off (run on top-10) ends SIGNOFF FAIL with 18 checks passed
-  and 12 failed: slack, electrical, clocks, IR drop (18.7% at the warp table
-  SRAMs), routing, DRC and LVS (the router's 21 leftover violations and M6
-  width), macros, crossings and structure (configuration entries not yet
-  written), levels (an ordering miss, passed when run alone) and record. Top-10 left out
-  the post-route ECO: its first ECO repaired hold with 2,012 cells, but its
-  incremental global route then ran over 18 minutes and was stopped.
-- Flat timing on top-10 (`func`, SS and FF) fails setup on the write buses of
-  `u_bank0` to `u_bank3` and hold on the return buses of `u_bank0` and
-  `u_bank1`. On the extracted wires the banks' registers arrive 52 to 72 ps
-  before the hub's at SS, where the clock tree stage estimated -5.6 to
-  +11.2 ps; the balance must be set on extracted clock wires.
-- Utilization at the top is 47.97% against the 53% target. The banks cannot be
-  narrower than their SRAM columns, and the hub was widened to 75.6 um to
+- The top's sign-off (top-11, `make signoff RECORD=--record`) ends SIGNOFF
+  FAIL with 17 checks passed. DRC, LVS, crossings, levels and record pass.
+  Slack, electrical, clocks, routing (4 markers) and macros stay open. Top-11
+  had no post-route ECO: its second ECO stopped in the router with DRT-1231
+  on a pin that it had not touched, and its first one split trunk clock nets
+  (fixed, see `runs/asu_top_route.rst`).
+- Structure, equiv and rtl fail on seven top outputs. Top-11's port buffers
+  left an inner net with the port's name, which the netlist writer joined to
+  the port, so those outputs form loops. The same fault breaks scan chain 5
+  in `tests/scan_shift.sh`. The floorplan now keeps each port on its own net
+  (commit 91a7f2a), and the next top run has to confirm it.
+- Static IR drop. Sign-off's `ir` check adds the specification's 1 mW to the
+  3.16 mW that the 64x28 SRAM's Liberty gives, so its figure cannot meet 2%
+  with each SRAM at 4.16 mW. This is a `tool:` row of `signoff/pending`, and
+  `scripts/check_ir.tcl` stands in for it with each SRAM at exactly 1 mW. It
+  reads 2.54% and 2.57% on top-11, against 2.0%.
+- Flat timing from the sign-off outputs (`flat_timing.sh levels`) stops at
+  SS in `func` with no constrained setup path, so top-11 has no flat figure.
+  Top-10's flat run (`runs/flat_top10/`) is the last one.
+- Utilization at the top is 49.22% against the 53% target. The banks cannot
+  be narrower than their SRAM columns, and the hub was widened to 75.6 um to
   relieve its vertical layers (see the specification, Utilization).
 - The bank's register skew is 64.0 ps at SS, over the 45 ps of the own check.
-  The top's is 106.3 ps at SS on extracted wires, with insertion up to
-  592.7 ps against 500 ps (`check_clock_tree.tcl` on top-10).
-- The bank's GDS was streamed again from the same database during top-10, so
-  its file differs from the one that bank-11's recorded sign-off read. Sign-off
-  was run again on it (`signoff run signoff/asu_bank.toml`, without
-  `--record`): SIGNOFF PASS, 28 checks passed. `runs/signoff.csv` still holds
-  the recorded run.
-- `make signoff` has not been run end to end.
+  The top's is 169.6 ps at SS, with insertion up to 613.0 ps against 500 ps.
+- The APB snapshot can be copied while it changes, when a core reset ends
+  during a copy (see the specification, APB registers). It was found by
+  reading the RTL, and the frozen RTL keeps it.
+- Moving the second warp table SRAM 20 um north raised the hub's vertical
+  overflow in global routing (1,611 of 1,780 at y 80 to 110 um).
 
 ## Using the repository
 
@@ -99,7 +108,7 @@ need Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
 | `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
-| `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv`. The bank's run is kept while its inputs stand; remove `build/checks` to repeat it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the Icarus reset check |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -120,7 +129,7 @@ signed-off bank-11 (6, and 8 from the post-route ECO on), the top at 6.
 | `tests/` | the four-state reset check, the scan shift check and the self-test of the own checks |
 | `constraints/` | SDC of both levels, modes selected by `SIGNOFF_MODE` |
 | `flow/` | the Tcl flow library and each level's setup, floorplan and power grid |
-| `scripts/` | the floorplan, SLVT, utilization, clock tree and latency checks, flat timing, and the bump source generator |
+| `scripts/` | the floorplan, SLVT, utilization, clock tree, IR and latency checks, flat timing, and the bump source generator |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, bus plan, design review, verification, protocol models |
