@@ -294,5 +294,5 @@ and 2.57% on VSS with each SRAM at 1 mW (fail, against 2.0%; top-10 read
 9.41% and 7.03%); `check_slvt.tcl` passes at 1.83%; `check_utilization.tcl`
 fails at 49.22%; `check_clock_tree.tcl` fails with the hub's registers from
 443.4 to 613.0 ps at SS. `flat_timing.sh levels` on the sign-off outputs
-stopped with no constrained setup path at SS in `func`, so top-11 has no
-flat figure. The latency and bank scan shift checks pass.
+read setup +210.0 ps and hold -80.6 ps at FF in `func`, and stopped with no
+constrained setup path at SS in both modes. The latency and bank scan shift checks pass.

@@ -83,9 +83,10 @@ Open (each miss is a row of `signoff/pending` with its figure):
   with each SRAM at 4.16 mW. This is a `tool:` row of `signoff/pending`, and
   `scripts/check_ir.tcl` stands in for it with each SRAM at exactly 1 mW. It
   reads 2.54% and 2.57% on top-11, against 2.0%.
-- Flat timing from the sign-off outputs (`flat_timing.sh levels`) stops at
-  SS in `func` with no constrained setup path, so top-11 has no flat figure.
-  Top-10's flat run (`runs/flat_top10/`) is the last one.
+- Flat timing from the sign-off outputs (`flat_timing.sh levels`) reads
+  setup +210.0 ps and hold -80.6 ps at FF in `func` on top-11, but stops at
+  SS with no constrained setup path, so the SS figures and the bus segments
+  are missing. Top-10's flat run (`runs/flat_top10/`) is the last full one.
 - Utilization at the top is 49.22% against the 53% target. The banks cannot
   be narrower than their SRAM columns, and the hub was widened to 75.6 um to
   relieve its vertical layers (see the specification, Utilization).
