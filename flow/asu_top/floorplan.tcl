@@ -129,8 +129,16 @@ if {$placed != [llength [get_ports *]]} {
 set hub_east [lindex $bank_x 0]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_pins_from-[expr {$die_height - 1}] -group -order
 set_io_pin_constraint -pin_names $north_pins -region top:0.5-[expr {$hub_east - 0.5}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width - 1}] -group -order
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width - 1}]
+
+# Keep the south pins off the hub's M5 supply straps, which place_pins cannot
+# see because the grid comes later. In top-11 two APB read data pins lay
+# beside a VDD strap, for four routing markers.
+set strap_gaps {}
+for {set x $m5_strap_offset} {$x < $hub_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  lappend strap_gaps -exclude bottom:[format %.3f [expr {$x - 0.3}]]-[format %.3f [expr {$x + 0.6}]]
+}
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$strap_gaps
 
 # Buffer each port whose net meets logic. Synthesis buffers only ports that
 # feed ports, and the hub's scan inputs get theirs when their chains are
