@@ -43,15 +43,14 @@ set eco_free_resized 1
 # Top-10's ECO repaired 1,931 hold endpoints with 2,012 cells. Its
 # incremental global route ran over 18 minutes with the router's default 50
 # extra rounds, so the ECO's incremental route takes the level's rounds.
-# Top-11's second ECO stopped in its third router round with DRT-1231 (no
-# access point on u_hub.u_setup.wq_planes[21]/SI, a pin that the ECO had
-# not touched), so the top passes its routed database on unchanged.
-set eco_enabled 0
+set eco_enabled 1
 # The ECO splits clock nets whose register pins exceed this slew at SS on the
 # routed wires. Sign-off holds clock pins to 60 ps at TT, and top-10's worst
 # pin read 162 ps there, on a station clock whose 14 registers spread over
-# 67 um.
-set eco_clock_slew_ps 80.0
+# 67 um. Wire slew hardly changes with the corner (top-11's worst pin read
+# 121 ps at SS in the flow and 117 ps at TT in sign-off), so the limit
+# stands at SS too.
+set eco_clock_slew_ps 60.0
 set eco_clock_split_buffer BUFx8_ASAP7_75t_L
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and

@@ -74,6 +74,42 @@ proc leaf_means {} {
   return $means
 }
 
+# Groups of register pins whose cells lie within a square of the given side
+# (dbu), each as {x y pins} with x and y at the group's centre
+proc register_groups {iterms side} {
+  set cells {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend cells [list $x $y $iterm]
+  }
+  set groups {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x y iterm
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] x_min y_min x_max y_max members
+      set x_low [expr {min($x_min, $x)}]
+      set x_high [expr {max($x_max, $x)}]
+      set y_low [expr {min($y_min, $y)}]
+      set y_high [expr {max($y_max, $y)}]
+      if {$x_high - $x_low <= $side && $y_high - $y_low <= $side} {
+        lset groups $index [list $x_low $y_low $x_high $y_high [linsert $members end $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $iterm]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    lassign $group x_min y_min x_max y_max members
+    lappend result [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] $members]
+  }
+  return $result
+}
+
 # Pad each early leaf up to the given percentile of the registers' arrivals,
 # in front of the buffer or clock gate that drives it
 proc balance_leaves {percentile} {
@@ -114,42 +150,51 @@ proc balance_leaves {percentile} {
           incr others
         }
       }
-      if {$driver eq ""} {
+      if {$driver ne ""} {
+        lassign [$driver getLocation] x y
+      } else {
         # Driven from a port: split its registers off as well
         set others 1
-        lassign [[[lindex $flops 0] getInst] getLocation] x y
-      } else {
-        lassign [$driver getLocation] x y
       }
       if {$others} {
-        # The net also feeds further clock cells: move its registers behind a
-        # buffer of their own, which is the first step
-        set name leaf_pad_${pads}
-        set split_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer $net $x $y]
-        foreach iterm $flops {
-          $iterm disconnect
-          $iterm connect $split_net
+        # The net also feeds further clock cells: move its registers behind
+        # buffers of their own, one for each group within the cluster
+        # diameter, which is the first step. One buffer for all of a net's
+        # registers drove registers 146 um apart in top-11 (leaf_pad_55), at
+        # 121 ps of slew.
+        set inputs {}
+        foreach group [register_groups $flops [expr {$::cts_cluster_diameter * 1000}]] {
+          lassign $group x y members
+          set name leaf_pad_${pads}
+          set split_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer $net $x $y]
+          foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $split_net
+          }
+          lappend inputs [list [[$block findInst $name] findITerm A] $x $y]
+          incr pads
         }
-        set input [[$block findInst $name] findITerm A]
-        incr pads
         incr steps -1
         incr split
       } else {
         set master [[$driver getMaster] getName]
         if {[string match BUF* $master]} {
-          set input [$driver findITerm A]
+          set inputs [list [list [$driver findITerm A] $x $y]]
         } elseif {[string match ICG* $master]} {
-          set input [$driver findITerm CLK]
+          set inputs [list [list [$driver findITerm CLK] $x $y]]
         } else {
           error "cts: leaf net $net_name is driven by $master"
         }
       }
-      for {set step 0} {$step < $steps} {incr step} {
-        set name leaf_pad_${pads}
-        set new_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer [$input getNet] $x $y]
-        $input disconnect
-        $input connect $new_net
-        incr pads
+      foreach item $inputs {
+        lassign $item input x y
+        for {set step 0} {$step < $steps} {incr step} {
+          set name leaf_pad_${pads}
+          set new_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer [$input getNet] $x $y]
+          $input disconnect
+          $input connect $new_net
+          incr pads
+        }
       }
       incr padded
     }

@@ -176,7 +176,20 @@ puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $befo
 
 # Route the changes
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
-detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+# The incremental route can stop with DRT-1231 on a pin of a net that the ECO
+# left alone (top-11). Route every signal net again from its guides then.
+if {[catch {detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "flow: the incremental route stopped with $message, so every signal net is routed again"
+  foreach net [$block_db getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
 save_stage eco
