@@ -12,6 +12,16 @@ set scan_enable [$block_db findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "scan: $block has no scan_en net"
 }
+
+# Join the flops to the logic behind the port's buffer, where the floorplan
+# placed one. On the port's own net they would sit ahead of that buffer, and
+# top-12's first placement strung the buffer's loads behind the flops' tree
+# (scan_en to a clock gate in 1,474 ps).
+set loads [$scan_enable getITerms]
+if {[llength $loads] == 1 && [string match port_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+  set scan_enable [[[lindex $loads 0] getInst] getFirstOutput]
+  set scan_enable [$scan_enable getNet]
+}
 set swapped 0
 foreach inst [$block_db getInsts] {
   set master [[$inst getMaster] getName]
