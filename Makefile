@@ -275,10 +275,12 @@ endef
 $(eval $(call clock_tree_check,asu_bank,bank))
 $(eval $(call clock_tree_check,asu_top,top))
 
-# Static drop of the top with each warp table SRAM at exactly 1 mW, which
-# sign-off's ir check cannot give (see signoff/pending)
-check-ir-top: $(BUILD)/asu_top/final.odb
+# Static drop of the top with each warp table SRAM at exactly 1 mW and each
+# bank's SRAMs at 6 mW, which sign-off's ir check cannot give (see
+# signoff/pending)
+check-ir-top: $(BUILD)/asu_top/final.odb signoff-bank
 	@$(call run_step,ir-top,CHECK_ODB=$(BUILD)/asu_top/final.odb CHECK_SPEF=$(BUILD)/asu_top/final.spef \
+	  CHECK_BANK_REPORT=$(SIGNOFF_OUT)/asu_bank/report.json \
 	  CHECK_IR_DIR=$(CHECK_OUT)/ir BLOCK=asu_top BUILD_DIR=$(BUILD)/asu_top openroad -no_init -threads 2 -exit scripts/check_ir.tcl)
 
 check-latency: signoff-top

@@ -1,7 +1,7 @@
 # Static IR drop of the top
 
 # Check the inputs
-foreach name {CHECK_ODB BLOCK BUILD_DIR} {
+foreach name {CHECK_ODB CHECK_BANK_REPORT BLOCK BUILD_DIR} {
   if {![info exists ::env($name)]} {
     error "check_ir: set $name"
   }
@@ -15,7 +15,8 @@ set spef_file ""
 if {[info exists ::env(CHECK_SPEF)]} {
   set spef_file $::env(CHECK_SPEF)
 }
-foreach file [list $odb_file $toml_file $spef_file] {
+set bank_report $::env(CHECK_BANK_REPORT)
+foreach file [list $odb_file $toml_file $spef_file $bank_report] {
   if {$file ne "" && ![file readable $file]} {
     error "check_ir: cannot read $file"
   }
@@ -133,7 +134,24 @@ if {$spef_file ne ""} {
 # Every net that no clock drives is taken to toggle once in ten cycles of clk
 set_power_activity -global -activity 0.1
 set scene [sta::cmd_scene]
-set macro_power {fakeram7_64x28 1.0e-3 asu_bank 0.0}
+# Each bank draws its three 256x128 SRAMs at 6 mW and the standard-cell power
+# of its own sign-off run (its total less its macros), through the top's grid
+set report_text [read [set channel [open $bank_report]]]
+close $channel
+set bank_figures {}
+foreach figure {power_mw macro_power_mw} {
+  set pattern [string map [list FIGURE $figure] {"FIGURE":\s*([-+0-9.eE]+)}]
+  if {![regexp $pattern $report_text -> value] ||
+      ![string is double -strict $value]} {
+    error "check_ir: no $figure figure in $bank_report"
+  }
+  lappend bank_figures $value
+}
+lassign $bank_figures bank_total_mw bank_macro_mw
+set bank_power [expr {(3 * 6.0 + $bank_total_mw - $bank_macro_mw) * 1e-3}]
+puts [format "ir: each bank at %.3f mW, of it %.3f mW in standard cells (%s)" [expr {$bank_power * 1e3}] \
+  [expr {$bank_total_mw - $bank_macro_mw}] $bank_report]
+set macro_power [list fakeram7_64x28 1.0e-3 asu_bank $bank_power]
 set cell_power [lindex [sta::design_power $scene] 3]
 set total_power 0.0
 foreach {master target} $macro_power {

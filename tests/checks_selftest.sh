@@ -216,7 +216,10 @@ END
     { tail -n 5 "$out/make_open.log"; echo "checks_selftest: could not make the open grid"; exit 1; }
 
   # The pass case has a loose limit, because it only has to be a real grid
-  ir=(env BLOCK=asu_top BUILD_DIR=build/asu_top CHECK_ODB=$ir_odb CHECK_IR_DIR=$out/ir)
+  bank_report=${IR_BANK_REPORT:-build/signoff/asu_bank/report.json}
+  grep -v '"macro_power_mw"' "$bank_report" >"$out/ir_bank_report.json"
+  ir=(env BLOCK=asu_top BUILD_DIR=build/asu_top CHECK_ODB=$ir_odb CHECK_IR_DIR=$out/ir
+      CHECK_BANK_REPORT=$bank_report)
   expect pass ir_loose "PASS asu_top VDD .* against at most 25.00%" \
     "${ir[@]}" CHECK_IR_LIMIT_PCT=25 "${openroad[@]}" scripts/check_ir.tcl
   expect fail ir_limit "FAIL asu_top VDD .* against at most 0.01%" \
@@ -231,6 +234,10 @@ END
     "${ir[@]}" CHECK_ODB=$out/ir_open.odb "${openroad[@]}" scripts/check_ir.tcl
   expect fail ir_missing "cannot read" \
     "${ir[@]}" CHECK_ODB=$out/none.odb "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_no_bank_report "cannot read" \
+    "${ir[@]}" CHECK_BANK_REPORT=$out/none.json "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_bank_figure "no macro_power_mw figure" \
+    "${ir[@]}" CHECK_BANK_REPORT=$out/ir_bank_report.json "${openroad[@]}" scripts/check_ir.tcl
 else
   echo "checks_selftest: WRONG check_ir, $ir_odb not found, so the IR check cannot run"
   cases=$((cases + 1))
