@@ -294,6 +294,12 @@ proc finite {value} {
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   if {![finite $wns]} {
+    # An infinite slew, from a parasitic network that the delay calculator
+    # cannot reduce, gives an endless negative slack rather than none
+    if {[string is double -strict $wns] && $wns < 0} {
+      set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+      stop "$check slack [format %.3g $wns] ps at [get_full_name [get_property $end endpoint]]: a slew or delay on its path is infinite"
+    }
     stop "no constrained $check paths"
   }
   set tns [total_negative_slack -$side]
