@@ -177,18 +177,45 @@ puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $befo
 # Route the changes
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 # The incremental route can stop with DRT-1231 on a pin of a net that the ECO
-# left alone (top-11). Route every signal net again from its guides then.
-if {[catch {detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
+# left alone (top-11, in its third round). The nets of that pin's cell then
+# lose their wires too and the route starts again. After two such stops every
+# signal net is routed again from its guides.
+set stops 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   if {![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "flow: the incremental route stopped with $message, so every signal net is routed again"
-  foreach net [$block_db getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  incr stops
+  set pin "an unnamed pin"
+  set cell NULL
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    set cell [$block_db findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+  }
+  if {$stops > 2 || $cell eq "NULL"} {
+    puts "flow: the incremental route stopped with DRT-1231 on $pin, so every signal net is routed again"
+    foreach net [$block_db getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+    break
+  }
+  set unrouted 0
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
-  detailed_route {*}$droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+  puts "flow: the incremental route stopped with DRT-1231 on $pin; $unrouted nets of [$cell getName] unrouted, routing again"
 }
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
