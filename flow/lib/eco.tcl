@@ -195,7 +195,12 @@ while {1} {
   set pin "an unnamed pin"
   set cell NULL
   if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    set cell [$block_db findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    # The database keeps the escapes that the router prints
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set cell [$block_db findInst $name]
+    if {$cell eq "NULL"} {
+      set cell [$block_db findInst [string map {\\ {}} $name]]
+    }
   }
   if {$stops > 2 || $cell eq "NULL"} {
     puts "flow: the incremental route stopped with DRT-1231 on $pin, so every signal net is routed again"
