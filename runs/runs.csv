@@ -32,3 +32,7 @@ top-11,asu_top,cts,-19.7,not recorded,0.4,not run,not routed,not measured,not me
 top-11,asu_top,grt,-54.3,not recorded,-107.2,1780,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005); 1611 of the overflow vertical in the hub at y 80 to 110 um
 top-11,asu_top,route,-52.4,not recorded,-108.0,,4,,,,,asu_top_route.rst,extracted wires before the ECO; 4 router violations after 20 rounds (38 min at 6 threads)
 top-11,asu_top,final,-49.6,not recorded,-108.0,,4,5252.9,32983,49.22,1.83,asu_top_route.rst,no ECO (second ECO stopped with DRT-1231); sign-off figures; DRC and LVS clean
+top-12,asu_top,place,-1.1,-1.7,-5.8,not recorded,not routed,4626.3,27417,71.2,1.1,asu_top_route.rst,south pins off the M5 straps; scan enables behind the scan_en port buffer; utilization over the core less the macros
+top-12,asu_top,cts,-73.4,not recorded,2.9,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,541 leaf pads on 390 leaves with split-off registers grouped within 30 um; hub tree not delayed; banks +1.6 to +13.7 ps against the hub (estimated)
+top-12,asu_top,grt,-73.8,not recorded,-56.5,1533,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005)
+top-12,asu_top,route,-124.3,not recorded,-64.9,,1,,,,,asu_top_route.rst,extracted wires before the ECO; 1 router violation (M2 spacing at u_sram_low) after 18 rounds (38 min at 6 threads)
