@@ -27,6 +27,10 @@ set eco_droute_options {}
 set eco_free_resized 0
 set eco_enabled 1
 set eco_clock_slew_ps {}
+# ECO placement without padding, as in bank-11. The ECO route may stop twice
+# with DRT-1231 before it routes every net again.
+set eco_padding_sites 0
+set eco_route_stops 2
 
 # Macro clocks: the SRAMs hang on the root, and there is no hardened block
 set macro_clock_pin clk

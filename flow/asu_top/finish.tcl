@@ -52,6 +52,10 @@ set eco_enabled 1
 # stands at SS too.
 set eco_clock_slew_ps 60.0
 set eco_clock_split_buffer BUFx8_ASAP7_75t_L
+# ECO placement pads new and resized cells by one site a side, and the ECO
+# route may stop with DRT-1231 six times before it routes every net again
+set eco_padding_sites 1
+set eco_route_stops 6
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and
 # each bank is fed from a trunk of its own so that its registers meet the

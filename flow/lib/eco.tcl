@@ -143,6 +143,22 @@ if {$eco_free_resized} {
     }
   }
 }
+# New and resized cells keep free sites beside them, so that they leave the
+# pins of the locked cells next to them reachable. Top-12's ECO route stopped
+# twice with DRT-1231 on flop pins (SE, D) in the rows where it had placed
+# hold buffers.
+set padded 0
+if {$eco_padding_sites > 0} {
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    dpl::set_padding_inst $inst $eco_padding_sites $eco_padding_sites
+    incr padded
+  }
+  puts "flow: $padded new or resized cells padded by $eco_padding_sites sites a side"
+}
 detailed_placement -max_displacement {60 20}
 foreach inst [$block_db getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -178,8 +194,10 @@ puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $befo
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 # The incremental route can stop with DRT-1231 on a pin of a net that the ECO
 # left alone (top-11, in its third round). The nets of that pin's cell then
-# lose their wires too and the route starts again. After two such stops every
-# signal net is routed again from its guides.
+# lose their wires too and the route starts again. After the level's limit of
+# such stops every signal net is routed again from its guides; on top-11's ECO
+# that took 12 rounds and 50 minutes to fall from 36,702 to 2,258 violations,
+# so the limit stands above the two stops of top-12's ECO.
 set stops 0
 while {1} {
   utl::teeStringBegin
@@ -202,7 +220,7 @@ while {1} {
       set cell [$block_db findInst [string map {\\ {}} $name]]
     }
   }
-  if {$stops > 2 || $cell eq "NULL"} {
+  if {$stops > $eco_route_stops || $cell eq "NULL"} {
     puts "flow: the incremental route stopped with DRT-1231 on $pin, so every signal net is routed again"
     foreach net [$block_db getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
