@@ -31,6 +31,8 @@ set eco_clock_slew_ps {}
 # with DRT-1231 before it routes every net again.
 set eco_padding_sites 0
 set eco_route_stops 2
+# The ECO routes only the nets that it changed
+set eco_route_afresh 0
 
 # Macro clocks: the SRAMs hang on the root, and there is no hardened block
 set macro_clock_pin clk

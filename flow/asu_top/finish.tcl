@@ -56,6 +56,9 @@ set eco_clock_split_buffer BUFx8_ASAP7_75t_L
 # route may stop with DRT-1231 six times before it routes every net again
 set eco_padding_sites 1
 set eco_route_stops 6
+# The ECO routes every signal net again after its placement (see the ECO
+# stage): top-12's incremental route left 5,735 violations after 8 rounds
+set eco_route_afresh 1
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and
 # each bank is fed from a trunk of its own so that its registers meet the

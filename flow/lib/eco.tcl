@@ -192,6 +192,24 @@ puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $befo
 
 # Route the changes
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
+set route_options $eco_droute_options
+if {$eco_route_afresh} {
+  # A level whose incremental route does not converge routes every signal
+  # net again, globally and in detail, as the routing stages do. Top-12's
+  # incremental route of 2,652 nets stood at 5,735 violations after its
+  # eighth round, while the level's first detailed route had come down to 1.
+  foreach net [$block_db getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $grt_iterations -congestion_report_file $build_dir/eco_congestion.rpt -verbose {*}$grt_options
+  set route_options $droute_options
+  puts "flow: every signal net routed again from a new global route"
+}
 # The incremental route can stop with DRT-1231 on a pin of a net that the ECO
 # left alone (top-11, in its third round). The nets of that pin's cell then
 # lose their wires too and the route starts again. After the level's limit of
@@ -201,7 +219,7 @@ global_route -end_incremental -congestion_iterations $grt_iterations -allow_cong
 set stops 0
 while {1} {
   utl::teeStringBegin
-  set failed [catch {detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
