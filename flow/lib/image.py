@@ -13,6 +13,8 @@ options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_files
 config.paths_relative_to_cwd = True
+# Only the LEF files named: a block's own abstract may lie beside its DEF
+config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.produce_routing = False
