@@ -296,3 +296,116 @@ fails at 49.22%; `check_clock_tree.tcl` fails with the hub's registers from
 443.4 to 613.0 ps at SS. `flat_timing.sh levels` on the sign-off outputs
 read setup +210.0 ps and hold -80.6 ps at FF in `func`, and stopped with no
 constrained setup path at SS in both modes. The latency and bank scan shift checks pass.
+
+Top-12: pins, scan enables, leaf groups and an ECO that routes afresh
+---------------------------------------------------------------------
+
+Top-11's sign-off and own checks called for five changes, which top-12 carries
+on the same frozen RTL and bank:
+
+- The south pins keep off the hub's M5 strap pairs. Top-11's four routing
+  markers were APB pins that the pin placer had set beside a VDD strap, which
+  the grid draws after it; 19 of top-11's south pins lay near a strap, and
+  none of top-12's.
+- Each buffered port stays on its own net, and the cell pins move to the
+  buffer's output (the cause of top-11's seven output loops and of its broken
+  scan chain 5). `scan_in[0]` to `scan_in[3]` get a port buffer too.
+- The scan enables of the flops hang behind the `scan_en` port buffer. The
+  first placement of top-12 read WNS -746.8 ps, with 1,474 ps from `scan_en`
+  to a clock gate, because stitching had joined every SE pin to the port's own
+  net.
+- Registers that the tree stage splits off a net which feeds further clock
+  cells get one pad buffer for each group within the cluster diameter
+  (30 um). Top-11's `leaf_pad_55` drove registers 146 um apart, at 121 ps of
+  slew.
+- The post-route ECO runs again, splits leaf clock nets over 60 ps of slew at
+  SS, pads its new and resized cells by one site a side, and routes every
+  signal net afresh (below).
+
+Up to detailed routing top-12 was built twice from the same flow, the second
+time from an empty build folder, and both builds gave the same figures at
+every stage: placement WNS -1.1 ps, the tree -73.4 ps of setup and +2.9 ps of
+hold (541 pads on 390 leaves, banks +1.6 to +13.7 ps against the hub on
+estimated wires), global route 1,533 overflow, and a detailed route with 1
+violation (M2 spacing at `u_sram_low`) after 18 rounds in 38 minutes at 6
+threads. On the extracted wires setup read -124.3 ps and hold -64.9 ps.
+
+The ECO on those wires added 270 buffers for slew, 461 hold buffers and a
+split of the one leaf clock net over 60 ps (140 ps, a station clock of 13
+pins), 1,276 cells in all, and its own view then read setup +1.6 ps and hold
++3.0 ps. It left the bank feeds alone: on the bank's timing view each bank's
+registers already came 12.9 to 24.8 ps after the hub's mean of 549.8 ps.
+
+Its incremental route did not converge. With the new cells padded by one site
+it stopped once with DRT-1231 (no access point on `wq_planes[247]` SE), routed
+again after unrouting that flop's nets, and ended its eighth round with 5,735
+violations (3,536 shorts, 1,563 end-of-line keep-outs) spread over the whole
+hub; the rounds after the third hardly reduced them (5,845 to 5,735). An
+earlier build without the padding had stopped twice with DRT-1231 and stood at
+6,966 violations in its third round when it was cut off.
+
+The ECO therefore now routes every signal net afresh once its cells are
+placed: a new global route with the stage's settings (overflow 1,561, 6
+minutes) and a full detailed route, which reached 0 violations after 9 rounds
+in 32 minutes. The repair had been judged on the first route's wires, and on
+the new wires setup reads -174.2 ps and hold -29.9 ps. The worst setup path is
+the one that led before the ECO, from `u_setup.bank_block[2]` to the enable of
+the `g_station[3]` clock gate, whose clock arrives at 281.4 ps at SS against the
+hub registers' 514.5 ps; two wire buffers on its way take 194.8 ps.
+
+For comparison the first route was also taken through fill, GDS and sign-off
+without the ECO (the top's configuration pointed at that database, run
+outside `make`): setup -124.3 ps, hold -43.6 ps at SS and -48.6 ps at FF (637
+endpoints at FF), 1,069 slew pins at SS, one clock pin at 134.2 ps of slew at
+TT, port skew 59.4 ps, and the router's one M2 marker. The ECO's layout is the
+one that `make` builds and the one signed off below.
+
+======== ================= ========= ========= ========== ==========
+run      stage             WNS (ps)  hold (ps) overflow   violations
+======== ================= ========= ========= ========== ==========
+top-11   place (estimate)  -45.0     -7.7      1,249
+top-12   place (estimate)  -1.1      -5.8      not recorded
+top-11   cts               -19.7     +0.4
+top-12   cts               -73.4     +2.9
+top-11   grt               -54.3     -107.2    1,780
+top-12   grt               -73.8     -56.5     1,533
+top-11   route, extracted  -52.4     -108.0               4
+top-12   route, extracted  -124.3    -64.9                1
+top-12   ECO, extracted    -174.2    -29.9     1,561      0
+======== ================= ========= ========= ========== ==========
+
+Sign-off of top-12 (`make -j4 signoff RECORD=--record SIGNOFF_JOBS=8`, 17
+minutes for the top's run; the bank's recorded run passed again with unchanged
+figures) ends SIGNOFF FAIL with 20 checks passed:
+
+============ ======================================= =====================================
+check        top-11                                  top-12
+============ ======================================= =====================================
+drc, lvs     pass                                    pass
+routing      4 markers (M5, apb_rdata pins)          pass
+structure    7 loops through buffered output ports   pass
+equiv, rtl   fail on the same 7 outputs              pass
+slack        -49.6 / -108.0 ps (setup / hold at SS)  -174.2 / -29.9 ps; -29.8 ps hold at FF
+electrical   1,318 slew pins at SS, 4 bare ports     531 slew pins at SS, 1 capacitance pin
+clocks       port skew 61.7 ps, clock slew 117.2 ps  port skew 54.1 ps
+ir           5.07% / 6.23% (SRAM at 4.16 mW)         5.09% / 6.23%
+macros       flow abstract                           flow abstract
+============ ======================================= =====================================
+
+The structure, equiv and rtl checks fail only on their pending rows, which
+the run asked to remove, and which are removed. The worst slew pins are SI pins
+of hub flops.
+
+The own checks on top-12 (`make signoff`): scan shift of all chains at both
+levels, latency, four-state and SLVT (1.76% at the top) pass. Utilization
+fails at 49.21%. `check_clock_tree.tcl` fails: the hub's registers reach
+585.0 ps at SS with 133.8 ps of skew (85.4 ps at FF), and it puts the banks
+62 to 72 ps before the hub, from the midpoint of each view's clock tree paths.
+`check_ir.tcl` reads 2.80% on VDD and 4.03% on VSS, at bank terminals.
+
+Flat timing (`flat_timing.sh levels` on the sign-off outputs) now runs at both
+corners in both modes; its summaries are in `runs/flat_top12/`. It gives the
+same setup and hold as sign-off, and puts the banks' registers at 508.9 to
+518.6 ps at SS against the hub's 514.5 ps: the clock balance that the ECO
+aimed at holds on the extracted wires. The port budgets it checks are in the
+bus plan (Flat slack of the segments).

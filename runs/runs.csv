@@ -36,3 +36,5 @@ top-12,asu_top,place,-1.1,-1.7,-5.8,not recorded,not routed,4626.3,27417,71.2,1.
 top-12,asu_top,cts,-73.4,not recorded,2.9,not run,not routed,not measured,not measured,not measured,not measured,asu_top_route.rst,541 leaf pads on 390 leaves with split-off registers grouped within 30 um; hub tree not delayed; banks +1.6 to +13.7 ps against the hub (estimated)
 top-12,asu_top,grt,-73.8,not recorded,-56.5,1533,not routed,,,,,asu_top_route.rst,after repair; report on placement estimates (EST-0005)
 top-12,asu_top,route,-124.3,not recorded,-64.9,,1,,,,,asu_top_route.rst,extracted wires before the ECO; 1 router violation (M2 spacing at u_sram_low) after 18 rounds (38 min at 6 threads)
+top-12,asu_top,eco,-174.2,not recorded,-29.9,1561,0,,,,,asu_top_route.rst,repair on the first route's extracted wires (270 slew buffers; 461 hold buffers); new cells padded one site; every signal net routed afresh (global route 6 min; 0 violations after 9 rounds in 32 min at 6 threads); figures after extraction in the final stage
+top-12,asu_top,final,-174.2,-2112.4,-29.9,,0,5249.3,33660,49.21,1.76,asu_top_route.rst,sign-off figures (make signoff RECORD=--record); DRC and LVS clean; TNS from flat timing at SS; cells and SLVT from check_slvt.tcl
