@@ -82,33 +82,42 @@ station, about 82 um west and 50 to 90 um down on M7.
 Flat slack of the segments
 --------------------------
 
-Run top-10 gives the first flat figures: `scripts/flat_timing.sh run` on the
-flow's final netlists and extracted SPEF of both levels (top-10 and bank-11),
-in `func`, with propagated clocks. Top-10 left out the post-route ECO, so its
-hold is unrepaired. Setup slack of each segment at SS, hold slack at FF, and
-the margin left inside the 533 ps budget of each partition port at SS:
+Run top-12 gives the figures below: `scripts/flat_timing.sh levels` on the
+netlists and extracted parasitics that sign-off wrote for top-12 and the bank
+(bank-11's layout, rebuilt identically), from `make signoff`, with propagated
+clocks, at SS and FF in `func`. Setup slack of each segment at SS, and the
+margin left inside the 533.3 ps budget of each partition port at SS:
 
 ========= ================ ================ ================ ================
 bus       `u_bank0`        `u_bank1`        `u_bank2`        `u_bank3`
 ========= ================ ================ ================ ================
-write     +115.1 / -60.0   +57.3 / -116.2   -42.8 / -187.2   -84.7 / -220.2
-request   +311.9 / +139.9  +240.7 / +47.4   +202.4 / +52.2   +225.0 / +75.1
-return    +425.3 / +274.4  +309.7 / +257.0  +200.1 / +37.3   +228.7 / +71.6
+write     +239.7 / +64.4   +206.9 / +34.8   +153.6 / -16.2   +140.6 / -27.0
+request   +322.5 / +157.0  +291.8 / +137.3  +292.7 / +234.3  +461.4 / +272.6
+return    +407.2 / +239.6  +320.2 / +146.7  +130.0 / -46.7   +167.1 / +4.0
+reset     +441.3 / +288.5  +412.5 / +265.2  +378.9 / +235.5  +370.5 / +228.9
 ========= ================ ================ ================ ================
 
 (setup at SS / budget margin at SS, in ps)
 
-========= ======== ======== ======== ========
-hold, FF  `u_bank0` `u_bank1` `u_bank2` `u_bank3`
-========= ======== ======== ======== ========
-write     +79.6    +120.4   +144.1   +148.5
-request   +74.4    +63.4    +75.1    +65.7
-return    -61.2    -14.2    +67.1    +57.9
-========= ======== ======== ======== ========
+=========== ======== ======== ======== ========
+hold        `u_bank0` `u_bank1` `u_bank2` `u_bank3`
+=========== ======== ======== ======== ========
+write, SS   +71.5    +140.1   +148.3   +187.8
+write, FF   +30.2    +55.8    +41.4    +99.4
+request, SS +79.3    +58.2    +78.2    +40.3
+request, FF +24.9    +16.0    +21.4    -6.2
+return, SS  -3.4     -8.3     +174.9   +136.1
+return, FF  -11.2    -12.2    +101.8   +86.7
+=========== ======== ======== ======== ========
 
-On the extracted wires the hub's registers arrive at 531.5 ps at SS (mean of
-6,740) and each bank's at 459.8 to 479.3 ps, 52 to 72 ps earlier, where the
-clock tree stage's estimate had them within 11.2 ps. That early bank clock
-costs the write bus its setup and the return buses of `u_bank0` and `u_bank1`
-their hold. The shift mode was not run on this
-layout. The full reports are in `runs/flat_top10/`.
+Every segment meets setup. The write buses of `u_bank2` and `u_bank3` and the
+return bus of `u_bank2` (`rt_valid`, 46.7 ps) take more of the cycle outside
+the partition than its 533.3 ps budget allows, although the flat paths meet
+setup. The return buses of `u_bank0` and `u_bank1` miss hold by up to
+12.2 ps at FF, where their early outside delay falls below the 0 ps budget,
+and the request bus of `u_bank3` by 6.2 ps at FF. Flat timing puts the
+banks' registers at 508.9 to 518.6 ps at SS against the hub's 514.5 ps, so
+these misses come from the paths, not from the clock balance. The `shift`
+mode gives the same hold misses and meets setup. The summaries of all four
+runs are in `runs/flat_top12/`; top-10's first flat figures are in
+`runs/flat_top10/`.

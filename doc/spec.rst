@@ -484,10 +484,14 @@ top-10, the banks' registers landed 52 to 72 ps ahead of the hub's in flat
 timing, so the post-route ECO sets the balance again. It reads the routed
 parasitics and pads each bank's feed, ahead of its last stage, until the
 bank's registers (its clock pin's arrival plus its insertion delay) meet the
-hub's mean arrival within the same 10 ps. The ECO also splits any clock net
-whose register pins see more than 80 ps of slew at SS: a BUFx8 at the centre
-of the farther half of the pins takes those pins over. The tree stage sizes
-its nets on estimated wires, and repair of slew leaves clock nets out.
+hub's mean arrival within the same 10 ps. The bank's insertion delay here is
+the latest register's, from its timing view. The ECO also splits any leaf
+clock net whose register pins see more than 60 ps of slew at SS: a BUFx8 at
+the centre of the farther half of the pins takes those pins over. The tree
+stage sizes its nets on estimated wires, and repair of slew leaves clock nets
+out. At the top, the ECO then routes every signal net afresh. In top-12's flat
+timing the banks' registers arrive at 508.9 to 518.6 ps at SS against the
+hub's 514.5 ps.
 
 APB registers
 -------------

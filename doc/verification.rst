@@ -228,6 +228,9 @@ script                   checks
 `check_utilization.tcl`  flat utilization of the top, with the banks' own cells
 `check_clock_tree.tcl`   insertion delay and skew of a level's registers, at SS and FF
 `check_latency.sh`       grant-to-port latency of at most 9 cycles, equal for all banks
+`check_ir.tcl`           static drop of the top's VDD and VSS from its bumps, with each
+                         64x28 SRAM at 1 mW and each bank at its three 256x128 SRAMs'
+                         6 mW plus the standard-cell power of the bank's sign-off run
 `flat_timing.sh`         both levels' final netlists and SPEFs in OpenSTA, per corner
                          and mode: setup, hold, every long-bus segment, the
                          partition budgets at all four banks, and clock skew
@@ -250,6 +253,11 @@ What is not verified yet
 ------------------------
 
 - Scan shift with cell delays. The shift runs are zero-delay.
+- The balance of each bank against the hub in `check_clock_tree.tcl`. It
+  takes the midpoint of the bank view's minimum and maximum clock tree paths
+  as the bank's registers, and on top-12 that midpoint lay 53 ps before the
+  register mean that flat timing gives for `u_bank3`. Flat timing's register
+  means are the measure used in the bus plan.
 - Clock periods other than 888.9 ps.
 - Launch ordering violations, which the unit does not check.
 - A retire while the launch of its warp waits for a slot with all 128 slots

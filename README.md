@@ -13,45 +13,47 @@ SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 ![Placed top level: hub at the west end, the four banks eastward, the monitor gap between u_bank1 and u_bank2](runs/asu_top_place.png)
 
 The design is **not signed off**. The bank partition is: its GDS passes every
-`signoff` check (SIGNOFF PASS, run bank-11, recorded again at commit 70dcc8d).
-The top, run top-11, is routed on the frozen RTL with a new supply grid and
-taken through fill, GDS and a recorded sign-off run, without its post-route
-ECO. Its DRC and LVS are clean, and its misses are listed below and in
+`signoff` check (SIGNOFF PASS, run bank-11, rebuilt from an empty build folder
+with the same figures and recorded again with top-12). The top, run top-12,
+is routed on the frozen RTL, repaired by its post-route ECO, routed again,
+and taken through fill, GDS and a recorded sign-off run (`make signoff`). Its
+DRC, LVS and routing checks are clean; its misses are listed below and in
 `signoff/pending`.
 
 The RTL is frozen as of commit 3da8d1a. From here on, a change to the RTL
 needs a reason from a report, a review or a failing test, given in its commit.
-Runs top-9, top-10 and top-11 are top runs on the frozen RTL.
+Runs top-9 to top-12 are top runs on the frozen RTL.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, bank | 888.9 ps | setup +36.6 ps, hold +3.4 ps, all modes and corners, extracted | sign-off of bank-11 |
-| core clock, top | 888.9 ps | setup -49.6 ps at SS, hold -108.0 ps at SS and -80.6 ps at FF, extracted, no ECO | sign-off of top-11 |
+| core clock, top | 888.9 ps | setup -174.2 ps at SS, hold -29.9 ps at SS and -29.8 ps at FF, extracted | sign-off of top-12 |
 | attribute, two primitives in two banks | 100 (x100 cycles) | 100 | bench `test=workload` |
 | attribute, eight primitives | 400 (x100 cycles) | 400 | bench `test=workload` |
 | read latency spread over banks | 0 | 0 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank | bench `test=workload` |
-| utilization, top, flat | 53% | 49.22% final, with the routed banks (outline 341.71 x 174.96 um) | top-11, bank-11 (`check_utilization.tcl`) |
+| utilization, top, flat | 53% | 49.21% final, with the routed banks (outline 341.71 x 174.96 um) | top-12, bank-11 (`check_utilization.tcl`) |
 | utilization, bank | | 63.2% | sign-off of bank-11 |
-| SLVT share | 35% per level | bank 0.2%, top 1.83% (final) | bank-11, top-11 (`check_slvt.tcl`) |
+| SLVT share | 35% per level | bank 0.2%, top 1.76% (final) | bank-11, top-12 (`check_slvt.tcl`) |
 | static IR drop, bank | 0.5% | 0.15% | sign-off of bank-11 |
 | DRC and LVS, bank | clean | 0 and 0 | sign-off of bank-11 |
-| static IR drop, top | 2.0% | 2.54% VDD, 2.57% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 5.07% and 6.23% with 4.16 mW per SRAM | top-11 |
-| DRC and LVS, top | clean | 0 and 0 | sign-off of top-11 |
+| static IR drop, top | 2.0% | 2.80% VDD, 4.03% VSS with each 64x28 at 1 mW and each bank at 19.51 mW (`check_ir.tcl`); sign-off reads 5.09% and 6.23% with 4.16 mW per SRAM | top-12 |
+| DRC and LVS, top | clean | 0 and 0 | sign-off of top-12 |
 | clock skew, bank | 45 ps (own check) | 64.0 ps at SS, 43.0 ps at FF | `check_clock_tree.tcl` on bank-11 |
-| hub to bank clock balance | about 20 ps | banks' register midpoints 71 to 101 ps before the hub's mean at SS (estimate at the tree: -4.9 to +7.2 ps) | top-11, `check_clock_tree.tcl` |
+| hub to bank clock balance | about 20 ps | banks' register means 508.9 to 518.6 ps against the hub's 514.5 ps at SS (flat timing); `check_clock_tree.tcl` reads the banks' view midpoints 62 to 72 ps early | top-12 |
 | line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 100%, bank 97% and 90% | `signoff run --only mutants` |
-| global-route overflow, top | none | 1,249 at placement, 1,780 after the tree; detailed route left 4 violations after 20 rounds | top-11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 passed; see `signoff/pending` for each miss and its figure | `make signoff RECORD=--record` on top-11 |
+| global-route overflow, top | none | 1,533 after the tree, 1,561 after the ECO; the ECO's detailed route left 0 violations after 9 rounds | top-12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed; see `signoff/pending` for each miss and its figure | `make signoff RECORD=--record` on top-12 |
 
-Bank-11 and top-8 to top-11 are rows of `runs/runs.csv` (bank-11, top-10
-and top-11 on the RTL of 3da8d1a); their records, which give the flow changes,
-are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`, and the bank's
-sign-off figures are recorded in `runs/signoff.csv`. The flat timing reports
-of top-10 are in `runs/flat_top10/`. Figures that rest on the SRAMs' Liberty
+Bank-11 and top-8 to top-12 are rows of `runs/runs.csv` (bank-11 and top-10
+to top-12 on the RTL of 3da8d1a); their records, which give the flow changes,
+are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`, and both levels'
+sign-off figures are recorded in `runs/signoff.csv`. The flat timing
+summaries of top-12 are in `runs/flat_top12/` (those of top-10 in
+`runs/flat_top10/`). Figures that rest on the SRAMs' Liberty
 views are estimates, because the kit ships those views for the typical corner
 only; the constraints derate the SRAMs by 10% for that reason.
 
@@ -67,36 +69,44 @@ input.
 
 Open (each miss is a row of `signoff/pending` with its figure):
 
-- The top's sign-off (top-11, `make signoff RECORD=--record`) ends SIGNOFF
-  FAIL with 17 checks passed. DRC, LVS, crossings, levels and record pass.
-  Slack, electrical, clocks, routing (4 markers) and macros stay open. Top-11
-  had no post-route ECO: its second ECO stopped in the router with DRT-1231
-  on a pin that it had not touched, and its first one split trunk clock nets
-  (fixed, see `runs/asu_top_route.rst`).
-- Structure, equiv and rtl fail on seven top outputs. Top-11's port buffers
-  left an inner net with the port's name, which the netlist writer joined to
-  the port, so those outputs form loops. The same fault breaks scan chain 5
-  in `tests/scan_shift.sh`. The floorplan now keeps each port on its own net
-  (commit 91a7f2a), and the next top run has to confirm it.
-- Static IR drop. Sign-off's `ir` check adds the specification's 1 mW to the
-  3.16 mW that the 64x28 SRAM's Liberty gives, so its figure cannot meet 2%
-  with each SRAM at 4.16 mW. This is a `tool:` row of `signoff/pending`, and
-  `scripts/check_ir.tcl` stands in for it with each SRAM at exactly 1 mW. It
-  reads 2.54% and 2.57% on top-11, against 2.0%.
-- Flat timing from the sign-off outputs (`flat_timing.sh levels`) reads
-  setup +210.0 ps and hold -80.6 ps at FF in `func` on top-11, but stops at
-  SS with no constrained setup path, so the SS figures and the bus segments
-  are missing. Top-10's flat run (`runs/flat_top10/`) is the last full one.
-- Utilization at the top is 49.22% against the 53% target. The banks cannot
+- The top's sign-off (top-12, `make signoff RECORD=--record`) ends SIGNOFF
+  FAIL with 20 checks passed. DRC, LVS, routing, structure, equiv, rtl,
+  crossings, levels and record pass. Slack (setup -174.2 ps at SS, hold
+  -29.9 ps), electrical (531 slew pins at SS), clocks (port skew 54.1 ps),
+  ir and macros stay open.
+- Top timing after the ECO. The ECO repairs on the first route's wires and
+  then routes every net afresh, because its incremental route did not
+  converge (5,735 violations after 8 rounds); the new wires cost setup
+  (-124.3 ps before the ECO, -174.2 ps after), on the path to the enable of
+  the `g_station[3]` clock gate. A second repair on the new wires is the next
+  step.
+- Static IR drop. The locked `macro_mw` of 1 mW is added by sign-off's `ir`
+  check to the 3.16 mW that the 64x28 SRAM's Liberty gives, so it reads each
+  SRAM at 4.16 mW against the 1 mW of the requirements; that limit misstates
+  the requirement. `scripts/check_ir.tcl` draws each 64x28 at exactly 1 mW and
+  each bank at 19.51 mW (its SRAMs at 6 mW each and its cells from the bank's
+  sign-off run), and reads 2.80% and 4.03% on top-12 against 2.0%, worst at
+  bank terminals, so the grid misses either way. The VSS bump rows are
+  sparser than the VDD rows (32 bumps against 45, and no VSS M9 strap east of
+  x 310 um).
+- Flat timing (`flat_timing.sh levels`, all four corner and mode runs):
+  hold misses of up to 12.2 ps on the return buses of `u_bank0` and
+  `u_bank1`, and three ports over their budget at SS (see the bus plan).
+- Utilization at the top is 49.21% against the 53% target. The banks cannot
   be narrower than their SRAM columns, and the hub was widened to 75.6 um to
   relieve its vertical layers (see the specification, Utilization).
 - The bank's register skew is 64.0 ps at SS, over the 45 ps of the own check.
-  The top's is 169.6 ps at SS, with insertion up to 613.0 ps against 500 ps.
+  The top's is 133.8 ps at SS, with insertion up to 585.0 ps against 500 ps.
+  `check_clock_tree.tcl` judges a bank by the midpoint of its view's clock
+  tree paths (58.9 and 231.2 ps at SS); for `u_bank3` that midpoint lies
+  53 ps before the register mean that flat timing gives, so the check's bank
+  balance item does not measure the registers.
+- The macros check compares the top against the bank's delivered abstract,
+  while the top was laid out with a copy without the M5 obstruction, because
+  the global router halves M6 over a macro's M5 obstruction.
 - The APB snapshot can be copied while it changes, when a core reset ends
   during a copy (see the specification, APB registers). It was found by
   reading the RTL, and the frozen RTL keeps it.
-- Moving the second warp table SRAM 20 um north raised the hub's vertical
-  overflow in global routing (1,611 of 1,780 at y 80 to 110 um).
 
 ## Using the repository
 
