@@ -143,8 +143,15 @@ module asu_hub_apb (
   // Skip the cycle in which a carry waits, so that a snapshot never holds half a count.
   assign capture = !reset && request == acknowledge_sync && !read_carry && !plane_carry;
 
+  // Clear the request in a core reset only once its acknowledge is back
+  // A toggle in flight keeps its level through the reset, so the first capture
+  // after the reset still waits for that copy and never changes the snapshot
+  // under it. The flight test comes first so that an unknown request at
+  // power-up is cleared in four-state simulation.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset && request != acknowledge_sync)
+      request <= request;
+    else if (reset)
       request <= 1'b0;
     else if (capture)
       request <= !request;
