@@ -167,3 +167,130 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
      - Every input station has two entries and `ready` falls only when both
        are full.
      - `test=cases` (case 5), `test=workload`
+   * - 23
+     - A core reset clears the snapshot request while a copy is in flight, so
+       the first snapshot after the reset can change in the setup window of
+       the `pclk` edge that copies it, and the APB registers can read mixed
+       bits. Found by reading the RTL.
+     - serious
+     - The request keeps its level through a core reset while its toggle is
+       in flight and is cleared only once its acknowledge has returned, so
+       the first snapshot after the reset waits for every earlier copy.
+     - `test=snapshot_reset`
+   * - 24
+     - No failing case was found for the pads moved in front of clock gates. A
+       gate still takes its clock before its own registers, by its own delay
+       and that of the tree below it, and no leaf ends more than half a pad
+       (11 ps) before the target (512.6 ps at SS in top-12). A register in
+       another branch that launches a gate's enable is therefore clocked no
+       earlier than the gate, so the enable's hold check does not get harder.
+       Each gate takes only the steps of its least padded leaf, so none of its
+       leaves ends late.
+     - none
+     - No change. The enable of the `g_station[3]` gate (-70.5 ps after
+       top-12's tree) gains one pad delay for every pad moved in front of the
+       gate.
+     - clock gating setup and hold at SS and FF in top-13's tree report and in
+       sign-off, the flow's count of pads above clock gates
+   * - 25
+     - The slew and capacitance repair with a 20% margin before the tree can
+       also buffer the long bus segments. A buffer placed over a bank is
+       legalized up to 60 um away into a channel, outside the repeater
+       stations, where it breaks the order of the wires in their band and takes
+       rows that the stations and the bank clock feeds need.
+     - minor
+     - If top-13 shows such buffers, the bus nets are marked don't-touch for
+       this repair.
+     - the repair's buffer count in top-13's tree log and the cells in the
+       channels after the tree, pins over the slew limit in sign-off against
+       top-12's 531
+   * - 26
+     - No failing case was found for the scan order. Cell positions are in
+       database units (1,000 per um), and the 5.4 um stripe is now converted to
+       the same unit. Chains are still split by clock, and the synchronizer
+       rule is applied after the split, so no chain mixes `clk` and `pclk` or
+       ends on a first stage. The bank orders its chains with the same code (in
+       rows), so bank-11 keeps its old order until the bank is built again.
+     - none
+     - No change.
+     - the longest hop of top-13's chains, far below top-12's 118 um, `shift`
+       timing in sign-off, the scan shift simulation
+   * - 27
+     - The worst setup path after top-12's tree ends on a warp table SRAM
+       (`hold_warp[5]` to `addr_in[0]`, -73.4 ps), because every path into the
+       SRAMs loses their clock lead of 150 ps. In the south-west corner the
+       SRAMs stand about 60 um further from the read and launch ports (y 115 um
+       and up) and their stations, so these paths get longer wires within the
+       same budget.
+     - serious
+     - The move stands only if the paths into the SRAMs are no worse after
+       top-13's tree than after top-12's. Otherwise the lead comes down, for
+       example to 100 ps at SS, which still covers the SRAMs' 50 ps of hold, or
+       the SRAMs move back toward the ports at a place clear of the crossbar's
+       traffic.
+     - setup at the SRAMs' `addr_in`, `wd_in`, `we_in` and `ce_in` pins in
+       top-13's tree report against top-12's -73.4 ps, hold at those pins at FF
+       in sign-off
+   * - 28
+     - No supply or clock rule is broken at the new SRAM place. At y 20.64 and
+       40.64 um each SRAM stands three M8 pitches below its top-12 place, so it
+       lies under the same part of one VDD and VSS pair, and at x 6.48 um three
+       pairs of M5 straps cross it instead of two. Its clock buffer lands about
+       2.5 um from the die edge, in the 4.32 um of rows west of its halo. The
+       65 signal pins of each SRAM sit on consecutive M4 tracks of its west
+       edge and now face the die edge 6.48 um away instead of 12.96 um, so
+       every one of them turns in that strip or climbs back over the SRAM on M5
+       and M6.
+     - minor
+     - No change before the run. If route markers or overflow gather at the
+       pins, the SRAMs are mirrored (MY) at the same place to face east.
+     - global route overflow west of the SRAMs and route markers at their pins
+       in top-13, sign-off `ir` at the SRAMs
+   * - 29
+     - The floorplan puts each bank on the 0.432 um grid, and the proposed
+       widths do not survive it. The banks stand at x 61.776, 123.120, 201.312
+       and 262.656 um, the plain channels are 7.344 um and the monitor gap is
+       24.192 um. That gap is 0.128 um short of the 20 um keep-out and its two
+       2.16 um halos. The length of 316.66 um comes from these snapped
+       positions, not from the widths that the derivation gives.
+     - serious
+     - The gap must be 57 grid steps (24.624 um, set as 24.62 um), which leaves
+       2.31 um on either side of the keep-out. Channels of 17 steps (7.344 um)
+       leave 3.024 um of rows between the halos, where three columns of BUFx4
+       (0.378 um wide, not 0.3 um) fit at a pitch of 1.008 um. The outline is
+       then 317.088 x 174.96 um (55,478 um2), still under the goal, and the
+       derivation must use the snapped widths. The trial needs settings of its
+       own, because the top's settings still give the 341.712 um outline.
+     - the outline and bank positions in top-13's floorplan log, the bus
+       stage's column fit check
+   * - 30
+     - The hub at 59.4 um is narrower than the 64.8 um at which top-8's global
+       route after the tree overflowed by about 15,500 on the hub's vertical
+       layers. It loses a fifth of its vertical tracks while the crossbar's
+       demand stays. Top-12 already overflowed by 1,387 on M3, M5 and M7 (1,533
+       in all), and the SRAM move removes at most 1,300 of that. The 806 shader
+       port pins (two ports of 403 bits in the RTL) take 73% of the 1,107
+       two-track slots over the 60.8 um north edge (633 on M5 at 0.096 um, 474
+       on M7 at 0.128 um), against 58% over top-12's 76.8 um. Unlike the south
+       edge, the north edge has no exclusion at the hub's M5 straps.
+     - serious
+     - The shorter outline is adopted only if top-13's global route after the
+       tree overflows less on the hub's vertical layers than top-12's and its
+       route closes. Otherwise the hub keeps its 75.6 um and the outline goal
+       stays open. If markers appear at the north pins, they get the same strap
+       exclusion as the south pins.
+     - global route overflow after the tree on M3, M5 and M7 in top-13 against
+       top-12's 549, 643 and 195, route markers at the north pins
+   * - 31
+     - No bus plan rule is broken by the shorter outline. The station bands
+       keep their heights, M6 keeps its 2,733 tracks because the height is
+       unchanged, and every bus segment gets shorter as the banks move 16 to
+       25 um west. In the 7.344 um channels the two stations of 403 repeaters
+       fill 37% of the 3.024 um of rows over y 2.16 to 88 um, beside the bank
+       clock feeds 3 um west of each bank and the repair buffers that come from
+       over the banks. The bank positions and hub width given in the bus plan
+       no longer hold.
+     - minor
+     - The bus plan's positions are updated if the outline is adopted.
+     - flat timing per bus segment and global route overflow in the two plain
+       channels in top-13

@@ -389,8 +389,9 @@ Resets
    * - `rst_n`
      - `clk`
      - 4 `clk` cycles low
-     - every `clk` register of the hub and the banks, the shader side of both
-       ports, the clock-domain crossing registers on the `clk` side
+     - every `clk` register of the hub and the banks and the shader side of
+       both ports (the snapshot holds, and a snapshot request in flight
+       completes)
    * - `presetn`
      - `pclk`
      - 4 `pclk` cycles low
@@ -471,6 +472,14 @@ about 22 ps each in front of its driver. Where a leaf net also feeds further
 clock cells, its registers first move behind a buffer of their own. The bank
 does not do this.
 
+Pads for the leaves behind a clock gate go in front of the gate where they
+can. The flow first gives each gate as many pads in front of its `CLK` pin as
+the least padded of its leaves needs, and pads the leaves below only for the
+rest. Padded below the gate, as in run top-12, a gate took its clock up to
+165 ps before its registers (the `g_station[3]` gate of the arbiter), and its
+enable path lost that time, so the worst setup path of the top ended on that
+enable.
+
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank
 through a buffer of its own. Each bank's registers lag its clock pin by the
@@ -500,21 +509,24 @@ The APB registers run on `pclk` and are listed in the interface document. Core
 state reaches them through a snapshot handshake: the `clk` side captures the
 status, error flags and counters into a snapshot register and toggles a request,
 and the `pclk` side copies the snapshot after the request has passed its
-synchronizer and toggles an acknowledge back. In normal operation the
-snapshot is stable while either toggle is in flight, and it holds its value
-through a core reset.
+synchronizer and toggles an acknowledge back. The `clk` side takes the next
+snapshot only when the synchronized acknowledge equals the request, so the
+snapshot is stable while either toggle is in flight. The 32-bit counters count
+in 16-bit halves with a registered carry, and no snapshot is taken in a carry
+cycle. Writing the clear register toggles a one-bit request to the `clk` side,
+which clears the error flags when the toggle arrives.
 
-A core reset clears the request toggle but not the `pclk` side. If the reset
-comes while a copy is in flight, the `clk` side can take its next snapshot as
-soon as the reset ends, before the acknowledge of the earlier toggle has come
-back, and that capture can fall in the setup window of the `pclk` edge that
-copies. The shadow registers can then hold mixed bits until the next copy, a
-few `pclk` cycles later. The testbench cannot show this, because the copy
-always samples cleanly in simulation. It is an open item of the frozen RTL,
-and holding the request out of the core reset would close it. The
-32-bit counters count in 16-bit halves with a registered carry, and no snapshot
-is taken in a carry cycle. Writing the clear register toggles a one-bit request
-to the `clk` side, which clears the error flags when the toggle arrives.
+The snapshot register has no reset and holds its value through a core reset,
+in which no snapshot is taken. The request is held out of the core reset while
+its toggle is in flight, because a copy in flight at the end of a core reset
+could otherwise sample a changing snapshot. Once the acknowledge has returned,
+the reset clears the request, which sends at most one more copy of the
+unchanged snapshot. The first snapshot after the reset therefore waits until
+every copy sent before it has been acknowledged. A copy that samples a
+changing snapshot cannot be seen in simulation, because the copy always
+samples cleanly there. After a core reset at any offset across the snapshot
+crossing, every read must return either a value that crossed before the reset
+or one taken after it, within the lag that the interface document gives.
 
 The request and acknowledge toggles and their synchronizers are not reset by
 `presetn`, so the snapshot handshake runs on through an APB reset. The clear
@@ -570,7 +582,21 @@ input logic. The west strip holds the stations, and the band above C holds the
 holding queue. Every partition pin is on the west edge, on M4, at y of 24 um or
 more, in the order of the buses. The partition routes on M1 to M5.
 
-The top is 341.712 um long. From the west it holds the hub (75.6 um and a
+The outline goal is 55,510 um2, the 29,421 um2 of cells and SRAMs of the
+frozen design at 53%, so the top may be at most 317.27 um long. Four banks
+take 216 um. Each plain channel needs room for one station of three columns
+of BUFx4 repeaters (0.378 um wide) between the two 2.16 um halos, and the
+bank grid of 0.432 um makes it 7.344 um. The monitor gap needs the monitor's
+20 um and a 2.16 um halo on either side, 24.32 um, which is 57 grid steps
+(24.624 um). With the hub's 2.16 um halo, 59.4 um remain for the hub, and the
+outline is 317.088 x 174.96 um (55,478 um2). The hub then holds the top's
+27,400 placed cells of run top-12 and its SRAMs at about 46% of its area, and
+its 806 north pins take 73% of the pin slots at two-track spacing on M5 and
+M7. Run top-13 tries this outline beside the present one, with the warp
+table SRAMs moved out of the crossbar's path (below), and keeps it only if
+its global route after the clock tree overflows less than top-12's.
+
+The top-12 outline is 341.712 um long. From the west it holds the hub (75.6 um and a
 2.16 um halo), `u_bank0` and `u_bank1` with a 9.94 um channel between them, a
 28.08 um gap, `u_bank2` and `u_bank3` with a 9.94 um channel, all banks in R0.
 The hub is wider than its 45 um minimum, because at that width its vertical
@@ -619,7 +645,12 @@ the M6 tracks over a partition.
 
 Each warp table SRAM lies under one pair of M8 straps, so both rails reach
 its M4 rings through the M5 straps over it. The second SRAM stands 20 um
-north of the first for this reason. On the earlier grid, with M8 straps 1.0 um
+north of the first for this reason. From run top-13 the two SRAMs stand at
+x 6.48 um and y 20.64 and 40.64 um, pins west, in the hub's south-west
+corner. At y 80.64 and 100.64 um (top-12) they stood in the crossbar's
+vertical traffic from the return stations up to the shader pins, and the
+vertical layers over and beside the upper SRAM carried 1,300 of the 1,533
+overflow of the global route after the clock tree. On the earlier grid, with M8 straps 1.0 um
 wide and each rail every 40 um, the SRAMs were fed over 10 to 20 um of M5 and
 read 18.7% of static drop in sign-off (run top-10).
 

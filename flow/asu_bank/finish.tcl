@@ -9,6 +9,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set leaf_balance_percentile {}
+set tree_slew_margin {}
 
 # Hold margin in ps, because flat timing reads a few ps worse inside a block
 set hold_margin 5

@@ -16,6 +16,10 @@ set cts_cluster_diameter 30
 set leaf_balance_percentile 90
 set leaf_pad_delay_ps 22.0
 
+# Slew and capacitance repair before the tree keeps 20% in hand for the
+# detours of routing
+set tree_slew_margin 20
+
 # Hold margin in ps
 set hold_margin 3
 
@@ -34,9 +38,9 @@ set grt_iterations 10
 set grt_hold_repair 0
 set grt_options {-allow_congestion}
 set droute_options {-droute_end_iter 20}
-# The ECO's router stops after 8 rounds. In top-10's route, the rounds after
+# The ECO's router stops after 10 rounds. In top-10's route, the rounds after
 # the fifth ran on one thread at about 4.5 minutes each, for a few violations.
-set eco_droute_options {-droute_end_iter 8}
+set eco_droute_options {-droute_end_iter 10}
 # Resized cells move in the ECO's legalization: locked, 36 overlaps stopped
 # top-10's first ECO
 set eco_free_resized 1
@@ -56,9 +60,10 @@ set eco_clock_split_buffer BUFx8_ASAP7_75t_L
 # route may stop with DRT-1231 six times before it routes every net again
 set eco_padding_sites 1
 set eco_route_stops 6
-# The ECO routes every signal net again after its placement (see the ECO
-# stage): top-12's incremental route left 5,735 violations after 8 rounds
-set eco_route_afresh 1
+# The ECO routes only the nets that it changed. Top-12's incremental route
+# left 5,735 violations after 8 rounds in the hub's congestion; where it
+# leaves any, the ECO routes every signal net again.
+set eco_route_afresh 0
 
 # Macro clocks. The warp table SRAMs lead the hub's registers by 150 ps, and
 # each bank is fed from a trunk of its own so that its registers meet the

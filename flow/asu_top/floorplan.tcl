@@ -50,12 +50,10 @@ foreach inst [bank_instances] {
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Warp table SRAMs in the hub, pins west towards the input stations, each
-# under a pair of M8 supply straps
-set sram_x 12.96
-set sram_y 80.64
+# Warp table SRAMs in the hub, each under a pair of M8 supply straps
+set sram_y $sram_y_first
 foreach inst [sram_instances] {
-  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation $sram_orientation
   $inst setPlacementStatus FIRM
   set sram_y [expr {$sram_y + $m8_strap_pitch}]
 }

@@ -44,6 +44,14 @@ set monitor_size 20.0
 set channel_density 5
 set die_height 174.96
 set west_pins_from 115.0
+
+# Warp table SRAMs in the hub's quiet south-west corner, pins west. At y 81
+# and 101 um (top-12), in the middle of the crossbar's traffic from the
+# return stations up to the shader pins, the vertical layers over and beside
+# the upper SRAM carried 1,300 of the global route's 1,533 overflow.
+set sram_x 6.48
+set sram_y_first 20.64
+set sram_orientation R0
 set max_route_layer M7
 set target_utilization 53.0
 set utilization_tolerance 5.0

@@ -26,6 +26,15 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Repair slew with a margin before the tree, while the scan hops and long
+# nets can still take buffers anywhere. Top-12 left 531 pins over the limit
+# at sign-off, scan inputs of the hub's flops at up to 629 ps.
+if {$tree_slew_margin ne ""} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $tree_slew_margin -cap_margin $tree_slew_margin
+  detailed_placement -max_displacement {60 20}
+}
+
 # Build the tree. Legalizing reaches far because repair buffers over a macro
 # must move to the nearest channel.
 set displacement {60 20}
@@ -110,6 +119,26 @@ proc register_groups {iterms side} {
   return $result
 }
 
+# The clock gate above a clock net, through buffers only, or nothing
+proc clock_gate_above {net} {
+  while {$net ne "NULL" && $net ne $::root_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
 # Pad each early leaf up to the given percentile of the registers' arrivals,
 # in front of the buffer or clock gate that drives it
 proc balance_leaves {percentile} {
@@ -128,6 +157,39 @@ proc balance_leaves {percentile} {
   }
   puts "flow: leaf means [format %.1f [lindex $means 0 1]] to [format %.1f [lindex $means end 1]] ps,\
     target [format %.1f $target] ps at the ${percentile}th percentile"
+  # Pad above each clock gate by the steps that all of its leaves need, so
+  # that the gate's clock comes late with its registers. Padded below it,
+  # top-12's g_station[3] gate took its clock 165 ps before its registers,
+  # and its enable lost that time.
+  set gate_steps [dict create]
+  foreach item $means {
+    lassign $item net_name mean
+    set gate [clock_gate_above [$block findNet $net_name]]
+    if {$gate eq ""} {
+      continue
+    }
+    set steps [expr {max(0, int(round(($target - $mean) / $::leaf_pad_delay_ps)))}]
+    if {[dict exists $gate_steps $gate]} {
+      set steps [expr {min($steps, [dict get $gate_steps $gate])}]
+    }
+    dict set gate_steps $gate $steps
+  }
+  set hoisted 0
+  dict for {gate steps} $gate_steps {
+    set input [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      set name leaf_pad_${pads}
+      set new_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer [$input getNet] $x $y]
+      $input disconnect
+      $input connect $new_net
+      incr pads
+      incr hoisted
+    }
+  }
+  estimate_parasitics -placement
+  puts "flow: $hoisted pad buffers above [dict size $gate_steps] clock gates"
+
   set split 0
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach item [leaf_means] {

@@ -258,6 +258,27 @@ while {1} {
   }
   puts "flow: the incremental route stopped with DRT-1231 on $pin; $unrouted nets of [$cell getName] unrouted, routing again"
 }
+
+# Route every signal net again when the incremental route leaves violations
+set violations 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set report [open $build_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+if {$violations > 0 && !$eco_route_afresh} {
+  puts "flow: the incremental route left $violations violations, so every signal net is routed again"
+  foreach net [$block_db getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $grt_iterations -congestion_report_file $build_dir/eco_congestion.rpt -verbose {*}$grt_options
+  detailed_route {*}$droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
 save_stage eco

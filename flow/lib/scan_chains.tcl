@@ -62,8 +62,9 @@ proc serpentine {elements stripe direction} {
   set across [expr {$direction eq "rows" ? "y" : "x"}]
   set along [expr {$direction eq "rows" ? "x" : "y"}]
   set keyed {}
+  set stripe_dbu [expr {$stripe * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   foreach element $elements {
-    set band [expr {int([dict get $element $across] / $stripe)}]
+    set band [expr {int([dict get $element $across] / $stripe_dbu)}]
     set position [dict get $element $along]
     if {$band % 2} {
       set position [expr {-$position}]
