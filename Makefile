@@ -267,21 +267,33 @@ check-utilization: $(BUILD)/asu_top/final.odb $(BUILD)/asu_bank/final.odb
 CLOCK_SKEW_LIMIT := 45
 CLOCK_INSERTION_LIMIT := 500
 define clock_tree_check
-check-clock-tree-$(2): $(BUILD)/$(1)/final.odb
+check-clock-tree-$(2): $(BUILD)/$(1)/final.odb $(BUILD)/asu_bank/final.odb
 	@$$(call run_step,clock-tree-$(2),CHECK_ODB=$(BUILD)/$(1)/final.odb BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) \
 	  CHECK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT) CHECK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT) \
+	  CHECK_PARTITION_ODB=$(BUILD)/asu_bank/final.odb \
 	  openroad -no_init -threads 2 -exit scripts/check_clock_tree.tcl)
 endef
 $(eval $(call clock_tree_check,asu_bank,bank))
 $(eval $(call clock_tree_check,asu_top,top))
 
-# Static drop of the top with each warp table SRAM at exactly 1 mW and each
-# bank's SRAMs at 6 mW, which sign-off's ir check cannot give (see
-# signoff/pending)
-check-ir-top: $(BUILD)/asu_top/final.odb signoff-bank
+# Static drop of the top against its locked limit, with each warp table SRAM
+# at exactly 1 mW and each bank at the power of its own sign-off run, which
+# sign-off's ir check cannot give
+check-ir-top: $(BUILD)/asu_top/final.odb signoff/asu_top.limits.toml signoff-bank
 	@$(call run_step,ir-top,CHECK_ODB=$(BUILD)/asu_top/final.odb CHECK_SPEF=$(BUILD)/asu_top/final.spef \
 	  CHECK_BANK_REPORT=$(SIGNOFF_OUT)/asu_bank/report.json \
 	  CHECK_IR_DIR=$(CHECK_OUT)/ir BLOCK=asu_top BUILD_DIR=$(BUILD)/asu_top openroad -no_init -threads 2 -exit scripts/check_ir.tcl)
 
 check-latency: signoff-top
 	@$(call run_step,latency,scripts/check_latency.sh $(SIGNOFF_OUT)/asu_top/bench/run.test=workload$(,)seed=1.log)
+
+# Hand-off to chip integration: views of both levels from their final
+# databases, sign-off's parasitics of each corner, pin orders and the bank's
+# port budgets. Run make signoff first, because the script refuses parasitics
+# that sign-off extracted from another database.
+HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
+.PHONY: handoff
+handoff: $(BUILD)/asu_top/final.gds $(BUILD)/asu_bank/final.gds views
+	@echo "flow: hand-off views in $(HANDOFF_OUT)"
+	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh $(BUILD) $(SIGNOFF_OUT) $(HANDOFF_OUT)

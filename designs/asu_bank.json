@@ -57,7 +57,8 @@
       "+test=random +seed=3",
       "+test=ordering",
       "+test=wrap +seed=1",
-      "+test=wrap +seed=2"
+      "+test=wrap +seed=2",
+      "+test=snapshot_reset"
     ],
     "instance": "dut.u_bank0"
   },

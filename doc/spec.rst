@@ -446,6 +446,16 @@ all four banks in turn, chains 4 to 6 hold the hub's `clk` flops, and chain 7
 holds the `pclk` flops. Chains never mix `clk`
 and `pclk`, and never end on a synchronizer's first stage.
 
+The flow stitches each chain by location after placement. The flops are
+ordered in stripes 5.4 um wide (rows in the bank, columns in the hub), in
+alternate directions, and the list is cut into chains of equal length. Up to
+run top-12 the stripe was compared in microns against positions in database
+units, so each stripe was 5.4 nm wide. In the hub a chain then ran up and down
+the whole height between neighbouring columns: 1,903 of the 6,866 hops were
+over 40 um long (up to 124 um) at placement, and in the bank every row was
+stitched west to east. In run top-13 the longest hub hop is 66 um (103 um in
+the shorter outline, at a chain's cut), and 7 hops (3) are over 40 um.
+
 Clock trees
 -----------
 
@@ -657,9 +667,13 @@ read 18.7% of static drop in sign-off (run top-10).
 The bumps sit where a rail's M9 strap crosses every other M8 strap of the same
 rail, so that each rail is fed on a 40 x 40 um grid. A VSS bump stands 20 um
 east and 25 um north of the nearest VDD bump. Sign-off is given them as power
-sources. The static drop limit of 2.5% is split as 0.5% inside a partition,
-which is fed along its whole M5 straps, and 2.0% at the top. The SRAMs draw
-6 mW (256x128) and 1 mW (64x28) each.
+sources. The static drop limit of 2.5% is split as 0.3% inside a partition,
+which is fed along its whole M5 straps, and 2.2% at the top. The SRAMs draw
+6 mW (256x128) and 1 mW (64x28) each. Sign-off adds a fixed power to each
+SRAM's Liberty power at the workload (about 3.18 mW for either size): 2.83 mW
+for the 256x128, which makes its 6 mW, and nothing for the 64x28, which then
+counts at about 3.2 mW. The own static drop check of the top takes each 64x28
+at exactly 1 mW.
 
 Budgets
 -------

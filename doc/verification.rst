@@ -88,8 +88,18 @@ does this for you. Add `+trace` to print every transfer, plane set and credit.
        launches naming up to 127 positions past the reached position, reads of
        retired warps, which must flag `READ_WARP`, and a relaunch with quad 1
        invalid, which must return masks of the valid quads only.
+   * - `+test=snapshot_reset`
+     - 272 core resets, each after a setup write, a launch, a read and a
+       retire of a warp that is not in flight, so that every snapshot field
+       differs from its reset value, and a whole snapshot lag with the core
+       quiet. The reset starts 0 to 33 `clk` edges after
+       a `pclk` edge, at a random phase within the cycle, and lasts 4, 5, 7, 10,
+       14, 19, 25 or 32 edges, so that it ends at every point of a snapshot
+       round trip. APB reads of `STATUS`, `ERROR`, `READS` and `PLANE_SETS` run
+       throughout, and each value must be one that the reference model held
+       within the snapshot lag, or before the last core reset.
 
-The eleven runs take about 3 s together. The workload run printed these
+The twelve runs take about 2 s together in Verilator. The workload run printed these
 figures on the RTL of the commit that the README names:
 
 .. list-table::
@@ -116,6 +126,64 @@ figures on the RTL of the commit that the README names:
    * - `setup_bank_cycles_per_primitive_x100` at `WQ_DEPTH` 5
      - 1120
      -
+
+The bench sees the snapshot only through APB reads, and the copy samples
+cleanly in simulation, so a snapshot that changes under a copy in flight does
+not show in those reads. `tests/snapshot_reset.sh` runs the `snapshot_reset`
+case in Verilator with a monitor on the handshake flops of `asu_hub_apb` beside
+the bench, and then a small bench of its own with the same sweep in Icarus,
+which cannot compile the reference model. That bench accepts only the values
+that its idle unit can hold. The monitor takes a request toggle as in flight
+until every flop of the request and acknowledge synchronizers holds the
+request's value, and fails when the snapshot register loads while a toggle is
+in flight. It also fails when no reset ended with a toggle in flight within 3
+edges of an acknowledge's return, so a sweep that misses the hazard cannot
+pass. Because the monitor names flops inside `asu_hub_apb`, a renamed flop
+stops its build, and the script then fails. Add `--apb FILE` to run it on
+another copy of that block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - `asu_hub_apb`
+     - simulator
+     - resets ending in flight
+     - of those, near a return
+     - snapshot loads in flight
+     - result
+   * - commit c6a926d
+     - Verilator
+     - 213 of 273
+     - 78
+     - 270 of 748
+     - fail
+   * - commit c6a926d
+     - Icarus
+     - 222 of 273
+     - 88
+     - 206 of 478
+     - fail
+   * - commit 5810ba0
+     - Verilator
+     - 198 of 273
+     - 39
+     - 0 of 571
+     - pass
+   * - commit 5810ba0
+     - Icarus
+     - 216 of 273
+     - 27
+     - 0 of 212
+     - pass
+
+Commit 5810ba0 holds a request in flight through a core reset. On commit
+c6a926d the core reset clears the request toggle while the earlier
+toggle is still in the `pclk` synchronizer, so the first capture after the
+reset loads the snapshot's reset value (all fields zero) with that copy in
+flight. Captures in the cycles after such a reset also load with a toggle in
+flight, because the synchronizers then hold more than one toggle.
+The bench's own checks pass on both versions, as the specification
+expects, because every value read is one that the core held.
 
 Holding depth runs
 ------------------
@@ -164,18 +232,56 @@ cycles elsewhere let the queue drain before the read is granted. A check of the
 burst time, which grows from 17 edges to about 50 without the hold, would catch
 them in every round, and is not written yet.
 
-Three bank mutants survive. Each changes nothing that a port of `asu_top` can
-see, by the argument given (read from the RTL, not proved):
+Three bank mutants survive the draw (sign-off runs of the bank's mutant check
+with `--only lock,design,bench,mutants`). They do not show at the ports of
+`asu_top`, because the hub return stations that take the bank's `rt_` bus are
+overwritten before any grant uses them (read from the RTL, not proved). At the
+ports of the bank they do show, as the table gives.
 
-- `sram_enable` with the queue head stuck valid: the SRAMs are read in idle
-  cycles, no write happens then, and the return station loads only in the cycle
-  after a request.
-- The write station's gate held open: the payload loads the same value at every
-  edge with `wq_valid` high, and is read only through the push that follows.
-- `rt_valid` stuck high in reset: it loads only the hub return station, and the
-  first grant comes at edge 11 at the earliest, after those loads are
-  overwritten. A check at the partition port is not possible in the top-level
-  bench.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - seen at the bank ports
+     - outcome
+   * - 18 (all)
+     - `sram_enable` with the queue head stuck valid
+     - `rt_planes` with `rt_valid` low, from the first edges of a reset until
+       the next return, because the SRAMs read the address that the write bus
+       names in reset and the return station loads the result
+     - survives
+   * - 90 (control)
+     - the write station's gate held open
+     - `rt_planes` with `rt_valid` low for one edge in a reset, when a request
+       matched a queued write and the write bus changed while idle
+     - survives
+   * - 103 (control)
+     - `rt_valid` stuck high in reset
+     - `rt_valid` high in reset
+     - caught by `tb/asu_bank_tb.sv`, not by sign-off's draw
+
+`tests/bank_mutant_ports.sh` shows each of these. It runs an unchanged bank and
+a copy with one mutant side by side in Icarus, with inputs aimed at that mutant,
+and compares every output at every edge. The unchanged copies never differ, and
+each mutant does (18 edges for mutant 18, 1 for mutant 90, 8 for mutant 103).
+Because mutants 18 and 90 change a port, no proof of equivalence can close for
+them. The specification states no value for `rt_planes` while `rt_valid` is low,
+so no test is written for them either, and they remain survivors.
+
+The bank's own bench (`tb/asu_bank_tb.sv`) drives the partition ports with
+writes on returned credits, random requests and short resets, and checks that a
+return follows its request by exactly 3 edges (request station, SRAM cycle,
+return station), that none comes while the bank's own copy of the reset was set
+at any of those edges, and that mask, warp, attribute and planes match the
+request and the newest write taken at or before its edge. It passes on the RTL
+with 8,964 returns in 20,352 edges, and fails at edge 6 on mutant 103. The top
+bench cannot make this check, because sign-off rejects a bench that reaches into
+`dut`. With the same check in the top bench, reading the ports of `u_bank0` to
+`u_bank3`, the draw caught mutant 103 (19 of 20 in control logic), but the design
+check failed on those 12 references. The check was taken out of the top bench
+again, and the bank's bench is not yet registered with sign-off, so the bank's
+score above still counts mutant 103 as a survivor.
 
 Four-state reset check
 ----------------------
@@ -226,21 +332,135 @@ script                   checks
 ======================== =========================================================
 `check_slvt.tcl`         SLVT cells at most 35% of a level's standard cells
 `check_utilization.tcl`  flat utilization of the top, with the banks' own cells
-`check_clock_tree.tcl`   insertion delay and skew of a level's registers, at SS and FF
+`check_clock_tree.tcl`   insertion delay and skew of a level's registers, and the balance
+                         of each bank's registers against the hub's, at SS and FF
 `check_latency.sh`       grant-to-port latency of at most 9 cycles, equal for all banks
-`check_ir.tcl`           static drop of the top's VDD and VSS from its bumps, with each
-                         64x28 SRAM at 1 mW and each bank at its three 256x128 SRAMs'
-                         6 mW plus the standard-cell power of the bank's sign-off run
+`check_ir.tcl`           static drop of the top's VDD and VSS from its bumps, against
+                         the top's locked limit
 `flat_timing.sh`         both levels' final netlists and SPEFs in OpenSTA, per corner
-                         and mode: setup, hold, every long-bus segment, the
-                         partition budgets at all four banks, and clock skew
-                         between hub and bank registers on the buses
+                         and mode, with every driver that lacks parasitics accounted
+                         for (setup, hold, every long-bus segment, the partition
+                         budgets at all four banks, and clock skew between hub and
+                         bank registers on the buses)
 ======================== =========================================================
 
 The SDCs set no limit on clock-path slew, so there is no check of it beyond
 sign-off's own. The flat timing script holds `scan_en` high at the scan flops'
 `SE` pins in shift instead of at the port, because OpenSTA passes no rising
 edge through an ASAP7 clock gate whose `SE` is held at 1.
+
+Flat timing
+~~~~~~~~~~~
+
+`scripts/flat_timing.sh levels` reads the final netlists and SPEF files that
+sign-off writes for both levels, with the bank's SPEF read under each of the
+four bank instances. Before timing, the script lists every driver that is left
+without parasitics, and each must be named in
+`scripts/flat_timing_unannotated.txt` with its reason. An entry marked
+`unloaded` covers a driver only while its net has no load, so a loaded net can
+never pass as an unused one. A run with a driver that the list does not cover
+stops with result `ERROR` and prints the names. A partly annotated driver is
+held to the list in the same way. The drivers of each run are
+written with their load counts to `flat_CORNER_MODE_unannotated.txt` beside
+the summary. `FLAT_UNANNOTATED` names another list.
+
+On top-12 with bank-11, each of the four runs finds 258 drivers without
+parasitics on 75,157 nets, and none of them has a load:
+
+========================================== ===== ====================================
+drivers                                    count reason
+========================================== ===== ====================================
+top CTS load cells (`clkload*/Y`)          147   output left unconnected by CTS
+bank CTS load cells (`u_bank*/clkload*/Y`) 72    18 in each bank, output unconnected
+APB inputs                                 39    `apb_addr[1:0]`, `apb_prot`,
+                                                 `apb_strb[3:1]` and `apb_wdata[31:1]`
+                                                 are never decoded
+========================================== ===== ====================================
+
+The bank's SPEF matches every net under `read_spef -path` without a warning,
+so every loaded net has parasitics. The timing results of these runs did not
+change, and the Lorne-ASU bus plan gives them by segment.
+
+`tests/checks_selftest.sh` runs the SS func case on the same sign-off outputs
+with two bad inputs. With the top's CTS load cells left out of the list, the
+run stops on 147 unlisted drivers. With the first three nets cut from the top's
+SPEF, it stops with "SPEF leaves 3 drivers without parasitics ... (3 with
+loads)" and their names. `flat_timing.sh selftest` reads the bank's SPEF as
+the top's on the placed netlists, and that run stops on 29,614 unlisted
+drivers.
+
+Clock tree
+~~~~~~~~~~
+
+`check_clock_tree.tcl` times one level on its final database and extracted
+SPEF, at SS and at FF, without the OCV derates. It requires a built tree on
+every clock, and holds the insertion delay of the registers to 500 ps and the
+skew among one level's registers to 45 ps. At the top it also judges each bank
+by its registers. A bank's register mean is the clock arrival at its `clk` pin
+at the top plus the mean arrival at the bank's registers from that pin. The
+second part is timed on the bank's own final database and SPEF in a session of
+its own, with the pin undriven and given the slew that the top delivers there.
+The bank's register mean must lie within 20 ps of the mean of the hub's `clk`
+registers. `CHECK_PARTITION_ODB` names the bank database, which the Makefile
+sets to the bank's final database.
+
+The balance on top-12 with bank-11, in ps from the hub's register mean:
+
+========= ========= ================= ============ ========= ================= ============
+bank      SS check  SS view midpoint  SS flat      FF check  FF view midpoint  FF flat
+========= ========= ================= ============ ========= ================= ============
+`u_bank0` +5.4      -68.0             -1.2         +3.9      -33.4             +0.5
+`u_bank1` +11.1     -62.2             +4.1         +9.1      -28.1             +5.4
+`u_bank2` +1.5      -71.8             -5.6         +6.4      -30.8             +2.6
+`u_bank3` +4.3      -69.3             -4.1         +14.8     -22.6             +9.6
+========= ========= ================= ============ ========= ================= ============
+
+The view midpoint is the figure that the check gave before, from the bank
+view's minimum and maximum clock tree paths (58.9 and 231.2 ps at SS). The
+flat figures are the register means of flat timing in func. Every bank now
+passes. The check reads 3 to 8 ps later than flat timing, because the top's
+database lumps the bank's clock net into the view's pin capacitance, and the
+bank's database then times the wire from the pin to the root buffer again. The
+check still fails top-12 on the hub's own tree (585.0 ps of insertion and
+133.8 ps of skew at SS, 85.4 ps of skew at FF) and bank-11 on 64.0 ps of skew
+at SS.
+
+`tests/checks_selftest.sh` builds a copy of the bank's final database with
+every CTS buffer changed to `BUFx2`, which moves the bank's register mean from
+218.6 to 370.5 ps at SS. With the balance limit raised to 60 ps through
+`CHECK_PARTITION_SKEW_LIMIT_PS`, the real bank passes and the slow one fails by
+153 to 163 ps. A bank database without its SPEF fails as well.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+`check_ir.tcl` solves the top's VDD and VSS grids in PSM from the bumps of
+sign-off's power table, with the top's final SPEF and every net that no clock
+drives toggling once in ten cycles. Each 64x28 SRAM draws exactly the 1 mW of
+the requirements, and each bank draws the total power of the bank's own
+sign-off run (its `power_mw` figure). The limit is the `ir_drop_pct` of the
+top's locked limits, 2.2% of 0.7 V, which leaves 0.3% of the 2.5% inside a
+bank. `CHECK_IR_LIMIT_PCT` overrides it for tests only.
+
+Top-12, with each bank at the 29.05 mW of bank-11's sign-off and 148.9 mW in
+all, reads:
+
+===== ========== ======= ==================
+rail  worst drop  share   worst terminal
+===== ========== ======= ==================
+VDD   29.20 mV   4.17%   `u_bank2`, M1
+VSS   42.03 mV   6.00%   `u_bank3`, M1
+===== ========== ======= ==================
+
+Bank-11's sign-off added the earlier 6.0 mW to each 256x128 SRAM's own
+Liberty power, so its SRAMs count 9.18 mW each. The bank's present limits
+give 6 mW each, about 19.5 mW for the bank. With each bank at 19.51 mW, the
+earlier version of this check read 2.80% on VDD and 4.03% on VSS on top-12. The grid misses the limit at either power.
+
+`tests/checks_selftest.sh` shows that the check fails with a tight limit taken
+from a copy of the limits file and with a limits file that gives no
+`ir_drop_pct`, as well as with an open VDD grid, a bump on the wrong rail, a
+garbled or empty bump table and a bank report without its `power_mw` figure.
 
 Protocol models
 ---------------
@@ -253,11 +473,6 @@ What is not verified yet
 ------------------------
 
 - Scan shift with cell delays. The shift runs are zero-delay.
-- The balance of each bank against the hub in `check_clock_tree.tcl`. It
-  takes the midpoint of the bank view's minimum and maximum clock tree paths
-  as the bank's registers, and on top-12 that midpoint lay 53 ps before the
-  register mean that flat timing gives for `u_bank3`. Flat timing's register
-  means are the measure used in the bus plan.
 - Clock periods other than 888.9 ps.
 - Launch ordering violations, which the unit does not check.
 - A retire while the launch of its warp waits for a slot with all 128 slots

@@ -61,6 +61,46 @@ if {$design ne $block} {
   error "check_clock_tree: $odb holds $design, not $block"
 }
 set clock_tree_built 1
+
+# Time a partition from its clock pin as the level above sees it. The SDC
+# leaves the pin undriven, as it does for a timing view, and each instance's
+# slew at the pin is set in turn. The mean arrival at the partition's
+# registers goes back to the session of the level above.
+if {[info exists ::env(CHECK_PARTITION_SLEWS)]} {
+  set timing_view 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  unset_timing_derate
+  source $platform_dir/setRC.tcl
+  set spef [file rootname $odb].spef
+  if {![file readable $spef]} {
+    error "check_clock_tree: $block has no extracted parasitics beside $odb"
+  }
+  read_spef $spef
+  set registers {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $registers]} {
+    error "check_clock_tree: $block has no registers"
+  }
+  foreach {instance port slew} $::env(CHECK_PARTITION_SLEWS) {
+    set_input_transition $slew [get_ports $port]
+    set arrivals {}
+    foreach pin $registers {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "check_clock_tree: no clock arrives at [get_full_name $pin] in $block"
+      }
+      lappend arrivals $arrival
+    }
+    puts [format "clock_tree: partition %s %s %s slew %.1f registers %d mean %.3f ps" $instance $corner $port $slew \
+      [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]]
+  }
+  exit 0
+}
 read_sdc $sdc_file
 
 # Tell buffers and inverters by their Liberty function
@@ -163,31 +203,43 @@ if {[file readable $spef]} {
   puts "clock_tree: $corner parasitics estimated from placement"
 }
 
-# Read the internal clock latency of a partition from its timing view
-proc internal_latency {master corner} {
-  foreach file [macro_liberty $corner] {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text]} {
-      continue
-    }
-    set latency {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}]
-      if {![regexp $pattern $text -> value]} {
-        error "check_clock_tree: $file gives no $type rise value for $master"
-      }
-      lappend latency $value
-    }
-
-    # Refuse a view written with ideal clocks, whose shortest path is zero
-    if {[lindex $latency 0] <= 0} {
-      error "check_clock_tree: $file was written without a clock tree in $master (internal latency $latency ps)"
-    }
-    return $latency
+# Mean register arrival inside each partition instance from its clock pin,
+# timed on the partition's own database in a session of its own
+proc partition_means {master slews} {
+  set partition_odb [file dirname $::build_dir]/$master/final.odb
+  if {[info exists ::env(CHECK_PARTITION_ODB)]} {
+    set partition_odb $::env(CHECK_PARTITION_ODB)
   }
-  error "check_clock_tree: no timing view of $master at $corner"
+  if {![file readable $partition_odb]} {
+    error "check_clock_tree: cannot read $partition_odb for $master"
+  }
+  set saved [list $::env(BLOCK) $::env(BUILD_DIR) $::odb]
+  set ::env(BLOCK) $master
+  set ::env(BUILD_DIR) [file dirname $partition_odb]
+  set ::env(CHECK_ODB) $partition_odb
+  set ::env(CHECK_PARTITION_SLEWS) $slews
+  set failed [catch {exec openroad -no_init -threads $::env(THREADS) -exit [info script] 2>@ stderr} text]
+  lassign $saved ::env(BLOCK) ::env(BUILD_DIR) ::env(CHECK_ODB)
+  unset ::env(CHECK_PARTITION_SLEWS)
+  if {$failed} {
+    puts $text
+    error "check_clock_tree: timing $master from $partition_odb failed"
+  }
+  set means [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^clock_tree: partition (\S+) \S+ \S+ slew \S+ registers \d+ mean (\S+) ps$} $line -> instance mean]} {
+      dict set means $instance $mean
+      puts $line
+    }
+  }
+  foreach {instance port slew} $slews {
+    if {![dict exists $means $instance] || ![string is double -strict [dict get $means $instance]]} {
+      puts $text
+      error "check_clock_tree: no register mean of $instance from $partition_odb"
+    }
+  }
+  puts "clock_tree: $::corner partition $master timed from $partition_odb"
+  return $means
 }
 
 # Reduce a list to its lowest, highest and mean
@@ -200,7 +252,8 @@ proc summary {values} {
 
 # Sort clock pins into registers, SRAMs and partitions, each by clock
 set groups [dict create]
-set latencies [dict create]
+set slews [dict create]
+set inside [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [$inst getMaster]
@@ -214,9 +267,11 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set kind SRAMs
   } else {
     set kind partitions
-    if {![dict exists $latencies [$master getName]]} {
-      dict set latencies [$master getName] [internal_latency [$master getName] $corner]
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew]} {
+      error "check_clock_tree: no clock slew at [get_full_name $pin]"
     }
+    dict lappend slews [$master getName] [$inst getName] [get_property $pin name] $slew
   }
   foreach clock [get_property $pin clocks] {
     dict lappend groups "[get_name $clock] $kind" [list [$inst getName] $arrival [$master getName]]
@@ -224,6 +279,12 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 if {![dict size $groups]} {
   error "check_clock_tree: no clock reaches a register of $block"
+}
+if {[info exists ::env(CHECK_PARTITION_ODB)] && [dict size $slews] > 1} {
+  error "check_clock_tree: CHECK_PARTITION_ODB names one database for [dict size $slews] partition masters"
+}
+dict for {master pins} $slews {
+  dict set inside $master [partition_means $master $pins]
 }
 
 # Report insertion and skew of each clock
@@ -266,11 +327,11 @@ foreach clock [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
   }
   foreach sink [dict get $groups "$clock partitions"] {
     lassign $sink name arrival master
-    lassign [dict get $latencies $master] inner_min inner_max
-    set offset [expr {$arrival + ($inner_min + $inner_max) / 2.0 - $mean}]
+    set register_mean [expr {$arrival + [dict get $inside $master $name]}]
+    set offset [expr {$register_mean - $mean}]
     set verdict [expr {abs($offset) <= $partition_limit ? "PASS" : "FAIL"}]
-    puts [format "clock_tree: %s %s %s %s pin %.1f ps, inside %.1f to %.1f ps, midpoint %+.1f ps from the mean register against %.1f ps" \
-      $corner $clock $verdict $name $arrival $inner_min $inner_max $offset $partition_limit]
+    puts [format "clock_tree: %s %s %s %s pin %.1f ps, registers %.1f ps inside, mean %.1f ps, %+.1f ps from the mean register against %.1f ps" \
+      $corner $clock $verdict $name $arrival [dict get $inside $master $name] $register_mean $offset $partition_limit]
     if {$verdict ne "PASS"} {
       lappend failures [format "%s registers %+.1f ps from those of %s" $name $offset $block]
     }

@@ -8,7 +8,6 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 threads=${THREADS:-2}
-work=build/flat_timing
 
 usage() {
   cat <<EOF
@@ -26,7 +25,10 @@ placed  write placed netlists and estimated SPEF into $work
 dev     all four runs on the placed netlists, ideal clocks, no SPEF or the estimated one
 selftest  show that bad inputs fail
 
-THREADS (default 2, at most 2) sets the timer's threads.
+THREADS (default 2, at most 2) sets the timer's threads. FLAT_BUILD (default
+build) holds the placed databases and FLAT_WORK (default FLAT_BUILD/flat_timing)
+the placed runs. FLAT_UNANNOTATED (default scripts/flat_timing_unannotated.txt)
+lists the drivers that may go without parasitics.
 Exit status of a run: 0 pass, 1 a check failed, 2 an input could not be read,
 3 a development run whose checks passed.
 EOF
@@ -43,6 +45,13 @@ absolute() {
   [[ -z $1 ]] && return
   ( cd "$caller" && realpath -m -- "$1" )
 }
+
+# Take the databases from FLAT_BUILD and keep the placed runs in FLAT_WORK
+build=$(absolute "${FLAT_BUILD:-$root/build}")
+work=$(absolute "${FLAT_WORK:-$build/flat_timing}")
+if [[ -n ${FLAT_UNANNOTATED:-} ]]; then
+  export FLAT_UNANNOTATED=$(absolute "$FLAT_UNANNOTATED")
+fi
 
 # Run the timer once and return its exit status
 flat_run() {
@@ -122,23 +131,23 @@ foreach sram {fakeram_256x128 fakeram7_64x28} {
   read_liberty $platform_dir/lib/NLDM/$sram.lib
 }
 if {$::env(LEVEL) eq "asu_top"} {
-  read_lef build/asu_bank/asu_bank.lef
-  read_liberty build/asu_bank/asu_bank_ss.lib
+  read_lef $::env(BUILD)/asu_bank/asu_bank.lef
+  read_liberty $::env(BUILD)/asu_bank/asu_bank_ss.lib
 }
 
 # Netlist and estimated wires
-read_db build/$::env(LEVEL)/place.odb
-write_verilog build/flat_timing/$::env(LEVEL)_placed.v
+read_db $::env(BUILD)/$::env(LEVEL)/place.odb
+write_verilog $::env(WORK)/$::env(LEVEL)_placed.v
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement -spef_file build/flat_timing/$::env(LEVEL)_estimated.spef
+estimate_parasitics -placement -spef_file $::env(WORK)/$::env(LEVEL)_estimated.spef
 puts "flat: wrote the placed netlist and estimated SPEF of $::env(LEVEL)"
 EOF
   for level in asu_bank asu_top; do
-    for file in build/$level/place.odb build/asu_bank/asu_bank.lef build/asu_bank/asu_bank_ss.lib; do
+    for file in $build/$level/place.odb $build/asu_bank/asu_bank.lef $build/asu_bank/asu_bank_ss.lib; do
       [[ -f $file ]] || { echo "flat: $file does not exist" >&2; return 2; }
     done
-    echo "flat: writing $level from build/$level/place.odb"
-    LEVEL=$level openroad -no_init -exit -threads "$threads" "$script" > "$work/write_placed_$level.log" 2>&1 || {
+    echo "flat: writing $level from $build/$level/place.odb"
+    LEVEL=$level BUILD=$build WORK=$work openroad -no_init -exit -threads "$threads" "$script" > "$work/write_placed_$level.log" 2>&1 || {
       echo "flat: openroad failed, see $work/write_placed_$level.log" >&2
       return 2
     }

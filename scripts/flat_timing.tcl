@@ -222,23 +222,132 @@ if {$flat(with_spef)} {
       stop "can't read $flat(bank_spef) for $bank: $message"
     }
   }
+
+  # List the drivers left without parasitics
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    stop "can't parse report_parasitic_annotation: $text"
+  set counts {}
+  set drivers {}
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
+      lappend counts $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && [llength $counts]} {
+      lappend drivers $name
+    } elseif {[regexp {^  \S+$} $line] && [llength $counts] == 2 && [llength $drivers] > [lindex $counts 0]} {
+      # Skip the loads without parasitics that follow a partly annotated driver
+      continue
+    } else {
+      stop "can't parse report_parasitic_annotation: $line"
+    }
   }
+  if {[llength $counts] != 2 || [tcl::mathop::+ {*}$counts] != [llength $drivers]} {
+    stop "can't parse report_parasitic_annotation: [string range $text 0 200]"
+  }
+  lassign $counts unannotated partial
   set nets [llength [get_nets -hierarchical *]]
   figure nets $nets
   figure unannotated_drivers $unannotated
   figure partially_unannotated_drivers $partial
   puts "flat: $unannotated unannotated and $partial partially unannotated drivers on $nets nets"
-  # Allow 1%, because scan nets that run from one bank straight into the
-  # next and unused input ports stay partly unannotated
-  if {$unannotated + $partial > 0.01 * $nets} {
-    problem "SPEF leaves [expr {$unannotated + $partial}] of $nets nets without parasitics"
+
+  # Read the list of drivers that are known to go without parasitics
+  set list_file [setting FLAT_UNANNOTATED scripts/flat_timing_unannotated.txt]
+  require_file "list of unannotated drivers" $list_file
+  figure unannotated_list $list_file
+  set entries {}
+  set channel [open $list_file]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(unloaded|loaded)\s+(\S.*)$} $line -> pattern kind reason]} {
+      close $channel
+      stop "can't parse line $number of $list_file: $line"
+    }
+    # Only * is a wildcard, so that bus bits match as written
+    set glob [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern]
+    lappend entries [list $pattern $glob $kind $reason]
   }
+  close $channel
+
+  # Count the loads of each driver's net. A CTS load cell's output has no
+  # net, and a top port reaches its net by name only.
+  proc load_count {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "can't find the driver $name that report_parasitic_annotation names"
+    }
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin is_top_level_port]} {
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq "NULL" || ![llength $net]} {
+      return 0
+    }
+    set loads 0
+    set members [$net connected_pin_iterator]
+    while {[$members has_next]} {
+      set member [$members next]
+      set direction [get_property $member direction]
+      if {[$member is_top_level_port]} {
+        incr loads [expr {$direction in {output bidirect}}]
+      } elseif {![get_property $member is_hierarchical]} {
+        incr loads [expr {$direction in {input bidirect}}]
+      }
+    }
+    $members finish
+    return $loads
+  }
+
+  # Hold each driver to the list
+  set listed 0
+  set loaded 0
+  set missing {}
+  set missing_loaded 0
+  set used [dict create]
+  set listing [open $flat(out_dir)/flat_$flat(corner)_$flat(mode)_unannotated.txt w]
+  puts $listing "# driver loads entry"
+  foreach name $drivers {
+    set loads [load_count $name]
+    if {$loads} {
+      incr loaded
+    }
+    set match ""
+    foreach entry $entries {
+      lassign $entry pattern glob kind
+      if {[string match $glob $name] && ($kind eq "loaded" || !$loads)} {
+        set match $pattern
+        dict incr used $pattern
+        break
+      }
+    }
+    puts $listing "$name $loads [expr {$match eq {} ? {none} : $match}]"
+    if {$match eq ""} {
+      lappend missing "$name ($loads loads)"
+      incr missing_loaded [expr {$loads > 0}]
+    } else {
+      incr listed
+    }
+  }
+  close $listing
+  figure unannotated_loaded_drivers $loaded
+  figure unannotated_listed_drivers $listed
+  foreach entry $entries {
+    set pattern [lindex $entry 0]
+    if {![dict exists $used $pattern]} {
+      puts "flat: list entry $pattern matches no driver without parasitics"
+    }
+  }
+  if {[llength $missing]} {
+    foreach driver [lrange $missing 0 19] {
+      puts "flat: unlisted driver without parasitics $driver"
+    }
+    stop "SPEF leaves [llength $missing] drivers without parasitics that $list_file does not list ($missing_loaded with loads), [join [lrange $missing 0 4] {, }]"
+  }
+  puts "flat: every driver without parasitics is listed, $loaded of them with loads"
 }
 
 # Constraints of the top in the mode

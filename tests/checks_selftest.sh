@@ -3,12 +3,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks/selftest
+build=${CHECKS_BUILD:-build}
+signoff_out=${CHECKS_SIGNOFF:-$build/signoff}
+out=${CHECKS_OUT:-$build/checks/selftest}
 threads=${THREADS:-2}
 export THREADS=$threads
 openroad=(openroad -no_init -threads "$threads" -exit)
-bank_odb=build/asu_bank/place.odb
-top_odb=build/asu_top/place.odb
+bank_odb=$build/asu_bank/place.odb
+top_odb=$build/asu_top/place.odb
 wrong=0
 cases=0
 mkdir -p "$out"
@@ -25,7 +27,7 @@ expect() {
   local log=$out/$name.log got last
   cases=$((cases + 1))
   if "$@" >"$log" 2>&1; then got=pass; else got=fail; fi
-  last=$(grep -E 'PASS|FAIL|Error' "$log" | tail -n 1)
+  last=$(grep -E 'PASS|FAIL|ERROR|Error' "$log" | tail -n 1)
   if [ "$got" = "$want" ] && grep -Eq -- "$reason" "$log"; then
     echo "checks_selftest: ok $name, $got: $last"
   else
@@ -114,12 +116,12 @@ detailed_placement
 write_db $::env(OUT)/bank_tree.odb
 puts "checks_selftest: trial tree written"
 END
-BLOCK=asu_bank BUILD_DIR=build/asu_bank OUT=$out "${openroad[@]}" "$out/make_tree.tcl" >"$out/make_tree.log" 2>&1 ||
+BLOCK=asu_bank BUILD_DIR=$build/asu_bank OUT=$out "${openroad[@]}" "$out/make_tree.tcl" >"$out/make_tree.log" 2>&1 ||
   { tail -n 5 "$out/make_tree.log"; echo "checks_selftest: could not build the trial tree"; exit 1; }
 
 # Clock tree
 echo "checks_selftest: check_clock_tree"
-tree=(env BLOCK=asu_bank BUILD_DIR=build/asu_bank)
+tree=(env BLOCK=asu_bank BUILD_DIR=$build/asu_bank)
 expect pass tree_trial "PASS asu_bank at ss and ff" \
   "${tree[@]}" CHECK_ODB=$tree_odb CHECK_SKEW_LIMIT_PS=1000 CHECK_INSERTION_LIMIT_PS=1000 \
   "${openroad[@]}" scripts/check_clock_tree.tcl
@@ -134,6 +136,46 @@ expect fail tree_insertion "FAIL registers .* against at most 1.0 ps" \
   "${openroad[@]}" scripts/check_clock_tree.tcl
 expect fail tree_no_limit "set CHECK_SKEW_LIMIT_PS" \
   "${tree[@]}" CHECK_ODB=$tree_odb "${openroad[@]}" scripts/check_clock_tree.tcl
+
+# Balance of the banks against the hub, on the final databases of both levels
+top_final=$build/asu_top/final.odb
+bank_final=$build/asu_bank/final.odb
+echo "checks_selftest: check_clock_tree bank balance on $top_final"
+if [ -f "$top_final" ] && [ -f "$bank_final" ] && [ -f "${bank_final%.odb}.spef" ]; then
+  # Make a bank whose clock buffers are all BUFx2, and one without its SPEF
+  mkdir -p "$out/bank_slow" "$out/bank_no_spef"
+  cat >"$out/make_slow.tcl" <<'END'
+read_db $::env(BANK_ODB)
+set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    $inst swapMaster $weak
+    incr swapped
+  }
+}
+write_db $::env(OUT)/bank_slow/final.odb
+puts "checks_selftest: $swapped clock buffers of the bank made BUFx2"
+END
+  BANK_ODB=$bank_final OUT=$out "${openroad[@]}" "$out/make_slow.tcl" >"$out/make_slow.log" 2>&1 ||
+    { tail -n 5 "$out/make_slow.log"; echo "checks_selftest: could not make the slow bank"; exit 1; }
+  ln -sf "$(realpath "${bank_final%.odb}.spef")" "$out/bank_slow/final.spef"
+  ln -sf "$(realpath "$bank_final")" "$out/bank_no_spef/final.odb"
+
+  # The balance limit is loosened to 60 ps, so that only the slow bank fails
+  balance=(env BLOCK=asu_top BUILD_DIR=$build/asu_top CHECK_ODB=$top_final CHECK_CORNERS=ss
+           CHECK_SKEW_LIMIT_PS=1000 CHECK_INSERTION_LIMIT_PS=1000 CHECK_PARTITION_SKEW_LIMIT_PS=60)
+  expect pass tree_balance "PASS u_bank3 pin .* against 60.0 ps" \
+    "${balance[@]}" CHECK_PARTITION_ODB=$bank_final "${openroad[@]}" scripts/check_clock_tree.tcl
+  expect fail tree_slow_bank "FAIL u_bank[0-3] pin .* registers .* inside.* against 60.0 ps" \
+    "${balance[@]}" CHECK_PARTITION_ODB=$out/bank_slow/final.odb "${openroad[@]}" scripts/check_clock_tree.tcl
+  expect fail tree_bank_no_spef "asu_bank has no extracted parasitics" \
+    "${balance[@]}" CHECK_PARTITION_ODB=$out/bank_no_spef/final.odb "${openroad[@]}" scripts/check_clock_tree.tcl
+else
+  echo "checks_selftest: WRONG check_clock_tree balance, the final databases and bank SPEF are missing"
+  cases=$((cases + 1))
+  wrong=$((wrong + 1))
+fi
 
 # Write workload logs in the bench's format
 bench_log() {
@@ -170,7 +212,7 @@ expect fail latency_three_banks "read_latency_bank3 is printed 0 times" \
   scripts/check_latency.sh "$out/bench_three_banks.log"
 expect fail latency_other_run "not a log of the workload run" scripts/check_latency.sh "$out/bench_review.log"
 expect fail latency_missing "cannot read" scripts/check_latency.sh "$out/none.log"
-bench=build/checks/bench_top/bench/run.test=workload,seed=1.log
+bench=$build/checks/bench_top/bench/run.test=workload,seed=1.log
 if [ -f "$bench" ]; then
   expect pass latency_bench "check_latency: PASS" scripts/check_latency.sh "$bench"
 else
@@ -178,7 +220,7 @@ else
 fi
 
 # Static IR drop of the top, on its final database unless IR_ODB names another
-ir_odb=${IR_ODB:-build/asu_top/final.odb}
+ir_odb=${IR_ODB:-$build/asu_top/final.odb}
 echo "checks_selftest: check_ir on $ir_odb"
 if [ -f "$ir_odb" ]; then
   # Make bad bump lists and a grid whose VDD straps on M9 are cut off from M8
@@ -216,14 +258,21 @@ END
     { tail -n 5 "$out/make_open.log"; echo "checks_selftest: could not make the open grid"; exit 1; }
 
   # The pass case has a loose limit, because it only has to be a real grid
-  bank_report=${IR_BANK_REPORT:-build/signoff/asu_bank/report.json}
-  grep -v '"macro_power_mw"' "$bank_report" >"$out/ir_bank_report.json"
-  ir=(env BLOCK=asu_top BUILD_DIR=build/asu_top CHECK_ODB=$ir_odb CHECK_IR_DIR=$out/ir
+  bank_report=${IR_BANK_REPORT:-$signoff_out/asu_bank/report.json}
+  grep -v '"power_mw"' "$bank_report" >"$out/ir_bank_report.json"
+  limits=signoff/asu_top.limits.toml
+  sed 's/^ir_drop_pct *=.*/ir_drop_pct = 0.01/' "$limits" >"$out/ir_tight.limits.toml"
+  grep -v '^ir_drop_pct' "$limits" >"$out/ir_no_limit.limits.toml"
+  ir=(env BLOCK=asu_top BUILD_DIR=$build/asu_top CHECK_ODB=$ir_odb CHECK_IR_DIR=$out/ir
       CHECK_BANK_REPORT=$bank_report)
   expect pass ir_loose "PASS asu_top VDD .* against at most 25.00%" \
     "${ir[@]}" CHECK_IR_LIMIT_PCT=25 "${openroad[@]}" scripts/check_ir.tcl
   expect fail ir_limit "FAIL asu_top VDD .* against at most 0.01%" \
     "${ir[@]}" CHECK_IR_LIMIT_PCT=0.01 "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_limits_file "limit 0.01% of the supply from .*ir_tight.limits.toml" \
+    "${ir[@]}" CHECK_IR_LIMITS=$out/ir_tight.limits.toml "${openroad[@]}" scripts/check_ir.tcl
+  expect fail ir_limits_none "gives ir_drop_pct 0 times" \
+    "${ir[@]}" CHECK_IR_LIMITS=$out/ir_no_limit.limits.toml "${openroad[@]}" scripts/check_ir.tcl
   expect fail ir_no_vdd "VDD has no sources" \
     "${ir[@]}" CHECK_IR_TOML=$out/ir_no_vdd.toml "${openroad[@]}" scripts/check_ir.tcl
   expect fail ir_garbled "cannot parse line" \
@@ -236,10 +285,56 @@ END
     "${ir[@]}" CHECK_ODB=$out/none.odb "${openroad[@]}" scripts/check_ir.tcl
   expect fail ir_no_bank_report "cannot read" \
     "${ir[@]}" CHECK_BANK_REPORT=$out/none.json "${openroad[@]}" scripts/check_ir.tcl
-  expect fail ir_bank_figure "no macro_power_mw figure" \
+  expect fail ir_bank_figure "no power_mw figure" \
     "${ir[@]}" CHECK_BANK_REPORT=$out/ir_bank_report.json "${openroad[@]}" scripts/check_ir.tcl
 else
   echo "checks_selftest: WRONG check_ir, $ir_odb not found, so the IR check cannot run"
+  cases=$((cases + 1))
+  wrong=$((wrong + 1))
+fi
+
+# Parasitics of the flat run, on the sign-off outputs of both levels
+top_signoff=$signoff_out/asu_top
+bank_signoff=$signoff_out/asu_bank
+echo "checks_selftest: flat_timing parasitics on $top_signoff"
+if [ -f "$top_signoff/layout/final.v" ] && [ -f "$top_signoff/parasitics/SS.spef" ] &&
+   [ -f "$bank_signoff/layout/final.v" ] && [ -f "$bank_signoff/parasitics/SS.spef" ]; then
+  # Drop the top's CTS load cells from the list, and three nets from its SPEF
+  grep -v '^clkload' scripts/flat_timing_unannotated.txt >"$out/flat_list_short.txt"
+  awk '/^\*D_NET/ { dropped += 1; skip = dropped <= 3 } !skip { print } /^\*END/ { skip = 0 }' \
+    "$top_signoff/parasitics/SS.spef" >"$out/flat_top_cut.spef"
+  flat=(scripts/flat_timing.sh run "$top_signoff/layout/final.v" "$bank_signoff/layout/final.v")
+  expect fail flat_list_short "does not list .* clkload" \
+    env FLAT_UNANNOTATED=$out/flat_list_short.txt "${flat[@]}" "$top_signoff/parasitics/SS.spef" \
+    "$bank_signoff/parasitics/SS.spef" ss func "$out/flat_list_short"
+  expect fail flat_cut_spef "SPEF leaves 3 drivers without parasitics .*\(3 with loads\)" \
+    "${flat[@]}" "$out/flat_top_cut.spef" "$bank_signoff/parasitics/SS.spef" ss func "$out/flat_cut_spef"
+else
+  echo "checks_selftest: WRONG flat_timing, the sign-off layout and parasitics of both levels are needed"
+  cases=$((cases + 1))
+  wrong=$((wrong + 1))
+fi
+
+# Bank pins against the top's placement of them, on both final databases
+echo "checks_selftest: port_budgets pin cross-check"
+if [ -f "$build/asu_top/final.odb" ] && [ -f "$build/asu_bank/final.odb" ]; then
+  for level in asu_top asu_bank; do
+    PIN_ODB=$build/$level/final.odb PIN_DIR=$out/pins "${openroad[@]}" scripts/pin_order.tcl >"$out/pins_$level.log" 2>&1 ||
+      { tail -n 5 "$out/pins_$level.log"; echo "checks_selftest: could not write the pin order of $level"; exit 1; }
+  done
+
+  # Move wq_valid of the bank up by one M4 track in a copy
+  mkdir -p "$out/pins_moved"
+  cp "$out"/pins/* "$out/pins_moved/"
+  awk '$1 == "wq_valid" { $4 = sprintf("%.4f", $4 + 0.096) } { print }' "$out/pins/asu_bank.west.pins" \
+    >"$out/pins_moved/asu_bank.west.pins"
+  cmp -s "$out/pins/asu_bank.west.pins" "$out/pins_moved/asu_bank.west.pins" &&
+    { echo "checks_selftest: could not move wq_valid"; exit 1; }
+  expect pass pins_placed "PASS pins agree" scripts/port_budgets.py --only-pins --pins "$out/pins"
+  expect fail pins_moved "FAIL pin wq_valid of u_bank0 lands at" \
+    scripts/port_budgets.py --only-pins --pins "$out/pins_moved"
+else
+  echo "checks_selftest: WRONG port_budgets, the final databases of both levels are needed"
   cases=$((cases + 1))
   wrong=$((wrong + 1))
 fi
