@@ -14,7 +14,8 @@ ready outputs against every reset. Each run ends with `BENCH PASS` or prints
 `BENCH FAIL` with its reason, and a watchdog stops a run at 400 us.
 
 The bank partition is tested where it stands, as the four instances inside
-`asu_top`, by the same runs.
+`asu_top`, by the same runs, and at its own ports by the bank testbench
+(`asu_bank_tb`).
 
 Testbench runs
 --------------
@@ -185,6 +186,39 @@ flight, because the synchronizers then hold more than one toggle.
 The bench's own checks pass on both versions, as the specification
 expects, because every value read is one that the core held.
 
+Bank testbench runs
+~~~~~~~~~~~~~~~~~~~
+
+`asu_bank_tb` drives the ports of one `asu_bank` for 20,000 cycles with writes
+on returned credits, random requests and resets of 2 to 7 edges at random
+points (about 4 in every 1,000 cycles). It checks that a return follows its
+request by exactly 3 edges (request station, SRAM cycle, return station), that
+none comes while the bank's own copy of the reset was set at any of those
+edges, and that mask, warp, attribute and planes match the request and the
+newest write taken at or before its edge. Sign-off runs it for the bank as an
+extra bench, with `+period_ns` added as for the top runs. Its runs count in the
+bank's mutant and coverage checks, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - edges checked
+     - returns
+   * - `+seed=1`
+     - 20,352
+     - 8,964
+   * - `+seed=2`
+     - 20,352
+     - 8,986
+   * - `+seed=3`
+     - 20,509
+     - 8,864
+
+These are the Verilator runs of the bank's sign-off with
+`--only lock,design,bench,mutants` on commit 615511e, with the bank testbench
+registered. All three pass.
+
 Holding depth runs
 ------------------
 
@@ -217,7 +251,7 @@ Sign-off's mutant check (`signoff run signoff/NAME.toml --only mutants`) draws
      - 100%
    * - `asu_bank`
      - 29 of 30 (one set aside)
-     - 18 of 20
+     - 19 of 20
      - 100%
      - 100%
 
@@ -232,11 +266,16 @@ cycles elsewhere let the queue drain before the read is granted. A check of the
 burst time, which grows from 17 edges to about 50 without the hold, would catch
 them in every round, and is not written yet.
 
-Three bank mutants survive the draw (sign-off runs of the bank's mutant check
-with `--only lock,design,bench,mutants`). They do not show at the ports of
-`asu_top`, because the hub return stations that take the bank's `rt_` bus are
-overwritten before any grant uses them (read from the RTL, not proved). At the
-ports of the bank they do show, as the table gives.
+The bank's mutant figures come from its sign-off run with
+`--only lock,design,bench,mutants` on commit 615511e, with the bank testbench
+registered as an extra bench. Its coverage figures come from an earlier run
+without that bench and were not repeated. Without the bank testbench, which is
+how a release counts, the bank scores 29 of 30 and 18 of 20.
+
+Three bank mutants survived the top bench's runs. They do not show at the ports
+of `asu_top`, because the hub return stations that take the bank's `rt_` bus
+are overwritten before any grant uses them (read from the RTL, not proved). At
+the ports of the bank they do show, as the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -259,29 +298,85 @@ ports of the bank they do show, as the table gives.
    * - 103 (control)
      - `rt_valid` stuck high in reset
      - `rt_valid` high in reset
-     - caught by `tb/asu_bank_tb.sv`, not by sign-off's draw
+     - caught by the bank testbench (run `seed=3` in the mutant list)
 
 `tests/bank_mutant_ports.sh` shows each of these. It runs an unchanged bank and
 a copy with one mutant side by side in Icarus, with inputs aimed at that mutant,
 and compares every output at every edge. The unchanged copies never differ, and
 each mutant does (18 edges for mutant 18, 1 for mutant 90, 8 for mutant 103).
 Because mutants 18 and 90 change a port, no proof of equivalence can close for
-them. The specification states no value for `rt_planes` while `rt_valid` is low,
-so no test is written for them either, and they remain survivors.
+them.
 
-The bank's own bench (`tb/asu_bank_tb.sv`) drives the partition ports with
-writes on returned credits, random requests and short resets, and checks that a
-return follows its request by exactly 3 edges (request station, SRAM cycle,
-return station), that none comes while the bank's own copy of the reset was set
-at any of those edges, and that mask, warp, attribute and planes match the
-request and the newest write taken at or before its edge. It passes on the RTL
-with 8,964 returns in 20,352 edges, and fails at edge 6 on mutant 103. The top
-bench cannot make this check, because sign-off rejects a bench that reaches into
-`dut`. With the same check in the top bench, reading the ports of `u_bank0` to
-`u_bank3`, the draw caught mutant 103 (19 of 20 in control logic), but the design
-check failed on those 12 references. The check was taken out of the top bench
-again, and the bank's bench is not yet registered with sign-off, so the bank's
-score above still counts mutant 103 as a survivor.
+Both change only the values that the return station loads during a bank
+reset, which then stand until the next return. The rule that would expose
+them, that the payload (`rt_planes`, `rt_mask`, `rt_warp`, `rt_attr`) holds
+while `rt_valid` is low, is not kept by the unchanged RTL. It is therefore not
+in the specification, and the bank testbench does not check it.
+
+The bank's reset is ORed into the enable of every station's clock gate, so the
+request, read and return stations load at every edge at which the bank's copy
+of the reset is set. For a reset with `rst_n` sampled low at L edges, these are
+the L edges from the second low edge to the first high one. At each of them the
+return station takes the read stage's tags and the SRAM or forwarded planes
+with `rt_valid` low, and the request station takes the request bus whether
+`rq_valid` is high or not. Outside these edges the payload changes only at an
+edge that raises or keeps `rt_valid` high.
+
+A monitor beside `asu_bank_tb` in Icarus compared the payload after every edge
+with the one before. It is not kept in the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and stimulus
+     - seeds
+     - resets
+     - edges with `rt_valid` low
+     - payload changes in reset
+     - payload changes out of reset
+   * - unchanged
+     - 1 to 9
+     - 699
+     - 103,508
+     - 2,076 (348 in `rt_planes`)
+     - 0
+   * - unchanged, request bus idle in reset
+     - 1 to 3
+     - 221
+     - 34,475
+     - 205 (87 in `rt_planes`)
+     - 0
+   * - mutant 18
+     - 1, 2
+     - 123
+     - 22,755
+     - 424
+     - 0
+   * - mutant 90
+     - 1, 2
+     - 123
+     - 22,755
+     - 385
+     - 0
+
+In the unchanged runs of seeds 1 to 9 the payload changed at the first reset
+edge in 338 of the 699 resets (326 with a request in flight), at the second in
+8, and at every edge from the third on, where the tags sampled from the request
+bus in reset arrive. With `rq_valid` low and the bus held in reset it still
+changed, mostly at the first edge with a request in flight and at the third
+when the held bus differed from the last request. Because both mutants also
+change the payload only in reset, a rule for the cycles out of reset would not
+catch them either. A test for them needs a value of the payload in reset, which
+the specification leaves free, so they remain survivors.
+
+The bank testbench catches mutant 103 with its check of `rt_valid` against the
+bank's own copy of the reset. Each of its three seeds fails at edge 6 with the
+mutant on (seed 3 in the sign-off run, seeds 1 and 2 repeated from its command
+file). The top bench cannot make this check, because sign-off rejects a bench
+that reaches into `dut`. With the same check in the top bench, reading the
+ports of `u_bank0` to `u_bank3`, the draw caught mutant 103, but the design
+check failed on those 12 references, so the check was taken out of the top
+bench again.
 
 Four-state reset check
 ----------------------
@@ -477,3 +572,5 @@ What is not verified yet
 - Launch ordering violations, which the unit does not check.
 - A retire while the launch of its warp waits for a slot with all 128 slots
   open, which the specification forbids the shader to depend on.
+- The bank's `rt_` payload during a bank reset, which the specification leaves
+  free. Mutants 18 and 90 of the bank's draw change only that value.

@@ -90,3 +90,12 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+
+# Bank bench
+# Run the bank's own bench too, because rt_valid in the bank's reset does not
+# show at the ports of asu_top.
+[[extra_bench]]
+top = "asu_bank_tb"
+files = ["tb/asu_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
