@@ -369,6 +369,46 @@ change the payload only in reset, a rule for the cycles out of reset would not
 catch them either. A test for them needs a value of the payload in reset, which
 the specification leaves free, so they remain survivors.
 
+Both stay survivors of sign-off's draw, but inside the bank each breaks a power
+rule, and `tests/bank_power_intent.sh` kills both. It runs the bank testbench in
+Icarus with a monitor on the SRAM enables and the station clock gates of
+`asu_bank`, and holds them at every edge to what the ports imply. An SRAM must
+be enabled in every cycle with a read in the request station or a drain of a
+queued write and in no other, and must write only in a drain (Lorne-ASU
+interface, "Requests that meet"). The gate of each station (write, request,
+read, return) must open at every edge at which the station loads or the bank's
+copy of the reset is set and at no other (Lorne-ASU specification, "Clock gating
+and scan"). The monitor checks each gate at its enable and at its gated clock.
+The script runs seeds 1 to 4 unless you give `--seeds`, and `--mutant 18` or
+`--mutant 90` runs a copy of the bank with that mutant's line changed. It prints
+the first offending edge of each seed and exits non-zero on a failure. These
+runs used seeds 1 to 8 on commit 53d9ac4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - verdict in seeds 1 to 8
+     - first offending edge
+     - violations in seed 1
+   * - unchanged
+     - pass, with 3,714 to 4,055 idle SRAM cycles and 12,361 to 12,538 edges
+       with the write station gate closed in each seed
+     - none
+     - 0
+   * - mutant 18
+     - fails in every seed
+     - 3, the first edge checked, with the SRAMs enabled in the bank's reset
+     - 11,646 (each SRAM in each of 3,882 idle cycles)
+   * - mutant 90
+     - fails in every seed
+     - 8, the first edge after the bank leaves reset
+     - 25,046 (enable and gated clock at each of 12,523 closed edges)
+
+The bank testbench passes in all 24 runs. Sign-off does not count this test,
+because sign-off's bench must not reach inside the design, so the draw's figures
+above stand. `make signoff` runs it as the own check `check-bank-power-intent`.
+
 The bank testbench catches mutant 103 with its check of `rt_valid` against the
 bank's own copy of the reset. Each of its three seeds fails at edge 6 with the
 mutant on (seed 3 in the sign-off run, seeds 1 and 2 repeated from its command
