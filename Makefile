@@ -76,6 +76,20 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(if $(filter synth
 	$$(call run_openroad,$(1),,flow/lib/$(2).tcl,$(BUILD)/$(1)/$(2).log,$(2))
 endef
 
+# The post-route ECO in two rounds, the second on the first one's routed and
+# extracted result
+define eco_stage
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key flow/$(1)/finish.tcl FORCE | $(BUILD)/$(1)
+	@THREADS=$(call threads,$(1),eco) flow/lib/key.sh $$@ $(BUILD)/$(1)/route.key flow/lib/eco.tcl \
+	  flow/$(1)/setup.tcl constraints/$(1).sdc $(common_inputs) flow/$(1)/finish.tcl
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
+	@echo "flow: $(1) eco"
+	$$(call run_openroad,$(1),ECO_ROUND=1,flow/lib/eco.tcl,$(BUILD)/$(1)/eco.log,eco)
+	@echo "flow: $(1) eco, second round"
+	$$(call run_openroad,$(1),ECO_ROUND=2,flow/lib/eco.tcl,$(BUILD)/$(1)/eco_2.log,eco)
+endef
+
 $(foreach block,asu_bank asu_top,$(eval $(call synth_stage,$(block))))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),floorplan,synth,flow/$(block)/floorplan.tcl $($(block)_views))))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),pdn,floorplan,flow/$(block)/pdn.tcl)))
@@ -88,7 +102,7 @@ $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),place,glo
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),cts,place,flow/$(block)/finish.tcl)))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),grt,cts,flow/$(block)/finish.tcl)))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),route,grt,flow/$(block)/finish.tcl)))
-$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),eco,route,flow/$(block)/finish.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call eco_stage,$(block))))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),final,eco,flow/$(block)/finish.tcl)))
 
 # GDS of each level, the top with the bank's
@@ -201,7 +215,7 @@ FORCE:
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_OUT := $(BUILD)/checks
 RECORD ?=
-own_checks := scan-shift-bank scan-shift-top four-state flat-timing slvt-bank slvt-top utilization \
+own_checks := scan-shift-bank scan-shift-top four-state bank-power-intent flat-timing slvt-bank slvt-top utilization \
   clock-tree-bank clock-tree-top latency ir-top
 .PHONY: signoff signoff-bank signoff-top own-checks $(addprefix check-,$(own_checks))
 
@@ -243,6 +257,9 @@ check-scan-shift-top: signoff-top
 
 check-four-state:
 	@$(call run_step,four-state,tests/four_state.sh)
+
+check-bank-power-intent:
+	@$(call run_step,bank-power-intent,tests/bank_power_intent.sh --out $(CHECK_OUT)/bank_power_intent)
 
 check-flat-timing: signoff-top
 	@$(call run_step,flat-timing,THREADS=2 scripts/flat_timing.sh levels $(SIGNOFF_OUT)/asu_top $(SIGNOFF_OUT)/asu_bank \

@@ -2,7 +2,14 @@
 
 source flow/lib/common.tcl
 
-load_stage route {ss ff}
+# The first round repairs the routed database and the second its own
+# result, because cells and clock buffers that the first round adds are
+# timed on estimates until they are routed. Top-13's first round alone left
+# hold at -127.2 ps after extraction, behind a clock split whose net routed
+# to 88 ps at FF.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round == 1 ? "route" : "eco"}]
+load_stage $input {ss ff}
 
 # A level may pass its routed database on unchanged
 if {!$eco_enabled} {
@@ -18,9 +25,9 @@ set_dont_use $dont_use_place
 
 # Time the routed wires at both corners
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$input.spef
 }
-puts "flow: before the ECO, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+puts "flow: ECO round $round, before it setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
   hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
 # Note each cell's master and place, and lock the placed cells, so that only
@@ -70,7 +77,7 @@ if {[llength $clock_blocks]} {
 # Split each clock net whose register pins see a slow edge on the routed
 # wires: a buffer at the far half's centre takes those pins over. Clock nets
 # are left out of slew repair, and the tree stage sized them on estimates.
-if {$eco_clock_slew_ps ne ""} {
+if {$eco_clock_slew_ps ne "" && $round == 1} {
   set splits 0
   foreach net [$block_db getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
@@ -190,6 +197,15 @@ dict for {name net} $changed {
 }
 puts "flow: ECO changed [expr {[llength [$block_db getInsts]] - [dict size $before]}] cells in number and rerouted [dict size $changed] nets"
 
+# A round that changed nothing passes the database on
+if {![dict size $changed]} {
+  global_route -end_incremental
+  save_stage eco
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  exit 0
+}
+
 # Route the changes
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 set route_options $eco_droute_options
@@ -282,3 +298,7 @@ if {$violations > 0 && !$eco_route_afresh} {
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
 save_stage eco
+
+# Extract after saving, as the route stage does, for the next round
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
