@@ -508,9 +508,15 @@ the latest register's, from its timing view. The ECO also splits any leaf
 clock net whose register pins see more than 60 ps of slew at SS: a BUFx8 at
 the centre of the farther half of the pins takes those pins over. The tree
 stage sizes its nets on estimated wires, and repair of slew leaves clock nets
-out. At the top, the ECO then routes every signal net afresh. In top-12's flat
-timing the banks' registers arrive at 508.9 to 518.6 ps at SS against the
-hub's 514.5 ps.
+out. The ECO then routes only the nets that it changed, and routes every
+signal net again only if violations are left. It runs in two rounds. The
+second repairs the first one's routed and extracted result, because the cells
+and clock buffers that the first round adds are timed on estimates until
+they are routed: in run top-13 a single round left hold at -127.2 ps after
+extraction, behind a clock split whose net routed to 88 ps at FF. A round
+that changes nothing passes the database on. In top-12's flat timing the
+banks' registers arrive at 508.9 to 518.6 ps at SS against the hub's
+514.5 ps.
 
 APB registers
 -------------

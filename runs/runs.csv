@@ -38,3 +38,17 @@ top-12,asu_top,grt,-73.8,not recorded,-56.5,1533,not routed,,,,,asu_top_route.rs
 top-12,asu_top,route,-124.3,not recorded,-64.9,,1,,,,,asu_top_route.rst,extracted wires before the ECO; 1 router violation (M2 spacing at u_sram_low) after 18 rounds (38 min at 6 threads)
 top-12,asu_top,eco,-174.2,not recorded,-29.9,1561,0,,,,,asu_top_route.rst,repair on the first route's extracted wires (270 slew buffers; 461 hold buffers); new cells padded one site; every signal net routed afresh (global route 6 min; 0 violations after 9 rounds in 32 min at 6 threads); figures after extraction in the final stage
 top-12,asu_top,final,-174.2,-2112.4,-29.9,,0,5249.3,33660,49.21,1.76,asu_top_route.rst,sign-off figures (make signoff RECORD=--record); DRC and LVS clean; TNS from flat timing at SS; cells and SLVT from check_slvt.tcl
+bank-13,asu_bank,place,185.4,0.0,-8.9,not recorded,not routed,1575.2,7119,61.5,0.3,closure_routing.rst,scan stripes in database units (rows of 5.4 um); 6 threads
+bank-13,asu_bank,cts,34.6,not recorded,5.0,not run,not routed,not measured,not measured,not measured,not measured,closure_routing.rst,
+bank-13,asu_bank,grt,21.3,not recorded,5.1,0,not routed,,,,,closure_routing.rst,
+bank-13,asu_bank,eco,29.9,not recorded,5.0,,0,,,,,closure_routing.rst,two ECO rounds at 8 threads: the first 38 cells (30.1 / 2.1 ps before it) and the second 1 cell
+bank-13,asu_bank,final,29.9,not recorded,5.0,,0,,,,,closure_routing.rst,flow figures after extraction; sign-off in runs/signoff.csv
+top-13 E1,asu_top,place,70.0,0.0,4.1,9,not routed,4565.9,27118,71.1,1.1,closure_routing.rst,341.712 um outline; scan stripes in database units; SRAMs at x 6.48 y 20.64 and 40.64 um; overflow is the placement estimate
+top-13 E1,asu_top,cts,1.7,not recorded,2.8,not run,not routed,not measured,not measured,not measured,not measured,closure_routing.rst,24 pads hoisted above 156 clock gates and 116 on 91 leaves; slew repair with a 20% margin before the tree
+top-13 E1,asu_top,grt,-37.7,not recorded,-81.7,5,not routed,,,,,closure_routing.rst,after repair; report on placement estimates (EST-0005)
+top-13 E1,asu_top,route,11.1,not recorded,-8.4,,0,,,,,closure_routing.rst,extracted wires before the ECO; 0 violations after 7 rounds (21 min at 6 threads)
+top-13 E1,asu_top,final,11.2,not recorded,-127.2,,0,,,,,closure_routing.rst,one ECO round (112 hold buffers; 3 clock splits; incremental route to 0 violations); hold after extraction behind the clock split of g_station[2] (88 ps at FF); not signed off
+top-13 E2,asu_top,place,67.2,0.0,1.2,1,not routed,4522.6,26825,76.6,1.1,closure_outline.rst,317.088 um outline (hub 59.4 um; channels 7.344 um; monitor gap 24.624 um); overflow is the placement estimate
+top-13 E2,asu_top,cts,-5.4,not recorded,-41.8,not run,not routed,not measured,not measured,not measured,not measured,closure_outline.rst,135 pads hoisted above 156 clock gates and 218 on 67 leaves
+top-13 E2,asu_top,grt,-23.0,not recorded,-81.2,6,not routed,,,,,closure_outline.rst,after repair; report on placement estimates (EST-0005)
+top-13 E2,asu_top,route,-8.7,not recorded,-40.9,,0,,,,,closure_outline.rst,extracted wires before the ECO; 0 violations after 7 rounds (20 min at 6 threads); the ECO (10 hold buffers; RSZ-0064) was stopped in its route after a DRT-1231 stop

@@ -48,29 +48,39 @@ set west_pins_from 115.0
 # Warp table SRAMs in the hub's quiet south-west corner, pins west. At y 81
 # and 101 um (top-12), in the middle of the crossbar's traffic from the
 # return stations up to the shader pins, the vertical layers over and beside
-# the upper SRAM carried 1,300 of the global route's 1,533 overflow.
+# the upper SRAM carried 1,300 of the global route's 1,533 overflow. Each
+# SRAM stands 0.48 um below the second or third M8 pair, so that it spans
+# both straps of the pair.
 set sram_x 6.48
-set sram_y_first 20.64
+set sram_y_first 16.512
 set sram_orientation R0
 set max_route_layer M7
 set target_utilization 53.0
 set utilization_tolerance 5.0
 
-# Power grid. The M8 straps come in VDD and VSS pairs 5 um apart, one pair
-# every 20 um, so that each warp table SRAM lies under both rails. On top-10's
-# grid (1.0 um M8 straps, each rail every 40 um) the SRAMs read 18.7% of
-# static drop, fed over 10 to 20 um of M5.
+# Power grid. The M8 straps come in VDD and VSS pairs 1 um apart, VDD
+# below, ten pair pitches from the south edge to the north edge, so that pairs
+# lie on both edges and on the middle row. The solver draws each bank's
+# current at the ends and the middle of its M5 straps, and on top-12's grid
+# (pairs every 20 um from y 1.14) most of it passed single stacks up to 6 um
+# from those points, for 2.80% and 4.03% of static drop.
 set m5_strap_pitch 5.4
 set m5_strap_offset 1.2
 set m8_strap_width 2.0
-set m8_strap_pitch 20.0
-set m8_pair_spacing 3.0
-set m8_strap_offset 1.14
-set m9_strap_width 3.2
-set m9_strap_pitch 40.0
+set m8_pair_spacing 1.0
+set m8_strap_offset [expr {$m8_strap_width / 2}]
+set m8_strap_pitch [expr {($die_height - 2 * $m8_strap_width - $m8_pair_spacing) / 10}]
 # Stacks from M5 to M8 keep 5 cuts, so that their M6 landing stays within
 # the 640 nm vertical width that the deck allows (M6.W.2)
 set m8_stack_rows 5
+# M9 straps alternate between the rails every 6.44 um, 26 of each centred on
+# the 341.712 um die, so that no M8 strap carries current more than 6.44 um
+# to its rail's M9. Each rail's bumps sit on every third of its M9 straps and
+# every other pair, about 40 um apart both ways.
+set m9_strap_width 3.2
+set m9_strap_pitch 12.88
+set m9_strap_offset 6.636
+set bump_pitch 40.0
 
 # Long-bus repeaters. The return buses of u_bank2 and u_bank3 leave the pin
 # band, which u_bank1's return bus keeps over u_bank0, for bands of their own

@@ -1,0 +1,52 @@
+Top outline: the 55,510 um2 goal
+================================
+
+The top's limits hold the outline to 55,510 um2, the 29,421 um2 of cells and
+SRAMs of the frozen design at 53% flat utilization. At 174.96 um tall that is
+317.27 um. Run top-12 was 341.712 um long (59,786 um2, 49.21% flat).
+
+Cause
+-----
+
+The length came from a 75.6 um hub and channels of 9.94 um, with a 28.08 um
+monitor gap. The hub had been widened step by step, from 45.36 um in top-6, to
+relieve the overflow of its vertical layers, which the routing record traces
+to the scan stitching. Its channels and the monitor gap were wider than their
+contents need.
+
+Fix
+---
+
+The specification (Floorplan) derives the shorter outline. Each plain channel
+holds one station of three BUFx4 columns between two 2.16 um halos, which the
+bank grid of 0.432 um makes 7.344 um. The monitor gap needs the monitor's
+20 um and a halo either side, so 57 grid steps (24.624 um). That leaves
+59.4 um for the hub, for 317.088 x 174.96 um (55,478 um2). The design review
+(rows 29 to 31) corrected the first derivation, whose gap lost 0.128 um to the
+grid, and asked that the outline be kept only if the global route after the
+tree overflowed less than top-12's.
+
+Attempts
+--------
+
+=============================== ============ ============ ============
+figure                          top-12       top-13 E2    top-14 E3
+=============================== ============ ============ ============
+outline length                  341.712 um   317.088 um   317.088 um
+utilization at placement        71.2%        76.6%        76.6%
+overflow after the tree         1,533        6            see below
+setup after the tree            -73.4 ps     -5.4 ps      +1.7 ps
+hold after the tree             +2.9 ps      -41.8 ps     +3.0 ps
+=============================== ============ ============ ============
+
+Utilization at placement counts cells over the core less the macros; the
+flat figure of the check counts the routed banks.
+
+Top-13 E2 routed to no violations in 20 minutes, but its tree had come out
+with leaf means from 389.7 to 530.7 ps before balancing, and the balance took
+135 pads above clock gates and 218 on leaves. On the route's wires hold was
+-40.9 ps at FF, at registers behind delay chains of ten BUFx12f that the tree
+builder had added, and the ECO's hold repair stopped with RSZ-0064 after 10
+buffers. Its ECO was stopped in its route after a DRT-1231 stop. Top-14 E3
+has the same outline with the new supply grid and the warp table SRAMs 4.1 um
+lower (see the IR record).
