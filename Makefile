@@ -43,7 +43,7 @@ bank: $(BUILD)/asu_bank/final.gds views
 top: $(BUILD)/asu_top/final.gds
 views: $(BUILD)/asu_bank/asu_bank.lef $(BUILD)/asu_bank/asu_bank_flow.lef $(BUILD)/asu_bank/asu_bank_ss.lib $(BUILD)/asu_bank/asu_bank_ff.lib \
        $(BUILD)/asu_bank/asu_bank_tt.lib
-images: $(BUILD)/asu_bank/place.png $(BUILD)/asu_top/place.png
+images: $(BUILD)/asu_bank/place.png $(BUILD)/asu_top/place.png $(BUILD)/asu_bank/final.png $(BUILD)/asu_top/final.png
 
 $(BUILD)/asu_bank $(BUILD)/asu_top:
 	mkdir -p $@
@@ -151,7 +151,16 @@ $(BUILD)/%/image.key: $(BUILD)/%/place.key FORCE
 .PRECIOUS: $(BUILD)/%/image.key
 $(BUILD)/%/place.png: $(BUILD)/%/image.key $(BUILD)/%/place.odb
 	@echo "flow: $* picture"
-	$(call run_openroad,$*,,flow/lib/image.tcl,$(BUILD)/$*/image.log)
+	$(call run_openroad,$*,IMAGE_STAGE=place,flow/lib/image.tcl,$(BUILD)/$*/image.log)
+
+# Routed picture from the final DEF
+$(BUILD)/%/final_image.key: $(BUILD)/%/final.key FORCE
+	@THREADS=$(call threads,$*,image) flow/lib/key.sh $@ $(BUILD)/$*/final.key flow/lib/image.tcl flow/lib/image.py
+
+.PRECIOUS: $(BUILD)/%/final_image.key
+$(BUILD)/%/final.png: $(BUILD)/%/final_image.key $(BUILD)/%/final.odb
+	@echo "flow: $* routed picture"
+	$(call run_openroad,$*,IMAGE_STAGE=final,flow/lib/image.tcl,$(BUILD)/$*/final_image.log)
 
 # CI: the bank through global placement, held to its constraints and macros
 ci-flow: $(BUILD)/asu_bank/global.odb

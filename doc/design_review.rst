@@ -294,3 +294,57 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
      - The bus plan's positions are updated if the outline is adopted.
      - flat timing per bus segment and global route overflow in the two plain
        channels in top-13
+   * - 32
+     - The strap exclusions stop at the hub's width, but the north pins run
+       on to 0.5 um short of `u_bank0` (61.276 um in the short outline,
+       77.26 um in the long one), and the core grid has one more M5 pair in
+       the halo east of the hub (VDD at x 60.6 um and VSS at 60.792 um, or
+       76.8 and 76.992 um). That pair gets no exclusion, so a pin can still
+       land beside its VSS strap. In top-12's final layout `sp0_credit`
+       stands at x 76.956 um. The pins of top-14 were not read, so which strap
+       they faced is not known. The pins fit in either case. On the tracks
+       from x 0.5 um, the 806 pins take 87.0% of the 926 two-track slots left
+       in the short outline (528 on M5, 398 on M7) and 88.7% of 909 with the
+       halo pair excluded as well. In the long outline they take 69.1% of
+       1,167 and 69.9% of 1,153. The exclusions also remove M7 slots, which
+       no M5 strap can affect, because they apply to every layer of the edge.
+     - serious
+     - The exclusions of the north edge run over every M5 strap west of
+       `u_bank0`, up to the end of the north pin region, not only those of
+       the hub.
+     - north pin positions in top-15's floorplan against the M5 strap
+       positions, route markers at the north pins in both outlines
+   * - 33
+     - No failing case was found for the balance of the bank's leaves. The
+       latest register moves from 264.0 to 276.6 ps and stays about 15 ps
+       after the mean, so the bank's mean still lands about 15 ps before the
+       hub's mean once the top's balance aligns the latest register. The
+       inputs change 25 ps after the bank's mean and the latest register
+       comes 15.4 ps after it (15.9 ps before), so their hold is not harder,
+       and the earliest registers now gain 26 ps on input setup. The lead of
+       the SRAMs (117 ps at SS) grows from 131 to 144 ps against the mean and
+       from 88 to 128 ps against the earliest registers. Paths into the SRAMs
+       from formerly early leaves therefore lose up to 39 ps, and SRAM read
+       data into the return station gets harder for hold by the same amount.
+       The trial covers both with setup at +29.9 ps and hold at the 5 ps
+       margin, and the hold result may rest on new hold buffers. The bank's
+       growth of about 13 ps is outside the top's 10 ps window if a top run
+       pairs the new bank with an older timing view. Bank-15's tree log shows
+       1 pad above the 9 gates and 23 on 21 leaves, so the gated registers
+       are padded mostly below their gates.
+     - minor
+     - No change. Every top run uses the timing view of the same bank run.
+     - hold buffer count and worst hold at the SRAM `dout` paths in bank-15
+       against bank-13, clock gating setup at the bank's gates in sign-off,
+       the bank register spread in top-15's flat timing
+   * - 34
+     - The ECO's fallback compares counts only. An incremental route that
+       clears the starting database's marker and leaves a new one elsewhere
+       leaves as many violations as before, so the nets are not routed again
+       and the new marker remains. A missing report counts as zero, and a
+       stopped route in the second round can leave the first round's
+       `eco_drc.rpt` in place to be read as both counts.
+     - minor
+     - The fallback compares the violations by type, layer and place against
+       the starting report, and a missing or stale report is an error.
+     - route violations listed in each ECO round's log, sign-off DRC

@@ -479,8 +479,10 @@ ones only coarsely: in run top-8 the hub's registers arrived from 440 to
 building it. Each leaf net whose registers arrive, on average, earlier than the
 90th percentile of all the registers' arrivals at SS gets BUFx4 pad buffers of
 about 22 ps each in front of its driver. Where a leaf net also feeds further
-clock cells, its registers first move behind a buffer of their own. The bank
-does not do this.
+clock cells, its registers first move behind a buffer of their own. From
+run bank-15 the bank balances its leaves the same way. Its tree alone left
+58.6 ps of register skew at SS in bank-13, and a trial of the balance gave
+31.9 ps (22.9 ps at FF).
 
 Pads for the leaves behind a clock gate go in front of the gate where they
 can. The flow first gives each gate as many pads in front of its `CLK` pin as
@@ -651,29 +653,32 @@ Power grid
 
 The partition's grid has M1 and M2 rails and M5 straps 0.12 um wide at a pitch
 of 5.4 um, which are its supply pins (VDD and VSS). The SRAM rings on M4 reach
-the M5 straps that cross them. The top adds M8 straps 2.0 um wide, in VDD and
-VSS pairs 5 um apart with one pair every 20 um, and M9 straps 3.2 um wide,
-each rail every 40 um. Via stacks run from M8 down to the M5 straps of the hub
-and of the partitions, only where an M8 strap crosses an M5 strap. Each stack
-keeps five cuts in a row, so that its M6 landing is 0.51 um tall, within the
-640 nm vertical width that the deck allows on M6. The stacks take about 5% of
-the M6 tracks over a partition.
+the M5 straps that cross them.
 
-Each warp table SRAM lies under one pair of M8 straps, so both rails reach
-its M4 rings through the M5 straps over it. The second SRAM stands 20 um
-north of the first for this reason. From run top-13 the two SRAMs stand at
-x 6.48 um and y 20.64 and 40.64 um, pins west, in the hub's south-west
-corner. At y 80.64 and 100.64 um (top-12) they stood in the crossbar's
-vertical traffic from the return stations up to the shader pins, and the
-vertical layers over and beside the upper SRAM carried 1,300 of the 1,533
-overflow of the global route after the clock tree. On the earlier grid, with M8 straps 1.0 um
-wide and each rail every 40 um, the SRAMs were fed over 10 to 20 um of M5 and
-read 18.7% of static drop in sign-off (run top-10).
+The top adds M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below,
+eleven pairs from the south edge to the north edge at a pitch of 16.996 um,
+so that a pair lies on each edge and one on the banks' middle row. A further
+strap of each rail stands on either side of the middle pair. M9 straps 3.2 um
+wide alternate between the rails every 6.44 um. Via stacks run from M8 down
+to the M5 straps of the hub and of the partitions, only where an M8 strap
+crosses an M5 strap. Each stack keeps five cuts in a row, so that its M6
+landing is 0.51 um tall, within the 640 nm vertical width that the deck
+allows on M6. The stacks take about 10% of the M6 tracks over a partition.
 
-The bumps sit where a rail's M9 strap crosses every other M8 strap of the same
-rail, so that each rail is fed on a 40 x 40 um grid. A VSS bump stands 20 um
-east and 25 um north of the nearest VDD bump. Sign-off is given them as power
-sources. The static drop limit of 2.5% is split as 0.3% inside a partition,
+The solver ties all pin shapes of a bank to one terminal and draws its current
+at the ends and the middle of each M5 strap, so the pairs stand at those
+rows. On top-12's grid (pairs 5 um apart every 20 um from y 1.14 um, each rail
+on M9 every 40 um) the stacks nearest those rows were up to 14 um away, and
+the own check read 2.80% on VDD and 4.03% on VSS. The warp table SRAMs stand
+at y 16.512 and 33.508 um, each spanning both straps of a pair.
+
+Each rail has 45 bumps, on every third of its M9 straps where they cross its
+strap of every other pair from the second, about 39 um apart across and 34 um
+along the die. The VSS bumps are the VDD bumps turned half a turn about the
+die's centre, and the nearest VDD and VSS bumps are 19.55 um apart. Sign-off
+is given them as power sources (scripts/bump_sources.tcl writes the table).
+
+The static drop limit of 2.5% is split as 0.3% inside a partition,
 which is fed along its whole M5 straps, and 2.2% at the top. The SRAMs draw
 6 mW (256x128) and 1 mW (64x28) each. Sign-off adds a fixed power to each
 SRAM's Liberty power at the workload (about 3.18 mW for either size): 2.83 mW

@@ -34,9 +34,12 @@ figure                          top-12       top-13 E2    top-14 E3
 =============================== ============ ============ ============
 outline length                  341.712 um   317.088 um   317.088 um
 utilization at placement        71.2%        76.6%        76.6%
-overflow after the tree         1,533        6            see below
+overflow after the tree         1,533        6            20
 setup after the tree            -73.4 ps     -5.4 ps      +1.7 ps
 hold after the tree             +2.9 ps      -41.8 ps     +3.0 ps
+route violations left           1            0            1
+setup on the route's wires      -124.3 ps    -8.7 ps      +9.7 ps
+hold on the route's wires       -64.9 ps     -40.9 ps     -29.9 ps
 =============================== ============ ============ ============
 
 Utilization at placement counts cells over the core less the macros; the
@@ -50,3 +53,9 @@ builder had added, and the ECO's hold repair stopped with RSZ-0064 after 10
 buffers. Its ECO was stopped in its route after a DRT-1231 stop. Top-14 E3
 has the same outline with the new supply grid and the warp table SRAMs 4.1 um
 lower (see the IR record).
+
+Top-14 E3 routed to one marker, an M5 spacing between the shader port pin
+`sp0_credit` and a VSS strap of the hub, which no routing can clear; the
+long outline of the same run (E4) left the same kind of marker at
+`sp1_planes[112]`. Both ECOs were stopped. The north pins now keep off the
+hub's M5 straps as the south pins do, and run top-15 repeats both outlines.

@@ -52,3 +52,11 @@ top-13 E2,asu_top,place,67.2,0.0,1.2,1,not routed,4522.6,26825,76.6,1.1,closure_
 top-13 E2,asu_top,cts,-5.4,not recorded,-41.8,not run,not routed,not measured,not measured,not measured,not measured,closure_outline.rst,135 pads hoisted above 156 clock gates and 218 on 67 leaves
 top-13 E2,asu_top,grt,-23.0,not recorded,-81.2,6,not routed,,,,,closure_outline.rst,after repair; report on placement estimates (EST-0005)
 top-13 E2,asu_top,route,-8.7,not recorded,-40.9,,0,,,,,closure_outline.rst,extracted wires before the ECO; 0 violations after 7 rounds (20 min at 6 threads); the ECO (10 hold buffers; RSZ-0064) was stopped in its route after a DRT-1231 stop
+top-14 E3,asu_top,place,42.3,0.0,-0.1,1,not routed,4551.1,27070,76.6,1.1,closure_outline.rst,317.088 um outline; new supply grid; SRAMs at y 16.512 and 33.508 um; bank-13; overflow is the placement estimate
+top-14 E3,asu_top,cts,1.7,not recorded,3.0,not run,not routed,not measured,not measured,not measured,not measured,closure_outline.rst,59 pads hoisted above 156 clock gates and 143 on 75 leaves
+top-14 E3,asu_top,grt,-28.1,not recorded,-49.9,20,not routed,,,,,closure_outline.rst,after repair; report on placement estimates (EST-0005)
+top-14 E3,asu_top,route,9.7,not recorded,-29.9,,1,,,,,closure_outline.rst,extracted wires before the ECO; 1 violation left after 20 rounds (28 min at 6 threads beside two other runs): M5 spacing between the shader port pin sp0_credit and a hub VSS strap; ECO stopped
+top-14 E4,asu_top,place,71.1,0.0,3.6,7,not routed,4568.4,27142,71.1,1.1,closure_ir.rst,341.712 um outline; new supply grid; SRAMs at y 16.512 and 33.508 um; bank-13; overflow is the placement estimate
+top-14 E4,asu_top,cts,0.6,not recorded,2.7,not run,not routed,not measured,not measured,not measured,not measured,closure_ir.rst,33 pads hoisted above 157 clock gates and 157 on 120 leaves
+top-14 E4,asu_top,grt,-34.5,not recorded,-73.6,7,not routed,,,,,closure_ir.rst,after repair; report on placement estimates (EST-0005)
+top-14 E4,asu_top,route,11.8,not recorded,-35.8,,1,,,,,closure_ir.rst,extracted wires before the ECO; 1 violation left after 20 rounds (29 min): M5 spacing between the shader port pin sp1_planes[112] and a hub VSS strap; ECO stopped

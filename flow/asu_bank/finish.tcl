@@ -8,7 +8,12 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
-set leaf_balance_percentile {}
+
+# Pad the early leaves up to the 90th percentile of the registers' arrivals,
+# as the top does. Bank-13's tree alone left 58.6 ps of register skew at SS.
+set leaf_balance_percentile 90
+set leaf_pad_delay_ps 22.0
+set clock_pad_buffer BUFx4_ASAP7_75t_L
 set tree_slew_margin {}
 
 # Hold margin in ps, because flat timing reads a few ps worse inside a block

@@ -129,12 +129,18 @@ set_io_pin_constraint -pin_names $west_pins -region left:$west_pins_from-[expr {
 set_io_pin_constraint -pin_names $north_pins -region top:0.5-[expr {$hub_east - 0.5}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:1-[expr {$hub_width - 1}]
 
-# Keep the south pins off the hub's M5 supply straps, which place_pins cannot
-# see because the grid comes later. In top-11 two APB read data pins lay
-# beside a VDD strap, for four routing markers.
+# Keep the south and north pins off the hub's M5 supply straps, which
+# place_pins cannot see because the grid comes later. In top-11 two APB read
+# data pins lay beside a VDD strap, for four routing markers, and in top-14
+# a shader port pin beside a VSS strap left the one marker of each route. The
+# north pins reach past the hub into its halo, where one more pair stands.
 set strap_gaps {}
-for {set x $m5_strap_offset} {$x < $hub_width} {set x [expr {$x + $m5_strap_pitch}]} {
-  lappend strap_gaps -exclude bottom:[format %.3f [expr {$x - 0.3}]]-[format %.3f [expr {$x + 0.6}]]
+for {set x $m5_strap_offset} {$x < $hub_east} {set x [expr {$x + $m5_strap_pitch}]} {
+  set gap [format %.3f [expr {$x - 0.3}]]-[format %.3f [expr {$x + 0.6}]]
+  lappend strap_gaps -exclude top:$gap
+  if {$x < $hub_width} {
+    lappend strap_gaps -exclude bottom:$gap
+  }
 }
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$strap_gaps
 

@@ -206,7 +206,17 @@ if {![dict size $changed]} {
   exit 0
 }
 
-# Route the changes
+# Route the changes, counting the violations of the database first
+proc route_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+set violations_before [route_violations $build_dir/${input}_drc.rpt]
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 set route_options $eco_droute_options
 if {$eco_route_afresh} {
@@ -275,15 +285,12 @@ while {1} {
   puts "flow: the incremental route stopped with DRT-1231 on $pin; $unrouted nets of [$cell getName] unrouted, routing again"
 }
 
-# Route every signal net again when the incremental route leaves violations
-set violations 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set report [open $build_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-}
-if {$violations > 0 && !$eco_route_afresh} {
-  puts "flow: the incremental route left $violations violations, so every signal net is routed again"
+# Route every signal net again when the incremental route leaves more
+# violations than the database that it started from
+set violations [route_violations $build_dir/eco_drc.rpt]
+if {$violations > $violations_before && !$eco_route_afresh} {
+  puts "flow: the incremental route left $violations violations against $violations_before before it,\
+    so every signal net is routed again"
   foreach net [$block_db getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

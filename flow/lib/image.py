@@ -7,6 +7,7 @@ import klayout.lay as lay
 
 def_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 lef_files = sys.argv[4:]
+routed = png_file.endswith("final.png")
 
 # Read cell outlines, pins and the power straps
 options = db.LoadLayoutOptions()
@@ -17,7 +18,7 @@ config.paths_relative_to_cwd = True
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
-config.produce_routing = False
+config.produce_routing = routed
 config.produce_via_geometry = False
 config.produce_obstructions = False
 config.produce_lef_pins = False
@@ -41,6 +42,16 @@ styles = {
     "M8": (0xe0a030, 0xe0a030, 0),
     "M9": (0xc05020, 0xc05020, 0),
 }
+
+# Routed pictures show the signal layers of M2 to M7 over the cells
+if routed:
+    styles.update({
+        "M2": (0xb0b0e0, 0xb0b0e0, 0),
+        "M3": (0x80c0c0, 0x80c0c0, 0),
+        "M4": (0xd0b060, 0xd0b060, 0),
+        "M6": (0xc080c0, 0xc080c0, 0),
+        "M7": (0x606060, 0x606060, 0),
+    })
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
