@@ -1,5 +1,5 @@
-Top supply grid for 2.2% of static drop
-=======================================
+Top supply grid: static IR drop
+===============================
 
 The locked limits give the top 2.2% of static drop and a bank 0.3%. On run
 top-12 the own static drop check read 2.80% on VDD and 4.03% on VSS, with each
@@ -153,6 +153,22 @@ u_bank3 return, y 47 to 88  403    43 of 640     75 of 640     75%
 u_bank1 return, y 94 to 133 403    43 of 603     53 of 603     77%
 write, y 136 to 174         393    43 of 589     54 of 589     77%
 =========================== ====== ============= ============= =========
+
+On a routed layout
+------------------
+
+Run top-14 E3 was built with this grid in the short outline (317.088 um),
+where it has 40 bumps a rail (8 columns of 5). The own check on its route
+database and extracted wires, with its bump table written by
+`scripts/bump_sources.tcl` from its power grid stage, read::
+
+    ir: PASS VDD worst drop 14.64 mV, 2.09% of 0.7 V
+    ir: VSS worst terminal u_bank3 on M1 at (265.4430, 88.4630), 12.86 mV of drop, 37309 terminals read
+    ir: PASS asu_top VDD 2.09%, VSS 1.84% against at most 2.20%
+
+with each bank at bank-13's 19.51 mW and each 64x28 SRAM at 1 mW. The short
+outline loses one bump column a rail against the long one, and VDD rises from
+1.91% to 2.09%.
 
 Not checked
 -----------

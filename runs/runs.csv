@@ -60,3 +60,7 @@ top-14 E4,asu_top,place,71.1,0.0,3.6,7,not routed,4568.4,27142,71.1,1.1,closure_
 top-14 E4,asu_top,cts,0.6,not recorded,2.7,not run,not routed,not measured,not measured,not measured,not measured,closure_ir.rst,33 pads hoisted above 157 clock gates and 157 on 120 leaves
 top-14 E4,asu_top,grt,-34.5,not recorded,-73.6,7,not routed,,,,,closure_ir.rst,after repair; report on placement estimates (EST-0005)
 top-14 E4,asu_top,route,11.8,not recorded,-35.8,,1,,,,,closure_ir.rst,extracted wires before the ECO; 1 violation left after 20 rounds (29 min): M5 spacing between the shader port pin sp1_planes[112] and a hub VSS strap; ECO stopped
+bank-15,asu_bank,cts,54.9,not recorded,5.0,not run,not routed,not measured,not measured,not measured,not measured,closure_eco.rst,placement of bank-13; leaves balanced to the 90th percentile (1 pad above 9 clock gates; 23 on 21 leaves); leaf means 214.9 to 241.0 ps
+bank-15,asu_bank,grt,47.1,not recorded,5.0,0,not routed,,,,,closure_eco.rst,
+bank-15,asu_bank,eco,55.9,not recorded,4.9,,0,,,,,closure_eco.rst,round 1: 63 cells; DRT-1231 stop; 59 violations; every net routed again to 59; round 2: 178 cells; 356 nets; 0 violations
+bank-15,asu_bank,final,55.9,not recorded,4.9,,0,,,,,closure_eco.rst,flow figures after extraction; sign-off in runs/signoff.csv
