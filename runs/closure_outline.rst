@@ -59,3 +59,23 @@ Top-14 E3 routed to one marker, an M5 spacing between the shader port pin
 long outline of the same run (E4) left the same kind of marker at
 `sp1_planes[112]`. Both ECOs were stopped. The north pins now keep off the
 hub's M5 straps as the south pins do, and run top-15 repeats both outlines.
+
+Run top-15 repeated the short outline (E5) with bank-15 and the north pin
+exclusions, and OpenROAD stopped in the placement stage's slew repair right
+after the scan chains were stitched::
+
+    scan: stitched 6866 flops into 4 chains
+    Signal 11 received
+     2# odb::dbITerm::getInst() const
+     3# sta::Network::isTopLevelPort(sta::Pin const*) const
+     5# rsz::RepairDesign::repairDriver(...)
+
+The stitching step destroys the tie cells and port buffers that held the
+scan outputs, and the repair then read a pin of the timing graph that pointed
+at a destroyed cell. The same step passed in every other run, top-14 E3 in
+the same outline among them, so the fault depends on the placement. A fix
+(telling the timer that the netlist changed before the repair) changes the
+placement stage of both levels and was left for the next run. The long
+outline of top-15 (E4's floorplan) went on to sign-off, so the outline goal
+stays open in signoff/pending with the three attempts above.
+

@@ -64,3 +64,7 @@ bank-15,asu_bank,cts,54.9,not recorded,5.0,not run,not routed,not measured,not m
 bank-15,asu_bank,grt,47.1,not recorded,5.0,0,not routed,,,,,closure_eco.rst,
 bank-15,asu_bank,eco,55.9,not recorded,4.9,,0,,,,,closure_eco.rst,round 1: 63 cells; DRT-1231 stop; 59 violations; every net routed again to 59; round 2: 178 cells; 356 nets; 0 violations
 bank-15,asu_bank,final,55.9,not recorded,4.9,,0,,,,,closure_eco.rst,flow figures after extraction; sign-off in runs/signoff.csv
+top-15 E5,asu_top,place,not recorded,not recorded,not recorded,not run,not routed,,,,,closure_outline.rst,317.088 um outline with bank-15 and the north pin exclusions; OpenROAD stopped with signal 11 in repair_design after scan stitching (RSZ RepairDesign::repairDriver; odb::dbITerm::getInst)
+top-15,asu_top,place,78.0,0.0,5.0,5,not routed,4551.6,26916,71.1,1.1,closure_eco.rst,341.712 um outline; bank-15; north pins off the hub's M5 straps; overflow is the placement estimate
+top-15,asu_top,cts,0.2,not recorded,2.8,not run,not routed,not measured,not measured,not measured,not measured,closure_eco.rst,21 pads hoisted above 156 clock gates and 193 on 168 leaves
+top-15,asu_top,grt,-34.6,not recorded,-83.4,7,not routed,,,,,closure_eco.rst,after repair; report on placement estimates (EST-0005)

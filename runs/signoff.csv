@@ -11,18 +11,18 @@ asu_bank,bench_read_latency_cycles,10
 asu_bank,bench_setup_bank_cycles_per_primitive_x100,1120
 asu_bank,bench_setup_cycles_per_primitive_x100,1000
 asu_bank,bench_wq_depth,5
-asu_bank,cell_area_um2,1688.64
+asu_bank,cell_area_um2,1736.43
 asu_bank,core_area_um2,9418.68
 asu_bank,die_area_um2,9447.84
 asu_bank,excepted_endpoints,0
 asu_bank,exceptions,2
-asu_bank,hold_slack_ns,0.00504
+asu_bank,hold_slack_ns,0.005009
 asu_bank,period_ns,0.8889
-asu_bank,power_mw,19.5119
-asu_bank,setup_slack_ns,0.036492
+asu_bank,power_mw,19.6369
+asu_bank,setup_slack_ns,0.052838
 asu_bank,synth_cells,7104
 asu_bank,timed_endpoints,12948
-asu_bank,wire_length_um,114629
+asu_bank,wire_length_um,118141
 asu_top,bench_attr2_cycles_x100,100
 asu_top,bench_attr8_cycles_x100,400
 asu_top,bench_grant_to_port_cycles,5
