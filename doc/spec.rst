@@ -516,7 +516,10 @@ second repairs the first one's routed and extracted result, because the cells
 and clock buffers that the first round adds are timed on estimates until
 they are routed: in run top-13 a single round left hold at -127.2 ps after
 extraction, behind a clock split whose net routed to 88 ps at FF. A round
-that changes nothing passes the database on. In top-12's flat timing the
+that changes nothing passes the database on. The incremental global route
+follows every net from before the first change, and a round ends by routing
+any net that is still without wires, because in run top-15 one clock split
+net was left open with no routing violation. In top-12's flat timing the
 banks' registers arrive at 508.9 to 518.6 ps at SS against the hub's
 514.5 ps.
 

@@ -52,6 +52,20 @@ bank-15        1: 63 cells, a DRT-1231 stop, 59       +55.9 / +4.9 ps
 
 Setup and hold are in ps at SS and FF from the final stage's extraction.
 
+Top-15, the first top run with both rounds, went from +23.9 / -34.6 ps on
+its route's wires to +22.3 / +2.9 ps after extraction (172 hold buffers in
+the first round, 63 in the second). Its sign-off then found one net open::
+
+    fail opens: 1 of 33583 signal nets open: clock_split_2_net
+    (u_hub.u_read.u_arbiter.g_station[2].warp[0]$_DFF_P_/CLK ... does not reach clock_split_2/Y)
+
+The first round had split that clock net before it started following nets
+for the incremental global route, and the net had no wires after the second
+round, with no routing violation to show it. The ECO now starts following
+nets before any change, and each round routes every net that is still
+without wires and stops if one stays open. Top-15's ECO was run again from
+its route with these changes (top-15b).
+
 Weaknesses
 ----------
 

@@ -41,6 +41,11 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Follow every net from here on for the incremental global route. Nets made
+# before this point get no guides and stay unrouted: in top-15 the clock
+# split net clock_split_2_net was left open this way.
+global_route -start_incremental
+
 # Pad each block's clock feed on the routed wires until its registers meet
 # the top's mean arrival within the balance. The tree stage sets the balance
 # on estimated wires, and top-10's extracted wires had the banks' registers
@@ -137,7 +142,6 @@ if {$eco_clock_slew_ps ne "" && $round == 1} {
 
 # Repair slew and capacitance on the routed wires, then hold, then any setup
 # that the hold buffers cost
-global_route -start_incremental
 repair_design
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
@@ -301,6 +305,35 @@ if {$violations > $violations_before && !$eco_route_afresh} {
   }
   global_route -congestion_iterations $grt_iterations -congestion_report_file $build_dir/eco_congestion.rpt -verbose {*}$grt_options
   detailed_route {*}$droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+}
+# Route every net that the ECO left without wires, and stop if one stays
+# open. Top-15's second round left the clock split net clock_split_2_net
+# unrouted with no routing violation, and sign-off found it open.
+proc open_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set open [open_nets]
+if {[llength $open]} {
+  puts "flow: [llength $open] nets without wires ([join [lmap net [lrange $open 0 4] {$net getName}] {, }]), routing them"
+  global_route -start_incremental
+  foreach net $open {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion
+  detailed_route {*}$eco_droute_options -output_drc $build_dir/eco_drc.rpt -verbose 1
+  set open [open_nets]
+  if {[llength $open]} {
+    error "eco: [llength $open] nets still without wires: [join [lmap net $open {$net getName}] {, }]"
+  }
 }
 check_antennas -report_file $build_dir/eco_antenna.rpt
 

@@ -43,14 +43,16 @@ styles = {
     "M9": (0xc05020, 0xc05020, 0),
 }
 
-# Routed pictures show the signal layers of M2 to M7 over the cells
+# Routed pictures leave out the cells, which the fill makes a solid area, and
+# the M8 and M9 straps, and draw the macros as outlines under the buses'
+# layers, M6 and M7
 if routed:
+    for name in ("OUTLINE", "M8", "M9"):
+        styles.pop(name)
     styles.update({
-        "M2": (0xb0b0e0, 0xb0b0e0, 0),
-        "M3": (0x80c0c0, 0x80c0c0, 0),
-        "M4": (0xd0b060, 0xd0b060, 0),
-        "M6": (0xc080c0, 0xc080c0, 0),
-        "M7": (0x606060, 0x606060, 0),
+        "MACRO": (0x3a6ea5, 0x1d3f66, 1),
+        "M6": (0xb070c0, 0xb070c0, 2),
+        "M7": (0x4080c0, 0x4080c0, 2),
     })
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -70,7 +72,7 @@ while not iterator.at_end():
         props.frame_color = frame
         props.dither_pattern = pattern
         props.visible = True
-    elif name.endswith(".PIN"):
+    elif name.endswith(".PIN") and not (routed and name.split(".")[0] in ("M8", "M9")):
         props.fill_color = 0xd02020
         props.frame_color = 0xd02020
         props.dither_pattern = 0
