@@ -68,3 +68,7 @@ top-15 E5,asu_top,place,not recorded,not recorded,not recorded,not run,not route
 top-15,asu_top,place,78.0,0.0,5.0,5,not routed,4551.6,26916,71.1,1.1,closure_eco.rst,341.712 um outline; bank-15; north pins off the hub's M5 straps; overflow is the placement estimate
 top-15,asu_top,cts,0.2,not recorded,2.8,not run,not routed,not measured,not measured,not measured,not measured,closure_eco.rst,21 pads hoisted above 156 clock gates and 193 on 168 leaves
 top-15,asu_top,grt,-34.6,not recorded,-83.4,7,not routed,,,,,closure_eco.rst,after repair; report on placement estimates (EST-0005)
+top-15,asu_top,route,23.9,not recorded,-34.6,,0,,,,,closure_eco.rst,extracted wires before the ECO; 0 violations after 21 min at 6 threads
+top-15,asu_top,final,22.3,not recorded,2.9,,0,,,,,closure_eco.rst,two ECO rounds (210 and 70 cells); sign-off found clock_split_2_net open (routing; LVS; parasitics) and otherwise setup +5.3 ps and hold +2.9 ps; superseded by top-15b
+top-15b,asu_top,eco,24.1,not recorded,3.0,,0,,,,,closure_eco.rst,top-15's ECO run again from its route with the fixed ECO: round 1 210 cells (492 nets); round 2 72 cells (166 nets); no net left without wires; figures after extraction in the final stage
+top-15b,asu_top,final,7.9,not recorded,3.0,,0,4980.2,31498,49.14,2.66,closure_eco.rst,sign-off figures (make signoff RECORD=--record): worst of SS/TT/FF in both modes; DRC; LVS; routing and parasitics clean; 118 slew pins at SS; utilization from check_utilization.tcl and SLVT from check_slvt.tcl
