@@ -645,11 +645,12 @@ tracks, repeater sites and flat slack of every segment.
 Utilization
 ~~~~~~~~~~~
 
-At 53% the cells and SRAMs (25,223 um2 at synthesis) would need a core 272 um
-long. The widths above give 341.7 um, so the top reads under 53% after
-placement, counting the routed banks (49.3% at the 330.9 um of run top-8). The target of 53% cannot be met while the banks
-stay 54 um or wider and the hub keeps its width, and it stands as an open item
-with its figure. The partition itself reads 63.2% once routed.
+The flat utilization counts the routed banks' cells and SRAMs with the hub's.
+At the 341.712 um outline of run top-15b it reads 49.14%, and the check
+reports that 316.8 um would reach 53%, which the 317.088 um outline derived
+above meets. Until a run of that outline is signed off, the target stands as
+an open item with its figure. The partition itself reads about 63% once
+routed.
 
 Power grid
 ----------
