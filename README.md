@@ -48,7 +48,7 @@ review or a failing test, given in its commit.
 | line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 100%, bank 96.7% and 95% (with the bank testbench) | `signoff run --only mutants` |
 | global-route overflow, top | none | 7 after the tree (1,533 in top-12), 0 routing violations after the first detailed route | top-15 |
-| top sign-off | SIGNOFF PASS | 23 checks pass; slack passes; open: goals (outline), electrical (118 slew pins at SS), clocks (clock pin slew and one port register), ir (tool row) and macros; see `signoff/pending` | `make signoff RECORD=--record` on top-15b |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: goals (outline), electrical (118 slew pins at SS), clocks (clock pin slew and one port register), ir (tool row) and macros; see `signoff/pending` | `make signoff` on top-15b, figures recorded by its `RECORD=--record` run |
 
 The run table is `runs/runs.csv`, and the records of this closure work are
 `runs/closure_*.rst` (routing, setup, outline, ECO, IR, macros). Earlier
