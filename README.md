@@ -89,7 +89,7 @@ Open (each miss is a row of `signoff/pending` with its figure):
 - Slew. 118 pins are over 320 ps at SS (worst 370.8 ps), none at TT and FF.
 - Flat timing (`flat_timing.sh levels` on top-15b with bank-15): setup
   -15.0 ps at SS in func on an input path that sign-off, with the bank's
-  view, reads at +5.3 ps; hold +7.3 ps. The return bus of `u_bank2` misses its
+  view, reads at +5.3 ps; hold +7.3 ps at SS and -1.4 ps at FF. The return bus of `u_bank2` misses its
   budget on `rt_valid` by 106.5 ps, and `u_bank0`'s `rt_mask[6]` comes 40.7 ps
   early, with the banks' clocks late against the hub's.
 - Static IR drop. Sign-off's `ir` check counts each warp table SRAM at its
