@@ -348,3 +348,95 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
      - The fallback compares the violations by type, layer and place against
        the starting report, and a missing or stale report is an error.
      - route violations listed in each ECO round's log, sign-off DRC
+   * - 35
+     - The pads above a clock gate are spread only when the gate needs pads.
+       A gate whose leaves are already the latest gets none, so its long wire
+       is never repeated. In top-15b the `g_station[3]` gate received two pads
+       only because the estimate put it early. Where the line from the driver
+       crosses a bank, the pads are placed over it. From `clkbuf_leaf_37_clk`
+       at (134.0, 125.8) um to the gate at (65.6, 65.6) um, the pads land at
+       (111.2, 105.7) and (88.4, 85.7) um, both over `u_bank0` in top-15b's
+       outline. Legalization
+       moves the first into the channel beside the driver and the second to
+       the hub's edge, so about 60 um of wire over the bank is left without a
+       repeater. The pad in the channel takes rows that the repeater stations
+       and the bank clock feeds need, as in row 25. The leaf split adds a BUFx8 level to every spread leaf,
+       including those of `pclk`, which the balance does not pad. It also
+       gives a group of one register its own BUFx8, so the station and port
+       registers on split leaves depend on the new level costing less than
+       the slew it removes.
+     - serious
+     - A point of the line that lies over a bank moves to the nearer side of
+       that bank before the pad is added. A gate whose driver stands more
+       than 30 um away gets one pad on that wire even when the balance gives
+       it none. Only `clk` leaves are split, and a group of one register
+       stays on the leaf's own buffer.
+     - pads in the channels after the next top run's tree, the arrival of the
+       `g_station[3]` registers at SS against top-15b's 539 ps, clock pin
+       slew at TT and port register skew at SS in sign-off against 29 pins
+       and 74.8 ps, hold at FF at the station and port registers
+   * - 36
+     - No failing case was found for the clock port nets in the repair before
+       the tree or for the release of the scan outputs. The nets of `clk` and
+       `pclk` are found from their clocks' source ports and are don't-touch
+       only while the repair runs, and the bank does not run that repair. The
+       place stage loads the scan chain procedures before the new call. At
+       the top it frees `scan_out[4]` to `scan_out[7]` (the bank frees
+       `scan_out[0]` to `scan_out[3]`) before its first repair, and stitching
+       stops with an error if a port is still driven.
+     - none
+     - No change.
+     - no repair buffer on a clock port net in the next top run's tree log, no
+       unloaded clock buffer in sign-off, the place stage's repair at the
+       317.088 um outline, the scan shift simulation
+   * - 37
+     - The ECO delays the hub only in front of `clock_pad_0`. A tree stage
+       that adds no hub pad leaves no such cell, and the ECO then skips the
+       step silently and reports that no pads were needed. Delaying the hub
+       also raises its insertion. In top-15b's ECO the latest bank,
+       `u_bank1`, came 45.3 ps (first round) and 51.7 ps (second round)
+       after the hub's mean, so two pads of about 22 ps are needed. The
+       hub's latest register then moves from 538.9 ps to about 583 ps and its
+       mean from 461.6 ps to about 506 ps, both over the own check's 500 ps.
+       The tree stage had already put 4, 3, 1 and 0 pads on the feeds of
+       `u_bank0` to `u_bank3`, so part of the lateness could be removed from
+       the banks' side. Paths into the hub from the banks' `rt_` outputs lose
+       hold by the delay (less at FF). In top-15b's flat timing hold at FF was
+       already -1.4 ps, and `u_bank0`'s `rt_mask[6]` had an early outside
+       delay of -40.7 ps. The hub-to-bank write and request buses give back
+       the 20 to 53 ps that the late banks lent them. The banks' means then
+       land about 15 ps before the hub's, which stays within the 20 ps that
+       the long-bus budget allows. The SRAMs hang on `delaynet_54_clk` inside
+       the hub's tree and keep their lead. The port constraints are referenced
+       to a hub register pin and move with the hub. The loop is bounded at
+       four pads per round, so two rounds can add eight, and it stops the run
+       with an error when four pads are not enough. The first round judges
+       the pads on the root net after that net's extracted network has lost
+       the pad's pin. The second round reads the routed result again.
+     - serious
+     - If `clock_pad_0` is missing while a bank is late, the ECO must stop
+       with an error. Before it delays the hub, the ECO removes the tree
+       stage's feed pads of each late bank and then delays the hub only by
+       what remains. The insertion over 500 ps remains open unless the
+       repeated gate wire of row 35 brings the hub's tail down.
+     - the ECO log's pad counts in each round, hub insertion and the balance of
+       each bank at SS and FF in the own clock tree check against top-15b,
+       flat setup on `wq_` and `rq_` and flat hold at FF on `rt_`, the SRAM
+       `addr_in` setup and `dout` hold
+   * - 38
+     - No floorplan rule is broken by returning to the 317.088 um outline. The
+       snapping places the banks at x 61.776, 123.120, 201.744 and
+       263.088 um. That gives channels of 7.344 um, a monitor gap of
+       24.624 um and 59.616 um of rows for the hub's 59.4 um. Row 29 gave
+       201.312 and 262.656 um for the old gap. The channel setting reads
+       7.56 um, and the snap takes it down to 7.344 um only because the
+       channel positions are rounded down to the grid. The M9 offset of
+       7.204 um centres 24 straps of each rail, as 6.636 um centred 26. Each
+       rail gets fewer bumps at the same 38.64 um spacing across the die.
+     - minor
+     - No change before the run. The comment on the channel setting should
+       give the snapped 7.344 um. The bus plan's positions follow row 31 if
+       the outline is adopted.
+     - bank positions and die size in the next top run's floorplan log, sign-off `ir`
+       with the bumps of the short outline, the route conditions of rows 30
+       to 32
