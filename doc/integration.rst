@@ -8,16 +8,15 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The bank is signed off (run bank-11). The top (run top-12) is routed with DRC
-and LVS clean, but its sign-off still fails on timing, slew, clock skew, IR drop
-and the bank abstract, as the status tables below give. The figures in this
-guide come from those two runs, and will be renewed from the final run.
+The views and figures in this guide come from run top-15b of the top and run
+bank-15 of the bank, the databases that sign-off last read. The bank is signed
+off. The top is routed with its two-round post-route ECO, and its setup, hold,
+DRC, LVS and routing pass, but its sign-off is still open on the outline, slew,
+clock slew and skew, static drop and the bank abstract (see Status). A later
+run will replace these figures.
 
 Outline and placement
 ---------------------
-
-The outlines, positions and pin bands below are those of top-12 and bank-11,
-read from their final databases.
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +30,81 @@ read from their final databases.
      - 341.712 x 174.96
      - 1,402 on the west, north and south edges
      - signals M1 to M7, supply grid up to M9
-     - VDD and VSS straps on M9, 3.2 um wide, full height
+     - 26 VDD and 26 VSS straps on M9, 3.2 um wide, full height
    * - `asu_bank`
      - 54.0 x 174.96
      - 830 on the west edge, all on M4
      - M1 to M5
-     - VDD and VSS straps on M5, 0.12 um wide at a pitch of 5.4 um, 30 of each
+     - 30 VDD and 30 VSS straps on M5, 0.12 um wide at a pitch of 5.4 um
 
 Both levels were laid out and checked in R0 only. You can mirror a macro
-(MX or MY), which keeps every layer's routing direction, but not rotate it by
-90 degrees, which would turn its M4 and M5 pins and its M8 and M9 straps across
-their layers' directions. Inside the top every bank stands in R0 at y = 0, with
-its west edge at x = 77.760, 141.696, 223.776 and 287.712 um.
+(MX or MY), which keeps every layer's routing direction, but you must not
+rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
+M9 straps across their layers' directions.
+
+Inside top-15b every bank stands in R0 at y = 0, full height. From the west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - x from (um)
+     - x to (um)
+   * - hub
+     - 0
+     - 75.600
+   * - halo
+     - 75.600
+     - 77.760
+   * - `u_bank0`
+     - 77.760
+     - 131.760
+   * - channel
+     - 131.760
+     - 141.696
+   * - `u_bank1`
+     - 141.696
+     - 195.696
+   * - monitor gap
+     - 195.696
+     - 223.776
+   * - `u_bank2`
+     - 223.776
+     - 277.776
+   * - channel
+     - 277.776
+     - 287.712
+   * - `u_bank3`
+     - 287.712
+     - 341.712
+
+The warp table SRAMs stand in the hub in R0 at x = 6.48 um,
+`u_hub.u_read.u_table.u_sram_high.u_ram` at y = 16.512 um and
+`u_hub.u_read.u_table.u_sram_low.u_ram` at y = 33.552 um, each under both
+straps of an M8 supply pair.
 
 The top's abstract obstructs M1 to M9 over the whole outline, so no chip wire
-may cross the macro. The top itself blocks M5 over each bank instance, and the
-bank abstract leaves M5 out (see Hand-off views), so if you place `asu_bank` on
-its own you must block M5 over it in the same way.
+may cross the macro. The top blocks M5 over each bank instance itself, and the
+bank abstract leaves M5 out (see Hand-off views). If you place `asu_bank` on
+its own, you must block M5 over it in the same way.
 
 A 20 x 20 um keep-out for the process monitor lies on the south edge of the
-top, from (199.736, 0) to (219.736, 20.0) um, in the gap between `u_bank1` and
-`u_bank2`. It holds no cells and no wires on M1 to M6. Signals of the top cross
-it on M7, and two M8 straps and one M9 strap of the grid cross it. Note that
-the abstract does not open the keep-out. If the monitor is to stand there, cut
-the obstruction of M1 to M6 out of the abstract over that box.
+top, from (199.736, 0) to (219.736, 20.0) um, centred in the monitor gap. It
+has a placement blockage and routing blockages on M1 to M6, and its rows are
+cut. In top-15b no signal wire crosses it on any layer. The supply grid
+crosses it with three M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um),
+the edge of the VSS strap at y 20.996 um, and four M9 straps (VDD at x 199.836
+and 212.716 um, VSS at x 206.276 and 219.156 um). The VDD bump at (199.836,
+17.996) um also lies over it. Note that the abstract does not open the
+keep-out. If the monitor is to stand there, cut the obstruction of M1 to M6
+out of the abstract over that box, and check the bump against the monitor.
 
 Pins
 ~~~~
 
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
-in order along the edge, with its layer and the centre of its shape. The top's
-pins lie in these bands:
+in order along the edge, with its layer and the centre of its shape. The pins
+of top-15b lie in these bands (centres):
 
 .. list-table::
    :header-rows: 1
@@ -75,44 +118,87 @@ pins lie in these bands:
      - M4
      - 121.212
      - 167.868
-     - `retire_*`, `read_*`, `launch_*`, `setup_*`
+     - 8 `retire_*`, 11 `read_*`, 72 `launch_*`, 396 `setup_*`
    * - north (x)
-     - M5 and M7
-     - 26.064
-     - 77.244
-     - `sp1_*`, then `sp0_*`, interleaved where they meet
+     - M5 (474) and M7 (332)
+     - 22.140
+     - 76.496
+     - 403 `sp1_*` up to x 51.536 um, then 403 `sp0_*` from x 49.5 um,
+       interleaved where they meet
    * - south (x)
      - M5
      - 1.884
      - 74.556
-     - APB, clocks, resets and scan, interleaved (see the pin-order file)
+     - 88 APB pins, 17 scan pins, `clk` (7.260), `rst_n` (68.892),
+       `presetn` (68.988) and `pclk` (69.084)
 
-The bank's pins are all on its west edge on M4, in the bands that the bus plan
-gives (Layers and tracks): the return bus lowest, then `clk`, `rst_n` and scan,
-then the request bus and the write bus.
+The north pins keep off the hub's M5 supply straps, as the south pins do.
+
+The bank's pins of bank-15 are all on its west edge on M4, 0.096 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - y from (um)
+     - y to (um)
+   * - `rt_*` (return bus)
+     - 403
+     - 93.948
+     - 132.540
+   * - `clk`
+     - 1
+     - 132.636
+     - 132.636
+   * - `rst_n`
+     - 1
+     - 132.732
+     - 132.732
+   * - `scan_en`, `scan_in[3:0]`, `scan_out[3:0]`
+     - 9
+     - 132.828
+     - 133.596
+   * - `rq_*` (request bus)
+     - 23
+     - 133.692
+     - 135.804
+   * - `wq_*` (write bus)
+     - 393
+     - 135.900
+     - 173.532
 
 Power
 -----
 
-The top is fed only through its M9 straps. In top-12 each rail has a strap
-every 40 um, VDD at x = 10 + 40k um (k from 0 to 8) and VSS at x = 30 + 40k um
-(k from 0 to 7). Bumps are expected where a rail's M9 strap crosses every other M8 strap of the
-same rail, so that each rail is fed on a 40 x 40 um grid, with each VSS bump
-20 um east and 25 um north of the nearest VDD bump. That gives 45 VDD points at
-y = 1.14 + 40k um (k from 0 to 4) and 32 VSS points at y = 26.14 + 40k um (k
-from 0 to 3). They are the power sources that the sign-off configuration of the
-top lists under Bumps, and every drop figure below assumes exactly these
-points. If your bump map differs, the drop inside the top has to be analysed
-again.
+The top is fed only through its M9 straps. The grid of top-15b is built as
+follows:
 
-Inside the top, via stacks run from M8 down to the M5 straps of the hub and of
-each bank, only where an M8 strap crosses an M5 strap. The bank takes its supply
-along its whole M5 straps.
+- M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
+  pairs from the south edge to the north edge at a pitch of 16.996 um (VDD at
+  y = 1.0 + 16.996k um, VSS at y = 4.0 + 16.996k um, k from 0 to 10).
+- A further strap of each rail on either side of the middle pair, VDD at
+  y 76.484 and 93.480 um and VSS at y 81.480 and 98.476 um.
+- M9 straps 3.2 um wide alternating between the rails every 6.44 um, VDD at
+  x = 6.636 + 12.88k um and VSS at x = 13.076 + 12.88k um (k from 0 to 25).
+- Via stacks from M8 down to the M5 straps of the hub and of each bank, only
+  where an M8 strap crosses an M5 strap, five cuts in a row.
+
+Each rail is fed at 45 bumps, on every third of its M9 straps where they cross
+its M8 strap of every other pair from the second. The VDD bumps stand at
+x = 6.636 + 38.64i um (i from 0 to 8) and y = 17.996 + 33.992j um (j from 0
+to 4). The VSS bumps are the VDD bumps turned half a turn about the centre of
+the die, at x = 25.956 + 38.64i um and y = 20.996 + 33.992j um. The nearest
+VDD and VSS bumps are 19.55 um apart. These are the power sources that the
+top's sign-off configuration lists (written by `scripts/bump_sources.tcl`),
+and every drop figure below assumes exactly these points. If your bump map
+differs, the drop inside the top has to be analysed again.
+
+The bank takes its supply along its whole M5 straps.
 
 The specification's static drop limit of 2.5% on each rail is shared as 2.2%
 at the top and 0.3% inside a bank. The SRAM models are typical only, so every
-power and drop figure is an estimate. The SRAMs are assumed to draw the
-following:
+power and drop figure is an estimate. The SRAMs are counted as follows:
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +206,49 @@ following:
    * - SRAM
      - count
      - required
-     - current limits
-     - drawn in the recorded runs
+     - sign-off
+     - `check_ir.tcl`
    * - `fakeram_256x128`
      - 3 in each bank
      - 6 mW
-     - 6 mW (its Liberty view gives about 3.18 mW at the workload, 2.83 mW is added)
-     - 9.18 mW in sign-off of bank-11 (6.0 mW was then added), 6 mW in `check_ir.tcl`
+     - 6.0 mW, its Liberty power at the workload (about 3.18 mW) and 2.83 mW
+       added (18.03 mW for the three in bank-15)
+     - inside the bank's 19.64 mW of bank-15
    * - `fakeram7_64x28`
      - 2 in the hub
      - 1 mW
-     - about 3.2 mW (its Liberty view alone, nothing added)
-     - 4.16 mW in sign-off of top-12 (1 mW was then added), 1 mW in `check_ir.tcl`
+     - its Liberty power at the workload, 3.166 and 3.163 mW, nothing added
+     - 1 mW each
+
+Because sign-off counts the 64x28 SRAMs at more than three times their
+requirement, the top's `ir` row in the pending list is a tool row, and
+`scripts/check_ir.tcl` gives the figure at the required power. Both count each
+bank at the 19.64 mW that bank-15's sign-off measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop
+     - limit
+     - VDD
+     - VSS
+     - worst terminal
+   * - bank-15, sign-off
+     - 0.3%
+     - 0.139% (0.974 mV)
+     - 0.135% (0.945 mV)
+     - clock root buffers near (8.0, 126.0) um
+   * - top-15b, sign-off
+     - 2.2%
+     - 2.67% (18.7 mV)
+     - 2.91% (20.4 mV)
+     - `u_sram_low` at (13.8, 36.7) um
+   * - top-15b, `check_ir.tcl`
+     - 2.2%
+     - 1.92% (13.45 mV)
+     - 1.83% (12.80 mV)
+     - `u_bank3` at (290.1, 88.5) um for VDD, `u_bank0` at (80.1, 88.5) um
+       for VSS
 
 Clocks and resets
 -----------------
@@ -155,57 +272,105 @@ Clocks and resets
 Every cell and net delay carries an on-chip variation derate of 5% (early 0.95,
 late 1.05), and the SRAMs 10%. The SDC drives `clk` and `pclk` with a BUFx4
 like every other input. Each level builds its own clock tree, so the insertion
-delay that you must balance against lies inside the macro. The timing views give it as the clock tree path
-of each clock pin:
+delay that you must balance against lies inside the macro. The project's own
+clock tree check gives the register arrivals on each level's final database
+and extraction, and the hand-off timing views give the clock tree path of each
+clock pin:
 
 .. list-table::
    :header-rows: 1
 
    * - clock pin
      - corner
-     - clock tree path, min to max (ps)
-     - mean register arrival (ps)
-     - run
+     - register arrival, min to max (ps)
+     - mean (ps)
+     - register skew (ps)
+     - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 280.4 to 594.3
-     - 514.5
-     - top-12
+     - 428.0 to 538.9
+     - 461.6
+     - 110.9
+     - 238.7 to 518.0
    * - `asu_top` `clk`
      - FF
-     - 192.6 to 392.4
-     - 324.9
-     - top-12
+     - 252.6 to 341.2
+     - 273.0
+     - 88.7
+     - 149.9 to 331.7
    * - `asu_top` `pclk`
      - SS
-     - 103.3 to 130.8
-     - 132.2
-     - top-12
+     - 131.8 to 146.5
+     - 141.1
+     - 14.7
+     - 104.0 to 128.1
    * - `asu_top` `pclk`
      - FF
-     - 59.7 to 74.3
-     - 75.3
-     - top-12
+     - 73.5 to 87.1
+     - 79.4
+     - 13.6
+     - 60.9 to 78.3
    * - `asu_bank` `clk`
      - SS
-     - 58.9 to 232.3
-     - 250.6
-     - bank-11
+     - 244.6 to 276.6
+     - 261.2
+     - 31.9
+     - 53.5 to 226.1
    * - `asu_bank` `clk`
      - FF
-     - 39.8 to 147.6
-     - 139.8
-     - bank-11
+     - 131.4 to 154.2
+     - 144.0
+     - 22.9
+     - 35.2 to 135.0
 
-The clock tree paths come from the hand-off timing views, and the mean arrivals
-from sign-off of each run. The mean arrivals include the BUFx4 on the clock
-port, which the views leave out, so a mean can lie beyond the view's maximum. Inside the top, each bank's feed is padded until the
-bank's registers meet the hub's mean arrival within 10 ps (see the
-specification, Clock trees).
+The top's rows are from top-15b and the bank's from bank-15. The own check
+limits insertion to 500 ps and register skew to 45 ps. The bank meets both,
+and the top's `clk` misses both at SS and its skew at FF. The hub's registers
+are counted without the banks' registers, and the views leave out the BUFx4 on
+the clock port (see Hand-off views).
+
+Inside the top, each bank's feed is padded so that the bank's registers meet
+the hub's mean arrival within 10 ps (see the specification, Clock trees). The
+own check allows 20 ps. In top-15b the banks' registers come later than that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - clock pin at SS (ps)
+     - after the hub's mean at SS (ps)
+     - clock pin at FF (ps)
+     - after the hub's mean at FF (ps)
+   * - `u_bank0`
+     - 263.6
+     - +20.6
+     - 161.7
+     - +16.3
+   * - `u_bank1`
+     - 295.5
+     - +52.5
+     - 191.1
+     - +45.7
+   * - `u_bank2`
+     - 286.5
+     - +43.5
+     - 189.2
+     - +43.7
+   * - `u_bank3`
+     - 287.9
+     - +44.9
+     - 196.2
+     - +50.8
+
+The check adds the bank's own register arrival behind its clock pin,
+218.6 ps at SS and 127.5 ps at FF, timed on bank-15. The tree stage balanced
+the banks on estimated wires, and the post-route ECO can delay a bank's feed
+but not the hub's, so the late banks stay open.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
-cycle and checks no hold on it.
+cycle and checks no hold on it. The banks take their core reset from one hub
+register (`u_hub.u_reset.bank_rst_n`), and each bank registers it once more.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +398,9 @@ Scan
 
 Every flop is a scan flop without asynchronous reset. In mode `shift` both
 clocks run at 200 MHz with `scan_en` high, and in mode `func` `scan_en` must be
-held low. The top has eight chains:
+held low. The flow stitches the chains by location after placement, ordering
+the flops in stripes 5.4 um wide (columns in the hub, rows in the bank) in
+alternate directions. The top has eight chains:
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +409,7 @@ held low. The top has eight chains:
      - clock
      - length
      - polarity
-     - path
+     - first flop, last flop
    * - 0, 2
      - `clk`
      - 2,824
@@ -253,26 +420,61 @@ held low. The top has eight chains:
      - 2,820
      - non-inverting
      - as chains 0 and 2
-   * - 4, 5
+   * - 4
      - `clk`
      - 2,247
      - inverting
-     - hub `clk` flops
+     - `u_hub.u_read.u_table.quad_valid[32]`,
+       `u_hub.u_warps.g_window[63].first[7]`
+   * - 5
+     - `clk`
+     - 2,247
+     - inverting
+     - `u_hub.u_warps.g_window[57].first[7]`,
+       `u_hub.u_read.u_queue.g_entry[0].slots[10]`
    * - 6
      - `clk`
      - 2,246
      - non-inverting
-     - hub `clk` flops
+     - `u_hub.u_read.u_queue.g_entry[3].masks[47]`,
+       `u_hub.u_read.u_arbiter.g_station[2].warp[1]`
    * - 7
      - `pclk`
      - 126
      - non-inverting
-     - hub `pclk` flops
+     - `u_hub.u_apb.shadow_reads[10]`, `u_hub.u_apb.apb_rdata[12]`
 
-The lengths and polarities are those that the scan shift check flushed on the
-netlists of top-12 and bank-11. On its own, the bank has four chains of 706, 705, 706 and
-705 flops, of which chains 1 and 3 invert. Chains never mix `clk` and `pclk`, so
-chain 7 shifts on `pclk` and the others on `clk`.
+On its own the bank has four chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - length
+     - polarity
+     - first flop, last flop
+   * - 0
+     - 706
+     - non-inverting
+     - `u_queue.g_entry[1].planes[293]`, `rt_planes[71]`
+   * - 1
+     - 705
+     - inverting
+     - `rt_planes[86]`, `rt_planes[203]`
+   * - 2
+     - 706
+     - non-inverting
+     - `rt_planes[208]`, `write_planes[37]`
+   * - 3
+     - 705
+     - inverting
+     - `write_planes[57]`, `write_planes[357]`
+
+The lengths and polarities are those that the scan shift check traced and
+flushed on sign-off's netlists of top-15b and bank-15, with the resets
+deasserted and asserted. The first and last flops are from each level's scan
+stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
+`pclk` and the others on `clk`.
 
 Port budgets
 ------------
@@ -307,11 +509,15 @@ of each path directly.
      - 2.5 ns (half the shift cycle)
 
 Every input is assumed to be driven by a BUFx4_ASAP7_75t_L and every output to
-load 4.0 fF, at both levels.
+load 4.0 fF, at both levels. The hand-off SDC of the top sets the driving cell
+on 552 inputs, clocks included, and the load on 850 outputs, and that of the
+bank on 423 inputs and 407 outputs.
 
 The bank's budgets give 60% of the cycle to the outside, which leaves 356 ps
 inside the bank for a port path. Its inputs change no sooner than 25 ps after
-the mean arrival, because a hub scan flop launches each of them.
+the mean arrival, because a hub scan flop launches each of them. The budget
+files (`budgets/asu_bank.GROUP.budget`) give each group's budget for each bank
+instance, `u_bank0` to `u_bank3`, in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -322,30 +528,30 @@ the mean arrival, because a hub scan flop launches each of them.
      - `shift` min, max (ps)
    * - write bus
      - `wq_*` (393 inputs)
-     - 25.0, 533.3
+     - 25.0, 533.34
      - 25.0, 3000
    * - request bus
      - `rq_*` (23 inputs)
-     - 25.0, 533.3
+     - 25.0, 533.34
      - 25.0, 3000
    * - return bus
      - `rt_*` (403 outputs)
-     - 0, 533.3
+     - 0, 533.34
      - 0, 3000
    * - core reset
      - `rst_n`
-     - 25.0, 533.3
+     - 25.0, 533.34
      - 25.0, 3000
    * - scan feeds
-     - `scan_in[3:0]`, `scan_out[3:0]`, `scan_en`
-     - 0, 88.9
+     - `scan_in[3:0]`, `scan_en` in, `scan_out[3:0]` out
+     - 0, 88.89
      - 0, 2500
 
-The budget files (`budgets/asu_bank.GROUP.budget`) repeat each group's budget
-for each bank instance, `u_bank0` to `u_bank3`, with the reference register by
-its name inside that instance. Flat timing of top-12 shows where the top's buses
-exceed them (see the bus plan, Flat slack of the segments, and the status table
-below).
+Every group refers to `u_queue.g_entry[3].planes[283]` in `func` and to
+`u_queue.entry_valid[2]` in `shift`, by its name inside each instance. The
+drive is BUFx4_ASAP7_75t_L for every input and the load 4 fF for every output.
+Flat timing of top-15b with bank-15 shows where the top's buses meet and miss
+these budgets (see the bus plan, Flat slack of the segments).
 
 Rules for shader cores
 ----------------------
@@ -379,15 +585,21 @@ shader core must follow these rules:
   the oldest launch index.
 - Reset the shader side of each port with `rst_n`.
 
-The specification gives the reasons (Read, Retire, Shader ports and credits),
-and the interface document gives the outcome wherever two requests meet.
+The latency check read a grant-to-port latency of 5 cycles for all four banks
+on the workload run of the RTL, and on sign-off's gate-level runs of the
+top-15b netlist from random and all-ones initial states. Sign-off's bench read
+10 cycles from read to port for every bank. The specification gives the
+reasons (Read, Retire, Shader ports and credits), and the interface document
+gives the outcome wherever two requests meet.
 
 Hand-off views
 --------------
 
 `make handoff` builds every view afresh into `build/handoff/` from the final
 databases of both levels and from sign-off's outputs of the same databases. Run
-`make signoff` first. The views are never committed.
+`make signoff` first. The views are never committed. Each file is listed in
+`manifest.tsv` with its checksum, its origin and the command that made it, and
+the manifest's head gives the checksums of the two final databases.
 
 .. list-table::
    :header-rows: 1
@@ -399,14 +611,17 @@ databases of both levels and from sign-off's outputs of the same databases. Run
      - layout, the top with the bank's merged in
      - copies of the flow's GDS stage
    * - `lef/asu_top.lef`
-     - abstract of the top, every used layer obstructed
+     - abstract of the top, M1 to M9 obstructed, 1,404 pins with the two
+       supply pins
      - `write_abstract_lef -bloat_occupied_layers` on the top's final database
+       (`scripts/handoff_views.tcl`)
    * - `lef/asu_bank.lef`
-     - abstract of the bank without its M5 obstruction
-     - copy of the bank abstract that the top was laid out on
+     - abstract of the bank, 832 pins, obstructions on M1 to M4 only
+     - copy of the bank's flow abstract, which the top was laid out on
    * - `lib/asu_top_ss.lib`, `lib/asu_top_ff.lib`
      - timing views of the top
-     - `write_timing_model` on the final database and the flow's extraction, one corner a session
+     - `write_timing_model` on the final database and the flow's extraction,
+       one corner a session (`scripts/handoff_views.tcl`)
    * - `lib/asu_bank_ss.lib`, `lib/asu_bank_ff.lib`
      - timing views of the bank
      - copies of the flow's views, made the same way
@@ -419,12 +634,14 @@ databases of both levels and from sign-off's outputs of the same databases. Run
    * - `sdc/LEVEL_MODE.sdc`
      - constraints of `func` and `shift`, in ps and fF
      - `write_sdc` after reading each level's SDC on its final database
-   * - `pins/`, `budgets/`
-     - pin orders, the top's placement of each bank, and the bank's port budgets
-     - `scripts/pin_order.tcl` and `scripts/port_budgets.py`
-   * - `manifest.tsv`
-     - each file with its checksum, its origin and the command that made it
-     - `scripts/handoff.sh`
+   * - `pins/`
+     - pin orders of every edge of both levels, the top's placement of each
+       bank, the bank master and the pin landings
+     - `scripts/pin_order.tcl` on each final database
+   * - `budgets/`
+     - the bank's port budgets, one file for each port group
+     - `scripts/port_budgets.py` from the bank's sign-off configuration and
+       the hand-off SDC
 
 Note the following when you use the views:
 
@@ -434,10 +651,11 @@ Note the following when you use the views:
   not define. Read the bank's netlist with it.
 - The three SPEF files of a level are identical, because the kit has one set of
   extraction rules for every corner.
-- The timing views were written from an SDC that gives the clock ports no
-  driving cell, because `write_timing_model` counts the clock's driver into
+- The top's timing views were written from an SDC that gives the clock ports
+  no driving cell, because `write_timing_model` counts the clock's driver into
   every arc. On top-12 at SS, leaving it in delayed every clock-to-output arc
-  and hold check by 17 to 22 ps, and eased every setup check by 15 to 20 ps.
+  and hold check by 17 to 22 ps and eased every setup check by 15 to 20 ps.
+  This was not measured again on top-15b.
 - With the SRAM views typical only, every arc through an SRAM is an estimate,
   derated by 10% as in the SDC.
 - Neither abstract carries antenna data.
@@ -451,13 +669,21 @@ in exactly one budget group, and that the bank's SDC and sign-off configuration
 agree on every port budget, drive, load and clock. It fails and names the pin or
 port otherwise.
 
+The views in the build folder were made from top-15b and bank-15. The
+checksums in the manifest's head equal those of both final databases. The
+budget step read all 830 pins in place in each of the four instances, found
+the bank abstract equal to the top's master (library `asu_bank_flow`), and
+reported that pins, abstract and budgets agree. Each of these checks was seen
+to fail on altered copies of the top-12 and bank-11 databases: a bank pin moved
+by one track, a mirrored bank instance, the bank abstract with its M5
+obstruction, a budget changed in the configuration or in the SDC, an extra
+bank port, sign-off's record of another database, and views of another stage.
+
 Status
 ------
 
-The tables hold the figures of the runs named, from the run table, the sign-off
-record and the project overview (Lorne-ASU, Targets and results). Figures marked as estimates rest on the typical-only
-SRAM models. Slack includes the SRAM paths, timed on the typical views with the
-10% derate.
+Figures marked as estimates rest on the typical-only SRAM models. Slack
+includes the SRAM paths, timed on the typical views with the 10% derate.
 
 .. list-table::
    :header-rows: 1
@@ -466,83 +692,65 @@ SRAM models. Slack includes the SRAM paths, timed on the typical views with the
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-12
-     - bank-11
+     - top-15b
+     - bank-15
    * - sign-off
-     - SIGNOFF FAIL, 20 checks passed
+     - SIGNOFF OPEN, 25 checks passed
      - SIGNOFF PASS
-   * - cells
-     - 33,660
-     - 9,058
+   * - placed cells
+     - 31,498
+     - 9,820
    * - utilization
-     - 49.21% flat, against a target of 53%
-     - 63.2%
+     - 49.14% flat with the routed banks, against 53%
+     - 63.8%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - -174.2 ps at SS
-     - +36.6 ps
+     - +7.9 ps at SS
+     - +52.8 ps at SS
    * - hold slack, worst corner
-     - -29.9 ps at SS, -29.8 ps at FF
-     - +3.4 ps
-   * - slew
-     - 531 pins over 320 ps at SS
+     - +3.0 ps at FF
+     - +5.0 ps at FF
+   * - slew over 320 ps at SS
+     - 118 pins, worst 370.8 ps
+     - none, worst 274.2 ps
+   * - clock pin slew at TT
+     - 29 of 6,866 pins over 60 ps, worst 127.8 ps
      - none over
    * - port register skew at SS
-     - 54.1 ps, against 44.4 ps
-     - 42.8 ps, against 44.4 ps
+     - 74.8 ps at one of 1,815 registers, against 44.4 ps
+     - 14.8 ps, against 44.4 ps
    * - power at TT, workload
-     - 139.2 mW, each bank at 29.05 mW (estimate)
-     - 29.05 mW (estimate)
+     - 97.17 mW with each bank at 19.64 mW (estimate)
+     - 19.64 mW (estimate)
 
-.. list-table::
-   :header-rows: 1
+Sign-off timed the top with the bank's timing views. Flat timing of top-15b
+with bank-15, on sign-off's netlists and parasitics of both levels, reads
+setup -15.0 ps at SS in `func` (from `launch_valid` to
+`u_hub.u_read.wait_count[3]`, the path that sets sign-off's setup slack with
+the bank's view), and hold +7.3 ps at SS and -1.4 ps at FF (from the write and request
+buses into `u_bank0`). The bus plan gives the figures of every bus segment.
 
-   * - static drop
-     - limit
-     - VDD
-     - VSS
-     - how
-   * - top-12, sign-off
-     - 2.2%
-     - 5.09%
-     - 6.23%
-     - each 64x28 SRAM at 4.16 mW (estimate)
-   * - top-12, `check_ir.tcl`
-     - 2.2%
-     - 2.80%
-     - 4.03%
-     - each 64x28 SRAM at 1 mW, each bank at 19.51 mW (estimate)
-   * - bank-11, sign-off
-     - 0.3%
-     - 0.13%
-     - 0.15%
-     - each 256x128 SRAM at 9.18 mW (estimate)
+The following are open, each with its figure in the pending list of the
+sign-off configuration:
 
-.. list-table::
-   :header-rows: 1
+- Outline. The top's area is 59,786 um2 against the goal of 55,510 um2,
+  and its flat utilization stays under 53%. The 317.088 um outline that the
+  specification derives has not reached sign-off.
+- Slew at SS, as in the table above.
+- Clocks. The clock pin slew at TT and the port register skew above, both in
+  the arbiter's stations behind the ECO's clock splits, and the hub's register
+  skew and the banks' lateness that the own clock tree check finds.
+- Static drop. Sign-off misses 2.2% at the top because it counts each 64x28
+  SRAM at its Liberty power, and the own check at the required 1 mW passes
+  (see Power).
+- Bank abstract. The top was laid out on the bank's abstract without its M5
+  obstruction, and the top's sign-off configuration names the bank's full
+  abstract with it, so sign-off's macros check finds one difference.
+- Flat timing. The setup and hold misses above, and the return bus of
+  `u_bank2`, which misses its budget (see the bus plan).
 
-   * - flat timing of top-12 with bank-11, worst miss
-     - figure
-   * - return-bus hold at `u_bank0` and `u_bank1`
-     - -11.2 ps and -12.2 ps at FF
-   * - request-bus hold at `u_bank3`
-     - -6.2 ps at FF
-   * - write bus over its budget at `u_bank2` and `u_bank3`
-     - 16.2 ps and 27.0 ps at SS
-   * - `rt_valid` of `u_bank2` over its budget
-     - 46.7 ps at SS
-
-The drop runs of top-12 and bank-11 were made against the earlier split of
-2.0% and 0.5%, and have not been repeated with the current limits. The top
-misses 2.2% at either SRAM power.
-
-The hand-off scripts were run on copies of the top-12 and bank-11 databases and
-their sign-off outputs, and every cross-check passed. Each check was also seen
-to fail on an altered copy: a bank pin moved by one track, a mirrored bank
-instance, the bank abstract with its M5 obstruction, a budget changed
-in the configuration or in the SDC, an extra bank port, sign-off's record of
-another database, and views of another stage. `make handoff` has not yet been
-run in the build folder. No chip-level timing, drop or LVS has been run with
-these views, and the top's timing views have not been compared with flat timing.
+No chip-level timing, drop or LVS has been run with these views, the top's
+timing views have not been compared with flat timing, and the release has not
+been run.
