@@ -310,8 +310,12 @@ check-ir-top: $(BUILD)/asu_top/final.odb signoff/asu_top.limits.toml signoff-ban
 	  CHECK_BANK_REPORT=$(SIGNOFF_OUT)/asu_bank/report.json \
 	  CHECK_IR_DIR=$(CHECK_OUT)/ir BLOCK=asu_top BUILD_DIR=$(BUILD)/asu_top openroad -no_init -threads 2 -exit scripts/check_ir.tcl)
 
+# Read latency from the workload run on RTL and on the final netlist, the
+# latter from sign-off's gate-level runs from random and from all-ones state
+latency_logs := bench/run.test=workload$(,)seed=1.log \
+  gatesim/final/run.test=workload$(,)seed=1.seed1.log gatesim/final/run.test=workload$(,)seed=1.ones.log
 check-latency: signoff-top
-	@$(call run_step,latency,scripts/check_latency.sh $(SIGNOFF_OUT)/asu_top/bench/run.test=workload$(,)seed=1.log)
+	@$(call run_step,latency,(for log in $(latency_logs); do scripts/check_latency.sh $(SIGNOFF_OUT)/asu_top/$$log || exit 1; done))
 
 # Hand-off to chip integration: views of both levels from their final
 # databases, sign-off's parasitics of each corner, pin orders and the bank's
