@@ -484,13 +484,29 @@ run bank-15 the bank balances its leaves the same way. Its tree alone left
 58.6 ps of register skew at SS in bank-13, and a trial of the balance gave
 31.9 ps (22.9 ps at FF).
 
+The tree builder clusters the registers behind a clock gate poorly where they
+lie far apart: in run top-15b the arbiter's station registers behind two
+gates sat in groups 130 um apart, each leaf was driven from a buffer near
+the gate up to 80 um away, and those leaves reached 150 ps of slew on the
+routed wires. Before the balance, each leaf of `clk` whose registers spread
+over more than a 30 um square is therefore cut into groups within such a
+square, and each group of two or more registers gets a BUFx8 of its own at
+its centre. A leaf with one group whose buffer stands more than 30 um from
+the group's centre gets its buffer moved there.
+
 Pads for the leaves behind a clock gate go in front of the gate where they
 can. The flow first gives each gate as many pads in front of its `CLK` pin as
 the least padded of its leaves needs, and pads the leaves below only for the
 rest. Padded below the gate, as in run top-12, a gate took its clock up to
 165 ps before its registers (the `g_station[3]` gate of the arbiter), and its
 enable path lost that time, so the worst setup path of the top ended on that
-enable.
+enable. The pads stand evenly along the line from the gate's driver to the
+gate, moved off any bank to its nearer side, so that they also repeat that
+wire, and a gate more than 30 um from its driver gets one pad even when it
+needs no delay. In run top-15b the tree builder's leaf buffer for the return
+station `g_station[3]` gate stood 128 um from the gate, its two pads stood at
+the gate, and that wire cost 89 ps at SS on the routed wires, which made the
+station's 401 registers the latest of the hub.
 
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank
@@ -502,15 +518,23 @@ that hub and bank registers on the long buses are balanced.
 
 That balance rests on estimated clock wires. On the routed wires of run
 top-10, the banks' registers landed 52 to 72 ps ahead of the hub's in flat
-timing, so the post-route ECO sets the balance again. It reads the routed
-parasitics and pads each bank's feed, ahead of its last stage, until the
-bank's registers (its clock pin's arrival plus its insertion delay) meet the
-hub's mean arrival within the same 10 ps. The bank's insertion delay here is
+timing, and in run top-15b 20 to 53 ps after them, so the post-route ECO sets
+the balance again on the routed parasitics. For a bank that comes more than
+10 ps late it first takes out the tree stage's pads on that bank's feed, one
+at a time. While a bank is still late it delays the hub's tree by BUFx4 pads
+in front of the tree stage's first root pad (at most four a round, and a bank
+that is late with no root pad to delay behind stops the run). Then it pads
+each early bank's feed, ahead of its last stage, until the bank's registers
+(its clock pin's arrival plus its insertion delay) meet the hub's mean
+arrival within the same 10 ps. The bank's insertion delay here is
 the latest register's, from its timing view. The ECO also splits any leaf
 clock net whose register pins see more than 60 ps of slew at SS: a BUFx8 at
 the centre of the farther half of the pins takes those pins over. The tree
 stage sizes its nets on estimated wires, and repair of slew leaves clock nets
-out. The ECO then routes only the nets that it changed, and routes every
+out. After its slew repair the ECO upsizes, two sizes up, the driver of every
+net still over the slew limit: in run top-15b the repair left 118 pins over
+320 ps at SS, 117 of them behind INVx3, BUFx2 and BUFx3 drivers of the write
+bus and of placement buffers. The ECO then routes only the nets that it changed, and routes every
 signal net again only if violations are left. It runs in two rounds. The
 second repairs the first one's routed and extracted result, because the cells
 and clock buffers that the first round adds are timed on estimates until
@@ -674,9 +698,11 @@ at the ends and the middle of each M5 strap, so the pairs stand at those
 rows. On top-12's grid (pairs 5 um apart every 20 um from y 1.14 um, each rail
 on M9 every 40 um) the stacks nearest those rows were up to 14 um away, and
 the own check read 2.80% on VDD and 4.03% on VSS. The warp table SRAMs stand
-at y 16.512 and 33.508 um, each spanning both straps of a pair.
+at y 16.512 and 33.552 um (the second asked at 33.508 um and snapped to the
+rows), each spanning both straps of a pair.
 
-Each rail has 45 bumps, on every third of its M9 straps where they cross its
+Each rail has 40 bumps on the 317.088 um outline (45 on the 341.712 um one of
+run top-15b), on every third of its M9 straps where they cross its
 strap of every other pair from the second, about 39 um apart across and 34 um
 along the die. The VSS bumps are the VDD bumps turned half a turn about the
 die's centre, and the nearest VDD and VSS bumps are 19.55 um apart. Sign-off

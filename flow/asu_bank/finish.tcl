@@ -12,6 +12,9 @@ set cts_cluster_diameter 30
 # Pad the early leaves up to the 90th percentile of the registers' arrivals,
 # as the top does. Bank-13's tree alone left 58.6 ps of register skew at SS.
 set leaf_balance_percentile 90
+set leaf_group_um {}
+set gate_pads_repeat 0
+set gate_repeat_um {}
 set leaf_pad_delay_ps 22.0
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set tree_slew_margin {}
@@ -28,6 +31,7 @@ set grt_hold_repair 1
 set grt_options {}
 set droute_options {}
 set eco_droute_options {}
+set eco_upsize_map {}
 # Bank-11's ECO left resized cells locked; the bank keeps that until it is
 # rebuilt
 set eco_free_resized 0

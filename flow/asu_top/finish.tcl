@@ -16,6 +16,13 @@ set cts_cluster_diameter 30
 set leaf_balance_percentile 90
 set leaf_pad_delay_ps 22.0
 
+# Leaves whose registers spread over more than a cluster get a buffer for
+# each group, and pads above a clock gate repeat the wire from its driver
+set leaf_group_um 30.0
+set leaf_group_buffer BUFx8_ASAP7_75t_L
+set gate_pads_repeat 1
+set gate_repeat_um 30.0
+
 # Slew and capacitance repair before the tree keeps 20% in hand for the
 # detours of routing
 set tree_slew_margin 20
@@ -56,6 +63,9 @@ set eco_enabled 1
 # stands at SS too.
 set eco_clock_slew_ps 60.0
 set eco_clock_split_buffer BUFx8_ASAP7_75t_L
+# Drivers of nets that the ECO's repair leaves over the slew limit go two
+# sizes up
+set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f}
 # ECO placement pads new and resized cells by one site a side, and the ECO
 # route may stop with DRT-1231 six times before it routes every net again
 set eco_padding_sites 1

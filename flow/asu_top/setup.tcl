@@ -27,19 +27,15 @@ proc macro_liberty {corner} {
 }
 
 # Floorplan
-# Length: cells and SRAMs came to 25,223 um2 at synthesis (four banks of
-# 5,410 at the default depth of 5 and the hub with its SRAMs at 3,584), so 53%
-# would need a core 272 um long. The hub is wider than its 45 um minimum,
-# because at that width its vertical layers overflowed where the four return
-# buses turn north to the crossbar. At 64.8 um, top-8's global route after
-# the clock tree still overflowed by 15,500 on the hub's vertical layers out
-# of 19,714, so the hub is 75.6 um. With four banks of 54 um, channels of
-# 9.94 um, a 2.16 um halo and a 28.08 um gap for the monitor, the outline is
-# about 342 um long and reads under 53%.
-set hub_width 75.6
+# Length: the outline goal of 55,510 um2 allows 317.27 um at 174.96 um tall.
+# Four banks of 54 um, plain channels of 7.56 um (one repeater station
+# between two halos, 7.344 um once the banks snap to the grid), a 24.624 um
+# monitor gap (the monitor and a halo either side) and a 2.16 um halo leave
+# 59.4 um for the hub on the bank grid.
+set hub_width 59.4
 set bank_halo 2.16
-set bank_channel 10.0
-set monitor_gap 28.0
+set bank_channel 7.56
+set monitor_gap 24.624
 set monitor_size 20.0
 set channel_density 5
 set die_height 174.96
@@ -73,13 +69,13 @@ set m8_strap_pitch [expr {($die_height - 2 * $m8_strap_width - $m8_pair_spacing)
 # Stacks from M5 to M8 keep 5 cuts, so that their M6 landing stays within
 # the 640 nm vertical width that the deck allows (M6.W.2)
 set m8_stack_rows 5
-# M9 straps alternate between the rails every 6.44 um, 26 of each centred on
-# the 341.712 um die, so that no M8 strap carries current more than 6.44 um
+# M9 straps alternate between the rails every 6.44 um, 24 of each centred on
+# the 317.088 um die, so that no M8 strap carries current more than 6.44 um
 # to its rail's M9. Each rail's bumps sit on every third of its M9 straps and
 # every other pair, about 40 um apart both ways.
 set m9_strap_width 3.2
 set m9_strap_pitch 12.88
-set m9_strap_offset 6.636
+set m9_strap_offset 7.204
 set bump_pitch 40.0
 
 # Long-bus repeaters. The return buses of u_bank2 and u_bank3 leave the pin

@@ -29,9 +29,23 @@ foreach inst [$block_db getInsts] {
 # Repair slew with a margin before the tree, while the scan hops and long
 # nets can still take buffers anywhere. Top-12 left 531 pins over the limit
 # at sign-off, scan inputs of the hub's flops at up to 629 ps.
+# The clock nets are left to the tree: in top-15b this repair hung a
+# buffer (wire11220) on the clk port net, whose loads the tree then took,
+# and it stayed in the layout with its output unloaded.
 if {$tree_slew_margin ne ""} {
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend clock_nets [get_nets [[$bterm getNet] getName]]
+      }
+    }
+  }
+  set_dont_touch $clock_nets
   estimate_parasitics -placement
   repair_design -slew_margin $tree_slew_margin -cap_margin $tree_slew_margin
+  unset_dont_touch $clock_nets
   detailed_placement -max_displacement {60 20}
 }
 
@@ -139,6 +153,47 @@ proc clock_gate_above {net} {
   return {}
 }
 
+# A point moved off any hardened block or SRAM to the block's nearer side
+proc off_blocks {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - 1000}]
+      } else {
+        set x [expr {[$box xMax] + 1000}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Port name of the clock that drives a clock net, through buffers and gates
+proc clock_source_port {net} {
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
 # Pad each early leaf up to the given percentile of the registers' arrivals,
 # in front of the buffer or clock gate that drives it
 proc balance_leaves {percentile} {
@@ -174,13 +229,29 @@ proc balance_leaves {percentile} {
     }
     dict set gate_steps $gate $steps
   }
+  # Spread the pads between the gate's driver and the gate where the level
+  # asks for it, so that they also repeat the wire, and give a gate far from
+  # its driver one pad even when it needs no delay. In top-15b the leaf
+  # buffer of u_return.g_station[3]'s gate stood 128 um from the gate and its
+  # wire cost 89 ps at SS, which made the station's 401 registers the latest
+  # of the hub. Points over a bank move to the nearer channel.
   set hoisted 0
   dict for {gate steps} $gate_steps {
     set input [$gate findITerm CLK]
     lassign [$gate getLocation] x y
+    lassign [list $x $y] from_x from_y
+    if {$::gate_pads_repeat} {
+      lassign [[[[$input getNet] getFirstOutput] getInst] getLocation] from_x from_y
+      if {$steps == 0 && abs($x - $from_x) + abs($y - $from_y) > $::gate_repeat_um * 1000} {
+        set steps 1
+      }
+    }
     for {set step 0} {$step < $steps} {incr step} {
       set name leaf_pad_${pads}
-      set new_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer [$input getNet] $x $y]
+      set fraction [expr {($step + 1.0) / ($steps + 1)}]
+      lassign [off_blocks [expr {$from_x + $fraction * ($x - $from_x)}] \
+        [expr {$from_y + $fraction * ($y - $from_y)}]] pad_x pad_y
+      set new_net [add_clock_buffer $name ${name}_net $::clock_pad_buffer [$input getNet] $pad_x $pad_y]
       $input disconnect
       $input connect $new_net
       incr pads
@@ -265,6 +336,71 @@ proc balance_leaves {percentile} {
   set means [lsort -real -index 1 [leaf_means]]
   puts "flow: $pads pad buffers on $padded leaves, $split of them split off nets that feed\
     other clock cells; leaf means now [format %.1f [lindex $means 0 1]] to [format %.1f [lindex $means end 1]] ps"
+}
+
+# Give each group of a leaf's registers a buffer of its own where the
+# leaf's registers lie far apart. The tree builder clustered the arbiter's
+# station registers behind their gates with buffers up to 80 um away, and
+# those leaves reached 150 ps of slew on top-15b's routed wires.
+proc split_spread_leaves {side} {
+  set block [ord::get_db_block]
+  set split 0
+  set moved 0
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set flops {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend flops $iterm
+    }
+    if {!$leaf || [llength $flops] < 2 || [clock_source_port $net] ne $::clock_port} {
+      continue
+    }
+    set groups [register_groups $flops $side]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {[llength $groups] == 1} {
+      lassign [off_blocks {*}[lrange [lindex $groups 0] 0 1]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $side} {
+        [$driver getInst] setLocation $x $y
+        incr moved
+      }
+      continue
+    }
+    foreach group $groups {
+      lassign $group x y members
+      if {[llength $members] < 2} {
+        continue
+      }
+      lassign [off_blocks $x $y] x y
+      set name leaf_group_$index
+      set group_net [add_clock_buffer $name ${name}_net $::leaf_group_buffer $net $x $y]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr index
+    }
+    incr split
+  }
+  puts "flow: $split spread leaves split into groups by $index buffers, $moved leaf buffers moved to their registers"
+}
+if {$leaf_group_um ne ""} {
+  split_spread_leaves [expr {round($leaf_group_um * 1000)}]
 }
 
 estimate_parasitics -placement

@@ -30,6 +30,9 @@ foreach corner {ss ff} {
 puts "flow: ECO round $round, before it setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
   hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
+# Nets that lose a cell keep their wires unless they are listed here
+set rewired {}
+
 # Note each cell's master and place, and lock the placed cells, so that only
 # the cells that repair adds or resizes move
 set block_db [ord::get_db_block]
@@ -52,7 +55,76 @@ global_route -start_incremental
 # 52 to 72 ps ahead of the hub's.
 source flow/lib/clock.tcl
 if {[llength $clock_blocks]} {
-  set block_insertion [block_insertion_ps]
+  set ::block_insertion [block_insertion_ps]
+
+  # Take a late block's feed pads out first, then delay the top's own tree
+  # while a block still comes late. Top-15b's tree stage balanced them on
+  # estimated wires, and its routed hub came 54 ps earlier than estimated,
+  # which left the banks 20 to 53 ps late. Hub pads go in front of the tree
+  # stage's first root pad, beside it, so that the routed nets keep their
+  # loads and their extracted wires.
+  proc block_late_ps {inst} {
+    expr {[arrival_ps "[$inst getName]/$::macro_clock_pin"] + $::block_insertion - [register_mean_ps]}
+  }
+  set blocks {}
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] in $clock_blocks} {
+      lappend blocks [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set removed 0
+  set index 0
+  foreach inst [lmap item [lsort -integer -index 0 $blocks] {lindex $item 1}] {
+    set last [$block_db findInst clock_feed_${index}_0]
+    while {$last ne "NULL" && [block_late_ps $inst] > $clock_balance_ps} {
+      set pad_input [$last findITerm A]
+      set pad [[[$pad_input getNet] getFirstOutput] getInst]
+      if {![string match clock_feed_${index}_* [$pad getName]]} {
+        break
+      }
+      set from_net [[$pad findITerm A] getNet]
+      set old_net [$pad_input getNet]
+      $pad_input disconnect
+      $pad_input connect $from_net
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $old_net
+      lappend rewired $from_net
+      incr removed
+    }
+    incr index
+  }
+  puts "flow: $removed feed pads taken out of late blocks"
+
+  set eco_pads 0
+  set first_pad [$block_db findInst clock_pad_0]
+  while 1 {
+    set register_mean [register_mean_ps]
+    set latest -1e12
+    foreach inst [$block_db getInsts] {
+      if {[[$inst getMaster] getName] in $clock_blocks} {
+        set latest [expr {max($latest, [block_late_ps $inst])}]
+      }
+    }
+    if {$latest <= $clock_balance_ps} {
+      break
+    }
+    if {$first_pad eq "NULL"} {
+      error "eco: a block is [format %.1f $latest] ps late and the tree has no root pad to delay the top behind"
+    }
+    incr eco_pads
+    if {$eco_pads > 4} {
+      error "eco: 4 pad buffers leave a block [format %.1f $latest] ps late"
+    }
+    set pad_input [$first_pad findITerm A]
+    lassign [$first_pad getLocation] x y
+    set name clock_pad_eco${round}_$eco_pads
+    set net [add_clock_buffer $name ${name}_net $clock_pad_buffer [$pad_input getNet] $x [expr {$y + 270}]]
+    $pad_input disconnect
+    $pad_input connect $net
+    set first_pad [$block_db findInst $name]
+  }
+  puts "flow: the top's tree delayed by $eco_pads pad buffers"
+
   set register_mean [register_mean_ps]
   foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ni $clock_blocks} {
@@ -65,7 +137,7 @@ if {[llength $clock_blocks]} {
     set pads 0
     while {[arrival_ps $pin] + $block_insertion < $register_mean - $clock_balance_ps} {
       incr pads
-      set name clock_feed_eco_[$inst getName]_$pads
+      set name clock_feed_eco${round}_[$inst getName]_$pads
       set net [add_clock_buffer $name ${name}_net $clock_pad_buffer [$feed_input getNet] $x \
         [expr {$y - $pads * 270}]]
       $feed_input disconnect
@@ -143,6 +215,35 @@ if {$eco_clock_slew_ps ne "" && $round == 1} {
 # Repair slew and capacitance on the routed wires, then hold, then any setup
 # that the hold buffers cost
 repair_design
+
+# Upsize the drivers that repair leaves over the slew limit. On top-15b's
+# routed wires it left 118 pins at SS, 117 of them behind INVx3, BUFx2 and
+# BUFx3 drivers of the write bus and of placement buffers, and two sizes up
+# cleared all of them but one bank output's load.
+if {[llength $eco_upsize_map]} {
+  set report_file $build_dir/eco_slew_$round.rpt
+  report_check_types -max_slew -violators -format end > $report_file
+  set report [open $report_file]
+  set drivers [dict create]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      set net [get_nets -of_objects [get_pins $pin]]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $report
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {[regexp {^(.+)(_ASAP7_75t_\w+)$} $master -> base vt] && [dict exists $eco_upsize_map $base]} {
+      replace_cell [get_cells $name] [dict get $eco_upsize_map $base]$vt
+      incr upsized
+    }
+  }
+  puts "flow: [dict size $drivers] drivers of nets over the slew limit, $upsized upsized"
+}
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
 if {$eco_free_resized} {
@@ -193,6 +294,9 @@ foreach inst [$block_db getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+foreach net $rewired {
+  dict set changed [$net getName] $net
 }
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {

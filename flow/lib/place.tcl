@@ -7,6 +7,7 @@ load_stage global {ss ff}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use_place
+release_scan_outputs $scan_first_chain [tcl::mathop::+ {*}[dict values $scan_chain_counts]]
 
 # Release the partial blockages that kept hold-buffer room free in global
 # placement, because the legalizer would take them as hard

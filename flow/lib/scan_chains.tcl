@@ -153,6 +153,26 @@ proc remove_tied_driver {net} {
   odb::dbNet_destroy $net
 }
 
+# Free the scan outputs from the tie cells that held them before stitching,
+# with the port buffers that synthesis put after them. This has to come before
+# the stage's first repair: the resizer keeps its list of driver pins from
+# then on, and a cell destroyed behind its back left a stale pin in that list
+# (top-15 E5 stopped in repair_design with signal 11 after stitching).
+proc release_scan_outputs {first count} {
+  set block_db [ord::get_db_block]
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set scan_out [$block_db findBTerm "scan_out\[$index\]"]
+    if {$scan_out eq "NULL"} {
+      error "scan: no port scan_out\[$index\]"
+    }
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+      $scan_out disconnect
+      remove_tied_driver $old
+    }
+  }
+}
+
 # Wire scan_in[index] through the chain to scan_out[index]
 proc stitch_chain {chain index} {
   set block_db [ord::get_db_block]
@@ -183,12 +203,8 @@ proc stitch_chain {chain index} {
     set net [net_of [dict get $element so] "scan_[dict get $element name]"]
   }
 
-  # Drop the tie cell that held the port before, and the port buffer that
-  # synthesis put after it
-  set old [$scan_out getNet]
-  if {$old ne "NULL"} {
-    $scan_out disconnect
-    remove_tied_driver $old
+  if {[$scan_out getNet] ne "NULL"} {
+    error "scan: scan_out\[$index\] is still driven; release_scan_outputs runs before any repair"
   }
   # Buffer the port beside the last flop, so that its functional output does
   # not also drive the wire to the scan_out pin
