@@ -32,6 +32,7 @@ set grt_options {}
 set droute_options {}
 set eco_droute_options {}
 set eco_upsize_map {}
+set eco_split_buffer {}
 # Bank-11's ECO left resized cells locked; the bank keeps that until it is
 # rebuilt
 set eco_free_resized 0

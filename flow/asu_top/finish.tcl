@@ -65,7 +65,9 @@ set eco_clock_slew_ps 60.0
 set eco_clock_split_buffer BUFx8_ASAP7_75t_L
 # Drivers of nets that the ECO's repair leaves over the slew limit go two
 # sizes up
-set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f}
+set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8
+  BUFx5 BUFx10 BUFx6f BUFx12f BUFx8 BUFx16f}
+set eco_split_buffer BUFx12f_ASAP7_75t_L
 # ECO placement pads new and resized cells by one site a side, and the ECO
 # route may stop with DRT-1231 six times before it routes every net again
 set eco_padding_sites 1

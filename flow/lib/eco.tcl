@@ -49,6 +49,28 @@ foreach inst [$block_db getInsts] {
 # split net clock_split_2_net was left open this way.
 global_route -start_incremental
 
+# Remove clock buffers left without loads. In top-15b and top-16 the tree
+# stage's long-wire repair put one on the clk port net before the hub's pads
+# took its loads, and flat timing found it unloaded.
+set unloaded {}
+foreach inst [$block_db getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] eq "CLOCK" || [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      lappend unloaded [$inst getName]
+      lappend rewired [[$inst findITerm A] getNet]
+    }
+  }
+}
+if {[llength $unloaded]} {
+  remove_buffers {*}$unloaded
+}
+puts "flow: [llength $unloaded] unloaded clock buffers removed ([join $unloaded {, }])"
+
 # Pad each block's clock feed on the routed wires until its registers meet
 # the top's mean arrival within the balance. The tree stage sets the balance
 # on estimated wires, and top-10's extracted wires had the banks' registers
@@ -239,10 +261,62 @@ if {[llength $eco_upsize_map]} {
     set master [get_property [get_cells $name] ref_name]
     if {[regexp {^(.+)(_ASAP7_75t_\w+)$} $master -> base vt] && [dict exists $eco_upsize_map $base]} {
       replace_cell [get_cells $name] [dict get $eco_upsize_map $base]$vt
+      dict set drivers $name upsized
       incr upsized
     }
   }
   puts "flow: [dict size $drivers] drivers of nets over the slew limit, $upsized upsized"
+
+  # Drivers without a larger size keep their near loads, and a buffer at the
+  # centre of the far half takes the rest. In top-16 a BUFx16f that repair
+  # had put on a select of 49 OA21 gates drove them at 343 ps.
+  set split 0
+  foreach name [dict keys $drivers] {
+    if {[dict get $drivers $name] eq "upsized"} {
+      continue
+    }
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set net [$output getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+      }
+    }
+    if {[llength $loads] < 4} {
+      continue
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      set sum_x [expr {$sum_x + [lindex $item 2]}]
+      set sum_y [expr {$sum_y + [lindex $item 3]}]
+    }
+    set buffer_name slew_split${round}_$split
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $eco_split_buffer] $buffer_name]
+    set far_net [odb::dbNet_create $block_db ${buffer_name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    foreach item $far {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr split
+  }
+  puts "flow: $split nets over the slew limit split at their far half"
 }
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
