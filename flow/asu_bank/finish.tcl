@@ -33,6 +33,7 @@ set droute_options {}
 set eco_droute_options {}
 set eco_upsize_map {}
 set eco_split_buffer {}
+set eco_max_wire_um {}
 # Bank-11's ECO left resized cells locked; the bank keeps that until it is
 # rebuilt
 set eco_free_resized 0

@@ -235,8 +235,16 @@ if {$eco_clock_slew_ps ne "" && $round == 1} {
 }
 
 # Repair slew and capacitance on the routed wires, then hold, then any setup
-# that the hold buffers cost
-repair_design
+# that the hold buffers cost. Where the level gives a wire length, longer
+# wires get repeaters too: in top-16b the write bus bit wq_planes[278] ran
+# 250 um from its INVx6 to u_bank3 without one, and flat timing read its
+# wire at 711 ps and its setup at -117.7 ps, which the bank's timing view,
+# with its input slew beyond the table, did not show.
+if {$eco_max_wire_um ne ""} {
+  repair_design -max_wire_length $eco_max_wire_um
+} else {
+  repair_design
+}
 
 # Upsize the drivers that repair leaves over the slew limit. On top-15b's
 # routed wires it left 118 pins at SS, 117 of them behind INVx3, BUFx2 and
