@@ -79,3 +79,37 @@ placement stage of both levels and was left for the next run. The long
 outline of top-15 (E4's floorplan) went on to sign-off, so the outline goal
 stays open in signoff/pending with the three attempts above.
 
+
+Top-16: the short outline signed off
+------------------------------------
+
+The crash came from the resizer's list of driver pins, which it keeps from
+its first repair in a stage and which the stitching step did not update when
+it destroyed the scan outputs' tie cells. The place stage now frees the scan
+outputs from their tie cells before its first repair, at both levels, and
+stitching stops with an error if a scan output is still driven (design
+review row 36). Bank-16 was built with that change, and run top-16 took the
+317.088 um outline through routing, the ECO, GDS and sign-off::
+
+    flow: outline 317.088 x 174.96 um, banks at 61.776 123.120 201.744 263.088
+    scan: stitched 6866 flops into 4 chains
+    place: wns_ps 71.2, ..., core_area_um2 55477.7, utilization_pct 76.6
+
+========================== ============ ============
+figure                     top-15b      top-16
+========================== ============ ============
+outline length             341.712 um   317.088 um
+die area                   59,786 um2   55,478 um2
+overflow after the tree    7            5
+route violations left      0            0
+flat utilization           49.14%       52.63%
+========================== ============ ============
+
+Sign-off's goal on the die area passes (55,478 against 55,510 um2). The own
+utilization check reads 52.63% against 53%: the final layout holds
+29,198.5 um2 of cells and SRAMs, 223 um2 less than the frozen design's
+29,421 um2 from which the goal was derived, and the outline would have to be
+314.9 um long. The hub cannot give the 2.2 um, because its north edge carries
+the 806 shader pins at 87% of the free two-track slots (design review row
+32), and each plain channel holds one repeater station between its halos, so
+the check stays a row of signoff/pending.

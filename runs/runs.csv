@@ -72,3 +72,13 @@ top-15,asu_top,route,23.9,not recorded,-34.6,,0,,,,,closure_eco.rst,extracted wi
 top-15,asu_top,final,22.3,not recorded,2.9,,0,,,,,closure_eco.rst,two ECO rounds (210 and 70 cells); sign-off found clock_split_2_net open (routing; LVS; parasitics) and otherwise setup +5.3 ps and hold +2.9 ps; superseded by top-15b
 top-15b,asu_top,eco,24.1,not recorded,3.0,,0,,,,,closure_eco.rst,top-15's ECO run again from its route with the fixed ECO: round 1 210 cells (492 nets); round 2 72 cells (166 nets); no net left without wires; figures after extraction in the final stage
 top-15b,asu_top,final,7.9,not recorded,3.0,,0,4980.2,31498,49.14,2.66,closure_eco.rst,sign-off figures (make signoff RECORD=--record): worst of SS/TT/FF in both modes; DRC; LVS; routing and parasitics clean; 118 slew pins at SS; utilization from check_utilization.tcl and SLVT from check_slvt.tcl
+bank-16,asu_bank,place,185.4,0.0,-8.9,not recorded,not routed,1575.2,7119,61.5,0.3,closure_clock.rst,scan outputs freed from their tie cells before the first repair; placement figures as bank-15's
+bank-16,asu_bank,cts,54.9,not recorded,5.0,not run,not routed,not measured,not measured,not measured,not measured,closure_clock.rst,leaf means 214.9 to 241.0 ps as in bank-15
+bank-16,asu_bank,grt,47.1,not recorded,5.0,0,not routed,,,,,closure_clock.rst,
+bank-16,asu_bank,route,41.1,not recorded,2.0,,0,,,,,closure_clock.rst,extracted wires before the ECO; 0 violations after 13.5 min at 6 threads
+bank-16,asu_bank,final,43.8,not recorded,4.0,,0,,,,,closure_clock.rst,round 1: 44 cells; DRT-1231 stop; every net routed again; round 2: 78 cells; 156 nets; sign-off SIGNOFF PASS (27 checks) at setup +43.8 ps and hold +4.0 ps
+top-16,asu_top,place,71.2,0.0,1.5,1,not routed,4525.1,26875,76.6,1.1,closure_outline.rst,317.088 um outline with bank-16; scan outputs freed before the first repair; overflow is the placement estimate
+top-16,asu_top,cts,1.4,not recorded,1.2,not run,not routed,not measured,not measured,not measured,not measured,closure_clock.rst,2 spread leaves split by 3 buffers; 1 leaf buffer moved; 44 pads above 156 clock gates; 261 on 202 leaves; the hub delayed by 3 pads
+top-16,asu_top,grt,1.0,not recorded,-48.8,5,not routed,,,,,closure_clock.rst,after repair; report on placement estimates (EST-0005)
+top-16,asu_top,route,-14.2,not recorded,-37.9,,0,,,,,closure_clock.rst,extracted wires before the ECO; 0 violations after 16 min at 6 threads
+top-16,asu_top,final,2.8,not recorded,3.0,,0,4846.2,not recorded,52.63,1.28,closure_clock.rst,first ECO (round 1: 3 feed pads out; 130 drivers upsized; round 2: 14 upsized); sign-off setup +2.8 ps and hold +3.0 ps; clocks pass; 17 slew pins at SS; an unloaded BUFx12f (wire10037) on clk; superseded by top-16b
