@@ -6,7 +6,8 @@ check and sign-off's clocks check, and 118 pins were over the slew limit.
 Run top-16 (317.088 um outline, bank-16) took the fixes below from the tree
 stage on. Its ECO was then run again from the same route twice: top-16b
 with the unloaded clock buffer removed and drivers without a larger size
-split, and top-16c with repeaters on wires over 160 um.
+split, which is the release's top, and top-16c with repeaters on wires over
+160 um, which was stopped.
 
 Causes
 ------
@@ -58,8 +59,6 @@ rows 35 to 37 before the run:
 - the ECO removes clock buffers left without loads, upsizes the drivers of
   nets still over the slew limit two sizes, and splits the far half of a net
   whose driver has no larger size
-- from top-16c the ECO's slew repair also puts repeaters on wires over
-  160 um (see below)
 
 Results
 -------
@@ -98,9 +97,20 @@ passed it::
 The bit ran 250 um from its station's inverter to all four banks without a
 repeater, and the bank's view takes the slow input edge from beyond its
 table. The write budgets of `u_bank1` to `u_bank3` missed by 47.6 to
-114.0 ps on that bit. Top-16c's ECO therefore repairs wires over 160 um as
-well; a trial on top-16b's final database put 397 buffers on 396 nets (1,963
-at 90 um).
+114.0 ps on that bit.
+
+Top-16c ran the ECO again from the same route with repeaters on every wire
+over 160 um (a trial on top-16b's final database had put 397 buffers on 396
+nets, and 1,963 at 90 um). Its first round put 403 buffers on 401 nets and
+rerouted 1,325 nets, and the incremental route did not settle::
+
+    [INFO DRT-0199]   Number of violations = 18584.
+    Completing 90% with 5246 violations.
+
+That was 40 minutes into the round, with the fallback to a full route and a
+second round still ahead, so the run was stopped, the change reverted, and
+top-16b kept. A repair limited to the nets that feed the banks' inputs is
+the next step.
 
 What is open
 ------------

@@ -82,3 +82,5 @@ top-16,asu_top,cts,1.4,not recorded,1.2,not run,not routed,not measured,not meas
 top-16,asu_top,grt,1.0,not recorded,-48.8,5,not routed,,,,,closure_clock.rst,after repair; report on placement estimates (EST-0005)
 top-16,asu_top,route,-14.2,not recorded,-37.9,,0,,,,,closure_clock.rst,extracted wires before the ECO; 0 violations after 16 min at 6 threads
 top-16,asu_top,final,2.8,not recorded,3.0,,0,4846.2,not recorded,52.63,1.28,closure_clock.rst,first ECO (round 1: 3 feed pads out; 130 drivers upsized; round 2: 14 upsized); sign-off setup +2.8 ps and hold +3.0 ps; clocks pass; 17 slew pins at SS; an unloaded BUFx12f (wire10037) on clk; superseded by top-16b
+top-16b,asu_top,final,4.5,not recorded,3.0,,0,4844.3,30318,52.63,1.28,closure_clock.rst,top-16's ECO run again from its route: wire10037 removed; round 1 130 drivers upsized; round 2 16 upsized and 1 net split; sign-off figures of the release run; 2 slew pins at SS; flat setup -117.7 ps on wq_planes[278]
+top-16c,asu_top,eco,not recorded,not recorded,not recorded,,not routed,,,,,closure_clock.rst,ECO from top-16's route with repeaters on wires over 160 um: 403 buffers on 401 nets; incremental route at 5,246 violations in its second iteration after 40 min; stopped and reverted
