@@ -3,7 +3,7 @@ Lorne-ASU bus plan
 
 Every long bus of the top is a single-cycle segment between a hub station and a
 bank station, with repeaters but no register on the way. The layout figures
-below are read from the final database of run top-15b with bank-15, and the
+below are read from the final database of run top-16b with bank-16, and the
 slack figures from flat timing of the same pair. The positions of the banks,
 channels and monitor gap are given in the integration guide (Outline and
 placement), and the bank's pin bands in its Pins section.
@@ -48,21 +48,21 @@ each bank station registers its port once.
      - none (top ports `scan_in[3:0]`, `scan_out[3:0]`, `scan_en`)
      - first and last flop of each bank chain (integration guide, Scan)
 
-In top-15b the write station's registers stand in the hub at x 19.9 to 71.2 um
-and y 97.5 to 170.6 um, the request stations' registers that stay in the hub at
-y 132.0 to 136.4 um, and the reset register at (56.86, 130.68) um. Return
-stations 0 and 1 stand at y 91.3 to 134.5 um, return station 2 at y 4.1 to 54.3
-um and return station 3 at y 47.5 to 84.2 um, all between x 38.3 and 74.2 um.
+In top-16b the write station's registers stand in the hub at x 8.4 to 56.0 um
+and y 132.0 to 170.4 um, the request stations' registers that stay in the hub
+at x 40.9 to 58.5 um and y 132.0 to 136.9 um, and the reset register at
+(40.77, 89.91) um. Return stations 0 and 1 stand at y 91.5 to 136.4 um, return
+station 2 at y 3.5 to 77.8 um and return station 3 at y 48.1 to 131.2 um, all
+between x 27.2 and 58.2 um.
 
-Note that placement drew 33 registers and two clock gates of request stations 1
-to 3 out of the hub towards their banks. Nine registers of station 1 and five
-of station 2, with the clock gates of stations 2 and 3, stand in the channel
-after `u_bank0` (x 134.0 to 138.5 um, y 135.8 to 156.3 um), and ten registers
-of station 2 and nine of station 3 stand in the monitor gap (x 198.0 to 211.0
-um, y 145.3 to 159.3 um). The registers that sign-off's clocks row names
-(`g_station[2].warp[1]` and `g_station[2].attr[1]`) are among those in the
-monitor gap. For these bits the long wire lies ahead of the station register,
-on the hub's own paths, and the segment from the station to the bank is short.
+Note that placement drew 53 registers and two clock gates of request stations 1
+to 3 out of the hub towards their banks. Nine registers of station 1 stand in
+the channel after `u_bank0` (x 119.5 um, y 135.3 to 137.7 um). Stations 2 and 3
+stand in the monitor gap (x 179.4 to 198.2 um, y 133.3 to 139.6 um) with their
+clock gates, all but `rq_valid[2]` and `rq_valid[3]`, which stay in the hub.
+The write station's `wq_valid[2]` stands in the monitor gap as well, at
+(179.388, 134.730) um. For these bits the long wire lies ahead of the station
+register, on the hub's own paths.
 
 Layers and tracks
 -----------------
@@ -83,55 +83,56 @@ give the M6 wires of each bus at the middle of each bank that it crosses
      - over `u_bank1`
      - over `u_bank2`
    * - write
-     - 393, y 111.120 to 173.584
-     - 393, y 85.584 to 173.584
-     - 393, y 106.320 to 173.584
+     - 394, y 67.344 to 173.648
+     - 393, y 112.016 to 173.584
+     - 393, y 85.392 to 173.584
    * - request 1
-     - 14, y 132.944 to 137.104
-     -
+     - 14, y 118.544 to 137.296
+     - 1, y 132.112
      -
    * - request 2
-     - 8, y 133.520 to 135.760
-     - 14, y 98.128 to 153.936
+     - 1, y 133.584
+     - 1, y 122.448
      -
    * - request 3
-     - 14, y 107.920 to 134.800
-     - 14, y 98.960 to 134.800
-     - 23, y 98.064 to 135.888
+     - 1, y 140.688
+     - 1, y 126.224
+     - 23, y 124.688 to 135.888
    * - return 1
-     - 403, y 52.944 to 134.864
+     - 403, y 72.912 to 136.016
      -
      -
    * - return 2
-     - 403, y 0.272 to 55.696
-     - 405, y 0.528 to 143.440
+     - 403, y 0.208 to 45.072
+     - 403, y 0.208 to 109.712
      -
    * - return 3
-     - 403, y 38.416 to 91.344
-     - 403, y 36.432 to 99.856
-     - 403, y 33.936 to 132.560
+     - 403, y 39.056 to 94.288
+     - 403, y 34.256 to 108.368
+     - 403, y 41.552 to 131.280
    * - core reset
-     - 1, y 132.368
-     - 1, y 132.240
+     - 1, y 132.752
+     - 1, y 132.752
      - 1, y 132.752
    * - `scan_en`
-     - 2, y 127.568 to 153.680
-     - 1, y 132.048
+     - 1, y 106.000
+     - 2, y 133.520 to 133.648
      - 1, y 132.880
    * - scan, bank to bank
-     - 4, y 110.352 to 133.072
-     - 4, y 119.504 to 133.328
-     - 4, y 133.136 to 133.456
+     - 4, y 133.008 to 133.456
+     - 4, y 126.992 to 133.072
+     - 4, y 129.296 to 133.648
    * - `scan_out` to the top
-     - 4, y 32.144 to 122.576
-     - 4, y 27.408 to 129.360
-     - 4, y 90.768 to 130.000
+     - 4, y 35.152 to 42.768
+     - 4, y 42.256 to 95.888
+     - 4, y 85.456 to 87.312
 
-Request 0 and return 0 never cross a bank. Where a bit of a bus takes more
-than one track over a bank, it jogs on M7 over that bank. The bands overlap
-more than the pin bands suggest (the write bus reaches down to y 85.6 um
-over `u_bank1`, into the band of return 3), because the detailed router was
-free to move wires between tracks.
+Request 0 and return 0 never cross a bank. Because most of request stations 2
+and 3 stand in the monitor gap, only their valid bits cross `u_bank0` and
+`u_bank1`. Where a bit of a bus takes more than one track over a bank, it jogs
+on M7 over that bank. The bands overlap more than the pin bands suggest (the
+write bus reaches down to y 67.3 um over `u_bank0`, into the bands of returns
+1 and 3), because the detailed router was free to move wires between tracks.
 
 Bus routes and repeater sites
 -----------------------------
@@ -140,7 +141,7 @@ Repeaters are named by the step that placed them. `bus_` cells are the bus
 stage's stations, placed before global placement in the order of the bank's
 pins, so that the wires keep their order in the band. `place` and `wire`
 cells come from repair of slew and capacitance at placement, `hold` cells from
-hold repair, and `port` cells are the top's port buffers. The write bus
+hold repair, and `port_buffer` cells are the top's port buffers. The write bus
 inverters behind the hub station registers carry the synthesis names
 (`_NNNNN_`). No bus uses a cell or port inside a bank, so there are no
 feedthroughs. Every bus crosses a bank over the top of the macro on M6 and M7.
@@ -157,210 +158,120 @@ one bank only.
      - from the station in the hub's north half, east on M6 over `u_bank0`,
        `u_bank1` and `u_bank2`, with a tap down to M4 at each bank's `wq_`
        pins in the halo and the channels
-     - 396 inverters (INVx1 to INVx4) and 109 buffers (`place` BUFx2 to
-       BUFx4, two `wire` BUFx16f) in the hub at x 21.924 to 75.276, y 133.920
-       to 172.800, shared by all four banks. 13 `place` BUFx2 in the channel
-       after `u_bank0` at x 134.028 to 135.648, y 151.200 to 172.800, on the
-       branches to `u_bank1` to `u_bank3`
+     - 394 inverters (INVx1 to INVx6) and 341 `place` buffers (BUFx2 to
+       BUFx8) in the hub at x 10.962 to 59.238, y 133.920 to 172.800, shared
+       by all four banks. The inverters of `wq_valid[1]` at (120.366, 134.190)
+       in the channel after `u_bank0` and of `wq_valid[2]` at (181.116,
+       135.000) in the monitor gap, one INVx1 each
    * - request 0
      - mostly M4 across the 2.16 um halo
-     - 23 INVx1 and 3 `hold` HB4xp67 in the hub at x 51.462 to 75.330,
-       y 132.840 to 136.350
+     - 23 INVx1 and 7 `hold` HB4xp67 in the hub at x 43.200 to 59.346,
+       y 132.570 to 135.540
    * - request 1
      - east on M6 over `u_bank0`
-     - 14 `place` BUFx2 in the hub at x 53.622 to 68.526, y 132.840 to
-       134.460, and 23 INVx1 with 8 `hold` HB4xp67 in the channel after
-       `u_bank0` at x 138.078 to 139.266, y 133.380 to 156.600
+     - 6 `place` and 3 `wire` BUFx2 in the hub at x 44.334 to 59.184,
+       y 132.300 to 134.190, and 23 INVx1 with 5 `hold` HB4xp67 in the
+       channel after `u_bank0` at x 118.962 to 120.690, y 133.110 to 136.890
    * - request 2
-     - east on M6 over `u_bank0` and `u_bank1`
-     - 8 INVx2 in the hub at x 56.916 to 75.276, y 133.380 to 135.000,
-       5 INVx1 and INVx2 in the channel after `u_bank0` at x 134.028 to
-       139.266, y 135.540 to 146.880, and 10 INVx1 with 3 `hold` HB4xp67 in
-       the monitor gap at x 197.964 to 221.346, y 144.450 to 159.030
+     - `rq_valid` east on M6 over `u_bank0` and `u_bank1`, the other bits
+       from the station in the monitor gap
+     - one INVx4 in the hub at (44.010, 133.380), and 22 INVx1 with 17
+       `hold` HB4xp67 in the monitor gap at x 179.388 to 199.152, y 132.840
+       to 139.860
    * - request 3
-     - east on M6 over `u_bank0` to `u_bank2`, with M7 jogs over each
-     - 14 inverters and 11 `place` buffers in the hub at x 53.082 to 68.526,
-       y 132.570 to 135.000, and 9 inverters with one `wire` BUFx16f in the
-       monitor gap at x 197.964 to 216.540, y 151.470 to 158.760
+     - east on M6 over `u_bank2` from the station in the monitor gap, and
+       `rq_valid` from the hub over `u_bank0` and `u_bank1`
+     - one INVx2 and one `place` BUFx4 in the hub at x 43.740 to 45.414,
+       y 132.840 to 133.650, 17 INVx1 in the monitor gap at x 188.946 to
+       199.314, y 133.650 to 137.430, and 5 INVx1 in the channel after
+       `u_bank2` at x 260.496 to 260.658, y 134.190 to 136.080
    * - return 0
      - from `u_bank0`'s pins across the halo on M4 into the hub
-     - 9 `hold` HB4xp67 and one `place` BUFx2 in the hub at x 46.926 to
-       75.114, y 94.230 to 132.300
+     - none
    * - return 1
-     - west on M6 over `u_bank0`, with 168 M7 jogs over it between y 40.5
-       and 135.8 um, into the hub
-     - 279 `wire` buffers (BUFx2 to BUFx12f) in the channel after `u_bank0`
-       at x 134.028 to 138.996, y 72.630 to 132.570, and 403 `place` BUFx2
-       and 260 `wire` buffers in the hub at x 28.188 to 75.222, y 73.440 to
-       133.380
+     - west on M6 over `u_bank0`, with M7 jogs over it, into the hub
+     - 401 `place` BUFx2 and one `place` BUFx4 in the channel after
+       `u_bank0` at x 118.044 to 120.150, y 92.610 to 135.540
    * - return 2
-     - west on M6 over `u_bank1`, down on M7 in the channel after `u_bank0`
-       to the station, west on M6 over `u_bank0` in the band at y 0.3 to
-       55.7 um into the hub
-     - 351 `wire` and 323 `place` buffers in the monitor gap at x 197.964 to
-       221.076, y 20.250 to 144.720. The `bus_` station of 403 BUFx4 in the
-       channel after `u_bank0`, three columns at x 134.622, 136.512 and
-       138.402, rows y 2.160 to 38.340, with 483 `place` and 4 `wire`
-       buffers around it at x 134.028 to 139.158, y 2.160 to 143.640
+     - west from the pins into the monitor gap, down on M7 in the gap, west
+       on M6 over `u_bank1` to the station in the channel after `u_bank0`,
+       west on M6 over `u_bank0` in the band at y 0.2 to 45.1 um into the hub
+     - 403 `place` BUFx2 and 403 `place` BUFx3 in the monitor gap at
+       x 179.388 to 198.450, y 55.080 to 131.490. The `bus_` station of 403
+       BUFx4 in the channel after `u_bank0`, three columns at x 118.206,
+       119.232 and 120.258, rows y 2.160 to 38.340
    * - return 3
      - west on M6 over `u_bank2`, through both stations, west on M6 over
-       `u_bank1` and `u_bank0` in the band at y 33.9 to 99.9 um into the hub
-     - 164 `place` and 186 `wire` buffers in the channel after `u_bank2` at
-       x 280.044 to 285.012, y 57.240 to 133.650. A `bus_` station of 403
-       BUFx4 in the monitor gap, three columns at x 201.582, 209.520 and
-       217.458, rows y 47.250 to 83.430, with 239 `place` and 140 `wire`
-       buffers at x 197.964 to 221.184, y 32.400 to 132.840. A second `bus_`
-       station of 403 BUFx4 in the channel after `u_bank0`, columns at
-       x 134.622, 136.512 and 138.402, rows y 47.250 to 83.430
+       `u_bank1` and `u_bank0` in the band at y 34.3 to 108.4 um into the hub
+     - 403 `place` BUFx3 in the channel after `u_bank2` at x 258.012 to
+       260.496, y 89.640 to 132.030. A `bus_` station of 403 BUFx4 in the
+       monitor gap, three columns at x 182.466, 189.216 and 195.966, rows
+       y 47.250 to 83.430. A second `bus_` station of 403 BUFx4 in the
+       channel after `u_bank0`, columns at x 118.206, 119.232 and 120.258,
+       rows y 47.250 to 83.430
    * - core reset
-     - east on M6 from the hub at y 132.2 to 132.8 um, one net tapping all
-       four banks' `rst_n` pins
-     - one INVx2 at (58.266, 130.950) and one `place` BUFx2 at (59.184,
-       131.760) in the hub, shared by all four banks
+     - east on M6 from the hub at y 132.752 um, one net tapping all four
+       banks' `rst_n` pins
+     - one INVx3 at (43.146, 131.490) in the hub, shared by all four banks
    * - `scan_in[3:0]`
      - from the south pins north on M7 through the hub and its halo to
        `u_bank0`
-     - 4 `port` BUFx2 in the hub at x 66.798 to 71.226, y 0.810 to 132.300
+     - 4 `port_buffer` BUFx2 in the hub at x 57.672 to 58.158, y 131.760
+       to 132.030
    * - bank to bank scan
      - each `scan_out[3:0]` straight to the next bank's `scan_in[3:0]` on M6
      - none
    * - `scan_out[3:0]`
-     - from `u_bank3` west on M6 over `u_bank2` to `u_bank0`, down on M7 at
-       the hub's east side to the south pins
-     - 4 buffers (BUFx3, BUFx16f) in the monitor gap at x 197.964 to
-       220.320, one BUFx3 at (134.028, 129.600) in the channel after
-       `u_bank0`, and 11 in the hub at x 64.962 to 75.168
+     - from `u_bank3` west on M6 over `u_bank2` to `u_bank0`, then south
+       through the hub to the south pins
+     - 4 `place` BUFx3 in the monitor gap at x 189.918 to 190.296, y 86.400
+       to 87.210, 4 `place` BUFx3 at x 120.528, y 42.120 to 42.930 in the
+       channel after `u_bank0`, and 4 `wire` BUFx16f at x 58.320, y 0.810 to
+       1.620 in the hub
    * - `scan_en`
      - from its south pin north in the hub, east on M6
-     - the `port` BUFx12 at (67.878, 0.270) and 3 `place` buffers in the hub,
-       one `place` BUFx2 at (197.964, 147.960) in the monitor gap for
-       `u_bank2` and `u_bank3`
+     - the `port_buffer` BUFx12 at (57.132, 0.540) and 3 `place` buffers
+       (BUFx2, BUFx5) in the hub, 2 `place` BUFx2 in the channel after
+       `u_bank0` at x 118.044 to 120.582, y 132.030 to 133.380, for `u_bank1`
+       and `u_bank2`, and one `place` BUFx6f at (197.748, 133.920) in the
+       monitor gap for `u_bank3`
 
-The longest segment is `u_bank3`'s return bus, from x 287.7 um to return
-station 3 through two `bus_` stations. Its nets carry 116 mm of wire, about
-290 um a bit.
+The longest segment is `u_bank3`'s return bus, from x 263.1 um to return
+station 3 through two `bus_` stations. Its nets carry 112 mm of wire, about
+280 um a bit.
 
 The process monitor
 -------------------
 
-The monitor's keep-out takes the south 20 um of the monitor gap, at x 199.736
-to 219.736 um. Its rows are cut, so no repeater stands there, and no signal
-wire of top-15b crosses it. The lowest cell above it stands at y 20.25 um. The
-gap is 28.08 um wide so that it holds the monitor's 20 um with a 2.16 um halo
-on either side, which neither 9.94 um channel can do. The south end of the gap
-is also the part that no bus station needs. The return station of `u_bank2`
-stands in the channel after `u_bank0` at y 2.16 to 38.34 um, and the stations
-of `u_bank3` stand at y 47.25 to 83.43 um, so the buses need no site or track
-in the keep-out.
+The monitor's keep-out takes the south 20 um of the monitor gap, at x 179.432
+to 199.432 um. Its rows are cut, so no repeater stands there, and no signal
+wire of top-16b crosses it. The lowest row above it starts at y 20.25 um and
+holds only tap and decap cells, and the lowest repeater above it stands at
+y 47.25 um. The gap is 24.624 um wide so that it holds the monitor's 20 um
+with a halo on either side, which neither 7.344 um channel can do. The south
+end of the gap is also the part that no bus station needs. The return station
+of `u_bank2` stands in the channel after `u_bank0` at y 2.16 to 38.34 um, and
+the stations of `u_bank3` stand at y 47.25 to 83.43 um, so the buses need no
+site or track in the keep-out.
 
 Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-15b and bank-15, flat, with propagated
+parasitics that sign-off wrote for top-16b and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
 bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
-minimum, 25 ps for inputs and 0 ps for outputs). The summaries are in
-`runs/flat_top15b/`, and each pin's figures are in the run's port list. The
-banks' registers arrive later than the hub's, on average by 14.7 to 46.2 ps at
-SS (hub 450.4 ps, banks 465.1 to 496.6 ps) and by 12.7 to 46.7 ps at FF (hub
-267.8 ps, banks 280.5 to 314.5 ps).
+minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
+and a port list with each pin's figures for every corner and mode. The
+summaries of top-16b are kept in `runs/flat_top16b/`. In top-16b the banks' registers arrive later than
+the hub's, on average by 0.5 to 9.0 ps at SS (hub 453.2 ps, banks 453.7 to
+462.2 ps) and by 4.7 to 16.7 ps at FF (hub 272.7 ps, banks 277.4 to
+289.4 ps).
 
-Figures at SS in `func`, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - segment
-     - setup
-     - hold
-     - budget margin
-     - early margin
-   * - write, `u_bank0`
-     - +368.2
-     - +31.9
-     - +225.4
-     - +3.4
-   * - write, `u_bank1`
-     - +304.1
-     - +82.6
-     - +168.9
-     - +25.1
-   * - write, `u_bank2`
-     - +233.7
-     - +111.0
-     - +112.5
-     - +49.7
-   * - write, `u_bank3`
-     - +197.1
-     - +116.6
-     - +105.4
-     - +53.7
-   * - request 0
-     - +469.9
-     - +31.6
-     - +295.3
-     - +7.4
-   * - request 1
-     - +450.1
-     - +43.8
-     - +307.6
-     - +7.7
-   * - request 2
-     - +334.7
-     - +71.8
-     - +166.9
-     - +39.8
-   * - request 3
-     - +252.9
-     - +93.5
-     - +113.5
-     - +48.7
-   * - return 0
-     - +412.0
-     - +7.3
-     - +281.0
-     - -40.7 (`rt_mask[6]`)
-   * - return 1
-     - +235.7
-     - +132.1
-     - +143.0
-     - +49.1
-   * - return 2
-     - +60.9
-     - +252.6
-     - -106.5 (`rt_valid`)
-     - +195.7
-   * - return 3
-     - +230.1
-     - +160.5
-     - +82.2
-     - +114.1
-   * - reset, `u_bank0`
-     - +462.6
-     - +182.1
-     - +313.6
-     - +75.9
-   * - reset, `u_bank1`
-     - +455.7
-     - +184.6
-     - +313.2
-     - +75.5
-   * - reset, `u_bank2`
-     - +408.5
-     - +229.7
-     - +271.8
-     - +113.7
-   * - reset, `u_bank3`
-     - +399.2
-     - +238.2
-     - +264.4
-     - +120.1
-
-Figures at FF in `func`, in ps:
+Figures of top-16b at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -371,108 +282,211 @@ Figures at FF in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +609.9
-     - -1.4
-     - +370.9
-     - -17.9 (`wq_planes[130]`)
+     - +359.2
+     - +53.0
+     - +255.0
+     - +25.5
    * - write, `u_bank1`
-     - +540.4
-     - +19.9
-     - +313.7
-     - -10.4 (`wq_planes[339]`)
+     - -30.2
+     - +138.7
+     - -47.6 (`wq_planes[278]`)
+     - +76.7
    * - write, `u_bank2`
-     - +469.6
-     - +40.1
-     - +264.6
-     - +5.9
+     - -97.2
+     - +106.9
+     - -99.1 (`wq_planes[278]`)
+     - +52.6
    * - write, `u_bank3`
-     - +467.7
-     - +39.0
-     - +264.7
-     - +4.0
+     - -117.7
+     - +173.5
+     - -114.0 (`wq_planes[278]`)
+     - +106.8
    * - request 0
-     - +681.5
-     - -1.4
-     - +427.7
-     - -17.1 (`rq_attr[0]`)
-   * - request 1
-     - +671.9
-     - +8.5
-     - +426.3
-     - -11.0 (`rq_warp[4]`)
-   * - request 2
-     - +610.5
-     - +27.8
-     - +357.6
-     - +9.7
-   * - request 3
-     - +497.2
-     - +29.5
-     - +267.1
-     - +5.6
-   * - return 0
-     - +618.9
-     - +2.7
-     - +390.8
-     - -17.9 (`rt_mask[2]`)
-   * - return 1
-     - +517.9
-     - +79.8
-     - +301.3
-     - +46.9
-   * - return 2
-     - +401.0
-     - +154.3
-     - +158.4
-     - +131.7
-   * - return 3
-     - +509.7
-     - +85.5
-     - +275.2
-     - +68.5
-   * - reset, `u_bank0`
-     - +678.6
-     - +64.2
      - +435.6
-     - +22.7
+     - +78.4
+     - +246.4
+     - +52.9
+   * - request 1
+     - +390.6
+     - +63.6
+     - +277.5
+     - +37.5
+   * - request 2
+     - +335.9
+     - +52.1
+     - +269.9
+     - +20.0
+   * - request 3
+     - +319.2
+     - +118.9
+     - +231.9
+     - +74.5
+   * - return 0
+     - +418.4
+     - +4.7
+     - +259.6
+     - -43.7 (`rt_planes[358]`)
+   * - return 1
+     - +283.2
+     - +65.7
+     - +211.0
+     - +18.2
+   * - return 2
+     - +222.1
+     - +172.7
+     - +70.1
+     - +128.4
+   * - return 3
+     - +158.9
+     - +180.8
+     - +2.4
+     - +130.0
+   * - reset, `u_bank0`
+     - +390.1
+     - +272.9
+     - +229.2
+     - +179.8
    * - reset, `u_bank1`
-     - +668.2
-     - +64.8
-     - +432.3
-     - +22.1
+     - +368.9
+     - +289.8
+     - +211.1
+     - +194.5
    * - reset, `u_bank2`
-     - +630.3
-     - +96.7
-     - +400.0
-     - +50.8
+     - +333.8
+     - +321.6
+     - +181.0
+     - +223.0
    * - reset, `u_bank3`
-     - +627.1
-     - +97.6
-     - +398.8
-     - +51.1
+     - +325.0
+     - +329.5
+     - +174.0
+     - +229.3
+
+Figures of top-16b at FF in `func`, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - setup
+     - hold
+     - budget margin
+     - early margin
+   * - write, `u_bank0`
+     - +613.0
+     - +7.3
+     - +379.7
+     - -7.4 (`wq_planes[273]`)
+   * - write, `u_bank1`
+     - +216.3
+     - +57.6
+     - +65.0
+     - +23.8
+   * - write, `u_bank2`
+     - +163.0
+     - +44.5
+     - +22.7
+     - +19.3
+   * - write, `u_bank3`
+     - +149.9
+     - +71.4
+     - +13.9
+     - +34.2
+   * - request 0
+     - +649.3
+     - +39.7
+     - +382.8
+     - +23.6
+   * - request 1
+     - +620.9
+     - +21.4
+     - +404.8
+     - +5.5
+   * - request 2
+     - +582.3
+     - +5.7
+     - +381.1
+     - -12.7 (`rq_mask[5]`)
+   * - request 3
+     - +568.3
+     - +38.8
+     - +370.0
+     - +17.5
+   * - return 0
+     - +618.8
+     - +1.1
+     - +380.0
+     - -18.4 (`rt_credit`)
+   * - return 1
+     - +553.1
+     - +35.4
+     - +342.9
+     - +17.4
+   * - return 2
+     - +485.0
+     - +105.3
+     - +241.8
+     - +88.1
+   * - return 3
+     - +449.0
+     - +113.7
+     - +204.4
+     - +94.2
+   * - reset, `u_bank0`
+     - +632.9
+     - +108.9
+     - +383.8
+     - +69.6
+   * - reset, `u_bank1`
+     - +608.9
+     - +126.8
+     - +365.9
+     - +85.1
+   * - reset, `u_bank2`
+     - +582.0
+     - +148.9
+     - +343.3
+     - +105.3
+   * - reset, `u_bank3`
+     - +578.9
+     - +149.7
+     - +342.1
+     - +105.7
 
 In `shift` every segment has the same hold slack and early margin as in
-`func` and more than 4 ns of setup slack, so the same early margin misses are
-reported and no budget margin is missed.
+`func` and more than 3.9 ns of setup slack, so the same early margin misses
+are reported and no budget margin is missed.
 
-Every segment meets setup at both corners. Three results miss:
+Hold is met on every segment at both corners, and every segment but the write
+bus into `u_bank1` to `u_bank3` at SS meets setup. These results miss:
 
-- Return 2 misses its budget by 106.5 ps at SS on `rt_valid` alone, whose
-  outside delay is 639.8 ps. That path ends at the enable of return station
-  2's clock gate, which takes its clock ahead of the station's registers. The
-  next worst pin of that bus, `rt_planes[333]`, keeps 66.0 ps.
-- Return 0 has an outside delay of -40.7 ps at SS on `rt_mask[6]` (-17.9 ps at
-  FF on `rt_mask[2]`) against its 0 ps minimum, because `u_bank0`'s registers
-  arrive after the hub's while its return wires are short. Its flat hold slack
-  is still +7.3 ps at SS and +2.7 ps at FF.
-- The write and request buses into `u_bank0` miss hold by 1.4 ps at FF, from
-  `u_hub.u_setup.wq_planes[195]` to `u_bank0/write_planes[195]` on the worst
-  path. The write and request buses into `u_bank0` and `u_bank1` also change
-  sooner than the 25 ps that the bank's budget allows (the early margins
-  above).
+- The write bus bit `wq_planes[278]` misses setup at SS by 117.7 ps into
+  `u_bank3`, 97.2 ps into `u_bank2` and 30.2 ps into `u_bank1`, and misses
+  those banks' budgets by 114.0, 99.1 and 47.6 ps. The bit runs 250 um from
+  its station's INVx6 (`_30808_` at (11.988, 161.730) um, in the hub) to all
+  four banks without a repeater, and its wire takes 711.2 ps. Sign-off passes
+  the same paths with the bank's timing view, which takes the slow input edge
+  from beyond its table. The check's report names only the paths of this bit,
+  and its setup TNS of -284.4 ps at SS is 39.3 ps more than the three
+  endpoints of the bit, so further endpoints, which it does not name, miss
+  setup as well.
+- Five more write bits miss the budget at SS: `wq_planes[207]` by 17.9, 55.8
+  and 86.1 ps into `u_bank1` to `u_bank3`, `wq_planes[166]` by 19.5 and
+  36.7 ps and `wq_planes[90]` by 17.7 and 24.9 ps into `u_bank2` and
+  `u_bank3`, and `wq_planes[145]` and `wq_planes[266]` by 5.7 and 5.6 ps
+  into `u_bank3`. At FF every write pin meets its budget.
+- Return 0 has an outside delay below its 0 ps minimum on 402 of its 403
+  pins, worst -43.7 ps at SS on `rt_planes[358]` and -18.4 ps at FF on
+  `rt_credit`, because `u_bank0`'s registers arrive after the hub's while its
+  return wires are short. Its flat hold slack is still +4.7 ps at SS and
+  +1.1 ps at FF, the worst hold of the whole design at FF (from
+  `u_bank0/rt_planes[358]` to return station 0).
+- At FF, 44 write inputs of `u_bank0` (worst `wq_planes[273]`, 17.6 ps) and
+  5 request inputs of `u_bank2` (worst `rq_mask[5]`, 12.3 ps) change sooner
+  than the 25 ps that the bank's budget allows.
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its
-whole-design figures include those paths. Sign-off of top-15b, with the bank's
-timing view, reads 1,852.2 ps of setup at SS in `shift` on the output path
+whole-design figures include those paths. Sign-off of top-16b, with the bank's
+timing view, reads 1,987.7 ps of setup at SS in `shift` on the output path
 from `u_bank3/scan_out[3]` to the top's `scan_out[3]`.

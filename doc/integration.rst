@@ -8,12 +8,12 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The views and figures in this guide come from run top-15b of the top and run
-bank-15 of the bank, the databases that sign-off last read. The bank is signed
-off. The top is routed with its two-round post-route ECO, and its setup, hold,
-DRC, LVS and routing pass, but its sign-off is still open on the outline, slew,
-clock slew and skew, static drop and the bank abstract (see Status). A later
-run will replace these figures.
+The views and figures in this guide come from run top-16b of the top and run
+bank-16 of the bank, the release databases, which sign-off read. The bank is
+signed off. The top is routed with its two-round post-route ECO, and its setup,
+hold, clocks, DRC, LVS and routing pass in sign-off, which is still open on
+slew, static drop and the bank abstract. The own checks and flat timing leave
+further items open (see Status).
 
 Outline and placement
 ---------------------
@@ -27,22 +27,22 @@ Outline and placement
      - routing inside
      - supply pins
    * - `asu_top`
-     - 341.712 x 174.96
+     - 317.088 x 174.96
      - 1,402 on the west, north and south edges
      - signals M1 to M7, supply grid up to M9
-     - 26 VDD and 26 VSS straps on M9, 3.2 um wide, full height
+     - 24 VDD and 24 VSS straps on M9, 3.2 um wide, full height
    * - `asu_bank`
      - 54.0 x 174.96
      - 830 on the west edge, all on M4
      - M1 to M5
-     - 30 VDD and 30 VSS straps on M5, 0.12 um wide at a pitch of 5.4 um
+     - 10 VDD and 10 VSS straps on M5, 0.12 um wide at a pitch of 5.4 um
 
 Both levels were laid out and checked in R0 only. You can mirror a macro
 (MX or MY), which keeps every layer's routing direction, but you must not
 rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
-Inside top-15b every bank stands in R0 at y = 0, full height. From the west:
+Inside top-16b every bank stands in R0 at y = 0, full height. From the west:
 
 .. list-table::
    :header-rows: 1
@@ -52,31 +52,35 @@ Inside top-15b every bank stands in R0 at y = 0, full height. From the west:
      - x to (um)
    * - hub
      - 0
-     - 75.600
+     - 59.616
    * - halo
-     - 75.600
-     - 77.760
+     - 59.616
+     - 61.776
    * - `u_bank0`
-     - 77.760
-     - 131.760
+     - 61.776
+     - 115.776
    * - channel
-     - 131.760
-     - 141.696
+     - 115.776
+     - 123.120
    * - `u_bank1`
-     - 141.696
-     - 195.696
+     - 123.120
+     - 177.120
    * - monitor gap
-     - 195.696
-     - 223.776
+     - 177.120
+     - 201.744
    * - `u_bank2`
-     - 223.776
-     - 277.776
+     - 201.744
+     - 255.744
    * - channel
-     - 277.776
-     - 287.712
+     - 255.744
+     - 263.088
    * - `u_bank3`
-     - 287.712
-     - 341.712
+     - 263.088
+     - 317.088
+
+The hub is set at 59.4 um, and the first bank snaps east to the 0.432 um bank
+grid, so the rows of the hub reach 0.216 um further than that before the
+bank's 2.16 um halo.
 
 The warp table SRAMs stand in the hub in R0 at x = 6.48 um,
 `u_hub.u_read.u_table.u_sram_high.u_ram` at y = 16.512 um and
@@ -89,22 +93,24 @@ bank abstract leaves M5 out (see Hand-off views). If you place `asu_bank` on
 its own, you must block M5 over it in the same way.
 
 A 20 x 20 um keep-out for the process monitor lies on the south edge of the
-top, from (199.736, 0) to (219.736, 20.0) um, centred in the monitor gap. It
+top, from (179.432, 0) to (199.432, 20.0) um, centred in the monitor gap. It
 has a placement blockage and routing blockages on M1 to M6, and its rows are
-cut. In top-15b no signal wire crosses it on any layer. The supply grid
+cut. In top-16b no signal wire crosses it on any layer. The supply grid
 crosses it with three M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um),
-the edge of the VSS strap at y 20.996 um, and four M9 straps (VDD at x 199.836
-and 212.716 um, VSS at x 206.276 and 219.156 um). The VDD bump at (199.836,
-17.996) um also lies over it. Note that the abstract does not open the
-keep-out. If the monitor is to stand there, cut the obstruction of M1 to M6
-out of the abstract over that box, and check the bump against the monitor.
+the edge of the VSS strap at y 20.996 um, three M9 straps (VSS at x 181.084
+and 193.964 um, VDD at x 187.524 um) and the edge of the VDD strap at
+x 200.404 um. No bump centre lies over it, but the VDD bump at (200.404,
+17.996) um and the VSS bump at (181.084, 20.996) um stand within 1 um of its
+edges. Note that the abstract does not open the keep-out. If the monitor is
+to stand there, cut the obstruction of M1 to M6 out of the abstract over that
+box, and check both bumps against the monitor.
 
 Pins
 ~~~~
 
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
-of top-15b lie in these bands (centres):
+of top-16b lie in these bands (centres):
 
 .. list-table::
    :header-rows: 1
@@ -120,21 +126,21 @@ of top-15b lie in these bands (centres):
      - 167.868
      - 8 `retire_*`, 11 `read_*`, 72 `launch_*`, 396 `setup_*`
    * - north (x)
-     - M5 (474) and M7 (332)
-     - 22.140
-     - 76.496
-     - 403 `sp1_*` up to x 51.536 um, then 403 `sp0_*` from x 49.5 um,
+     - M5 (476) and M7 (330)
+     - 5.916
+     - 61.264
+     - 403 `sp1_*` up to x 35.664 um, then 403 `sp0_*` from x 33.180 um,
        interleaved where they meet
    * - south (x)
-     - M5
+     - M5 (68) and M7 (41)
      - 1.884
-     - 74.556
-     - 88 APB pins, 17 scan pins, `clk` (7.260), `rst_n` (68.892),
-       `presetn` (68.988) and `pclk` (69.084)
+     - 58.332
+     - 88 APB pins, 17 scan pins, `clk` (7.260), `rst_n` (57.468),
+       `presetn` (57.564) and `pclk` (57.660)
 
 The north pins keep off the hub's M5 supply straps, as the south pins do.
 
-The bank's pins of bank-15 are all on its west edge on M4, 0.096 um apart:
+The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +177,7 @@ The bank's pins of bank-15 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. The grid of top-15b is built as
+The top is fed only through its M9 straps. The grid of top-16b is built as
 follows:
 
 - M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
@@ -180,16 +186,17 @@ follows:
 - A further strap of each rail on either side of the middle pair, VDD at
   y 76.484 and 93.480 um and VSS at y 81.480 and 98.476 um.
 - M9 straps 3.2 um wide alternating between the rails every 6.44 um, VDD at
-  x = 6.636 + 12.88k um and VSS at x = 13.076 + 12.88k um (k from 0 to 25).
+  x = 7.204 + 12.88k um and VSS at x = 13.644 + 12.88k um (k from 0 to 23).
 - Via stacks from M8 down to the M5 straps of the hub and of each bank, only
   where an M8 strap crosses an M5 strap, five cuts in a row.
 
-Each rail is fed at 45 bumps, on every third of its M9 straps where they cross
-its M8 strap of every other pair from the second. The VDD bumps stand at
-x = 6.636 + 38.64i um (i from 0 to 8) and y = 17.996 + 33.992j um (j from 0
-to 4). The VSS bumps are the VDD bumps turned half a turn about the centre of
-the die, at x = 25.956 + 38.64i um and y = 20.996 + 33.992j um. The nearest
-VDD and VSS bumps are 19.55 um apart. These are the power sources that the
+Each rail is fed at 40 bumps (8 columns by 5 rows), on every third of its M9
+straps where they cross its M8 strap of every other pair from the second. The
+VDD bumps stand at x = 7.204 + 38.64i um (i from 0 to 7) and
+y = 17.996 + 33.992j um (j from 0 to 4). The VSS bumps take every third VSS
+strap from the second, at x = 26.524 + 38.64i um and y = 20.996 + 33.992j um,
+so each stands 19.32 um east of and 3.0 um above a VDD bump. The nearest VDD
+and VSS bumps are 19.55 um apart. These are the power sources that the
 top's sign-off configuration lists (written by `scripts/bump_sources.tcl`),
 and every drop figure below assumes exactly these points. If your bump map
 differs, the drop inside the top has to be analysed again.
@@ -212,18 +219,18 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
      - 3 in each bank
      - 6 mW
      - 6.0 mW, its Liberty power at the workload (about 3.18 mW) and 2.83 mW
-       added (18.03 mW for the three in bank-15)
-     - inside the bank's 19.64 mW of bank-15
+       added (18.03 mW for the three in bank-16)
+     - inside the bank's 19.63 mW of bank-16
    * - `fakeram7_64x28`
      - 2 in the hub
      - 1 mW
-     - its Liberty power at the workload, 3.166 and 3.163 mW, nothing added
+     - its Liberty power at the workload, 3.163 mW each, nothing added
      - 1 mW each
 
 Because sign-off counts the 64x28 SRAMs at more than three times their
 requirement, the top's `ir` row in the pending list is a tool row, and
 `scripts/check_ir.tcl` gives the figure at the required power. Both count each
-bank at the 19.64 mW that bank-15's sign-off measured.
+bank at the 19.63 mW that bank-16's sign-off measured.
 
 .. list-table::
    :header-rows: 1
@@ -233,22 +240,22 @@ bank at the 19.64 mW that bank-15's sign-off measured.
      - VDD
      - VSS
      - worst terminal
-   * - bank-15, sign-off
+   * - bank-16, sign-off
      - 0.3%
-     - 0.139% (0.974 mV)
-     - 0.135% (0.945 mV)
+     - 0.141% (0.984 mV)
+     - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-15b, sign-off
+   * - top-16b, sign-off
      - 2.2%
-     - 2.67% (18.7 mV)
-     - 2.91% (20.4 mV)
-     - `u_sram_low` at (13.8, 36.7) um
-   * - top-15b, `check_ir.tcl`
+     - 2.73% (19.1 mV)
+     - 3.03% (21.2 mV)
+     - `u_sram_low` at (13.8, 36.7) um for VDD and (13.8, 36.3) um for VSS
+   * - top-16b, `check_ir.tcl`
      - 2.2%
-     - 1.92% (13.45 mV)
-     - 1.83% (12.80 mV)
-     - `u_bank3` at (290.1, 88.5) um for VDD, `u_bank0` at (80.1, 88.5) um
-       for VSS
+     - 2.11% (14.74 mV)
+     - 2.18% (15.24 mV)
+     - `u_bank3` at (265.5, 88.5) um for VDD, a `u_hub.u_warps` clock root
+       buffer at (5.4, 63.7) um for VSS
 
 Clocks and resets
 -----------------
@@ -288,50 +295,51 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 428.0 to 538.9
-     - 461.6
-     - 110.9
-     - 238.7 to 518.0
+     - 436.9 to 499.1
+     - 463.7
+     - 62.2
+     - 233.0 to 485.8
    * - `asu_top` `clk`
      - FF
-     - 252.6 to 341.2
-     - 273.0
-     - 88.7
-     - 149.9 to 331.7
+     - 259.4 to 310.4
+     - 277.6
+     - 51.0
+     - 148.3 to 304.1
    * - `asu_top` `pclk`
      - SS
-     - 131.8 to 146.5
-     - 141.1
-     - 14.7
-     - 104.0 to 128.1
+     - 132.4 to 145.9
+     - 140.4
+     - 13.4
+     - 105.4 to 128.5
    * - `asu_top` `pclk`
      - FF
-     - 73.5 to 87.1
-     - 79.4
-     - 13.6
-     - 60.9 to 78.3
+     - 73.9 to 83.2
+     - 79.5
+     - 9.3
+     - 61.7 to 75.0
    * - `asu_bank` `clk`
      - SS
-     - 244.6 to 276.6
-     - 261.2
-     - 31.9
-     - 53.5 to 226.1
+     - 244.8 to 274.3
+     - 261.0
+     - 29.5
+     - 54.4 to 224.9
    * - `asu_bank` `clk`
      - FF
-     - 131.4 to 154.2
-     - 144.0
-     - 22.9
-     - 35.2 to 135.0
+     - 132.1 to 155.1
+     - 144.3
+     - 23.0
+     - 36.0 to 136.6
 
-The top's rows are from top-15b and the bank's from bank-15. The own check
-limits insertion to 500 ps and register skew to 45 ps. The bank meets both,
-and the top's `clk` misses both at SS and its skew at FF. The hub's registers
-are counted without the banks' registers, and the views leave out the BUFx4 on
-the clock port (see Hand-off views).
+The top's rows are from top-16b and the bank's from bank-16. The own check
+limits insertion to 500 ps and register skew to 45 ps. The bank meets both.
+The top's `clk` meets the insertion limit, by 0.9 ps at SS, and misses the
+skew limit at both corners. The hub's registers are counted without the
+banks' registers, and the views leave out the BUFx4 on the clock port (see
+Hand-off views).
 
 Inside the top, each bank's feed is padded so that the bank's registers meet
 the hub's mean arrival within 10 ps (see the specification, Clock trees). The
-own check allows 20 ps. In top-15b the banks' registers come later than that:
+own check allows 20 ps. In top-16b the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -342,30 +350,32 @@ own check allows 20 ps. In top-15b the banks' registers come later than that:
      - clock pin at FF (ps)
      - after the hub's mean at FF (ps)
    * - `u_bank0`
-     - 263.6
-     - +20.6
-     - 161.7
-     - +16.3
+     - 251.1
+     - +6.8
+     - 157.1
+     - +7.8
    * - `u_bank1`
-     - 295.5
-     - +52.5
-     - 191.1
-     - +45.7
+     - 260.1
+     - +15.5
+     - 164.5
+     - +15.2
    * - `u_bank2`
-     - 286.5
-     - +43.5
-     - 189.2
-     - +43.7
+     - 251.7
+     - +7.2
+     - 163.8
+     - +14.4
    * - `u_bank3`
-     - 287.9
-     - +44.9
-     - 196.2
-     - +50.8
+     - 252.2
+     - +7.6
+     - 169.8
+     - +20.5
 
-The check adds the bank's own register arrival behind its clock pin,
-218.6 ps at SS and 127.5 ps at FF, timed on bank-15. The tree stage balanced
-the banks on estimated wires, and the post-route ECO can delay a bank's feed
-but not the hub's, so the late banks stay open.
+The check adds the bank's own register arrival behind its clock pin, 219.1 to
+219.4 ps at SS and 128.3 to 128.4 ps at FF, timed on bank-16. The post-route
+ECO balances the banks on the routed wires at SS, taking out the feed pads of
+a late bank and delaying the hub's root if needed. At SS every bank passes the
+own check, although `u_bank1` (+15.5 ps) lies outside the 10 ps aim, and at
+FF `u_bank3` misses it by 0.5 ps.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -424,25 +434,25 @@ alternate directions. The top has eight chains:
      - `clk`
      - 2,247
      - inverting
-     - `u_hub.u_read.u_table.quad_valid[32]`,
-       `u_hub.u_warps.g_window[63].first[7]`
+     - `u_hub.u_read.u_table.quad_valid[35]`,
+       `u_hub.u_warps.next_index[2]`
    * - 5
      - `clk`
      - 2,247
      - inverting
-     - `u_hub.u_warps.g_window[57].first[7]`,
-       `u_hub.u_read.u_queue.g_entry[0].slots[10]`
+     - `u_hub.u_warps.oldest_live`,
+       `u_hub.u_apb.read_count[13]`
    * - 6
      - `clk`
      - 2,246
      - non-inverting
-     - `u_hub.u_read.u_queue.g_entry[3].masks[47]`,
-       `u_hub.u_read.u_arbiter.g_station[2].warp[1]`
+     - `u_hub.u_apb.snapshot_reads[14]`,
+       `u_hub.u_read.u_arbiter.g_station[3].warp[3]`
    * - 7
      - `pclk`
      - 126
      - non-inverting
-     - `u_hub.u_apb.shadow_reads[10]`, `u_hub.u_apb.apb_rdata[12]`
+     - `u_hub.u_apb.shadow_warps[1]`, `u_hub.u_apb.apb_rdata[3]`
 
 On its own the bank has four chains:
 
@@ -471,7 +481,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-15b and bank-15, with the resets
+flushed on sign-off's netlists of top-16b and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -547,10 +557,10 @@ instance, `u_bank0` to `u_bank3`, in both modes:
      - 0, 88.89
      - 0, 2500
 
-Every group refers to `u_queue.g_entry[3].planes[283]` in `func` and to
-`u_queue.entry_valid[2]` in `shift`, by its name inside each instance. The
+Every group refers to `u_queue.g_entry[1].planes[192]` in `func` and to
+`read_valid` in `shift`, by its name inside each instance. The
 drive is BUFx4_ASAP7_75t_L for every input and the load 4 fF for every output.
-Flat timing of top-15b with bank-15 shows where the top's buses meet and miss
+Flat timing of top-16b with bank-16 shows where the top's buses meet and miss
 these budgets (see the bus plan, Flat slack of the segments).
 
 Rules for shader cores
@@ -587,7 +597,7 @@ shader core must follow these rules:
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
 on the workload run of the RTL, and on sign-off's gate-level runs of the
-top-15b netlist from random and all-ones initial states. Sign-off's bench read
+top-16b netlist from random and all-ones initial states. Sign-off's bench read
 10 cycles from read to port for every bank. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
@@ -655,7 +665,7 @@ Note the following when you use the views:
   no driving cell, because `write_timing_model` counts the clock's driver into
   every arc. On top-12 at SS, leaving it in delayed every clock-to-output arc
   and hold check by 17 to 22 ps and eased every setup check by 15 to 20 ps.
-  This was not measured again on top-15b.
+  This was not measured again on top-16b.
 - With the SRAM views typical only, every arc through an SRAM is an estimate,
   derated by 10% as in the SDC.
 - Neither abstract carries antenna data.
@@ -669,15 +679,17 @@ in exactly one budget group, and that the bank's SDC and sign-off configuration
 agree on every port budget, drive, load and clock. It fails and names the pin or
 port otherwise.
 
-The views in the build folder were made from top-15b and bank-15. The
-checksums in the manifest's head equal those of both final databases. The
-budget step read all 830 pins in place in each of the four instances, found
-the bank abstract equal to the top's master (library `asu_bank_flow`), and
-reported that pins, abstract and budgets agree. Each of these checks was seen
-to fail on altered copies of the top-12 and bank-11 databases: a bank pin moved
-by one track, a mirrored bank instance, the bank abstract with its M5
-obstruction, a budget changed in the configuration or in the SDC, an extra
-bank port, sign-off's record of another database, and views of another stage.
+The views in the build folder were made from top-16b and bank-16, after
+sign-off of both. The checksums in the manifest's head equal those of both
+final databases. The budget step read all 830 pins in place in each of the
+four instances (`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744 and
+263.088 um), found the bank abstract equal to the top's master (library
+`asu_bank_flow`), and reported that pins, abstract and budgets agree. Each of
+these checks was seen to fail on altered copies of the top-12 and bank-11
+databases: a bank pin moved by one track, a mirrored bank instance, the bank
+abstract with its M5 obstruction, a budget changed in the configuration or in
+the SDC, an extra bank port, sign-off's record of another database, and views
+of another stage.
 
 Status
 ------
@@ -692,64 +704,80 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-15b
-     - bank-15
+     - top-16b
+     - bank-16
    * - sign-off
-     - SIGNOFF OPEN, 25 checks passed
+     - SIGNOFF OPEN, 25 checks passed, open on macros, ir and electrical
      - SIGNOFF PASS
    * - placed cells
-     - 31,498
-     - 9,820
+     - 30,318
+     - 9,701
+   * - die area
+     - 55,478 um2, against the goal of 55,510 um2
+     - 9,448 um2
    * - utilization
-     - 49.14% flat with the routed banks, against 53%
-     - 63.8%
+     - 52.63% flat with the routed banks, against 53%
+     - 63.7%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +7.9 ps at SS
-     - +52.8 ps at SS
+     - +4.5 ps at SS
+     - +43.8 ps at SS
    * - hold slack, worst corner
      - +3.0 ps at FF
-     - +5.0 ps at FF
+     - +4.0 ps at FF
    * - slew over 320 ps at SS
-     - 118 pins, worst 370.8 ps
-     - none, worst 274.2 ps
+     - 2 pins, worst 336.2 ps
+     - none, worst 302.5 ps
    * - clock pin slew at TT
-     - 29 of 6,866 pins over 60 ps, worst 127.8 ps
-     - none over
+     - none of 6,866 pins over 60 ps, worst 32.0 ps
+     - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 74.8 ps at one of 1,815 registers, against 44.4 ps
-     - 14.8 ps, against 44.4 ps
+     - 27.4 ps, none of 1,815 registers over 44.4 ps
+     - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.17 mW with each bank at 19.64 mW (estimate)
-     - 19.64 mW (estimate)
+     - 97.18 mW with each bank at 19.63 mW (estimate)
+     - 19.63 mW (estimate)
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-15b
-with bank-15, on sign-off's netlists and parasitics of both levels, reads
-setup -15.0 ps at SS in `func` (from `launch_valid` to
-`u_hub.u_read.wait_count[3]`, the path that sets sign-off's setup slack with
-the bank's view), and hold +7.3 ps at SS and -1.4 ps at FF (from the write and request
-buses into `u_bank0`). The bus plan gives the figures of every bus segment.
+Sign-off timed the top with the bank's timing views. Flat timing of top-16b
+with bank-16, on sign-off's netlists and parasitics of both levels, reads
+setup -117.7 ps at SS in `func`, from the write station's
+`wq_planes[278]` to `u_bank3/write_planes[278]`, a bit that runs 250 um to
+the banks without a repeater and that sign-off passes with the bank's view.
+Flat hold is +3.1 ps at SS and +1.1 ps at FF. The bus plan gives the figures
+of every bus segment.
 
 The following are open, each with its figure in the pending list of the
 sign-off configuration:
 
-- Outline. The top's area is 59,786 um2 against the goal of 55,510 um2,
-  and its flat utilization stays under 53%. The 317.088 um outline that the
-  specification derives has not reached sign-off.
-- Slew at SS, as in the table above.
-- Clocks. The clock pin slew at TT and the port register skew above, both in
-  the arbiter's stations behind the ECO's clock splits, and the hub's register
-  skew and the banks' lateness that the own clock tree check finds.
+- Utilization. The 317.088 um outline meets the area goal (55,478 against
+  55,510 um2), but the own check reads 52.63% flat against 53%, because the
+  final layout holds 29,196.5 um2 of cells and SRAMs, less than the frozen
+  design's 29,421 um2 from which the goal was derived. The outline would have
+  to be 314.9 um long, and neither the hub, whose north edge carries the 806
+  shader pins, nor a plain channel, which holds one repeater station, can
+  give up the 2.2 um.
+- Slew at SS. Two placement buffers stay over the 320 ps limit after the
+  ECO's second round (`place7346/Y` at 336.2 ps, `place7465/Y` at
+  332.5 ps). None is over at TT and FF.
+- Clock tree. The own check reads the hub's register skew at 62.2 ps at SS
+  and 51.0 ps at FF against 45 ps, from the tree builder's delay chains on
+  free branches and gated branches that the balance leaves late, and
+  `u_bank3`'s registers 20.5 ps after the hub's mean at FF against 20 ps.
+  Sign-off's clocks check passes.
 - Static drop. Sign-off misses 2.2% at the top because it counts each 64x28
   SRAM at its Liberty power, and the own check at the required 1 mW passes
   (see Power).
 - Bank abstract. The top was laid out on the bank's abstract without its M5
   obstruction, and the top's sign-off configuration names the bank's full
   abstract with it, so sign-off's macros check finds one difference.
-- Flat timing. The setup and hold misses above, and the return bus of
-  `u_bank2`, which misses its budget (see the bus plan).
+- Flat timing. The write bus setup miss above, the write budgets of
+  `u_bank1` to `u_bank3` that `wq_planes[278]` and five more bits miss, and
+  the early outside delays of return 0 at both corners and of the write bus
+  into `u_bank0` and the request bus into `u_bank2` at FF (see the bus plan).
+  The pending row names only `wq_planes[278]` and the worst early pin of each
+  bus, not the five further write bits.
 
 No chip-level timing, drop or LVS has been run with these views, the top's
 timing views have not been compared with flat timing, and the release has not

@@ -704,8 +704,10 @@ rows), each spanning both straps of a pair.
 Each rail has 40 bumps on the 317.088 um outline (45 on the 341.712 um one of
 run top-15b), on every third of its M9 straps where they cross its
 strap of every other pair from the second, about 39 um apart across and 34 um
-along the die. The VSS bumps are the VDD bumps turned half a turn about the
-die's centre, and the nearest VDD and VSS bumps are 19.55 um apart. Sign-off
+along the die. Each VSS bump stands 19.32 um east of and 3.0 um above a VDD
+bump, so the nearest VDD and VSS bumps are 19.55 um apart. (On the
+341.712 um outline, with 26 straps of each rail, the VSS bumps were also the
+VDD bumps turned half a turn about the die's centre; with 24 they are not.) Sign-off
 is given them as power sources (scripts/bump_sources.tcl writes the table).
 
 The static drop limit of 2.5% is split as 0.3% inside a partition,

@@ -37,8 +37,8 @@ proc find_centre {centres value} {
 # Step over straps as far as the bump pitch allows. Each rail has a bump
 # where every third of its M9 straps crosses its strap of every other M8 pair
 # from the second. VDD takes its M9 straps from the first and VSS from the
-# second, which puts each VSS bump where a half turn of the die puts a VDD
-# bump.
+# second, so each VSS bump stands three strap pitches east of a VDD bump and
+# one pair spacing above it.
 set column_step [expr {int($bump_pitch / $m9_strap_pitch)}]
 set pair_step [expr {int($bump_pitch / $m8_strap_pitch)}]
 if {$column_step < 1 || $pair_step < 1} {
