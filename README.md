@@ -10,15 +10,15 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-15b): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-16b): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
-The design is **not signed off**. The bank partition is: its GDS passes every
-`signoff` check (SIGNOFF PASS, run bank-15, recorded in `runs/signoff.csv`).
-The top, run top-15b, is routed with its two-round post-route ECO and taken
-through fill, GDS and a recorded sign-off run (`make signoff RECORD=--record`).
-Its setup and hold pass at every corner and mode, and its DRC, LVS, routing,
-structure, equivalence and crossing checks are clean. Every miss is a row of
-`signoff/pending` with its figure and cause.
+The bank partition is signed off (SIGNOFF PASS, run bank-16). The top, run
+top-16b on the 317.088 x 174.96 um outline, is routed, filled and streamed
+out, and its sign-off is SIGNOFF OPEN: 25 checks pass, among them setup and
+hold, clocks, DRC, LVS, routing, equivalence, crossings and the outline goal,
+and electrical, ir and macros are open. Every check that does not pass is a
+row of `signoff/pending` with its figure and cause.
+Release 1.0 (below) names the commit and the runs.
 
 The RTL is frozen as of commit 3da8d1a, with one change since: the APB
 snapshot request is held through a core reset while its copy is in flight
@@ -26,89 +26,121 @@ snapshot request is held through a core reset while its copy is in flight
 section describes). A change to the RTL needs a reason from a report, a
 review or a failing test, given in its commit.
 
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its layouts are run bank-16 and run top-16b, and
+its figures come from one `make signoff RECORD=--record` at commit d84d554,
+run from a fresh clone of that commit with `build/` on the kept results. Each
+stage is keyed by the content of its inputs, so make redid no flow stage and
+redid every check. `make handoff` ran from the same clone. At the tag the
+flow, RTL, constraints and sign-off configuration are those of d84d554, apart
+from the wording of the pending reasons, and the later commits change
+documents, records and comments only.
+
+`signoff run --release` was run at both levels on the same databases. The bank
+passes the release bars. The top ends SIGNOFF FAIL there, with 27 checks
+passed, because electrical, ir and macros fail under the release bars, where
+a pending row does not count. These are the rows:
+
+| pending row | reason |
+|---|---|
+| `asu_top:electrical` | 2 pins over the 320 ps slew limit at SS (worst 336.2 ps), two placement buffers left over the limit after the ECO's second round; none at TT and FF |
+| `asu_top:ir` | `tool:` sign-off counts each 64x28 SRAM at its Liberty power (about 3.2 mW) against the requirements' 1 mW and reads 2.73% (VDD) and 3.03% (VSS) at that SRAM; `check_ir.tcl` at 1 mW reads 2.11% and 2.18% against 2.2% |
+| `asu_top:macros` | the top is laid out on the bank's flow abstract without the M5 obstruction, which the abstract in the sign-off configuration keeps (runs/closure_macros.rst) |
+| `flat_timing` | flat setup -117.7 ps at SS on the write bus bit `wq_planes[278]`, which runs 250 um without a repeater; six write bus bits miss the write budgets of `u_bank1` to `u_bank3` by 5.6 to 114.0 ps; four early outside delays below budget (up to 43.7 ps) |
+| `top_clock_tree` | hub register skew 62.2 ps at SS and 51.0 ps at FF against the own 45 ps, and `u_bank3` 20.5 ps after the hub's mean at FF against 20 ps |
+| `top_utilization` | 52.63% flat against 53%: the outline meets the 55,510 um2 goal, but the final layout holds 223 um2 fewer cells than the frozen design from which the goal was derived |
+
+The full reasons, with each figure's source, are in `signoff/pending`.
+
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, bank | 888.9 ps | setup +52.8 ps, hold +5.0 ps, all modes and corners, extracted | sign-off of bank-15 |
-| core clock, top | 888.9 ps | setup +7.9 ps, hold +3.0 ps (worst of SS, TT and FF in both modes), extracted | sign-off of top-15b |
-| attribute, two primitives in two banks | 100 (x100 cycles) | 100 | bench `test=workload` |
-| attribute, eight primitives | 400 (x100 cycles) | 400 | bench `test=workload` |
-| read latency spread over banks | 0 | 0 | bench `test=workload` |
-| grant to shader port | 9 cycles, equal for all banks | 5 for every bank | bench `test=workload`, `check_latency.sh` |
-| outline, top | 55,510 um2 | 59,786 um2 (341.712 x 174.96 um); the 317.088 um outline (55,478 um2) routed in top-13 E2 and top-14 E3 but is not signed off | top-15b |
-| utilization, top, flat | 53% | 49.14% final, with the routed banks (outline 341.712 x 174.96 um) | top-15b (`check_utilization.tcl`) |
-| SLVT share | 35% per level | bank 0.22%, top 2.66% | bank-15, top-15b (`check_slvt.tcl`) |
-| static IR drop, bank | 0.3% | 0.14% | sign-off of bank-15 |
-| static IR drop, top | 2.2% | 1.92% VDD, 1.83% VSS with each 64x28 at 1 mW and each bank at its sign-off power (`check_ir.tcl`); sign-off reads 2.67% and 2.91% at a warp table SRAM, which it counts at its Liberty power of about 3.2 mW | top-15b |
-| DRC and LVS, bank | clean | 0 and 0 | sign-off of bank-15 |
-| DRC and LVS, top | clean | 0 and 0 | sign-off of top-15b |
-| clock skew, bank | 45 ps (own check) | 31.9 ps at SS, 22.9 ps at FF | `check_clock_tree.tcl` on bank-15 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own check) | hub register skew 110.9 ps at SS and 88.7 ps at FF, insertion up to 538.9 ps; the banks' registers 20.6 to 52.5 ps after the hub's mean | `check_clock_tree.tcl` on top-15b |
-| line and branch coverage | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants, all and control | 85% and 70% | top 100% and 100%, bank 96.7% and 95% (with the bank testbench) | `signoff run --only mutants` |
-| global-route overflow, top | none | 7 after the tree (1,533 in top-12), 0 routing violations after the first detailed route | top-15 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: goals (outline), electrical (118 slew pins at SS), clocks (clock pin slew and one port register), ir (tool row) and macros; see `signoff/pending` | `make signoff` on top-15b, figures recorded by its `RECORD=--record` run |
+Every figure below comes from the release run (sign-off of bank-16 and
+top-16b, and the project's own checks) unless the row says otherwise.
 
-The run table is `runs/runs.csv`, and the records of this closure work are
-`runs/closure_*.rst` (routing, setup, outline, ECO, IR, macros). Earlier
-records are `runs/asu_bank_route.rst` and `runs/asu_top_route.rst`. Both
-levels' sign-off figures are recorded in `runs/signoff.csv`, and the flat
-timing summaries of top-15b are in `runs/flat_top15b/`. Figures that rest on
-the SRAMs' Liberty views are estimates, because the kit ships those views
-for the typical corner only; the constraints derate the SRAMs by 10% for that
-reason.
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
+| core clock, top | as above | setup +4.5 ps, hold +3.0 ps, extracted | sign-off, top-16b |
+| flat setup and hold across both levels | met | setup -117.7 ps at SS on one write bus bit; hold +3.1 ps (SS) and +1.1 ps (FF) | `flat_timing.sh levels` |
+| partition budgets, four contexts | met | six write bus bits miss the write budgets of `u_bank1` to `u_bank3` by 5.6 to 114.0 ps (worst `wq_planes[278]`); four early outside delays up to 43.7 ps below budget; all others met | `flat_timing.sh levels`, `make handoff` budgets |
+| attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
+| attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
+| grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
+| write holding depth | 2 to 5 | 5 | bench |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-16b |
+| utilization, top, flat | 53% | 52.63% | `check_utilization.tcl`, top-16b |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-16b |
+| routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
+| static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
+| static IR drop, top | 2.2% | 2.11% VDD, 2.18% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.03% with its 3.2 mW | top-16b |
+| SLVT share | 35% per level | bank 0.23%, top 1.28% | `check_slvt.tcl` |
+| DRC and LVS | clean | 0 and clean at both levels | sign-off |
+| clock pin slew | 60 ps at TT | 32.0 ps | sign-off `clocks`, top-16b |
+| port register skew | 44.4 ps | 27.4 ps | sign-off `clocks`, top-16b |
+| slew | 320 ps | bank none over; top 2 pins over at SS (336.2 ps) | sign-off `electrical` |
+| clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 62.2 ps (SS) and 51.0 ps (FF), insertion 499.1 ps, banks +6.8 to +15.5 ps at SS and +7.8 to +20.5 ps at FF | `check_clock_tree.tcl`, top-16b |
+| line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | top 100% and 100%, bank 96.7% and 95% | sign-off `mutants` |
+| power | none | 97.2 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.6 mW) | sign-off `power` |
+| placed cells | about 96,000 (estimate) | 69,122: 30,318 at the top and 9,701 in each bank | sign-off |
+
+The run table is `runs/runs.csv`, and the records of the closure work are
+`runs/closure_*.rst`. Both levels' sign-off figures are recorded in
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top16b/`.
+Figures that rest on the SRAMs' Liberty views are estimates, because the kit
+ships those views for the typical corner only; the constraints derate the
+SRAMs by 10% for that reason.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
 four-state reset check, the two protocol models, the constraints of both
-levels in both modes, the bank through GDS and sign-off, the top through
-detailed routing, the ECO, fill and GDS, the project's own checks (scan shift,
-flat timing with every unannotated driver listed, SLVT, utilization, clock
-tree judged by the banks' registers, static IR drop, latency, the bank's
-power intent), each with a self-test that feeds it a bad input, and the
-hand-off views (`make handoff`) with the integration guide.
+levels in both modes, the bank through sign-off, the top through GDS with its
+outline goal, setup, hold, clock slew and port skew passing sign-off, the
+project's own checks (each with a self-test that feeds it a bad input), and
+the hand-off views with the integration guide and the bus plan.
 
-Open (each miss is a row of `signoff/pending` with its figure):
+Open, each a row of `signoff/pending` (see Release 1.0):
 
-- Outline. The top is 341.712 um long (59,786 um2) against the goal of
-  55,510 um2. The 317.088 um outline that the specification derives routed in
-  top-13 E2 and top-14 E3, and top-15's run of it (E5) stopped in OpenROAD's
-  slew repair with signal 11 right after scan stitching. A fix that tells the
-  timer about the netlist change before the repair touches both levels'
-  placement stage and was left for the next run. Flat utilization is 49.14%
-  against 53% for the same reason.
-- Top clock tree. The hub's registers spread from 428.0 to 538.9 ps at SS
-  (110.9 ps of skew), and the banks' registers come 20.6 to 52.5 ps after the
-  hub's mean, because the tree stage balances them on estimated wires and the
-  ECO can delay a bank's feed but not the hub. Sign-off's clocks check finds
-  29 clock pins over 60 ps of slew at TT and one port register 74.8 ps from
-  the mean, all in arbiter stations behind the ECO's clock splits.
-- Slew. 118 pins are over 320 ps at SS (worst 370.8 ps), none at TT and FF.
-- Flat timing (`flat_timing.sh levels` on top-15b with bank-15): setup
-  -15.0 ps at SS in func on an input path that sign-off, with the bank's
-  view, reads at +5.3 ps; hold +7.3 ps at SS and -1.4 ps at FF. The return bus of `u_bank2` misses its
-  budget on `rt_valid` by 106.5 ps, and `u_bank0`'s `rt_mask[6]` comes 40.7 ps
-  early, with the banks' clocks late against the hub's.
-- Static IR drop. Sign-off's `ir` check counts each warp table SRAM at its
-  Liberty power at the workload (about 3.2 mW) against the 1 mW of the
-  requirements and reads 2.67% and 2.91% at that SRAM. `check_ir.tcl` at 1 mW
-  reads 1.92% and 1.83% against 2.2%, so the row is a `tool:` row.
-- Macros. The top is laid out on the bank's flow abstract without its M5
-  obstruction, which the delivered abstract keeps. An abstract with only the
-  bank's own M5 shapes would still halve M6 over half the gcells of a bank
-  (runs/closure_macros.rst).
+- Flat timing. Six write bus bits miss their budget, the worst of them
+  (`wq_planes[278]`) running 250 um without a repeater. An ECO that
+  repaired every wire over 160 um (top-16c) put 403 buffers on 401 nets, and
+  its incremental route still had 5,246 violations in its second iteration
+  after 40 minutes, so it was stopped and reverted (runs/closure_clock.rst).
+  A repair limited to the nets into the banks is the next step.
+- The hub's register skew, from the tree builder's delay chains on the free
+  branches and gated branches that the balance leaves late.
+- Two slew pins at SS, utilization 0.37 points short of 53%, the macros row
+  and the IR tool row.
 - Mutants 18 and 90 of the bank change only the return payload during the
   bank's reset, which the specification leaves free, so sign-off keeps them as
   survivors. The own test `tests/bank_power_intent.sh` kills both.
-- A BUFx6f (`wire11220`) that placement's slew repair put on the `clk` port
-  net drives nothing since the tree took its loads. Flat timing lists it with
-  that reason, and the flow does not remove it yet.
-- Budgets and the bus plan's flat slack table, the integration guide's
-  figures and the hand-off views have not been regenerated from top-15b.
-  The release (`signoff run --release`) has not been run.
+
+## Hand-off views
+
+`make handoff` writes the views below into `build/handoff/` from the final
+databases of both levels (for release 1.0, runs top-16b and bank-16) and
+from sign-off's extraction, and lists each file
+with its checksum, origin and command in `build/handoff/manifest.tsv`. Run
+`make signoff` first, because the script refuses parasitics that sign-off
+extracted from another database. The views are generated and never
+committed. The integration guide (Views) says how each one was made and what
+it leaves out.
+
+| file | made by | contents |
+|---|---|---|
+| `gds/asu_top.gds`, `gds/asu_bank.gds` | the flow's GDS stage (`flow/lib/gds.sh`) | layouts of both levels, the top with the bank's cells |
+| `lef/asu_top.lef` | `scripts/handoff_views.tcl` on the final database | abstract of the top |
+| `lef/asu_bank.lef` | the flow's views stage (`flow/lib/abstract.tcl`) | the bank abstract that the top was laid out on, without an M5 obstruction |
+| `lib/LEVEL_ss.lib`, `lib/LEVEL_ff.lib` | `flow/lib/timing_model.tcl` (bank), `scripts/handoff_views.tcl` (top), one corner a session, from an SDC without a driving cell on `clk` | timing views at SS and FF |
+| `netlist/LEVEL.v` | the flow's final stage | gate-level netlists |
+| `spef/LEVEL_CORNER.spef` | sign-off's extraction (SS, TT, FF) | parasitics of each signed-off corner |
+| `sdc/LEVEL_func.sdc`, `sdc/LEVEL_shift.sdc` | `scripts/handoff_views.tcl` from `constraints/` | constraints of both modes |
+| `pins/LEVEL.EDGE.pins`, `pins/asu_top.asu_bank.*` | `scripts/pin_order.tcl` on the final databases | pin order of every edge (name, layer, position) and the banks' placement and pin landings |
+| `budgets/asu_bank.GROUP.budget` | `scripts/port_budgets.py` | input and output delay, clock and mode of each bank port group in all four contexts, cross-checked against the bank's constraints and the top's placement |
 
 ## Using the repository
 
