@@ -132,7 +132,7 @@ export VIEW_STAGE
 $(BUILD)/asu_bank/views.key: $(BUILD)/asu_bank/$(VIEW_STAGE).key FORCE
 	@THREADS=$(call threads,asu_bank,views) flow/lib/key.sh $@ $(BUILD)/asu_bank/$(VIEW_STAGE).key \
 	  flow/lib/abstract.tcl flow/lib/timing_model.tcl \
-	  flow/asu_bank/setup.tcl $(common_inputs) constraints/asu_bank.sdc
+	  flow/asu_bank/setup.tcl $(common_inputs) constraints/asu_bank.sdc flow/asu_bank/views.tcl
 
 $(BUILD)/asu_bank/asu_bank_flow.lef: $(BUILD)/asu_bank/asu_bank.lef
 

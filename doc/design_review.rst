@@ -440,3 +440,104 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
      - bank positions and die size in the next top run's floorplan log, sign-off `ir`
        with the bumps of the short outline, the route conditions of rows 30
        to 32
+   * - 39
+     - The write bus stations were reviewed while top-17 was under way. They
+       fit and keep the order of the bus, but they make hold into `u_bank0`
+       harder and leave no room for wide cells in the channel above y 135.0 um.
+       Each station fills 132 of the 148 rows from y 135.0 um (up to
+       y 170.37 um) with BUFx4 at x 118.206, 119.232 and 120.258 um in the
+       channel and at 182.466, 189.216 and 195.966 um in the monitor gap. These
+       are the columns of the return stations, which routed in top-16b under
+       the same straps and followpins. They clear the tap cells at 117.936 and
+       120.852 um by 0.162 and 0.216 um. The rows are filled three nets at a
+       time in the order of the pins' y, and at most three wires pass between
+       two columns in a row of about four M6 tracks, as in the return
+       stations. The gaps left in a channel row (0.162, 0.648, 0.648 and
+       0.216 um) take inverters, hold buffers and BUFx2, but no scan flop
+       (1.35 um), ICGx1 or BUFx12f (0.972 um). The nine registers of request
+       station 1 that top-16b placed at x 119.5 um, y 135.3 to 137.7 um must
+       therefore go below y 135.0 um, into rows that already hold the clock
+       feed of `u_bank1` (clock pin at y 132.624 um), the request 1 inverters
+       and hold buffers, the `scan_en` buffers and the placement buffers of
+       return 1 up to y 135.5 um. The ECO upsizes the driver of a net over
+       the slew limit in place, a BUFx4 to a BUFx8 (0.648 um), and in the
+       channel's east column that cell would overlap the tap cell at
+       120.852 um. Each hub net now ends at the channel station with two pins
+       instead of four (`wq_planes[278]` with about 107 um of wire instead of
+       250 um), and repair need not put back top-16b's 341 placement buffers,
+       so the edge reaches `u_bank0` earlier. In top-16b at FF, 44
+       write inputs of `u_bank0` already changed sooner than the 25 ps budget
+       (early margin -7.4 ps on `wq_planes[273]`) with flat hold at +7.3 ps.
+       The banks behind the stations gain one or two BUFx4 delays, which helps
+       their hold. The buffers are non-inverting, hold no state and are added
+       after the scan swap and before stitching, so chains, equivalence and
+       LVS see only extra cells and new net names.
+     - serious
+     - The stations stand. If top-17's flat timing at FF shows hold below zero
+       or an early margin worse than -7.4 ps on the write bus into `u_bank0`,
+       the top's hold repair must hold the `wq_` pins of `u_bank0` to the
+       25 ps budget, so that its buffers go on the branch to `u_bank0` and
+       not ahead of the channel station. An upsized station cell must be
+       free to move off the tap cell. The ECO already releases every cell
+       that it resizes, FIRM ones included, before its legalization
+       (`eco_free_resized`). Request station 1 and the clock feed of
+       `u_bank1` must not be legalized far from the channel.
+     - flat hold and early margin at FF on write `u_bank0` in top-17 against
+       top-16b's +7.3 and -7.4 ps, flat setup and budget margin at SS on
+       write `u_bank1` to `u_bank3`, the cells in the channel rows and their
+       displacement in top-17's placement log, the bus stage's column fit
+       check, sign-off DRC at the tap cells of the channel
+   * - 40
+     - The limit of 320 ps is the kit's default for its own cells, whose
+       delay and setup tables run to that edge. The bank's view has scalar
+       setup and hold values from the bank's own sign-off, which drives every
+       data input from a BUFx4. Into the pin loads of 0.68 to 2.51 fF that
+       edge is about 18 ps at SS (17.5 ps at 2.88 fF in the kit's SS
+       library). Any edge between that and 320 ps therefore passes the top's
+       repair and the slew check in sign-off, while its cost inside the bank,
+       in the input wire, the first cell and the register's setup, is seen
+       only in flat timing. Top-17's placement reads 184.6 ps at `u_bank0`
+       and 64.9 to 101.7 ps behind the stations, which is inside the limit
+       and still far slower than the edge that the bank was timed with. On
+       outputs the limit does not hide any delay, because the view's delay
+       tables run to 46 fF. The `rt_` pins reach 320 ps at about 23 fF,
+       against the bank's own load of 4.0 fF, and `scan_out` near 107 fF.
+       An `rt_` pin that repair leaves over the limit remains a sign-off
+       violation, because the ECO neither upsizes nor splits the driver of a
+       block, and in top-15b one bank output's load stayed over the limit
+       after the ECO. The script also limits the `VDD` and `VSS` pins, which
+       the view lists as inputs, so its count of 831 pins in each corner
+       includes them.
+     - serious
+     - The view's limit on inputs must be the edge at which the bank is
+       signed off. Either the bank's constraints time `wq_`, `rq_` and
+       `rst_n` with a maximum input transition equal to that limit, keeping
+       the BUFx4 drive for hold, and the bank is signed off again, or the
+       limit comes down to an edge that the bank's sign-off covers. Until
+       then flat timing at SS stays the check of the write bus. The supply
+       pins are left out of the limit. Following the review, the inputs take
+       200 ps from top-18 on. On bank-16's extracted wires at SS, with the
+       BUFx4 drive replaced by an input transition on `wq_`, `rq_` and
+       `rst_n`, the worst input path (`wq_valid` to the write clock gate's
+       enable) keeps +52.5 ps at 18 ps, +12.4 ps at 200 ps and -3.8 ps at
+       320 ps. The bank's sign-off itself still drives its inputs from a
+       BUFx4.
+     - the bank's input setup at SS in its own sign-off with the slow edge,
+       flat setup and budget margin at SS on every write segment of top-17,
+       bank input pins over the limit in top-17's sign-off against top-16b's
+       645, bank output pins over the limit in the same check
+   * - 41
+     - No failing case was found for turning off repeaters by wire length in
+       the ECO. With the setting empty the ECO runs its slew and capacitance
+       repair without a wire length, as top-16b's released database was
+       built. Top-16b's trial at 160 um put 397 buffers on 396 nets, about
+       the count of the write bus, which now has its own stations. The long
+       nets that remain, the core reset to the four banks and `scan_out[3:0]`
+       from `u_bank3`, had +325.0 ps of flat setup at SS into `u_bank3` and
+       1,987.7 ps in `shift`, and their bank pins now carry the view's slew
+       limit, so repair still buffers them where the edge is slow.
+     - none
+     - No change.
+     - route violations and run time of top-17's ECO rounds against top-16c,
+       flat setup at SS on the reset segments and the sign-off `shift` setup
+       of `scan_out[3]`

@@ -666,6 +666,18 @@ to 44 um, and `u_bank3`'s in the monitor gap and in that channel at y 47 to
 pins, so that the wires keep their order in the band. The bus plan gives the
 tracks, repeater sites and flat slack of every segment.
 
+The write bus reaches all four banks from the hub's write station. From run
+top-17 on, each of its nets gets a BUFx4 in the channel between `u_bank0`
+and `u_bank1`, which takes over the pins of `u_bank1` to `u_bank3`, and a
+second one in the monitor gap, which takes over those of `u_bank2` and
+`u_bank3`. Both stations fill three columns of the rows from y 135.0 um up,
+level with the banks' write pins (y 135.9 to 173.5 um), so no segment runs
+much beyond 80 um. A net that serves one bank only (`wq_valid` of `u_bank1`
+to `u_bank3`) leaves the stations after its bank. In top-16b, without
+stations, bit `wq_planes[278]` ran 250 um from an INVx6 in the hub, its edge
+at `u_bank3` took 1,442 ps at SS, and flat timing lost 117.7 ps of setup
+on it.
+
 Utilization
 ~~~~~~~~~~~
 

@@ -68,9 +68,11 @@ set eco_clock_split_buffer BUFx8_ASAP7_75t_L
 set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8
   BUFx5 BUFx10 BUFx6f BUFx12f BUFx8 BUFx16f}
 set eco_split_buffer BUFx12f_ASAP7_75t_L
-# Wires longer than this (um) get repeaters in the ECO. At 160 um a trial on
-# top-16b's final database put 397 buffers on 396 nets, at 90 um 1,963.
-set eco_max_wire_um 160
+# No repeaters by wire length in the ECO. Top-16c's, on wires over 160 um,
+# put 403 buffers on 401 nets, and its incremental route stood at 5,246
+# violations after 40 minutes. The write bus, whose bit wq_planes[278] had
+# run 250 um unrepeated, has stations of its own from top-17 on.
+set eco_max_wire_um {}
 # ECO placement pads new and resized cells by one site a side, and the ECO
 # route may stop with DRT-1231 six times before it routes every net again
 set eco_padding_sites 1

@@ -87,6 +87,13 @@ set bus_repeaters {
   2 rt_* {{0 1} 2.16 44.0}
   3 rt_* {{1 2} 47.0 88.0 {0 1} 47.0 88.0}
 }
+# The write bus gets a station in the channel after u_bank0 and one in the
+# monitor gap, in the rows of the banks' write pins (y 135.9 to 173.5 um), so
+# that no segment runs much over 80 um: from the hub to u_bank0 and the first
+# station, on to u_bank1 and the second, and on to u_bank2 and u_bank3.
+set bus_input_repeaters {
+  wq_* {{0 1} 135.0 174.96 {1 2} 135.0 174.96}
+}
 set global_input buses
 
 # Placement
