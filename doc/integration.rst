@@ -666,6 +666,15 @@ Note the following when you use the views:
   every arc. On top-12 at SS, leaving it in delayed every clock-to-output arc
   and hold check by 17 to 22 ps and eased every setup check by 15 to 20 ps.
   This was not measured again on top-16b.
+- The bank's timing views limit the edge at each input to 200 ps and at each
+  output to the kit's 320 ps, so that the top's repair and sign-off's slew
+  check see a slow write bus edge. Their setup and hold values are scalars,
+  which `write_timing_model` derives from the bank's own BUFx4 drive, so an
+  edge up to the limit costs time inside the bank that only flat timing
+  shows. The 200 ps come from bank-16's extracted wires at SS, where the
+  bank's worst input path (`wq_valid` to the write clock gate's enable) keeps
+  +12.4 ps with every input at that edge and misses by 3.8 ps at 320 ps.
+  The top's own views carry no such limit.
 - With the SRAM views typical only, every arc through an SRAM is an estimate,
   derated by 10% as in the SDC.
 - Neither abstract carries antenna data.

@@ -37,3 +37,15 @@ compared the locked limits and passed. `signoff run --release` on the same datab
     port_budgets: wrote build/handoff/budgets/asu_bank.scan.budget: 9 ports, 4 budgets for each of 4 contexts
     port_budgets: PASS pins, abstract and budgets agree
     handoff: wrote build/handoff/manifest.tsv with 36 files
+
+Correction
+----------
+
+The flow of release 1.0 does not rebuild top-16b. Commit 5b998a3 set the
+top's ECO to put repeaters on wires over 160 um for the trial top-16c, and the
+commit that recorded the trial's stop left that setting in place. Top-16b was
+built before it, and the release run reused top-16b's databases, whose stage
+keys had been rewritten by hand after flow changes that were argued not to
+touch them. A `make` from an empty build at tag v1.0 would therefore run the
+ECO of top-16c. Commit 18dfca2 turns the setting off, and later top runs are
+built by `make` from their committed flow.
