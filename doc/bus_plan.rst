@@ -155,14 +155,19 @@ one bank only.
      - route
      - repeater sites
    * - write
-     - from the station in the hub's north half, east on M6 over `u_bank0`,
-       `u_bank1` and `u_bank2`, with a tap down to M4 at each bank's `wq_`
-       pins in the halo and the channels
-     - 394 inverters (INVx1 to INVx6) and 341 `place` buffers (BUFx2 to
-       BUFx8) in the hub at x 10.962 to 59.238, y 133.920 to 172.800, shared
-       by all four banks. The inverters of `wq_valid[1]` at (120.366, 134.190)
-       in the channel after `u_bank0` and of `wq_valid[2]` at (181.116,
-       135.000) in the monitor gap, one INVx1 each
+     - from the station in the hub's north half, east on M6 over `u_bank0`
+       to the first `bus_` station, on over `u_bank1` to the second, and on
+       over `u_bank2`, with a tap down to M4 at each bank's `wq_` pins in the
+       halo and the channels
+     - From top-17 on, inverters and `place` buffers in the hub drive each
+       net to `u_bank0` and the first station. The first station holds 393
+       BUFx4 in the channel after `u_bank0` at x 118.206, 119.232 and
+       120.258, y 135.000 to 170.370, and drives `u_bank1` and the second
+       station. The second holds 392 BUFx4 in the monitor gap at x 182.466,
+       189.216 and 195.966 over the same rows, and drives `u_bank2` and
+       `u_bank3`. The `wq_valid` nets of `u_bank1` to `u_bank3` pass the
+       stations up to their own bank, one repeater each. In top-18 the ECO
+       upsized one repeater of the second station to BUFx8
    * - request 0
      - mostly M4 across the 2.16 um halo
      - 23 INVx1 and 7 `hold` HB4xp67 in the hub at x 43.200 to 59.346,

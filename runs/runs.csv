@@ -84,3 +84,13 @@ top-16,asu_top,route,-14.2,not recorded,-37.9,,0,,,,,closure_clock.rst,extracted
 top-16,asu_top,final,2.8,not recorded,3.0,,0,4846.2,not recorded,52.63,1.28,closure_clock.rst,first ECO (round 1: 3 feed pads out; 130 drivers upsized; round 2: 14 upsized); sign-off setup +2.8 ps and hold +3.0 ps; clocks pass; 17 slew pins at SS; an unloaded BUFx12f (wire10037) on clk; superseded by top-16b
 top-16b,asu_top,final,4.5,not recorded,3.0,,0,4844.3,30318,52.63,1.28,closure_clock.rst,top-16's ECO run again from its route: wire10037 removed; round 1 130 drivers upsized; round 2 16 upsized and 1 net split; sign-off figures of the release run; 2 slew pins at SS; flat setup -117.7 ps on wq_planes[278]
 top-16c,asu_top,eco,not recorded,not recorded,not recorded,,not routed,,,,,closure_clock.rst,ECO from top-16's route with repeaters on wires over 160 um: 403 buffers on 401 nets; incremental route at 5,246 violations in its second iteration after 40 min; stopped and reverted
+top-17,asu_top,place,67.3,0.0,1.5,not recorded,not routed,4600.0,27686,76.7,1.1,closure_budgets.rst,write bus stations in the channel after u_bank0 and the monitor gap (1998 bus repeaters in all); bank view inputs limited to 320 ps
+top-17,asu_top,cts,2.6,not recorded,1.6,not run,not routed,not measured,not measured,not measured,not measured,closure_budgets.rst,
+top-17,asu_top,grt,-22.9,not recorded,-38.0,2,not routed,,,,,closure_budgets.rst,after repair; report on placement estimates (EST-0005)
+top-17,asu_top,route,9.7,not recorded,-20.8,,0,,,,,closure_budgets.rst,extracted wires before the ECO
+top-17,asu_top,eco,not recorded,not recorded,not recorded,,233,,,,,closure_budgets.rst,round 1: 202 hold buffers; incremental route and the full route after it both ended at 233 violations in the hub; stopped in round 2
+top-18,asu_top,place,75.0,0.0,1.4,not recorded,not routed,4608.0,27719,76.7,1.1,closure_budgets.rst,committed flow 18dfca2: write bus stations; bank view inputs limited to 200 ps and outputs to 320 ps
+top-18,asu_top,cts,0.9,not recorded,2.9,not run,not routed,not measured,not measured,not measured,not measured,closure_budgets.rst,
+top-18,asu_top,grt,-31.4,not recorded,-65.5,4,not routed,,,,,closure_budgets.rst,after repair; report on placement estimates (EST-0005)
+top-18,asu_top,route,4.3,not recorded,-14.2,,0,,,,,closure_budgets.rst,extracted wires before the ECO
+top-18,asu_top,final,-12.1,not recorded,3.0,,0,4940.3,31309,52.80,1.27,closure_budgets.rst,ECO round 1 398 cells; round 2 9 cells; sign-off SIGNOFF FAIL on setup (read_warp[3]) with 0 slew pins; flat setup -11.4 ps and hold -2.5 ps at FF; every write budget met
