@@ -3,8 +3,9 @@ Lorne-ASU bus plan
 
 Every long bus of the top is a single-cycle segment between a hub station and a
 bank station, with repeaters but no register on the way. The layout figures
-below are read from the final database of run top-16b with bank-16, and the
-slack figures from flat timing of the same pair. The positions of the banks,
+below are read from the final database of run top-16b with bank-16, except
+the write bus stations, which came with run top-18. The slack figures come
+from flat timing of top-18 with bank-16. The positions of the banks,
 channels and monitor gap are given in the integration guide (Outline and
 placement), and the bank's pin bands in its Pins section.
 
@@ -263,7 +264,7 @@ Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-16b and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-18 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -271,12 +272,13 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-16b are kept in `runs/flat_top16b/`. In top-16b the banks' registers arrive later than
-the hub's, on average by 0.5 to 9.0 ps at SS (hub 453.2 ps, banks 453.7 to
-462.2 ps) and by 4.7 to 16.7 ps at FF (hub 272.7 ps, banks 277.4 to
-289.4 ps).
+summaries of top-18 are kept in `runs/flat_top18/` and those of top-16b in
+`runs/flat_top16b/`. In top-18 the banks' registers arrive on average 9.9 ps
+before to 5.1 ps after the hub's at SS (hub 458.3 ps, banks 448.4 to
+463.4 ps) and 0.9 ps before to 19.2 ps after them at FF (hub 274.0 ps,
+banks 273.1 to 293.2 ps).
 
-Figures of top-16b at SS in `func`, in ps:
+Figures of top-18 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -287,87 +289,87 @@ Figures of top-16b at SS in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +359.2
-     - +53.0
-     - +255.0
-     - +25.5
+     - +366.8
+     - +73.5
+     - +286.8
+     - +41.1
    * - write, `u_bank1`
-     - -30.2
-     - +138.7
-     - -47.6 (`wq_planes[278]`)
-     - +76.7
+     - +332.0
+     - +136.9
+     - +155.9
+     - +102.9
    * - write, `u_bank2`
-     - -97.2
-     - +106.9
-     - -99.1 (`wq_planes[278]`)
-     - +52.6
+     - +236.0
+     - +212.7
+     - +63.1
+     - +179.2
    * - write, `u_bank3`
-     - -117.7
-     - +173.5
-     - -114.0 (`wq_planes[278]`)
-     - +106.8
-   * - request 0
-     - +435.6
-     - +78.4
-     - +246.4
-     - +52.9
-   * - request 1
-     - +390.6
-     - +63.6
-     - +277.5
-     - +37.5
-   * - request 2
-     - +335.9
-     - +52.1
-     - +269.9
-     - +20.0
-   * - request 3
-     - +319.2
-     - +118.9
-     - +231.9
-     - +74.5
-   * - return 0
-     - +418.4
-     - +4.7
-     - +259.6
-     - -43.7 (`rt_planes[358]`)
-   * - return 1
-     - +283.2
-     - +65.7
-     - +211.0
-     - +18.2
-   * - return 2
+     - +204.8
      - +222.1
-     - +172.7
-     - +70.1
-     - +128.4
+     - +46.2
+     - +185.6
+   * - request 0
+     - +456.0
+     - +74.4
+     - +343.9
+     - +51.4
+   * - request 1
+     - +354.7
+     - +100.4
+     - +233.1
+     - +74.4
+   * - request 2
+     - +394.9
+     - +47.0
+     - +311.4
+     - +23.2
+   * - request 3
+     - +334.2
+     - +117.7
+     - +213.8
+     - +84.9
+   * - return 0
+     - +440.1
+     - +1.0
+     - +285.1
+     - -51.6 (`rt_planes[96]`)
+   * - return 1
+     - +324.1
+     - +56.3
+     - +185.8
+     - +13.4
+   * - return 2
+     - +246.3
+     - +168.3
+     - +83.9
+     - +115.1
    * - return 3
-     - +158.9
-     - +180.8
-     - +2.4
-     - +130.0
+     - +171.8
+     - +165.7
+     - +5.3
+     - +115.8
    * - reset, `u_bank0`
-     - +390.1
-     - +272.9
-     - +229.2
-     - +179.8
+     - +568.5
+     - +107.9
+     - +370.2
+     - +52.1
    * - reset, `u_bank1`
-     - +368.9
-     - +289.8
-     - +211.1
-     - +194.5
+     - +414.9
+     - +244.6
+     - +216.9
+     - +179.7
    * - reset, `u_bank2`
-     - +333.8
-     - +321.6
-     - +181.0
-     - +223.0
+     - +257.6
+     - +380.8
+     - +69.1
+     - +305.8
    * - reset, `u_bank3`
-     - +325.0
-     - +329.5
-     - +174.0
-     - +229.3
+     - +250.1
+     - +388.3
+     - +62.1
+     - +311.9
 
-Figures of top-16b at FF in `func`, in ps:
+Figures of top-18 at FF in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -378,117 +380,105 @@ Figures of top-16b at FF in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +613.0
-     - +7.3
-     - +379.7
-     - -7.4 (`wq_planes[273]`)
+     - +628.9
+     - +17.3
+     - +418.2
+     - +2.3
    * - write, `u_bank1`
-     - +216.3
-     - +57.6
-     - +65.0
-     - +23.8
+     - +607.2
+     - +45.7
+     - +339.3
+     - +28.8
    * - write, `u_bank2`
-     - +163.0
-     - +44.5
-     - +22.7
-     - +19.3
+     - +555.3
+     - +86.0
+     - +288.3
+     - +68.0
    * - write, `u_bank3`
-     - +149.9
-     - +71.4
-     - +13.9
-     - +34.2
+     - +538.7
+     - +89.5
+     - +280.9
+     - +68.8
    * - request 0
-     - +649.3
-     - +39.7
-     - +382.8
-     - +23.6
+     - +671.3
+     - +32.5
+     - +428.2
+     - +8.1
    * - request 1
-     - +620.9
-     - +21.4
-     - +404.8
-     - +5.5
+     - +603.0
+     - +39.5
+     - +376.5
+     - +23.8
    * - request 2
-     - +582.3
-     - +5.7
-     - +381.1
-     - -12.7 (`rq_mask[5]`)
+     - +627.8
+     - +7.6
+     - +421.4
+     - -7.9 (`rq_attr[0]`)
    * - request 3
-     - +568.3
-     - +38.8
-     - +370.0
-     - +17.5
+     - +598.7
+     - +41.9
+     - +382.9
+     - +22.7
    * - return 0
-     - +618.8
-     - +1.1
-     - +380.0
-     - -18.4 (`rt_credit`)
+     - +633.6
+     - -2.5
+     - +396.1
+     - -23.1 (`rt_planes[96]`)
    * - return 1
-     - +553.1
-     - +35.4
-     - +342.9
-     - +17.4
+     - +564.5
+     - +31.1
+     - +327.2
+     - +15.6
    * - return 2
-     - +485.0
-     - +105.3
-     - +241.8
-     - +88.1
+     - +508.4
+     - +100.8
+     - +266.8
+     - +79.5
    * - return 3
-     - +449.0
-     - +113.7
-     - +204.4
-     - +94.2
+     - +458.3
+     - +105.1
+     - +215.5
+     - +85.7
    * - reset, `u_bank0`
-     - +632.9
-     - +108.9
-     - +383.8
-     - +69.6
+     - +721.8
+     - +30.9
+     - +457.8
+     - +5.5
    * - reset, `u_bank1`
-     - +608.9
-     - +126.8
-     - +365.9
-     - +85.1
+     - +630.8
+     - +103.8
+     - +372.9
+     - +75.9
    * - reset, `u_bank2`
-     - +582.0
-     - +148.9
-     - +343.3
-     - +105.3
+     - +558.5
+     - +165.7
+     - +300.5
+     - +137.5
    * - reset, `u_bank3`
-     - +578.9
-     - +149.7
-     - +342.1
-     - +105.7
+     - +555.6
+     - +166.6
+     - +299.4
+     - +137.9
 
 In `shift` every segment has the same hold slack and early margin as in
-`func` and more than 3.9 ns of setup slack, so the same early margin misses
+`func` and more than 4.2 ns of setup slack, so the same early margin misses
 are reported and no budget margin is missed.
 
-Hold is met on every segment at both corners, and every segment but the write
-bus into `u_bank1` to `u_bank3` at SS meets setup. These results miss:
+Every segment meets setup and its budget at both corners. The write bus,
+which missed in top-16b by up to 117.7 ps of setup and 114.0 ps of budget on
+`wq_planes[278]`, now keeps at least 46.2 ps of budget margin, into
+`u_bank3` on `wq_planes[11]`. These results miss:
 
-- The write bus bit `wq_planes[278]` misses setup at SS by 117.7 ps into
-  `u_bank3`, 97.2 ps into `u_bank2` and 30.2 ps into `u_bank1`, and misses
-  those banks' budgets by 114.0, 99.1 and 47.6 ps. The bit runs 250 um from
-  its station's INVx6 (`_30808_` at (11.988, 161.730) um, in the hub) to all
-  four banks without a repeater, and its wire takes 711.2 ps. Sign-off passes
-  the same paths with the bank's timing view, which takes the slow input edge
-  from beyond its table. The check's report names only the paths of this bit,
-  and its setup TNS of -284.4 ps at SS is 39.3 ps more than the three
-  endpoints of the bit, so further endpoints, which it does not name, miss
-  setup as well.
-- Five more write bits miss the budget at SS: `wq_planes[207]` by 17.9, 55.8
-  and 86.1 ps into `u_bank1` to `u_bank3`, `wq_planes[166]` by 19.5 and
-  36.7 ps and `wq_planes[90]` by 17.7 and 24.9 ps into `u_bank2` and
-  `u_bank3`, and `wq_planes[145]` and `wq_planes[266]` by 5.7 and 5.6 ps
-  into `u_bank3`. At FF every write pin meets its budget.
-- Return 0 has an outside delay below its 0 ps minimum on 402 of its 403
-  pins, worst -43.7 ps at SS on `rt_planes[358]` and -18.4 ps at FF on
-  `rt_credit`, because `u_bank0`'s registers arrive after the hub's while its
-  return wires are short. Its flat hold slack is still +4.7 ps at SS and
-  +1.1 ps at FF, the worst hold of the whole design at FF (from
-  `u_bank0/rt_planes[358]` to return station 0).
-- At FF, 44 write inputs of `u_bank0` (worst `wq_planes[273]`, 17.6 ps) and
-  5 request inputs of `u_bank2` (worst `rq_mask[5]`, 12.3 ps) change sooner
-  than the 25 ps that the bank's budget allows.
+- Return 0 misses hold at FF by 2.5 ps, from `u_bank0/rt_planes[242]` to
+  return station 0, and flat timing counts -27.1 ps of hold TNS there. Its
+  outside delay is below the 0 ps minimum on 401 of its 403 pins, worst
+  -51.6 ps at SS and -23.1 ps at FF on `rt_planes[96]`. The bank's timing
+  view leaves the top's hold repair +3.0 ps on these paths.
+- At FF, 18 request inputs of `u_bank2` (worst `rq_attr[0]`, 17.1 ps) change
+  sooner than the 25 ps that the bank's budget allows.
+
+Flat setup misses by 11.4 ps at SS on the top's input `read_warp[3]`, which
+is not a bus segment (see `signoff/pending`).
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its

@@ -1,5 +1,5 @@
-Write bus budgets: top-17 and top-18
-====================================
+Write bus budgets: top-17 to top-19
+===================================
 
 Flat timing of top-16b, the released top, timed the bank netlists inside the
 top and found the write bus missing setup and the banks' input budgets, while
@@ -74,6 +74,21 @@ flat hold at FF                     +1.1 ps      not run      -2.5 ps
 worst write budget margin           -114.0 ps    not run      +46.2 ps
 write early margin at FF, u_bank0   -7.4 ps      not run      +2.3 ps
 =================================== ============ ============ ============
+
+Top-19 tried two changes on top of top-18 in a work tree, without committing
+them. The top's constraints tightened the core ports' late budgets by 15 ps
+in the flow's own mode, against the reference register gap described below,
+and the hold margin went from 3 to 6 ps against the flat hold miss at FF.
+It placed with WNS +45.8 ps, its tree ended at setup +0.2 ps and hold
++5.6 ps, its global route overflowed by 8, and it routed to no violations.
+The ECO read setup -13.3 ps and hold -58.2 ps on the routed wires and then
+stopped in its first step, the removal of unloaded clock buffers, with
+GRT-0703 ("No segment was found in the routing that connects to the pin
+position") from `remove_buffers` under the incremental global route. The
+same step had removed `wire10064` in top-18 and `wire10037` in top-16b. A
+fix to the ECO would have changed the bank's ECO key as well and meant
+building both levels again, which did not fit the time left, so top-19 was
+given up and its changes were not kept.
 
 Top-18's flat summaries are in `runs/flat_top18/`. Every write pin of every
 bank meets its budget at both corners, the worst being `wq_planes[11]` into

@@ -10,15 +10,18 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-16b): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-18): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
-The bank partition is signed off (SIGNOFF PASS, run bank-16). The top, run
-top-16b on the 317.088 x 174.96 um outline, is routed, filled and streamed
-out, and its sign-off is SIGNOFF OPEN: 25 checks pass, among them setup and
-hold, clocks, DRC, LVS, routing, equivalence, crossings and the outline goal,
-and electrical, ir and macros are open. Every check that does not pass is a
-row of `signoff/pending` with its figure and cause.
-Release 1.0 (below) names the commit and the runs.
+The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on
+main, run top-18 on the 317.088 x 174.96 um outline, is routed, filled and
+streamed out. Its write bus has repeater stations in the channel after
+`u_bank0` and in the monitor gap, and every write pin of every bank now meets
+its budget in flat timing. Its sign-off is SIGNOFF FAIL with 24 checks
+passed: setup misses by 12.1 ps at SS on two input paths from `read_warp[3]`,
+macros and ir are open, and the electrical row that top-16b needed is stale
+because no pin is over the slew limit any more. Every check that does not
+pass is a row of `signoff/pending` with its figure and cause. Release 1.0
+(below) is the earlier top-16b.
 
 The RTL is frozen as of commit 3da8d1a, with one change since: the APB
 snapshot request is held through a core reset while its copy is in flight
@@ -51,44 +54,50 @@ a pending row does not count. These are the rows:
 | `top_clock_tree` | hub register skew 62.2 ps at SS and 51.0 ps at FF against the own 45 ps, and `u_bank3` 20.5 ps after the hub's mean at FF against 20 ps |
 | `top_utilization` | 52.63% flat against 53%: the outline meets the 55,510 um2 goal, but the final layout holds 223 um2 fewer cells than the frozen design from which the goal was derived |
 
-The full reasons, with each figure's source, are in `signoff/pending`.
+The full reasons, with each figure's source, were in `signoff/pending` at the
+tag. Note that the flow at the tag does not rebuild top-16b, because it still
+set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
+(runs/release_1.0.rst, Correction).
 
 ## Targets and results
 
-Every figure below comes from the release run (sign-off of bank-16 and
-top-16b, and the project's own checks) unless the row says otherwise.
+Every figure below comes from `make -j4 signoff RECORD=--record` in a fresh
+work tree of commit 18dfca2, with the bank's databases of bank-16 and the top
+built there by `make top` as run top-18 (sign-off of bank-16 and top-18, and
+the project's own checks), unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
-| core clock, top | as above | setup +4.5 ps, hold +3.0 ps, extracted | sign-off, top-16b |
-| flat setup and hold across both levels | met | setup -117.7 ps at SS on one write bus bit; hold +3.1 ps (SS) and +1.1 ps (FF) | `flat_timing.sh levels` |
-| partition budgets, four contexts | met | six write bus bits miss the write budgets of `u_bank1` to `u_bank3` by 5.6 to 114.0 ps (worst `wq_planes[278]`); four early outside delays up to 43.7 ps below budget; all others met | `flat_timing.sh levels`, `make handoff` budgets |
+| core clock, top | as above | setup -12.1 ps at SS (2 input paths from `read_warp[3]`), hold +3.0 ps, extracted | sign-off, top-18 |
+| flat setup and hold across both levels | met | setup -11.4 ps at SS on the same input paths; hold +1.0 ps (SS) and -2.5 ps (FF, `u_bank0` return into return station 0) | `flat_timing.sh levels`, top-18 |
+| partition budgets, four contexts | met | every late budget met (worst write +46.2 ps into `u_bank3`); `u_bank0`'s return outputs below their 0 ps early budget by up to 51.6 ps, and `rq_attr[0]` of `u_bank2` at 17.1 ps against 25 ps at FF | `flat_timing.sh levels`, top-18 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
 | write holding depth | 2 to 5 | 5 | bench |
-| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-16b |
-| utilization, top, flat | 53% | 52.63% | `check_utilization.tcl`, top-16b |
-| plain channels | at most 10 um | 7.344 um | floorplan, top-16b |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-18 |
+| utilization, top, flat | 53% | 52.80% | `check_utilization.tcl`, top-18 |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-18 |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.11% VDD, 2.18% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.03% with its 3.2 mW | top-16b |
-| SLVT share | 35% per level | bank 0.23%, top 1.28% | `check_slvt.tcl` |
+| static IR drop, top | 2.2% | 2.11% VDD, 2.31% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.75% and 3.05% with its 3.2 mW | top-18 |
+| SLVT share | 35% per level | bank 0.23%, top 1.27% | `check_slvt.tcl` |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
-| clock pin slew | 60 ps at TT | 32.0 ps | sign-off `clocks`, top-16b |
-| port register skew | 44.4 ps | 27.4 ps | sign-off `clocks`, top-16b |
-| slew | 320 ps | bank none over; top 2 pins over at SS (336.2 ps) | sign-off `electrical` |
+| clock pin slew | 60 ps at TT | 31.5 ps | sign-off `clocks`, top-18 |
+| port register skew | 44.4 ps | 34.6 ps | sign-off `clocks`, top-18 |
+| slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 62.2 ps (SS) and 51.0 ps (FF), insertion 499.1 ps, banks +6.8 to +15.5 ps at SS and +7.8 to +20.5 ps at FF | `check_clock_tree.tcl`, top-16b |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 66.4 ps (SS) and 60.5 ps (FF), insertion 516.6 ps, banks -3.6 to +11.8 ps at SS and +2.8 to +23.2 ps at FF | `check_clock_tree.tcl`, top-18 |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | top 100% and 100%, bank 96.7% and 95% | sign-off `mutants` |
-| power | none | 97.2 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.6 mW) | sign-off `power` |
-| placed cells | about 96,000 (estimate) | 69,122: 30,318 at the top and 9,701 in each bank | sign-off |
+| mutants, all and control | 85% and 70% | top 100% and 95%, bank 96.7% and 95% | sign-off `mutants` |
+| power | none | 97.4 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.6 mW) | sign-off `power`, top-18 |
+| placed cells | about 96,000 (estimate) | 70,113: 31,309 at the top and 9,701 in each bank | sign-off, top-18 |
 
 The run table is `runs/runs.csv`, and the records of the closure work are
 `runs/closure_*.rst`. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top16b/`.
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top18/`
+(release 1.0: `runs/flat_top16b/`).
 Figures that rest on the SRAMs' Liberty views are estimates, because the kit
 ships those views for the typical corner only; the constraints derate the
 SRAMs by 10% for that reason.
@@ -99,22 +108,28 @@ Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
 four-state reset check, the two protocol models, the constraints of both
 levels in both modes, the bank through sign-off, the top through GDS with its
-outline goal, setup, hold, clock slew and port skew passing sign-off, the
-project's own checks (each with a self-test that feeds it a bad input), and
-the hand-off views with the integration guide and the bus plan.
+outline goal, hold, slew, clock slew and port skew passing sign-off, the write
+bus budgets in flat timing, the project's own checks (each with a self-test
+that feeds it a bad input), and the hand-off views with the integration guide
+and the bus plan.
 
-Open, each a row of `signoff/pending` (see Release 1.0):
+Open, each a row of `signoff/pending`:
 
-- Flat timing. Six write bus bits miss their budget, the worst of them
-  (`wq_planes[278]`) running 250 um without a repeater. An ECO that
-  repaired every wire over 160 um (top-16c) put 403 buffers on 401 nets, and
-  its incremental route still had 5,246 violations in its second iteration
-  after 40 minutes, so it was stopped and reverted (runs/closure_clock.rst).
-  A repair limited to the nets into the banks is the next step.
-- The hub's register skew, from the tree builder's delay chains on the free
-  branches and gated branches that the balance leaves late.
-- Two slew pins at SS, utilization 0.37 points short of 53%, the macros row
-  and the IR tool row.
+- Setup of the top at SS, 12.1 ps short on two input paths from
+  `read_warp[3]`. The flow times them 14.6 ps more kindly than sign-off,
+  because its sessions take the input delay's reference register nearest the
+  mean at SS and FF together. Top-19 tightened the flow's port budgets by
+  15 ps, but its ECO stopped with GRT-0703 while removing an unloaded clock
+  buffer, a step that had worked in top-16b and top-18
+  (runs/closure_budgets.rst).
+- Flat timing: the same setup miss, hold -2.5 ps at FF from `u_bank0`'s
+  return outputs into return station 0, and early budgets of `u_bank0`'s
+  return outputs and one request bit of `u_bank2`.
+- The hub's clock tree: skew 66.4 ps at SS, the latest register at 516.6 ps,
+  and `u_bank3` 23.2 ps after the hub at FF. The latest registers are request
+  station 1's, which placement drew into the channel after `u_bank0`.
+- Static IR drop at the top, 2.31% on VSS with the SRAMs at 1 mW (2.18% in
+  top-16b), utilization 0.20 points short of 53%, and the macros row.
 - Mutants 18 and 90 of the bank change only the return payload during the
   bank's reset, which the specification leaves free, so sign-off keeps them as
   survivors. The own test `tests/bank_power_intent.sh` kills both.
