@@ -8,11 +8,15 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The views and figures in this guide come from run top-16b of the top and run
-bank-16 of the bank, the release databases, which sign-off read. The bank is
-signed off. The top is routed with its two-round post-route ECO, and its setup,
-hold, clocks, DRC, LVS and routing pass in sign-off, which is still open on
-slew, static drop and the bank abstract. The own checks and flat timing leave
+The views and figures in this guide come from run top-18 of the top and run
+bank-16 of the bank, which sign-off read. Top-18 keeps the outline, bank
+placement, pins and supply grid of top-16b, the run of release 1.0, and adds
+repeater stations on the write bus. A figure that is still from top-16b says
+so. The bank is signed off. The top is routed with its two-round post-route
+ECO. Its hold, clocks, DRC, LVS and routing pass in sign-off, and no pin is
+over its slew limit. Sign-off of top-18 ends SIGNOFF OPEN with 26 checks
+passed, open on setup, which misses by 12.1 ps at SS on two input paths, on
+static drop and on the bank abstract. The own checks and flat timing leave
 further items open (see Status).
 
 Outline and placement
@@ -42,7 +46,7 @@ Both levels were laid out and checked in R0 only. You can mirror a macro
 rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
-Inside top-16b every bank stands in R0 at y = 0, full height. From the west:
+Inside top-18 every bank stands in R0 at y = 0, full height. From the west:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +99,8 @@ its own, you must block M5 over it in the same way.
 A 20 x 20 um keep-out for the process monitor lies on the south edge of the
 top, from (179.432, 0) to (199.432, 20.0) um, centred in the monitor gap. It
 has a placement blockage and routing blockages on M1 to M6, and its rows are
-cut. In top-16b no signal wire crosses it on any layer. The supply grid
+cut. In top-18 no cell stands in it and no signal wire crosses it on any
+layer. The supply grid
 crosses it with three M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um),
 the edge of the VSS strap at y 20.996 um, three M9 straps (VSS at x 181.084
 and 193.964 um, VDD at x 187.524 um) and the edge of the VDD strap at
@@ -105,12 +110,18 @@ edges. Note that the abstract does not open the keep-out. If the monitor is
 to stand there, cut the obstruction of M1 to M6 out of the abstract over that
 box, and check both bumps against the monitor.
 
+North of the keep-out the gap holds bus repeaters. In top-18 it contains a
+return station of `u_bank3` (403 BUFx4) and the second write bus station
+(394 BUFx4, in rows from y 135.0 um). The channel after `u_bank0` contains the
+return stations of `u_bank2` and `u_bank3` (806) and the first write bus
+station (395). The bus plan gives their sites.
+
 Pins
 ~~~~
 
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
-of top-16b lie in these bands (centres):
+of top-18 lie in these bands (centres):
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +188,7 @@ The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. The grid of top-16b is built as
+The top is fed only through its M9 straps. The grid of top-18 is built as
 follows:
 
 - M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
@@ -199,7 +210,10 @@ so each stands 19.32 um east of and 3.0 um above a VDD bump. The nearest VDD
 and VSS bumps are 19.55 um apart. These are the power sources that the
 top's sign-off configuration lists (written by `scripts/bump_sources.tcl`),
 and every drop figure below assumes exactly these points. If your bump map
-differs, the drop inside the top has to be analysed again.
+differs, the drop inside the top has to be analysed again. Note that the
+abstract's VDD and VSS pins also carry small shapes on M1, M2, M5 and M8
+where rails and straps end at the outline. Connect the supply at the M9
+straps only.
 
 The bank takes its supply along its whole M5 straps.
 
@@ -224,13 +238,15 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
    * - `fakeram7_64x28`
      - 2 in the hub
      - 1 mW
-     - its Liberty power at the workload, 3.163 mW each, nothing added
+     - its Liberty power at the workload, nothing added (3.165 and 3.162 mW
+       in top-18)
      - 1 mW each
 
 Because sign-off counts the 64x28 SRAMs at more than three times their
-requirement, the top's `ir` row in the pending list is a tool row, and
-`scripts/check_ir.tcl` gives the figure at the required power. Both count each
-bank at the 19.63 mW that bank-16's sign-off measured.
+requirement, `scripts/check_ir.tcl` gives the figure at the required power.
+Both count each bank at the 19.63 mW that bank-16's sign-off measured. In
+top-18 the own check misses as well, on VSS, so the top's `ir` row in the
+pending list is no longer a tool row.
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +261,18 @@ bank at the 19.63 mW that bank-16's sign-off measured.
      - 0.141% (0.984 mV)
      - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-16b, sign-off
+   * - top-18, sign-off
      - 2.2%
-     - 2.73% (19.1 mV)
-     - 3.03% (21.2 mV)
+     - 2.75% (19.2 mV)
+     - 3.05% (21.4 mV)
      - `u_sram_low` at (13.8, 36.7) um for VDD and (13.8, 36.3) um for VSS
-   * - top-16b, `check_ir.tcl`
+   * - top-18, `check_ir.tcl`
      - 2.2%
      - 2.11% (14.74 mV)
-     - 2.18% (15.24 mV)
-     - `u_bank3` at (265.5, 88.5) um for VDD, a `u_hub.u_warps` clock root
-       buffer at (5.4, 63.7) um for VSS
+     - 2.31% (16.2 mV)
+     - `u_bank3` at (265.5, 88.5) um for VDD, the `u_hub.u_warps` clock root
+       buffer `clkbuf_0_u_hub.u_warps.g_warp[57].index_clock` at
+       (3.8, 64.3) um for VSS
 
 Clocks and resets
 -----------------
@@ -295,28 +312,28 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 436.9 to 499.1
-     - 463.7
-     - 62.2
-     - 233.0 to 485.8
+     - 450.2 to 516.6
+     - 468.8
+     - 66.4
+     - 230.0 to 505.5
    * - `asu_top` `clk`
      - FF
-     - 259.4 to 310.4
-     - 277.6
-     - 51.0
-     - 148.3 to 304.1
+     - 264.3 to 324.8
+     - 278.8
+     - 60.5
+     - 145.3 to 319.2
    * - `asu_top` `pclk`
      - SS
-     - 132.4 to 145.9
-     - 140.4
-     - 13.4
-     - 105.4 to 128.5
+     - 130.6 to 148.3
+     - 141.3
+     - 17.7
+     - 103.8 to 131.0
    * - `asu_top` `pclk`
      - FF
-     - 73.9 to 83.2
-     - 79.5
-     - 9.3
-     - 61.7 to 75.0
+     - 72.8 to 88.9
+     - 79.9
+     - 16.1
+     - 60.7 to 80.6
    * - `asu_bank` `clk`
      - SS
      - 244.8 to 274.3
@@ -330,16 +347,17 @@ clock pin:
      - 23.0
      - 36.0 to 136.6
 
-The top's rows are from top-16b and the bank's from bank-16. The own check
-limits insertion to 500 ps and register skew to 45 ps. The bank meets both.
-The top's `clk` meets the insertion limit, by 0.9 ps at SS, and misses the
-skew limit at both corners. The hub's registers are counted without the
-banks' registers, and the views leave out the BUFx4 on the clock port (see
-Hand-off views).
+The top's rows are from top-18 and the bank's from bank-16. The own check
+limits insertion to 500 ps and register skew to 45 ps. The bank and the top's
+`pclk` meet both. The top's `clk` misses the insertion limit at SS by 16.6 ps
+and the skew limit at both corners. Its latest registers are nine arbiter
+registers of request station 1, which placement drew into the channel after
+`u_bank0`. The hub's registers are counted without the banks' registers, and
+the views leave out the BUFx4 on the clock port (see Hand-off views).
 
 Inside the top, each bank's feed is padded so that the bank's registers meet
 the hub's mean arrival within 10 ps (see the specification, Clock trees). The
-own check allows 20 ps. In top-16b the banks' registers arrive as follows:
+own check allows 20 ps. In top-18 the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -350,32 +368,33 @@ own check allows 20 ps. In top-16b the banks' registers arrive as follows:
      - clock pin at FF (ps)
      - after the hub's mean at FF (ps)
    * - `u_bank0`
-     - 251.1
-     - +6.8
-     - 157.1
-     - +7.8
+     - 246.0
+     - -3.6
+     - 153.3
+     - +2.8
    * - `u_bank1`
-     - 260.1
-     - +15.5
-     - 164.5
-     - +15.2
+     - 261.5
+     - +11.8
+     - 167.5
+     - +17.0
    * - `u_bank2`
-     - 251.7
-     - +7.2
-     - 163.8
-     - +14.4
+     - 255.4
+     - +5.8
+     - 167.6
+     - +17.1
    * - `u_bank3`
-     - 252.2
-     - +7.6
-     - 169.8
-     - +20.5
+     - 255.8
+     - +6.2
+     - 173.8
+     - +23.2
 
 The check adds the bank's own register arrival behind its clock pin, 219.1 to
-219.4 ps at SS and 128.3 to 128.4 ps at FF, timed on bank-16. The post-route
+219.2 ps at SS and 128.3 to 128.4 ps at FF, timed on bank-16. The post-route
 ECO balances the banks on the routed wires at SS, taking out the feed pads of
 a late bank and delaying the hub's root if needed. At SS every bank passes the
-own check, although `u_bank1` (+15.5 ps) lies outside the 10 ps aim, and at
-FF `u_bank3` misses it by 0.5 ps.
+own check, although `u_bank1` (+11.8 ps) lies outside the 10 ps aim. At FF
+`u_bank1` and `u_bank2` lie outside the aim but pass, and `u_bank3` misses the
+check by 3.2 ps.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -434,25 +453,25 @@ alternate directions. The top has eight chains:
      - `clk`
      - 2,247
      - inverting
-     - `u_hub.u_read.u_table.quad_valid[35]`,
-       `u_hub.u_warps.next_index[2]`
+     - `u_hub.u_read.u_table.quad_valid[40]`,
+       `u_hub.u_read.u_queue.g_entry[1].requests[8]`
    * - 5
      - `clk`
      - 2,247
      - inverting
-     - `u_hub.u_warps.oldest_live`,
-       `u_hub.u_apb.read_count[13]`
+     - `u_hub.u_read.u_queue.g_entry[0].requests[8]`,
+       `u_hub.u_read.u_table.quad_valid[366]`
    * - 6
      - `clk`
      - 2,246
      - non-inverting
-     - `u_hub.u_apb.snapshot_reads[14]`,
+     - `u_hub.u_read.u_table.quad_valid[328]`,
        `u_hub.u_read.u_arbiter.g_station[3].warp[3]`
    * - 7
      - `pclk`
      - 126
      - non-inverting
-     - `u_hub.u_apb.shadow_warps[1]`, `u_hub.u_apb.apb_rdata[3]`
+     - `u_hub.u_apb.shadow_open[2]`, `u_hub.u_apb.clear_toggle`
 
 On its own the bank has four chains:
 
@@ -481,7 +500,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-16b and bank-16, with the resets
+flushed on sign-off's netlists of top-18 and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -495,6 +514,14 @@ nearest the mean at every corner, so the delay outside the macro is measured
 against that register's clock. The top was closed against the budgets below,
 every minimum delay being 0. With the timing views you can time the chip side
 of each path directly.
+
+Note that the reference register depends on the corners that are loaded with
+the SDC. The flow loads SS and FF together and took a register that arrives at
+477.7 ps at SS in top-18, while sign-off loads SS alone and took one at
+492.3 ps. Against that later reference, sign-off of top-18 misses setup by
+12.1 ps at SS on two paths from the input `read_warp[3]` to
+`u_hub.u_read.wait_count[1]`. Until this is closed, keep the outside delay of
+`read_warp[3]` 12.1 ps under its 360 ps budget.
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +587,11 @@ instance, `u_bank0` to `u_bank3`, in both modes:
 Every group refers to `u_queue.g_entry[1].planes[192]` in `func` and to
 `read_valid` in `shift`, by its name inside each instance. The
 drive is BUFx4_ASAP7_75t_L for every input and the load 4 fF for every output.
-Flat timing of top-16b with bank-16 shows where the top's buses meet and miss
-these budgets (see the bus plan, Flat slack of the segments).
+Flat timing of top-18 with bank-16 shows where the top's buses meet and miss
+these budgets (see the bus plan, Flat slack of the segments). Every write pin
+of every bank meets its budget there, the closest being `wq_planes[11]` into
+`u_bank3` with 46.2 ps to spare at SS. The early budgets of `u_bank0`'s return
+outputs and of `rq_attr[0]` into `u_bank2` are missed (see Status).
 
 Rules for shader cores
 ----------------------
@@ -597,7 +627,7 @@ shader core must follow these rules:
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
 on the workload run of the RTL, and on sign-off's gate-level runs of the
-top-16b netlist from random and all-ones initial states. Sign-off's bench read
+top-18 netlist from random and all-ones initial states. Sign-off's bench read
 10 cycles from read to port for every bank. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
@@ -665,7 +695,7 @@ Note the following when you use the views:
   no driving cell, because `write_timing_model` counts the clock's driver into
   every arc. On top-12 at SS, leaving it in delayed every clock-to-output arc
   and hold check by 17 to 22 ps and eased every setup check by 15 to 20 ps.
-  This was not measured again on top-16b.
+  This was not measured again on top-16b or top-18.
 - The bank's timing views limit the edge at each input to 200 ps and at each
   output to the kit's 320 ps, so that the top's repair and sign-off's slew
   check see a slow write bus edge. Their setup and hold values are scalars,
@@ -688,17 +718,17 @@ in exactly one budget group, and that the bank's SDC and sign-off configuration
 agree on every port budget, drive, load and clock. It fails and names the pin or
 port otherwise.
 
-The views in the build folder were made from top-16b and bank-16, after
-sign-off of both. The checksums in the manifest's head equal those of both
-final databases. The budget step read all 830 pins in place in each of the
-four instances (`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744 and
-263.088 um), found the bank abstract equal to the top's master (library
-`asu_bank_flow`), and reported that pins, abstract and budgets agree. Each of
-these checks was seen to fail on altered copies of the top-12 and bank-11
-databases: a bank pin moved by one track, a mirrored bank instance, the bank
-abstract with its M5 obstruction, a budget changed in the configuration or in
-the SDC, an extra bank port, sign-off's record of another database, and views
-of another stage.
+The views in the build folder were made from top-18 and bank-16, after
+sign-off of both, and the manifest lists 36 files. The checksums in the
+manifest's head equal those of both final databases. The budget step read all
+830 pins in place in each of the four instances (`u_bank0` to `u_bank3` at x
+61.776, 123.120, 201.744 and 263.088 um), found the bank abstract equal to the
+top's master (library `asu_bank_flow`), and reported that pins, abstract and
+budgets agree. Each of these checks was seen to fail on altered copies of the
+top-12 and bank-11 databases: a bank pin moved by one track, a mirrored bank
+instance, the bank abstract with its M5 obstruction, a budget changed in the
+configuration or in the SDC, an extra bank port, sign-off's record of another
+database, and views of another stage.
 
 Status
 ------
@@ -713,81 +743,85 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-16b
+     - top-18
      - bank-16
    * - sign-off
-     - SIGNOFF OPEN, 25 checks passed, open on macros, ir and electrical
+     - SIGNOFF OPEN, 26 checks passed, open on slack, macros and ir
      - SIGNOFF PASS
    * - placed cells
-     - 30,318
+     - 31,309
      - 9,701
    * - die area
      - 55,478 um2, against the goal of 55,510 um2
      - 9,448 um2
    * - utilization
-     - 52.63% flat with the routed banks, against 53%
+     - 52.80% flat with the routed banks, against 53%
      - 63.7%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +4.5 ps at SS
+     - -12.1 ps at SS, 2 of 15,646 endpoints
      - +43.8 ps at SS
    * - hold slack, worst corner
      - +3.0 ps at FF
      - +4.0 ps at FF
    * - slew over 320 ps at SS
-     - 2 pins, worst 336.2 ps
+     - none, worst 319.6 ps
      - none, worst 302.5 ps
    * - clock pin slew at TT
-     - none of 6,866 pins over 60 ps, worst 32.0 ps
+     - none of 6,866 pins over 60 ps, worst 31.5 ps
      - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 27.4 ps, none of 1,815 registers over 44.4 ps
+     - 34.6 ps, none of 1,815 registers over 44.4 ps
      - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.18 mW with each bank at 19.63 mW (estimate)
+     - 97.38 mW with each bank at 19.63 mW (estimate)
      - 19.63 mW (estimate)
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-16b
+Sign-off timed the top with the bank's timing views. Flat timing of top-18
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup -117.7 ps at SS in `func`, from the write station's
-`wq_planes[278]` to `u_bank3/write_planes[278]`, a bit that runs 250 um to
-the banks without a repeater and that sign-off passes with the bank's view.
-Flat hold is +3.1 ps at SS and +1.1 ps at FF. The bus plan gives the figures
-of every bus segment.
+setup -11.4 ps at SS in `func` on the same input paths from `read_warp[3]`
+that sign-off reports. Flat hold is +1.0 ps at SS and -2.5 ps at FF, from
+`u_bank0`'s return outputs into return station 0 (worst at FF
+`u_bank0/rt_planes[242]`). The write bus stations removed the miss of
+top-16b, where `wq_planes[278]` ran 250 um to `u_bank3` without a repeater
+and flat setup read -117.7 ps. The bus plan gives the figures of every bus
+segment.
 
 The following are open, each with its figure in the pending list of the
 sign-off configuration:
 
+- Setup at SS. Sign-off misses by 12.1 ps on two paths from `read_warp[3]` to
+  `u_hub.u_read.wait_count[1]`, and flat timing by 11.4 ps. The flow timed
+  the path at +2.5 ps against its own reference register (see Port budgets).
 - Utilization. The 317.088 um outline meets the area goal (55,478 against
-  55,510 um2), but the own check reads 52.63% flat against 53%, because the
-  final layout holds 29,196.5 um2 of cells and SRAMs, less than the frozen
+  55,510 um2), but the own check reads 52.80% flat against 53%, because the
+  final layout holds 29,292.6 um2 of cells and SRAMs, less than the frozen
   design's 29,421 um2 from which the goal was derived. The outline would have
-  to be 314.9 um long, and neither the hub, whose north edge carries the 806
+  to be 315.9 um long, and neither the hub, whose north edge carries the 806
   shader pins, nor a plain channel, which holds one repeater station, can
-  give up the 2.2 um.
-- Slew at SS. Two placement buffers stay over the 320 ps limit after the
-  ECO's second round (`place7346/Y` at 336.2 ps, `place7465/Y` at
-  332.5 ps). None is over at TT and FF.
-- Clock tree. The own check reads the hub's register skew at 62.2 ps at SS
-  and 51.0 ps at FF against 45 ps, from the tree builder's delay chains on
-  free branches and gated branches that the balance leaves late, and
-  `u_bank3`'s registers 20.5 ps after the hub's mean at FF against 20 ps.
-  Sign-off's clocks check passes.
+  give up the 1.2 um.
+- Clock tree. The own check reads the hub's register skew at 66.4 ps at SS
+  and 60.5 ps at FF against 45 ps, the latest hub register at 516.6 ps at SS
+  against 500 ps, and `u_bank3`'s registers 23.2 ps after the hub's mean at
+  FF against 20 ps (see Clocks and resets). Sign-off's clocks check passes.
 - Static drop. Sign-off misses 2.2% at the top because it counts each 64x28
-  SRAM at its Liberty power, and the own check at the required 1 mW passes
-  (see Power).
+  SRAM at its Liberty power. The own check at the required 1 mW reads 2.11%
+  on VDD, which passes, and 2.31% on VSS, which misses (top-16b read 2.18%).
+  See Power.
 - Bank abstract. The top was laid out on the bank's abstract without its M5
   obstruction, and the top's sign-off configuration names the bank's full
   abstract with it, so sign-off's macros check finds one difference.
-- Flat timing. The write bus setup miss above, the write budgets of
-  `u_bank1` to `u_bank3` that `wq_planes[278]` and five more bits miss, and
-  the early outside delays of return 0 at both corners and of the write bus
-  into `u_bank0` and the request bus into `u_bank2` at FF (see the bus plan).
-  The pending row names only `wq_planes[278]` and the worst early pin of each
-  bus, not the five further write bits.
+- Flat timing. The setup miss above, the hold miss at FF, the early outside
+  delays of `u_bank0`'s return outputs, below their 0 ps budget by up to
+  51.6 ps at SS and 23.1 ps at FF (`rt_planes[96]`), and `rq_attr[0]` of
+  `u_bank2`, which changes 17.1 ps after the clock at FF against 25 ps.
+
+Sign-off's electrical check passes at top-18: every pin meets its slew limit
+at SS, TT and FF, and the two placement buffers of top-16b over 320 ps are
+gone.
 
 No chip-level timing, drop or LVS has been run with these views, the top's
-timing views have not been compared with flat timing, and the release has not
-been run.
+timing views have not been compared with flat timing, and top-18 has not been
+run through sign-off's release bars.

@@ -112,7 +112,12 @@ What is left
   nine arbiter registers of request station 1 that placement drew into the
   channel after `u_bank0` (541 to 542 ps in a probe of top-18's final
   database), behind a leaf buffer that the tree stage moved there, about
-  60 um from their clock gate.
+  60 um from their clock gate. An ECO step that padded early leaves to
+  within 38 ps of the latest register was tried by hand on top-17's route
+  and stopped in its first round: the latest register read 548.4 ps after
+  the step that delays the hub, so the step put 455 pads on 452 leaves, and
+  it ran after the banks had been balanced against the hub's mean. It was
+  not kept.
 - `scripts/check_ir.tcl` reads 2.11% on VDD and 2.31% on VSS, against 2.2%,
   at `clkbuf_0_u_hub.u_warps.g_warp[57].index_clock` in the hub's west
   column. Top-16b read 2.18% on VSS.

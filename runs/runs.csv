@@ -93,7 +93,7 @@ top-18,asu_top,place,75.0,0.0,1.4,not recorded,not routed,4608.0,27719,76.7,1.1,
 top-18,asu_top,cts,0.9,not recorded,2.9,not run,not routed,not measured,not measured,not measured,not measured,closure_budgets.rst,
 top-18,asu_top,grt,-31.4,not recorded,-65.5,4,not routed,,,,,closure_budgets.rst,after repair; report on placement estimates (EST-0005)
 top-18,asu_top,route,4.3,not recorded,-14.2,,0,,,,,closure_budgets.rst,extracted wires before the ECO
-top-18,asu_top,final,-12.1,not recorded,3.0,,0,4940.3,31309,52.80,1.27,closure_budgets.rst,ECO round 1 398 cells; round 2 9 cells; sign-off SIGNOFF FAIL on setup (read_warp[3]) with 0 slew pins; flat setup -11.4 ps and hold -2.5 ps at FF; every write budget met
+top-18,asu_top,final,-12.1,not recorded,3.0,,0,4940.3,31309,52.80,1.27,closure_budgets.rst,ECO round 1 398 cells; round 2 9 cells; sign-off SIGNOFF OPEN (26 passed; slack -12.1 ps on read_warp[3], ir and macros open) with 0 slew pins, SIGNOFF FAIL in its first run while top-16b's electrical row stood; flat setup -11.4 ps and hold -2.5 ps at FF; every write budget met
 top-19,asu_top,place,45.8,0.0,1.5,not recorded,not routed,4609.1,27755,76.7,1.1,closure_budgets.rst,top-18's flow with the core ports' late budgets tightened by 15 ps in the flow's mode and a hold margin of 6 ps; not committed
 top-19,asu_top,cts,0.2,not recorded,5.6,not run,not routed,not measured,not measured,not measured,not measured,closure_budgets.rst,
 top-19,asu_top,route,-13.3,not recorded,-58.2,8,0,,,,,closure_budgets.rst,extracted wires before the ECO; overflow from the global route stage; the ECO stopped with GRT-0703 in remove_buffers and the run was given up

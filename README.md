@@ -16,12 +16,12 @@ The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on
 main, run top-18 on the 317.088 x 174.96 um outline, is routed, filled and
 streamed out. Its write bus has repeater stations in the channel after
 `u_bank0` and in the monitor gap, and every write pin of every bank now meets
-its budget in flat timing. Its sign-off is SIGNOFF FAIL with 24 checks
-passed: setup misses by 12.1 ps at SS on two input paths from `read_warp[3]`,
-macros and ir are open, and the electrical row that top-16b needed is stale
-because no pin is over the slew limit any more. Every check that does not
-pass is a row of `signoff/pending` with its figure and cause. Release 1.0
-(below) is the earlier top-16b.
+its budget in flat timing. Its sign-off is SIGNOFF OPEN with 26 checks
+passed, among them hold, electrical, clocks, DRC, LVS, routing and the
+outline goal. Slack is open, because setup misses by 12.1 ps at SS on two
+input paths from `read_warp[3]`, and ir and macros are open as before. Every
+check that does not pass is a row of `signoff/pending` with its figure and
+cause. Release 1.0 (below) is the earlier top-16b.
 
 The RTL is frozen as of commit 3da8d1a, with one change since: the APB
 snapshot request is held through a core reset while its copy is in flight
@@ -61,10 +61,12 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 
 ## Targets and results
 
-Every figure below comes from `make -j4 signoff RECORD=--record` in a fresh
-work tree of commit 18dfca2, with the bank's databases of bank-16 and the top
-built there by `make top` as run top-18 (sign-off of bank-16 and top-18, and
-the project's own checks), unless the row says otherwise.
+Every figure below comes from `make -j4 signoff RECORD=--record` at commit
+fa46df1 in the working checkout, on bank-16 and on top-18, which `make top`
+had built from the flow of commit 18dfca2 in a fresh work tree (sign-off of
+both levels and the project's own checks), unless the row says otherwise.
+That run ended with SIGNOFF PASS for the bank (27 checks) and SIGNOFF OPEN for
+the top (26 checks, open: macros, ir, slack).
 
 | target | limit | measured | source |
 |---|---|---|---|
