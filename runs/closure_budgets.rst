@@ -90,7 +90,21 @@ fix to the ECO would have changed the bank's ECO key as well and meant
 building both levels again, which did not fit the time left, so top-19 was
 given up and its changes were not kept.
 
-Top-18's flat summaries are in `runs/flat_top18/`. Every write pin of every
+`make -j4 signoff RECORD=--record SIGNOFF_JOBS=6` at commit fa46df1, with
+the pending rows renewed for top-18, ended with::
+
+    SIGNOFF PASS asu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN asu_top (not signed off): 26 passed; open: macros, ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+    flat-timing        FAILED (1)
+    utilization        FAILED (1)
+    clock-tree-top     FAILED (1)
+    ir-top             FAILED (1)
+
+Every other own check passed. The first sign-off of top-18, in the work tree
+with the pending rows of top-16b, had ended SIGNOFF FAIL with 24 checks
+passed, because no pin was left under the electrical row.
+
+Top-18's flat summaries, from the run at fa46df1, are in `runs/flat_top18/`. Every write pin of every
 bank meets its budget at both corners, the worst being `wq_planes[11]` into
 `u_bank3` with 46.2 ps to spare at SS.
 
