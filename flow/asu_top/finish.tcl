@@ -77,6 +77,13 @@ set eco_port_reach_um 10.0
 set eco_port_setup_margin_ps 10.0
 # Where no buffer can go, a buffer on the path may take a larger size
 set eco_port_upsizes {BUFx4 {BUFx6f BUFx8 BUFx12f} BUFx6f {BUFx8 BUFx12f} BUFx8 {BUFx12f BUFx16f} BUFx12f BUFx16f}
+# Hold margin at the partitions' edges, over the SDC's 8 ps: 18 ps at the
+# partitions' clock pins, since top-22's inputs that missed their early
+# budget at FF would have needed up to 15.6 ps more on their views' hold
+# slack (flat timing's port table against sign-off's hold slack at each pin),
+# and 12 ps at the registers that capture partition outputs, over the 9.8 ps
+# by which the view read u_bank0's rt_mask[5] late at FF
+set eco_partition_hold_ps {input 18.0 output 12.0}
 # Drivers of nets that the ECO's repair leaves over the slew limit go two
 # sizes up
 set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8

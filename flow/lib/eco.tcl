@@ -652,6 +652,65 @@ if {[llength $eco_upsize_map]} {
   }
   puts "flow: $split nets over the slew limit split at their far half"
 }
+
+# Hold margin at the partitions' edges, added to the SDC's hold uncertainty
+# on the clock pins of the checks, in this stage only. A timing view has one
+# table for each arc, and it reads later than the partition's shortest path:
+# top-22's flat timing at FF had u_bank0's rt_mask[5] 158.3 ps after the
+# partition's clock pin where the view gives 168.1 ps, so the return station
+# register behind it missed hold by 3.1 ps while the top read +6.0 ps. The
+# views' hold checks at the inputs do not carry the early budget either
+# (inputs held 25 ps after the partition's mean register clock): at FF
+# u_bank2's rq_slot[1] changed 11.7 ps after it, with +6.6 ps of hold on the
+# view. Sign-off reads the SDC as it stands.
+if {[llength $eco_partition_hold_ps]} {
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} \
+          $sdc_text -> sdc_hold sdc_clocks] || [lsearch -exact $sdc_clocks $clock_port] < 0} {
+    error "eco: $sdc_file gives $clock_port no hold uncertainty for the partition margins to add to"
+  }
+  set partitions {}
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] >= 0} {
+      lappend partitions [$inst getName]
+    }
+  }
+  if {![llength $partitions]} {
+    error "eco: partition hold margins set, but no instance of $clock_blocks"
+  }
+  set outputs {}
+  foreach name $partitions {
+    set_clock_uncertainty -hold [expr {$sdc_hold + [dict get $eco_partition_hold_ps input]}] \
+      [get_pins $name/$macro_clock_pin]
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+  }
+  set capture [dict create]
+  # Partition inputs in the fanout keep the input margin
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    if {[get_property $pin is_port] ||
+        [lsearch -exact $partitions [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"] {
+      dict set capture [get_full_name $clock_pin] 1
+    }
+  }
+  if {![dict size $capture]} {
+    error "eco: no register captures the outputs of $partitions"
+  }
+  set_clock_uncertainty -hold [expr {$sdc_hold + [dict get $eco_partition_hold_ps output]}] \
+    [get_pins [dict keys $capture]]
+  puts "flow: hold uncertainty [format %.1f [expr {$sdc_hold + [dict get $eco_partition_hold_ps input]}]] ps\
+    at [llength $partitions] partition clock pins and\
+    [format %.1f [expr {$sdc_hold + [dict get $eco_partition_hold_ps output]}]] ps at\
+    [dict size $capture] registers that capture the partitions' [llength $outputs] outputs"
+}
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
 if {$eco_free_resized} {
