@@ -5,7 +5,7 @@ Every long bus of the top is a single-cycle segment between a hub station and a
 bank station, with repeaters but no register on the way. The layout figures
 below are read from the final database of run top-16b with bank-16, except
 the write bus stations, which came with run top-18. The slack figures come
-from flat timing of top-22 with bank-16. The positions of the banks,
+from flat timing of top-23 with bank-16. The positions of the banks,
 channels and monitor gap are given in the integration guide (Outline and
 placement), and the bank's pin bands in its Pins section.
 
@@ -264,7 +264,7 @@ Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-22 and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-23 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -272,13 +272,13 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-22 are kept in `runs/flat_top22/` and those of top-16b in
-`runs/flat_top16b/`. In top-22 the banks' registers arrive on average 7.9 ps
-before to 5.3 ps after the hub's at SS (hub 461.5 ps, banks 453.6 to
-466.8 ps) and 0.2 ps before to 19.2 ps after them at FF (hub 277.3 ps, banks
-277.1 to 296.5 ps).
+summaries of top-23 are kept in `runs/flat_top23/`, those of top-22 in
+`runs/flat_top22/` and those of top-16b in `runs/flat_top16b/`. In top-23
+the banks' registers arrive on average 7.9 ps before to 5.3 ps after the
+hub's at SS (hub 461.5 ps, banks 453.6 to 466.8 ps) and at the hub's mean to
+19.4 ps after it at FF (hub 277.1 ps, banks 277.1 to 296.5 ps).
 
-Figures of top-22 at SS in `func`, in ps:
+Figures of top-23 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -289,87 +289,87 @@ Figures of top-22 at SS in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +391.4
-     - +75.2
-     - +294.3
-     - +41.2
+     - +391.0
+     - +85.5
+     - +237.7
+     - +43.1
    * - write, `u_bank1`
-     - +332.4
-     - +135.3
-     - +129.0
+     - +306.8
+     - +135.2
+     - +99.9
      - +106.0
    * - write, `u_bank2`
-     - +236.3
+     - +221.5
      - +214.0
-     - +35.9
+     - +12.8
      - +175.8
    * - write, `u_bank3`
-     - +217.4
-     - +220.2
-     - +24.2
+     - +202.0
+     - +220.1
+     - +1.7
      - +179.9
    * - request 0
-     - +446.6
-     - +44.7
-     - +356.0
-     - +21.8
+     - +448.7
+     - +46.3
+     - +357.4
+     - +23.4
    * - request 1
-     - +344.1
-     - +90.7
-     - +192.2
-     - +64.4
+     - +343.8
+     - +92.2
+     - +190.3
+     - +66.0
    * - request 2
-     - +392.2
-     - +51.8
-     - +287.0
-     - +23.2
+     - +392.5
+     - +120.5
+     - +272.8
+     - +95.3
    * - request 3
-     - +301.3
-     - +88.9
-     - +208.9
-     - +63.4
+     - +302.4
+     - +90.7
+     - +209.8
+     - +64.8
    * - return 0
-     - +441.0
-     - +2.5
-     - +283.5
-     - -48.9 (`rt_planes[96]`)
+     - +439.6
+     - +20.9
+     - +283.2
+     - -49.1 (`rt_planes[96]`)
    * - return 1
-     - +312.5
+     - +312.2
      - +60.5
-     - +245.1
+     - +246.2
      - +14.0
    * - return 2
-     - +244.3
-     - +180.8
-     - +95.4
-     - +131.4
+     - +243.9
+     - +181.1
+     - +95.0
+     - +131.6
    * - return 3
-     - +126.9
-     - +169.7
-     - -39.1 (`rt_valid`)
-     - +120.4
+     - +126.8
+     - +170.1
+     - -39.2 (`rt_valid`)
+     - +120.8
    * - reset, `u_bank0`
-     - +573.5
-     - +103.7
-     - +374.9
-     - +48.4
+     - +575.0
+     - +102.1
+     - +375.9
+     - +47.7
    * - reset, `u_bank1`
-     - +479.1
-     - +186.5
-     - +301.3
-     - +102.4
+     - +480.5
+     - +185.4
+     - +302.6
+     - +101.2
    * - reset, `u_bank2`
-     - +295.2
-     - +340.1
-     - +113.7
-     - +258.8
+     - +296.5
+     - +339.0
+     - +115.0
+     - +257.6
    * - reset, `u_bank3`
-     - +283.1
-     - +351.3
-     - +102.6
-     - +268.2
+     - +284.4
+     - +350.1
+     - +104.0
+     - +267.1
 
-Figures of top-22 at FF in `func`, in ps:
+Figures of top-23 at FF in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -380,108 +380,114 @@ Figures of top-22 at FF in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +633.6
-     - +20.6
-     - +419.2
-     - +2.8
+     - +633.4
+     - +26.4
+     - +399.0
+     - +4.0
    * - write, `u_bank1`
-     - +595.4
-     - +46.8
-     - +327.1
-     - +32.4
+     - +595.6
+     - +46.6
+     - +327.3
+     - +32.1
    * - write, `u_bank2`
-     - +540.6
-     - +87.1
-     - +275.2
-     - +67.4
+     - +540.8
+     - +86.9
+     - +275.4
+     - +67.1
    * - write, `u_bank3`
-     - +529.3
-     - +87.3
-     - +269.0
-     - +65.7
+     - +529.5
+     - +87.0
+     - +269.3
+     - +65.4
    * - request 0
-     - +666.6
-     - +20.2
-     - +443.8
-     - +4.6
+     - +667.5
+     - +21.4
+     - +442.5
+     - +5.8
    * - request 1
      - +598.9
-     - +43.5
-     - +335.5
-     - +27.4
+     - +44.6
+     - +334.1
+     - +28.6
    * - request 2
-     - +623.0
-     - +3.1
-     - +417.7
-     - -13.3 (`rq_slot[1]`)
+     - +623.1
+     - +37.0
+     - +417.8
+     - +21.6
    * - request 3
-     - +562.2
-     - +28.9
-     - +350.6
-     - +12.9
+     - +562.7
+     - +30.0
+     - +351.1
+     - +14.0
    * - return 0
-     - +635.4
-     - -3.1 (`rt_mask[5]`)
-     - +396.8
-     - -23.1 (`rt_planes[96]`)
+     - +634.5
+     - +7.4
+     - +396.4
+     - -22.9 (`rt_planes[96]`)
    * - return 1
-     - +570.2
-     - +32.0
-     - +365.6
-     - +13.6
+     - +569.8
+     - +32.3
+     - +365.2
+     - +13.9
    * - return 2
-     - +508.7
-     - +109.1
-     - +267.2
-     - +88.6
+     - +508.3
+     - +109.4
+     - +273.6
+     - +88.9
    * - return 3
-     - +426.9
-     - +106.7
-     - +184.4
-     - +87.4
+     - +426.8
+     - +107.1
+     - +184.3
+     - +87.8
    * - reset, `u_bank0`
-     - +723.5
-     - +28.4
-     - +459.5
-     - +3.5
+     - +724.3
+     - +27.8
+     - +459.9
+     - +3.1
    * - reset, `u_bank1`
-     - +679.4
-     - +64.6
-     - +426.3
-     - +30.9
+     - +680.1
+     - +64.0
+     - +426.9
+     - +30.3
    * - reset, `u_bank2`
-     - +593.2
-     - +137.1
-     - +338.1
-     - +107.0
+     - +593.9
+     - +136.6
+     - +338.8
+     - +106.4
    * - reset, `u_bank3`
-     - +585.4
-     - +142.1
-     - +333.1
-     - +110.8
+     - +586.1
+     - +141.5
+     - +333.8
+     - +110.2
 
 In `shift` every segment has the same hold slack and early margin as in
 `func` and more than 4.2 ns of setup slack, so the same hold and early margin
 misses are reported and no budget margin is missed.
 
-Every segment meets setup at both corners, and flat setup is +23.3 ps at SS.
-The write bus keeps at least 24.2 ps of budget margin, into `u_bank3` on
-`wq_slot[4]`. These results miss:
+Every segment meets setup at both corners, and flat setup is +23.4 ps at SS.
+Flat hold is met at both corners (+16.4 ps at SS, +4.0 ps at FF). The write
+bus keeps at least 1.7 ps of budget margin, into `u_bank3` on
+`wq_planes[28]`, where top-22 kept 24.2 ps. The ECO's hold repair put
+138 HB4xp67 cells on the outputs of the hub's 396 write bus registers, for
+the input margin at `u_bank0`, and those nets feed the write stations of
+every bank. These results miss:
 
-- Return 3 misses its late budget at SS by 39.1 ps on `rt_valid`, which has
-  an outside delay of 572.4 ps against 533.3 ps (47.8 ps in top-20). In
-  top-20 its stations' delays had risen and the wire between them had taken
-  a 15 um M5 jog. That path was not traced again on top-22.
+- Return 3 misses its late budget at SS by 39.2 ps on `rt_valid`, which has
+  an outside delay of 572.5 ps against 533.3 ps. The bit leaves `u_bank3`
+  through an INVx1 into a BUFx3 that drives 30 fF at 137.8 ps of slew, then
+  through two station BUFx4 of 117.6 and 77.4 ps, into the gate before
+  return station 3's clock gate. Flat setup on that path is +126.8 ps, so
+  the ECO's repair leaves it alone.
 - Return 0's outside delay is below the 0 ps minimum on 401 of its 403 pins,
-  worst -48.9 ps at SS and -23.1 ps at FF on `rt_planes[96]`. Its hold is
-  -3.1 ps at FF, from `u_bank0/rt_mask[5]` to return station 0, where top-20
-  kept +1.1 ps. The total negative hold slack at FF is -21.7 ps.
-- At FF, 17 request inputs of `u_bank2` (worst `rq_slot[1]`, 11.7 ps) change
-  sooner than the 25 ps that the bank's budget allows. Top-20 kept +9.2 ps
-  there. The cause was not traced.
+  worst -49.1 ps at SS and -22.9 ps at FF on `rt_planes[96]`. Return
+  station 0's registers take their clock about 17 ps after `u_bank0`'s mean
+  register at FF, and the derates widen the gap at SS. Its hold is met
+  (+20.9 ps at SS, +7.4 ps at FF).
 
-The write inputs of `u_bank0`, of which 28 changed too soon at FF in top-20,
-now keep 2.8 ps of early margin (`wq_planes[24]`).
+Every input keeps its early budget. The closest are `u_bank0`'s `rst_n`
+(3.1 ps of margin at FF) and its write inputs (4.0 ps, `wq_planes[225]`).
+The 17 request inputs of `u_bank2` that changed too soon at FF in top-22
+keep 21.6 ps or more, behind the ECO's input hold margin.
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its

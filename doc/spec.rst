@@ -549,9 +549,9 @@ extraction, behind a clock split whose net routed to 88 ps at FF. A round
 that changes nothing passes the database on. The incremental global route
 follows every net from before the first change, and a round ends by routing
 any net that is still without wires, because in run top-15 one clock split
-net was left open with no routing violation. In top-22's flat timing the
+net was left open with no routing violation. In top-23's flat timing the
 banks' registers arrive on average at 453.6 to 466.8 ps at SS against the
-hub's 461.5 ps, and at 277.1 to 296.5 ps at FF against 277.3 ps.
+hub's 461.5 ps, and at 277.1 to 296.5 ps at FF against 277.1 ps.
 
 Sign-off holds the port registers of `clk` (those on paths from a data input
 other than `scan_en`, or to an output) within 5% of the period (44.4 ps) of
@@ -571,6 +571,21 @@ kept if setup behind the buffer stays at 10 ps or more and hold stays
 positive. In run top-22 the step took `delaybuf_1_clk` off arbiter
 station 3's path and made `clkbuf_leaf_37_clk` a BUFx12f, and sign-off read
 19.9 ps of port register skew at SS.
+
+The ECO's hold repair takes more margin at the partitions' edges than the
+SDC's 8 ps of hold uncertainty, in the ECO only: 18 ps more at each
+partition's `clk` pin, whose view hold checks the partition inputs use, and
+12 ps more at the registers that capture a partition output. A timing view
+has one table for each arc, which reads a bank output later than its
+shortest path: at FF the view put `u_bank0`'s `rt_mask[5]` 168.1 ps after
+the bank's clock pin, where flat timing of top-22 read 158.3 ps, and the
+return station register behind it missed hold by 3.1 ps flat while the top
+read +6.5 ps. The views' hold checks at the inputs are the bank's real ones,
+not the 25 ps early budget, and the input margin covers what top-22's inputs
+missed of that budget at FF (up to 15.6 ps). Sign-off reads the SDC as it
+stands. In run top-23 the margins took 1,535 hold buffers over both rounds,
+flat hold read +4.0 ps at FF and +16.4 ps at SS, and every input kept its
+early budget.
 
 APB registers
 -------------

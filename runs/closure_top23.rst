@@ -1,0 +1,159 @@
+Hold margin at the partitions' edges: top-23
+============================================
+
+Top-22 ended with flat hold at -3.1 ps at FF, from `u_bank0`'s `rt_mask[5]`
+into return station 0, while sign-off of the top, which reads the bank by
+its timing view, gave that path +6.5 ps. At FF 17 request inputs of
+`u_bank2` also changed sooner than the 25 ps after the bank's mean register
+clock that the bank's budget allows (worst `rq_slot[1]`, 11.7 ps). Top-23
+changes only the post-route ECO (commit c2eadc1) and runs it on top-22's
+routed database.
+
+Causes
+------
+
+**The view reads a bank output late.** Top-22's path, read three ways at FF
+(probes on the recorded sign-off outputs, not committed):
+
+=================================== ============ ============ ============
+`u_bank0` clock pin to `rt_mask[5]` flat timing   bank alone   timing view
+=================================== ============ ============ ============
+path                                158.3 ps     164.8 ps     168.1 ps
+=================================== ============ ============ ============
+
+"Flat timing" is the flat run's launch at the bank's register (263.1 ps) and
+its inverter output (304.6 ps) less the pin's arrival in sign-off of the top
+(146.3 ps). "Bank alone" is the shortest path in the bank's own session with
+the view's SDC and extracted wires. The view, written by
+`write_timing_model`, has one table for each arc, and at the smallest load
+it gives 171.8 ps for the fall, so the top's hold repair saw the output
+about 10 ps later than flat timing does. The repair stopped at the top's
+6 ps margin, and the flat path missed by 3.1 ps. The flat path's capture
+register took its clock 31.3 ps after the launching one (294.4 against
+263.1 ps), behind return station 0's clock gate.
+
+**The views' input checks do not carry the early budget.** The budget holds
+each input at least 25 ps after the bank's mean register clock, and the
+bank's own hold closure assumed it. The view's hold check at `rq_slot[1]` is
+the real one inside the bank, 108.9 ps after the pin's clock at FF, which the
+top met with 6.6 ps to spare while the pin changed 11.7 ps after the mean.
+Set against flat timing's port table (`flat_ff_func_ports.txt`) and
+sign-off's hold slack at each pin, every input that missed its early budget
+at FF would have met it with at most 15.6 ps of hold margin over the top's
+6 ps.
+
+Fix
+---
+
+The ECO now adds hold margin at the partitions' edges, in the ECO only and
+on top of the SDC's 8 ps of hold uncertainty, as pin uncertainty on the
+clock pins of the checks (`eco_partition_hold_ps` in the top's settings):
+
+- 18 ps at each partition's `clk` pin, which every view hold check at a
+  partition input uses;
+- 12 ps at the 1,608 registers that capture any of the partitions' 1,628
+  outputs (the fanout endpoints of the output pins, partition pins left
+  out).
+
+Sign-off reads the SDC as it stands. The step stops if the SDC gives `clk`
+no hold uncertainty to add to, and that stop was seen on a copy of the SDC
+without the line. A probe on top-22's final database showed the margins on
+the two paths above before the run (uncertainty 20 ps and 26 ps).
+
+Runs
+----
+
+Top-23 ran `make top` in a work tree holding top-22's routed database, with
+its stage keys renewed for the new settings, so that only the ECO and the
+stages after it ran. The top's earlier stages read the new settings file but
+not the new key, which only the ECO reads. The bank's settings file gained
+the key (empty), so `make bank` ran the bank again from its clock tree in a
+second work tree: its netlist, DEF, abstracts and timing views came out the
+same as bank-16's, and its GDS and extracted wires differ in their dates.
+
+The ECO's first round repeated top-22's up to the new step, line for line in
+its log. With the margins, hold repair found 1,298 endpoints and inserted
+1,333 hold buffers (top-22: 569 cells in the round), and the round changed
+1,332 cells and rerouted 2,613 nets to 0 violations. The second round added
+202 hold buffers and routed to 0 violations. The flow read setup +19.0 ps and
+hold +6.0 ps after extraction. The recorded sign-off ran at commit 0c20d18 on
+main, whose build holds top-23 and bank-16.
+
+=================================== ============ ============
+figure                              top-22       top-23
+=================================== ============ ============
+sign-off setup at SS                +23.4 ps     +22.3 ps
+sign-off hold at FF                 +6.0 ps      +6.0 ps
+port register skew SS, TT, FF       19.9, 24.3,  21.5, 25.7,
+                                    26.0 ps      27.3 ps
+placed cells at the top             32,170       33,077
+top cell area                       5,023.8 um2  5,116.4 um2
+power at TT                         97.36 mW     97.39 mW
+flat setup at SS                    +23.3 ps     +23.4 ps
+flat hold at SS                     +2.5 ps      +16.4 ps
+flat hold at FF                     -3.1 ps      +4.0 ps
+`u_bank0` return early, SS / FF     -48.9 /      -49.1 /
+                                    -23.1 ps     -22.9 ps
+`u_bank2` request early at FF       -13.3 ps     +21.6 ps
+`u_bank3` `rt_valid` late at SS     -39.1 ps     -39.2 ps
+write budget margin, `u_bank3`      +24.2 ps     +1.7 ps
+flat utilization                    52.95%       53.12%
+hub register skew SS / FF (own)     54.7 /       56.3 /
+                                    54.9 ps      56.1 ps
+latest hub register at SS (own)     513.2 ps     514.8 ps
+`u_bank3` after the hub's mean, FF  +23.0 ps     +23.1 ps
+=================================== ============ ============
+
+The early and late budget figures are margins (negative is a miss). Sign-off
+figures for top-22 come from its recorded run at 42b7d29; top-23's are the
+work tree's sign-off run, which the recorded run repeated.
+
+What the margins cost
+---------------------
+
+- Flat utilization now passes, 53.12% against 53%, because the hold buffers
+  added 92.5 um2 of cells to the 29,376.1 um2 of top-22. The margin over the
+  limit is 0.12 points and rests on those buffers.
+- The write bus to `u_bank3` keeps 1.7 ps of its late budget at SS
+  (`wq_planes[28]`), against 24.2 ps in top-22. Hold repair put 138 HB4xp67
+  cells (111.6 ps at SS on `wq_planes[35]`) on the outputs of the hub's 396
+  write bus registers, where top-22 had none, for the input margin at
+  `u_bank0`. Those nets feed the write stations of all four banks, so
+  `u_bank3`'s bits carry the cells too. Repair does not see the late budget,
+  only the slack of the path (+202.0 ps flat at SS on `wq_planes[35]`).
+- Port register skew grew by 1.3 to 1.6 ps at each corner, and the own clock
+  tree check by 1.6 ps at SS, on the rerouted clock nets of the new cells.
+
+What is left
+------------
+
+- `u_bank0`'s return outputs stay below their 0 ps early budget on 401 of
+  403 pins. The budget measures the outside path from the bank's mean
+  register clock. Return station 0's registers take their clock about 17 ps
+  after that mean at FF (294.4 ps against 277.1 ps flat for `rt_mask[5]`),
+  and at SS the 5% derates widen the gap, since the station's branch and the
+  bank's part at the root. Meeting the budget with delay would take about
+  50 ps at SS on each of 401 bits; the margins here were sized for hold
+  only, and the miss is unchanged.
+- `u_bank3`'s `rt_valid` misses its late budget by 39.2 ps at SS. The bit
+  leaves the bank through an INVx1 into a BUFx3 (`place8297`) that drives
+  30 fF at 137.8 ps of slew, and then two station BUFx4 of 117.6 and
+  77.4 ps, into the OR gate before return station 3's clock gate. Flat setup
+  on the path is +126.8 ps, so repair leaves it alone: the flow does not hold
+  outputs to the late budget.
+- The top's own clock tree check, unchanged in cause (runs/closure_top22.rst).
+- Sign-off's `ir` row, a `tool:` row. Sign-off 1.6d reads the same drop as
+  1.6: 2.7264% and 3.0224% on top-22 (`--only ir`), and 2.7266% and
+  3.0226% on top-23.
+- The margins are fixed figures taken from top-22, not derived in the run
+  from the views and budgets, and they apply to every path that ends at
+  those clock pins, scan inputs included.
+- The hold repair puts a margin's buffer on a net that feeds several banks,
+  as on 138 write bus register outputs.
+
+Not checked
+-----------
+
+- The view gap was measured on one output (`rt_mask[5]`) at FF, not over
+  every output or at SS.
+- The probes that read the paths are not committed.
