@@ -467,10 +467,11 @@ misses are reported and no budget margin is missed.
 Every segment meets setup at both corners, and flat setup is +23.4 ps at SS.
 Flat hold is met at both corners (+16.4 ps at SS, +4.0 ps at FF). The write
 bus keeps at least 1.7 ps of budget margin, into `u_bank3` on
-`wq_planes[28]`, where top-22 kept 24.2 ps. The ECO's hold repair put
-138 HB4xp67 cells on the outputs of the hub's 396 write bus registers, for
-the input margin at `u_bank0`, and those nets feed the write stations of
-every bank. These results miss:
+`wq_planes[28]`, where top-22 kept 24.2 ps. For the input margin at
+`u_bank0`, the ECO's hold repair put HB4xp67 cells on more outputs of the
+hub's 396 write bus registers (138 against 112 in top-22, `wq_planes[28]`
+and `wq_planes[35]` among the new ones), and those nets feed the write
+stations of every bank. These results miss:
 
 - Return 3 misses its late budget at SS by 39.2 ps on `rt_valid`, which has
   an outside delay of 572.5 ps against 533.3 ps. The bit leaves `u_bank3`
@@ -478,8 +479,9 @@ every bank. These results miss:
   through two station BUFx4 of 117.6 and 77.4 ps, into the gate before
   return station 3's clock gate. Flat setup on that path is +126.8 ps, so
   the ECO's repair leaves it alone.
-- Return 0's outside delay is below the 0 ps minimum on 401 of its 403 pins,
-  worst -49.1 ps at SS and -22.9 ps at FF on `rt_planes[96]`. Return
+- Return 0's outside delay is below the 0 ps minimum on 201 of its 403 pins
+  (401 in top-22), worst -49.1 ps at SS and -22.9 ps at FF on
+  `rt_planes[96]`. Return
   station 0's registers take their clock about 17 ps after `u_bank0`'s mean
   register at FF, and the derates widen the gap at SS. Its hold is met
   (+20.9 ps at SS, +7.4 ps at FF).

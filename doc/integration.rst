@@ -8,18 +8,22 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The figures in this guide come from run top-22 of the top and run bank-16 of
-the bank, which the recorded sign-off of top-22 read. Top-22 keeps the
-outline, bank placement and pins of top-16b, the run of release 1.0, the
-write bus stations of top-18 and the supply grid of top-20. It routes the
-bank clock trunk on straight M6 guides, and its final database carries the
-delivered bank abstract. A figure from an earlier run says so. The hand-off
-views in the build folder were written from top-22 and bank-16 (see Hand-off
-views). The bank is signed off. The top is routed with its
-two-round post-route ECO. Its setup, hold, clocks, macros, DRC, LVS and
-routing pass in sign-off, and no pin is over its slew limit. The top is not
-signed off, because sign-off's static drop stays open and the own checks of
-the clock tree, flat timing and flat utilization fail (see Status).
+The figures in this guide come from run top-23 of the top and run bank-16 of
+the bank, which the recorded sign-off of top-23 read. Top-23 is top-22's
+routed database with one change to the post-route ECO, which now repairs
+hold with extra margin at the edges of the bank instances (see Port
+budgets). Its placement, clock tree and routing before the ECO are
+top-22's. Top-22 keeps the outline, bank placement and pins of top-16b, the
+run of release 1.0, the write bus stations of top-18 and the supply grid of
+top-20. It routes the bank clock trunk on straight M6 guides, and its final
+database carries the delivered bank abstract. A figure from an earlier run
+says so. The hand-off views in the build folder were written from top-23
+and bank-16 (see Hand-off views). The bank is signed off. The top is routed
+with its two-round post-route ECO. Its setup, hold, clocks, macros, DRC, LVS
+and routing pass in sign-off, no pin is over its slew limit, and flat timing
+meets setup and hold at SS and FF. The top is not signed off, because
+sign-off's static drop stays open and the own checks of the clock tree and
+of flat timing, which misses two bank budgets, fail (see Status).
 
 Outline and placement
 ---------------------
@@ -48,7 +52,8 @@ Both levels were laid out and checked in R0 only. You can mirror a macro
 rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
-Inside top-22 every bank stands in R0 at y = 0, full height. From the west:
+Every bank stands in R0 at y = 0, full height, as top-22 placed it and
+top-23 keeps it. From the west:
 
 .. list-table::
    :header-rows: 1
@@ -103,30 +108,33 @@ Hand-off views).
 A 20 x 20 um keep-out for the process monitor lies on the south edge of the
 top, from (179.432, 0) to (199.432, 20.0) um, centred in the monitor gap. It
 has a placement blockage and routing blockages on M1 to M6, and its rows are
-cut. In top-22's final DEF no cell has its origin in it and no signal wire
-enters it on any layer. The supply grid
-crosses it with three M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um),
-the edge of the VSS strap at y 20.996 um, three M9 straps (VSS at x 181.084
-and 193.964 um, VDD at x 187.524 um) and the edge of the VDD strap at
-x 200.404 um. No bump centre lies over it, but the VDD bump at (200.404,
-17.996) um and the VSS bump at (181.084, 20.996) um stand within 1 um of its
-edges. Note that the abstract does not open the keep-out. If the monitor is
-to stand there, cut the obstruction of M1 to M6 out of the abstract over that
-box, and check both bumps against the monitor.
+cut. A probe on top-23's final DEF, which is not committed, found no cell
+with its origin in it and no signal wire entering it on any layer. The
+supply grid crosses it with three M8 straps (VDD at y 1.0 and 17.996 um,
+VSS at y 4.0 um), the edge of the VSS strap at y 20.996 um, three M9 straps
+(VSS at x 181.084 and 193.964 um, VDD at x 187.524 um) and the edge of the
+VDD strap at x 200.404 um. No bump centre lies over it, but the VDD bump
+at (200.404, 17.996) um and the VSS bump at (181.084, 20.996) um stand
+within 1 um of its edges. Note that the abstract does not open the
+keep-out. If the monitor is to stand there, cut the obstruction of M1 to M6
+out of the abstract over that box, and check both bumps against the monitor.
 
 North of the keep-out the gap holds bus repeaters. In top-20 it contains a
 return station of `u_bank3` (403 BUFx4) and the second write bus station
 (394 BUFx4, in rows from y 135.0 um). The channel after `u_bank0` contains the
 return stations of `u_bank2` and `u_bank3` (806) and the first write bus
 station (395). These counts were not taken again on top-22, whose placement
-is top-20's up to global routing. The bus plan gives their sites.
+is top-20's up to global routing, or on top-23, which keeps top-22's
+placement and adds only the ECO's hold buffers. The bus plan gives their
+sites.
 
 Pins
 ~~~~
 
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
-of top-22 lie in these bands (centres), exactly where they lie in top-20:
+of top-22, which top-23 keeps, lie in these bands (centres), exactly where
+they lie in top-20:
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +201,8 @@ The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. The grid of top-22, which is
-top-20's, is built as follows:
+The top is fed only through its M9 straps. Top-23 keeps the grid of top-22,
+which is top-20's. It is built as follows:
 
 - M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
   pairs from the south edge to the north edge at a pitch of 16.996 um (VDD at
@@ -246,17 +254,22 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
    * - `fakeram7_64x28`
      - 2 in the hub
      - 1 mW
-     - its Liberty power at the workload, nothing added (3.162 and
-       3.165 mW in top-22)
+     - its Liberty power at the workload, nothing added (3.163 mW each in
+       top-23)
      - 1 mW each
 
 Because sign-off counts the 64x28 SRAMs at more than three times their
 requirement, `scripts/check_ir.tcl` gives the figure at the required power.
 Both count each bank at the 19.63 mW that bank-16's sign-off measured. In
-top-22 the own check passes on both rails, so the top's `ir` row in the
+top-23 the own check passes on both rails, so the top's `ir` row in the
 pending list is a tool row. Run at 3.2 mW for each SRAM on top-20, the same
 check read 2.79% on VDD and 3.09% on VSS at `u_sram_low`, within 0.07
-points of sign-off. That case was not run on top-22.
+points of sign-off. That case was not run on top-22 or top-23.
+
+The recorded run of top-23 used sign-off 1.6d. Run on top-22 alone
+(`--only ir`), 1.6d reads 2.7264% on VDD and 3.0224% on VSS, the same drop
+as sign-off 1.6 in top-22's recorded run, and on top-23 it reads 2.7266% and
+3.0226%. The ECO's hold buffers therefore leave the drop where it was.
 
 .. list-table::
    :header-rows: 1
@@ -271,12 +284,12 @@ points of sign-off. That case was not run on top-22.
      - 0.141% (0.984 mV)
      - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-22, sign-off
+   * - top-23, sign-off
      - 2.2%
      - 2.73% (19.1 mV)
      - 3.02% (21.2 mV)
      - `u_sram_low` at (13.8, 36.7) um for VDD and (13.8, 36.3) um for VSS
-   * - top-22, `check_ir.tcl`
+   * - top-23, `check_ir.tcl`
      - 2.2%
      - 2.10% (14.70 mV)
      - 1.93% (13.50 mV)
@@ -322,15 +335,15 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 458.6 to 513.2
+     - 458.6 to 514.8
      - 472.0
-     - 54.7
+     - 56.3
      - not read
    * - `asu_top` `clk`
      - FF
-     - 267.5 to 322.4
-     - 282.2
-     - 54.9
+     - 267.5 to 323.6
+     - 282.1
+     - 56.1
      - not read
    * - `asu_top` `pclk`
      - SS
@@ -357,22 +370,24 @@ clock pin:
      - 23.0
      - 36.0 to 136.6
 
-The top's rows are from top-22 and the bank's from bank-16. The clock tree
-paths in the top's views were not read for top-22. The own check limits
-insertion to 500 ps
-and register skew to 45 ps. The bank and the top's `pclk` meet both. The
-top's `clk` misses the insertion limit at SS by 13.2 ps and the skew limit
-at both corners (top-20 read 594.3 ps, 89.0 ps and 73.0 ps). The bank trunk
-now runs on a straight M6 guide (`clock_trunk_0_net` 62.2 um against
-155.2 um in top-20), and the ECO delayed the hub's root by one pad instead of
-three. The latest hub registers still hang on the tree buffers in the
-channel after `u_bank0`. The hub's registers are counted without the banks'
-registers, and the views leave out the BUFx4 on the clock port (see Hand-off
-views).
+The top's rows are from top-23 and the bank's from bank-16. The clock tree
+paths in the top's views were not read for top-23. The own check limits
+insertion to 500 ps and register skew to 45 ps. The bank and the top's
+`pclk` meet both. The top's `clk` misses the insertion limit at SS by
+14.8 ps and the skew limit at both corners. Top-23 keeps top-22's clock
+tree, which read 513.2 ps and a skew of 54.7 ps at SS and 54.9 ps at FF
+(top-20: 594.3 ps, 89.0 ps and 73.0 ps). Top-23's ECO made the same clock
+tree changes as top-22's, and the cause of the 1.2 to 1.6 ps added to these
+figures was not traced. In top-22 the bank trunk runs on a straight M6 guide (`clock_trunk_0_net`
+62.2 um against 155.2 um in top-20), and the ECO delayed the hub's root by
+one pad instead of three. The latest hub registers still hang on the tree
+buffers in the channel after `u_bank0`. The hub's registers are counted
+without the banks' registers, and the views leave out the BUFx4 on the clock
+port (see Hand-off views).
 
 Inside the top, each bank's feed is padded so that the bank's registers meet
 the hub's mean arrival within 10 ps (see the specification, Clock trees). The
-own check allows 20 ps. In top-22 the banks' registers arrive as follows:
+own check allows 20 ps. In top-23 the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -386,29 +401,29 @@ own check allows 20 ps. In top-22 the banks' registers arrive as follows:
      - 251.2
      - -1.7
      - 157.4
-     - +3.5
+     - +3.6
    * - `u_bank1`
      - 264.7
      - +11.8
      - 168.4
-     - +14.5
+     - +14.6
    * - `u_bank2`
      - 259.4
      - +6.6
      - 170.4
-     - +16.6
+     - +16.7
    * - `u_bank3`
      - 260.2
      - +7.3
      - 176.9
-     - +23.0
+     - +23.1
 
 The check adds the bank's own register arrival behind its clock pin, 219.1 to
-219.2 ps at SS and 128.3 to 128.4 ps at FF, timed on bank-16. The post-route
+219.2 ps at SS and 128.3 ps at FF, timed on bank-16. The post-route
 ECO balances the banks on the routed wires at SS, taking out the feed pads of
 a late bank and delaying the hub's root if needed. At SS every bank passes the
 own check, although `u_bank1` (+11.8 ps) lies outside the 10 ps aim. At FF
-`u_bank3` misses the check by 3.0 ps, and the other banks pass.
+`u_bank3` misses the check by 3.1 ps, and the other banks pass.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -514,7 +529,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-22 and bank-16, with the resets
+flushed on sign-off's netlists of top-23 and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -535,8 +550,8 @@ the SDC. The flow loads SS and FF together and took a register that arrived at
 492.3 ps, so sign-off of top-18 missed setup by 12.1 ps at SS on two paths
 from `read_warp[3]`. The flow therefore tightens the late budgets of the core
 ports by 15 ps in its own mode (`io_margin` in the top's SDC). Sign-off's
-modes and the hand-off SDC keep the budgets below. In top-22 sign-off reads
-setup +23.4 ps at SS, worst from `read_warp[0]` to
+modes and the hand-off SDC keep the budgets below. In top-23 sign-off reads
+setup +22.3 ps at SS, worst from `read_warp[0]` to
 `u_hub.u_read.wait_count[1]`, so every core input meets its full budget.
 
 .. list-table::
@@ -603,12 +618,51 @@ instance, `u_bank0` to `u_bank3`, in both modes:
 Every group refers to `u_queue.g_entry[1].planes[192]` in `func` and to
 `read_valid` in `shift`, by its name inside each instance. The
 drive is BUFx4_ASAP7_75t_L for every input and the load 4 fF for every output.
-Flat timing of top-22 with bank-16 shows where the top's buses meet and miss
-these budgets (see the bus plan, Flat slack of the segments). Every write pin
-of every bank meets its late budget there, the closest being `wq_slot[4]`
-into `u_bank3` with 24.2 ps to spare at SS. `u_bank3`'s `rt_valid` misses its
-late budget by 39.1 ps at SS, and the early budgets of `u_bank0`'s return
-outputs and of 17 request inputs of `u_bank2` are missed (see Status).
+
+The top's hold repair times each bank by its timing view, and the view is
+more optimistic for hold than flat timing at both the bank's outputs and its
+inputs. A view has one table for each arc, and at FF it gives `u_bank0`'s
+`rt_mask[5]` 168.1 ps after the bank's clock pin, where flat timing of
+top-22 reads 158.3 ps. The view's hold check at an input is the real check
+inside the bank, so it does not hold the input to its 25 ps early budget.
+In top-22 the return station register behind `rt_mask[5]` therefore missed
+flat hold by 3.1 ps at FF, and 17 request inputs of `u_bank2` changed as
+early as 11.7 ps after the bank's mean register clock (`rq_slot[1]`), while
+sign-off of the top passed. The post-route ECO of top-23 repairs hold with
+margin added to the SDC's 8 ps of hold uncertainty at the banks' edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - added hold margin
+     - covers
+   * - `clk` of each bank instance
+     - 18 ps
+     - every view hold check at a bank input
+   * - the 1,608 registers that capture any of the banks' 1,628 outputs
+     - 12 ps
+     - the view's late reading of the bank's outputs
+
+The margins apply in the ECO only, and sign-off and the hand-off SDC keep
+the SDC as it stands. They are fixed figures sized on top-22 and cover every
+path into those clock pins, scan inputs included. They cost 1,535 hold
+buffers over the ECO's two rounds, 92.5 um2 of cells. Among them, an
+HB4xp67 of about 111 ps at SS now follows each of the hub's `wq_planes[28]`
+and `wq_planes[35]` registers, on nets that feed the write bus of all four
+banks. These two pins of `u_bank3` keep 1.7 ps and 7.7 ps of their late
+budget at SS, where the closest write pin of top-22 kept 24.2 ps. The
+repair sees only the setup slack of these paths, at least +202.0 ps flat at
+SS, and not the budget.
+
+Flat timing of top-23 with bank-16 shows where the top's buses meet and miss
+these budgets. Every write pin of every bank meets its late budget, the
+closest being `wq_planes[28]` into `u_bank3` with 1.7 ps to spare at SS.
+Every input meets its early budget, the closest being `u_bank0`'s `rst_n`
+with 3.1 ps to spare at FF. `u_bank3`'s `rt_valid` misses its late budget by
+39.2 ps at SS, and `u_bank0`'s return outputs miss their early budget (see
+Status). The bus plan gives the figures of every segment (Flat slack of the
+segments).
 
 Rules for shader cores
 ----------------------
@@ -644,7 +698,7 @@ shader core must follow these rules:
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
 on the workload run of the RTL, and on sign-off's gate-level runs of the
-top-22 netlist from random and all-ones initial states. Sign-off's bench read
+top-23 netlist from random and all-ones initial states. Sign-off's bench read
 10 cycles from read to port for every bank. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
@@ -714,7 +768,8 @@ Note the following when you use the views:
   no driving cell, because `write_timing_model` counts the clock's driver into
   every arc. On top-12 at SS, leaving it in delayed every clock-to-output arc
   and hold check by 17 to 22 ps and eased every setup check by 15 to 20 ps.
-  This was not measured again on top-16b, top-18, top-20 or top-22.
+  This was not measured again on top-16b, top-18, top-20, top-22 or
+  top-23.
 - The bank's timing views limit the edge at each input to 200 ps and at each
   output to the kit's 320 ps, so that the top's repair and sign-off's slew
   check see a slow write bus edge. Their setup and hold values are scalars,
@@ -730,8 +785,8 @@ Note the following when you use the views:
   top's inputs within 100 ps to avoid setup misses that the views do not
   show. The limit was probed on top-20's final database in `func`, with an
   input transition in place of the BUFx4 on all 550 data inputs, and the
-  probe was not repeated on top-22. The slowest tested edge at which every
-  input path keeps positive setup at SS is 100 ps:
+  probe was not repeated on top-22 or top-23. The slowest tested edge at
+  which every input path keeps positive setup at SS is 100 ps:
 
   .. list-table::
      :header-rows: 1
@@ -786,7 +841,7 @@ Note the following when you use the views:
   `u_hub.u_setup.tail_slot[4]`. Setup at FF stayed above +189 ps at every
   edge. Hold is tightest at the sharpest edge, +4.2 ps at FF at 18 ps. The
   BUFx4 row equals top-20's sign-off setup at SS and hold at FF, against
-  which top-22's sign-off reads 6.4 ps less setup (+23.4 ps) and 1.5 ps more
+  which top-23's sign-off reads 7.5 ps less setup (+22.3 ps) and 1.5 ps more
   hold (+6.0 ps). Top-18's probe gave a limit of 50 ps only, because its
   open setup miss from `read_warp[3]` left no margin for slower edges. The
   probe did not cover TT, the `shift` mode, edges below 18 ps or different
@@ -808,10 +863,12 @@ also stops unless every pin of the top's two views but the clocks and the
 supplies carries a limit and every data input carries the one set in
 `flow/asu_top/views.tcl`.
 
-The hand-off set in the build folder was made by `make handoff` from top-22
+The hand-off set in the build folder was made by `make handoff` from top-23
 and bank-16 after the recorded sign-off of both, and the manifest lists 36
-files with the checksums of both final databases. The top's two views limit
-550 inputs to 100 ps and 850 outputs to 320 ps, and the limit check passed.
+files. The checksums in its head equal those of the two final databases in
+the build folder. The top's two views limit 550 inputs to 100 ps and 850
+outputs to 320 ps, and the limit check passed, since the script wrote the
+manifest after it.
 The budget step read all 830 pins in place in each of the four instances
 (`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744 and 263.088 um), found
 the bank abstract, with its M5 obstruction, equal to the top's master
@@ -841,25 +898,25 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-22
+     - top-23
      - bank-16
    * - sign-off
      - not signed off, SIGNOFF OPEN with 28 checks passed, ir open
      - SIGNOFF PASS
    * - placed cells
-     - 32,170
+     - 33,077
      - 9,701
    * - die area
      - 55,478 um2, against the goal of 55,510 um2
      - 9,448 um2
    * - utilization
-     - 52.95% flat with the routed banks, against 53%
+     - 53.12% flat with the routed banks, against 53%
      - 63.7%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +23.4 ps at SS
+     - +22.3 ps at SS
      - +43.8 ps at SS
    * - hold slack, worst corner
      - +6.0 ps at FF
@@ -872,50 +929,55 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - none of 6,866 pins over 60 ps, worst 31.96 ps
      - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 19.9 ps, none of 1,815 registers over 44.4 ps (24.3 ps at TT,
-       26.0 ps at FF)
+     - 21.5 ps, none of 1,815 registers over 44.4 ps (25.7 ps at TT,
+       27.3 ps at FF)
      - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.36 mW with each bank at 19.63 mW (estimate)
+     - 97.39 mW with each bank at 19.63 mW (estimate)
      - 19.63 mW (estimate)
 
-The recorded run read the bank again from bank-16's databases, with the same
-figures. The top's sign-off ran with the pending rows of commit 42b7d29,
+The bank's figures are from its sign-off in the recorded run at commit
+42b7d29, which the recorded run of top-23 kept because the bank's inputs are
+unchanged. The top's sign-off ran with the pending rows of commit 0c20d18,
 and every check but `ir` passed.
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-22
+Sign-off timed the top with the bank's timing views. Flat timing of top-23
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup +23.3 ps at SS in `func`, and hold +2.5 ps at SS and -3.1 ps at FF, the
-worst hold from `u_bank0`'s return outputs into return station 0. The bus
-plan gives the figures of every bus segment.
+setup +23.4 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
+and hold +3.8 ps at FF in `shift`. Top-22 read -3.1 ps at FF from
+`u_bank0`'s `rt_mask[5]` into return station 0, a miss that the ECO's hold
+margins closed (see Port budgets).
 
 The following are open, each with its figure in the pending list of the
 sign-off configuration:
 
-- Clock tree. The own check reads the hub's register skew at 54.7 ps at SS
-  and 54.9 ps at FF against 45 ps, the latest hub register at 513.2 ps at SS
-  against 500 ps, and `u_bank3` 23.0 ps after the hub's mean at FF against
+- Clock tree. The own check reads the hub's register skew at 56.3 ps at SS
+  and 56.1 ps at FF against 45 ps, the latest hub register at 514.8 ps at SS
+  against 500 ps, and `u_bank3` 23.1 ps after the hub's mean at FF against
   20 ps (see Clocks and resets). The latest hub registers hang on the tree
   buffers in the channel after `u_bank0`.
 - Static drop, a tool row. Sign-off misses 2.2% at the top because it counts
   each 64x28 SRAM at its Liberty power. The own check at the required 1 mW
   reads 2.10% on VDD and 1.93% on VSS and passes. See Power.
-- Flat timing. `u_bank3`'s `rt_valid` misses its 533.3 ps late budget by
-  39.1 ps at SS (47.8 ps in top-20). Hold from `u_bank0`'s return outputs
-  into return station 0 fails by 3.1 ps at FF. Their early outside delays
-  are below the 0 ps budget by up to 48.9 ps at SS and 23.1 ps at FF
-  (`rt_planes[96]`). At FF 17 request inputs of `u_bank2` change as early as
-  11.7 ps after the clock (`rq_slot[1]`) against 25 ps. The top's hold
-  repair times the banks by their views, so it does not hold these pins to
-  the budgets.
-- Utilization. The flat figure is 52.95% against 53%, 0.05 points short.
-  The final layout holds 29,376.1 um2 of cells and SRAMs, which would need
-  a core 316.8 um long.
+- Flat timing, two bank budgets. `u_bank3`'s `rt_valid` misses its
+  533.3 ps late budget by 39.2 ps at SS (39.1 ps in top-22). The bit leaves
+  the bank into a BUFx3 that drives 30 fF at 137.8 ps of slew and then two
+  station buffers, and the path keeps +126.8 ps of flat setup slack, so the
+  repair leaves it alone. `u_bank0`'s return outputs are below their 0 ps
+  early budget on 201 of 403 pins, by up to 49.1 ps at SS and 22.9 ps at FF
+  (`rt_planes[96]`). Return station 0's registers take their clock about
+  17 ps after `u_bank0`'s mean register at FF, and the derates widen that
+  at SS. The ECO's margins were sized for hold only and leave the worst
+  pin about where it was (48.9 ps and 23.1 ps in top-22), and the flow does
+  not hold these pins to the budgets.
+
+Flat utilization passes at 53.12% against 53% (top-22: 52.95%). Its
+0.12 points of margin rest on the 92.5 um2 of the ECO's hold buffers.
 
 Port register skew and the bank abstract, open in top-20, pass sign-off in
-top-22. Sign-off's electrical check passes as well, and every pin meets its
-slew limit at SS, TT and FF.
+top-22 and top-23. Sign-off's electrical check passes as well, and every pin
+meets its slew limit at SS, TT and FF.
 
 No chip-level timing, drop or LVS has been run with these views, the top's
-timing views have not been compared with flat timing, and neither top-20
-nor top-22 has been run through sign-off's release bars.
+timing views have not been compared with flat timing, and none of top-20,
+top-22 and top-23 has been run through sign-off's release bars.

@@ -115,25 +115,27 @@ What the margins cost
   added 92.5 um2 of cells to the 29,376.1 um2 of top-22. The margin over the
   limit is 0.12 points and rests on those buffers.
 - The write bus to `u_bank3` keeps 1.7 ps of its late budget at SS
-  (`wq_planes[28]`), against 24.2 ps in top-22. Hold repair put 138 HB4xp67
-  cells (111.6 ps at SS on `wq_planes[35]`) on the outputs of the hub's 396
-  write bus registers, where top-22 had none, for the input margin at
-  `u_bank0`. Those nets feed the write stations of all four banks, so
+  (`wq_planes[28]`), against 24.2 ps in top-22. For the input margin at
+  `u_bank0`, hold repair put HB4xp67 cells (111.6 ps at SS on
+  `wq_planes[35]`) on more outputs of the hub's 396 write bus registers: 138
+  against 112 in top-22, with `wq_planes[28]` and `wq_planes[35]` among the
+  new ones. Those nets feed the write stations of all four banks, so
   `u_bank3`'s bits carry the cells too. Repair does not see the late budget,
   only the slack of the path (+202.0 ps flat at SS on `wq_planes[35]`).
 - Port register skew grew by 1.3 to 1.6 ps at each corner, and the own clock
-  tree check by 1.6 ps at SS, on the rerouted clock nets of the new cells.
+  tree check's skew by 1.6 ps at SS. The clock tree and its pads are those
+  of top-22, and the cause of the change was not traced.
 
 What is left
 ------------
 
-- `u_bank0`'s return outputs stay below their 0 ps early budget on 401 of
-  403 pins. The budget measures the outside path from the bank's mean
+- `u_bank0`'s return outputs stay below their 0 ps early budget on 201 of
+  403 pins (401 in top-22), by as much as before. The budget measures the outside path from the bank's mean
   register clock. Return station 0's registers take their clock about 17 ps
   after that mean at FF (294.4 ps against 277.1 ps flat for `rt_mask[5]`),
   and at SS the 5% derates widen the gap, since the station's branch and the
   bank's part at the root. Meeting the budget with delay would take about
-  50 ps at SS on each of 401 bits; the margins here were sized for hold
+  50 ps at SS on each of those bits; the margins here were sized for hold
   only, and the miss is unchanged.
 - `u_bank3`'s `rt_valid` misses its late budget by 39.2 ps at SS. The bit
   leaves the bank through an INVx1 into a BUFx3 (`place8297`) that drives
@@ -149,7 +151,7 @@ What is left
   from the views and budgets, and they apply to every path that ends at
   those clock pins, scan inputs included.
 - The hold repair puts a margin's buffer on a net that feeds several banks,
-  as on 138 write bus register outputs.
+  as on 26 more write bus register outputs than in top-22.
 
 Not checked
 -----------

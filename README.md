@@ -144,7 +144,7 @@ Open, each a row of `signoff/pending`:
   budget by 39.2 ps at SS, behind a BUFx3 at 137.8 ps of slew and two
   station buffers, on a path with +126.8 ps of flat setup slack that repair
   therefore leaves alone. `u_bank0`'s return outputs fall below their 0 ps
-  early budget on 401 of 403 pins, by up to 49.1 ps at SS and 22.9 ps at FF
+  early budget on 201 of 403 pins (401 in top-22), by up to 49.1 ps at SS and 22.9 ps at FF
   (`rt_planes[96]`): return station 0's registers take their clock about
   17 ps after `u_bank0`'s mean register at FF, and the derates widen that at
   SS. Flat hold itself is met at both corners (runs/closure_top23.rst).
