@@ -153,6 +153,36 @@ What is left
 - The hold repair puts a margin's buffer on a net that feeds several banks,
   as on 26 more write bus register outputs than in top-22.
 
+Top-24: a margin for `u_bank0`'s outputs (stopped)
+--------------------------------------------------
+
+Top-24 tried to meet `u_bank0`'s return early budget with the same step: the
+registers that capture `u_bank0`'s outputs took 52 ps over the SDC's 8 ps
+instead of 12 ps. The figure came from top-23's port table and sign-off's
+hold slack at each pin, with a hold cell's delay at SS counted as 1.8 times
+that at FF: each of the 201 pins would have met the budget at 37 ps or less
+over the 12 ps. It ran in a work tree on top-22's routed database, as top-23
+did, with the change left uncommitted.
+
+- Round 1 put 60 ps of hold uncertainty on 402 registers and inserted 2,391
+  hold buffers (top-23: 1,333). Its incremental route stopped once with
+  DRT-1231 on a return station 1 register and then left 99 violations, so
+  every signal net was routed again, and that route also ended at 99
+  (36 Lef58EolKeepOut, 31 Short, 21 Metal Spacing), spread over the hub at
+  x 19 to 57 um and y 43 to 174 um.
+- On the new wires, round 2 found the hub's registers 16 ps later (511.7 ps
+  against 495.7 ps at SS in the flow's timing) and delayed the tree by one
+  root pad and three banks by one feed pad each. Its incremental route stood
+  at 446 violations when the run was stopped, because neither the route nor
+  the clock tree was converging.
+
+The hub has no room for about a thousand more hold cells, and a full reroute
+moves the clock tree. The early budget of `u_bank0`'s outputs needs the clock
+of return station 0 moved towards `u_bank0`'s mean register instead, which
+the hub's own skew limit also bounds (see the top clock tree row), or a
+different budget for the bank's outputs, which changes the bank's
+constraints and therefore its layout.
+
 Not checked
 -----------
 

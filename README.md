@@ -147,7 +147,10 @@ Open, each a row of `signoff/pending`:
   early budget on 201 of 403 pins (401 in top-22), by up to 49.1 ps at SS and 22.9 ps at FF
   (`rt_planes[96]`): return station 0's registers take their clock about
   17 ps after `u_bank0`'s mean register at FF, and the derates widen that at
-  SS. Flat hold itself is met at both corners (runs/closure_top23.rst).
+  SS. Flat hold itself is met at both corners. Run top-24 tried a 52 ps hold
+  margin at the registers behind `u_bank0`'s outputs, and its ECO left the
+  hub with 99 route violations after 2,391 hold buffers, so it was stopped
+  (runs/closure_top23.rst).
 
 Sign-off keeps mutants 18 and 90 of the bank as survivors, because they
 change only the return payload during the bank's reset, which the
