@@ -84,6 +84,8 @@ set eco_port_upsizes {BUFx4 {BUFx6f BUFx8 BUFx12f} BUFx6f {BUFx8 BUFx12f} BUFx8 
 # and 12 ps at the registers that capture partition outputs, over the 9.8 ps
 # by which the view read u_bank0's rt_mask[5] late at FF
 set eco_partition_hold_ps {input 18.0 output 12.0}
+# Partition outputs keep 5 ps inside their 533.3 ps late budget at SS
+set eco_output_budget_ps {late 533.3 margin 5.0}
 # Drivers of nets that the ECO's repair leaves over the slew limit go two
 # sizes up
 set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8

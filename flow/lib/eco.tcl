@@ -711,6 +711,58 @@ if {[llength $eco_partition_hold_ps]} {
     [format %.1f [expr {$sdc_hold + [dict get $eco_partition_hold_ps output]}]] ps at\
     [dict size $capture] registers that capture the partitions' [llength $outputs] outputs"
 }
+# Hold each partition output to its late budget at SS. Flat timing counts the
+# outside delay from the mean clock of the partition's registers, which the
+# top sees as the clock pin's late arrival plus the view's insertion, brought
+# to the midpoint of the SDC's derates. An output whose slack leaves less than
+# the budget outside gets a max delay through its pin, so that setup repair
+# works on it: in top-23 u_bank3's rt_valid ran 39.2 ps over its 533.3 ps at
+# SS with +126.8 ps of flat setup slack.
+if {[llength $eco_output_budget_ps]} {
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $sdc_text -> setup_uncertainty] ||
+      ![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
+      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
+    error "eco: $sdc_file gives no setup uncertainty or cell derates for the output budgets"
+  }
+  set budget [dict get $eco_output_budget_ps late]
+  set period [get_property [get_clocks $clock_port] period]
+  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
+  set insertion [block_insertion_ps]
+  set held {}
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set name [$inst getName]
+    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set arrival ""
+      foreach edge {rise fall} {
+        set value [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $value] && ($arrival eq "" || $value > $arrival)} {
+          set arrival $value
+        }
+      }
+      set slack [get_property $pin slack_max]
+      if {$arrival eq "" || ![string is double -strict $slack]} {
+        continue
+      }
+      set limit [expr {$budget + $setup_uncertainty - [dict get $eco_output_budget_ps margin] + $arrival - $register_mean}]
+      set estimate [expr {$slack - ($period - $limit)}]
+      if {$estimate < 0} {
+        set_max_delay $limit -through $pin
+        lappend held "[get_full_name $pin] [format %.1f $estimate] ps"
+      }
+    }
+  }
+  puts "flow: [llength $held] partition outputs held to the late budget[expr {[llength $held] ? " ([join $held {, }])" : ""}]"
+}
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
 if {$eco_free_resized} {
