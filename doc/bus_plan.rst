@@ -5,7 +5,7 @@ Every long bus of the top is a single-cycle segment between a hub station and a
 bank station, with repeaters but no register on the way. The layout figures
 below are read from the final database of run top-16b with bank-16, except
 the write bus stations, which came with run top-18. The slack figures come
-from flat timing of top-23 with bank-16. The positions of the banks,
+from flat timing of top-25 with bank-16. The positions of the banks,
 channels and monitor gap are given in the integration guide (Outline and
 placement), and the bank's pin bands in its Pins section.
 
@@ -264,7 +264,7 @@ Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-23 and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-25 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -272,13 +272,14 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-23 are kept in `runs/flat_top23/`, those of top-22 in
-`runs/flat_top22/` and those of top-16b in `runs/flat_top16b/`. In top-23
+summaries of top-25 are kept in `runs/flat_top25/`, those of top-23 and
+top-22 in `runs/flat_top23/` and `runs/flat_top22/`, and those of top-16b in
+`runs/flat_top16b/`. In top-25
 the banks' registers arrive on average 7.9 ps before to 5.3 ps after the
 hub's at SS (hub 461.5 ps, banks 453.6 to 466.8 ps) and at the hub's mean to
 19.4 ps after it at FF (hub 277.1 ps, banks 277.1 to 296.5 ps).
 
-Figures of top-23 at SS in `func`, in ps:
+Figures of top-25 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +317,10 @@ Figures of top-23 at SS in `func`, in ps:
    * - request 1
      - +343.8
      - +92.2
-     - +190.3
+     - +190.2
      - +66.0
    * - request 2
-     - +392.5
+     - +392.6
      - +120.5
      - +272.8
      - +95.3
@@ -329,12 +330,12 @@ Figures of top-23 at SS in `func`, in ps:
      - +209.8
      - +64.8
    * - return 0
-     - +439.6
+     - +439.7
      - +20.9
-     - +283.2
-     - -49.1 (`rt_planes[96]`)
+     - +283.3
+     - -49.2 (`rt_planes[96]`)
    * - return 1
-     - +312.2
+     - +312.1
      - +60.5
      - +246.2
      - +14.0
@@ -344,9 +345,9 @@ Figures of top-23 at SS in `func`, in ps:
      - +95.0
      - +131.6
    * - return 3
-     - +126.8
+     - +187.9
      - +170.1
-     - -39.2 (`rt_valid`)
+     - +22.1
      - +120.8
    * - reset, `u_bank0`
      - +575.0
@@ -369,7 +370,7 @@ Figures of top-23 at SS in `func`, in ps:
      - +104.0
      - +267.1
 
-Figures of top-23 at FF in `func`, in ps:
+Figures of top-25 at FF in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +427,7 @@ Figures of top-23 at FF in `func`, in ps:
      - -22.9 (`rt_planes[96]`)
    * - return 1
      - +569.8
-     - +32.3
+     - +32.2
      - +365.2
      - +13.9
    * - return 2
@@ -435,10 +436,10 @@ Figures of top-23 at FF in `func`, in ps:
      - +273.6
      - +88.9
    * - return 3
-     - +426.8
+     - +447.9
      - +107.1
-     - +184.3
-     - +87.8
+     - +205.5
+     - +87.7
    * - reset, `u_bank0`
      - +724.3
      - +27.8
@@ -471,14 +472,11 @@ bus keeps at least 1.7 ps of budget margin, into `u_bank3` on
 `u_bank0`, the ECO's hold repair put HB4xp67 cells on more outputs of the
 hub's 396 write bus registers (138 against 112 in top-22, `wq_planes[28]`
 and `wq_planes[35]` among the new ones), and those nets feed the write
-stations of every bank. These results miss:
+stations of every bank. Every late budget is met. Return 3's `rt_valid`,
+which ran 39.2 ps over in top-23 behind a BUFx3 at 137.8 ps of slew and two
+station BUFx4, keeps 22.1 ps in top-25, after the ECO held it to the budget
+and repair resized six cells on its path. This result misses:
 
-- Return 3 misses its late budget at SS by 39.2 ps on `rt_valid`, which has
-  an outside delay of 572.5 ps against 533.3 ps. The bit leaves `u_bank3`
-  through an INVx1 into a BUFx3 that drives 30 fF at 137.8 ps of slew, then
-  through two station BUFx4 of 117.6 and 77.4 ps, into the gate before
-  return station 3's clock gate. Flat setup on that path is +126.8 ps, so
-  the ECO's repair leaves it alone.
 - Return 0's outside delay is below the 0 ps minimum on 201 of its 403 pins
   (401 in top-22), worst -49.1 ps at SS and -22.9 ps at FF on
   `rt_planes[96]`. Return

@@ -8,22 +8,24 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The figures in this guide come from run top-23 of the top and run bank-16 of
-the bank, which the recorded sign-off of top-23 read. Top-23 is top-22's
-routed database with one change to the post-route ECO, which now repairs
-hold with extra margin at the edges of the bank instances (see Port
-budgets). Its placement, clock tree and routing before the ECO are
-top-22's. Top-22 keeps the outline, bank placement and pins of top-16b, the
+The top on main is run top-25, with run bank-16 of the bank, and the recorded
+sign-off of top-25 read both. Top-25 is top-22's routed database with two
+changes to the post-route ECO: hold repair takes extra margin at the edges
+of the bank instances (run top-23), and the bank outputs are held to their
+late budget (see Port budgets). Its placement, clock tree and routing before
+the ECO are top-22's, and it differs from top-23 by six resized cells on
+`u_bank3`'s `rt_valid` path. Figures named for top-23 were read on top-23
+and not again on top-25, except where this guide gives both. Top-22 keeps the outline, bank placement and pins of top-16b, the
 run of release 1.0, the write bus stations of top-18 and the supply grid of
 top-20. It routes the bank clock trunk on straight M6 guides, and its final
 database carries the delivered bank abstract. A figure from an earlier run
-says so. The hand-off views in the build folder were written from top-23
+says so. The hand-off views in the build folder were written from top-25
 and bank-16 (see Hand-off views). The bank is signed off. The top is routed
 with its two-round post-route ECO. Its setup, hold, clocks, macros, DRC, LVS
 and routing pass in sign-off, no pin is over its slew limit, and flat timing
 meets setup and hold at SS and FF. The top is not signed off, because
 sign-off's static drop stays open and the own checks of the clock tree and
-of flat timing, which misses two bank budgets, fail (see Status).
+of flat timing, which misses one bank budget, fail (see Status).
 
 Outline and placement
 ---------------------
@@ -550,8 +552,8 @@ the SDC. The flow loads SS and FF together and took a register that arrived at
 492.3 ps, so sign-off of top-18 missed setup by 12.1 ps at SS on two paths
 from `read_warp[3]`. The flow therefore tightens the late budgets of the core
 ports by 15 ps in its own mode (`io_margin` in the top's SDC). Sign-off's
-modes and the hand-off SDC keep the budgets below. In top-23 sign-off reads
-setup +22.3 ps at SS, worst from `read_warp[0]` to
+modes and the hand-off SDC keep the budgets below. In top-25 sign-off reads
+setup +23.3 ps at SS (top-23: +22.3 ps), worst from `read_warp[0]` to
 `u_hub.u_read.wait_count[1]`, so every core input meets its full budget.
 
 .. list-table::
@@ -655,13 +657,21 @@ budget at SS, where the closest write pin of top-22 kept 24.2 ps. The
 repair sees only the setup slack of these paths, at least +202.0 ps flat at
 SS, and not the budget.
 
-Flat timing of top-23 with bank-16 shows where the top's buses meet and miss
-these budgets. Every write pin of every bank meets its late budget, the
-closest being `wq_planes[28]` into `u_bank3` with 1.7 ps to spare at SS.
-Every input meets its early budget, the closest being `u_bank0`'s `rst_n`
-with 3.1 ps to spare at FF. `u_bank3`'s `rt_valid` misses its late budget by
-39.2 ps at SS, and `u_bank0`'s return outputs miss their early budget (see
-Status). The bus plan gives the figures of every segment (Flat slack of the
+The ECO also holds each bank output to its late budget at SS. It takes the
+bank's mean register clock as the clock pin's late arrival plus the view's
+insertion, at the midpoint of the SDC's derates, and an output whose slack
+leaves more than the budget less 5 ps outside gets a max delay through its
+pin, so that setup repair works on its path. In top-23 `u_bank3`'s
+`rt_valid` ran 39.2 ps over its budget behind a BUFx3 at 137.8 ps of slew,
+on a path with +126.8 ps of flat setup slack. In top-25 the step held it and
+repair resized six cells on its path.
+
+Flat timing of top-25 with bank-16 shows where the top's buses meet and miss
+these budgets. Every late budget is met, the closest being `wq_planes[28]`
+into `u_bank3` with 1.7 ps to spare at SS, and `rt_valid` of `u_bank3` keeps
+22.1 ps. Every input meets its early budget, the closest being `u_bank0`'s
+`rst_n` with 3.1 ps to spare at FF. `u_bank0`'s return outputs miss their
+early budget (see Status). The bus plan gives the figures of every segment (Flat slack of the
 segments).
 
 Rules for shader cores
@@ -863,7 +873,7 @@ also stops unless every pin of the top's two views but the clocks and the
 supplies carries a limit and every data input carries the one set in
 `flow/asu_top/views.tcl`.
 
-The hand-off set in the build folder was made by `make handoff` from top-23
+The hand-off set in the build folder was made by `make handoff` from top-25
 and bank-16 after the recorded sign-off of both, and the manifest lists 36
 files. The checksums in its head equal those of the two final databases in
 the build folder. The top's two views limit 550 inputs to 100 ps and 850
@@ -898,7 +908,7 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-23
+     - top-25
      - bank-16
    * - sign-off
      - not signed off, SIGNOFF OPEN with 28 checks passed, ir open
@@ -916,7 +926,7 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +22.3 ps at SS
+     - +23.3 ps at SS
      - +43.8 ps at SS
    * - hold slack, worst corner
      - +6.0 ps at FF
@@ -936,12 +946,10 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - 97.39 mW with each bank at 19.63 mW (estimate)
      - 19.63 mW (estimate)
 
-The bank's figures are from its sign-off in the recorded run at commit
-42b7d29, which the recorded run of top-23 kept because the bank's inputs are
-unchanged. The top's sign-off ran with the pending rows of commit 0c20d18,
-and every check but `ir` passed.
+Both levels' figures are from the recorded run at commit 3aaf2dd, and in
+the top's sign-off every check but `ir` passed.
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-23
+Sign-off timed the top with the bank's timing views. Flat timing of top-25
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
 setup +23.4 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
 and hold +3.8 ps at FF in `shift`. Top-22 read -3.1 ps at FF from
@@ -959,17 +967,15 @@ sign-off configuration:
 - Static drop, a tool row. Sign-off misses 2.2% at the top because it counts
   each 64x28 SRAM at its Liberty power. The own check at the required 1 mW
   reads 2.10% on VDD and 1.93% on VSS and passes. See Power.
-- Flat timing, two bank budgets. `u_bank3`'s `rt_valid` misses its
-  533.3 ps late budget by 39.2 ps at SS (39.1 ps in top-22). The bit leaves
-  the bank into a BUFx3 that drives 30 fF at 137.8 ps of slew and then two
-  station buffers, and the path keeps +126.8 ps of flat setup slack, so the
-  repair leaves it alone. `u_bank0`'s return outputs are below their 0 ps
-  early budget on 201 of 403 pins, by up to 49.1 ps at SS and 22.9 ps at FF
-  (`rt_planes[96]`). Return station 0's registers take their clock about
-  17 ps after `u_bank0`'s mean register at FF, and the derates widen that
-  at SS. The ECO's margins were sized for hold only and leave the worst
-  pin about where it was (48.9 ps and 23.1 ps in top-22), and the flow does
-  not hold these pins to the budgets.
+- Flat timing, one bank budget. `u_bank0`'s return outputs are below their
+  0 ps early budget on 201 of 403 pins, by up to 49.2 ps at SS and 22.9 ps
+  at FF (`rt_planes[96]`). Return station 0's registers take their clock
+  about 17 ps after `u_bank0`'s mean register at FF, and the derates widen
+  that at SS. The ECO's margins were sized for hold only and leave the worst
+  pin about where it was (48.9 ps and 23.1 ps in top-22). Run top-24 tried
+  a 52 ps margin at the registers behind `u_bank0`'s outputs, which took
+  2,391 hold buffers and left the hub with 99 route violations, and was
+  stopped.
 
 Flat utilization passes at 53.12% against 53% (top-22: 52.95%). Its
 0.12 points of margin rest on the 92.5 um2 of the ECO's hold buffers.

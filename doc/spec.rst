@@ -587,6 +587,14 @@ stands. In run top-23 the margins took 1,535 hold buffers over both rounds,
 flat hold read +4.0 ps at FF and +16.4 ps at SS, and every input kept its
 early budget.
 
+The ECO also holds each partition output to its late budget at SS. The top
+sees the partition's mean register clock as the clock pin's late arrival plus
+the view's insertion, brought to the midpoint of the SDC's derates, and an
+output whose slack leaves more than the 533.3 ps budget less 5 ps outside
+gets a max delay through its pin for that round, so that setup repair works
+on its path. In run top-25 this held `u_bank3`'s `rt_valid`, estimated
+55.5 ps over, and repair resized six cells on its path.
+
 APB registers
 -------------
 

@@ -1,5 +1,5 @@
-Hold margin at the partitions' edges: top-23
-============================================
+Hold margin and budgets at the partitions' edges: top-23 to top-25
+==================================================================
 
 Top-22 ended with flat hold at -3.1 ps at FF, from `u_bank0`'s `rt_mask[5]`
 into return station 0, while sign-off of the top, which reads the bank by
@@ -141,8 +141,8 @@ What is left
   leaves the bank through an INVx1 into a BUFx3 (`place8297`) that drives
   30 fF at 137.8 ps of slew, and then two station BUFx4 of 117.6 and
   77.4 ps, into the OR gate before return station 3's clock gate. Flat setup
-  on the path is +126.8 ps, so repair leaves it alone: the flow does not hold
-  outputs to the late budget.
+  on the path is +126.8 ps, so repair leaves it alone. Top-25 closes it
+  (below).
 - The top's own clock tree check, unchanged in cause (runs/closure_top22.rst).
 - Sign-off's `ir` row, a `tool:` row. Sign-off 1.6d reads the same drop as
   1.6: 2.7264% and 3.0224% on top-22 (`--only ir`), and 2.7266% and
@@ -182,6 +182,51 @@ of return station 0 moved towards `u_bank0`'s mean register instead, which
 the hub's own skew limit also bounds (see the top clock tree row), or a
 different budget for the bank's outputs, which changes the bank's
 constraints and therefore its layout.
+
+Top-25: the late budget of partition outputs
+--------------------------------------------
+
+Top-23 left `u_bank3`'s `rt_valid` 39.2 ps over its late budget at SS, on a
+path with +126.8 ps of flat setup slack that repair had no reason to touch.
+The ECO now holds each partition output to the budget in each round (commit
+3aaf2dd). It takes the partition's mean register clock as the clock pin's
+late arrival plus the view's insertion (224.9 ps at SS), brought to the
+midpoint of the SDC's 0.95 and 1.05 derates, and computes the time outside
+the pin that the output's slack leaves. An output over 533.3 ps less 5 ps
+gets a max delay through its pin, set so that its path fails by the excess,
+and setup repair then works on it. The step stops when the SDC gives no
+setup uncertainty or cell derates, and that stop was seen on a copy without
+the late derate. A probe on top-23's final database held one output,
+`rt_valid`, at -55.1 ps, where flat timing read 39.2 ps plus the 5 ps margin.
+
+Top-25 ran the ECO again on top-22's routed database in a work tree, as
+top-23 did. In round 1 the step held `rt_valid` at -55.5 ps, and repair
+resized six cells (one up, five to a faster threshold voltage) to +1.3 ps.
+Both rounds routed to 0 violations, and round 2 held no output. The bank ran
+again from its clock tree on the new settings in a second work tree, with
+the same netlist, DEF, abstracts and views as bank-16. The recorded run at
+commit 3aaf2dd read:
+
+=================================== ============ ============
+figure                              top-23       top-25
+=================================== ============ ============
+sign-off setup at SS                +22.3 ps     +23.3 ps
+sign-off hold at FF                 +6.0 ps      +6.0 ps
+port register skew SS, TT, FF       21.5, 25.7,  21.5, 25.7,
+                                    27.3 ps      27.3 ps
+placed cells at the top             33,077       33,077
+SLVT cells at the top               445          448
+`u_bank3` `rt_valid` late at SS     -39.2 ps     +22.1 ps
+flat setup / hold at SS             +23.4 /      +23.4 /
+                                    +16.4 ps     +16.4 ps
+flat hold at FF                     +4.0 ps      +4.0 ps
+`u_bank0` return early, SS / FF     -49.1 /      -49.2 /
+                                    -22.9 ps     -22.9 ps
+flat utilization                    53.12%       53.12%
+=================================== ============ ============
+
+The own clock tree check reads the same as top-23's. Flat timing now misses
+only `u_bank0`'s return early budget.
 
 Not checked
 -----------

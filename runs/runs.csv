@@ -108,3 +108,4 @@ top-22,asu_top,route,-17.1,not recorded,-23.9,,0,,,,,closure_top22.rst,extracted
 top-22,asu_top,final,23.4,not recorded,6.0,,0,5023.8,32170,52.95,1.38,closure_top22.rst,committed flow f9d47d5 (placement to global route as top-20); ECO rounds 569 and 58 cells with delaybuf_1_clk off and clkbuf_leaf_37_clk at BUFx12f; recorded sign-off SIGNOFF OPEN (28 passed; open: ir); port register skew 19.9 ps at SS; macros pass on the delivered bank abstract
 top-23,asu_top,final,22.3,not recorded,6.0,,0,5116.4,33077,53.12,1.35,closure_top23.rst,top-22's routed database with the ECO of commit c2eadc1 (hold margin 18 ps at the partitions' clk pins and 12 ps at registers that capture partition outputs); ECO rounds 1332 and 202 cells (1535 hold buffers); recorded sign-off SIGNOFF OPEN (28 passed; open: ir); flat hold +4.0 ps at FF and +16.4 ps at SS
 top-24,asu_top,eco,not measured,not recorded,not measured,,446,not measured,not measured,not measured,not measured,closure_top23.rst,top-23's ECO with 52 ps of output hold margin at the registers that capture u_bank0's outputs; round 1 inserted 2391 hold buffers and left 99 route violations after routing every net again; round 2 found the hub 16 ps later and stood at 446 violations when stopped; not committed
+top-25,asu_top,final,23.3,not recorded,6.0,,0,5116.4,33077,53.12,1.35,closure_top23.rst,top-23's ECO with partition outputs held to their late budget at SS (commit 3aaf2dd); round 1 held u_bank3 rt_valid at -55.5 ps and repair resized six cells; rounds 1332 and 202 cells; recorded sign-off SIGNOFF OPEN (28 passed; open: ir); flat rt_valid late margin +22.1 ps
