@@ -86,6 +86,12 @@ set eco_port_upsizes {BUFx4 {BUFx6f BUFx8 BUFx12f} BUFx6f {BUFx8 BUFx12f} BUFx8 
 set eco_partition_hold_ps {input 18.0 output 12.0}
 # Partition outputs keep 5 ps inside their 533.3 ps late budget at SS
 set eco_output_budget_ps {late 533.3 margin 5.0}
+# Partition outputs keep 17 ps above their 0 ps early budget at SS, because
+# the view's latest-register insertion put u_bank0's mean register clock
+# 11.8 ps late in top-25 (465.4 ps against 453.6 ps flat). A hold cell is
+# taken as 1.6 times slower at SS than at FF, below the 1.7 to 2.1 of the
+# buffers on top-25's clock paths, so that FF repair leaves enough at SS.
+set eco_output_early_ps {early 0.0 margin 17.0 ratio 1.6}
 # Drivers of nets that the ECO's repair leaves over the slew limit go two
 # sizes up
 set eco_upsize_map {INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8

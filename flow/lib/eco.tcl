@@ -763,8 +763,95 @@ if {[llength $eco_output_budget_ps]} {
   }
   puts "flow: [llength $held] partition outputs held to the late budget[expr {[llength $held] ? " ([join $held {, }])" : ""}]"
 }
+# Hold each partition output to its early budget at SS. The outside delay
+# counts from the same mean register clock as the late budget, against the
+# time the capturing register needs the output held, with the SDC's own hold
+# uncertainty. In top-25 u_bank0's outputs into return station 0 fell 49.2 ps
+# below it at SS with +20.9 ps of flat hold, because nothing lies between the
+# pin and the station's registers and the derates widen the two clock trees'
+# gap at SS. An output short of the budget gets a min delay through its pin
+# that fails its FF hold check by the shortfall over the SS-to-FF delay ratio
+# of a hold cell, because hold repair works at FF, where these paths are
+# tightest. The step runs in the second round only, after the first has
+# routed its clock changes: in top-26's first tries it ran in the first
+# round, and the rerouted return paths pushed two clock nets of return port 1
+# onto detours of 100 to 180 um, 150 ps late.
+if {[llength $eco_output_early_ps] && $round == 2} {
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $sdc_text -> early_hold] ||
+      ![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
+      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
+    error "eco: $sdc_file gives no hold uncertainty or cell derates for the early output budgets"
+  }
+  lassign [lmap key {early margin ratio} {dict get $eco_output_early_ps $key}] early_budget early_margin ratio
+  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
+  set insertion [block_insertion_ps]
+  set extra_hold [expr {[llength $eco_partition_hold_ps] ? [dict get $eco_partition_hold_ps output] : 0.0}]
+  set held {}
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set name [$inst getName]
+    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+
+      # Hold slack of each corner and the SS arrival at the pin
+      set found {}
+      foreach corner {ss ff} {
+        set end [lindex [find_timing_paths -path_delay min -through $pin -corner $corner] 0]
+        if {$end eq ""} {
+          break
+        }
+        set arrival ""
+        foreach point [get_property $end points] {
+          if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+            set arrival [get_property $point arrival]
+          }
+        }
+        set clock_pin [get_full_name [get_property $end endpoint_clock_pin]]
+        dict set found $corner [list [get_property $end slack] $arrival $clock_pin]
+      }
+      if {[dict size $found] != 2} {
+        continue
+      }
+      lassign [dict get $found ss] slow_slack slow_arrival clock_pin
+      lassign [dict get $found ff] fast_slack
+      if {![string is double -strict $slow_arrival]} {
+        error "eco: no SS arrival at [get_full_name $pin] on its hold path"
+      }
+
+      # Outside delay against the budget
+      set uncertainty $early_hold
+      if {[info exists capture] && [dict exists $capture $clock_pin]} {
+        set uncertainty [expr {$uncertainty + $extra_hold}]
+      }
+      set outside [expr {$register_mean + $uncertainty - ($slow_arrival - $slow_slack)}]
+      set shortfall [expr {$early_budget + $early_margin - $outside}]
+      set min_delay [expr {$fast_slack + $shortfall / $ratio}]
+      if {$shortfall > 0 && $min_delay > 0} {
+        lappend held [list $pin $min_delay $outside $shortfall]
+      }
+    }
+  }
+
+  # Set the min delays after the search, since each one retimes the design
+  foreach item $held {
+    lassign $item pin min_delay outside shortfall
+    set_min_delay $min_delay -through $pin
+    puts "flow: [get_full_name $pin] held to the early budget: outside [format %.1f $outside] ps,\
+      [format %.1f $shortfall] ps short, min delay [format %.1f $min_delay] ps"
+  }
+  puts "flow: [llength $held] partition outputs held to the early budget"
+}
 repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_timing -setup -skip_last_gasp -max_passes 3
+
 if {$eco_free_resized} {
   # A resized cell grows in place and must be free to move off its neighbours
   foreach inst [$block_db getInsts] {
