@@ -794,3 +794,76 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
        sign-off hold at FF, the balance of `u_bank1` in the second round's
        log, and the own clock tree check at SS against 594.3 ps and
        89.0 ps. For top-22 the same items apply if the step is kept.
+   * - 46
+     - The change gives the return outputs (`rt_*`) an early budget of -25 ps
+       instead of 0 ps in the bank's SDC, its sign-off configuration and the
+       flat timing script. It was reviewed from the uncommitted change,
+       top-25's recorded sign-off outputs and read-only probes of bank-16,
+       while a bank run on the new SDC (bank-17) had reached routing. In the timer the change
+       does what its comment says. At `rt_planes[96]` the required time of the
+       hold check moves exactly 25.0 ps later, from 137.3 to 162.3 ps at FF and
+       from 239.1 to 264.1 ps at SS. The lowest slack of the 403 outputs falls
+       from 40.8 to 15.8 ps at FF (`rt_planes[9]`), from 57.4 to 32.4 ps at TT
+       and from 83.7 to 58.7 ps at SS (`rt_credit`), and sign-off's timing
+       groups pass on bank-16 with it. The `output_ns` entry of -0.025 matches
+       the SDC in both modes. Sign-off only asks that the SDC's minimum be at
+       most that figure, so the old entry of 0.0 would have passed -25 ps as
+       well, and the new one keeps the SDC from going back to 0 ps. The timer
+       counts both minimum delays from the reference register's early arrival
+       (129.3 ps at FF and 231.1 ps at SS, where its late arrival is 151.7 and
+       274.0 ps), and the input delay of `rst_n` likewise starts at 154.3 ps at
+       FF. Flat timing counts the budgets from the bank's mean of midpoints, so
+       the two checks measure an output's early budget from different points.
+       On `rt_planes[5]` the output changes 52.2 ps (FF) and 100.9 ps (SS)
+       after the early reference in the bank's own timing, but only 33.2 and
+       68.3 ps after `u_bank0`'s mean (277.1 and 453.6 ps) in top-25's flat
+       timing. At FF that pin keeps +7.4 ps of flat hold at an early outside
+       delay of -17.7 ps, so at the full -25 ps it would keep 0.1 ps, while the
+       bank's own check keeps 19.2 ps. A bank that meets its check with nothing
+       to spare and a top that uses the whole budget would therefore miss flat
+       hold by about 19 ps at FF and 33 ps at SS, and flat hold stays the only
+       check of these paths. The 25 ps figure comes from the inputs, where it
+       rests on the hub flop's 33 ps from clock to output at FF, the corner at
+       which an input changes soonest. For the outputs SS binds, and there the
+       figure falls short. With the changed script on top-25's recorded
+       outputs, flat timing passes at FF with 2.1 ps to spare (`rt_planes[96]`)
+       and fails at SS, where all 201 pins of `u_bank0` that missed 0 ps still
+       miss -25 ps, by 6.4 to 24.2 ps (worst -49.2 ps, median -38.2 ps). The
+       cause is the derate on clock paths that share nothing. The `clk` port
+       drives the bank trunk root (`clock_trunk_root`) and the hub's root pad
+       chain separately, so clock reconvergence pessimism is 0.0 ps. The early
+       outside delay is the bank's mean less the capture register's late clock
+       and hold time, plus the wire (453.6 - 491.0 - 3.8 + 1.7 ps on
+       `rt_planes[5]` at SS, about the port table's -39.4 ps), and the 5% late
+       derate on the capture clock makes up about 23 ps of it at SS and 14 ps
+       at FF. No single figure fits both corners on these numbers, because
+       -49.2 ps would fail bank-16's own hold check at FF by 8.4 ps. TT is not
+       timed flat. Bank-16 already meets the new check at FF with 15.8 ps,
+       above the flow's 5 ps hold margin, so the rebuild from the floorplan
+       does not follow from the check. It does replace the placement, clock
+       tree and views on which top-25 was closed. `scripts/port_budgets.py`
+       passes unchanged on hand-off SDCs written with the change and gives the
+       return group a minimum of -25.00 ps in all four contexts and both modes.
+       The integration guide still lists 0 ps for `rt_*`, explains only the
+       inputs' early budget and does not tell an integrator what a negative
+       minimum output delay allows. The specification's Budgets section, the
+       bus plan's account of flat timing and the open flat timing item also
+       still give 0 ps for outputs.
+     - serious
+     - The change was withdrawn before it was committed, bank-17 was stopped
+       at its ECO, and the early budget of the outputs stays 0 ps. The top
+       meets it with delay on the return paths instead (row 47). Two points
+       stand for any later change of the early budgets. The bank's check and
+       flat timing must count from the same point, and the figure for the
+       outputs must be derived at the corner that binds them, which is SS.
+       Counted from the reference register's early arrival, the need on
+       top-25 is near -37 ps at FF and -72 ps at SS (5% of 277.1 and
+       453.6 ps added, an estimate that was not run), and bank-16's own check
+       leaves 40.8 ps at FF and 83.7 ps at SS with a 0 ps budget, so one
+       figure cannot serve both corners.
+     - This review's probes of bank-16 at SS, TT and FF, and flat timing of
+       top-25's recorded outputs with the changed script (FF met by 2.1 ps,
+       SS missed by 24.2 ps on 201 pins). For the withdrawn change nothing
+       further is run. The different reference points of the bank's check and
+       flat timing stand for the input budgets as well and are listed as a
+       weakness in the README.
