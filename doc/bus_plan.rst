@@ -5,7 +5,7 @@ Every long bus of the top is a single-cycle segment between a hub station and a
 bank station, with repeaters but no register on the way. The layout figures
 below are read from the final database of run top-16b with bank-16, except
 the write bus stations, which came with run top-18. The slack figures come
-from flat timing of top-25 with bank-16. The positions of the banks,
+from flat timing of top-26 with bank-16. The positions of the banks,
 channels and monitor gap are given in the integration guide (Outline and
 placement), and the bank's pin bands in its Pins section.
 
@@ -264,7 +264,7 @@ Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-25 and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-26 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -272,14 +272,14 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-25 are kept in `runs/flat_top25/`, those of top-23 and
-top-22 in `runs/flat_top23/` and `runs/flat_top22/`, and those of top-16b in
-`runs/flat_top16b/`. In top-25
-the banks' registers arrive on average 7.9 ps before to 5.3 ps after the
-hub's at SS (hub 461.5 ps, banks 453.6 to 466.8 ps) and at the hub's mean to
-19.4 ps after it at FF (hub 277.1 ps, banks 277.1 to 296.5 ps).
+summaries of top-26 are kept in `runs/flat_top26/`, those of top-25, top-23
+and top-22 in `runs/flat_top25/`, `runs/flat_top23/` and `runs/flat_top22/`,
+and those of top-16b in `runs/flat_top16b/`. In top-26
+the banks' registers arrive on average 7.9 ps before to 5.4 ps after the
+hub's at SS (hub 461.5 ps, banks 453.6 to 466.9 ps) and at the hub's mean to
+19.3 ps after it at FF (hub 277.2 ps, banks 277.2 to 296.5 ps).
 
-Figures of top-25 at SS in `func`, in ps:
+Figures of top-26 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -290,87 +290,87 @@ Figures of top-25 at SS in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +391.0
-     - +85.5
-     - +237.7
+     - +391.3
+     - +85.4
+     - +237.8
      - +43.1
    * - write, `u_bank1`
-     - +306.8
+     - +306.9
      - +135.2
-     - +99.9
-     - +106.0
+     - +100.0
+     - +105.9
    * - write, `u_bank2`
-     - +221.5
+     - +221.6
      - +214.0
      - +12.8
      - +175.8
    * - write, `u_bank3`
-     - +202.0
+     - +202.1
      - +220.1
      - +1.7
-     - +179.9
+     - +179.8
    * - request 0
-     - +448.7
+     - +448.9
      - +46.3
-     - +357.4
-     - +23.4
+     - +357.6
+     - +23.2
    * - request 1
-     - +343.8
+     - +343.9
      - +92.2
      - +190.2
      - +66.0
    * - request 2
-     - +392.6
-     - +120.5
-     - +272.8
-     - +95.3
+     - +392.5
+     - +120.4
+     - +272.9
+     - +95.2
    * - request 3
-     - +302.4
-     - +90.7
-     - +209.8
-     - +64.8
+     - +301.5
+     - +90.6
+     - +209.0
+     - +64.7
    * - return 0
-     - +439.7
-     - +20.9
-     - +283.3
-     - -49.2 (`rt_planes[96]`)
+     - +439.5
+     - +83.7
+     - +282.0
+     - +14.8
    * - return 1
-     - +312.1
-     - +60.5
-     - +246.2
-     - +14.0
+     - +311.8
+     - +59.9
+     - +246.5
+     - +13.4
    * - return 2
-     - +243.9
-     - +181.1
-     - +95.0
-     - +131.6
+     - +243.8
+     - +181.2
+     - +94.9
+     - +131.7
    * - return 3
      - +187.9
-     - +170.1
+     - +170.2
      - +22.1
-     - +120.8
+     - +120.9
    * - reset, `u_bank0`
-     - +575.0
-     - +102.1
-     - +375.9
-     - +47.7
-   * - reset, `u_bank1`
-     - +480.5
-     - +185.4
-     - +302.6
+     - +575.9
      - +101.2
+     - +376.7
+     - +46.9
+   * - reset, `u_bank1`
+     - +481.4
+     - +184.5
+     - +303.6
+     - +100.4
    * - reset, `u_bank2`
-     - +296.5
-     - +339.0
-     - +115.0
-     - +257.6
+     - +297.4
+     - +338.1
+     - +115.9
+     - +256.7
    * - reset, `u_bank3`
-     - +284.4
-     - +350.1
-     - +104.0
-     - +267.1
+     - +285.3
+     - +349.3
+     - +104.9
+     - +266.2
 
-Figures of top-25 at FF in `func`, in ps:
+Figures of top-26 at FF in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -381,91 +381,90 @@ Figures of top-25 at FF in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +633.4
+     - +633.5
      - +26.4
      - +399.0
      - +4.0
    * - write, `u_bank1`
-     - +595.6
-     - +46.6
-     - +327.3
+     - +595.4
+     - +46.5
+     - +327.1
      - +32.1
    * - write, `u_bank2`
-     - +540.8
-     - +86.9
-     - +275.4
+     - +540.6
+     - +86.8
+     - +275.1
      - +67.1
    * - write, `u_bank3`
-     - +529.5
+     - +529.3
      - +87.0
-     - +269.3
+     - +269.0
      - +65.4
    * - request 0
-     - +667.5
+     - +667.6
      - +21.4
      - +442.5
-     - +5.8
+     - +5.6
    * - request 1
-     - +598.9
+     - +598.8
      - +44.6
      - +334.1
-     - +28.6
+     - +28.5
    * - request 2
      - +623.1
-     - +37.0
+     - +36.9
      - +417.8
-     - +21.6
+     - +21.5
    * - request 3
-     - +562.7
+     - +562.3
      - +30.0
-     - +351.1
+     - +350.7
      - +14.0
    * - return 0
      - +634.5
-     - +7.4
-     - +396.4
-     - -22.9 (`rt_planes[96]`)
+     - +41.7
+     - +395.9
+     - +15.8
    * - return 1
-     - +569.8
-     - +32.2
-     - +365.2
-     - +13.9
+     - +569.6
+     - +32.0
+     - +365.0
+     - +13.6
    * - return 2
      - +508.3
-     - +109.4
+     - +109.5
      - +273.6
      - +88.9
    * - return 3
-     - +447.9
+     - +447.8
      - +107.1
-     - +205.5
-     - +87.7
+     - +205.4
+     - +87.8
    * - reset, `u_bank0`
-     - +724.3
-     - +27.8
-     - +459.9
-     - +3.1
+     - +724.7
+     - +27.3
+     - +460.3
+     - +2.7
    * - reset, `u_bank1`
-     - +680.1
-     - +64.0
-     - +426.9
-     - +30.3
+     - +680.5
+     - +63.6
+     - +427.3
+     - +29.9
    * - reset, `u_bank2`
-     - +593.9
-     - +136.6
-     - +338.8
-     - +106.4
+     - +594.3
+     - +136.1
+     - +339.3
+     - +106.0
    * - reset, `u_bank3`
-     - +586.1
-     - +141.5
-     - +333.8
-     - +110.2
+     - +586.5
+     - +141.1
+     - +334.3
+     - +109.8
 
 In `shift` every segment has the same hold slack and early margin as in
-`func` and more than 4.2 ns of setup slack, so the same hold and early margin
-misses are reported and no budget margin is missed.
+`func` and more than 4.2 ns of setup slack, and every margin is met.
 
-Every segment meets setup at both corners, and flat setup is +23.4 ps at SS.
+Every segment meets setup at both corners, and flat setup is +23.3 ps at SS.
 Flat hold is met at both corners (+16.4 ps at SS, +4.0 ps at FF). The write
 bus keeps at least 1.7 ps of budget margin, into `u_bank3` on
 `wq_planes[28]`, where top-22 kept 24.2 ps. For the input margin at
@@ -474,20 +473,20 @@ hub's 396 write bus registers (138 against 112 in top-22, `wq_planes[28]`
 and `wq_planes[35]` among the new ones), and those nets feed the write
 stations of every bank. Every late budget is met. Return 3's `rt_valid`,
 which ran 39.2 ps over in top-23 behind a BUFx3 at 137.8 ps of slew and two
-station BUFx4, keeps 22.1 ps in top-25, after the ECO held it to the budget
-and repair resized six cells on its path. This result misses:
+station BUFx4, keeps 22.1 ps in top-26, after the ECO held it to the budget
+and repair resized six cells on its path (top-25).
 
-- Return 0's outside delay is below the 0 ps minimum on 201 of its 403 pins
-  (401 in top-22), worst -49.1 ps at SS and -22.9 ps at FF on
-  `rt_planes[96]`. Return
-  station 0's registers take their clock about 17 ps after `u_bank0`'s mean
-  register at FF, and the derates widen the gap at SS. Its hold is met
-  (+20.9 ps at SS, +7.4 ps at FF).
-
-Every input keeps its early budget. The closest are `u_bank0`'s `rst_n`
-(3.1 ps of margin at FF) and its write inputs (4.0 ps, `wq_planes[225]`).
+Every early budget is met. Return 0's outputs reach return station 0's
+registers without a cell on the way, while those registers take their clock
+about 17 ps after `u_bank0`'s mean register at FF, and the derates widen the
+gap at SS. Up to top-25 the outside delay of 201 of these pins fell below
+the 0 ps minimum, by up to 49.2 ps at SS and 22.9 ps at FF on
+`rt_planes[96]`. In top-26 the ECO's second round put a hold cell behind
+each of them, and return 0 keeps 14.8 ps of early margin at SS and 15.8 ps
+at FF (`rt_credit`). The closest inputs are `u_bank0`'s `rst_n` (2.7 ps of
+margin at FF) and its write inputs (4.0 ps, `wq_planes[225]`).
 The 17 request inputs of `u_bank2` that changed too soon at FF in top-22
-keep 21.6 ps or more, behind the ECO's input hold margin.
+keep 21.5 ps or more, behind the ECO's input hold margin.
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its

@@ -867,3 +867,121 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
        further is run. The different reference points of the bank's check and
        flat timing stand for the input budgets as well and are listed as a
        weakness in the README.
+   * - 47
+     - The ECO step that holds each partition output to its early budget at SS
+       was reviewed from the uncommitted change, read-only probes of top-25's
+       final database and of top-22's routed database, and the logs of top-26's
+       ECO while that run was under way. The step's outside delay is the
+       quantity that flat timing checks. Both add the path's hold uncertainty
+       back, flat timing the SDC's 8 ps and the step the path's own 20 ps (8 ps
+       and the ECO's 12 ps at the capturing registers), so neither figure
+       contains it, and the SS arrival at the pin cancels out of the step's
+       formula. Two terms differ. The mean register clock is estimated from the
+       view's latest register, which puts it 11.7 to 12.1 ps late in every bank
+       of top-25 (465.3 ps against 453.6 ps flat for `u_bank0`), so the
+       estimate errs on the optimistic side by that much. The step also counts
+       the outside path from the bank pin with the view's drive, where flat
+       timing counts it from the driving cell inside the bank. That term runs
+       from -3.5 to +5.7 ps on `u_bank0`'s 403 return outputs and from -3.5 to
+       -0.2 ps on the 201 that miss the budget, so on those pins the estimate
+       stands 8.2 to 11.5 ps above flat timing's figure. At an estimate of
+       exactly 17 ps they would keep at least 5.5 ps flat. The term reaches
+       +11.9 ps on `u_bank1`, whose estimate runs up to 24.0 ps above flat
+       timing, so the margin would not cover a short pin there. Taking the
+       worst path through the pin for the worst load costs nothing in this
+       design. Every output drives one endpoint, and on all 1,628 outputs the
+       worst path at SS also has the largest required time less delay over both
+       edges. With several loads or edges that arrive apart, the choice can
+       only be optimistic. Paths that end at another partition's input carry 26
+       ps of uncertainty in the ECO, but the step adds back 8 ps, so each
+       bank's four `scan_out` pins read 18 ps low, which errs on the safe side
+       (66 to 119 ps, none held). Hold repair in the top uses
+       HB4xp67_ASAP7_75t_R alone (all 4,007 hold cells of top-25's final
+       netlist). The kit's tables give it 93.9 ps at SS and 46.1 ps at FF at 20
+       ps of input slew and 1 fF (a ratio of 2.04), and 2.17 in a chain of like
+       cells. Every HB1xp67 to HB4xp67 cell of the three threshold voltages
+       lies between 1.66 and 2.19, so the ratio of 1.6 is safe. It also matters
+       little, because repair adds whole cells. On top-25's final database the
+       201 held pins need 23.4 to 34.3 ps at FF, or 29.4 to 40.3 ps with the 6
+       ps hold margin, which one HB4xp67 covers. By the tables each pin then
+       gains about 95 to 105 ps at SS for a shortfall of 37.5 to 54.8 ps. These
+       pins keep at least 439.7 ps of flat setup and 283.3 ps of late budget at
+       SS, so the extra delay costs no setup. With the min delays set, 176 of
+       the 201 pins also fail hold at SS (worst -5.9 ps), and the same cell
+       repairs them. The min delay is the FF slack plus the shortfall over the
+       ratio, and it becomes negative where the FF slack is below minus that
+       quotient. The timer adds the min delay to the required time of every
+       path through the pin (30 ps lowered the slack of `rt_planes[96]` by
+       exactly 30 ps at both corners), so a negative figure relaxes the check
+       and repair stops short of the ECO's margins on that pin. No pin came
+       near it (min delays of 32.8 ps or more on top-25's final database and
+       26.9 ps or more on top-22's routed database). The SS and FF paths ended
+       at the same register on every output. Where they do not, the min delay
+       follows the FF path's slack, and repair buffers only the loads whose
+       slack fails, so the SS path's register can be left without delay while
+       the log lists its pin as held. Other loads of a pin are treated in the
+       same way. `rt_valid` (189.6 ps or more, into each station's clock gate
+       enable) and `u_bank0`'s `rt_credit` (25.8 ps) are not held. A pin that
+       also carries the late budget's max delay, as `u_bank3`'s `rt_valid`
+       does, can have its hold cell refused by repair's setup test. Nothing
+       reads the outputs after repair, and the log gives each held pin's
+       estimate but not its min delay or shortfall. In top-26's first round the
+       step held 401 of `u_bank0`'s 403 outputs, not the 201 of the probe, at
+       estimates of -33.0 to -15.6 ps. It runs before any hold repair, on the
+       routed database whose hub the round's balance has just delayed by one
+       root pad, so it also holds the pins that the 12 ps output margin repairs
+       by itself (in top-25 with one HB4xp67 each, as on `rt_attr[2]` and
+       `rt_mask[5]`). The 13 kB log line of held pins came out damaged in two
+       places, and 400 entries can be read. Hold repair then inserted 1,675
+       buffers against top-25's 1,333. The first detailed route pass ended at
+       3,124 violations against 1,729, and the route still reached 0 in five
+       more passes, as top-25's did. The round took 27.3 min from its key to
+       its database against top-25's 19.4 min. Its routed result was far worse
+       than top-25's. Round 2 began at -167.7 ps of hold and -102.3 ps of setup
+       after extraction, where top-25's began at +0.7 and +18.9 ps. The cause
+       is return port 1's clock. `clknet_2_3_0_clk` and `clknet_leaf_37_clk`
+       were routed to 49.5 and 44.6 fF (5.9 and 5.3 kOhm) against 28.9 and 17.7
+       fF in top-25's final database, and the stages into `clkbuf_leaf_37_clk`
+       and `leaf_pad_10` took 146.1 and 131.5 ps at FF. The port's registers
+       therefore take their clock about 150 ps late, which fails hold at their
+       inputs (worst `g_port[1].planes[367]`) and setup at the `sp1_` outputs
+       (worst `sp1_planes[308]`). The three clock cells stand where they stood
+       in top-25, and 372 hold cells lie within 10 um of them against 334. This
+       step and its cells are the only change from top-25's first round, so
+       they most likely pushed the two nets onto detours, but the route was not
+       traced. Round 2 reads the SDC again, so round 1's min delays are gone,
+       and it holds only the pins that round 1's routed result still leaves
+       short. Its hold cells are seen routed only by sign-off and flat timing.
+       Round 2 held no output and found 833 hold violations against top-25's
+       231. Its hold repair stopped at -94.0 ps after 37 cells, its setup
+       repair at -64.3 ps on 150 endpoints after resizing 571 cells, and the
+       round then placed 4,463 new or resized cells and rerouted 8,448 nets.
+       The run (top-26a) was stopped during that round's route. The step
+       sets each min delay inside its loop, so the next search times the design
+       again. On top-25's final database the ECO's three edge steps took 446 s
+       on 4 threads with 201 min delays set one by one. Searching all 1,628
+       outputs there without setting anything took 355 s on 2 threads at four
+       searches a pin, and the 201 min delays, set together, were timed in 3.1
+       s. At the bank level the setting is empty and the step does not run, but
+       the new key in the bank's settings renews its stage keys, so the bank is
+       built again from its clock tree.
+     - serious
+     - Top-26a was stopped, and the step was changed before it was committed.
+       The min delays are set after the search and only where they are
+       positive, and the log gives each held pin's outside delay, shortfall
+       and min delay on a line of its own. Moving the new cells to the
+       registers they feed (top-26b) left the two clock nets on detours of
+       263.9 and 245.3 um, so that change was dropped. The step runs in the
+       second round only, after the first round has routed its clock changes,
+       so it holds only the pins that are still short (342 in top-26). Not
+       done: the step reads no held pin again after repair, the margin is
+       sized on `u_bank0` alone, and the mean is still estimated from the
+       view's latest register. These stand as weaknesses in the run record
+       and the README.
+     - Top-26's ECO logs (round 1 as top-25's, 1,333 hold buffers and round 2
+       starting at +18.9 and +0.7 ps; round 2 with 342 outputs held and 403
+       hold buffers), its recorded sign-off (setup +23.3 ps at SS, hold
+       +6.0 ps at FF, port register skew 27.3 ps at the worst corner) and
+       its flat timing (`u_bank0`'s return early margin +14.8 ps at SS and
+       +15.8 ps at FF, every budget met), and the bank's run from its clock
+       tree on the new settings, identical to bank-16.

@@ -595,6 +595,21 @@ gets a max delay through its pin for that round, so that setup repair works
 on its path. In run top-25 this held `u_bank3`'s `rt_valid`, estimated
 55.5 ps over, and repair resized six cells on its path.
 
+In its second round the ECO also holds each partition output to its 0 ps
+early budget at SS. The outside delay is estimated from the same mean
+register clock and from the hold slack and arrival of the pin's worst path
+at SS, with the path's hold uncertainty added back. An output that stands
+less than 17 ps above the budget gets a min delay through its pin for that
+round, so that its FF hold check fails by the shortfall over 1.6, the lowest
+ratio of a hold cell's delay at SS to that at FF. The margin covers the
+mean estimate, which the view's latest-register insertion puts 11.8 ps late
+on `u_bank0`. The step waits for the second round because the first round
+reroutes clock nets, and with 401 more return paths to reroute in the first
+round two clock nets of return port 1 came out 100 to 180 um longer. In run
+top-26 the step held 342 outputs of `u_bank0`, whose return paths reach
+return station 0 without a cell on the way, and its hold buffers raised
+their early margin in flat timing from -49.2 ps to +14.8 ps at SS.
+
 APB registers
 -------------
 

@@ -1,4 +1,4 @@
-Hold margin and budgets at the partitions' edges: top-23 to top-25
+Hold margin and budgets at the partitions' edges: top-23 to top-26
 ==================================================================
 
 Top-22 ended with flat hold at -3.1 ps at FF, from `u_bank0`'s `rt_mask[5]`
@@ -228,9 +228,108 @@ flat utilization                    53.12%       53.12%
 The own clock tree check reads the same as top-23's. Flat timing now misses
 only `u_bank0`'s return early budget.
 
+A -25 ps early budget for the outputs (withdrawn)
+-------------------------------------------------
+
+The bank's outputs hold much longer than their 0 ps early budget asks. With
+that budget the bank's own hold checks at its return outputs keep at least
+40.8 ps at FF (`rt_planes[9]`) and 83.7 ps at SS (`rt_credit`) in bank-16.
+A budget of -25 ps, which mirrors the inputs' 25 ps because a bank scan flop
+launches each output, was tried in the bank's SDC, its sign-off
+configuration and the flat timing script. On top-25's recorded outputs flat
+timing then met it at FF, with 2.1 ps to spare, and missed it at SS on the
+same 201 pins by up to 24.2 ps. The design review (row 46) also found that
+the bank's check counts the minimum delays from its reference register's
+early arrival, where flat timing counts from the mean of the bank's
+registers in context, so the two checks do not add up to flat hold. The
+change was withdrawn before it was committed, and the bank run on the new
+SDC (bank-17) was stopped in its ECO.
+
+Top-26: the early budget of partition outputs
+---------------------------------------------
+
+The early budget of `u_bank0`'s outputs is missed because nothing lies
+between the bank's pins and return station 0's registers, while the clock
+of those registers arrives after `u_bank0`'s mean and the 5% derates on two
+clock trees that share no path (the `clk` port drives the bank trunk and the
+hub's root pads apart) widen the gap at SS. The worst path at SS launches at
+430.0 ps and captures at 491.0 ps, with no clock reconvergence pessimism
+removed. The ECO now holds each partition output to its early budget at SS
+(commit 1c64081). It estimates the outside delay at SS from the same mean
+register clock as the late budget step and from the hold slack and arrival
+of the pin's worst path at SS, with the path's hold uncertainty added back.
+An output short of the budget plus a 17 ps margin gets a min delay through
+its pin, sized so that its FF hold check fails by the shortfall over 1.6,
+because hold repair works at FF and a hold cell is 1.66 to 2.19 times slower
+at SS in the kit's tables. The margin covers the estimate's mean, which the
+view's latest-register insertion puts 11.8 ps late on `u_bank0` (465.4 ps
+against 453.6 ps flat at SS). A probe showed that a min delay of 30 ps
+lowers the path's hold slack by exactly 30 ps at both corners, and the step
+stops on an SDC without hold uncertainty.
+
+The step first ran in the ECO's first round, on top-22's routed database.
+
+- Top-26a held 401 outputs, and hold repair inserted 1,675 buffers (top-25:
+  1,333). The route ended at 0 violations, but two clock nets of return
+  port 1 that the round reroutes, because it upsizes `clkbuf_leaf_37_clk`,
+  came out on detours: `clknet_2_3_0_clk` at 305.4 um and 49.5 fF, and
+  `clknet_leaf_37_clk` at 279.4 um and 44.6 fF, against 162.5 um and
+  28.9 fF, and 101.3 um and 17.7 fF, in top-25. Round 2 began at setup
+  -102.3 ps and hold -167.7 ps, all of it on return port 1's registers, and
+  was stopped in its route after it had changed 4,241 cells.
+- Top-26b moved the new cells on the outputs to the registers they feed
+  (x 26 to 48 um instead of 44 to 58 um). The two nets still routed to
+  263.9 and 245.3 um, and round 2 began at -22.1 ps and -100.2 ps, so it
+  was stopped as well. In its global route 77 nets of `u_bank0`'s return
+  bus took M6 over `u_bank0` between y 125 and 160 um, where the clock nets
+  run in top-25, against one net there in top-25.
+
+The step therefore runs in the second round only. The first round is then
+top-25's, line for line (1,333 hold buffers, round 2 starting at +18.9 ps
+and +0.7 ps), and its clock nets are routed before any return path takes a
+cell. In round 2 the step held 342 outputs of `u_bank0` at estimates of
+-37.8 to -20.3 ps, with min delays of 29.1 to 48.0 ps, and hold repair
+inserted 403 buffers (top-25: 202). The route took four passes from 1,738
+violations to 0, and the flow read setup +18.8 ps and hold +6.0 ps after
+extraction. Top-26 ran in a work tree with bank-16, whose stages from its
+clock tree ran again on the new settings in a second work tree and gave the
+same netlist, DEF, abstracts and views. Sign-off and flat timing of top-26
+read:
+
+=================================== ============ ============
+figure                              top-25       top-26
+=================================== ============ ============
+sign-off setup at SS                +23.3 ps     +23.3 ps
+sign-off hold at FF                 +6.0 ps      +6.0 ps
+port register skew, worst corner    27.3 ps      27.3 ps
+placed cells at the top             33,077       33,278
+cell area at the top                5,116.4 um2  5,136.9 um2
+`u_bank0` return early, SS / FF     -49.2 /      +14.8 /
+                                    -22.9 ps     +15.8 ps
+`u_bank0` return late margin, SS    +283.3 ps    +282.0 ps
+flat setup / hold at SS             +23.4 /      +23.3 /
+                                    +16.4 ps     +16.4 ps
+flat hold at FF                     +4.0 ps      +4.0 ps
+worst input early margin, FF        +3.1 ps      +2.7 ps
+=================================== ============ ============
+
+Flat timing passes at SS and FF in both modes, with every late and early
+budget met. The closest early margins are `rt_credit` of `u_bank0` (+14.8 ps
+at SS) and `rst_n` of `u_bank0` (+2.7 ps at FF).
+
 Not checked
 -----------
 
 - The view gap was measured on one output (`rt_mask[5]`) at FF, not over
   every output or at SS.
 - The probes that read the paths are not committed.
+- The early step reads back no output after repair, so an output whose
+  hold cell repair refuses, or whose SS and FF paths end at different
+  registers, would stay short until flat timing. In top-26 every output's
+  SS and FF paths end at one register.
+- The 17 ps margin is sized on `u_bank0`, where the view's drive puts the
+  estimate up to 11.5 ps above flat timing. On `u_bank1` that term reaches
+  11.9 ps more, which the margin would not cover if one of its outputs were
+  short (none is).
+- Round 2's hold cells are timed on estimated wires until sign-off, as the
+  202 of top-25's round 2 were.

@@ -109,3 +109,7 @@ top-22,asu_top,final,23.4,not recorded,6.0,,0,5023.8,32170,52.95,1.38,closure_to
 top-23,asu_top,final,22.3,not recorded,6.0,,0,5116.4,33077,53.12,1.35,closure_top23.rst,top-22's routed database with the ECO of commit c2eadc1 (hold margin 18 ps at the partitions' clk pins and 12 ps at registers that capture partition outputs); ECO rounds 1332 and 202 cells (1535 hold buffers); recorded sign-off SIGNOFF OPEN (28 passed; open: ir); flat hold +4.0 ps at FF and +16.4 ps at SS
 top-24,asu_top,eco,not measured,not recorded,not measured,,446,not measured,not measured,not measured,not measured,closure_top23.rst,top-23's ECO with 52 ps of output hold margin at the registers that capture u_bank0's outputs; round 1 inserted 2391 hold buffers and left 99 route violations after routing every net again; round 2 found the hub 16 ps later and stood at 446 violations when stopped; not committed
 top-25,asu_top,final,23.3,not recorded,6.0,,0,5116.4,33077,53.12,1.35,closure_top23.rst,top-23's ECO with partition outputs held to their late budget at SS (commit 3aaf2dd); round 1 held u_bank3 rt_valid at -55.5 ps and repair resized six cells; rounds 1332 and 202 cells; recorded sign-off SIGNOFF OPEN (28 passed; open: ir); flat rt_valid late margin +22.1 ps
+bank-17,asu_bank,route,not measured,not recorded,not measured,,not routed,not measured,not measured,not measured,not measured,closure_top23.rst,bank-16's flow with a -25 ps minimum output delay on rt_* in the bank's SDC; global route read setup 47.1 ps and hold 5.0 ps as bank-16; stopped in its ECO when the change was withdrawn after design review row 46; not committed
+top-26a,asu_top,eco,not measured,not recorded,-167.7,,0,not measured,not measured,not measured,not measured,closure_top23.rst,top-25's ECO with the early budget step in round 1: 401 outputs held and 1675 hold buffers; clknet_2_3_0_clk and clknet_leaf_37_clk rerouted to 305.4 and 279.4 um (top-25: 162.5 and 101.3 um); round 2 began at setup -102.3 ps and hold -167.7 ps and was stopped in its route; not committed
+top-26b,asu_top,eco,-22.1,not recorded,-100.2,,0,not measured,not measured,not measured,not measured,closure_top23.rst,as top-26a with the new cells on partition outputs moved to their registers; the two clock nets at 263.9 and 245.3 um; figures at the start of round 2; stopped; not committed
+top-26,asu_top,final,23.3,not recorded,6.0,,0,5136.9,33278,53.15,1.35,closure_top23.rst,top-22's routed database with the ECO of commit 1c64081 (early budget step in round 2); round 1 as top-25's (1333 hold buffers); round 2 held 342 outputs of u_bank0 and inserted 403 hold buffers; flat return early margin of u_bank0 +14.8 ps at SS and +15.8 ps at FF

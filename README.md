@@ -10,21 +10,21 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-25): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-26): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
 The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on main,
-run top-25 on the 317.088 x 174.96 um outline, is routed, filled and streamed
+run top-26 on the 317.088 x 174.96 um outline, is routed, filled and streamed
 out. Its flow routes the bank clock trunk on straight M6 guides. Its
 post-route ECO pulls in the latest port registers, repairs hold with extra
 margin at the partitions' edges and holds the partitions' outputs to their
-late budget, and its final database carries the delivered bank abstract. In
-the recorded sign-off of top-25, setup reads +23.3 ps at SS and hold +6.0 ps
-at FF, port register skew is at most 27.3 ps, and every check passes but ir,
-which stays a `tool:` row (SIGNOFF OPEN, 28 checks passed). Flat timing meets
-setup and hold at SS and FF and every late budget. The own checks of static drop,
-flat utilization, latency, scan shift, SLVT, four-state reset, bank power
-intent and the bank's clock tree pass as well, while those of the top's clock
-tree and flat timing (one partition budget) fail. The top is therefore not signed off. That takes one recorded run that
+late and early budgets, and its final database carries the delivered bank
+abstract. In the recorded sign-off of top-26, setup reads +23.3 ps at SS and
+hold +6.0 ps at FF, port register skew is at most 27.3 ps, and every check
+passes but ir, which stays a `tool:` row (SIGNOFF OPEN, 28 checks passed).
+Flat timing passes at SS and FF in both modes, with every partition budget
+met. The own checks of static drop, flat utilization, latency, scan shift,
+SLVT, four-state reset, bank power intent and the bank's clock tree pass as
+well, while that of the top's clock tree fails. The top is therefore not signed off. That takes one recorded run that
 reads SIGNOFF PASS at both levels with every own check passing, and until then
 every miss is a row of `signoff/pending` with its figure and cause. Release
 1.0 (below) is the earlier top-16b.
@@ -68,47 +68,47 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 ## Targets and results
 
 Every figure below comes from `make -j4 signoff RECORD=--record SIGNOFF_JOBS=6`
-at commit 3aaf2dd in the working checkout, on bank-16 and on top-25 (sign-off
+at commit d979a0b in the working checkout, on bank-16 and on top-26 (sign-off
 of both levels and the project's own checks), unless the row says otherwise.
-Top-25 is top-22's routed database (flow of commit f9d47d5) with the
-post-route ECO of commit 3aaf2dd, run by `make top` in a work tree. The
+Top-26 is top-22's routed database (flow of commit f9d47d5) with the
+post-route ECO of commit 1c64081, run by `make top` in a work tree. The
 bank's stages from its clock tree on ran again in a second work tree on the
 new settings and gave the same netlist, DEF, abstracts and timing views as
 bank-16. The recorded run ended with SIGNOFF OPEN for the
 top (28 checks passed; open: ir) and SIGNOFF PASS for the bank (27 checks
-passed), and the own checks of flat timing and the top's clock tree failed.
+passed), and of the own checks only the top's clock tree failed.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
-| core clock, top | as above | setup +23.3 ps at SS (`read_warp[0]` to `u_hub.u_read.wait_count[1]`), hold +6.0 ps at FF, extracted | sign-off, top-25 |
-| flat setup and hold across both levels | met | setup +23.4 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-25 |
-| partition budgets, four contexts | met | every late budget met (worst write +1.7 ps into `u_bank3`, `rt_valid` of `u_bank3` +22.1 ps); `u_bank0`'s return outputs below their 0 ps early budget on 201 of 403 pins, by up to 49.2 ps at SS and 22.9 ps at FF; every input early budget met (worst `u_bank0`'s `rst_n`, +3.1 ps at FF) | `flat_timing.sh levels`, top-25 |
+| core clock, top | as above | setup +23.3 ps at SS (`read_warp[0]` to `u_hub.u_read.wait_count[1]`), hold +6.0 ps at FF, extracted | sign-off, top-26 |
+| flat setup and hold across both levels | met | setup +23.3 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-26 |
+| partition budgets, four contexts | met | every late budget met (worst write +1.7 ps into `u_bank3`, `rt_valid` of `u_bank3` +22.1 ps); every early budget met, the return outputs' worst `rt_credit` of `u_bank0` (+14.8 ps at SS, +15.8 ps at FF; top-25: -49.2 and -22.9 ps on 201 pins) and the inputs' worst `u_bank0`'s `rst_n` (+2.7 ps at FF) | `flat_timing.sh levels`, top-26 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
 | write holding depth | 2 to 5 | 5 | bench |
-| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-25 |
-| utilization, top, flat | 53% | 53.12% (29,468.6 um2 of cells and SRAMs); the ECO's hold buffers added 92.5 um2 to top-22's 52.95% | `check_utilization.tcl`, top-25 |
-| plain channels | at most 10 um | 7.344 um | floorplan, top-25 |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-26 |
+| utilization, top, flat | 53% | 53.15% (29,489.2 um2 of cells and SRAMs); the ECO's hold buffers added 113.1 um2 to top-22's 52.95% | `check_utilization.tcl`, top-26 |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-26 |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.10% VDD, 1.93% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.02% with its 3.2 mW | top-25 |
-| SLVT share | 35% per level | bank 0.23%, top 1.35% | `check_slvt.tcl`, top-25 |
+| static IR drop, top | 2.2% | 2.10% VDD, 1.93% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.02% with its 3.2 mW | top-26 |
+| SLVT share | 35% per level | bank 0.23%, top 1.35% | `check_slvt.tcl`, top-26 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
-| clock pin slew | 60 ps at TT | 31.96 ps | sign-off `clocks`, top-25 |
-| port register skew | 44.4 ps | 21.5 ps at SS, 25.7 ps at TT and 27.3 ps at FF, none of 1,815 registers over (worst at SS `u_hub.u_read.u_return.g_port[1].planes[377]`) | sign-off `clocks`, top-25 |
+| clock pin slew | 60 ps at TT | 31.96 ps | sign-off `clocks`, top-26 |
+| port register skew | 44.4 ps | 21.5 ps at SS, 25.7 ps at TT and 27.3 ps at FF, none of 1,815 registers over (worst at SS `u_hub.u_read.u_return.g_port[1].planes[377]`) | sign-off `clocks`, top-26 |
 | slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 56.3 ps (SS) and 56.1 ps (FF), insertion 514.8 ps, banks -1.7 to +11.8 ps at SS and +3.6 to +23.1 ps at FF | `check_clock_tree.tcl`, top-25 |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 56.3 ps (SS) and 56.1 ps (FF), insertion 514.9 ps, banks -1.7 to +11.8 ps at SS and +3.6 to +23.2 ps at FF | `check_clock_tree.tcl`, top-26 |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 95%, bank 96.7% and 95% | sign-off `mutants` |
-| power | none | 97.4 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.6 mW) | sign-off `power`, top-25 |
-| placed cells | about 96,000 (estimate) | 71,881: 33,077 at the top and 9,701 in each bank | sign-off, top-25 |
+| power | none | 97.4 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.6 mW) | sign-off `power`, top-26 |
+| placed cells | about 96,000 (estimate) | 72,082: 33,278 at the top and 9,701 in each bank | sign-off, top-26 |
 
 The run table is `runs/runs.csv`, and the records of the closure work are
 `runs/closure_*.rst`. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top25/`
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top26/`
 (release 1.0: `runs/flat_top16b/`).
 Figures that rest on the SRAMs' Liberty views are estimates, because the kit
 ships those views for the typical corner only; the constraints derate the
@@ -122,32 +122,47 @@ four-state reset check, the two protocol models, the constraints of both
 levels in both modes, the bank through sign-off, the top through GDS with its
 outline goal, setup, hold, slew, clock slew and port register skew passing
 sign-off, the delivered bank abstract in the top's final database, flat
-setup and hold at SS and FF, the late and input early budgets in flat timing,
-flat utilization, the own static drop check, the project's own checks (each
-with a self-test that feeds it a bad input), and the hand-off views of top-25
+timing at SS and FF in both modes with every partition budget, flat
+utilization, the own static drop check, the project's own checks (each with
+a self-test that feeds it a bad input), and the hand-off views of top-26
 with the integration guide and the bus plan.
 
 Open, each a row of `signoff/pending`:
 
 - The top's clock tree in the own check, with hub register skew 56.3 ps at
-  SS and 56.1 ps at FF against 45 ps, hub registers at 458.6 to 514.8 ps at
-  SS against 500 ps, and `u_bank3` 23.1 ps after the hub's mean at FF
-  against 20 ps in top-25, as in top-23 (top-22: 54.7, 54.9, 513.2 and
-  23.0 ps). The latest hub registers hang on the tree buffers in the
-  channel after `u_bank0`, where the tree builder clustered the arbiter and
-  return gates (runs/closure_top22.rst).
+  SS and 56.1 ps at FF against 45 ps, hub registers at 458.6 to 514.9 ps at
+  SS against 500 ps, and `u_bank3` 23.2 ps after the hub's mean at FF
+  against 20 ps in top-26, as in top-25 and top-23 (top-22: 54.7, 54.9,
+  513.2 and 23.0 ps). The latest hub registers hang on the tree buffers in
+  the channel after `u_bank0`, where the tree builder clustered the arbiter
+  and return gates (runs/closure_top22.rst).
 - Static IR drop at the top, a `tool:` row. Sign-off (1.6 and 1.6d) reads
   2.73% on VDD and 3.02% on VSS at `u_sram_low`, because it counts each
   64x28 SRAM at its Liberty power of about 3.2 mW. The own check at the
   required 1 mW reads 2.10% and 1.93% and passes.
-- Flat timing, one partition budget. `u_bank0`'s return outputs fall below
-  their 0 ps early budget on 201 of 403 pins (401 in top-22), by up to
-  49.2 ps at SS and 22.9 ps at FF (`rt_planes[96]`): return station 0's
-  registers take their clock about 17 ps after `u_bank0`'s mean register at
-  FF, and the derates widen that at SS. Flat hold itself is met at both
-  corners. Run top-24 tried a 52 ps hold margin at the registers behind
-  `u_bank0`'s outputs, and its ECO left the hub with 99 route violations
-  after 2,391 hold buffers, so it was stopped (runs/closure_top23.rst).
+
+Flat timing, which missed `u_bank0`'s return early budget up to top-25, passes
+in top-26, after the ECO's second round put a hold cell behind each short
+output of `u_bank0` (runs/closure_top23.rst).
+
+Weaknesses found by the design review and the run records, not fixed:
+
+- The bank's own hold checks count its minimum input and output delays from
+  the reference register's early arrival, while flat timing counts the
+  budgets from the mean of the bank's registers in context. The two checks
+  do not add up to flat hold (by about 19 ps at FF and 33 ps at SS on
+  `u_bank0`'s `rt_planes[5]`), so flat hold is the only check of the bank's
+  edge paths (design review row 46).
+- The ECO's early budget step estimates the bank's mean register clock from
+  the view's latest register (11.8 ps late on `u_bank0`), covers it with a
+  fixed 17 ps margin sized on `u_bank0`, and reads no output again after
+  repair (design review row 47).
+- The ECO's edge margins are fixed figures sized on top-22 and apply to every
+  path into those clock pins, scan inputs included.
+- `flow/lib/eco.tcl` reads the SDC's derates and the partitions' mean
+  register clock twice, in the late and the early budget steps, and has a
+  duplicated clock path walk and hold test in its port register step.
+  Merging them changes the ECO's key, so they were left for the next run.
 
 Sign-off keeps mutants 18 and 90 of the bank as survivors, because they
 change only the return payload during the bank's reset, which the
@@ -160,7 +175,7 @@ both.
 databases of both levels (for release 1.0, runs top-16b and bank-16) and
 from sign-off's extraction, and lists each file
 with its checksum, origin and command in `build/handoff/manifest.tsv`. The
-set in the build folder was last made from top-25 and bank-16, after the
+set in the build folder was last made from top-26 and bank-16, after the
 recorded sign-off of both. Run
 `make signoff` first, because the script refuses parasitics that sign-off
 extracted from another database. The views are generated and never
