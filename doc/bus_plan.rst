@@ -483,7 +483,8 @@ gap at SS. Up to top-25 the outside delay of 201 of these pins fell below
 the 0 ps minimum, by up to 49.2 ps at SS and 22.9 ps at FF on
 `rt_planes[96]`. In top-26 the ECO's second round put a hold cell behind
 each of them, and return 0 keeps 14.8 ps of early margin at SS and 15.8 ps
-at FF (`rt_credit`). The closest inputs are `u_bank0`'s `rst_n` (2.7 ps of
+at FF (`rt_credit`). The closest output is return 1's `rt_attr[2]` (13.4 ps
+at SS). The closest inputs are `u_bank0`'s `rst_n` (2.7 ps of
 margin at FF) and its write inputs (4.0 ps, `wq_planes[225]`).
 The 17 request inputs of `u_bank2` that changed too soon at FF in top-22
 keep 21.5 ps or more, behind the ECO's input hold margin.

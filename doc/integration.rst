@@ -8,24 +8,27 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The top on main is run top-25, with run bank-16 of the bank, and the recorded
-sign-off of top-25 read both. Top-25 is top-22's routed database with two
-changes to the post-route ECO: hold repair takes extra margin at the edges
-of the bank instances (run top-23), and the bank outputs are held to their
-late budget (see Port budgets). Its placement, clock tree and routing before
-the ECO are top-22's, and it differs from top-23 by six resized cells on
-`u_bank3`'s `rt_valid` path. Figures named for top-23 were read on top-23
-and not again on top-25, except where this guide gives both. Top-22 keeps the outline, bank placement and pins of top-16b, the
-run of release 1.0, the write bus stations of top-18 and the supply grid of
-top-20. It routes the bank clock trunk on straight M6 guides, and its final
-database carries the delivered bank abstract. A figure from an earlier run
-says so. The hand-off views in the build folder were written from top-25
-and bank-16 (see Hand-off views). The bank is signed off. The top is routed
-with its two-round post-route ECO. Its setup, hold, clocks, macros, DRC, LVS
-and routing pass in sign-off, no pin is over its slew limit, and flat timing
-meets setup and hold at SS and FF. The top is not signed off, because
-sign-off's static drop stays open and the own checks of the clock tree and
-of flat timing, which misses one bank budget, fail (see Status).
+The top on main is run top-26, with run bank-16 of the bank, and the
+recorded sign-off of top-26 read both. Top-26 is top-22's routed database
+with three changes to the post-route ECO. Hold repair takes extra margin at
+the edges of the bank instances (run top-23), the bank outputs are held to
+their late budget (run top-25), and in the ECO's second round they are also
+held to their early budget (see Port budgets). Its placement, clock tree and
+routing before the ECO are top-22's, and its first ECO round is top-25's
+line for line. In the second round the new step held 342 of `u_bank0`'s
+return outputs, and hold repair inserted 403 buffers where top-25's inserted
+202. Figures named for top-23 or top-25 were read on that run and not again
+on top-26, except where this guide gives both. Top-22 keeps the outline,
+bank placement and pins of top-16b, the run of release 1.0, the write bus
+stations of top-18 and the supply grid of top-20. It routes the bank clock
+trunk on straight M6 guides, and its final database carries the delivered
+bank abstract. A figure from an earlier run says so. The hand-off views in
+the build folder were written from top-26 and bank-16 (see Hand-off views).
+The bank is signed off. The top is routed with its two-round post-route ECO.
+Its setup, hold, clocks, macros, DRC, LVS and routing pass in sign-off, no
+pin is over its slew limit, and flat timing meets setup, hold and every bank
+budget at SS and FF. The top is not signed off, because sign-off's static
+drop stays open and the own check of the clock tree fails (see Status).
 
 Outline and placement
 ---------------------
@@ -55,7 +58,7 @@ rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
 Every bank stands in R0 at y = 0, full height, as top-22 placed it and
-top-23 keeps it. From the west:
+top-26 keeps it. From the west:
 
 .. list-table::
    :header-rows: 1
@@ -111,23 +114,24 @@ A 20 x 20 um keep-out for the process monitor lies on the south edge of the
 top, from (179.432, 0) to (199.432, 20.0) um, centred in the monitor gap. It
 has a placement blockage and routing blockages on M1 to M6, and its rows are
 cut. A probe on top-23's final DEF, which is not committed, found no cell
-with its origin in it and no signal wire entering it on any layer. The
-supply grid crosses it with three M8 straps (VDD at y 1.0 and 17.996 um,
-VSS at y 4.0 um), the edge of the VSS strap at y 20.996 um, three M9 straps
-(VSS at x 181.084 and 193.964 um, VDD at x 187.524 um) and the edge of the
-VDD strap at x 200.404 um. No bump centre lies over it, but the VDD bump
-at (200.404, 17.996) um and the VSS bump at (181.084, 20.996) um stand
-within 1 um of its edges. Note that the abstract does not open the
-keep-out. If the monitor is to stand there, cut the obstruction of M1 to M6
-out of the abstract over that box, and check both bumps against the monitor.
+with its origin in it and no signal wire entering it on any layer, and it
+was not repeated on top-25 or top-26. The supply grid crosses it with three
+M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um), the edge of the VSS
+strap at y 20.996 um, three M9 straps (VSS at x 181.084 and 193.964 um, VDD
+at x 187.524 um) and the edge of the VDD strap at x 200.404 um. No bump
+centre lies over it, but the VDD bump at (200.404, 17.996) um and the VSS
+bump at (181.084, 20.996) um stand within 1 um of its edges. Note that the
+abstract does not open the keep-out. If the monitor is to stand there, cut
+the obstruction of M1 to M6 out of the abstract over that box, and check
+both bumps against the monitor.
 
 North of the keep-out the gap holds bus repeaters. In top-20 it contains a
 return station of `u_bank3` (403 BUFx4) and the second write bus station
 (394 BUFx4, in rows from y 135.0 um). The channel after `u_bank0` contains the
 return stations of `u_bank2` and `u_bank3` (806) and the first write bus
 station (395). These counts were not taken again on top-22, whose placement
-is top-20's up to global routing, or on top-23, which keeps top-22's
-placement and adds only the ECO's hold buffers. The bus plan gives their
+is top-20's up to global routing, or on top-23 to top-26, which keep
+top-22's placement and add only the ECO's cells. The bus plan gives their
 sites.
 
 Pins
@@ -135,7 +139,7 @@ Pins
 
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
-of top-22, which top-23 keeps, lie in these bands (centres), exactly where
+of top-22, which top-26 keeps, lie in these bands (centres), exactly where
 they lie in top-20:
 
 .. list-table::
@@ -203,7 +207,7 @@ The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. Top-23 keeps the grid of top-22,
+The top is fed only through its M9 straps. Top-26 keeps the grid of top-22,
 which is top-20's. It is built as follows:
 
 - M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
@@ -256,22 +260,23 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
    * - `fakeram7_64x28`
      - 2 in the hub
      - 1 mW
-     - its Liberty power at the workload, nothing added (3.163 mW each in
-       top-23)
+     - its Liberty power at the workload, nothing added (3.162 and
+       3.165 mW in top-26)
      - 1 mW each
 
 Because sign-off counts the 64x28 SRAMs at more than three times their
 requirement, `scripts/check_ir.tcl` gives the figure at the required power.
 Both count each bank at the 19.63 mW that bank-16's sign-off measured. In
-top-23 the own check passes on both rails, so the top's `ir` row in the
+top-26 the own check passes on both rails, so the top's `ir` row in the
 pending list is a tool row. Run at 3.2 mW for each SRAM on top-20, the same
 check read 2.79% on VDD and 3.09% on VSS at `u_sram_low`, within 0.07
-points of sign-off. That case was not run on top-22 or top-23.
+points of sign-off. That case was not run on top-22 or any later run.
 
-The recorded run of top-23 used sign-off 1.6d. Run on top-22 alone
+The recorded runs since top-23 use sign-off 1.6d. Run on top-22 alone
 (`--only ir`), 1.6d reads 2.7264% on VDD and 3.0224% on VSS, the same drop
-as sign-off 1.6 in top-22's recorded run, and on top-23 it reads 2.7266% and
-3.0226%. The ECO's hold buffers therefore leave the drop where it was.
+as sign-off 1.6 in top-22's recorded run. On top-23, top-25 and top-26 it
+reads 2.7266% and 3.0226%, so the ECO's hold buffers leave the drop where
+it was.
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +291,12 @@ as sign-off 1.6 in top-22's recorded run, and on top-23 it reads 2.7266% and
      - 0.141% (0.984 mV)
      - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-23, sign-off
+   * - top-26, sign-off
      - 2.2%
      - 2.73% (19.1 mV)
      - 3.02% (21.2 mV)
      - `u_sram_low` at (13.8, 36.7) um for VDD and (13.8, 36.3) um for VSS
-   * - top-23, `check_ir.tcl`
+   * - top-26, `check_ir.tcl`
      - 2.2%
      - 2.10% (14.70 mV)
      - 1.93% (13.50 mV)
@@ -337,8 +342,8 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 458.6 to 514.8
-     - 472.0
+     - 458.6 to 514.9
+     - 472.1
      - 56.3
      - not read
    * - `asu_top` `clk`
@@ -372,15 +377,18 @@ clock pin:
      - 23.0
      - 36.0 to 136.6
 
-The top's rows are from top-23 and the bank's from bank-16. The clock tree
-paths in the top's views were not read for top-23. The own check limits
-insertion to 500 ps and register skew to 45 ps. The bank and the top's
-`pclk` meet both. The top's `clk` misses the insertion limit at SS by
-14.8 ps and the skew limit at both corners. Top-23 keeps top-22's clock
-tree, which read 513.2 ps and a skew of 54.7 ps at SS and 54.9 ps at FF
-(top-20: 594.3 ps, 89.0 ps and 73.0 ps). Top-23's ECO made the same clock
-tree changes as top-22's, and the cause of the 1.2 to 1.6 ps added to these
-figures was not traced. In top-22 the bank trunk runs on a straight M6 guide (`clock_trunk_0_net`
+The top's rows are from the own check in the recorded run of top-26, and
+the bank's from bank-16. The clock tree paths in the top's views were not
+read for top-26. The own check limits insertion to 500 ps and register skew
+to 45 ps. The bank and the top's `pclk` meet both. The top's `clk` misses
+the insertion limit at SS by 14.9 ps and the skew limit at both corners.
+Top-26 keeps top-22's placement, clock tree and routing up to the ECO, and
+its first ECO round is top-25's line for line. Top-22 read 513.2 ps and a
+skew of 54.7 ps at SS and 54.9 ps at FF (top-20: 594.3 ps, 89.0 ps and
+73.0 ps), and top-23 and top-25 read 514.8 ps, 56.3 ps and 56.1 ps, so
+top-26 differs from top-25 by at most 0.1 ps. The cause of the 1.2 to
+1.6 ps that top-23 added to top-22's figures was not traced. In top-22 the
+bank trunk runs on a straight M6 guide (`clock_trunk_0_net`
 62.2 um against 155.2 um in top-20), and the ECO delayed the hub's root by
 one pad instead of three. The latest hub registers still hang on the tree
 buffers in the channel after `u_bank0`. The hub's registers are counted
@@ -389,7 +397,7 @@ port (see Hand-off views).
 
 Inside the top, each bank's feed is padded so that the bank's registers meet
 the hub's mean arrival within 10 ps (see the specification, Clock trees). The
-own check allows 20 ps. In top-23 the banks' registers arrive as follows:
+own check allows 20 ps. In top-26 the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -405,27 +413,27 @@ own check allows 20 ps. In top-23 the banks' registers arrive as follows:
      - 157.4
      - +3.6
    * - `u_bank1`
-     - 264.7
+     - 264.8
      - +11.8
-     - 168.4
-     - +14.6
+     - 168.5
+     - +14.7
    * - `u_bank2`
-     - 259.4
+     - 259.5
      - +6.6
-     - 170.4
+     - 170.5
      - +16.7
    * - `u_bank3`
      - 260.2
      - +7.3
      - 176.9
-     - +23.1
+     - +23.2
 
 The check adds the bank's own register arrival behind its clock pin, 219.1 to
 219.2 ps at SS and 128.3 ps at FF, timed on bank-16. The post-route
 ECO balances the banks on the routed wires at SS, taking out the feed pads of
 a late bank and delaying the hub's root if needed. At SS every bank passes the
 own check, although `u_bank1` (+11.8 ps) lies outside the 10 ps aim. At FF
-`u_bank3` misses the check by 3.1 ps, and the other banks pass.
+`u_bank3` misses the check by 3.2 ps, and the other banks pass.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -531,7 +539,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-23 and bank-16, with the resets
+flushed on sign-off's netlists of top-26 and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -552,9 +560,10 @@ the SDC. The flow loads SS and FF together and took a register that arrived at
 492.3 ps, so sign-off of top-18 missed setup by 12.1 ps at SS on two paths
 from `read_warp[3]`. The flow therefore tightens the late budgets of the core
 ports by 15 ps in its own mode (`io_margin` in the top's SDC). Sign-off's
-modes and the hand-off SDC keep the budgets below. In top-25 sign-off reads
-setup +23.3 ps at SS (top-23: +22.3 ps), worst from `read_warp[0]` to
-`u_hub.u_read.wait_count[1]`, so every core input meets its full budget.
+modes and the hand-off SDC keep the budgets below. In top-26 sign-off reads
+setup +23.3 ps at SS, as in top-25 (top-23: +22.3 ps), worst from
+`read_warp[0]` to `u_hub.u_read.wait_count[1]`, so every core input meets
+its full budget.
 
 .. list-table::
    :header-rows: 1
@@ -621,17 +630,28 @@ Every group refers to `u_queue.g_entry[1].planes[192]` in `func` and to
 `read_valid` in `shift`, by its name inside each instance. The
 drive is BUFx4_ASAP7_75t_L for every input and the load 4 fF for every output.
 
+Note that the bank's own hold checks and flat timing count these minimum
+delays from different points. The bank's SDC counts them from its reference
+register's early arrival (231.1 ps at SS and 129.3 ps at FF in bank-16,
+where its late arrival is 274.0 ps and 151.7 ps). Flat timing counts the
+budgets from the mean of the bank's registers in context. On `rt_planes[5]`
+the output changes 52.2 ps after the early reference at FF in the bank's own
+timing, but only 33.2 ps after `u_bank0`'s mean in flat timing of top-25.
+A bank that meets its own check and a top that meets the budget therefore
+do not add up to flat hold, and flat hold is the check of these paths (see
+the design review, row 46).
+
 The top's hold repair times each bank by its timing view, and the view is
 more optimistic for hold than flat timing at both the bank's outputs and its
 inputs. A view has one table for each arc, and at FF it gives `u_bank0`'s
 `rt_mask[5]` 168.1 ps after the bank's clock pin, where flat timing of
 top-22 reads 158.3 ps. The view's hold check at an input is the real check
-inside the bank, so it does not hold the input to its 25 ps early budget.
-In top-22 the return station register behind `rt_mask[5]` therefore missed
-flat hold by 3.1 ps at FF, and 17 request inputs of `u_bank2` changed as
-early as 11.7 ps after the bank's mean register clock (`rq_slot[1]`), while
-sign-off of the top passed. The post-route ECO of top-23 repairs hold with
-margin added to the SDC's 8 ps of hold uncertainty at the banks' edges:
+inside the bank, so it does not hold the input to its 25 ps early budget. In
+top-22 the return station register behind `rt_mask[5]` therefore missed flat
+hold by 3.1 ps at FF, and 17 request inputs of `u_bank2` changed as early as
+11.7 ps after the bank's mean register clock (`rq_slot[1]`), while sign-off
+of the top passed. Since top-23 the post-route ECO repairs hold with margin
+added to the SDC's 8 ps of hold uncertainty at the banks' edges:
 
 .. list-table::
    :header-rows: 1
@@ -648,14 +668,14 @@ margin added to the SDC's 8 ps of hold uncertainty at the banks' edges:
 
 The margins apply in the ECO only, and sign-off and the hand-off SDC keep
 the SDC as it stands. They are fixed figures sized on top-22 and cover every
-path into those clock pins, scan inputs included. They cost 1,535 hold
-buffers over the ECO's two rounds, 92.5 um2 of cells. Among them, an
+path into those clock pins, scan inputs included. In top-23 they cost 1,535
+hold buffers over the ECO's two rounds, 92.5 um2 of cells. Among them, an
 HB4xp67 of about 111 ps at SS now follows each of the hub's `wq_planes[28]`
 and `wq_planes[35]` registers, on nets that feed the write bus of all four
 banks. These two pins of `u_bank3` keep 1.7 ps and 7.7 ps of their late
-budget at SS, where the closest write pin of top-22 kept 24.2 ps. The
-repair sees only the setup slack of these paths, at least +202.0 ps flat at
-SS, and not the budget.
+budget at SS in top-23 and in top-26, where the closest write pin of
+top-22 kept 24.2 ps. The repair sees only the setup slack of these paths
+(at least +202.0 ps flat at SS in top-23), not the budget.
 
 The ECO also holds each bank output to its late budget at SS. It takes the
 bank's mean register clock as the clock pin's late arrival plus the view's
@@ -666,13 +686,64 @@ pin, so that setup repair works on its path. In top-23 `u_bank3`'s
 on a path with +126.8 ps of flat setup slack. In top-25 the step held it and
 repair resized six cells on its path.
 
-Flat timing of top-25 with bank-16 shows where the top's buses meet and miss
-these budgets. Every late budget is met, the closest being `wq_planes[28]`
-into `u_bank3` with 1.7 ps to spare at SS, and `rt_valid` of `u_bank3` keeps
-22.1 ps. Every input meets its early budget, the closest being `u_bank0`'s
-`rst_n` with 3.1 ps to spare at FF. `u_bank0`'s return outputs miss their
-early budget (see Status). The bus plan gives the figures of every segment (Flat slack of the
-segments).
+Top-25 left 201 of `u_bank0`'s return outputs below their 0 ps early budget
+at SS, because nothing lies between the bank's pins and return station 0's
+registers, whose clock arrives after `u_bank0`'s mean. In its second round
+the ECO therefore also holds each bank output to its early budget at SS. It
+estimates the delay outside the pin at SS from the same mean register clock
+and from the hold slack and arrival of the pin's worst path, with the path's
+hold uncertainty added back. An output that stands less than 17 ps above the
+budget gets a min delay through its pin, sized so that its FF hold check
+fails by the shortfall over 1.6. Hold repair works at FF, and a hold cell of
+the kit is 1.66 to 2.19 times slower at SS, so the cell that repair adds
+covers the shortfall at SS. The 17 ps cover the estimate's mean register
+clock, which the view's latest-register insertion puts 11.8 ps late on
+`u_bank0`. The step waits for the second round, because in the first round
+the extra hold cells on the return paths pushed two clock nets of return
+port 1 onto detours (runs top-26a and top-26b, both stopped). The step cost
+the following in top-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-25
+     - top-26
+     - source
+   * - outputs held in round 2
+     - no such step
+     - 342 of `u_bank0`, min delays 29.1 to 48.0 ps
+     - ECO log
+   * - hold buffers inserted in round 2
+     - 202
+     - 403
+     - ECO log
+   * - placed cells at the top
+     - 33,077
+     - 33,278
+     - sign-off
+   * - cell area at the top
+     - 5,116.4 um2
+     - 5,136.9 um2
+     - sign-off
+   * - `u_bank0` return early margin, SS and FF
+     - -49.2 ps and -22.9 ps
+     - +14.8 ps and +15.8 ps
+     - flat timing
+
+The 201 extra hold buffers add 20.5 um2 of cells. Compared pin by pin in
+flat timing at SS, the 201 outputs that top-25 left below the budget now
+keep at least 73.5 ps of it, and the hold cells cost them up to 157.2 ps of
+late margin, of which every one keeps at least 298.2 ps.
+
+Flat timing of top-26 with bank-16 meets every budget. The closest late
+budget is `wq_planes[28]` into `u_bank3` with 1.7 ps to spare at SS, and
+`rt_valid` of `u_bank3` keeps 22.1 ps. The closest input early budget is
+`u_bank0`'s `rst_n` with 2.7 ps to spare at FF (top-25: 3.1 ps). Every
+output keeps its 0 ps early budget. The closest is `u_bank1`'s `rt_attr[2]`
+with 13.4 ps at SS, which the step did not hold, and `u_bank0`'s outputs
+keep at least 14.8 ps at SS and 15.8 ps at FF (`rt_credit`). The bus plan
+gives the figures of every segment (Flat slack of the segments).
 
 Rules for shader cores
 ----------------------
@@ -708,7 +779,7 @@ shader core must follow these rules:
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
 on the workload run of the RTL, and on sign-off's gate-level runs of the
-top-23 netlist from random and all-ones initial states. Sign-off's bench read
+top-26 netlist from random and all-ones initial states. Sign-off's bench read
 10 cycles from read to port for every bank. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
@@ -778,8 +849,7 @@ Note the following when you use the views:
   no driving cell, because `write_timing_model` counts the clock's driver into
   every arc. On top-12 at SS, leaving it in delayed every clock-to-output arc
   and hold check by 17 to 22 ps and eased every setup check by 15 to 20 ps.
-  This was not measured again on top-16b, top-18, top-20, top-22 or
-  top-23.
+  This was not measured again on top-16b or any later run.
 - The bank's timing views limit the edge at each input to 200 ps and at each
   output to the kit's 320 ps, so that the top's repair and sign-off's slew
   check see a slow write bus edge. Their setup and hold values are scalars,
@@ -795,7 +865,7 @@ Note the following when you use the views:
   top's inputs within 100 ps to avoid setup misses that the views do not
   show. The limit was probed on top-20's final database in `func`, with an
   input transition in place of the BUFx4 on all 550 data inputs, and the
-  probe was not repeated on top-22 or top-23. The slowest tested edge at
+  probe was not repeated on a later run. The slowest tested edge at
   which every input path keeps positive setup at SS is 100 ps:
 
   .. list-table::
@@ -851,7 +921,7 @@ Note the following when you use the views:
   `u_hub.u_setup.tail_slot[4]`. Setup at FF stayed above +189 ps at every
   edge. Hold is tightest at the sharpest edge, +4.2 ps at FF at 18 ps. The
   BUFx4 row equals top-20's sign-off setup at SS and hold at FF, against
-  which top-23's sign-off reads 7.5 ps less setup (+22.3 ps) and 1.5 ps more
+  which top-26's sign-off reads 6.5 ps less setup (+23.3 ps) and 1.5 ps more
   hold (+6.0 ps). Top-18's probe gave a limit of 50 ps only, because its
   open setup miss from `read_warp[3]` left no margin for slower edges. The
   probe did not cover TT, the `shift` mode, edges below 18 ps or different
@@ -873,26 +943,25 @@ also stops unless every pin of the top's two views but the clocks and the
 supplies carries a limit and every data input carries the one set in
 `flow/asu_top/views.tcl`.
 
-The hand-off set in the build folder was made by `make handoff` from top-25
+The hand-off set in the build folder was made by `make handoff` from top-26
 and bank-16 after the recorded sign-off of both, and the manifest lists 36
 files. The checksums in its head equal those of the two final databases in
 the build folder. The top's two views limit 550 inputs to 100 ps and 850
 outputs to 320 ps, and the limit check passed, since the script wrote the
-manifest after it.
-The budget step read all 830 pins in place in each of the four instances
-(`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744 and 263.088 um), found
-the bank abstract, with its M5 obstruction, equal to the top's master
-(library `asu_bank_flow`), and reported that pins, abstract and budgets
-agree. Run by hand on pin files written from top-22's final database, the
-same abstract comparison fails on the M5 obstruction when it is given the
-flow copy. Each of these checks was also seen to fail on altered copies of
-the top-12 and bank-11 databases: a bank pin moved by one track, a mirrored
-bank instance, the bank abstract with its M5 obstruction against a master
-without it, a budget changed in the configuration or in the SDC, an extra
-bank port, sign-off's record of another database, and views of another
-stage. The slew limit check was seen to fail on top-18's view without
-limits, on a copy of the new view with the limit of `sp0_valid` removed, and
-against an input limit other than the one set.
+manifest after it. The budget step read all 830 pins in place in each of the
+four instances (`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744 and
+263.088 um), found the bank abstract, with its M5 obstruction, equal to the
+top's master (library `asu_bank_flow`), and reported that pins, abstract and
+budgets agree. Run by hand on pin files written from top-22's final
+database, the same abstract comparison fails on the M5 obstruction when it
+is given the flow copy. Each of these checks was also seen to fail on
+altered copies of the top-12 and bank-11 databases: a bank pin moved by one
+track, a mirrored bank instance, the bank abstract with its M5 obstruction
+against a master without it, a budget changed in the configuration or in the
+SDC, an extra bank port, sign-off's record of another database, and views of
+another stage. The slew limit check was seen to fail on top-18's view
+without limits, on a copy of the new view with the limit of `sp0_valid`
+removed, and against an input limit other than the one set.
 
 
 Status
@@ -908,19 +977,19 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-25
+     - top-26
      - bank-16
    * - sign-off
      - not signed off, SIGNOFF OPEN with 28 checks passed, ir open
      - SIGNOFF PASS
    * - placed cells
-     - 33,077
+     - 33,278
      - 9,701
    * - die area
      - 55,478 um2, against the goal of 55,510 um2
      - 9,448 um2
    * - utilization
-     - 53.12% flat with the routed banks, against 53%
+     - 53.15% flat with the routed banks, against 53%
      - 63.7%
    * - DRC and LVS
      - 0 and 0
@@ -939,51 +1008,47 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - none of 6,866 pins over 60 ps, worst 31.96 ps
      - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 21.5 ps, none of 1,815 registers over 44.4 ps (25.7 ps at TT,
+     - 21.4 ps, none of 1,815 registers over 44.4 ps (25.7 ps at TT,
        27.3 ps at FF)
      - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.39 mW with each bank at 19.63 mW (estimate)
+     - 97.41 mW with each bank at 19.63 mW (estimate)
      - 19.63 mW (estimate)
 
-Both levels' figures are from the recorded run at commit 3aaf2dd, and in
-the top's sign-off every check but `ir` passed.
+Both levels' figures are from the recorded sign-off of top-26 and bank-16
+with sign-off 1.6d, and in the top's sign-off every check but `ir` passed.
+The utilization is the own check's figure from the same run.
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-25
+Sign-off timed the top with the bank's timing views. Flat timing of top-26
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup +23.4 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
-and hold +3.8 ps at FF in `shift`. Top-22 read -3.1 ps at FF from
-`u_bank0`'s `rt_mask[5]` into return station 0, a miss that the ECO's hold
-margins closed (see Port budgets).
+setup +23.3 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
+and hold +3.7 ps at FF in `shift`, and it meets every bank budget at SS
+and FF in both modes. Top-22 read -3.1 ps at FF from `u_bank0`'s `rt_mask[5]` into
+return station 0, a miss that the ECO's hold margins closed. Top-25 left
+201 of `u_bank0`'s return outputs below their 0 ps early budget, by up to
+49.2 ps at SS, and top-26's early budget step closed that (see Port
+budgets).
 
 The following are open, each with its figure in the pending list of the
 sign-off configuration:
 
 - Clock tree. The own check reads the hub's register skew at 56.3 ps at SS
-  and 56.1 ps at FF against 45 ps, the latest hub register at 514.8 ps at SS
-  against 500 ps, and `u_bank3` 23.1 ps after the hub's mean at FF against
+  and 56.1 ps at FF against 45 ps, the latest hub register at 514.9 ps at SS
+  against 500 ps, and `u_bank3` 23.2 ps after the hub's mean at FF against
   20 ps (see Clocks and resets). The latest hub registers hang on the tree
   buffers in the channel after `u_bank0`.
 - Static drop, a tool row. Sign-off misses 2.2% at the top because it counts
   each 64x28 SRAM at its Liberty power. The own check at the required 1 mW
   reads 2.10% on VDD and 1.93% on VSS and passes. See Power.
-- Flat timing, one bank budget. `u_bank0`'s return outputs are below their
-  0 ps early budget on 201 of 403 pins, by up to 49.2 ps at SS and 22.9 ps
-  at FF (`rt_planes[96]`). Return station 0's registers take their clock
-  about 17 ps after `u_bank0`'s mean register at FF, and the derates widen
-  that at SS. The ECO's margins were sized for hold only and leave the worst
-  pin about where it was (48.9 ps and 23.1 ps in top-22). Run top-24 tried
-  a 52 ps margin at the registers behind `u_bank0`'s outputs, which took
-  2,391 hold buffers and left the hub with 99 route violations, and was
-  stopped.
 
-Flat utilization passes at 53.12% against 53% (top-22: 52.95%). Its
-0.12 points of margin rest on the 92.5 um2 of the ECO's hold buffers.
+Flat utilization passes at 53.15% against 53% (top-22: 52.95%). Its
+0.15 points of margin rest on the cells that the ECO has added since
+top-22, 92.5 um2 in top-23 and 20.5 um2 more in top-26.
 
 Port register skew and the bank abstract, open in top-20, pass sign-off in
-top-22 and top-23. Sign-off's electrical check passes as well, and every pin
+top-22 and every later run. Sign-off's electrical check passes as well, and every pin
 meets its slew limit at SS, TT and FF.
 
 No chip-level timing, drop or LVS has been run with these views, the top's
-timing views have not been compared with flat timing, and none of top-20,
-top-22 and top-23 has been run through sign-off's release bars.
+timing views have not been compared with flat timing, and no run after
+top-16b has been run through sign-off's release bars.

@@ -314,8 +314,9 @@ worst input early margin, FF        +3.1 ps      +2.7 ps
 =================================== ============ ============
 
 Flat timing passes at SS and FF in both modes, with every late and early
-budget met. The closest early margins are `rt_credit` of `u_bank0` (+14.8 ps
-at SS) and `rst_n` of `u_bank0` (+2.7 ps at FF).
+budget met. The closest early margins are `rt_attr[2]` of `u_bank1`
+(+13.4 ps at SS, where the step held nothing), `rt_credit` of `u_bank0`
+(+14.8 ps at SS) and `rst_n` of `u_bank0` (+2.7 ps at FF).
 
 Not checked
 -----------

@@ -83,7 +83,7 @@ passed), and of the own checks only the top's clock tree failed.
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
 | core clock, top | as above | setup +23.3 ps at SS (`read_warp[0]` to `u_hub.u_read.wait_count[1]`), hold +6.0 ps at FF, extracted | sign-off, top-26 |
 | flat setup and hold across both levels | met | setup +23.3 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-26 |
-| partition budgets, four contexts | met | every late budget met (worst write +1.7 ps into `u_bank3`, `rt_valid` of `u_bank3` +22.1 ps); every early budget met, the return outputs' worst `rt_credit` of `u_bank0` (+14.8 ps at SS, +15.8 ps at FF; top-25: -49.2 and -22.9 ps on 201 pins) and the inputs' worst `u_bank0`'s `rst_n` (+2.7 ps at FF) | `flat_timing.sh levels`, top-26 |
+| partition budgets, four contexts | met | every late budget met (worst write +1.7 ps into `u_bank3`, `rt_valid` of `u_bank3` +22.1 ps); every early budget met, the return outputs' worst `u_bank1`'s `rt_attr[2]` (+13.4 ps at SS) and `u_bank0`'s `rt_credit` (+14.8 ps at SS, +15.8 ps at FF; top-25: -49.2 and -22.9 ps on 201 pins of `u_bank0`) and the inputs' worst `u_bank0`'s `rst_n` (+2.7 ps at FF) | `flat_timing.sh levels`, top-26 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
@@ -97,7 +97,7 @@ passed), and of the own checks only the top's clock tree failed.
 | SLVT share | 35% per level | bank 0.23%, top 1.35% | `check_slvt.tcl`, top-26 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
 | clock pin slew | 60 ps at TT | 31.96 ps | sign-off `clocks`, top-26 |
-| port register skew | 44.4 ps | 21.5 ps at SS, 25.7 ps at TT and 27.3 ps at FF, none of 1,815 registers over (worst at SS `u_hub.u_read.u_return.g_port[1].planes[377]`) | sign-off `clocks`, top-26 |
+| port register skew | 44.4 ps | 21.4 ps at SS, 25.7 ps at TT and 27.3 ps at FF, none of 1,815 registers over (worst at SS `u_hub.u_read.u_return.g_port[1].planes[377]`) | sign-off `clocks`, top-26 |
 | slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
 | clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 56.3 ps (SS) and 56.1 ps (FF), insertion 514.9 ps, banks -1.7 to +11.8 ps at SS and +3.6 to +23.2 ps at FF | `check_clock_tree.tcl`, top-26 |
