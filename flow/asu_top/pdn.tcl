@@ -51,6 +51,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name bank -macro -cells asu_bank -voltage_domains CORE
 add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.114 -max_rows $m8_stack_rows
 
-# Warp table SRAMs: their M4 rings reach the M5 straps
+# Warp table SRAMs: their M4 pins reach the M5 straps over them
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+if {$sram_grid eq "local"} {
+  # Straps of their own, which take the place of the core's within the halo.
+  # They and their stacks use the core's widths and cut pitch, so that they
+  # bring no via or landing that the core grid does not already have.
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 0.3
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows $m8_stack_rows
+} elseif {$sram_grid eq "ring"} {
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  error "pdn: sram_grid must be ring or local, not '$sram_grid'"
+}

@@ -77,6 +77,15 @@ set m9_strap_width 3.2
 set m9_strap_pitch 12.88
 set m9_strap_offset 7.204
 set bump_pitch 40.0
+# Supply grid over each warp table SRAM. "ring" joins its eight M4 pins of
+# each rail only to the core's M5 straps that cross it (three pairs at the
+# 5.4 um pitch), as up to top-26: sign-off 1.6d reads 2.73% on VDD and 3.02%
+# on VSS at u_sram_low there with the SRAM at its Liberty power. "local" gives
+# each SRAM M5 straps of the core's width at a 1.2 um pitch, each stacked to
+# the M8 pair above it with the core's vias; on top-26's routed database with
+# only its supply wires replaced, the same check read 2.18% and 1.89% for the
+# whole top (u_bank3) and 1.47% and 1.86% at u_sram_low.
+set sram_grid ring
 
 # Long-bus repeaters. The return buses of u_bank2 and u_bank3 leave the pin
 # band, which u_bank1's return bus keeps over u_bank0, for bands of their own
