@@ -206,9 +206,10 @@ model:
 	model/run.sh
 
 # The test command. It takes the bank's views from its placed database, so
-# that CI builds no level past placement.
+# that CI builds no level past placement. Sign-off's checks of the sources run
+# beside the flow, in two jobs of at most 6 threads each.
 ci:
-	$(MAKE) VIEW_STAGE=place ci-checks
+	$(MAKE) -j2 VIEW_STAGE=place ci-checks
 	@echo "ci: every check passed"
 
 .PHONY: ci-checks
