@@ -985,3 +985,47 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
        its flat timing (`u_bank0`'s return early margin +14.8 ps at SS and
        +15.8 ps at FF, every budget met), and the bank's run from its clock
        tree on the new settings, identical to bank-16.
+   * - 48
+     - Sign-off's static drop check counts each 64x28 SRAM at its Liberty
+       power at the workload (about 3.2 mW), and it cannot be given the
+       requirements' 1 mW, because it refuses a negative addition. On top-26
+       it reads 2.7266% on VDD and 3.0226% on VSS at `u_sram_low`, against
+       2.2%. The SRAM's eight M4 supply stripes a rail reach only the three
+       pairs of 0.12 um core straps that cross it at the 5.4 um pitch. In the
+       solution the current runs up to 1.8 um along the 96 nm stripes, through
+       single V4 arrays and one five-cut stack a strap to the M8 pair above,
+       and the largest current in one resistor there is 1.36 mA.
+       The candidate (setting `sram_grid local`) gives each SRAM its own 0.12
+       um M5 straps at a 1.2 um pitch, twelve a rail, each stacked to the M8
+       pair above with the core's cut pitch and five rows. The core's straps
+       are cut within the SRAM's 1 um halo. A read-only review of the
+       candidate and its study found:
+       the study (top-26's routed database with its supply wires and pins
+       replaced, judged by sign-off's own `--only ir`) rebuilds top-26's grid
+       to the recorded 2.7266% and 3.0226%, so it is a fair estimate of the
+       drop, but not of routing or DRC;
+       with the candidate the SRAM reads 1.47% and 1.86%, and the top's worst
+       is `u_bank3` at 2.1784% on VDD, which no SRAM grid moves (15.249 to
+       15.254 mV on every candidate, 15.250 to 15.333 mV in earlier runs), so
+       the top passes by 0.15 mV;
+       every via type of the candidate is one the core grid already has, and
+       the straps' x edges lie on the 24 nm M5 grid, but only a full run's
+       drc shows the 96 V4 arrays a rail on the SRAM's pins (24 before) and
+       the respacing of rerouted signals;
+       the straps take about 132 of the 346 M5 tracks over each SRAM and its
+       halo (28 before), where top-26 routed 6 and 29 signal segments across
+       the SRAMs, and 4 of those M5 nets and one M6 landing overlap the new
+       shapes in the study database, so a full run must reroute them;
+       the SRAM's signal pins stay reachable (the nearest strap is 0.2 um
+       from them, where the core's VDD strap stood 24 nm away), and no
+       standard-cell row loses its strap.
+     - serious
+     - The candidate stands behind the setting, with top-26's grid (`ring`)
+       as the default. The larger wide straps tried in the study (0.312 um at
+       2.4 um, 1.31% and 1.71% at the SRAM) were not taken, because their via
+       arrays and M6 landings are of types that no passing run has. Not
+       done: `u_bank3`'s margin of 0.15 mV on VDD is left as it is, because
+       its cause is the bank's feed at the east end and not the SRAMs' grid.
+     - The study's `--only ir` runs (sign-off 1.6d) on top-26's routed
+       database with each grid, and the full run of the top on the local grid
+       from an empty build.
