@@ -187,3 +187,54 @@ Not checked
   19.55 um.
 - The bank's own figure assumes it is fed along its whole M5 straps. D keeps
   a pair every 17 um, closer than top-12's 20 um.
+
+Local grid over the warp table SRAMs
+------------------------------------
+
+From top-20 on, the top's grid meets 2.2% with each 64x28 SRAM at the
+requirements' 1 mW, but sign-off counts the SRAM at its Liberty power at the
+workload (about 3.2 mW) and cannot be given less: a negative
+`macro_mw.fakeram7_64x28` stops its `ir` check ("must be a macro of the
+layout, with a power above zero", sign-off 1.6d on top-26). On top-26 it
+reads 2.7266% on VDD and 3.0226% on VSS at `u_sram_low`.
+
+The SRAM's eight M4 stripes a rail (96 nm wide) reached only the three pairs
+of 0.12 um core straps that cross it at the 5.4 um pitch. The solver draws
+the SRAM's current at the middle of each stripe (x 13.795 um), so it ran up
+to 1.8 um along the stripes, through one V4 array at each crossing and one
+five-cut stack a strap to the M8 pair above. The largest currents near the
+SRAM were 1.36 mA in the stack at x 12.0 um and 0.53 mA along a stripe.
+
+The candidates below give each SRAM a macro grid of its own M5 straps, with
+stacks to the M8 pair above at the core's cut pitch of 0.114 um. The core's
+straps are then cut within the SRAM's 1 um halo. Each was judged on top-26's
+routed database with its VDD and VSS wires and pins replaced by `pdngen`, by
+sign-off's own check (`signoff run ... --only ir`, with the database as a
+variable of a copy of the configuration). Rebuilding top-26's grid that way
+gives exactly the recorded 2.7266% and 3.0226%.
+
+======================================== =============== =============== =========
+grid over each SRAM                      top, VDD / VSS  u_sram_low      M5 tracks
+======================================== =============== =============== =========
+top-26 (core straps only)                2.73% / 3.02%   2.73% / 3.02%   28
+A: 0.312 um straps at 2.4 um             2.18% / 1.89%   1.31% / 1.71%   114
+B: 0.12 um straps at 1.2 um              2.18% / 1.89%   1.47% / 1.86%   132
+C: A with stacks the height of the M8    2.18% / 1.89%   1.10% / 1.45%   114
+D: 0.216 um straps at 2.4 um             2.18% / 1.89%   1.47% / 1.82%   not counted
+E: 0.312 um straps at 3.6 um             2.18% / 1.92%   1.52% / 1.92%   not counted
+======================================== =============== =============== =========
+
+The M5 column counts the tracks over each SRAM and its halo (346 in all)
+that a supply shape touches, with 72 nm of spacing. In top-26's routed DEF,
+6 signal segments on M5 cross `u_sram_high` and 29 cross `u_sram_low`. C's
+taller stacks touch 67 of the 125 M6 rows there, against 20 for the others.
+
+B was taken (setting `sram_grid local` in the top's flow). Its straps and
+stacks use exactly the core's via definitions, which have passed sign-off's
+drc since top-12, while the wider straps of A, C, D and E bring via arrays
+and M6 landings that no run has had. With every candidate the top's worst
+terminal is `u_bank3` on VDD (15.249 to 15.254 mV, 2.18%), as it was in
+top-18b, top-20 and top-26 (15.250 to 15.333 mV), so the top passes by
+about 0.15 mV whatever the SRAMs' grid. The study does not show routing or
+DRC. In it, 4 M5 nets and one M6 landing overlap B's new shapes, which a
+full run reroutes.
