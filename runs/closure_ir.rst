@@ -230,8 +230,8 @@ that a supply shape touches, with 72 nm of spacing. In top-26's routed DEF,
 taller stacks touch 67 of the 125 M6 rows there, against 20 for the others.
 
 B was taken (setting `sram_grid local` in the top's flow). Its straps and
-stacks use exactly the core's via definitions, which have passed sign-off's
-drc since top-12, while the wider straps of A, C, D and E bring via arrays
+stacks use exactly the core's via definitions, which pass sign-off's
+drc in top-26, while the wider straps of A, C, D and E bring via arrays
 and M6 landings that no run has had. With every candidate the top's worst
 terminal is `u_bank3` on VDD (15.249 to 15.254 mV, 2.18%), as it was in
 top-18b, top-20 and top-26 (15.250 to 15.333 mV), so the top passes by
