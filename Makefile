@@ -110,7 +110,7 @@ asu_bank_gds_inputs := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 asu_top_gds_inputs := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(BUILD)/asu_bank/asu_bank.lef \
   $(BUILD)/asu_bank/final.gds
 define gds_stage
-$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.key FORCE
+$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.key $$(filter $(BUILD)/%,$$($(1)_gds_inputs)) FORCE
 	@THREADS=$(call threads,$(1),gds) flow/lib/key.sh $$@ $(BUILD)/$(1)/final.key flow/lib/gds.sh \
 	  $$(filter $(BUILD)/%,$$($(1)_gds_inputs))
 

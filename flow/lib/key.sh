@@ -8,6 +8,7 @@ shift
 {
   printf '%s\n' "$FLOW_TOOLS" "threads ${THREADS:?key: no thread count}"
   for file in "$@"; do
+    [ -f "$file" ] || { echo "key: $key reads $file, which is missing" >&2; exit 1; }
     printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
   done
 } > "$key.tmp" || exit 1
