@@ -238,3 +238,46 @@ top-18b, top-20 and top-26 (15.250 to 15.333 mV), so the top passes by
 about 0.15 mV whatever the SRAMs' grid. The study does not show routing or
 DRC. In it, 4 M5 nets and one M6 landing overlap B's new shapes, which a
 full run reroutes.
+
+Full run on the local grid (top-27)
+-----------------------------------
+
+Top-27 is the top built from an empty build folder with `sram_grid local`
+(commit 461879c on a branch of its own, the flow of c61208f otherwise), by
+`make -j4 signoff RECORD=--record SIGNOFF_JOBS=6` in a fresh clone, which
+took 10,656 s with bank-16 rebuilt beside it. Placement and the clock tree
+are top-26's, and the routes differ from global routing on. Sign-off passes
+at both levels, and its drop check reads what the study predicted::
+
+    SIGNOFF PASS asu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    Percentage drop  : 2.18 %      (VDD, u_bank3, 15.25 mV; u_sram_low 10.27 mV)
+    Percentage drop  : 1.89 %      (VSS, u_bank3, 13.24 mV; u_sram_low 13.01 mV)
+
+Drc and the router's checker found nothing on the new straps and stacks.
+Two own checks fail, so top-27 was not released:
+
+================================= ================= =================
+item                              top-26            top-27
+================================= ================= =================
+setup at SS, sign-off             +23.3 ps          +9.2 ps
+hold at FF, sign-off              +6.0 ps           +5.9 ps
+port register skew, sign-off      27.3 ps           35.5 ps
+static drop, sign-off             2.73% / 3.02%     2.18% / 1.89%
+flat early margin, `u_bank0` wq   met               -0.9 ps at FF
+                                                    (`wq_planes[36]`)
+hub register skew, own check      56.3 / 56.1 ps    80.6 / 69.8 ps
+latest hub register at SS         514.9 ps          539.7 ps
+`u_bank3` at FF against the mean  +23.2 ps          +24.9 ps
+cells, cell area                  33,278, 5,136.9   33,335, 5,142.5
+================================= ================= =================
+
+The second ECO round held 316 outputs with 343 hold cells (top-26: 342 and
+403) and began at +9.2 ps of setup and +4.1 ps of hold. The tree's late tail
+is the one that the top's clock tree row describes: in the ECO's first round
+`clkbuf_leaf_37_clk` in the channel after `u_bank0` was legalized 5.1 um
+north, and its output came 26.0 ps later at SS, so the nine registers of
+arbiter station 1 that stand in that channel and the return port 1
+registers behind it moved up by about 25 ps. The grid does not reach that
+channel. The flat miss is one write bus input of `u_bank0` whose outside
+early delay is 0.9 ps below the bank's 25 ps budget at FF. Both stand as
+the next top run's work, on the local grid.
