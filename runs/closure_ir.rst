@@ -245,8 +245,10 @@ Full run on the local grid (top-27)
 Top-27 is the top built from an empty build folder with `sram_grid local`
 (commit 461879c on a branch of its own, the flow of c61208f otherwise), by
 `make -j4 signoff RECORD=--record SIGNOFF_JOBS=6` in a fresh clone, which
-took 10,656 s with bank-16 rebuilt beside it. Placement and the clock tree
-are top-26's, and the routes differ from global routing on. Sign-off passes
+took 10,656 s with bank-16 rebuilt beside it. Its placed and clock tree
+databases hold top-26's cells at top-26's places (every instance, master,
+place and orientation read from both), and the routes differ from global
+routing on. Sign-off passes
 at both levels, and its drop check reads what the study predicted::
 
     SIGNOFF PASS asu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
