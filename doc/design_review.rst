@@ -1027,5 +1027,8 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
        done: `u_bank3`'s margin of 0.15 mV on VDD is left as it is, because
        its cause is the bank's feed at the east end and not the SRAMs' grid.
      - The study's `--only ir` runs (sign-off 1.6d) on top-26's routed
-       database with each grid, and the full run of the top on the local grid
-       from an empty build.
+       database with each grid, and top-27, the top on the local grid from an
+       empty build: sign-off passes at both levels and reads 2.18% and 1.89%,
+       as the study did, but flat timing misses one early budget of `u_bank0`
+       by 0.9 ps at FF and the hub's clock skew rises to 80.6 ps, so top-27
+       was not released.

@@ -272,6 +272,12 @@ pending list is a tool row. Run at 3.2 mW for each SRAM on top-20, the same
 check read 2.79% on VDD and 3.09% on VSS at `u_sram_low`, within 0.07
 points of sign-off. That case was not run on top-22 or any later run.
 
+Sign-off cannot be given the required power, because it refuses a negative
+addition for the SRAM. A grid of their own over the two SRAMs (the top's
+setting `sram_grid local`) brings its figure to 2.18% on VDD and 1.89% on VSS
+in run top-27, which was not released (it misses one early budget of
+`u_bank0` by 0.9 ps in flat timing).
+
 The recorded runs since top-23 use sign-off 1.6d. Run on top-22 alone
 (`--only ir`), 1.6d reads 2.7264% on VDD and 3.0224% on VSS, the same drop
 as sign-off 1.6 in top-22's recorded run. On top-23, top-25 and top-26 it

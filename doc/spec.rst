@@ -807,6 +807,14 @@ for the 256x128, which makes its 6 mW, and nothing for the 64x28, which then
 counts at about 3.2 mW. The own static drop check of the top takes each 64x28
 at exactly 1 mW.
 
+Each 64x28 SRAM has eight M4 supply stripes a rail, which the released grid
+joins only to the core's M5 straps that cross the SRAM (three pairs). At its
+Liberty power sign-off then reads 2.73% on VDD and 3.02% on VSS at the SRAM.
+The top's setting `sram_grid local` gives each SRAM M5 straps of its own, 0.12
+um wide at a 1.2 um pitch, each stacked to the M8 pair above, and cuts the
+core's straps within the SRAM's 1 um halo. Sign-off then reads 2.18% and
+1.89% for the whole top (run top-27), where `u_bank3`'s own feed binds.
+
 Budgets
 -------
 

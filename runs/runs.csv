@@ -113,3 +113,4 @@ bank-17,asu_bank,route,not measured,not recorded,not measured,,not routed,not me
 top-26a,asu_top,eco,not measured,not recorded,-167.7,,0,not measured,not measured,not measured,not measured,closure_top23.rst,top-25's ECO with the early budget step in round 1: 401 outputs held and 1675 hold buffers; clknet_2_3_0_clk and clknet_leaf_37_clk rerouted to 305.4 and 279.4 um (top-25: 162.5 and 101.3 um); round 2 began at setup -102.3 ps and hold -167.7 ps and was stopped in its route; not committed
 top-26b,asu_top,eco,-22.1,not recorded,-100.2,,0,not measured,not measured,not measured,not measured,closure_top23.rst,as top-26a with the new cells on partition outputs moved to their registers; the two clock nets at 263.9 and 245.3 um; figures at the start of round 2; stopped; not committed
 top-26,asu_top,final,23.3,not recorded,6.0,,0,5136.9,33278,53.15,1.35,closure_top23.rst,top-22's routed database with the ECO of commit 1c64081 (early budget step in round 2); round 1 as top-25's (1333 hold buffers); round 2 held 342 outputs of u_bank0 and inserted 403 hold buffers; flat return early margin of u_bank0 +14.8 ps at SS and +15.8 ps at FF
+top-27,asu_top,final,9.2,not recorded,5.9,,0,5142.5,33335,53.17,1.24,closure_ir.rst,"top flow of commit 461879c (sram_grid local: 0.12 um M5 straps at 1.2 um over each warp table SRAM) from an empty build, placement and clock tree as top-26; sign-off PASS at both levels with 2.18% and 1.89% of static drop; flat early margin of u_bank0 wq -0.9 ps at FF (wq_planes[36]); hub register skew 80.6 ps at SS and 69.8 ps at FF; not released"

@@ -12,22 +12,29 @@ SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
 ![Routed top level (run top-26): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
-The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on main,
-run top-26 on the 317.088 x 174.96 um outline, is routed, filled and streamed
-out. Its flow routes the bank clock trunk on straight M6 guides. Its
-post-route ECO pulls in the latest port registers, repairs hold with extra
-margin at the partitions' edges and holds the partitions' outputs to their
-late and early budgets, and its final database carries the delivered bank
-abstract. In the recorded sign-off of top-26, setup reads +23.3 ps at SS and
-hold +6.0 ps at FF, port register skew is at most 27.3 ps, and every check
-passes but ir, which stays a `tool:` row (SIGNOFF OPEN, 28 checks passed).
-Flat timing passes at SS and FF in both modes, with every partition budget
-met. The own checks of static drop, flat utilization, latency, scan shift,
-SLVT, four-state reset, bank power intent and the bank's clock tree pass as
-well, while that of the top's clock tree fails. The top is therefore not signed off. That takes one recorded run that
-reads SIGNOFF PASS at both levels with every own check passing, and until then
-every miss is a row of `signoff/pending` with its figure and cause. Release
-1.0 (below) is the earlier top-16b.
+The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on main
+and in release 1.1, run top-26 on the 317.088 x 174.96 um outline, is routed,
+filled and streamed out. Its flow routes the bank clock trunk on straight M6
+guides. Its post-route ECO pulls in the latest port registers, repairs hold
+with extra margin at the partitions' edges and holds the partitions' outputs
+to their late and early budgets, and its final database carries the delivered
+bank abstract. In the release run, setup reads +23.3 ps at SS and hold +6.0 ps
+at FF, port register skew is at most 27.3 ps, and every sign-off check passes
+but ir, which stays a `tool:` row (SIGNOFF OPEN, 28 checks passed). Flat
+timing passes at SS and FF in both modes, with every partition budget met. The
+own checks of static drop, flat utilization, latency, scan shift, SLVT,
+four-state reset, bank power intent and the bank's clock tree pass as well,
+while that of the top's clock tree fails. The top is therefore not signed
+off. That takes one recorded run that reads SIGNOFF PASS at both levels with
+every own check passing, and until then every miss is a row of
+`signoff/pending` with its figure and cause.
+
+A supply grid of their own over the two warp table SRAMs (the top's setting
+`sram_grid local`, off by default) brings sign-off's drop to 2.18% on VDD and
+1.89% on VSS. Run top-27 was built on it from an empty build and passes
+sign-off at both levels, but it misses one early budget of `u_bank0` by
+0.9 ps at FF in flat timing and its hub clock skew rose to 80.6 ps, so it
+was not released (runs/closure_ir.rst).
 
 The RTL is frozen as of commit 3da8d1a, with one change since: the APB
 snapshot request is held through a core reset while its copy is in flight
