@@ -42,9 +42,33 @@ snapshot request is held through a core reset while its copy is in flight
 section describes). A change to the RTL needs a reason from a report, a
 review or a failing test, given in its commit.
 
+## Release 1.1
+
+Release 1.1 is tag `v1.1`, the current release. Its layouts are bank-16 and
+top-26, built by make from an empty build folder in a fresh clone of commit
+c61208f, with the locked limits beside it. `make -j4 signoff RECORD=--record
+SIGNOFF_JOBS=6` took 10,651 s and rebuilt every recorded figure of both runs
+to the last digit. `make handoff` then refused the hand-off, because the top's
+GDS key had been written before the bank's GDS existed and make streamed the
+top out again after sign-off. Commit fd38b26 fixes the key. At that commit
+`make signoff RECORD=--record` in the same clone redid no flow stage, ran the
+top's sign-off and the own checks again with the same figures, and `make
+handoff` passed. The tag adds documents and records to fd38b26.
+
+`signoff run --release` in that clone passes the bank (28 checks). The top
+fails there on ir alone, because a pending row does not count under the
+release bars:
+
+| pending row | reason |
+|---|---|
+| `asu_top:ir` | `tool:` sign-off counts each 64x28 SRAM at its Liberty power (about 3.2 mW) against the requirements' 1 mW, refuses a negative addition, and reads 2.73% (VDD) and 3.02% (VSS) at `u_sram_low`; `check_ir.tcl` at 1 mW reads 2.10% and 1.93% against 2.2%. The local SRAM grid of top-27 passes at 2.18% and 1.89% |
+| `top_clock_tree` | own check: hub register skew 56.3 ps at SS and 56.1 ps at FF against 45 ps, hub registers up to 514.9 ps at SS against 500 ps, and `u_bank3` 23.2 ps after the hub's mean at FF against 20 ps |
+
+The runs, with the tools' own lines, are in runs/release_1.1.rst.
+
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its layouts are run bank-16 and run top-16b, and
+Release 1.0 is tag `v1.0`, now history. Its layouts are run bank-16 and run top-16b, and
 its figures come from one `make signoff RECORD=--record` at commit d84d554,
 run from a fresh clone of that commit with `build/` on the kept results. Each
 stage is keyed by the content of its inputs, so make redid no flow stage and
@@ -74,16 +98,15 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 
 ## Targets and results
 
-Every figure below comes from `make -j4 signoff RECORD=--record SIGNOFF_JOBS=6`
-at commit d979a0b in the working checkout, on bank-16 and on top-26 (sign-off
-of both levels and the project's own checks), unless the row says otherwise.
-Top-26 is top-22's routed database (flow of commit f9d47d5) with the
-post-route ECO of commit 1c64081, run by `make top` in a work tree. The
-bank's stages from its clock tree on ran again in a second work tree on the
-new settings and gave the same netlist, DEF, abstracts and timing views as
-bank-16. The recorded run ended with SIGNOFF OPEN for the
-top (28 checks passed; open: ir) and SIGNOFF PASS for the bank (27 checks
-passed), and of the own checks only the top's clock tree failed.
+Every figure below comes from the release 1.1 run, `make -j4 signoff
+RECORD=--record SIGNOFF_JOBS=6` from an empty build in a fresh clone of
+commit c61208f and again at fd38b26 in the same clone (runs/release_1.1.rst),
+on bank-16 and top-26, unless the row says otherwise. Both runs ended with
+SIGNOFF OPEN for the top (28 checks passed; open: ir), the first with
+SIGNOFF PASS for the bank (27 checks passed), which the second kept, and in
+both only the top's clock tree failed of the own checks. Top-26's figures equal those of its first recorded run at commit
+d979a0b, where it was top-22's routed database with the post-route ECO of
+commit 1c64081.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -100,7 +123,7 @@ passed), and of the own checks only the top's clock tree failed.
 | plain channels | at most 10 um | 7.344 um | floorplan, top-26 |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.10% VDD, 1.93% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.02% with its 3.2 mW | top-26 |
+| static IR drop, top | 2.2% | 2.10% VDD, 1.93% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.02% with its 3.2 mW, and 2.18% and 1.89% on the local SRAM grid of top-27 | top-26, top-27 |
 | SLVT share | 35% per level | bank 0.23%, top 1.35% | `check_slvt.tcl`, top-26 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
 | clock pin slew | 60 ps at TT | 31.96 ps | sign-off `clocks`, top-26 |
@@ -145,14 +168,27 @@ Open, each a row of `signoff/pending`:
   and return gates (runs/closure_top22.rst).
 - Static IR drop at the top, a `tool:` row. Sign-off (1.6 and 1.6d) reads
   2.73% on VDD and 3.02% on VSS at `u_sram_low`, because it counts each
-  64x28 SRAM at its Liberty power of about 3.2 mW. The own check at the
-  required 1 mW reads 2.10% and 1.93% and passes.
+  64x28 SRAM at its Liberty power of about 3.2 mW, and it refuses a
+  negative addition that would bring the SRAM to 1 mW. The own check at the
+  required 1 mW reads 2.10% and 1.93% and passes. With a grid of their own
+  over the SRAMs (`sram_grid local`), run top-27 passes sign-off at both
+  levels at 2.18% and 1.89%, but it misses one early budget of `u_bank0` by
+  0.9 ps at FF in flat timing and its hub clock skew rose to 80.6 ps at SS,
+  so it was not released. Those two are the next top run's work on that grid
+  (runs/closure_ir.rst).
 
 Flat timing, which missed `u_bank0`'s return early budget up to top-25, passes
 in top-26, after the ECO's second round put a hold cell behind each short
 output of `u_bank0` (runs/closure_top23.rst).
 
 Weaknesses found by the design review and the run records, not fixed:
+
+- On the local SRAM grid the top's worst drop is `u_bank3`'s own feed at
+  2.18% on VDD, 0.15 mV below the limit, and no SRAM grid moves it. Earlier
+  runs read 15.25 to 15.33 mV there (design review row 48).
+- The top's clock tree tail rests on one clock buffer that the tree builder
+  places in the channel after `u_bank0`. Its place moves with any ECO
+  legalization, and in top-27 a move of 5.1 um made the tail 25 ps later.
 
 - The bank's own hold checks count its minimum input and output delays from
   the reference register's early arrival, while flat timing counts the
@@ -210,7 +246,7 @@ need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
+| `make ci` | the test command (913 s in a fresh clone of commit 54b70fe, on a machine busy with two layout runs): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
 | `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
 | `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv`. The bank's run is kept while its inputs stand; remove `build/checks` to repeat it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
