@@ -211,7 +211,8 @@ straps are then cut within the SRAM's 1 um halo. Each was judged on top-26's
 routed database with its VDD and VSS wires and pins replaced by `pdngen`, by
 sign-off's own check (`signoff run ... --only ir`, with the database as a
 variable of a copy of the configuration). Rebuilding top-26's grid that way
-gives exactly the recorded 2.7266% and 3.0226%.
+gives exactly the recorded 2.7266% and 3.0226%. The study's scripts were
+not committed.
 
 ======================================== =============== =============== =========
 grid over each SRAM                      top, VDD / VSS  u_sram_low      M5 tracks

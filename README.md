@@ -189,6 +189,9 @@ Weaknesses found by the design review and the run records, not fixed:
 - The top's clock tree tail rests on one clock buffer that the tree builder
   places in the channel after `u_bank0`. Its place moves with any ECO
   legalization, and in top-27 a move of 5.1 um made the tail 25 ps later.
+- The scripts of the SRAM grid study and of the clock tail trace were not
+  committed. Their records (runs/closure_ir.rst, runs/closure_clock_tail.rst)
+  say what they did.
 
 - The bank's own hold checks count its minimum input and output delays from
   the reference register's early arrival, while flat timing counts the
