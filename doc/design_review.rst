@@ -1032,3 +1032,47 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
        as the study did, but flat timing misses one early budget of `u_bank0`
        by 0.9 ps at FF and the hub's clock skew rises to 80.6 ps, so top-27
        was not released.
+   * - 49
+     - The top's clock tree misses its limits in run top-26 (hub register
+       skew 56.3 ps at SS and 56.1 ps at FF, latest register 514.9 ps,
+       `u_bank3` +23.2 ps at FF). The tree builder clustered sinks across
+       `u_bank0`: arbiter station 1's clock gate in the hub took its clock
+       from a buffer in the channel after `u_bank0`, and nine of its
+       registers in that channel were fed from the hub again. The ECO
+       balanced each bank at SS only, while a bank's feed is mostly trunk
+       wire, which does not speed up at FF. The change takes every register
+       and clock gate outside the hub off the tree, and every register on the
+       other side of a bank from its clock gate, and gives each a chain of
+       its own (from the gate's output before the leaf balance, or from a net
+       of the hub's free tree within 80 um of the hub's edge after it). The
+       banks are balanced at the midpoint of their SS and FF offsets in the
+       tree stage and in the ECO. A read-only review of the change, its tree
+       stage logs on top-26's placed database and probes of them found:
+       with a 40 um reach the monitor gap's branch came 25.2 ps late and
+       nothing reported it, because no earlier net was in reach;
+       the midpoint holds each bank within 10 ps of the mean only at the
+       midpoint, so one corner can reach half the SS-to-FF spread plus
+       10 ps, and no step checks the corners apart;
+       against the clock tree check, the ECO's terms (late derates, the
+       view's latest-register insertion) read a bank about 4.9 ps early at
+       SS and 2.9 ps late at FF on top-26's figures, within 1.0 ps at the
+       midpoint;
+       sinks behind cells other than a clock gate were skipped without a
+       count, and the path of a gate outside the hub with registers inside
+       it was not exercised;
+       the SRAMs' clock lead fell from about 110 to 95 ps at SS on the tree
+       stage's estimate, and their hold was not timed;
+       station 1's channel registers came at +16.8 ps from the mean, not at
+       it;
+       no net of the hub's tree spans a bank after the stage, and the ECO's
+       later clock steps cannot add one;
+       every stage key of both levels changes, so a build starts again from
+       the floorplans.
+     - serious
+     - The reach is 80 um, which gave the monitor gap's latest group
+       -4.5 ps and station 2 +9.9 ps after one pad, and the stage prints the
+       number of skipped sinks. Not done: a check of each bank's corners
+       apart in the flow, the unexercised path, and the SRAMs' hold before
+       routing, which the ECO's hold repair and sign-off cover.
+     - The tree stage on top-26's placed database (estimated wires), and
+       run top-28 from an empty build, recorded in the clock tail record.

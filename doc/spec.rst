@@ -508,6 +508,34 @@ station `g_station[3]` gate stood 128 um from the gate, its two pads stood at
 the gate, and that wire cost 89 ps at SS on the routed wires, which made the
 station's 401 registers the latest of the hub.
 
+Placement leaves a few of the hub's registers and clock gates outside the
+hub, in the channels and the monitor gap (in run top-26, nine registers of
+arbiter station 1 in the channel after `u_bank0`, and stations 2 and 3 with
+their clock gates in the monitor gap). The tree builder clusters such sinks
+with the hub's: in run top-26 it fed station 1's clock gate, which stands in
+the hub, from a buffer in that channel, and the gate's own tree fed the nine
+registers from the hub again, so that they came last at 514.9 ps. Before
+the tree is built, the flow therefore takes every register and clock gate
+east of the first bank off it, and every register that stands on the other
+side of a bank from its clock gate. No net of the hub's tree then leaves the
+hub. Each of them gets a branch of its own, a chain of BUFx12f with one
+buffer beside its source, one in each channel that it passes and one at the
+centre of its pins:
+
+* A register cut off from its clock gate is fed from the gate's output,
+  before the leaves are balanced, so that the balance treats it as one more
+  leaf of that gate.
+* The clock gates and free registers of a region are fed, after the
+  balance, from a net of the hub's free tree within 80 um of the hub's edge
+  at the region's height. The flow takes the latest such net that leaves
+  none of the region's groups more than 10 ps after the hub's mean, pads
+  the chain with BUFx4 until its latest group meets the mean, and then pads
+  each early clock gate of the region on its own input. Each of these
+  clock gates drives its registers through one BUFx12f at their centre.
+
+Because the branches hang on the hub's tree, they follow the hub's root
+pads, and a later or earlier mean of the hub comes off those pads.
+
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank
 through a buffer of its own. Each trunk net is routed on one straight M6
@@ -520,7 +548,12 @@ bank's registers lag its clock pin by the bank's insertion delay (223.6 ps
 at SS in its timing view). The flow delays the hub's tree until no bank
 comes late, then pads each bank's feed with BUFx4 stages until its
 registers meet the hub's mean arrival within 10 ps, so that hub and bank
-registers on the long buses are balanced.
+registers on the long buses are balanced. A bank's lateness here is the
+midpoint of its offsets from the hub's mean at SS and at FF, each taken from
+its clock pin's late arrival and the insertion delay of its timing view at
+that corner. A bank's feed is mostly trunk wire, which does not speed up at
+FF as the hub's cells do, so a bank that is balanced at SS alone comes late
+at FF (`u_bank3` read +7.3 ps at SS and +23.2 ps at FF in run top-26).
 
 That balance rests on estimated clock wires. On the routed wires of run
 top-10, the banks' registers landed 52 to 72 ps ahead of the hub's in flat
@@ -532,8 +565,11 @@ in front of the tree stage's first root pad (at most four a round, and a bank
 that is late with no root pad to delay behind stops the run). Then it pads
 each early bank's feed, ahead of its last stage, until the bank's registers
 (its clock pin's arrival plus its insertion delay) meet the hub's mean
-arrival within the same 10 ps. The bank's insertion delay here is
-the latest register's, from its timing view. The ECO also splits any leaf
+arrival within the same 10 ps, at the midpoint of SS and FF as in the tree
+stage. The bank's insertion delay here is the latest register's, from its
+timing view, and the arrivals carry the SDC's derates. On top-26 this reads
+a bank about 5 ps earlier at SS and 3 ps later at FF than the clock tree
+check, which counts nominal arrivals and the bank's mean register. The ECO also splits any leaf
 clock net whose register pins see more than 60 ps of slew at SS: a BUFx8 at
 the centre of the farther half of the pins takes those pins over. The tree
 stage sizes its nets on estimated wires, and repair of slew leaves clock nets

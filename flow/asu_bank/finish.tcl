@@ -19,6 +19,9 @@ set leaf_pad_delay_ps 22.0
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set tree_slew_margin {}
 
+# The bank holds no block, so nothing of its tree lies outside
+set outside_branches 0
+
 # Hold margin in ps, because flat timing reads a few ps worse inside a block
 set hold_margin 5
 

@@ -23,6 +23,16 @@ set leaf_group_buffer BUFx8_ASAP7_75t_L
 set gate_pads_repeat 1
 set gate_repeat_um 30.0
 
+# Registers and clock gates that placement leaves outside the hub, in the
+# channels and the monitor gap, are fed by branches of their own from the
+# hub's tree or from their clock gate, never by the tree builder's clusters
+set outside_branches 1
+
+# A region's branch starts at a net of the hub's free tree within this reach
+# of the hub's edge. Within 40 um the earliest net was a leaf, and the monitor
+# gap's branch came 25 ps after the hub's mean on estimated wires.
+set outside_source_um 80.0
+
 # Slew and capacitance repair before the tree keeps 20% in hand for the
 # detours of routing
 set tree_slew_margin 20

@@ -84,8 +84,9 @@ set bump_pitch 40.0
 # each SRAM M5 straps of the core's width at a 1.2 um pitch, each stacked to
 # the M8 pair above it with the core's vias; on top-26's routed database with
 # only its supply wires replaced, the same check read 2.18% and 1.89% for the
-# whole top (u_bank3) and 1.47% and 1.86% at u_sram_low.
-set sram_grid ring
+# whole top (u_bank3) and 1.47% and 1.86% at u_sram_low. Run top-27 built
+# "local" from an empty build and read 2.18% and 1.89% in sign-off.
+set sram_grid local
 
 # Long-bus repeaters. The return buses of u_bank2 and u_bank3 leave the pin
 # band, which u_bank1's return bus keeps over u_bank0, for bands of their own

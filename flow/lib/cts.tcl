@@ -26,6 +26,88 @@ foreach inst [$block_db getInsts] {
   }
 }
 
+# Take the registers and clock gates that placement left outside the hub
+# off the tree too, with the registers that stand on the other side of a
+# block from their clock gate. The tree builder clusters sinks across the
+# blocks: in top-26 it hung arbiter station 1's clock gate, in the hub, on a
+# buffer in the channel after u_bank0, and that gate's tree fed nine of its
+# registers in the same channel from the hub again, which made them the
+# latest of the level at 514.9 ps. Each region outside the hub gets a branch
+# of its own after the tree is built, and no net of the hub's tree leaves it.
+proc block_spans {} {
+  if {[info exists ::block_spans_read]} {
+    return $::block_spans_read
+  }
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::clock_blocks} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set ::block_spans_read [lsort -integer -index 0 $spans]
+  return $::block_spans_read
+}
+
+# Region of a point: empty in the hub, west of the first block, else the
+# number of blocks west of it
+proc region_of {x} {
+  set spans [block_spans]
+  if {![llength $spans] || $x < [lindex $spans 0 0]} {
+    return {}
+  }
+  set region 0
+  foreach span $spans {
+    if {$x >= [lindex $span 1]} {
+      incr region
+    }
+  }
+  return $region
+}
+
+set outside_sinks [dict create]
+if {$outside_branches && [llength $clock_blocks]} {
+  set clock_sinks {}
+  foreach pin [all_registers -clock $clock_port -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend clock_sinks $iterm
+    }
+  }
+  foreach inst [$block_db getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_sinks [$inst findITerm CLK]
+    }
+  }
+  set root_name [[[$block_db findBTerm $clock_port] getNet] getName]
+  set other_drivers 0
+  foreach iterm $clock_sinks {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gate {}
+    set source_region {}
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set source_region [region_of [lindex [$gate getLocation] 0]]
+    } elseif {[$net getName] ne $root_name} {
+      incr other_drivers
+      continue
+    }
+    set region [region_of [lindex [[$iterm getInst] getLocation] 0]]
+    if {$region ne $source_region} {
+      $iterm disconnect
+      dict lappend outside_sinks $region [list $iterm $gate]
+    }
+  }
+  dict for {region sinks} $outside_sinks {
+    puts "flow: region [expr {$region eq {} ? {hub} : $region}]: [llength $sinks] clock pins taken off the tree"
+  }
+  puts "flow: $other_drivers clock pins behind cells other than a clock gate left to the tree"
+}
+
 # Repair slew with a margin before the tree, while the scan hops and long
 # nets can still take buffers anywhere. Top-12 left 531 pins over the limit
 # at sign-off, scan inputs of the hub's flops at up to 629 ps.
@@ -399,6 +481,220 @@ proc split_spread_leaves {side} {
   }
   puts "flow: $split spread leaves split into groups by $index buffers, $moved leaf buffers moved to their registers"
 }
+# Whether a clock net hangs on the root through buffers alone
+proc free_tree_net {net} {
+  while {$net ne $::root_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Branches outside the hub. A chain of clock buffers runs from a net of the
+# hub's tree, or from the output of the clock gate in the hub, to each
+# region: one buffer beside its source, one in each channel that it passes,
+# and the last at the centre of the region's pins. Where the chain comes
+# early, pads go in front of its first buffer; where it comes late from a
+# tree net, it starts one net nearer the root.
+proc outside_chain {name from_net from_x from_y to_x to_y} {
+  set points [list [list $from_x $from_y]]
+  set spans [block_spans]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set centre [expr {([lindex $spans [expr {$index - 1}] 1] + [lindex $spans $index 0]) / 2}]
+    if {$centre > min($from_x, $to_x) && $centre < max($from_x, $to_x) && [region_of $centre] ne [region_of $to_x]} {
+      lappend points [list $centre $to_y]
+    }
+  }
+  if {$to_x < $from_x} {
+    set points [concat [lrange $points 0 0] [lreverse [lrange $points 1 end]]]
+  }
+  lappend points [list $to_x $to_y]
+  set net $from_net
+  set stage 0
+  foreach point $points {
+    lassign $point x y
+    set net [add_clock_buffer ${name}_$stage ${name}_${stage}_net $::clock_trunk_buffer $net $x $y]
+    incr stage
+  }
+  return $net
+}
+
+# Mean SS arrival at the register pins fed by a clock net, through buffers
+# and clock gates
+proc fed_register_mean {net} {
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend arrivals [arrival_ps "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no register behind [$net getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Mean SS arrival of the registers behind each clock gate among the pins,
+# and of the other registers among them, as {name mean} pairs
+proc pin_groups {pins} {
+  set groups {}
+  set direct {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend groups [list [$inst getName] [fed_register_mean [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend direct [arrival_ps "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $direct]} {
+    lappend groups [list registers [expr {[tcl::mathop::+ {*}$direct] / [llength $direct]}]]
+  }
+  return $groups
+}
+
+# Latest group mean among the pins
+proc pins_latest_ps {pins} {
+  tcl::mathfunc::max {*}[lmap group [pin_groups $pins] {lindex $group 1}]
+}
+
+# Connect a list of pins to a new chain from the first of the nets that
+# leaves no group of them late. Then pad the chain in front of its first
+# buffer until the latest group reaches the target, and each clock gate among
+# the pins in front of its own input until its registers do.
+proc outside_branch {name pins from_nets target} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [off_blocks [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] to_x to_y
+  set skip_until 1e12
+  foreach from_net $from_nets {
+    set output [$from_net getFirstOutput]
+    set driver [$output getInst]
+    set source [arrival_ps "[$driver getName]/[[$output getMTerm] getName]"]
+    if {$source > $skip_until && $from_net ne [lindex $from_nets end]} {
+      continue
+    }
+    lassign [$driver getLocation] from_x from_y
+    set net [outside_chain $name $from_net $from_x $from_y $to_x $to_y]
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    set latest [pins_latest_ps $pins]
+    if {$target eq "" || $latest <= $target + $::clock_balance_ps || $from_net eq [lindex $from_nets end]} {
+      break
+    }
+    # Skip the nets that cannot take the lateness off
+    set skip_until [expr {$source - ($latest - $target)}]
+    # Take the chain out again
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    for {set stage 0} {[set inst [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+      set output_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+  }
+  set first [$block findInst ${name}_0]
+  set input [$first findITerm A]
+  lassign [$first getLocation] x y
+  set pads 0
+  while {$target ne "" && $latest < $target - $::clock_balance_ps} {
+    set pad_net [add_clock_buffer ${name}_pad_$pads ${name}_pad_${pads}_net $::clock_pad_buffer [$input getNet] \
+      $x [expr {$y + ($pads + 1) * 270}]]
+    $input disconnect
+    $input connect $pad_net
+    incr pads
+    estimate_parasitics -placement
+    set latest [pins_latest_ps $pins]
+    if {$pads > 20} {
+      error "cts: 20 pad buffers leave branch $name early"
+    }
+  }
+  puts "flow: branch $name from [[[[$input getNet] getFirstOutput] getInst] getName] feeds [llength $pins] pins,\
+    latest group at [format %.1f $latest] ps[expr {$target eq "" ? "" : " against [format %.1f $target] ps"}], $pads pad buffers"
+
+  # Pad the early clock gates
+  if {$target eq ""} {
+    return
+  }
+  foreach group [pin_groups $pins] {
+    lassign $group gate_name mean
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      continue
+    }
+    set gate_input [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set pads 0
+    while {$mean < $target - $::clock_balance_ps} {
+      set pad_name ${name}_gate_pad_[incr ::outside_gate_pads]
+      set pad_net [add_clock_buffer $pad_name ${pad_name}_net $::clock_pad_buffer [$gate_input getNet] $x $y]
+      $gate_input disconnect
+      $gate_input connect $pad_net
+      incr pads
+      estimate_parasitics -placement
+      set mean [fed_register_mean [[$gate findITerm GCLK] getNet]]
+      if {$pads > 20} {
+        error "cts: 20 pad buffers leave $gate_name early"
+      }
+    }
+    puts "flow: $gate_name registers at [format %.1f $mean] ps, $pads pad buffers"
+  }
+}
+
+set outside_gate_pads 0
+# Registers on the other side of a block from their clock gate get a branch
+# from the gate's output before the leaves are balanced, so that the balance
+# pads the gate for them as for its other leaves: built after it, station 1's
+# branch in the channel after u_bank0 came 17.8 ps after the mean. A clock
+# gate that stands outside the hub is fed later, from the hub's tree, so its
+# own branch waits for that.
+set branch 0
+set waiting [dict create]
+dict for {region sinks} $outside_sinks {
+  set by_gate [dict create]
+  foreach item $sinks {
+    lassign $item iterm gate
+    if {$gate ne ""} {
+      dict lappend by_gate [$gate getName] $iterm
+    }
+  }
+  dict for {gate_name pins} $by_gate {
+    set gate [$block_db findInst $gate_name]
+    if {[region_of [lindex [$gate getLocation] 0]] eq ""} {
+      outside_branch outside_branch_$branch $pins [list [[$gate findITerm GCLK] getNet]] {}
+      incr branch
+    } else {
+      dict set waiting $gate_name $pins
+    }
+  }
+}
+
 if {$leaf_group_um ne ""} {
   split_spread_leaves [expr {round($leaf_group_um * 1000)}]
 }
@@ -413,6 +709,90 @@ if {$leaf_balance_percentile ne ""} {
 }
 set register_mean [register_mean_ps]
 puts "flow: registers' mean clock arrival [format %.1f $register_mean] ps at SS"
+
+if {[dict size $outside_sinks]} {
+  dict for {region sinks} $outside_sinks {
+    # The registers behind a clock gate that stands in the region get a leaf
+    # buffer at their centre, since the tree builder no longer reaches them
+    set from_root {}
+    foreach item $sinks {
+      lassign $item iterm gate
+      if {$gate ne ""} {
+        continue
+      }
+      lappend from_root $iterm
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set gate_output [$inst findITerm GCLK]
+      set gate_net [$gate_output getNet]
+      set loads [lsearch -all -inline -not -exact [$gate_net getITerms] $gate_output]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $load disconnect
+      }
+      set leaf_net [add_clock_buffer outside_leaf_$branch outside_leaf_${branch}_net $::clock_trunk_buffer \
+        $gate_net [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      foreach load $loads {
+        $load connect $leaf_net
+      }
+      incr branch
+    }
+    if {![llength $from_root]} {
+      continue
+    }
+    # From a net of the hub's free tree near the hub's edge at the region's
+    # height, the latest that leaves no group late. A net nearer the root
+    # along one register's path stood at the root in the south-west corner,
+    # and its chain ran 235 um to the first channel.
+    set sum_y 0
+    foreach iterm $from_root {
+      incr sum_y [lindex [[$iterm getInst] getLocation] 1]
+    }
+    set edge_x [lindex [block_spans] 0 0]
+    set edge_y [expr {$sum_y / [llength $from_root]}]
+    set candidates {}
+    foreach net [$block_db getNets] {
+      if {[$net getSigType] ne "CLOCK" || [string match outside_* [$net getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      if {abs($x - $edge_x) + abs($y - $edge_y) > $outside_source_um * 1000 || [region_of $x] ne ""} {
+        continue
+      }
+      if {[free_tree_net $net]} {
+        lappend candidates [list $net [arrival_ps "[[$driver getInst] getName]/Y"]]
+      }
+    }
+    if {![llength $candidates]} {
+      error "cts: no net of the hub's free tree within $outside_source_um um of the hub's edge to feed region $region from"
+    }
+    set candidates [lsort -real -decreasing -index 1 $candidates]
+    puts "flow: region $region: [llength $candidates] nets of the free tree within $outside_source_um um,\
+      [format %.1f [lindex $candidates end 1]] to [format %.1f [lindex $candidates 0 1]] ps"
+    outside_branch outside_branch_$branch $from_root [lmap item $candidates {lindex $item 0}] $register_mean
+    incr branch
+  }
+  dict for {gate_name pins} $waiting {
+    set gate [$block_db findInst $gate_name]
+    outside_branch outside_branch_$branch $pins [list [[$gate findITerm GCLK] getNet]] $register_mean
+    incr branch
+  }
+  set register_mean [register_mean_ps]
+  puts "flow: registers' mean clock arrival [format %.1f $register_mean] ps at SS with the branches outside the hub"
+}
 
 # Clock each SRAM ahead of the registers by its lead, through a buffer of its
 # own. The SRAMs need 50 ps of hold on every input, which an early clock gives
@@ -484,8 +864,7 @@ if {[llength $blocks]} {
   }
   lassign [[[lindex $hub_roots 0] getInst] getLocation] root_x root_y
 
-  set block_insertion_ps [block_insertion_ps]
-  puts "flow: blocks' insertion delay $block_insertion_ps ps at SS"
+  puts "flow: blocks' insertion delay [block_insertion_ps ss] ps at SS and [block_insertion_ps ff] ps at FF"
 
   set trunk_net [add_clock_buffer clock_trunk_root clock_trunk_root_net $clock_trunk_buffer $root_net \
     $root_x [expr {$root_y + 1000}]]
@@ -508,13 +887,13 @@ if {[llength $blocks]} {
   detailed_placement -max_displacement $displacement
   estimate_parasitics -placement
 
-  # Delay the top's tree while even the latest block comes too late
+  # Delay the top's tree while even the latest block comes too late, at
+  # the midpoint of its SS and FF offsets
   proc block_lateness {} {
+    set means [register_means]
     set worst -1e12
-    set mean [register_mean_ps]
     foreach inst $::blocks {
-      set pin "[$inst getName]/$::macro_clock_pin"
-      set worst [expr {max($worst, [arrival_ps $pin] + $::block_insertion_ps - $mean)}]
+      set worst [expr {max($worst, [block_offset_ps $inst $means])}]
     }
     return $worst
   }
@@ -537,14 +916,15 @@ if {[llength $blocks]} {
 
   # Pad each early feed ahead of its last stage, so that the stage still drives
   # the block's pin and each pad adds only its own small delay. A pad that
-  # drove the pin itself came in steps of about 50 ps at SS (top-10).
+  # drove the pin itself came in steps of about 50 ps at SS (top-10). The
+  # feeds leave the top's registers alone, so their means hold.
+  set means [register_means]
   set index 0
   foreach inst $blocks {
     set iterm [$inst findITerm $macro_clock_pin]
-    set pin "[$inst getName]/$macro_clock_pin"
     set feed_input [[$block_db findInst clock_feed_${index}_0] findITerm A]
     set stage 1
-    while {[arrival_ps $pin] + $block_insertion_ps < [register_mean_ps] - $clock_balance_ps} {
+    while {[block_offset_ps $inst $means] < -$clock_balance_ps} {
       lassign [$iterm getAvgXY] found x y
       set feed_net [add_clock_buffer clock_feed_${index}_$stage clock_feed_${index}_${stage}_net \
         $clock_pad_buffer [$feed_input getNet] [expr {$x - $block_feed_offset * 1000}] \
@@ -557,9 +937,7 @@ if {[llength $blocks]} {
         error "cts: 40 pad buffers leave [$inst getName] early"
       }
     }
-    puts "flow: [$inst getName] clock at [format %.1f [arrival_ps $pin]] ps, its registers at\
-      [format %.1f [expr {[arrival_ps $pin] + $block_insertion_ps}]] ps against the top's\
-      [format %.1f [register_mean_ps]] ps, [expr {$stage - 1}] pad buffers"
+    report_block_offset $inst $means "[expr {$stage - 1}] pad buffers"
     incr index
   }
 }

@@ -399,32 +399,32 @@ if {$eco_port_window_ps ne "" && $round == 1} {
 }
 
 # Pad each block's clock feed on the routed wires until its registers meet
-# the top's mean arrival within the balance. The tree stage sets the balance
-# on estimated wires, and top-10's extracted wires had the banks' registers
-# 52 to 72 ps ahead of the hub's.
+# the top's mean arrival within the balance, at the midpoint of their SS and
+# FF offsets. The tree stage sets the balance on estimated wires, and top-10's
+# extracted wires had the banks' registers 52 to 72 ps ahead of the hub's. Up
+# to top-26 this step balanced SS alone, and u_bank3, whose feed is mostly
+# trunk wire, read +7.3 ps at SS and +23.2 ps at FF.
 if {[llength $clock_blocks]} {
-  set ::block_insertion [block_insertion_ps]
-
   # Take a late block's feed pads out first, then delay the top's own tree
   # while a block still comes late. Top-15b's tree stage balanced them on
   # estimated wires, and its routed hub came 54 ps earlier than estimated,
   # which left the banks 20 to 53 ps late. Hub pads go in front of the tree
   # stage's first root pad, beside it, so that the routed nets keep their
-  # loads and their extracted wires.
-  proc block_late_ps {inst} {
-    expr {[arrival_ps "[$inst getName]/$::macro_clock_pin"] + $::block_insertion - [register_mean_ps]}
-  }
+  # loads and their extracted wires. Feed pads leave the top's registers
+  # alone, so their means hold while a feed changes.
   set blocks {}
   foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] in $clock_blocks} {
       lappend blocks [list [[$inst getBBox] xMin] $inst]
     }
   }
+  set blocks [lmap item [lsort -integer -index 0 $blocks] {lindex $item 1}]
+  set means [register_means]
   set removed 0
   set index 0
-  foreach inst [lmap item [lsort -integer -index 0 $blocks] {lindex $item 1}] {
+  foreach inst $blocks {
     set last [$block_db findInst clock_feed_${index}_0]
-    while {$last ne "NULL" && [block_late_ps $inst] > $clock_balance_ps} {
+    while {$last ne "NULL" && [block_offset_ps $inst $means] > $clock_balance_ps} {
       set pad_input [$last findITerm A]
       set pad [[[$pad_input getNet] getFirstOutput] getInst]
       if {![string match clock_feed_${index}_* [$pad getName]]} {
@@ -446,12 +446,10 @@ if {[llength $clock_blocks]} {
   set eco_pads 0
   set first_pad [$block_db findInst clock_pad_0]
   while 1 {
-    set register_mean [register_mean_ps]
+    set means [register_means]
     set latest -1e12
-    foreach inst [$block_db getInsts] {
-      if {[[$inst getMaster] getName] in $clock_blocks} {
-        set latest [expr {max($latest, [block_late_ps $inst])}]
-      }
+    foreach inst $blocks {
+      set latest [expr {max($latest, [block_offset_ps $inst $means])}]
     }
     if {$latest <= $clock_balance_ps} {
       break
@@ -473,17 +471,12 @@ if {[llength $clock_blocks]} {
   }
   puts "flow: the top's tree delayed by $eco_pads pad buffers"
 
-  set register_mean [register_mean_ps]
-  foreach inst [$block_db getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_blocks} {
-      continue
-    }
-    set pin "[$inst getName]/$macro_clock_pin"
+  foreach inst $blocks {
     set feed [[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput]
     set feed_input [[$feed getInst] findITerm A]
     lassign [[$feed getInst] getLocation] x y
     set pads 0
-    while {[arrival_ps $pin] + $block_insertion < $register_mean - $clock_balance_ps} {
+    while {[block_offset_ps $inst $means] < -$clock_balance_ps} {
       incr pads
       set name clock_feed_eco${round}_[$inst getName]_$pads
       set net [add_clock_buffer $name ${name}_net $clock_pad_buffer [$feed_input getNet] $x \
@@ -494,8 +487,7 @@ if {[llength $clock_blocks]} {
         error "eco: 20 pad buffers leave [$inst getName] early"
       }
     }
-    puts "flow: [$inst getName] registers at [format %.1f [expr {[arrival_ps $pin] + $block_insertion}]] ps\
-      against the top's [format %.1f $register_mean] ps, $pads pad buffers"
+    report_block_offset $inst $means "$pads pad buffers"
   }
 }
 
