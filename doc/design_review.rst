@@ -1076,3 +1076,9 @@ covers it. Bench runs are named by their plusargs (for example `test=review`).
        routing, which the ECO's hold repair and sign-off cover.
      - The tree stage on top-26's placed database (estimated wires), and
        run top-28 from an empty build, recorded in the clock tail record.
+       The own clock tree check still fails on top-28 (hub register skew
+       63.9 ps at SS and 52.0 ps at FF, latest register 522.6 ps, `u_bank3`
+       +21.0 ps at FF). The monitor gap's branch arrives within the hub's
+       spread, but station 1's channel registers, fed from their gate's
+       output over `u_bank0`, came 47.5 ps after the mean, and `u_bank3`
+       missed at FF as the review's second finding allows.

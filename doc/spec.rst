@@ -536,6 +536,16 @@ centre of its pins:
 Because the branches hang on the hub's tree, they follow the hub's root
 pads, and a later or earlier mean of the hub comes off those pads.
 
+In run top-28 the regions in the monitor gap arrived within the hub's
+spread, but station 1's branch from its gate's output ran about 71 um over
+`u_bank0` to the nine channel registers and came 47.5 ps after the hub's
+mean at SS on the routed wires (27.7 ps on the tree stage's estimated
+wires), so those nine registers are still the whole of the hub's tail: 63.9
+ps of skew at SS and 52.0 ps at FF, and 39.2 and 36.6 ps without them
+(record "Hub clock tail", section "Fifth attempt: top-28"). The branch sits
+behind the gate and behind the delay buffers that the tree builder put in
+front of it, and the leaf balance can only pad the other leaves.
+
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank
 through a buffer of its own. Each trunk net is routed on one straight M6
@@ -569,7 +579,11 @@ arrival within the same 10 ps, at the midpoint of SS and FF as in the tree
 stage. The bank's insertion delay here is the latest register's, from its
 timing view, and the arrivals carry the SDC's derates. On top-26 this reads
 a bank about 5 ps earlier at SS and 3 ps later at FF than the clock tree
-check, which counts nominal arrivals and the bank's mean register. The ECO also splits any leaf
+check, which counts nominal arrivals and the bank's mean register. The
+10 ps window is wider than the room that the check leaves a bank whose two
+offsets lie far apart: in run top-28 the ECO left `u_bank3`, which has no
+feed pad, at a midpoint of +7.1 ps (-9.7 ps at SS and +24.0 ps at FF), and
+the check read it at -4.3 and +21.0 ps, 1.0 ps over its limit at FF. The ECO also splits any leaf
 clock net whose register pins see more than 60 ps of slew at SS: a BUFx8 at
 the centre of the farther half of the pins takes those pins over. The tree
 stage sizes its nets on estimated wires, and repair of slew leaves clock nets
@@ -843,13 +857,14 @@ for the 256x128, which makes its 6 mW, and nothing for the 64x28, which then
 counts at about 3.2 mW. The own static drop check of the top takes each 64x28
 at exactly 1 mW.
 
-Each 64x28 SRAM has eight M4 supply stripes a rail, which the released grid
-joins only to the core's M5 straps that cross the SRAM (three pairs). At its
-Liberty power sign-off then reads 2.73% on VDD and 3.02% on VSS at the SRAM.
-The top's setting `sram_grid local` gives each SRAM M5 straps of its own, 0.12
+Each 64x28 SRAM has eight M4 supply stripes a rail. The top's setting
+`sram_grid local`, the default, gives each SRAM M5 straps of its own, 0.12
 um wide at a 1.2 um pitch, each stacked to the M8 pair above, and cuts the
 core's straps within the SRAM's 1 um halo. Sign-off then reads 2.18% and
-1.89% for the whole top (run top-27), where `u_bank3`'s own feed binds.
+1.89% for the whole top (runs top-27 and top-28), where `u_bank3`'s own feed
+binds. With `sram_grid ring` the SRAM's stripes are joined only to the
+core's M5 straps that cross it (three pairs), as in release 1.1, and at its
+Liberty power sign-off reads 2.73% on VDD and 3.02% on VSS at the SRAM.
 
 Budgets
 -------

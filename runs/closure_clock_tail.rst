@@ -1,5 +1,5 @@
-Hub clock tail: trace on top-26
-===============================
+Hub clock tail: trace on top-26 and run top-28
+==============================================
 
 The own clock tree check fails on top-26 because of a late tail. The hub's
 6,740 registers arrive at 458.6 to 495.6 ps at SS, and then nine more stand
@@ -81,3 +81,84 @@ and give the registers in the channels and the monitor gap a branch of
 their own, so that no clock net reaches loads on both sides of a bank. The
 banks must be balanced at the midpoint of their SS and FF offsets. Neither
 was built or run here.
+
+Fifth attempt: top-28
+---------------------
+
+Run top-28 is the release 1.2 run: the flow of commit 20f000e from an empty
+build, in a fresh clone with the locked limits beside it (record "Release 1.2 runs").
+Its tree stage takes the hub's registers and clock gates outside the hub off
+the tree builder and gives them branches of their own, and both the tree
+stage and the ECO balance each bank at the midpoint of its SS and FF offsets
+(specification, Clock trees). It is built on `sram_grid local`. The figures
+below are the own clock tree check's, on the final SPEF, nominal, one corner
+a session; the arrivals of single registers come from a probe that times
+them the same way (not committed).
+
+The tree stage took two regions off the tree: the nine channel registers
+of arbiter station 1 (region 1) and the clock gates of stations 2 and 3 in
+the monitor gap (region 2). On estimated wires its leaf means were 266.9
+to 363.8 ps before the balance and 319.3 to 354.5 ps after it, with the
+hub's mean at 336.1 ps, and station 1's branch was the latest leaf at
+363.8 ps.
+
+On the routed wires:
+
+================================= ================== ================== =========
+item                              SS                 FF                 limit
+================================= ================== ================== =========
+hub registers (6,740)             458.8 to 522.6 ps  262.6 to 314.5 ps  500 ps
+hub register skew                 63.9 ps            52.0 ps            45 ps
+without station 1's nine          458.8 to 498.0 ps  262.6 to 299.2 ps
+skew without them                 39.2 ps            36.6 ps            45 ps
+`u_bank0` against the hub's mean  -10.0 ps           +4.2 ps            20 ps
+`u_bank1`                         +2.9 ps            +15.1 ps           20 ps
+`u_bank2`                         -5.1 ps            +14.5 ps           20 ps
+`u_bank3`                         -4.3 ps            +21.0 ps           20 ps
+================================= ================== ================== =========
+
+The `clk` tree has 1,197 buffers and inverters, 156 clock gates and 20
+levels (top-26: 1,242, 156 and 21). The rows without the nine registers are
+estimates from the measured arrivals, not from a rebuilt tree.
+
+The regions in the monitor gap work: stations 2 and 3 arrive within the
+spread of the hub (station 2 at 299.2 ps at FF, the latest but the nine).
+The nine channel registers of station 1 are the whole tail, as in top-26,
+by another path. The tree stage feeds them from their clock gate's output,
+which stands in the hub (47.95, 133.65 um beside it; the gate's own hub
+registers arrive at 473.6 to 474.2 ps at SS):
+
+==================================================== ============== ============
+cell (master)                                        place, um      SS, ps
+==================================================== ============== ============
+`delaybuf_0_clk` (BUFx12f), last of four before gate  hub            377.4
+station 1 clock gate `GCLK` (ICGx1)                  hub            425.2
+`outside_branch_0_0` (BUFx12f)                       47.95, 133.65  457.6
+`outside_branch_0_1` (BUFx12f)                       118.53, 134.19 522.4
+==================================================== ============== ============
+
+The branch costs 97.4 ps after the gate's output, against about 49 ps for
+the gate's own leaves in the hub, because its one wire runs about 71 um over
+`u_bank0` into the channel. On estimated wires the tree stage put that
+branch 27.7 ps after the hub's mean; on routed wires it is 47.5 ps after
+it. The leaf balance can only pad the other leaves, not make one earlier,
+and the four delay buffers that the tree builder put in front of the gate
+(68.2 ps at SS) stand in front of the branch as well.
+
+`u_bank3` has no pad on its feed, and its SS and FF offsets lie 25.3 ps
+apart in the check, so both lie within 20 ps only while their midpoint is
+within 7.4 ps of the hub's mean; the check reads it at +8.4 ps. The ECO read
+the bank at -9.7 ps at SS and +24.0 ps at FF in its own terms, a midpoint
+of +7.1 ps, inside its 10 ps window, so it delayed nothing. Its window is
+wider than the room that the check leaves, and a BUFx4 pad (about 24 ps at
+SS) is too coarse a step to use that room.
+
+Next steps, not built or run here:
+
+- feed a register that stands on the other side of a bank from its clock
+  gate from a copy of the gate placed beside it, with the copy fed as the
+  region gates are, from a net of the hub's free tree near the hub's edge,
+  so that the gated clock does not cross the bank;
+- narrow the ECO's window for a bank's midpoint to what the check leaves
+  from the spread of its two offsets, and balance a bank without feed pads
+  by a finer step than a BUFx4 pad (a resized trunk stage, say).

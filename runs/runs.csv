@@ -114,3 +114,7 @@ top-26a,asu_top,eco,not measured,not recorded,-167.7,,0,not measured,not measure
 top-26b,asu_top,eco,-22.1,not recorded,-100.2,,0,not measured,not measured,not measured,not measured,closure_top23.rst,as top-26a with the new cells on partition outputs moved to their registers; the two clock nets at 263.9 and 245.3 um; figures at the start of round 2; stopped; not committed
 top-26,asu_top,final,23.3,not recorded,6.0,,0,5136.9,33278,53.15,1.35,closure_top23.rst,top-22's routed database with the ECO of commit 1c64081 (early budget step in round 2); round 1 as top-25's (1333 hold buffers); round 2 held 342 outputs of u_bank0 and inserted 403 hold buffers; flat return early margin of u_bank0 +14.8 ps at SS and +15.8 ps at FF
 top-27,asu_top,final,9.2,not recorded,5.9,,0,5142.5,33335,53.17,1.24,closure_ir.rst,"top flow of commit 461879c (sram_grid local: 0.12 um M5 straps at 1.2 um over each warp table SRAM) from an empty build, placement and clock tree as top-26; sign-off PASS at both levels with 2.18% and 1.89% of static drop; flat early margin of u_bank0 wq -0.9 ps at FF (wq_planes[36]); hub register skew 80.6 ps at SS and 69.8 ps at FF; not released"
+top-28,asu_top,cts,1.6,not recorded,6.0,not run,not routed,not measured,not measured,not measured,not measured,closure_clock_tail.rst,"tree stage of commit 20f000e on top-26's placement: 9 and 2 clock pins outside the hub taken off the tree and fed by branches of their own; leaf means 319.3 to 354.5 ps on estimated wires; hub mean 336.1 ps with the branches; 6 root pads; banks balanced at their SS and FF midpoint"
+top-28,asu_top,grt,-15.5,not recorded,-21.0,5,not routed,,,,,closure_clock_tail.rst,report on placement estimates (EST-0005)
+top-28,asu_top,route,5.4,not recorded,-2.1,,0,,,,,closure_clock_tail.rst,extracted wires before the ECO (the ECO's first line)
+top-28,asu_top,final,6.9,not recorded,6.0,,0,5106.3,33000,53.10,1.21,closure_clock_tail.rst,"release 1.2, from an empty build at 20f000e with sram_grid local; ECO rounds 958 and 335 cells (3978 hold cells in all); recorded sign-off SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); flat timing passes; own clock tree check fails: hub register skew 63.9 ps at SS and 52.0 ps at FF, latest 522.6 ps, u_bank3 +21.0 ps at FF"

@@ -10,31 +10,25 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-26): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-28): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
 The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on main
-and in release 1.1, run top-26 on the 317.088 x 174.96 um outline, is routed,
-filled and streamed out. Its flow routes the bank clock trunk on straight M6
-guides. Its post-route ECO pulls in the latest port registers, repairs hold
-with extra margin at the partitions' edges and holds the partitions' outputs
-to their late and early budgets, and its final database carries the delivered
-bank abstract. In the release run, setup reads +23.3 ps at SS and hold +6.0 ps
-at FF, port register skew is at most 27.3 ps, and every sign-off check passes
-but ir, which stays a `tool:` row (SIGNOFF OPEN, 28 checks passed). Flat
-timing passes at SS and FF in both modes, with every partition budget met. The
-own checks of static drop, flat utilization, latency, scan shift, SLVT,
-four-state reset, bank power intent and the bank's clock tree pass as well,
-while that of the top's clock tree fails. The top is therefore not signed
-off. That takes one recorded run that reads SIGNOFF PASS at both levels with
-every own check passing, and until then every miss is a row of
-`signoff/pending` with its figure and cause.
-
-A supply grid of their own over the two warp table SRAMs (the top's setting
-`sram_grid local`, off by default) brings sign-off's drop to 2.18% on VDD and
-1.89% on VSS. Run top-27 was built on it from an empty build and passes
-sign-off at both levels, but it misses one early budget of `u_bank0` by
-0.9 ps at FF in flat timing and its hub clock skew rose to 80.6 ps, so it
-was not released (runs/closure_ir.rst).
+and in release 1.2, run top-28 on the 317.088 x 174.96 um outline, is routed,
+filled and streamed out, and it also reads SIGNOFF PASS, with 29 checks
+passed. Its supply grid carries straps of its own over the two warp table
+SRAMs (`sram_grid local`, now the default), so that sign-off's static drop
+reads 2.18% on VDD and 1.89% on VSS. Its clock tree stage gives the hub's
+registers and clock gates outside the hub branches of their own and
+balances each bank at the midpoint of its SS and FF offsets, in the tree
+stage and again in the post-route ECO. In the release run setup reads
++6.9 ps at SS and hold +6.0 ps at FF, and flat timing passes at SS and FF in
+both modes, with every partition budget met. Every own check passes except
+the top's clock tree check. Hub register skew is 63.9 ps at SS and 52.0 ps at
+FF against 45 ps, the latest hub register arrives at 522.6 ps at SS against
+500 ps, and `u_bank3` comes 21.0 ps after the hub's mean at FF against 20 ps.
+The design is therefore not signed off. The miss stands in `signoff/pending`
+with its figures, its cause and five recorded attempts, and the release went
+on from top-28 as the best routed database.
 
 The RTL is frozen as of commit 3da8d1a, with one change since: the APB
 snapshot request is held through a core reset while its copy is in flight
@@ -42,9 +36,44 @@ snapshot request is held through a core reset while its copy is in flight
 section describes). A change to the RTL needs a reason from a report, a
 review or a failing test, given in its commit.
 
+## Release 1.2
+
+Release 1.2 is tag `v1.2`, the current release. Its layouts are bank-16 and
+top-28, built by make from an empty build folder in a fresh clone of commit
+20f000e, with the locked limits beside it. `make -j4 signoff RECORD=--record
+SIGNOFF_JOBS=6` took 18,327 s and ended with SIGNOFF PASS at both levels
+(bank 27 checks, top 29 checks passed) and every own check passing but the
+top's clock tree. The bank's recorded figures were rebuilt to the last digit.
+`make handoff` then passed in 166 s with 36 files. The tag adds documents and
+records to 20f000e.
+
+RELEASE_BARS
+
+| item | figure, top-28 | top-26 (release 1.1) |
+|---|---|---|
+| hub register skew, own check | 63.9 ps at SS, 52.0 ps at FF | 56.3 ps, 56.1 ps |
+| latest hub register at SS | 522.6 ps | 514.9 ps |
+| banks against the hub's mean | -10.0 to +2.9 ps at SS, +4.2 to +21.0 ps at FF | -1.7 to +11.8 ps, +3.6 to +23.2 ps |
+| `clk` tree | 1,197 buffers and inverters, 156 clock gates, 20 levels | 1,242, 156 and 21 |
+| hold cells | 3,978 HB4xp67, 406.0 um2 | 4,209 (4,208 HB4xp67 and one BUFx4), 429.6 um2 |
+| placed cells, top | 33,000 | 33,278 |
+| power at TT | 97.16 mW | 97.41 mW |
+| static drop in sign-off | 2.18% VDD, 1.89% VSS | 2.73%, 3.02% |
+
+The clock tree counts come from the own check's log, the power from
+sign-off's `power` check at its TT corner on the workload run, and the cell
+counts from sign-off. The hold cells were counted by name (`hold*`) by a
+probe on each final database, which was not committed. The nine registers
+of arbiter station 1 that stand in the channel after `u_bank0` are the
+whole of the hub's tail. The tree stage feeds them from their clock gate in
+the hub over `u_bank0`, and on the routed wires that branch comes 47.5 ps
+after the hub's mean. Without them the hub would read 39.2 ps and 36.6 ps
+of skew and 498.0 ps at the latest, an estimate from the measured arrivals.
+The runs, with the tools' own lines, are in runs/release_1.2.rst.
+
 ## Release 1.1
 
-Release 1.1 is tag `v1.1`, the current release. Its layouts are bank-16 and
+Release 1.1 is tag `v1.1`, now history. Its layouts are bank-16 and
 top-26, built by make from an empty build folder in a fresh clone of commit
 c61208f, with the locked limits beside it. `make -j4 signoff RECORD=--record
 SIGNOFF_JOBS=6` took 10,651 s and rebuilt every recorded figure of both runs
@@ -98,48 +127,45 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run, `make -j4 signoff
+Every figure below comes from the release 1.2 run, `make -j4 signoff
 RECORD=--record SIGNOFF_JOBS=6` from an empty build in a fresh clone of
-commit c61208f and again at fd38b26 in the same clone (runs/release_1.1.rst),
-on bank-16 and top-26, unless the row says otherwise. Both runs ended with
-SIGNOFF OPEN for the top (28 checks passed; open: ir), the first with
-SIGNOFF PASS for the bank (27 checks passed), which the second kept, and in
-both only the top's clock tree failed of the own checks. Top-26's figures equal those of its first recorded run at commit
-d979a0b, where it was top-22's routed database with the post-route ECO of
-commit 1c64081.
+commit 20f000e (runs/release_1.2.rst), on bank-16 and top-28, unless the row
+says otherwise. It ended with SIGNOFF PASS at both levels (bank 27 checks,
+top 29 checks passed), and only the top's clock tree failed of the own
+checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
-| core clock, top | as above | setup +23.3 ps at SS (`read_warp[0]` to `u_hub.u_read.wait_count[1]`), hold +6.0 ps at FF, extracted | sign-off, top-26 |
-| flat setup and hold across both levels | met | setup +23.3 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-26 |
-| partition budgets, four contexts | met | every late budget met (worst write +1.7 ps into `u_bank3`, `rt_valid` of `u_bank3` +22.1 ps); every early budget met, the return outputs' worst `u_bank1`'s `rt_attr[2]` (+13.4 ps at SS) and `u_bank0`'s `rt_credit` (+14.8 ps at SS, +15.8 ps at FF; top-25: -49.2 and -22.9 ps on 201 pins of `u_bank0`) and the inputs' worst `u_bank0`'s `rst_n` (+2.7 ps at FF) | `flat_timing.sh levels`, top-26 |
+| core clock, top | as above | setup +6.9 ps at SS (`u_hub.u_read.u_queue.count[26]` to the enable of arbiter station 2's clock gate), hold +6.0 ps at FF, extracted | sign-off, top-28 |
+| flat setup and hold across both levels | met | setup +6.9 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-28 |
+| partition budgets, four contexts | met | every late budget met (worst write +19.4 ps into `u_bank3` at `wq_planes[81]`, `rt_valid` of `u_bank3` +22.1 ps); every early budget met, the return outputs' worst `u_bank1`'s `rt_planes[322]` (+2.7 ps at SS) and the inputs' worst `u_bank0`'s `wq_planes[222]` (+2.9 ps at FF) and `rq_mask[7]` (+3.5 ps at FF) | `flat_timing.sh levels`, top-28 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
 | write holding depth | 2 to 5 | 5 | bench |
-| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-26 |
-| utilization, top, flat | 53% | 53.15% (29,489.2 um2 of cells and SRAMs); the ECO's hold buffers added 113.1 um2 to top-22's 52.95% | `check_utilization.tcl`, top-26 |
-| plain channels | at most 10 um | 7.344 um | floorplan, top-26 |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-28 |
+| utilization, top, flat | 53% | 53.10% (29,458.5 um2 of cells and SRAMs; top-26: 53.15%) | `check_utilization.tcl`, top-28 |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-28 |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.10% VDD, 1.93% VSS with each 64x28 at 1 mW (`check_ir.tcl`); sign-off reads 2.73% and 3.02% with its 3.2 mW, and 2.18% and 1.89% on the local SRAM grid of top-27 | top-26, top-27 |
-| SLVT share | 35% per level | bank 0.23%, top 1.35% | `check_slvt.tcl`, top-26 |
+| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.97% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-28 |
+| SLVT share | 35% per level | bank 0.23%, top 1.21% | `check_slvt.tcl`, top-28 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
-| clock pin slew | 60 ps at TT | 31.96 ps | sign-off `clocks`, top-26 |
-| port register skew | 44.4 ps | 21.4 ps at SS, 25.7 ps at TT and 27.3 ps at FF, none of 1,815 registers over (worst at SS `u_hub.u_read.u_return.g_port[1].planes[377]`) | sign-off `clocks`, top-26 |
+| clock pin slew | 60 ps at TT | 30.80 ps | sign-off `clocks`, top-28 |
+| port register skew | 44.4 ps | 17.3 ps at SS, 14.2 ps at TT and 11.8 ps at FF, none of 1,815 registers over (worst `u_hub.u_read.u_return.out_valid[1]`) | sign-off `clocks`, top-28 |
 | slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 56.3 ps (SS) and 56.1 ps (FF), insertion 514.9 ps, banks -1.7 to +11.8 ps at SS and +3.6 to +23.2 ps at FF | `check_clock_tree.tcl`, top-26 |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 63.9 ps (SS) and 52.0 ps (FF), insertion 522.6 ps, banks -10.0 to +2.9 ps at SS and +4.2 to +21.0 ps at FF | `check_clock_tree.tcl`, top-28 |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 95%, bank 96.7% and 95% | sign-off `mutants` |
-| power | none | 97.4 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.6 mW) | sign-off `power`, top-26 |
-| placed cells | about 96,000 (estimate) | 72,082: 33,278 at the top and 9,701 in each bank | sign-off, top-26 |
+| power | none | 97.16 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.63 mW; top-26: 97.41 mW) | sign-off `power`, top-28 |
+| placed cells | about 96,000 (estimate) | 71,804: 33,000 at the top and 9,701 in each bank | sign-off, top-28 |
 
 The run table is `runs/runs.csv`, and the records of the closure work are
 `runs/closure_*.rst`. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top26/`
-(release 1.0: `runs/flat_top16b/`).
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top28/`
+(release 1.1: `runs/flat_top26/`, release 1.0: `runs/flat_top16b/`).
 Figures that rest on the SRAMs' Liberty views are estimates, because the kit
 ships those views for the typical corner only; the constraints derate the
 SRAMs by 10% for that reason.
@@ -149,49 +175,66 @@ SRAMs by 10% for that reason.
 Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
 four-state reset check, the two protocol models, the constraints of both
-levels in both modes, the bank through sign-off, the top through GDS with its
-outline goal, setup, hold, slew, clock slew and port register skew passing
-sign-off, the delivered bank abstract in the top's final database, flat
-timing at SS and FF in both modes with every partition budget, flat
-utilization, the own static drop check, the project's own checks (each with
-a self-test that feeds it a bad input), and the hand-off views of top-26
-with the integration guide and the bus plan.
+levels in both modes, sign-off of both levels (SIGNOFF PASS), the delivered
+bank abstract in the top's final database, flat timing at SS and FF in both
+modes with every partition budget, flat utilization, the own static drop
+check, every other own check (each with a self-test that feeds it a bad
+input), and the hand-off views of top-28 with the integration guide and the
+bus plan.
 
-Open, each a row of `signoff/pending`:
+Open, the one row of `signoff/pending`:
 
-- The top's clock tree in the own check, with hub register skew 56.3 ps at
-  SS and 56.1 ps at FF against 45 ps, hub registers at 458.6 to 514.9 ps at
-  SS against 500 ps, and `u_bank3` 23.2 ps after the hub's mean at FF
-  against 20 ps in top-26, as in top-25 and top-23 (top-22: 54.7, 54.9,
-  513.2 and 23.0 ps). The latest hub registers hang on the tree buffers in
-  the channel after `u_bank0`, where the tree builder clustered the arbiter
-  and return gates (runs/closure_top22.rst).
-- Static IR drop at the top, a `tool:` row. Sign-off (1.6 and 1.6d) reads
-  2.73% on VDD and 3.02% on VSS at `u_sram_low`, because it counts each
-  64x28 SRAM at its Liberty power of about 3.2 mW, and it refuses a
-  negative addition that would bring the SRAM to 1 mW. The own check at the
-  required 1 mW reads 2.10% and 1.93% and passes. With a grid of their own
-  over the SRAMs (`sram_grid local`), run top-27 passes sign-off at both
-  levels at 2.18% and 1.89%, but it misses one early budget of `u_bank0` by
-  0.9 ps at FF in flat timing and its hub clock skew rose to 80.6 ps at SS,
-  so it was not released. Those two are the next top run's work on that grid
-  (runs/closure_ir.rst).
+- The top's clock tree in the own check, with hub register skew 63.9 ps at
+  SS and 52.0 ps at FF against 45 ps, hub registers at 458.8 to 522.6 ps at
+  SS against 500 ps, and `u_bank3` 21.0 ps after the hub's mean at FF
+  against 20 ps in top-28 (top-26: 56.3, 56.1, 514.9 and 23.2 ps). The
+  tail is the nine registers of arbiter station 1 in the channel after
+  `u_bank0`. The tree stage now feeds them from their clock gate in the hub
+  by a branch of their own, and that branch runs over `u_bank0` and comes
+  47.5 ps after the hub's mean on the routed wires. `u_bank3` has no feed
+  pad to take out, and the ECO's 10 ps window for a bank's midpoint is wider
+  than the 7.4 ps that its two offsets leave it. Five attempts are recorded
+  (runs/closure_clock.rst, runs/closure_top20.rst, runs/closure_top22.rst,
+  runs/closure_clock_tail.rst), so the release went on from the best routed
+  database, and the design is not signed off.
 
-Flat timing, which missed `u_bank0`'s return early budget up to top-25, passes
-in top-26, after the ECO's second round put a hold cell behind each short
-output of `u_bank0` (runs/closure_top23.rst).
+The `asu_top:ir` row, a `tool:` row up to release 1.1, is gone. Sign-off
+still counts each 64x28 SRAM at its Liberty power of about 3.2 mW against the
+requirements' 1 mW and refuses a negative addition, but on the local SRAM
+grid the top passes its `ir` check at 2.18% and 1.89% even so.
 
 Weaknesses found by the design review and the run records, not fixed:
 
 - On the local SRAM grid the top's worst drop is `u_bank3`'s own feed at
   2.18% on VDD, 0.15 mV below the limit, and no SRAM grid moves it. Earlier
   runs read 15.25 to 15.33 mV there (design review row 48).
-- The top's clock tree tail rests on one clock buffer that the tree builder
-  places in the channel after `u_bank0`. Its place moves with any ECO
-  legalization, and in top-27 a move of 5.1 um made the tail 25 ps later.
-- The scripts of the SRAM grid study and of the clock tail trace were not
-  committed. Their records (runs/closure_ir.rst, runs/closure_clock_tail.rst)
-  say what they did.
+- The tree stage's branch for registers cut off from their clock gate
+  starts at the gate's output, behind the gate and the tree builder's delay
+  buffers in front of it, and the leaf balance can only pad the other
+  leaves. In top-28 the branch for station 1's nine channel registers came
+  47.5 ps after the hub's mean on the routed wires and 27.7 ps after it on
+  the tree stage's estimated wires (clock tail record, fifth attempt).
+- The banks' midpoint balance holds each bank within 10 ps of the hub's
+  mean at the midpoint only, so one corner can reach half the SS-to-FF
+  spread plus 10 ps, and no step of the flow checks the corners apart
+  (design review row 49). In top-28 `u_bank3` read +21.0 ps at FF.
+- The worst setup path of top-28 (+6.9 ps at SS) ends on the enable of
+  arbiter station 2's clock gate in the monitor gap, which the region
+  branch now feeds from its own chain.
+- The path of a clock gate outside the hub whose registers stand inside it
+  was never exercised, registers of a region that stand behind no clock
+  gate are never padded, and legalization is not checked against the
+  regions. The tree stage's line "clock pins behind cells other than a
+  clock gate left to the tree" counts the two clock gates of `pclk`, which
+  are left to the tree as they should be.
+- On the tree stage's estimated wires the warp table SRAMs' clock lead over
+  the hub's registers fell from about 110 to 95 ps at SS, with about 400
+  more hold buffers at that stage. Their hold was not timed apart before
+  routing. Sign-off's hold check passes at every corner in top-28.
+- The scripts of the SRAM grid study, of the clock tail trace and of the
+  probes that counted the hold cells and timed single registers in top-28
+  were not committed. Their records (runs/closure_ir.rst,
+  runs/closure_clock_tail.rst, runs/release_1.2.rst) say what they did.
 
 - The bank's own hold checks count its minimum input and output delays from
   the reference register's early arrival, while flat timing counts the
@@ -221,7 +264,7 @@ both.
 databases of both levels (for release 1.0, runs top-16b and bank-16) and
 from sign-off's extraction, and lists each file
 with its checksum, origin and command in `build/handoff/manifest.tsv`. The
-set in the build folder was last made from top-26 and bank-16, after the
+set in the build folder was last made from top-28 and bank-16, after the
 recorded sign-off of both. Run
 `make signoff` first, because the script refuses parasitics that sign-off
 extracted from another database. The views are generated and never
