@@ -1,11 +1,12 @@
 Lorne-ASU bus plan
 ==================
 
-Every long bus of the top is a single-cycle segment between a hub station and a
-bank station, with repeaters but no register on the way. The layout figures
-below are read from the final database of run top-16b with bank-16, except
-the write bus stations, which came with run top-18. The slack figures come
-from flat timing of top-26 with bank-16. The positions of the banks,
+Every long bus of the top is a single-cycle segment between a hub station
+and a bank station, with repeaters but no register on the way. The layout
+figures below are read from the final database of run top-16b with bank-16,
+except the write bus stations, which came with run top-18. They were not
+read again on top-28, which the same flow placed afresh. The slack figures
+come from flat timing of top-28 with bank-16. The positions of the banks,
 channels and monitor gap are given in the integration guide (Outline and
 placement), and the bank's pin bands in its Pins section.
 
@@ -264,7 +265,7 @@ Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-26 and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-28 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -272,14 +273,16 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-26 are kept in `runs/flat_top26/`, those of top-25, top-23
-and top-22 in `runs/flat_top25/`, `runs/flat_top23/` and `runs/flat_top22/`,
-and those of top-16b in `runs/flat_top16b/`. In top-26
-the banks' registers arrive on average 7.9 ps before to 5.4 ps after the
-hub's at SS (hub 461.5 ps, banks 453.6 to 466.9 ps) and at the hub's mean to
-19.3 ps after it at FF (hub 277.2 ps, banks 277.2 to 296.5 ps).
+summaries of top-28 are kept in `runs/flat_top28/`, those of top-26, top-25,
+top-23 and top-22 in `runs/flat_top26/`, `runs/flat_top25/`,
+`runs/flat_top23/` and `runs/flat_top22/`, and those of top-16b in
+`runs/flat_top16b/`. In top-28 the banks' registers arrive on average
+16.2 ps to 3.5 ps before the hub's at SS (hub 464.5 ps, banks 448.3 to
+461.0 ps) and 0.5 ps to 17.1 ps after it at FF (hub 271.7 ps, banks 272.2
+to 288.8 ps). In top-26 they arrived 7.9 ps before to 5.4 ps after the
+hub's at SS and at the hub's mean to 19.3 ps after it at FF.
 
-Figures of top-26 at SS in `func`, in ps:
+Figures of top-28 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -290,87 +293,87 @@ Figures of top-26 at SS in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +391.3
-     - +85.4
-     - +237.8
-     - +43.1
+     - +371.3
+     - +81.4
+     - +245.4
+     - +48.0
    * - write, `u_bank1`
-     - +306.9
-     - +135.2
-     - +100.0
-     - +105.9
+     - +318.0
+     - +151.3
+     - +108.8
+     - +112.7
    * - write, `u_bank2`
-     - +221.6
-     - +214.0
-     - +12.8
-     - +175.8
-   * - write, `u_bank3`
-     - +202.1
-     - +220.1
-     - +1.7
-     - +179.8
-   * - request 0
-     - +448.9
-     - +46.3
-     - +357.6
-     - +23.2
-   * - request 1
-     - +343.9
-     - +92.2
-     - +190.2
-     - +66.0
-   * - request 2
-     - +392.5
-     - +120.4
-     - +272.9
-     - +95.2
-   * - request 3
-     - +301.5
-     - +90.6
-     - +209.0
-     - +64.7
-   * - return 0
-     - +439.5
-     - +83.7
-     - +282.0
-     - +14.8
-   * - return 1
-     - +311.8
-     - +59.9
-     - +246.5
-     - +13.4
-   * - return 2
-     - +243.8
-     - +181.2
-     - +94.9
-     - +131.7
-   * - return 3
-     - +187.9
-     - +170.2
-     - +22.1
-     - +120.9
-   * - reset, `u_bank0`
-     - +575.9
-     - +101.2
-     - +376.7
-     - +46.9
-   * - reset, `u_bank1`
-     - +481.4
+     - +223.1
+     - +224.1
+     - +26.9
      - +184.5
-     - +303.6
+   * - write, `u_bank3`
+     - +166.9
+     - +230.0
+     - +19.4
+     - +188.1
+   * - request 0
+     - +426.3
+     - +80.7
+     - +259.4
+     - +45.9
+   * - request 1
+     - +395.1
+     - +86.7
+     - +175.0
+     - +63.4
+   * - request 2
+     - +378.7
+     - +71.7
+     - +296.1
+     - +46.8
+   * - request 3
+     - +326.3
      - +100.4
+     - +229.1
+     - +80.6
+   * - return 0
+     - +374.8
+     - +77.2
+     - +196.1
+     - +29.7
+   * - return 1
+     - +328.0
+     - +48.5
+     - +224.8
+     - +2.7
+   * - return 2
+     - +236.4
+     - +162.1
+     - +97.5
+     - +111.2
+   * - return 3
+     - +188.9
+     - +158.0
+     - +22.1
+     - +113.9
+   * - reset, `u_bank0`
+     - +560.4
+     - +117.1
+     - +360.5
+     - +63.5
+   * - reset, `u_bank1`
+     - +491.5
+     - +178.6
+     - +305.1
+     - +104.8
    * - reset, `u_bank2`
-     - +297.4
-     - +338.1
-     - +115.9
-     - +256.7
+     - +336.5
+     - +314.7
+     - +149.1
+     - +237.7
    * - reset, `u_bank3`
-     - +285.3
-     - +349.3
-     - +104.9
-     - +266.2
+     - +328.0
+     - +323.2
+     - +141.2
+     - +244.4
 
-Figures of top-26 at FF in `func`, in ps:
+Figures of top-28 at FF in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -381,116 +384,121 @@ Figures of top-26 at FF in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +633.5
-     - +26.4
-     - +399.0
-     - +4.0
+     - +620.7
+     - +20.3
+     - +405.5
+     - +2.9
    * - write, `u_bank1`
-     - +595.4
-     - +46.5
-     - +327.1
-     - +32.1
+     - +596.0
+     - +50.4
+     - +337.8
+     - +31.0
    * - write, `u_bank2`
-     - +540.6
-     - +86.8
-     - +275.1
-     - +67.1
+     - +545.5
+     - +92.7
+     - +280.2
+     - +68.4
    * - write, `u_bank3`
-     - +529.3
-     - +87.0
-     - +269.0
-     - +65.4
+     - +515.7
+     - +93.1
+     - +281.9
+     - +66.5
    * - request 0
-     - +667.6
-     - +21.4
-     - +442.5
-     - +5.6
+     - +654.0
+     - +23.2
+     - +409.9
+     - +3.5
    * - request 1
-     - +598.8
-     - +44.6
-     - +334.1
-     - +28.5
+     - +632.3
+     - +28.3
+     - +359.5
+     - +13.3
    * - request 2
-     - +623.1
-     - +36.9
-     - +417.8
-     - +21.5
+     - +612.4
+     - +23.7
+     - +406.5
+     - +8.3
    * - request 3
-     - +562.3
-     - +30.0
-     - +350.7
-     - +14.0
+     - +589.5
+     - +32.5
+     - +375.5
+     - +18.2
    * - return 0
-     - +634.5
-     - +41.7
-     - +395.9
-     - +15.8
+     - +621.3
+     - +34.3
+     - +367.5
+     - +15.6
    * - return 1
-     - +569.6
-     - +32.0
-     - +365.0
-     - +13.6
+     - +573.4
+     - +35.9
+     - +337.8
+     - +17.4
    * - return 2
-     - +508.3
-     - +109.5
-     - +273.6
-     - +88.9
+     - +500.8
+     - +106.8
+     - +258.7
+     - +86.5
    * - return 3
-     - +447.8
-     - +107.1
-     - +205.4
-     - +87.8
+     - +450.9
+     - +108.6
+     - +207.9
+     - +91.7
    * - reset, `u_bank0`
-     - +724.7
-     - +27.3
-     - +460.3
-     - +2.7
+     - +714.2
+     - +38.6
+     - +449.2
+     - +14.0
    * - reset, `u_bank1`
-     - +680.5
+     - +682.8
      - +63.6
-     - +427.3
-     - +29.9
+     - +425.8
+     - +33.2
    * - reset, `u_bank2`
-     - +594.3
-     - +136.1
-     - +339.3
-     - +106.0
+     - +609.3
+     - +126.7
+     - +351.6
+     - +97.7
    * - reset, `u_bank3`
-     - +586.5
-     - +141.1
-     - +334.3
-     - +109.8
+     - +605.3
+     - +128.4
+     - +349.8
+     - +98.7
 
 In `shift` every segment has the same hold slack and early margin as in
 `func` and more than 4.2 ns of setup slack, and every margin is met.
 
-Every segment meets setup at both corners, and flat setup is +23.3 ps at SS.
+Every segment meets setup at both corners, and flat setup is +6.9 ps at SS.
 Flat hold is met at both corners (+16.4 ps at SS, +4.0 ps at FF). The write
-bus keeps at least 1.7 ps of budget margin, into `u_bank3` on
-`wq_planes[28]`, where top-22 kept 24.2 ps. For the input margin at
-`u_bank0`, the ECO's hold repair put HB4xp67 cells on more outputs of the
-hub's 396 write bus registers (138 against 112 in top-22, `wq_planes[28]`
-and `wq_planes[35]` among the new ones), and those nets feed the write
-stations of every bank. Every late budget is met. Return 3's `rt_valid`,
-which ran 39.2 ps over in top-23 behind a BUFx3 at 137.8 ps of slew and two
-station BUFx4, keeps 22.1 ps in top-26, after the ECO held it to the budget
-and repair resized six cells on its path (top-25).
+bus keeps at least 19.4 ps of budget margin, into `u_bank3` on
+`wq_planes[81]`. In top-26 it kept only 1.7 ps, on `wq_planes[28]`, where
+top-22 kept 24.2 ps. For the input margin at `u_bank0`, the ECO's hold
+repair of top-26 put HB4xp67 cells on more outputs of the hub's 396 write
+bus registers (138 against 112 in top-22, `wq_planes[28]` and
+`wq_planes[35]` among the new ones), and those nets feed the write stations
+of every bank. In top-28 `wq_planes[28]` keeps 89.1 ps into `u_bank3`. Which
+write bus registers carry hold cells in top-28 was not counted. Every late
+budget is met. Return 3's `rt_valid`, which ran 39.2 ps over in top-23
+behind a BUFx3 at 137.8 ps of slew and two station BUFx4, keeps 22.1 ps in
+top-28 as in top-26, after the ECO held it to the budget.
 
 Every early budget is met. Return 0's outputs reach return station 0's
-registers without a cell on the way, while those registers take their clock
-about 17 ps after `u_bank0`'s mean register at FF, and the derates widen the
-gap at SS. Up to top-25 the outside delay of 201 of these pins fell below
-the 0 ps minimum, by up to 49.2 ps at SS and 22.9 ps at FF on
-`rt_planes[96]`. In top-26 the ECO's second round put a hold cell behind
-each of them, and return 0 keeps 14.8 ps of early margin at SS and 15.8 ps
-at FF (`rt_credit`). The closest output is return 1's `rt_attr[2]` (13.4 ps
-at SS). The closest inputs are `u_bank0`'s `rst_n` (2.7 ps of
-margin at FF) and its write inputs (4.0 ps, `wq_planes[225]`).
-The 17 request inputs of `u_bank2` that changed too soon at FF in top-22
-keep 21.5 ps or more, behind the ECO's input hold margin.
+registers without a cell on the way, while those registers took their clock
+about 17 ps after `u_bank0`'s mean register at FF in top-26, and the
+derates widen the gap at SS. This offset was not measured on top-28. Up to
+top-25 the outside delay of 201 of these pins fell below the 0 ps minimum,
+by up to 49.2 ps at SS and 22.9 ps at FF on `rt_planes[96]`, and from
+top-26 on the ECO's second round holds such outputs to their early budget.
+In top-28 it held 71 outputs of `u_bank0` and 194 of `u_bank1`, and return
+0 keeps 29.7 ps of early margin at SS and 15.6 ps at FF (`rt_mask[0]`).
+The closest output is return 1's `rt_planes[322]` (2.7 ps at SS). The
+closest inputs are `u_bank0`'s write inputs (2.9 ps of margin at FF,
+`wq_planes[222]`) and its request inputs (3.5 ps, `rq_mask[7]`), and its
+`rst_n` keeps 14.0 ps (top-26: 2.7 ps). The 17 request inputs of `u_bank2`
+that changed too soon at FF in top-22 keep 8.3 ps or more in top-28, behind
+the ECO's input hold margin.
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its
-whole-design figures include those paths. Sign-off of top-16b, with the bank's
-timing view, reads 1,987.7 ps of setup at SS in `shift` on the output path
-from `u_bank3/scan_out[3]` to the top's `scan_out[3]`.
+whole-design figures include those paths. Sign-off of top-28, with the bank's
+timing view, reads 1,998.0 ps of setup at SS in `shift` on the output path
+from `u_bank3/scan_out[3]` to the top's `scan_out[3]` (top-16b: 1,987.7 ps).

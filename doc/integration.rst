@@ -8,27 +8,24 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-The top on main is run top-26, with run bank-16 of the bank, and the
-recorded sign-off of top-26 read both. Top-26 is top-22's routed database
-with three changes to the post-route ECO. Hold repair takes extra margin at
-the edges of the bank instances (run top-23), the bank outputs are held to
-their late budget (run top-25), and in the ECO's second round they are also
-held to their early budget (see Port budgets). Its placement, clock tree and
-routing before the ECO are top-22's, and its first ECO round is top-25's
-line for line. In the second round the new step held 342 of `u_bank0`'s
-return outputs, and hold repair inserted 403 buffers where top-25's inserted
-202. Figures named for top-23 or top-25 were read on that run and not again
-on top-26, except where this guide gives both. Top-22 keeps the outline,
-bank placement and pins of top-16b, the run of release 1.0, the write bus
-stations of top-18 and the supply grid of top-20. It routes the bank clock
-trunk on straight M6 guides, and its final database carries the delivered
-bank abstract. A figure from an earlier run says so. The hand-off views in
-the build folder were written from top-26 and bank-16 (see Hand-off views).
-The bank is signed off. The top is routed with its two-round post-route ECO.
-Its setup, hold, clocks, macros, DRC, LVS and routing pass in sign-off, no
-pin is over its slew limit, and flat timing meets setup, hold and every bank
-budget at SS and FF. The top is not signed off, because sign-off's static
-drop stays open and the own check of the clock tree fails (see Status).
+Release 1.2 carries run top-28 at the top and run bank-16 of the bank.
+Both were built by the flow from an empty build folder at commit 20f000e,
+and the bank's rebuild gave every recorded figure of bank-16 unchanged.
+Top-28 keeps the outline, bank placement and pins of top-22, which are
+those of top-16b (the run of release 1.0), the write bus stations of top-18,
+the supply grid of top-20 and the two-round post-route ECO of top-26, with
+its hold margins at the bank edges and its late and early budget steps (see
+Port budgets). It differs from top-26 (release 1.1) in two ways. The clock
+tree stage gives the hub's registers and clock gates that stand outside the
+hub branches of their own, and both the tree stage and the ECO balance each
+bank at the midpoint of its SS and FF offsets (see Clocks and resets). The
+local supply grid over the two warp table SRAMs (`sram_grid local`) is now
+the default (see Power). A figure from an earlier run says so. The hand-off
+views in the build folder were written from top-28 and bank-16 (see
+Hand-off views). Sign-off reads SIGNOFF PASS at both levels, with 29
+checks passed at the top and 27 at the bank. Flat timing meets setup, hold
+and every bank budget at SS and FF. Every own check passes except the top's
+clock tree check, so the design is not signed off (see Status).
 
 Outline and placement
 ---------------------
@@ -57,8 +54,9 @@ Both levels were laid out and checked in R0 only. You can mirror a macro
 rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
-Every bank stands in R0 at y = 0, full height, as top-22 placed it and
-top-26 keeps it. From the west:
+Every bank stands in R0 at y = 0, full height, as top-22 placed it. The
+placement file of top-28's hand-off set gives the same origins. From the
+west:
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +113,14 @@ top, from (179.432, 0) to (199.432, 20.0) um, centred in the monitor gap. It
 has a placement blockage and routing blockages on M1 to M6, and its rows are
 cut. A probe on top-23's final DEF, which is not committed, found no cell
 with its origin in it and no signal wire entering it on any layer, and it
-was not repeated on top-25 or top-26. The supply grid crosses it with three
-M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um), the edge of the VSS
-strap at y 20.996 um, three M9 straps (VSS at x 181.084 and 193.964 um, VDD
-at x 187.524 um) and the edge of the VDD strap at x 200.404 um. No bump
-centre lies over it, but the VDD bump at (200.404, 17.996) um and the VSS
-bump at (181.084, 20.996) um stand within 1 um of its edges. Note that the
-abstract does not open the keep-out. If the monitor is to stand there, cut
-the obstruction of M1 to M6 out of the abstract over that box, and check
+was not repeated on top-25 or any later run. The supply grid crosses it with
+three M8 straps (VDD at y 1.0 and 17.996 um, VSS at y 4.0 um), the edge of
+the VSS strap at y 20.996 um, three M9 straps (VSS at x 181.084 and 193.964
+um, VDD at x 187.524 um) and the edge of the VDD strap at x 200.404 um. No
+bump centre lies over it, but the VDD bump at (200.404, 17.996) um and the
+VSS bump at (181.084, 20.996) um stand within 1 um of its edges. Note that
+the abstract does not open the keep-out. If the monitor is to stand there,
+cut the obstruction of M1 to M6 out of the abstract over that box, and check
 both bumps against the monitor.
 
 North of the keep-out the gap holds bus repeaters. In top-20 it contains a
@@ -130,17 +128,17 @@ return station of `u_bank3` (403 BUFx4) and the second write bus station
 (394 BUFx4, in rows from y 135.0 um). The channel after `u_bank0` contains the
 return stations of `u_bank2` and `u_bank3` (806) and the first write bus
 station (395). These counts were not taken again on top-22, whose placement
-is top-20's up to global routing, or on top-23 to top-26, which keep
-top-22's placement and add only the ECO's cells. The bus plan gives their
-sites.
+is top-20's up to global routing, on top-23 to top-26, which keep top-22's
+placement and add only the ECO's cells, or on top-28, which was placed
+afresh by the same flow. The bus plan gives their sites.
 
 Pins
 ~~~~
 
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
-of top-22, which top-26 keeps, lie in these bands (centres), exactly where
-they lie in top-20:
+of top-22 lie in these bands (centres), exactly where they lie in top-20, and
+the pin files of top-28's hand-off set give the same bands:
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +205,9 @@ The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. Top-26 keeps the grid of top-22,
-which is top-20's. It is built as follows:
+The top is fed only through its M9 straps. Top-28 keeps the grid of top-22,
+which is top-20's, and adds a grid over each warp table SRAM. It is built as
+follows:
 
 - M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
   pairs from the south edge to the north edge at a pitch of 16.996 um (VDD at
@@ -222,6 +221,10 @@ which is top-20's. It is built as follows:
   x = 7.204 + 12.88k um and VSS at x = 13.644 + 12.88k um (k from 0 to 23).
 - Via stacks from M8 down to the M5 straps of the hub and of each bank, only
   where an M8 strap crosses an M5 strap, five cuts in a row.
+- Over each warp table SRAM, M5 straps 0.12 um wide at a pitch of 1.2 um
+  with stacks to the M8 pair above, and the hub's M5 straps cut within the
+  SRAM's 1 um halo (the top's setting `sram_grid local`, the default from
+  top-28 on).
 
 Each rail is fed at 40 bumps (8 columns by 5 rows), on every third of its M9
 straps where they cross its M8 strap of every other pair from the second. The
@@ -261,28 +264,29 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
      - 2 in the hub
      - 1 mW
      - its Liberty power at the workload, nothing added (3.162 and
-       3.165 mW in top-26)
+       3.165 mW in top-28)
      - 1 mW each
 
-Because sign-off counts the 64x28 SRAMs at more than three times their
-requirement, `scripts/check_ir.tcl` gives the figure at the required power.
-Both count each bank at the 19.63 mW that bank-16's sign-off measured. In
-top-26 the own check passes on both rails, so the top's `ir` row in the
-pending list is a tool row. Run at 3.2 mW for each SRAM on top-20, the same
-check read 2.79% on VDD and 3.09% on VSS at `u_sram_low`, within 0.07
-points of sign-off. That case was not run on top-22 or any later run.
+Sign-off and `scripts/check_ir.tcl` count each bank at the 19.63 mW that
+bank-16's sign-off measured. In top-28 sign-off's `ir` check passes on both
+rails with the SRAMs at their Liberty power, and the own check at the
+required power passes as well. The worst terminal in sign-off is `u_bank3`'s
+feed on both rails.
 
-Sign-off cannot be given the required power, because it refuses a negative
-addition for the SRAM. A grid of their own over the two SRAMs (the top's
-setting `sram_grid local`) brings its figure to 2.18% on VDD and 1.89% on VSS
-in run top-27, which was not released (it misses one early budget of
-`u_bank0` by 0.9 ps in flat timing).
+Note that sign-off counts each 64x28 SRAM at its Liberty power at the
+workload (about 3.2 mW), more than three times the specification's 1 mW. It
+cannot be given the required power, because it refuses a negative addition
+for the SRAM, so `scripts/check_ir.tcl` gives the figure at 1 mW. Run at
+3.2 mW for each SRAM on top-20, the own check read 2.79% on VDD and 3.09%
+on VSS at `u_sram_low`, within 0.07 points of sign-off. That case was not
+run on top-22 or any later run.
 
-The recorded runs since top-23 use sign-off 1.6d. Run on top-22 alone
-(`--only ir`), 1.6d reads 2.7264% on VDD and 3.0224% on VSS, the same drop
-as sign-off 1.6 in top-22's recorded run. On top-23, top-25 and top-26 it
-reads 2.7266% and 3.0226%, so the ECO's hold buffers leave the drop where
-it was.
+Without the local grid, sign-off missed 2.2% at `u_sram_low`. Run on top-22
+alone (`--only ir`), sign-off 1.6d read 2.7264% on VDD and 3.0224% on VSS,
+and on top-23, top-25 and top-26 it read 2.7266% and 3.0226%, so the ECO's
+hold buffers left the drop where it was. Top-27 was the first full run on
+the local grid and read 2.18% on VDD and 1.89% on VSS. It was not released,
+because it missed one early budget of `u_bank0` by 0.9 ps in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -297,18 +301,24 @@ it was.
      - 0.141% (0.984 mV)
      - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-26, sign-off
+   * - top-28, sign-off
+     - 2.2%
+     - 2.1784% (15.2 mV)
+     - 1.8913% (13.2 mV)
+     - `u_bank3` at (265.458, 88.463) um for VDD and (265.443, 88.463) um
+       for VSS
+   * - top-28, `check_ir.tcl`
+     - 2.2%
+     - 2.10% (14.70 mV)
+     - 1.97% (13.80 mV)
+     - `u_bank3` at (265.458, 88.463) um for VDD, the `u_hub.u_warps` clock
+       buffer `clkbuf_1_1__f_u_hub.u_warps.g_window[4].first_clock` at
+       (3.942, 113.940) um for VSS
+   * - top-26, sign-off, without the local grid
      - 2.2%
      - 2.73% (19.1 mV)
      - 3.02% (21.2 mV)
      - `u_sram_low` at (13.8, 36.7) um for VDD and (13.8, 36.3) um for VSS
-   * - top-26, `check_ir.tcl`
-     - 2.2%
-     - 2.10% (14.70 mV)
-     - 1.93% (13.50 mV)
-     - `u_bank3` at (265.5, 88.5) um for VDD, the `u_hub.u_warps` clock
-       buffer `clkbuf_1_1__f_u_hub.u_warps.g_window[4].first_clock` at
-       (3.9, 113.9) um for VSS
 
 Clocks and resets
 -----------------
@@ -348,27 +358,27 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 458.6 to 514.9
-     - 472.1
-     - 56.3
+     - 458.8 to 522.6
+     - 475.1
+     - 63.9
      - not read
    * - `asu_top` `clk`
      - FF
-     - 267.5 to 323.6
-     - 282.1
-     - 56.1
+     - 262.6 to 314.5
+     - 276.5
+     - 52.0
      - not read
    * - `asu_top` `pclk`
      - SS
-     - 131.9 to 149.9
-     - 142.4
-     - 18.0
+     - 131.3 to 149.9
+     - 142.1
+     - 18.6
      - not read
    * - `asu_top` `pclk`
      - FF
-     - 73.5 to 89.9
-     - 80.4
-     - 16.4
+     - 73.3 to 90.0
+     - 80.3
+     - 16.8
      - not read
    * - `asu_bank` `clk`
      - SS
@@ -383,27 +393,39 @@ clock pin:
      - 23.0
      - 36.0 to 136.6
 
-The top's rows are from the own check in the recorded run of top-26, and
+The top's rows are from the own check in the recorded run of top-28, and
 the bank's from bank-16. The clock tree paths in the top's views were not
-read for top-26. The own check limits insertion to 500 ps and register skew
+read for top-28. The own check limits insertion to 500 ps and register skew
 to 45 ps. The bank and the top's `pclk` meet both. The top's `clk` misses
-the insertion limit at SS by 14.9 ps and the skew limit at both corners.
-Top-26 keeps top-22's placement, clock tree and routing up to the ECO, and
-its first ECO round is top-25's line for line. Top-22 read 513.2 ps and a
-skew of 54.7 ps at SS and 54.9 ps at FF (top-20: 594.3 ps, 89.0 ps and
-73.0 ps), and top-23 and top-25 read 514.8 ps, 56.3 ps and 56.1 ps, so
-top-26 differs from top-25 by at most 0.1 ps. The cause of the 1.2 to
-1.6 ps that top-23 added to top-22's figures was not traced. In top-22 the
-bank trunk runs on a straight M6 guide (`clock_trunk_0_net`
-62.2 um against 155.2 um in top-20), and the ECO delayed the hub's root by
-one pad instead of three. The latest hub registers still hang on the tree
-buffers in the channel after `u_bank0`. The hub's registers are counted
+the insertion limit at SS by 22.6 ps and the skew limit by 18.9 ps at SS
+and 7.0 ps at FF. Its tree has 1,197 buffers and inverters, 156 clock gates
+and 20 levels (top-26: 1,242, 156 and 21). The hub's registers are counted
 without the banks' registers, and the views leave out the BUFx4 on the clock
 port (see Hand-off views).
 
-Inside the top, each bank's feed is padded so that the bank's registers meet
-the hub's mean arrival within 10 ps (see the specification, Clock trees). The
-own check allows 20 ps. In top-26 the banks' registers arrive as follows:
+The whole tail is the nine registers of arbiter station 1 that stand in the
+channel after `u_bank0`. Top-28's tree stage gives them a branch of their
+own, but it feeds that branch from their clock gate, which stands in the
+hub, and the branch's one wire runs about 71 um over `u_bank0`. On the
+routed wires the branch comes 47.5 ps after the hub's mean at SS, where the
+tree stage had estimated 27.7 ps. The leaf balance can only pad the other
+leaves, and the four delay buffers ahead of the gate delay the branch as
+well. Without the nine registers the hub would read 39.2 ps of skew at SS
+and 36.6 ps at FF, with its latest register at 498.0 ps at SS. These are
+estimates from the measured arrivals, not from a rebuilt tree. The clock
+gates of stations 2 and 3 in the monitor gap, on branches of their own,
+arrive within the hub's spread. The run record "Hub clock tail" (section
+"Fifth attempt: top-28") gives the trace.
+
+Top-26 kept top-22's tree and read 514.9 ps at SS and a skew of 56.3 ps at
+SS and 56.1 ps at FF (top-22: 513.2 ps, 54.7 ps and 54.9 ps, top-20:
+594.3 ps, 89.0 ps and 73.0 ps). Its tail was the same nine registers, whose
+clock crossed `u_bank0` three times through a leaf buffer in the channel.
+
+Inside the top, each bank's feed is padded so that the midpoint of the bank's
+SS and FF offsets from the hub's mean register arrival lies within 10 ps
+(see the specification, Clock trees). The own check allows 20 ps at each
+corner. In top-28 the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -414,32 +436,39 @@ own check allows 20 ps. In top-26 the banks' registers arrive as follows:
      - clock pin at FF (ps)
      - after the hub's mean at FF (ps)
    * - `u_bank0`
-     - 251.2
-     - -1.7
-     - 157.4
-     - +3.6
+     - 246.0
+     - -10.0
+     - 152.4
+     - +4.2
    * - `u_bank1`
-     - 264.8
-     - +11.8
-     - 168.5
-     - +14.7
+     - 258.8
+     - +2.9
+     - 163.4
+     - +15.1
    * - `u_bank2`
-     - 259.5
-     - +6.6
-     - 170.5
-     - +16.7
+     - 250.7
+     - -5.1
+     - 162.7
+     - +14.5
    * - `u_bank3`
-     - 260.2
-     - +7.3
-     - 176.9
-     - +23.2
+     - 251.7
+     - -4.3
+     - 169.3
+     - +21.0
 
 The check adds the bank's own register arrival behind its clock pin, 219.1 to
-219.2 ps at SS and 128.3 ps at FF, timed on bank-16. The post-route
-ECO balances the banks on the routed wires at SS, taking out the feed pads of
-a late bank and delaying the hub's root if needed. At SS every bank passes the
-own check, although `u_bank1` (+11.8 ps) lies outside the 10 ps aim. At FF
-`u_bank3` misses the check by 3.2 ps, and the other banks pass.
+219.2 ps at SS and 128.3 ps at FF, timed on bank-16. The post-route ECO
+balances the banks again on the routed wires, taking out the feed pads of a
+late bank and delaying the hub's root if needed. At SS every bank passes the
+own check. At FF `u_bank3` misses it by 1.0 ps, and the other banks pass.
+`u_bank3` has no pad on its feed, and its SS and FF offsets lie 25.3 ps
+apart, so both stay within 20 ps only while their midpoint lies within
+7.4 ps of the hub's mean. The check reads the midpoint at +8.4 ps. The ECO
+read the bank at -9.7 ps at SS and +24.0 ps at FF, a midpoint of +7.1 ps
+inside its 10 ps window, so it delayed nothing. A BUFx4 pad (about 24 ps at
+SS) is too coarse a step for the room that is left. In top-26, whose ECO
+balanced the banks at SS alone, `u_bank3` read +7.3 ps at SS and +23.2 ps
+at FF.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -545,7 +574,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-26 and bank-16, with the resets
+flushed on sign-off's netlists of top-28 and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -566,10 +595,10 @@ the SDC. The flow loads SS and FF together and took a register that arrived at
 492.3 ps, so sign-off of top-18 missed setup by 12.1 ps at SS on two paths
 from `read_warp[3]`. The flow therefore tightens the late budgets of the core
 ports by 15 ps in its own mode (`io_margin` in the top's SDC). Sign-off's
-modes and the hand-off SDC keep the budgets below. In top-26 sign-off reads
-setup +23.3 ps at SS, as in top-25 (top-23: +22.3 ps), worst from
-`read_warp[0]` to `u_hub.u_read.wait_count[1]`, so every core input meets
-its full budget.
+modes and the hand-off SDC keep the budgets below. In top-28 sign-off reads
+setup +6.9 ps at SS (top-26: +23.3 ps), worst on a path inside the hub from
+`u_hub.u_read.u_queue.count[26]` to the enable of arbiter station 2's clock
+gate, so every core input meets its full budget.
 
 .. list-table::
    :header-rows: 1
@@ -678,10 +707,14 @@ path into those clock pins, scan inputs included. In top-23 they cost 1,535
 hold buffers over the ECO's two rounds, 92.5 um2 of cells. Among them, an
 HB4xp67 of about 111 ps at SS now follows each of the hub's `wq_planes[28]`
 and `wq_planes[35]` registers, on nets that feed the write bus of all four
-banks. These two pins of `u_bank3` keep 1.7 ps and 7.7 ps of their late
+banks. These two pins of `u_bank3` kept 1.7 ps and 7.7 ps of their late
 budget at SS in top-23 and in top-26, where the closest write pin of
-top-22 kept 24.2 ps. The repair sees only the setup slack of these paths
-(at least +202.0 ps flat at SS in top-23), not the budget.
+top-22 kept 24.2 ps. In top-28 they keep 89.1 ps and 117.4 ps, and the
+closest write pin is `wq_planes[81]` with 19.4 ps. The repair sees only the
+setup slack of these paths (at least +202.0 ps flat at SS in top-23), not
+the budget. The ECO of top-28 applies the same margins (26.0 ps at the four
+bank clock pins and 20.0 ps at the 1,608 registers, with the 8 ps of the SDC
+included).
 
 The ECO also holds each bank output to its late budget at SS. It takes the
 bank's mean register clock as the clock pin's late arrival plus the view's
@@ -690,7 +723,8 @@ leaves more than the budget less 5 ps outside gets a max delay through its
 pin, so that setup repair works on its path. In top-23 `u_bank3`'s
 `rt_valid` ran 39.2 ps over its budget behind a BUFx3 at 137.8 ps of slew,
 on a path with +126.8 ps of flat setup slack. In top-25 the step held it and
-repair resized six cells on its path.
+repair resized six cells on its path. In top-28 the step held the same pin
+in the first round (25.4 ps over before the step) and none in the second.
 
 Top-25 left 201 of `u_bank0`'s return outputs below their 0 ps early budget
 at SS, because nothing lies between the bank's pins and return station 0's
@@ -707,7 +741,7 @@ clock, which the view's latest-register insertion puts 11.8 ps late on
 `u_bank0`. The step waits for the second round, because in the first round
 the extra hold cells on the return paths pushed two clock nets of return
 port 1 onto detours (runs top-26a and top-26b, both stopped). The step cost
-the following in top-26:
+the following:
 
 .. list-table::
    :header-rows: 1
@@ -715,41 +749,51 @@ the following in top-26:
    * - figure
      - top-25
      - top-26
+     - top-28
      - source
    * - outputs held in round 2
      - no such step
      - 342 of `u_bank0`, min delays 29.1 to 48.0 ps
+     - 265, 71 of `u_bank0` and 194 of `u_bank1`, min delays 30.7 to
+       54.1 ps
      - ECO log
    * - hold buffers inserted in round 2
      - 202
      - 403
+     - 334
      - ECO log
    * - placed cells at the top
      - 33,077
      - 33,278
+     - 33,000
      - sign-off
    * - cell area at the top
      - 5,116.4 um2
      - 5,136.9 um2
+     - 5,106.3 um2
      - sign-off
    * - `u_bank0` return early margin, SS and FF
      - -49.2 ps and -22.9 ps
      - +14.8 ps and +15.8 ps
+     - +29.7 ps and +15.6 ps
      - flat timing
 
-The 201 extra hold buffers add 20.5 um2 of cells. Compared pin by pin in
-flat timing at SS, the 201 outputs that top-25 left below the budget now
-keep at least 73.5 ps of it, and the hold cells cost them up to 157.2 ps of
-late margin, of which every one keeps at least 298.2 ps.
+In top-26 the 201 extra hold buffers added 20.5 um2 of cells. Compared pin
+by pin in flat timing at SS, the 201 outputs that top-25 left below the
+budget kept at least 73.5 ps of it, and the hold cells cost them up to
+157.2 ps of late margin, of which every one kept at least 298.2 ps. This
+comparison was not made on top-28, whose placement and tree differ from
+top-25's.
 
-Flat timing of top-26 with bank-16 meets every budget. The closest late
-budget is `wq_planes[28]` into `u_bank3` with 1.7 ps to spare at SS, and
-`rt_valid` of `u_bank3` keeps 22.1 ps. The closest input early budget is
-`u_bank0`'s `rst_n` with 2.7 ps to spare at FF (top-25: 3.1 ps). Every
-output keeps its 0 ps early budget. The closest is `u_bank1`'s `rt_attr[2]`
-with 13.4 ps at SS, which the step did not hold, and `u_bank0`'s outputs
-keep at least 14.8 ps at SS and 15.8 ps at FF (`rt_credit`). The bus plan
-gives the figures of every segment (Flat slack of the segments).
+Flat timing of top-28 with bank-16 meets every budget. The closest late
+budget is `wq_planes[81]` into `u_bank3` with 19.4 ps to spare at SS, and
+`rt_valid` of `u_bank3` keeps 22.1 ps. The closest input early budgets are
+`u_bank0`'s `wq_planes[222]` with 2.9 ps and its `rq_mask[7]` with 3.5 ps
+to spare at FF. Every output keeps its 0 ps early budget. The closest is
+`u_bank1`'s `rt_planes[322]` with 2.7 ps at SS, which the step did not
+hold, and `u_bank0`'s outputs keep at least 29.7 ps at SS and 15.6 ps at FF
+(`rt_mask[0]`). The bus plan gives the figures of every segment (Flat slack
+of the segments).
 
 Rules for shader cores
 ----------------------
@@ -784,9 +828,10 @@ shader core must follow these rules:
 - Reset the shader side of each port with `rst_n`.
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
-on the workload run of the RTL, and on sign-off's gate-level runs of the
-top-26 netlist from random and all-ones initial states. Sign-off's bench read
-10 cycles from read to port for every bank. The specification gives the
+on the workload run of the RTL in top-28's sign-off, and the same on
+sign-off's gate-level runs of the top-28 netlist from random and all-ones
+initial states. Sign-off's bench read 10 cycles from read to port for every bank
+in top-28. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
 
@@ -927,12 +972,12 @@ Note the following when you use the views:
   `u_hub.u_setup.tail_slot[4]`. Setup at FF stayed above +189 ps at every
   edge. Hold is tightest at the sharpest edge, +4.2 ps at FF at 18 ps. The
   BUFx4 row equals top-20's sign-off setup at SS and hold at FF, against
-  which top-26's sign-off reads 6.5 ps less setup (+23.3 ps) and 1.5 ps more
-  hold (+6.0 ps). Top-18's probe gave a limit of 50 ps only, because its
-  open setup miss from `read_warp[3]` left no margin for slower edges. The
-  probe did not cover TT, the `shift` mode, edges below 18 ps or different
-  edges on different inputs. The output limit is the kit's and was not
-  probed against the load on the top's outputs.
+  which top-28's sign-off reads 22.9 ps less setup (+6.9 ps, on a path
+  inside the hub) and 1.5 ps more hold (+6.0 ps). Top-18's probe gave a
+  limit of 50 ps only, because its open setup miss from `read_warp[3]` left
+  no margin for slower edges. The probe did not cover TT, the `shift` mode,
+  edges below 18 ps or different edges on different inputs. The output limit
+  is the kit's and was not probed against the load on the top's outputs.
 - With the SRAM views typical only, every arc through an SRAM is an estimate,
   derated by 10% as in the SDC.
 - Neither abstract carries antenna data.
@@ -949,7 +994,7 @@ also stops unless every pin of the top's two views but the clocks and the
 supplies carries a limit and every data input carries the one set in
 `flow/asu_top/views.tcl`.
 
-The hand-off set in the build folder was made by `make handoff` from top-26
+The hand-off set in the build folder was made by `make handoff` from top-28
 and bank-16 after the recorded sign-off of both, and the manifest lists 36
 files. The checksums in its head equal those of the two final databases in
 the build folder. The top's two views limit 550 inputs to 100 ps and 850
@@ -983,78 +1028,76 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-26
+     - top-28
      - bank-16
    * - sign-off
-     - not signed off, SIGNOFF OPEN with 28 checks passed, ir open
-     - SIGNOFF PASS
+     - SIGNOFF PASS with 29 checks passed
+     - SIGNOFF PASS with 27 checks passed
    * - placed cells
-     - 33,278
+     - 33,000
      - 9,701
    * - die area
      - 55,478 um2, against the goal of 55,510 um2
      - 9,448 um2
    * - utilization
-     - 53.15% flat with the routed banks, against 53%
+     - 53.10% flat with the routed banks, against 53%
      - 63.7%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +23.3 ps at SS
+     - +6.9 ps at SS
      - +43.8 ps at SS
    * - hold slack, worst corner
      - +6.0 ps at FF
      - +4.0 ps at FF
    * - slew at SS
-     - none over its limit, worst `u_bank3/wq_planes[176]` at 194.9 ps
-       against 200 ps
+     - none over its limit, worst `u_hub.u_read.u_return.g_port[0].u_gate.u_icg/ENA`
+       at 312.4 ps against 320 ps (at TT and FF `u_bank3/wq_planes[210]` at
+       165.7 ps and 155.3 ps against 200 ps)
      - none over 320 ps, worst 302.5 ps
    * - clock pin slew at TT
-     - none of 6,866 pins over 60 ps, worst 31.96 ps
+     - none of 6,866 pins over 60 ps, worst 30.80 ps
      - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 21.4 ps, none of 1,815 registers over 44.4 ps (25.7 ps at TT,
-       27.3 ps at FF)
+     - 17.3 ps, none of 1,815 registers over 44.4 ps (14.2 ps at TT,
+       11.8 ps at FF)
      - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.41 mW with each bank at 19.63 mW (estimate)
+     - 97.16 mW with each bank at 19.63 mW (estimate, top-26: 97.41 mW)
      - 19.63 mW (estimate)
 
-Both levels' figures are from the recorded sign-off of top-26 and bank-16
-with sign-off 1.6d, and in the top's sign-off every check but `ir` passed.
-The utilization is the own check's figure from the same run.
+Both levels' figures are from the recorded sign-off of top-28 and bank-16
+with sign-off 1.6d, and every check that applies passed at both levels. The
+utilization is the own check's figure from the same run.
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-26
+Sign-off timed the top with the bank's timing views. Flat timing of top-28
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup +23.3 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
-and hold +3.7 ps at FF in `shift`, and it meets every bank budget at SS
+setup +6.9 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
+and hold +4.0 ps at FF in `shift`, and it meets every bank budget at SS
 and FF in both modes. Top-22 read -3.1 ps at FF from `u_bank0`'s `rt_mask[5]` into
 return station 0, a miss that the ECO's hold margins closed. Top-25 left
 201 of `u_bank0`'s return outputs below their 0 ps early budget, by up to
 49.2 ps at SS, and top-26's early budget step closed that (see Port
 budgets).
 
-The following are open, each with its figure in the pending list of the
-sign-off configuration:
+One item is open, with its figure in the pending list of the sign-off
+configuration. The own clock tree check reads the hub's register skew at
+63.9 ps at SS and 52.0 ps at FF against 45 ps, the latest hub register at
+522.6 ps at SS against 500 ps, and `u_bank3` 21.0 ps after the hub's mean
+at FF against 20 ps. The cause is the branch that feeds arbiter station 1's
+nine channel registers over `u_bank0`, together with `u_bank3`'s unpadded
+feed (see Clocks and resets). Sign-off's static drop, open up to top-26,
+passes on the local grid, and its pending row has been removed.
 
-- Clock tree. The own check reads the hub's register skew at 56.3 ps at SS
-  and 56.1 ps at FF against 45 ps, the latest hub register at 514.9 ps at SS
-  against 500 ps, and `u_bank3` 23.2 ps after the hub's mean at FF against
-  20 ps (see Clocks and resets). The latest hub registers hang on the tree
-  buffers in the channel after `u_bank0`.
-- Static drop, a tool row. Sign-off misses 2.2% at the top because it counts
-  each 64x28 SRAM at its Liberty power. The own check at the required 1 mW
-  reads 2.10% on VDD and 1.93% on VSS and passes. See Power.
-
-Flat utilization passes at 53.15% against 53% (top-22: 52.95%). Its
-0.15 points of margin rest on the cells that the ECO has added since
-top-22, 92.5 um2 in top-23 and 20.5 um2 more in top-26.
+Flat utilization passes at 53.10% against 53% (top-26: 53.15%, top-22:
+52.95%), with 5,274.4 um2 of top cells in the own check's count.
 
 Port register skew and the bank abstract, open in top-20, pass sign-off in
 top-22 and every later run. Sign-off's electrical check passes as well, and every pin
 meets its slew limit at SS, TT and FF.
 
-No chip-level timing, drop or LVS has been run with these views, the top's
-timing views have not been compared with flat timing, and no run after
-top-16b has been run through sign-off's release bars.
+No chip-level timing, drop or LVS has been run with these views, and the
+top's timing views have not been compared with flat timing. Sign-off's
+release bars were last recorded on top-26, where the top failed on ir
+alone. Their outcome on top-28 was not read.
