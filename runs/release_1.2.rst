@@ -94,7 +94,15 @@ The hand-off
 Release bars
 ------------
 
-RELEASE_BARS_RST
+`signoff run --release` ran at both levels in that clone, on the databases
+of its `make signoff`, side by side in 2,474 s::
+
+    SIGNOFF PASS asu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars count no pending row, and none of sign-off's checks needed
+one. The only item open is the own clock tree check of the top, so the
+design is not signed off.
 
 Not checked
 -----------
@@ -104,5 +112,6 @@ Not checked
   of 20f000e, apart from the pending reasons and the removed `asu_top:ir`
   row.
 - The empty-build run shared the machine with a CI dry run for its first
-  23 minutes and with probes of its own databases at the end, so its
-  durations are longer than on an idle machine.
+  23 minutes and with probes of its own databases at the end, and the
+  release bars ran beside a second CI dry run, so the durations are longer
+  than on an idle machine.

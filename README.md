@@ -47,7 +47,11 @@ top's clock tree. The bank's recorded figures were rebuilt to the last digit.
 `make handoff` then passed in 166 s with 36 files. The tag adds documents and
 records to 20f000e.
 
-RELEASE_BARS
+`signoff run --release` in that clone then passed at both levels (bank 28
+checks, top 30 checks, 2,474 s side by side). Neither level has a pending
+row of sign-off's own left. The release is still not signed off, because the
+own clock tree check of the top fails, and that row stands in
+`signoff/pending`. The table sets top-28 against top-26 of release 1.1.
 
 | item | figure, top-28 | top-26 (release 1.1) |
 |---|---|---|
@@ -292,7 +296,7 @@ need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, about 1,390 s at 20f000e beside the first stages of the release 1.2 build): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
+| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint checks of both levels, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
 | `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
 | `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv`. The bank's run is kept while its inputs stand; remove `build/checks` to repeat it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
