@@ -822,9 +822,6 @@ shader core must follow these rules:
 - While all 128 slots are open, never make the retire of a warp on the oldest
   slot depend on a read issued after a read of a warp whose launch waits for
   its slot.
-- While all 128 slots are open or 64 warps are in flight, never retire a warp
-  whose launch may still wait ahead of the retires that free the oldest slot or
-  the oldest launch index.
 - Reset the shader side of each port with `rst_n`.
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks

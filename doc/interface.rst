@@ -166,7 +166,9 @@ Protocol errors
    * - read of a warp that is not in flight
      - `READ_WARP`
      - no plane set is returned
-   * - retire of a warp that is not in flight
+   * - retire of a warp that has no retire left to take, because it is not in
+       flight and no launch of it waits, or every such warp and launch already
+       has its retire
      - `RETIRE_WARP`
      - the retire is dropped
    * - credit beyond 15 on a shader port
@@ -205,10 +207,15 @@ Requests that meet
        full before the retire takes effect. A read accepted later is an error if
        the retire has taken effect, and is served otherwise; do not send one.
    * - retire and relaunch of one warp ID
-     - The launch waits in the launch station until the retire takes effect, so
-       the new warp never loses its entry to the old retire. The descriptor kept
-       for the old warp is dropped when the retire takes effect, so a read of
-       the new warp uses the table.
+     - The launch waits in the launch station until the retire of the old warp
+       takes effect, so the new warp never loses its entry to the old retire.
+       The two retires may be sent in either order against the relaunch: the
+       first retire of the ID belongs to the old warp and the next to the new
+       one. The descriptor kept for the old warp is dropped when the retire
+       takes effect, so a read of the new warp uses the table.
+   * - retires of different warps
+     - Each takes effect once the reads of its own warp are served, in any
+       order, so a retire that waits never holds another.
    * - launch naming a slot whose setup write waits for a free slot
      - The launch waits until that slot opens, so it reads the new primitive.
    * - setup write to the oldest slot with all 128 slots open

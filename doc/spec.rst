@@ -112,17 +112,14 @@ before it leaves the station, so launches leave at most every second cycle.
 Freeing
 ~~~~~~~
 
-The tail frees, one slot per cycle at most, when R is beyond it and every warp
-that named it has retired. Warps carry an 8-bit launch index in launch order,
-and the hub keeps the index of the oldest warp in flight and the first position
-that each warp named. Because launches name positions in order, no warp in
-flight names the tail exactly when no warp is in flight or the oldest warp in
-flight starts beyond the tail, so the hub needs no record of each slot's users.
-Retires can come in any order, and the oldest pointer advances over retired
-indices one per cycle, so a slot can free a few cycles after its last retire. At
-most 64 warps are in flight, and a launch also waits while 64 launch indices
-separate it from the oldest warp in flight. A launch that breaks the ordering
-rules can free a slot that one of its quads still names.
+The tail frees, one slot per cycle at most, when R is beyond it and no warp in
+flight names it. The hub keeps, for each warp ID, the first position that the
+warp in flight with that ID named. Because launches name positions in order, a
+warp in flight names the tail exactly when its first position is the tail, so
+the hub needs no record of each slot's users. The test reads the flight bits and
+first positions as they stand in each cycle, and a slot can free in the cycle
+after the retire of its last user takes effect. A launch that breaks the
+ordering rules can free a slot that one of its quads still names.
 
 The tail also stays open while the setup station holds an update of it, because
 otherwise a pass could free it under the update, which would then be dropped or
@@ -142,10 +139,9 @@ A launch carries a warp ID (0 to 63), eight 7-bit quad slots and eight quad
 valid bits. It leaves the launch station for the launch holding register when
 all of the following hold: the holding register is free or is written to the
 table in that cycle, the warp ID is not in flight (a relaunch waits until the
-retire of the previous warp with that ID has taken effect), every valid quad
-names an open position, and fewer than 64 launch indices are in use. At that
-edge the warp is in flight, gets the next launch index, and becomes the last
-user of each slot that it names.
+retire of the previous warp with that ID has taken effect), and every valid
+quad names an open position. At that edge the warp is in flight, and the first
+position that it names is kept until its retire takes effect.
 
 The holding register writes the warp table, two `fakeram7_64x28` (quads 0 to 3
 and 4 to 7, 7 bits each) and the 64 x 8 array of quad valid bits, in a cycle
@@ -179,33 +175,38 @@ head of the station until those launches have left, holding the reads behind
 it. The count falls as each launch of the warp leaves, so a read never waits
 for a relaunch sent after it. A read accepted before the launch belongs
 to the previous warp with that ID and goes on, so a relaunch never waits for its
-own reads. Such a launch waits only for a relaunch (the retire of the old warp
-takes effect once its earlier reads are granted) or, with all 128 slots open,
-for its slot to open. In the second case the shader must not make the retire of
-a warp on the oldest slot depend on a read issued after the read of the waiting
-warp, or the unit deadlocks.
+own reads. Such a launch waits only for the launches ahead of it, for the
+retire of the previous warp with its ID, and for its positions to open. That
+retire waits only for reads accepted before the relaunch, which are ahead of the
+waiting read, and retires never wait for each other (see Retire). None of these
+waits therefore depends on a read behind the waiting one, except with all 128
+slots open, when the launch waits for its slot to open. In that case the shader
+must not make the retire of a warp on the oldest slot depend on a read issued
+after the read of the waiting warp, or the unit deadlocks.
 
 Retire
 ~~~~~~
 
-A retire waits in the retire station while any read of the warp is in flight,
-counting the read station (except tagged reads of a waiting relaunch), the table
-lookup, the merge, the descriptor queue and requests of the head descriptor not
-yet granted, and while the warp is in the launch holding register. A retire of a
-warp that is not in flight while a launch of that warp waits in the launch
-station waits for that launch, because it was sent after it. Such a retire holds
-the retires behind it, so while all 128 slots are open, or 64 warps are in
-flight, the shader must not retire a warp whose launch may still wait ahead of
-the retires that free the oldest slot or the oldest launch index. The hub checks a
-retire one cycle before it takes effect, so a retire takes effect two edges
-after its transfer at the earliest, and at most every second cycle. When it
-takes effect, the warp leaves flight, its quad
-valid bits clear, its launch index is marked retired and the kept descriptor is
-dropped if it belongs to the warp. A retire of a warp that is not in flight is a
-protocol error: it flags `RETIRE_WARP` and is dropped. A read accepted at the
-same edge as the retire, or earlier, is always served before the retire takes
-effect. A read accepted after the retire is served only if the retire has not
-taken effect yet, so the shader must not send one.
+The hub takes a retire from the retire station two edges after its transfer at
+the earliest, one every second cycle at most, and records it against its warp
+ID. A warp can hold one recorded retire for the warp in flight and one for each
+launch of its ID that waits in the launch station, and the later ones belong to
+those launches in order. A retire beyond that is a protocol error: it flags
+`RETIRE_WARP` and is dropped. The station never waits for a read or a launch.
+
+A recorded retire takes effect when its warp is in flight, no read of the warp
+is in flight and the warp is not in the launch holding register. Reads are
+counted in the read station (except tagged reads of a waiting relaunch), the
+table lookup, the merge, the descriptor queue and the requests of the head
+descriptor not yet granted. The hub picks one warp a cycle among those with a
+recorded retire, in turn from a round-robin pointer, and checks its reads one
+cycle ahead of the take, so a retire takes effect five edges after its transfer
+at the earliest. A retire that waits for reads never holds the retire of
+another warp. When it takes effect, the warp leaves flight, its quad valid bits
+clear and the kept descriptor is dropped if it belongs to the warp. A read
+accepted at the same edge as the retire, or earlier, is always served before
+the retire takes effect. A read accepted after the retire is served only if the
+retire has not taken effect yet, so the shader must not send one.
 
 Arbitration and return scheduling
 ---------------------------------

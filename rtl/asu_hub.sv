@@ -92,9 +92,8 @@ module asu_hub (
   // verilator lint_on UNUSEDSIGNAL
   logic         launch_pop;
   logic [7:0]   reach;
-  logic         warps_idle;
-  logic         oldest_live;
-  logic [7:0]   oldest_first;
+  logic [7:0]   tail;
+  logic         tail_named;
   logic [6:0]   warp_count;
   logic         hold_free;
   logic         launch_take;
@@ -110,6 +109,8 @@ module asu_hub (
   logic [5:0]   retire_second_warp;
   // verilator lint_on UNUSEDSIGNAL
   logic         retire_pop;
+  logic [5:0]   retire_query_warp;
+  logic [5:0]   retire_take_warp;
   logic         retire_busy;
   logic         retire_take;
   logic         retire_error;
@@ -172,9 +173,8 @@ module asu_hub (
     .next_position   (next_position),
     .open_count      (open_count),
     .reach           (reach),
-    .warps_idle      (warps_idle),
-    .oldest_live     (oldest_live),
-    .oldest_first    (oldest_first),
+    .tail            (tail),
+    .tail_named      (tail_named),
     .setup_error     (setup_error)
   );
 
@@ -230,9 +230,8 @@ module asu_hub (
     .origin_position   (origin_position),
     .next_position     (next_position),
     .reach             (reach),
-    .warps_idle        (warps_idle),
-    .oldest_live       (oldest_live),
-    .oldest_first      (oldest_first),
+    .tail              (tail),
+    .tail_named        (tail_named),
     .warp_count        (warp_count),
     .hold_free         (hold_free),
     .launch_take       (launch_take),
@@ -242,8 +241,10 @@ module asu_hub (
     .retire_valid      (retire_head_valid),
     .retire_head_warp  (retire_head_warp),
     .retire_pop        (retire_pop),
+    .retire_query_warp (retire_query_warp),
     .retire_busy       (retire_busy),
     .retire_take       (retire_take),
+    .retire_warp       (retire_take_warp),
     .retire_error      (retire_error)
   );
 
@@ -267,10 +268,10 @@ module asu_hub (
     .launch_slots      (launch_head[61:6]),
     .launch_quads      (launch_head[69:62]),
     .launch_waiting    (launch_waiting),
-    .retire_query_warp (retire_head_warp),
+    .retire_query_warp (retire_query_warp),
     .retire_busy       (retire_busy),
     .retire_take       (retire_take),
-    .retire_warp       (retire_head_warp),
+    .retire_warp       (retire_take_warp),
     .bank_block        (bank_block),
     .rq_valid          (bank_rq_valid),
     .rq_slot           (bank_rq_slot),

@@ -24,9 +24,8 @@ module asu_hub_setup (
   output logic [7:0]   next_position,
   output logic [7:0]   open_count,
   input  logic [7:0]   reach,
-  input  logic         warps_idle,
-  input  logic         oldest_live,
-  input  logic [7:0]   oldest_first,
+  output logic [7:0]   tail,
+  input  logic         tail_named,
   output logic         setup_error
 );
 
@@ -40,7 +39,6 @@ module asu_hub_setup (
     end
   end
 
-  logic [7:0] tail;
   logic [6:0] tail_slot;
   logic       ring_track;
   logic [6:0] next_slot;
@@ -165,9 +163,6 @@ module asu_hub_setup (
   end
 
   // Free the tail
-  // Launches name positions in order, so a warp in flight never names a slot
-  // before its own first quad. The tail is therefore still named exactly when
-  // the oldest warp in flight starts at the tail.
   // Keep the tail open while the setup station holds an update of it, or a
   // pass could free it under the update, which would then be dropped or taken
   // as the next primitive. With all 128 slots open a write to the tail's slot is
@@ -179,7 +174,7 @@ module asu_hub_setup (
   assign tail_free = ring_used
                      && reach != tail
                      && !tail_written
-                     && (warps_idle || (oldest_live && oldest_first != tail));
+                     && !tail_named;
 
   // Move the ring pointers
   // Until the ring has an origin, both pointers follow the slot of the write

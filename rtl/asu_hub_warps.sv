@@ -17,9 +17,8 @@ module asu_hub_warps (
   input  logic [7:0]  origin_position,
   input  logic [7:0]  next_position,
   output logic [7:0]  reach,
-  output logic        warps_idle,
-  output logic        oldest_live,
-  output logic [7:0]  oldest_first,
+  input  logic [7:0]  tail,
+  output logic        tail_named,
   output logic [6:0]  warp_count,
   input  logic        hold_free,
   output logic        launch_take,
@@ -29,8 +28,10 @@ module asu_hub_warps (
   input  logic        retire_valid,
   input  logic [5:0]  retire_head_warp,
   output logic        retire_pop,
+  output logic [5:0]  retire_query_warp,
   input  logic        retire_busy,
   output logic        retire_take,
+  output logic [5:0]  retire_warp,
   output logic        retire_error
 );
 
@@ -52,14 +53,12 @@ module asu_hub_warps (
   logic [7:0]  quad_open;
   logic [2:0]  first_quad;
   logic [2:0]  last_quad;
-  logic [7:0]  window_used;
   logic        reach_move;
 
   logic        check_valid;
   logic        check_pass;
   logic        check_open;
   logic        check_busy;
-  logic        check_window;
   logic        check_move;
   logic [7:0]  check_first;
   logic [7:0]  check_last;
@@ -70,18 +69,23 @@ module asu_hub_warps (
   logic        wait_move;
 
   logic [63:0] in_flight;
-  logic [5:0]  warp_index [64];
-  logic [63:0] live;
-  logic [7:0]  first_position [64];
-  logic [7:0]  next_index;
-  logic [7:0]  oldest;
-  logic        retire_check_valid;
-  logic        retire_check_busy;
-  logic        retire_check_known;
-  logic        retire_check_queued;
+  logic [63:0] named;
   logic        hold_was_free;
-  logic        retire_clear;
-  logic [5:0]  retire_clear_index;
+
+  logic [1:0]  head_instances;
+  logic [1:0]  head_pending;
+  logic        record_check_valid;
+  logic        record_check_room;
+  logic        retire_record;
+  logic [1:0]  pending [64];
+  logic [63:0] retire_ready;
+  logic [63:0] retire_later;
+  logic [5:0]  retire_pick;
+  logic [5:0]  retire_pointer;
+  logic        select_valid;
+  logic [5:0]  select_warp;
+  logic        take_check_valid;
+  logic        take_check_busy;
 
   // Show waiting launches to the read side
   assign launch_wait_valid[0] = head_valid && head_quads != 8'h00;
@@ -122,8 +126,6 @@ module asu_hub_warps (
     end
   end
 
-  assign window_used = next_index - oldest;
-
   // Check the head launch one cycle ahead of its take
   // The checks hold only while the head and the reach stay put, so any move
   // of the reach discards them for a cycle.
@@ -131,7 +133,6 @@ module asu_hub_warps (
     check_pass <= head_quads == 8'h00;
     check_open <= &quad_open;
     check_busy <= in_flight[head_warp];
-    check_window <= window_used < 8'd64;
     check_move <= delta[first_quad] != 7'd0;
     check_first <= position[first_quad];
     check_last <= position[last_quad];
@@ -157,7 +158,7 @@ module asu_hub_warps (
       hold_was_free <= hold_free;
   end
 
-  assign launch_take = check_valid && !check_pass && check_open && !check_busy && check_window && hold_was_free;
+  assign launch_take = check_valid && !check_pass && check_open && !check_busy && hold_was_free;
   assign pass_take = check_valid && check_pass;
   assign head_take = launch_take || pass_take;
 
@@ -185,7 +186,7 @@ module asu_hub_warps (
       if (launch_take)
         in_flight[head_warp] <= 1'b1;
       if (retire_take)
-        in_flight[retire_head_warp] <= 1'b0;
+        in_flight[retire_warp] <= 1'b0;
     end
   end
 
@@ -203,35 +204,14 @@ module asu_hub_warps (
       warp_count <= warp_count_down;
   end
 
-  assign warps_idle = warp_count == 7'd0;
-
-  // Keep the launch index of each warp
+  // Keep the first position of each warp in flight
   for (genvar warp = 0; warp < 64; warp++) begin : g_warp
-    logic       index_clock;
-    logic [5:0] index;
-
-    asu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((launch_take && head_warp == 6'(warp)) || reset),
-      .test_enable (scan_en),
-      .clk_gated   (index_clock)
-    );
-
-    always_ff @(posedge index_clock) begin
-      index <= next_index[5:0];
-    end
-
-    assign warp_index[warp] = index;
-  end
-
-  // Keep the first position of each launch index
-  for (genvar entry = 0; entry < 64; entry++) begin : g_window
     logic       first_clock;
     logic [7:0] first;
 
     asu_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((launch_take && next_index[5:0] == 6'(entry)) || reset),
+      .enable      ((launch_take && head_warp == 6'(warp)) || reset),
       .test_enable (scan_en),
       .clk_gated   (first_clock)
     );
@@ -240,85 +220,120 @@ module asu_hub_warps (
       first <= check_first;
     end
 
-    assign first_position[entry] = first;
+    assign named[warp] = in_flight[warp] && first == tail;
   end
 
-  // Open and close launch indices
-  // A retire clears its index one edge late, which only delays the oldest pointer.
-  always_ff @(posedge clk) begin
-    retire_clear_index <= warp_index[retire_head_warp];
-  end
+  // Hold the tail while a warp in flight names it
+  // Launches name positions in order, so a warp in flight that names the tail
+  // starts there. The first positions and the flight bits change at the edges
+  // of launches and retires, so the test is exact in every cycle.
+  assign tail_named = |named;
+
+  // Check the retire at the station head one cycle ahead of its record
+  // A warp can owe one retire for the warp in flight and one for each launch of
+  // its ID in the launch station. A retire beyond that is an error.
+  assign head_instances = 2'(in_flight[retire_head_warp])
+                        + 2'(launch_wait_valid[0] && head_warp == retire_head_warp)
+                        + 2'(launch_wait_valid[1] && second_warp == retire_head_warp);
+  assign head_pending = pending[retire_head_warp];
 
   always_ff @(posedge clk) begin
     if (reset)
-      retire_clear <= 1'b0;
+      record_check_valid <= 1'b0;
     else
-      retire_clear <= retire_take;
+      record_check_valid <= retire_valid && !retire_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    record_check_room <= head_pending < head_instances;
+  end
+
+  assign retire_record = record_check_valid && record_check_room;
+  assign retire_error = record_check_valid && !record_check_room;
+  assign retire_pop = record_check_valid;
+
+  // Count the recorded retires of each warp
+  for (genvar warp = 0; warp < 64; warp++) begin : g_pending
+    logic add;
+    logic remove;
+
+    assign add = retire_record && retire_head_warp == 6'(warp);
+    assign remove = retire_take && retire_warp == 6'(warp);
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        pending[warp] <= 2'd0;
+      else if (add && !remove)
+        pending[warp] <= pending[warp] + 2'd1;
+      else if (!add && remove)
+        pending[warp] <= pending[warp] - 2'd1;
+    end
+
+    assign retire_ready[warp] = pending[warp] != 2'd0 && in_flight[warp]
+                             && !(select_valid && select_warp == 6'(warp))
+                             && !(take_check_valid && retire_warp == 6'(warp));
+  end
+
+  // Pick the next warp to retire, round robin from the pointer
+  // Each warp retires on its own, so a retire that waits for reads never holds
+  // the retire of another warp.
+  assign retire_later = retire_ready & ~((64'd1 << retire_pointer) - 64'd1);
+
+  always_comb begin
+    retire_pick = 6'd0;
+    if (retire_later != 64'd0) begin
+      for (int warp = 63; warp >= 0; warp--) begin
+        if (retire_later[warp])
+          retire_pick = 6'(warp);
+      end
+    end else begin
+      for (int warp = 63; warp >= 0; warp--) begin
+        if (retire_ready[warp])
+          retire_pick = 6'(warp);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      live <= 64'd0;
-      next_index <= 8'd0;
+      select_valid <= 1'b0;
+      retire_pointer <= 6'd0;
     end else begin
-      if (launch_take) begin
-        live[next_index[5:0]] <= 1'b1;
-        next_index <= next_index + 8'd1;
-      end
-      if (retire_clear)
-        live[retire_clear_index] <= 1'b0;
+      select_valid <= retire_ready != 64'd0;
+      if (retire_ready != 64'd0)
+        retire_pointer <= retire_pick + 6'd1;
     end
   end
 
-  // Advance the oldest pointer over retired indices
   always_ff @(posedge clk) begin
-    if (reset)
-      oldest <= 8'd0;
-    else if (oldest != next_index && !live[oldest[5:0]])
-      oldest <= oldest + 8'd1;
+    select_warp <= retire_pick;
   end
 
-  // Register the oldest launch for the tail check
-  // A stale value can only hold the tail back: the pointer moves only off a
-  // retired index, and the first position of a live index never changes.
-  always_ff @(posedge clk) begin
-    if (reset)
-      oldest_live <= 1'b0;
-    else
-      oldest_live <= live[oldest[5:0]];
-  end
-
-  always_ff @(posedge clk) begin
-    oldest_first <= first_position[oldest[5:0]];
-  end
-
-  // Check the retire at the station head one cycle ahead of its take
+  // Check the picked warp for reads one cycle ahead of the take
   // A read accepted up to the cycle of the check is counted by retire_busy, and
-  // later reads need not be served, so the registered check is safe. A retire
-  // with reads still waiting waits even before its warp is in flight, because
-  // those reads may be held for the launch of that warp.
+  // later reads need not be served, so the registered check is safe.
+  assign retire_query_warp = select_warp;
+
   always_ff @(posedge clk) begin
     if (reset)
-      retire_check_valid <= 1'b0;
+      take_check_valid <= 1'b0;
     else
-      retire_check_valid <= retire_valid && !retire_pop;
+      take_check_valid <= select_valid;
   end
 
   always_ff @(posedge clk) begin
-    retire_check_busy <= retire_busy;
-    retire_check_known <= in_flight[retire_head_warp];
-    retire_check_queued <= (launch_wait_valid[0] && head_warp == retire_head_warp)
-                        || (launch_wait_valid[1] && second_warp == retire_head_warp);
+    take_check_busy <= retire_busy;
+    retire_warp <= select_warp;
   end
 
-  assign retire_take = retire_check_valid && !retire_check_busy && retire_check_known;
-  // Wait for a queued launch of an unknown warp, which the retire was sent after
-  assign retire_error = retire_check_valid && !retire_check_busy && !retire_check_known && !retire_check_queued;
-  assign retire_pop = retire_take || retire_error;
+  assign retire_take = take_check_valid && !take_check_busy;
 
   // Check the warp bookkeeping
   warp_count_range: assert property (@(posedge clk) disable iff (reset || !checks_armed) warp_count <= 7'd64);
-  window_range: assert property (@(posedge clk) disable iff (reset || !checks_armed) window_used <= 8'd64);
   launch_not_in_flight: assert property (@(posedge clk) disable iff (reset || !checks_armed) !launch_take || !in_flight[head_warp]);
+  retire_in_flight: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !retire_take || (in_flight[retire_warp] && pending[retire_warp] != 2'd0));
+  record_within_instances: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    !retire_record || head_pending != 2'd3);
 
 endmodule
