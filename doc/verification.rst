@@ -424,12 +424,22 @@ Four-state reset check
 `tests/four_state.sh` runs `asu_top` in Icarus Verilog with every register
 starting unknown, holds both resets for 8 `pclk` cycles, and checks every
 control output of the top (the ready outputs, `sp0_valid`, `sp1_valid`,
-`apb_ready`, `apb_slverr`) and of each bank (`rt_valid`, `rt_credit`) at every
-cycle for 120 cycles, with a write, a pass, a read, a retire and an APB read
-offered. It passes with 1,920 checks and none unknown. Run with
-`+skip_reset`, which never asserts the resets, it fails with 1,680 unknown, so
-the check can fail. Icarus does not take concurrent assertions, so they are
-left out of this run.
+`apb_ready`, `apb_slverr`), of each bank (`rt_valid`, `rt_credit`) and the two
+snapshot toggles on the `clk` side (`u_hub.u_apb.request` and
+`acknowledge_sync`) at every cycle for 120 cycles, with a write, a pass, a read,
+a retire and an APB read offered. It passes with 2,160 checks and none unknown.
+Run with `+skip_reset`, which never asserts the resets, it fails with 1,920
+unknown, so the check can fail. Icarus does not take concurrent assertions, so
+they are left out of this run.
+
+The snapshot toggles are checked because the core reset must clear the request
+once its acknowledge has returned (Lorne-ASU specification, "APB registers").
+Sign-off's draw on the hub of commit 1556a80 keeps mutant 100 as a survivor: it
+holds the request through every core reset. In two-state simulation that only
+moves the first snapshot after a reset by a few `pclk` cycles, which the
+interface's lag allows, so the top bench cannot tell. In this check the mutant
+leaves the request unknown for good and fails with 240 unknown values, the
+first at 110 ns. The check ran on a copy of the RTL with that line changed.
 
 Scan shift
 ----------

@@ -61,7 +61,7 @@ module four_state_tb;
     end
   endtask
 
-  // Check every control output of the top and the banks
+  // Check every control output of the top and the banks, and the snapshot toggles
   task automatic check_controls;
     known(setup_ready, "setup_ready");
     known(launch_ready, "launch_ready");
@@ -79,6 +79,8 @@ module four_state_tb;
     known(dut.u_bank1.rt_credit, "u_bank1.rt_credit");
     known(dut.u_bank2.rt_credit, "u_bank2.rt_credit");
     known(dut.u_bank3.rt_credit, "u_bank3.rt_credit");
+    known(dut.u_hub.u_apb.request, "u_hub.u_apb.request");
+    known(dut.u_hub.u_apb.acknowledge_sync, "u_hub.u_apb.acknowledge_sync");
   endtask
 
   initial begin
