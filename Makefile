@@ -192,10 +192,10 @@ ci-signoff:
 	signoff run signoff/asu_bank.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_bank
 	signoff run signoff/asu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_top
 
-# Constraints of each level before routing: the bank placed, the top synthesized
-ci-early: $(BUILD)/asu_bank/global.odb $(BUILD)/asu_top/synth.v views
-	signoff run signoff/asu_bank.toml --early $(BUILD)/asu_bank/global.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_bank_early
-	signoff run signoff/asu_top.toml --early $(BUILD)/asu_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_top_early
+# Constraints and taps of both levels on their stitched placement
+ci-early: $(BUILD)/asu_bank/place.odb $(BUILD)/asu_top/place.odb views
+	signoff run signoff/asu_bank.toml --early $(BUILD)/asu_bank/place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_bank_early
+	signoff run signoff/asu_top.toml --early $(BUILD)/asu_top/place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/asu_top_early
 
 # Four-state reset check
 four-state:
