@@ -14,7 +14,7 @@ Running the models
 You run both models with `make model`, which calls `model/run.sh`. The models
 are not part of CI. The script needs Debian's `rumur` package and a C compiler.
 For each model it generates the checker with two threads, compiles it with
-`cc -O2 -mcx16` and runs it with a limit of 300 s. Output goes to `build/model/`.
+`cc -O2 -mcx16` and runs it with a limit of 900 s. Output goes to `build/model/`.
 The script reports PASS with the state count and time only when the checker
 prints "No error found". A missing tool, a compile error, a time-out or any
 error trace makes it fail.
@@ -29,10 +29,14 @@ below the tail fails the check. Warp IDs are a scalarset. Free station entries,
 free warp records and the data of freed slots are left undefined.
 
 The environment sends new primitives, updates, launches of one or two quads,
-passes, reads and retires in any order that the specification allows. The hub
-side implements the slot rules, the reached position, the freeing rule by first
-position of the oldest warp in flight, the launch index window, tagged reads of
-a relaunch, the kept descriptor, the bank block and the retire conditions.
+passes, reads and retires in any order that the specification allows. This
+includes a relaunch sent before the retire of the old warp and a retire of a
+warp whose launch still waits for a slot. The hub side implements the slot
+rules, the reached position, the freeing rule by the first position of each
+warp in flight, tagged reads of a relaunch, the kept descriptor, the bank block
+and retires recorded by warp ID. A recorded retire takes effect when its warp is
+in flight and has no read in flight, and retires of different warps take effect
+in any order.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +47,7 @@ a relaunch, the kept descriptor, the bank block and the retire conditions.
    * - slots
      - 3
      - 128
-   * - warp IDs (launch index window)
+   * - warp IDs
      - 2
      - 64
    * - quads a warp
@@ -58,9 +62,12 @@ a relaunch, the kept descriptor, the bank block and the retire conditions.
    * - holding-queue credits
      - 1
      - `WQ_DEPTH`
-   * - setup, launch, read, retire stations
-     - 2, 1, 1, 1
+   * - setup, launch, read stations
+     - 2, 1, 1
      - 2 each
+   * - recorded retires a warp ID
+     - 2
+     - 3
    * - descriptor queue
      - 1
      - 4
@@ -68,7 +75,10 @@ a relaunch, the kept descriptor, the bank block and the retire conditions.
 Three slots are used so that a full ring still has an open slot between the
 tail and the head, and an update of an older primitive can meet the next
 primitive on the tail's slot. Two warp IDs are needed for a relaunch to meet
-another warp. Smaller sizes were not run.
+another warp, and they are enough to show the hang of the old retire station
+(see Findings), so the recorded retires need no other size. A warp ID holds at
+most two recorded retires here because the launch station has one entry.
+Smaller sizes were not run.
 
 The checks are the following:
 
@@ -78,19 +88,32 @@ The checks are the following:
 - Each plane set carries the primitive that every quad of its mask named.
 - A read is never granted while a write accepted before it to the same
   primitive waits in the setup station.
-- From every state the unit can return to having no request in any station
-  (Rumur liveness), and no state is stuck.
+- A retire is recorded only while its warp ID has more warps in flight or
+  waiting in the launch station than recorded retires. The model's shader never
+  sends the extra retire that the unit flags as `RETIRE_WARP`.
+- From every state the unit can return to having no request in any station and
+  no recorded retire (Rumur liveness), and no state is stuck.
 
 What the message model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The holding register is merged into the launch, so a launch writes the table in
-the same step, and the retire wait on the holding register is not checked.
+the same step, and the retire wait on the holding register is not checked. The
+retire station is merged into the record, because it never waits. With the
+station kept, a run explored more than 15.8 million states and reached the
+limit of 300 s in the liveness proof.
+The hub picks the next retire round robin, and the model lets any ready retire
+go first, which covers that order. The read station has one entry, so no read
+can wait behind a tagged read, and the shader rule on reads with all slots open
+is neither needed nor checked.
+
 Shader port credits, the arbiter's bank ranking and the return path are left
 out because they cannot block a request in an untimed model. Cycle timing is
-not modelled. The bank block is wider than in the unit: every update in the
-setup station holds the grant, not only one that waits for its credit, because
-a head with a credit is not forced to leave before a grant. With one bank, a
+not modelled, so a freeing test that reads a stale copy of a first position, as
+the old hub's registered oldest warp did, cannot be seen. The bank block is
+wider than in the unit: every update in the setup station holds the grant, not
+only one that waits for its credit, because a head with a credit is not forced
+to leave before a grant. With one bank, a
 block of the wrong bank cannot be seen. A new primitive enters the setup
 station only while no other new primitive is in it, which holds whenever a
 primitive has more attributes than the station has entries.
@@ -109,7 +132,9 @@ and five plane versions. It leaves out the slot ring and the warps.
 Results
 -------
 
-These are the figures of `model/run.sh` on two threads.
+These are the figures of one run of `model/run.sh` on two threads, with the
+recorded retires and the freeing rule by first position, while other jobs
+shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +144,38 @@ These are the figures of `model/run.sh` on two threads.
      - time
      - result
    * - message
-     - 3 110 541
-     - 80 s
+     - 7 486 299
+     - 228 s
      - no error
    * - bank pipeline
      - 18 772
      - below 1 s
      - no error
+
+The message model explores its states in about 90 s and spends the rest in the
+liveness proof. The run's limit was then 300 s, and it was raised to 900 s so
+that a slower machine does not time out, which the script reports as a failure.
+
+The checks of the new freeing and retire rules were each seen to fail once on
+a changed copy of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - tail frees while a warp in flight starts on it
+     - "slot freed while a warp in flight names it" after 2653 states
+   * - retire takes effect with a read of its warp in flight
+     - "read of a warp that is not in flight" after 1076 states
+   * - shader sends a retire for a warp ID with none owed
+     - "retire beyond the warps of its ID" after 2 states
+   * - retire recorded without the check on its warp ID
+     - invariant "recorded retires never outnumber the warps of their ID"
+       fails after 2 states
+   * - retire of a one-quad warp never takes effect
+     - liveness property "every accepted request completes" violated after
+       7 486 299 states in 578 s
 
 Before the cut, the message model explored about 27 million states in five
 minutes at every size tried and did not finish.
@@ -145,8 +195,9 @@ specification unless the Lorne-ASU interface is named.
      - bench case
    * - A warp retired with no reads before its launch leaves the launch
        station flags `RETIRE_WARP`, and the warp then stays in flight.
-     - Retire: a retire of a warp that is not in flight waits while a launch
-       of that warp waits in the launch station.
+     - Retire: a warp ID holds one recorded retire for each of its launches
+       that wait in the launch station, so the retire is kept until the launch
+       is in flight.
      - `test=cases` (case 8)
    * - A pass frees the tail while an update of it waits for its credit, and
        the update is then dropped or taken as the next primitive.
@@ -168,14 +219,21 @@ specification unless the Lorne-ASU interface is named.
        relaunch. The model clears its tag when the launch leaves. Without that
        it fails with "descriptor covers other quads".
      - `test=cases` (case 7)
-   * - A retire of a warp whose launch waits for a slot or a launch index sits
-       at the head of the retire station, so the retire that would free the
-       slot or the index cannot enter, and the unit deadlocks.
-     - Retire: while all 128 slots are open or 64 warps are in flight, the
-       shader must not retire a warp whose launch may still wait ahead of the
-       retires that free the oldest slot or launch index. The model's shader
-       never sends such a retire.
-     - none, because the rule forbids the case
+   * - The old hub hung when a retire of a warp whose launch still waited sat
+       at the head of the retire station. The launch waited for a slot, for a
+       launch index (64 could be in use with one warp in flight) or for the
+       retire of the old warp, and the retire that would release it could not
+       enter the station. With the old hub and the shader rule that forbade
+       such a retire dropped, the model reported liveness property "every
+       accepted request completes" violated after 3 372 367 states in 107 s.
+       In the trace warp 1 is relaunched on a slot that is not open yet while
+       all three slots are open, its retire waits at the station head, and the
+       retire of warp 0, which holds the tail, cannot be sent.
+     - Retire: the hub records every retire by warp ID, and each takes effect
+       once its own warp is in flight and has no read in flight. Launch: the
+       launch index window is gone. The shader rule is withdrawn, and the
+       model's shader sends such retires.
+     - none directed
    * - With every slot open, an update of the oldest primitive, sent before
        the newest primitive opened, is taken as the next primitive.
      - Opening and updating, rule 2, and the Lorne-ASU interface, Requests

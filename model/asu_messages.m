@@ -13,7 +13,8 @@ type
   slot_t: 0..SLOTS-1;
   warp_t: scalarset(WARPS);
   quad_t: 0..QUADS-1;
-  index_t: 0..WARPS-1;
+  -- one instance in flight and one in the launch station
+  instance_count_t: 0..2;
 
   launch_entry_t: record
     pass: boolean;
@@ -42,7 +43,7 @@ type
 
   warp_record_t: record
     in_flight: boolean;
-    index: index_t;
+    first: position_t;
     quads: quads_t;
   end;
 
@@ -53,11 +54,6 @@ var
   reached: position_t;
   data: array [slot_t] of position_t;
 
-  -- launch indices, oldest first
-  index_count: 0..WARPS;
-  retired: array [index_t] of boolean;
-  first: array [index_t] of position_t;
-
   -- input stations
   setup_station: array [0..SETUP_DEPTH-1] of position_t;
   setup_count: 0..SETUP_DEPTH;
@@ -65,11 +61,12 @@ var
   launch_station: launch_entry_t;
   read_full: boolean;
   read_station: read_entry_t;
-  retire_full: boolean;
-  retire_station: warp_t;
+
+  -- warp table and recorded retires
+  warps: array [warp_t] of warp_record_t;
+  recorded: array [warp_t] of instance_count_t;
 
   -- read path
-  warps: array [warp_t] of warp_record_t;
   descriptor_full: boolean;
   descriptor: descriptor_t;
   kept_warp: warp_t;
@@ -78,7 +75,7 @@ var
 
   -- environment
   next_new: 0..SLOTS+1;
-  live: array [warp_t] of boolean;
+  live: array [warp_t] of instance_count_t;
 
 
 function slot_of(position: position_t): slot_t;
@@ -123,6 +120,16 @@ end;
 function launch_waits(warp: warp_t): boolean;
 begin
   return launch_full & !launch_station.pass & launch_station.warp = warp;
+end;
+
+function instances(warp: warp_t): instance_count_t;
+begin
+  return (warps[warp].in_flight ? 1 : 0) + (launch_waits(warp) ? 1 : 0);
+end;
+
+function tail_named(): boolean;
+begin
+  return exists w: warp_t do warps[w].in_flight & warps[w].first = 0 end;
 end;
 
 function reads_pending(warp: warp_t): boolean;
@@ -207,7 +214,7 @@ end;
 
 ruleset warp: warp_t; head: 0..SLOTS-1; second: 0..SLOTS do
   rule "rasterizer launches warp"
-    !launch_full & !live[warp] & next_new > 0
+    !launch_full & next_new > 0
     & (has_origin ? reached : 0) + head < next_new
     & (second = SLOTS | (head <= second & (has_origin ? reached : 0) + second < next_new))
   ==>
@@ -222,7 +229,7 @@ ruleset warp: warp_t; head: 0..SLOTS-1; second: 0..SLOTS do
       launch_station.position[1] := (has_origin ? reached : 0) + second;
     end;
     launch_full := true;
-    live[warp] := true;
+    live[warp] := live[warp] + 1;
   end;
 end;
 
@@ -231,7 +238,7 @@ end;
 
 ruleset warp: warp_t do
   rule "shader reads warp"
-    live[warp] & !read_full
+    live[warp] > 0 & !read_full
   ==>
   var quads: quads_t;
   begin
@@ -248,19 +255,18 @@ ruleset warp: warp_t do
     read_full := true;
   end;
 
-  -- Never retire a warp whose launch waits for a slot or a launch index. That
-  -- retire would wait for its launch at the head of the retire station, and
-  -- the retires that free the slot or the index could not pass it.
+  -- Record the retire in the same step. The retire station never waits, so
+  -- holding a retire there only doubles the states. The first retire of an ID
+  -- belongs to the warp in flight and the next to its waiting relaunch.
   rule "shader retires warp"
-    live[warp] & !retire_full
-    & !(launch_waits(warp) & has_origin
-        & (index_count = WARPS
-           | exists q: quad_t do launch_station.valid[q] & launch_station.position[q] >= open_count end))
+    live[warp] > 0
   ==>
   begin
-    retire_station := warp;
-    retire_full := true;
-    live[warp] := false;
+    if recorded[warp] >= instances(warp) then
+      error "retire beyond the warps of its ID";
+    end;
+    recorded[warp] := recorded[warp] + 1;
+    live[warp] := live[warp] - 1;
   end;
 end;
 
@@ -350,20 +356,17 @@ begin
     return;
   end;
 
-  -- hold a relaunch or a full index window
+  -- hold a relaunch
   warp := launch_station.warp;
-  if warps[warp].in_flight | index_count = WARPS then
+  if warps[warp].in_flight then
     return;
   end;
 
   -- enter the warp table
   warps[warp].in_flight := true;
-  warps[warp].index := index_count;
+  warps[warp].first := launch_station.position[0];
   warps[warp].quads.valid := launch_station.valid;
   warps[warp].quads.position := launch_station.position;
-  retired[index_count] := false;
-  first[index_count] := launch_station.position[0];
-  index_count := index_count + 1;
   for q: quad_t do
     if launch_station.valid[q] then
       reached := launch_station.position[q];
@@ -463,54 +466,27 @@ end;
 
 -- Hub retire and slot release
 
-rule "retire takes effect"
-  retire_full & !reads_pending(retire_station)
-  & !(launch_waits(retire_station) & !warps[retire_station].in_flight)
-==>
-var warp: warp_t;
-begin
-  warp := retire_station;
-  if !warps[warp].in_flight then
-    error "retire of a warp that is not in flight";
-  end;
-  retired[warps[warp].index] := true;
-  undefine warps[warp];
-  warps[warp].in_flight := false;
-  if !isundefined(kept_warp) then
-    if kept_warp = warp then
-      undefine kept_warp;
-      undefine kept;
-    end;
-  end;
-  undefine retire_station;
-  retire_full := false;
-end;
-
-rule "oldest index advances"
-  index_count > 0 & retired[0]
-==>
-begin
-  undefine retired[0];
-  undefine first[0];
-  for i: 0..WARPS-2 do
-    if i + 1 < index_count then
-      retired[i] := retired[i + 1];
-      first[i] := first[i + 1];
-    end;
-  end;
-  undefine retired[WARPS-1];
-  undefine first[WARPS-1];
-  index_count := index_count - 1;
-  for w: warp_t do
-    if warps[w].in_flight then
-      warps[w].index := warps[w].index - 1;
+-- Retires of different warps take effect in any order.
+ruleset warp: warp_t do
+  rule "retire takes effect"
+    recorded[warp] > 0 & warps[warp].in_flight & !reads_pending(warp)
+  ==>
+  begin
+    undefine warps[warp];
+    warps[warp].in_flight := false;
+    recorded[warp] := recorded[warp] - 1;
+    if !isundefined(kept_warp) then
+      if kept_warp = warp then
+        undefine kept_warp;
+        undefine kept;
+      end;
     end;
   end;
 end;
 
 rule "tail frees"
   has_origin & open_count > 0 & reached > 0 & !tail_written()
-  & (index_count = 0 | (!retired[0] & first[0] != 0))
+  & !tail_named()
 ==>
 begin
   -- check that nothing still names the tail
@@ -542,9 +518,6 @@ begin
   for i: 0..SETUP_DEPTH-1 do
     lower(setup_station[i]);
   end;
-  for i: index_t do
-    lower(first[i]);
-  end;
   for q: quad_t do
     lower(launch_station.position[q]);
     lower(read_station.expected[q]);
@@ -553,6 +526,7 @@ begin
     lower(kept.position[q]);
   end;
   for w: warp_t do
+    lower(warps[w].first);
     for q: quad_t do
       lower(warps[w].quads.position[q]);
     end;
@@ -566,17 +540,16 @@ startstate
 begin
   has_origin := false;
   open_count := 0;
-  index_count := 0;
   setup_count := 0;
   launch_full := false;
   read_full := false;
-  retire_full := false;
   descriptor_full := false;
   write_credit := WQ_DEPTH;
   next_new := 0;
   for w: warp_t do
     warps[w].in_flight := false;
-    live[w] := false;
+    recorded[w] := 0;
+    live[w] := 0;
   end;
 end;
 
@@ -589,8 +562,12 @@ invariant "warp in flight names only open positions"
     | forall q: quad_t do !warps[w].quads.valid[q] | warps[w].quads.position[q] < open_count end
   end;
 
+invariant "recorded retires never outnumber the warps of their ID"
+  forall w: warp_t do recorded[w] <= instances(w) end;
+
 invariant "reached position never passes the newest primitive"
   !has_origin | reached < next_new;
 
 liveness "every accepted request completes"
-  setup_count = 0 & !launch_full & !read_full & !descriptor_full & !retire_full;
+  setup_count = 0 & !launch_full & !read_full & !descriptor_full
+  & forall w: warp_t do recorded[w] = 0 end;
