@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=review",
-      "+test=cases",
+      "+test=cases +repairs",
       "+test=resets",
       "+test=apb",
       "+test=random +seed=1",

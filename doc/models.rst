@@ -233,7 +233,7 @@ specification unless the Lorne-ASU interface is named.
        once its own warp is in flight and has no read in flight. Launch: the
        launch index window is gone. The shader rule is withdrawn, and the
        model's shader sends such retires.
-     - none directed
+     - `test=repairs` (cases A to E)
    * - With every slot open, an update of the oldest primitive, sent before
        the newest primitive opened, is taken as the next primitive.
      - Opening and updating, rule 2, and the Lorne-ASU interface, Requests

@@ -47,7 +47,7 @@ does this for you. Add `+trace` to print every transfer, plane set and credit.
        credits, 200 primitives mostly passed without warps, a read and a
        retire of one warp in the same cycle, and traffic after a reset from
        traffic.
-   * - `+test=cases`
+   * - `+test=cases +repairs`
      - The five cases of the second review: a relaunch on slot 9 after a read
        on slot 0; a read held with credits withheld, its retire waiting and the
        warp relaunched; a launch on slot 0 while the next primitive waits for
@@ -58,7 +58,22 @@ does this for you. Add `+trace` to print every transfer, plane set and credit.
        counted a queued launch and must not wait for a later relaunch of its
        warp (case 7), and a retire of a warp whose launch still waits in the
        launch station (case 8). Each fails on a copy of the RTL with its rule
-       removed.
+       removed. With `+repairs` the run goes on with the repairs run below,
+       because sign-off takes twelve runs at most.
+   * - `+test=repairs`
+     - Directed cases of slot freeing and retires, each from a core reset,
+       with exact checks of the returned planes, `ERROR` and `STATUS`. Fault 1
+       is a fixed schedule on slots 3 to 10 with 15 and 14 shader credits, in
+       which warps in flight must keep slots 4, 9 and 10 open, so that updates
+       of slots 9 and 4 are read back by warps 39 and 37. Cases A to E must not
+       hang. In cases A and B, warp 0 stays in flight while warps 1 to 63 pass
+       the next slot, and warp 1 is then relaunched. In cases C to E,
+       relaunches of warps 5 and 12 wait while reads and retires of other
+       warps, or of the same warp, queue behind them. A third retire of warp 5
+       with two instances must flag `RETIRE_WARP` and be dropped. Each part
+       prints its verdict, and `+part=NAME` (`fault1`, `update`, `A` to `E`,
+       `third`) runs one part alone. On the hub before commit 1556a80 every
+       part fails, fault 1 on the planes read back and cases A to E on a hang.
    * - `+test=resets`
      - Each reset alone in traffic, APB accesses during a core reset and
        through an APB reset, accesses in the first cycle after each reset, and
