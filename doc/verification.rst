@@ -70,10 +70,14 @@ does this for you. Add `+trace` to print every transfer, plane set and credit.
        the next slot, and warp 1 is then relaunched. In cases C to E,
        relaunches of warps 5 and 12 wait while reads and retires of other
        warps, or of the same warp, queue behind them. A third retire of warp 5
-       with two instances must flag `RETIRE_WARP` and be dropped. Each part
-       prints its verdict, and `+part=NAME` (`fault1`, `update`, `A` to `E`,
-       `third`) runs one part alone. On the hub before commit 1556a80 every
-       part fails, fault 1 on the planes read back and cases A to E on a hang.
+       with two instances must flag `RETIRE_WARP` and be dropped. On the hub
+       before commit 1556a80 each of these parts fails, fault 1 on the planes
+       read back and cases A to E on a hang. In the last part, every warp ID
+       from 0 to 63 is launched alone on one slot, read and retired, and
+       `STATUS` must show no warp in flight before the next ID, after which
+       warps 0, 31, 32 and 63 are relaunched and read on the next slot. Each
+       part prints its verdict, and `+part=NAME` (`fault1`, `update`, `A` to
+       `E`, `third`, `ids`) runs one part alone.
    * - `+test=resets`
      - Each reset alone in traffic, APB accesses during a core reset and
        through an APB reset, accesses in the first cycle after each reset, and
