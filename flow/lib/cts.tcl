@@ -65,8 +65,106 @@ proc region_of {x} {
   return $region
 }
 
+# A point moved off any hardened block or SRAM to the block's nearer side
+proc off_blocks {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - 1000}]
+      } else {
+        set x [expr {[$box xMax] + 1000}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Centre of some pins' instances, moved off the blocks
+proc pins_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  off_blocks [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
 set outside_sinks [dict create]
 if {$outside_branches && [llength $clock_blocks]} {
+  # Give each clock gate a copy in every other region that holds two or more
+  # of its registers, beside them and with the same enable, and move a gate
+  # whose own region holds none of its registers to its largest group.
+  # Placement can leave a gate beside its enable logic, and a branch from its
+  # output then crosses a bank late: in top-28 station 1's channel registers
+  # came 47.5 ps after the hub's mean at SS, and in top-29a arbiter stations 2
+  # and 3 came at 442.7 and 477.7 ps against a mean of 329.1 ps. A copy is fed
+  # as the region's other gates are, and its enable net is repaired with the
+  # rest before the tree.
+  set gate_copies 0
+  set moved_gates 0
+  foreach inst [$block_db getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend groups [region_of [lindex [[$iterm getInst] getLocation] 0]] $iterm
+      }
+    }
+    set gate_region [region_of [lindex [$inst getLocation] 0]]
+    if {![dict size $groups]} {
+      continue
+    }
+    if {![dict exists $groups $gate_region]} {
+      set largest {}
+      dict for {region pins} $groups {
+        if {$largest eq "" || [llength $pins] > [llength [dict get $groups $largest]]} {
+          set largest $region
+        }
+      }
+      lassign [pins_centre [dict get $groups $largest]] x y
+      $inst setLocation $x $y
+      set gate_region $largest
+      incr moved_gates
+    }
+    dict for {region pins} $groups {
+      if {$region eq $gate_region || [llength $pins] < 2} {
+        continue
+      }
+      set copy [odb::dbInst_create $block_db [$inst getMaster] "[$inst getName]_region_$region"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block_db "[$gate_net getName]_region_$region"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [pins_centre $pins] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr gate_copies
+    }
+  }
+  if {$gate_copies || $moved_gates} {
+    global_connect
+    detailed_placement -max_displacement {60 20}
+  }
+  puts "flow: $gate_copies clock gate copies beside registers in other regions, $moved_gates clock gates moved to their registers"
+
   set clock_sinks {}
   foreach pin [all_registers -clock $clock_port -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -233,24 +331,6 @@ proc clock_gate_above {net} {
     set net [[$inst findITerm A] getNet]
   }
   return {}
-}
-
-# A point moved off any hardened block or SRAM to the block's nearer side
-proc off_blocks {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - 1000}]
-      } else {
-        set x [expr {[$box xMax] + 1000}]
-      }
-    }
-  }
-  return [list $x $y]
 }
 
 # Port name of the clock that drives a clock net, through buffers and gates
@@ -523,7 +603,7 @@ proc outside_chain {name from_net from_x from_y to_x to_y} {
 }
 
 # Mean SS arrival at the register pins fed by a clock net, through buffers
-# and clock gates
+# and clock gates, or an empty string where none is connected yet
 proc fed_register_mean {net} {
   set arrivals {}
   set nets [list $net]
@@ -546,7 +626,7 @@ proc fed_register_mean {net} {
     }
   }
   if {![llength $arrivals]} {
-    error "cts: no register behind [$net getName]"
+    return ""
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
@@ -559,7 +639,12 @@ proc pin_groups {pins} {
   foreach iterm $pins {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend groups [list [$inst getName] [fed_register_mean [[$inst findITerm GCLK] getNet]]]
+      # Leave out a gate whose registers all stand in another region, since
+      # they wait for a branch of their own from its output
+      set mean [fed_register_mean [[$inst findITerm GCLK] getNet]]
+      if {$mean ne ""} {
+        lappend groups [list [$inst getName] $mean]
+      }
     } else {
       lappend direct [arrival_ps "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
@@ -572,7 +657,11 @@ proc pin_groups {pins} {
 
 # Latest group mean among the pins
 proc pins_latest_ps {pins} {
-  tcl::mathfunc::max {*}[lmap group [pin_groups $pins] {lindex $group 1}]
+  set means [lmap group [pin_groups $pins] {lindex $group 1}]
+  if {![llength $means]} {
+    error "cts: no register behind the pins of a branch, [llength $pins] pins"
+  }
+  tcl::mathfunc::max {*}$means
 }
 
 # Connect a list of pins to a new chain from the first of the nets that
