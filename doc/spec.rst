@@ -510,18 +510,23 @@ the gate, and that wire cost 89 ps at SS on the routed wires, which made the
 station's 401 registers the latest of the hub.
 
 Placement leaves a few of the hub's registers and clock gates outside the
-hub, in the channels and the monitor gap (in run top-26, nine registers of
-arbiter station 1 in the channel after `u_bank0`, and stations 2 and 3 with
-their clock gates in the monitor gap). The tree builder clusters such sinks
-with the hub's: in run top-26 it fed station 1's clock gate, which stands in
-the hub, from a buffer in that channel, and the gate's own tree fed the nine
-registers from the hub again, so that they came last at 514.9 ps. Before
-the tree is built, the flow therefore takes every register and clock gate
-east of the first bank off it, and every register that stands on the other
-side of a bank from its clock gate. No net of the hub's tree then leaves the
-hub. Each of them gets a branch of its own, a chain of BUFx12f with one
-buffer beside its source, one in each channel that it passes and one at the
-centre of its pins:
+hub, in the channels and the monitor gap, and it can leave a clock gate
+beside its enable logic with its registers beyond a bank. In run top-26 nine
+registers of arbiter station 1 stood in the channel after `u_bank0` while
+their gate stood in the hub, and in run top-29a the gates of stations 2 and
+3 stood in that channel with their registers in the monitor gap and the
+channel after `u_bank2`. A branch from a gate's output across a bank comes
+late (station 1's nine registers came 47.5 ps after the hub's mean in run
+top-28, stations 2 and 3 114 and 149 ps on the estimated wires of run
+top-29a). Before the tree is built, the flow therefore gives each clock gate
+a copy beside every group of two or more of its registers in another region,
+with the same enable and test enable, and moves a gate whose own region holds
+none of its registers to its largest group. It then takes every register and
+clock gate east of the first bank off the tree, and every register that still
+stands on the other side of a bank from its clock gate. No net of the hub's
+tree then leaves the hub. Each of them gets a branch of its own, a chain of
+BUFx12f with one buffer beside its source, one in each channel that it passes
+and one at the centre of its pins:
 
 * A register cut off from its clock gate is fed from the gate's output,
   before the leaves are balanced, so that the balance treats it as one more

@@ -274,25 +274,37 @@ module asu_hub_warps (
                              && !(take_check_valid && retire_warp == 6'(warp));
   end
 
+  // Find the lowest set bit in groups of eight
+  // A plain scan over 64 bits mapped to a chain of about 990 ps at SS.
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [2:0] low [8];
+    logic [7:0] any;
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      any[g] = |bits[8*g +: 8];
+      low[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[8*g + b])
+          low[g] = 3'(b);
+      end
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (any[g])
+        group = 3'(g);
+    end
+    return {group, low[group]};
+  endfunction
+
   // Pick the next warp to retire, round robin from the pointer
   // Each warp retires on its own, so a retire that waits for reads never holds
   // the retire of another warp.
-  assign retire_later = retire_ready & ~((64'd1 << retire_pointer) - 64'd1);
-
   always_comb begin
-    retire_pick = 6'd0;
-    if (retire_later != 64'd0) begin
-      for (int warp = 63; warp >= 0; warp--) begin
-        if (retire_later[warp])
-          retire_pick = 6'(warp);
-      end
-    end else begin
-      for (int warp = 63; warp >= 0; warp--) begin
-        if (retire_ready[warp])
-          retire_pick = 6'(warp);
-      end
-    end
+    for (int warp = 0; warp < 64; warp++)
+      retire_later[warp] = retire_ready[warp] && 6'(warp) >= retire_pointer;
   end
+
+  assign retire_pick = retire_later != 64'd0 ? lowest_set(retire_later) : lowest_set(retire_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
