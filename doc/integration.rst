@@ -1015,6 +1015,13 @@ removed, and against an input limit other than the one set.
 Status
 ------
 
+This guide and its hand-off views describe release 1.2 (top-28 and bank-16).
+Main now carries run top-29, laid out again for two repairs of the hub (the
+tail's freeing and retires recorded by warp ID), with a tree stage that
+copies a clock gate beside its registers in another region. Top-29 has not
+been through the release bars. Its figures are in the README and the record
+"Hub repairs", and the rules for shader cores above already follow its RTL.
+
 Figures marked as estimates rest on the typical-only SRAM models. Slack
 includes the SRAM paths, timed on the typical views with the 10% derate.
 

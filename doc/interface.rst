@@ -166,9 +166,9 @@ Protocol errors
    * - read of a warp that is not in flight
      - `READ_WARP`
      - no plane set is returned
-   * - retire of a warp that has no retire left to take, because it is not in
-       flight and no launch of it waits, or every such warp and launch already
-       has its retire
+   * - retire beyond the warps of its ID, counting the warp in flight and the
+       launches of that ID waiting in the launch station, each of which takes
+       one retire
      - `RETIRE_WARP`
      - the retire is dropped
    * - credit beyond 15 on a shader port

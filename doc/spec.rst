@@ -542,15 +542,16 @@ and one at the centre of its pins:
 Because the branches hang on the hub's tree, they follow the hub's root
 pads, and a later or earlier mean of the hub comes off those pads.
 
-In run top-28 the regions in the monitor gap arrived within the hub's
-spread, but station 1's branch from its gate's output ran about 71 um over
-`u_bank0` to the nine channel registers and came 47.5 ps after the hub's
-mean at SS on the routed wires (27.7 ps on the tree stage's estimated
-wires), so those nine registers are still the whole of the hub's tail: 63.9
-ps of skew at SS and 52.0 ps at FF, and 39.2 and 36.6 ps without them
-(record "Hub clock tail", section "Fifth attempt: top-28"). The branch sits
-behind the gate and behind the delay buffers that the tree builder put in
-front of it, and the leaf balance can only pad the other leaves.
+In run top-29 the tree stage made two gate copies, for station 1's nine
+channel registers after `u_bank0` and station 3's registers in the channel
+after `u_bank2`, and every clock gate's registers then arrived within the
+hub's spread. One free register of the monitor gap, `rq_valid[2]` of the
+arbiter, came 58.5 ps before the hub's mean at SS on the routed wires,
+because it hangs straight on the region's branch while that branch is
+padded for the registers behind the region's clock gates, and the tree
+stage pads no free register of a region. It alone gives the hub 79.7 ps of
+skew at SS, and without it the hub reads 39.2 ps (record "Hub repairs",
+section "Top-29").
 
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank

@@ -118,3 +118,9 @@ top-28,asu_top,cts,1.6,not recorded,6.0,not run,not routed,not measured,not meas
 top-28,asu_top,grt,-15.5,not recorded,-21.0,5,not routed,,,,,closure_clock_tail.rst,report on placement estimates (EST-0005)
 top-28,asu_top,route,5.4,not recorded,-2.1,,0,,,,,closure_clock_tail.rst,extracted wires before the ECO (the ECO's first line)
 top-28,asu_top,final,6.9,not recorded,6.0,,0,5106.3,33000,53.10,1.21,closure_clock_tail.rst,"release 1.2, from an empty build at 20f000e with sram_grid local; ECO rounds 958 and 335 cells (3978 hold cells in all); recorded sign-off SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); flat timing passes; own clock tree check fails: hub register skew 63.9 ps at SS and 52.0 ps at FF, latest 522.6 ps, u_bank3 +21.0 ps at FF"
+top-29a,asu_top,cts,-141.3,not recorded,5.7,not run,not routed,not measured,not measured,not measured,not measured,hub_repairs.rst,"tree stage of commit 1556a80 (hub repairs) with bank-16: stopped at arbiter station 2, whose clock gate stood in the channel after u_bank0 and its 22 registers in the monitor gap, because the gate's region branch found no register behind it; run again with such a gate left out of its branch, stations 2 and 3 fed from their gates' outputs across the banks came at 442.7 and 477.7 ps against a mean of 329.1 ps at SS; stopped at global route"
+top-29b,asu_top,cts,-141.3,not recorded,5.6,not run,not routed,not measured,not measured,not measured,not measured,hub_repairs.rst,"tree stage of commit 5922d44 (clock gate copies) on top-29a's placement: 2 copies and 2 gates moved; station 1's copy at 329.9 ps, station 2 at 346.4 ps, station 3 at 339.1 and 346.2 ps against a mean of 330.8 ps; setup -141.3 ps on the retire pick loop (retire_pointer to itself, about 990 ps of data path); stopped at routing"
+top-29,asu_top,cts,-7.9,not recorded,5.8,not run,not routed,not measured,not measured,not measured,not measured,hub_repairs.rst,"tree stage of commit 8f5ff82 (hub repairs with the grouped retire pick) and bank-16: 2 clock gate copies (station 1 in the channel after u_bank0, station 3 in the channel after u_bank2), no gate moved; station registers at 324.4 to 333.6 ps against a mean of 323.1 ps at SS"
+top-29,asu_top,grt,-7.2,not recorded,-27.2,not recorded,not routed,,,,,hub_repairs.rst,report on placement estimates (EST-0005)
+top-29,asu_top,route,6.1,not recorded,-6.3,,0,,,,,hub_repairs.rst,extracted wires before the ECO (the ECO's first line)
+top-29,asu_top,final,6.1,not recorded,4.6,,0,5052.1,33597,53.00,2.11,hub_repairs.rst,"recorded sign-off SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); ECO rounds 1,141 and 519 cells; own checks fail on flat budgets (u_bank3 wq_planes[45] 37.9 ps late at SS behind an ECO hold buffer on the hub's write station output, u_bank2 2.5 ps, u_bank0 wq_planes[281] early 3.1 ps at FF) and on the clock tree (hub skew 79.7 ps at SS from rq_valid[2] alone, 44.2 ps at FF, latest 492.9 ps, banks within 18.9 ps)"

@@ -10,31 +10,79 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-28): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-29): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
-The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on main
-and in release 1.2, run top-28 on the 317.088 x 174.96 um outline, is routed,
-filled and streamed out, and it also reads SIGNOFF PASS, with 29 checks
-passed. Its supply grid carries straps of its own over the two warp table
-SRAMs (`sram_grid local`, now the default), so that sign-off's static drop
-reads 2.18% on VDD and 1.89% on VSS. Its clock tree stage gives the hub's
-registers and clock gates outside the hub branches of their own and
-balances each bank at the midpoint of its SS and FF offsets, in the tree
-stage and again in the post-route ECO. In the release run setup reads
-+6.9 ps at SS and hold +6.0 ps at FF, and flat timing passes at SS and FF in
-both modes, with every partition budget met. Every own check passes except
-the top's clock tree check. Hub register skew is 63.9 ps at SS and 52.0 ps at
-FF against 45 ps, the latest hub register arrives at 522.6 ps at SS against
-500 ps, and `u_bank3` comes 21.0 ps after the hub's mean at FF against 20 ps.
-The design is therefore not signed off. The miss stands in `signoff/pending`
-with its figures, its cause and five recorded attempts, and the release went
-on from top-28 as the best routed database.
+The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on
+main is run top-29 on the 317.088 x 174.96 um outline, laid out again for
+two hub repairs after release 1.2: the tail no longer frees slots that warps
+in flight still name, and a read or retire that belongs to a queued launch
+no longer hangs the unit. Top-29 is routed, filled and streamed out, and it
+reads SIGNOFF PASS with 29 checks passed, beside bank-16's SIGNOFF PASS. In
+its recorded sign-off setup reads +6.1 ps at SS and hold +4.6 ps at FF, and flat setup and hold pass. Two own checks fail. Flat timing misses three
+partition budgets of the write bus, the worst `u_bank3`'s `wq_planes[45]`
+by 37.9 ps at SS behind a hold buffer that the post-route ECO put on the
+hub's write station output. The top's clock tree check misses on one
+register alone: the
+arbiter's `rq_valid[2]` in the monitor gap comes 58.5 ps before the hub's
+mean, so hub register skew reads 79.7 ps at SS against 45 ps, where the
+other 6,405 registers span 39.2 ps. The insertion (492.9 ps against 500 ps),
+the FF skew (44.2 ps) and every bank (within 18.9 ps of the hub's mean at
+both corners) now pass. The design is therefore not signed off, and both
+misses stand in `signoff/pending` with their causes. Release 1.2 (tag `v1.2`,
+top-28) is the current release, since top-29 has not been through the
+release bars.
 
-The RTL is frozen as of commit 3da8d1a, with one change since: the APB
-snapshot request is held through a core reset while its copy is in flight
-(commit 5810ba0, for the hazard that the specification's APB registers
-section describes). A change to the RTL needs a reason from a report, a
-review or a failing test, given in its commit.
+The RTL was frozen as of commit 3da8d1a. It has changed since for the APB
+snapshot request in a core reset (commit 5810ba0) and for the hub repairs
+(commits 1556a80 and 8f5ff82, record "Hub repairs"). A change to the RTL
+needs a reason from a report, a review or a failing test, given in its
+commit.
+
+## Hub repairs and top-29
+
+Two faults of the hub were found after release 1.2 and mended in
+`asu_hub_warps` and `asu_hub_setup`:
+
+- The tail freed slots that warps in flight still named, because its test
+  read a registered copy of the oldest warp's first position that lagged a
+  retire by two edges. The hub now keeps the first position of each warp in
+  flight by warp ID and frees the tail when no warp in flight starts at it.
+  The launch indices and the limit of 64 of them are gone.
+- The unit hung when a read or a retire that belongs to a queued launch held
+  the head of its station while that launch waited for a retire behind it.
+  Retires now leave the retire station into a record by warp ID, and each
+  takes effect on its own once its warp's reads are served, five edges after
+  its transfer at the earliest (two before). The shader rule on retires
+  while 64 warps are in flight is withdrawn.
+
+The bench's repairs run (`+test=cases +repairs`) fails on the old hub in
+every part and passes on the new one, and the message model finds the old
+hang once its shader may do what the specification allows. The new netlist
+placed arbiter stations' clock gates across the banks from their registers,
+so the tree stage now copies a clock gate beside each group of two or more
+of its registers in another region. CI's early sign-off now runs on both
+levels' stitched placement, where it found nothing to mend.
+
+| item | top-29 | top-28 (release 1.2) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| setup at SS, hold at FF | +6.1 ps, +4.6 ps | +6.9 ps, +6.0 ps |
+| port register skew, SS/TT/FF | 16.8 / 24.7 / 29.0 ps | 17.3 / 14.2 / 11.8 ps |
+| hub register skew, own check | 79.7 ps at SS (39.2 ps without `rq_valid[2]`), 44.2 ps at FF | 63.9 ps, 52.0 ps |
+| latest hub register at SS | 492.9 ps | 522.6 ps |
+| banks against the hub's mean | -7.3 to +7.0 ps at SS, +5.7 to +18.9 ps at FF | -10.0 to +2.9 ps, +4.2 to +21.0 ps |
+| `clk` tree | 986 buffers and inverters, 94 clock gates, 20 levels | 1,197, 156 and 20 |
+| placed cells, top | 33,597 | 33,000 |
+| cell area, top | 5,052.13 um2 | 5,106.28 um2 |
+| synthesized cells, top | 24,539 | 24,217 |
+| power at TT | 97.03 mW | 97.16 mW |
+| static drop in sign-off | 2.18% VDD, 1.89% VSS | 2.18%, 1.89% |
+| flat utilization | 53.00% | 53.10% |
+| SLVT share, top | 2.11% | 1.21% |
+
+The runs, with the tools' lines, are in runs/hub_repairs.rst. No script or
+patch of an ECO or metal change was made for top-28 outside the flow, so
+none stays behind.
 
 ## Release 1.2
 
@@ -131,45 +179,47 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 run, `make -j4 signoff
-RECORD=--record SIGNOFF_JOBS=6` from an empty build in a fresh clone of
-commit 20f000e (runs/release_1.2.rst), on bank-16 and top-28, unless the row
-says otherwise. It ended with SIGNOFF PASS at both levels (bank 27 checks,
-top 29 checks passed), and only the top's clock tree failed of the own
-checks.
+Every figure of the top below comes from the recorded run of top-29, `make
+-j4 signoff RECORD=--record SIGNOFF_JOBS=6` on the build of commit 8f5ff82
+(runs/hub_repairs.rst), and every figure of the bank from bank-16 as
+rebuilt in that build, unless the row says otherwise. It ended with SIGNOFF
+PASS at both levels (bank 27 checks, top 29 checks passed), and the top's
+flat timing and clock tree failed of the own checks. Release 1.2's figures (top-28)
+are in its section and in runs/release_1.2.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
-| core clock, top | as above | setup +6.9 ps at SS (`u_hub.u_read.u_queue.count[26]` to the enable of arbiter station 2's clock gate), hold +6.0 ps at FF, extracted | sign-off, top-28 |
-| flat setup and hold across both levels | met | setup +6.9 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-28 |
-| partition budgets, four contexts | met | every late budget met (worst write +19.4 ps into `u_bank3` at `wq_planes[81]`, `rt_valid` of `u_bank3` +22.1 ps); every early budget met, the return outputs' worst `u_bank1`'s `rt_planes[322]` (+2.7 ps at SS) and the inputs' worst `u_bank0`'s `wq_planes[222]` (+2.9 ps at FF) and `rq_mask[7]` (+3.5 ps at FF) | `flat_timing.sh levels`, top-28 |
+| core clock, top | as above | setup +6.1 ps at SS, hold +4.6 ps at FF, extracted | sign-off, top-29 |
+| flat setup and hold across both levels | met | setup +6.1 ps at SS; hold +16.1 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-29 |
+| partition budgets, four contexts | met | missed on three write bus pins: `u_bank3`'s `wq_planes[45]` 37.9 ps and `u_bank2`'s 2.5 ps after their 533.3 ps late budget at SS (flat setup +147.1 and +191.3 ps on those paths), and `u_bank0`'s `wq_planes[281]` 3.1 ps inside its 25.0 ps early budget at FF; every other budget met (top-28: all met) | `flat_timing.sh levels`, top-29 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
 | write holding depth | 2 to 5 | 5 | bench |
-| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-28 |
-| utilization, top, flat | 53% | 53.10% (29,458.5 um2 of cells and SRAMs; top-26: 53.15%) | `check_utilization.tcl`, top-28 |
-| plain channels | at most 10 um | 7.344 um | floorplan, top-28 |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-29 |
+| utilization, top, flat | 53% | 53.00% (29,404.4 um2 of cells and SRAMs; top-28: 53.10%) | `check_utilization.tcl`, top-29 |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-29 |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.97% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-28 |
-| SLVT share | 35% per level | bank 0.23%, top 1.21% | `check_slvt.tcl`, top-28 |
+| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.84% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-29 |
+| SLVT share | 35% per level | bank 0.23%, top 2.11% | `check_slvt.tcl`, top-29 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
-| clock pin slew | 60 ps at TT | 30.80 ps | sign-off `clocks`, top-28 |
-| port register skew | 44.4 ps | 17.3 ps at SS, 14.2 ps at TT and 11.8 ps at FF, none of 1,815 registers over (worst `u_hub.u_read.u_return.out_valid[1]`) | sign-off `clocks`, top-28 |
+| clock pin slew | 60 ps at TT | 35.29 ps | sign-off `clocks`, top-29 |
+| port register skew | 44.4 ps | 16.8 ps at SS, 24.7 ps at TT and 29.0 ps at FF, none of 1,813 registers over (worst at TT and FF `u_hub.u_read.u_arbiter.g_station[3].slot[0]`) | sign-off `clocks`, top-29 |
 | slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 63.9 ps (SS) and 52.0 ps (FF), insertion 522.6 ps, banks -10.0 to +2.9 ps at SS and +4.2 to +21.0 ps at FF | `check_clock_tree.tcl`, top-28 |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 79.7 ps at SS (one register, `rq_valid[2]`, at 413.2 ps; the others span 39.2 ps) and 44.2 ps at FF, insertion 492.9 ps, banks -7.3 to +7.0 ps at SS and +5.7 to +18.9 ps at FF | `check_clock_tree.tcl`, top-29 |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 95%, bank 96.7% and 95% | sign-off `mutants` |
-| power | none | 97.16 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.63 mW; top-26: 97.41 mW) | sign-off `power`, top-28 |
-| placed cells | about 96,000 (estimate) | 71,804: 33,000 at the top and 9,701 in each bank | sign-off, top-28 |
+| power | none | 97.03 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.62 mW; top-28: 97.16 mW) | sign-off `power`, top-29 |
+| placed cells | about 96,000 (estimate) | 72,401: 33,597 at the top and 9,701 in each bank | sign-off, top-29 |
 
 The run table is `runs/runs.csv`, and the records of the closure work are
 `runs/closure_*.rst`. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top28/`
-(release 1.1: `runs/flat_top26/`, release 1.0: `runs/flat_top16b/`).
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top29/`
+(release 1.2: `runs/flat_top28/`, release 1.1: `runs/flat_top26/`, release
+1.0: `runs/flat_top16b/`).
 Figures that rest on the SRAMs' Liberty views are estimates, because the kit
 ships those views for the typical corner only; the constraints derate the
 SRAMs by 10% for that reason.
@@ -180,27 +230,39 @@ Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
 four-state reset check, the two protocol models, the constraints of both
 levels in both modes, sign-off of both levels (SIGNOFF PASS), the delivered
-bank abstract in the top's final database, flat timing at SS and FF in both
-modes with every partition budget, flat utilization, the own static drop
+bank abstract in the top's final database, flat setup and hold at SS and FF
+in both modes, flat utilization, the own static drop
 check, every other own check (each with a self-test that feeds it a bad
 input), and the hand-off views of top-28 with the integration guide and the
 bus plan.
 
-Open, the one row of `signoff/pending`:
+Open, the two rows of `signoff/pending`:
 
-- The top's clock tree in the own check, with hub register skew 63.9 ps at
-  SS and 52.0 ps at FF against 45 ps, hub registers at 458.8 to 522.6 ps at
-  SS against 500 ps, and `u_bank3` 21.0 ps after the hub's mean at FF
-  against 20 ps in top-28 (top-26: 56.3, 56.1, 514.9 and 23.2 ps). The
-  tail is the nine registers of arbiter station 1 in the channel after
-  `u_bank0`. The tree stage now feeds them from their clock gate in the hub
-  by a branch of their own, and that branch runs over `u_bank0` and comes
-  47.5 ps after the hub's mean on the routed wires. `u_bank3` has no feed
-  pad to take out, and the ECO's 10 ps window for a bank's midpoint is wider
-  than the 7.4 ps that its two offsets leave it. Five attempts are recorded
-  (runs/closure_clock.rst, runs/closure_top20.rst, runs/closure_top22.rst,
-  runs/closure_clock_tail.rst), so the release went on from the best routed
-  database, and the design is not signed off.
+- The partition budgets in flat timing of top-29. Three write bus pins miss:
+  `u_bank3`'s `wq_planes[45]` arrives 37.9 ps after its 533.3 ps late
+  budget at SS and `u_bank2`'s 2.5 ps after it, because the post-route
+  ECO's hold repair put an HB4xp67 (111.3 ps at SS) on the hub's write
+  station output ahead of the bus repeaters that every bank shares, and
+  the late budget step did not take it off. `u_bank0`'s `wq_planes[281]`
+  has an early outside delay of 21.9 ps against 25.0 ps at FF. Flat setup
+  on the late paths holds +147.1 and +191.3 ps, so these are budget
+  misses, not timing failures. The next step is to keep hold buffers for a
+  near bank's early budget off the shared part of a bus net.
+
+- The top's clock tree in the own check. In top-29 hub register skew reads
+  79.7 ps at SS against 45 ps, and every other item passes (latest hub
+  register 492.9 ps against 500 ps, 44.2 ps of skew at FF, every bank within
+  18.9 ps of the hub's mean at both corners). The miss is one register, the
+  arbiter's `rq_valid[2]` in the monitor gap, at 413.2 ps against a mean of
+  471.7 ps. It hangs straight on the monitor gap's branch, which the tree
+  stage pads for the registers behind the region's clock gates, and the
+  stage pads no free register of a region. Without it the hub's registers
+  span 39.2 ps (a probe of the final database, not committed). The next
+  step is a pad in front of a region's free registers, like the pads of its
+  clock gates. Six attempts are recorded (runs/closure_clock.rst,
+  runs/closure_top20.rst, runs/closure_top22.rst,
+  runs/closure_clock_tail.rst, runs/hub_repairs.rst), and the design is not
+  signed off.
 
 The `asu_top:ir` row, a `tool:` row up to release 1.1, is gone. Sign-off
 still counts each 64x28 SRAM at its Liberty power of about 3.2 mW against the
@@ -212,19 +274,19 @@ Weaknesses found by the design review and the run records, not fixed:
 - On the local SRAM grid the top's worst drop is `u_bank3`'s own feed at
   2.18% on VDD, 0.15 mV below the limit, and no SRAM grid moves it. Earlier
   runs read 15.25 to 15.33 mV there (design review row 48).
-- The tree stage's branch for registers cut off from their clock gate
-  starts at the gate's output, behind the gate and the tree builder's delay
-  buffers in front of it, and the leaf balance can only pad the other
-  leaves. In top-28 the branch for station 1's nine channel registers came
-  47.5 ps after the hub's mean on the routed wires and 27.7 ps after it on
-  the tree stage's estimated wires (clock tail record, fifth attempt).
+- A register cut off from its clock gate by a bank, in a group of one, is
+  still fed by a branch from the gate's output, behind the gate and the tree
+  builder's delay buffers. Groups of two or more get a copy of the gate
+  beside them since top-29. A copied or moved gate's enable net is repaired
+  with the rest, and its timing was read only through sign-off's slack.
+- The first retire pick of the hub repairs (commit 1556a80) read -141.3 ps
+  of setup after the tree stage (top-29b), which no bench or lint step
+  could show. Synthesis timing is first read at placement, where the
+  replacement read -9.7 ps on the same loop.
 - The banks' midpoint balance holds each bank within 10 ps of the hub's
   mean at the midpoint only, so one corner can reach half the SS-to-FF
   spread plus 10 ps, and no step of the flow checks the corners apart
-  (design review row 49). In top-28 `u_bank3` read +21.0 ps at FF.
-- The worst setup path of top-28 (+6.9 ps at SS) ends on the enable of
-  arbiter station 2's clock gate in the monitor gap, which the region
-  branch now feeds from its own chain.
+  (design review row 49). In top-28 `u_bank3` read +21.0 ps at FF, and in top-29 +18.9 ps.
 - The path of a clock gate outside the hub whose registers stand inside it
   was never exercised, registers of a region that stand behind no clock
   gate are never padded, and legalization is not checked against the
@@ -252,6 +314,11 @@ Weaknesses found by the design review and the run records, not fixed:
   repair (design review row 47).
 - The ECO's edge margins are fixed figures sized on top-22 and apply to every
   path into those clock pins, scan inputs included.
+- `flow/lib/cts.tcl` finds the centre of a branch's pins in
+  `outside_branch` with the same lines as its new `pins_centre`, and the
+  bench's repairs run writes its directed cases as runs of the same shape
+  (the `duplicates` tool on the change since release 1.2). Merging the
+  first changes the tree stage's key, so it was left for the next run.
 - `flow/lib/eco.tcl` reads the SDC's derates and the partitions' mean
   register clock twice, in the late and the early budget steps, and has a
   duplicated clock path walk and hold test in its port register step.
@@ -296,7 +363,7 @@ need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2, 787 s at 162e83b on 8 CPUs beside a layout run): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint and tap checks of both levels on their stitched placement, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
+| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2, 787 s at 162e83b on 8 CPUs beside a layout run, 1,241 s at 8f5ff82 on 4 CPUs beside sign-off): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint and tap checks of both levels on their stitched placement, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
 | `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
 | `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv`. The bank's run is kept while its inputs stand; remove `build/checks` to repeat it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
