@@ -18,19 +18,19 @@ two hub repairs after release 1.2: the tail no longer frees slots that warps
 in flight still name, and a read or retire that belongs to a queued launch
 no longer hangs the unit. Top-29 is routed, filled and streamed out, and it
 reads SIGNOFF PASS with 29 checks passed, beside bank-16's SIGNOFF PASS. In
-its recorded sign-off setup reads +6.1 ps at SS and hold +4.6 ps at FF, and flat setup and hold pass. Two own checks fail. Flat timing misses three
-partition budgets of the write bus, the worst `u_bank3`'s `wq_planes[45]`
-by 37.9 ps at SS behind a hold buffer that the post-route ECO put on the
-hub's write station output. The top's clock tree check misses on one
-register alone: the
-arbiter's `rq_valid[2]` in the monitor gap comes 58.5 ps before the hub's
-mean, so hub register skew reads 79.7 ps at SS against 45 ps, where the
-other 6,405 registers span 39.2 ps. The insertion (492.9 ps against 500 ps),
-the FF skew (44.2 ps) and every bank (within 18.9 ps of the hub's mean at
-both corners) now pass. The design is therefore not signed off, and both
-misses stand in `signoff/pending` with their causes. Release 1.2 (tag `v1.2`,
-top-28) is the current release, since top-29 has not been through the
-release bars.
+its recorded sign-off setup reads +6.1 ps at SS and hold +4.6 ps at FF, and
+flat setup and hold pass. Two own checks fail. Flat timing misses three
+partition budgets of the write bus, the worst `u_bank3`'s `wq_planes[45]` by
+37.9 ps at SS behind a hold buffer that the post-route ECO put on the hub's
+write station output. The top's clock tree check misses on one register
+alone: the arbiter's `rq_valid[2]` in the monitor gap comes 58.5 ps before
+the hub's mean, so hub register skew reads 79.7 ps at SS against 45 ps,
+where the other 6,405 registers span 39.2 ps. The insertion (492.9 ps
+against 500 ps), the FF skew (44.2 ps) and every bank (within 18.9 ps of the
+hub's mean at both corners) now pass. The design is therefore not signed
+off, and both misses stand in `signoff/pending` with their causes. Release
+1.2 (tag `v1.2`, top-28) is the current release, since top-29 has not been
+through the release bars.
 
 The RTL was frozen as of commit 3da8d1a. It has changed since for the APB
 snapshot request in a core reset (commit 5810ba0) and for the hub repairs
