@@ -489,7 +489,7 @@ register (`u_hub.u_reset.bank_rst_n`), and each bank registers it once more.
    * - `presetn`
      - `pclk`
      - 4 `pclk` cycles
-     - `apb_ready` is high once the APB side is out of reset
+     - `apb_ready` falls within three `pclk` edges while `presetn` is low; with `presetn` first sampled high at edge 0 it is high from edge 3, so an access can first complete at edge 4
 
 While `rst_n` is low the ready outputs fall within three edges. A transfer
 accepted in those edges is lost, which is correct only if the unit on the other
@@ -805,10 +805,10 @@ shader core must follow these rules:
 - Return your buffer depth on `sp_credit`, one credit an edge, starting at the
   first edge at which you sample the ready outputs high after a core reset.
   Credits before that edge are ignored.
-- Give each port at least 8 credits. The round trip from a grant to the grant
-  that reuses its credit is 8 edges when you return the credit in the cycle in
-  which you see `sp_valid`, so fewer credits cannot take a plane set every
-  cycle.
+- Give each port 8 credits for a plane set every cycle. The round trip from a
+  grant to the grant that reuses its credit is 8 edges when you return the
+  credit in the cycle in which you see `sp_valid`. Fewer credits are allowed
+  and lower the rate.
 - Never give a port more than 15 credits. A credit that would take the hub's
   counter past 15 is dropped and flags `SP0_CREDIT` or `SP1_CREDIT`.
 - Expect an uncontended read accepted at edge 0 on its port at edge 10. The
@@ -818,7 +818,9 @@ shader core must follow these rules:
   either port, and the read is complete when their masks cover the warp's valid
   quads. Plane sets of different reads come in read order on each port.
 - Never send a read of a warp after its retire. A read accepted at the same
-  edge as the retire, or earlier, is served in full first.
+  edge as the retire, or earlier, is served in full first, unless a relaunch
+  of the warp is accepted at the read's edge or earlier: the read then belongs
+  to the new warp.
 - While all 128 slots are open, never make the retire of a warp on the oldest
   slot depend on a read issued after a read of a warp whose launch waits for
   its slot.

@@ -148,8 +148,8 @@ After a core reset every `ready` output is low until the banks have returned
 their first holding-queue credit, which is 6 edges after `rst_n` is first
 sampled high. The shader returns its buffer depth on `sp_credit`, one credit an
 edge, starting at the first edge at which it samples the ready outputs high.
-Credits before that are ignored. Each port needs 8 credits to take a plane set
-every cycle.
+Credits before that are ignored. Eight credits on a port give a plane set every
+cycle; fewer are allowed and lower the rate.
 
 Protocol errors
 ---------------
@@ -194,6 +194,13 @@ Requests that meet
        is not ordered against reads until it leaves the station.
    * - two setup writes to one slot and attribute
      - They take effect in order; a later read sees the second.
+   * - setup update of an older primitive
+     - Update only one of the 127 newest primitives, and only while the
+       rasterizer has not passed it or a warp that names it is in flight.
+       Otherwise its slot may have freed, and the update is dropped with
+       `SETUP_SLOT`, or it may be the oldest of 128 open slots, and the update
+       opens the next primitive there, so a warp that reads the old primitive
+       misses it.
    * - write, drain and read in one bank
      - A read takes the SRAMs in its cycle and the drain waits. The read gets
        the newest queued write to its address, or the write arriving in the
@@ -201,11 +208,16 @@ Requests that meet
    * - launch and read of one warp
      - A read accepted at the same edge as the launch or later sees the new
        launch. It waits while the launch waits in the launch station, and takes
-       the holding register's contents until the table is written.
+       the holding register's contents until the table is written. A read of a
+       warp that is not in flight, accepted before its launch, may flag
+       `READ_WARP` or be served with the new warp; do not send one.
    * - read and retire of one warp
      - A read accepted at the same edge as the retire or earlier is served in
-       full before the retire takes effect. A read accepted later is an error if
-       the retire has taken effect, and is served otherwise; do not send one.
+       full before the retire takes effect, unless it is accepted at the same
+       edge as a relaunch of its warp or later: it then belongs to the new warp,
+       even when the old warp's retire is accepted at that edge. A read
+       accepted after the retire is an error if the retire has taken effect,
+       and is served otherwise; do not send one.
    * - retire and relaunch of one warp ID
      - The launch waits in the launch station until the retire of the old warp
        takes effect, so the new warp never loses its entry to the old retire.
@@ -279,6 +291,7 @@ words; the low two bits are ignored.
 
 `STATUS`, `ERROR`, `READS` and `PLANE_SETS` are read from a snapshot of the
 core state. A snapshot is taken every few cycles, so a value lags the core by at
-most 12 `pclk` cycles. A `CLEAR` write reaches the core within 4 `pclk` cycles
-and then shows in `ERROR` within the snapshot lag; a flag raised by the core
-again after the clear stays set.
+most 12 `pclk` cycles, counted to the edge at which the access completes. A
+`CLEAR` write reaches the core within 4 `pclk` cycles, even if an APB reset
+follows it, and then shows in `ERROR` within the snapshot lag; a flag raised by
+the core again after the clear stays set.

@@ -169,20 +169,23 @@ protocol error. It flags `READ_WARP`, its descriptor has no requests, and no
 plane set is returned.
 
 A read accepted at the same edge as a launch of its warp, or while that launch
-waits in the launch station, belongs to the new warp. When it enters the read
-station it counts the launches of its warp that are queued, and it waits at the
-head of the station until those launches have left, holding the reads behind
-it. The count falls as each launch of the warp leaves, so a read never waits
-for a relaunch sent after it. A read accepted before the launch belongs
-to the previous warp with that ID and goes on, so a relaunch never waits for its
-own reads. Such a launch waits only for the launches ahead of it, for the
-retire of the previous warp with its ID, and for its positions to open. That
-retire waits only for reads accepted before the relaunch, which are ahead of the
-waiting read, and retires never wait for each other (see Retire). None of these
-waits therefore depends on a read behind the waiting one, except with all 128
-slots open, when the launch waits for its slot to open. In that case the shader
-must not make the retire of a warp on the oldest slot depend on a read issued
-after the read of the waiting warp, or the unit deadlocks.
+waits in the launch station, belongs to the new warp, even when the old warp's
+retire is accepted at that edge. When it enters the read station it counts the
+launches of its warp that are queued, and it waits at the head of the station
+until those launches have left, holding the reads behind it. The count falls as
+each launch of the warp leaves, so a read never waits for a relaunch sent after
+it. A read accepted before the launch belongs to the previous warp with that ID
+and goes on, so a relaunch never waits for its own reads. If no warp with that
+ID is in flight when such a read is accepted, it may flag `READ_WARP` or be
+served with the new warp, depending on the reads ahead of it: do not send one.
+A relaunch waits only for the launches ahead of it, for the retire of the
+previous warp with its ID, and for its positions to open. That retire waits only
+for reads accepted before the relaunch, which are ahead of the waiting read, and
+retires never wait for each other (see Retire). None of these waits therefore
+depends on a read behind the waiting one, except with all 128 slots open, when
+the launch waits for its slot to open. In that case the shader must not make the
+retire of a warp on the oldest slot depend on a read issued after the read of
+the waiting warp, or the unit deadlocks.
 
 Retire
 ~~~~~~
@@ -192,7 +195,9 @@ the earliest, one every second cycle at most, and records it against its warp
 ID. A warp can hold one recorded retire for the warp in flight and one for each
 launch of its ID that waits in the launch station, and the later ones belong to
 those launches in order. A retire beyond that is a protocol error: it flags
-`RETIRE_WARP` and is dropped. The station never waits for a read or a launch.
+`RETIRE_WARP` and is dropped. A retire accepted at the same edge as a launch of
+a warp that is not in flight belongs to that launch. The station never waits for
+a read or a launch.
 
 A recorded retire takes effect when its warp is in flight, no read of the warp
 is in flight and the warp is not in the launch holding register. Reads are
@@ -201,12 +206,13 @@ table lookup, the merge, the descriptor queue and the requests of the head
 descriptor not yet granted. The hub picks one warp a cycle among those with a
 recorded retire, in turn from a round-robin pointer, and checks its reads one
 cycle ahead of the take, so a retire takes effect five edges after its transfer
-at the earliest. A retire that waits for reads never holds the retire of
-another warp. When it takes effect, the warp leaves flight, its quad valid bits
-clear and the kept descriptor is dropped if it belongs to the warp. A read
-accepted at the same edge as the retire, or earlier, is always served before
-the retire takes effect. A read accepted after the retire is served only if the
-retire has not taken effect yet, so the shader must not send one.
+at the earliest. A retire that waits for reads never holds the retire of another
+warp. When it takes effect, the warp leaves flight, its quad valid bits clear
+and the kept descriptor is dropped if it belongs to the warp. A read of the warp
+accepted at the same edge as the retire, or earlier, is served before the retire
+takes effect, unless it belongs to a relaunch (see Read). A read accepted after
+the retire is served only if the retire has not taken effect yet, so the shader
+must not send one.
 
 Arbitration and return scheduling
 ---------------------------------
@@ -290,7 +296,8 @@ the counter past 15 is dropped and flags `SP0_CREDIT` or `SP1_CREDIT`.
 
 The round trip from a grant to the grant that reuses its credit is 8 edges when
 the shader returns the credit in the cycle in which it sees `sp_valid`. A port
-therefore needs at least 8 credits to take one plane set a cycle.
+therefore needs 8 credits to take one plane set a cycle; with fewer it works at
+a lower rate.
 
 Setup writes
 ------------
@@ -396,7 +403,9 @@ Resets
    * - `presetn`
      - `pclk`
      - 4 `pclk` cycles low
-     - the APB registers and the clear toggle (the snapshot handshake runs on)
+     - `apb_ready` and the clear toggle; the response registers reload in each
+       of its cycles, while the snapshot copy is kept and its handshake runs
+       on, so reads after the reset return current values
 
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in its own clock, and the logic uses synchronous reset.
@@ -420,8 +429,10 @@ A core reset alone empties the ring, the warp table's valid bits, every queue
 and credit, and the error flags, and leaves the APB side running. APB reads then
 return the last values that crossed before the reset (see the interface
 document). An APB reset alone leaves the core running; the crossing registers
-resynchronize within a few `pclk` cycles. The SRAM contents are not reset and
-are never read before they are written, because a read needs an open slot.
+resynchronize within a few `pclk` cycles. The SRAM contents are not reset, and a
+read of an attribute that the slot's primitive has not written returns
+undefined planes. A write still in a bank's holding queue when the core reset
+acts may or may not reach the SRAMs.
 
 Clock gating and scan
 ---------------------

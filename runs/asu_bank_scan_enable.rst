@@ -17,8 +17,10 @@ chain of twelve buffers, and the path report read::
 The same database read in the func mode, where case analysis holds
 ``scan_en`` low, met setup by 130.7 ps, with the worst path on an ``rt_planes``
 output. The miss was therefore in the flow's constraint and not in the design.
-The enable changes only around shift, which runs at 5 ns, and sign-off times it
-in the shift mode.
+The enable changes only around shift, which runs at 5 ns. Sign-off never times
+it: the bank's SDC holds it by case analysis, at 1 in the shift mode and at 0 in
+the func mode, so only the flow's own mode times it, with the five cycles
+below.
 
 Fix
 ---
