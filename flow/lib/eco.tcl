@@ -755,6 +755,68 @@ if {[llength $eco_output_budget_ps]} {
   }
   puts "flow: [llength $held] partition outputs held to the late budget[expr {[llength $held] ? " ([join $held {, }])" : ""}]"
 }
+# Hold each partition input to its late budget at SS, so that hold repair
+# sees it as setup slack. Hold repair buffers the first driver on a path
+# whose loads leave room for the buffer, and a bus net in the hub feeds every
+# bank: in top-29 an HB4xp67 (111.3 ps at SS) for u_bank0's hold on
+# wq_planes[45] went on the hub's write station output, and u_bank3's pin
+# then came 37.9 ps after its budget in flat timing with +196.6 ps of setup
+# slack on the view. An input's max delay replaces the cycle in its setup
+# check, so its slack becomes the time left to the budget.
+if {[llength $eco_input_budget_ps]} {
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
+      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
+    error "eco: $sdc_file gives no cell derates for the input budgets"
+  }
+  lassign [lmap key {late margin ports} {dict get $eco_input_budget_ps $key}] budget margin ports
+  set period [get_property [get_clocks $clock_port] period]
+  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
+  set insertion [block_insertion_ps]
+  set limits {}
+  set closest ""
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set name [$inst getName]
+    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
+    foreach pattern $ports {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set arrival ""
+        foreach edge {rise fall} {
+          set value [get_property $pin arrival_max_$edge]
+          if {[string is double -strict $value] && ($arrival eq "" || $value > $arrival)} {
+            set arrival $value
+          }
+        }
+        set slack [get_property $pin slack_max]
+        if {$arrival eq "" || ![string is double -strict $slack]} {
+          continue
+        }
+        set left [expr {$register_mean + $budget - $margin - $arrival}]
+        lappend limits [list $pin [expr {$period - $slack + $left}]]
+        if {$closest eq "" || $left < [lindex $closest 1]} {
+          set closest [list [get_full_name $pin] $left]
+        }
+      }
+    }
+  }
+  if {![llength $limits]} {
+    error "eco: no partition input of $clock_blocks matches $ports for the late budget"
+  }
+  # Set the max delays after the search, since each one retimes the design
+  foreach item $limits {
+    set_max_delay [lindex $item 1] -to [lindex $item 0]
+  }
+  puts "flow: [llength $limits] partition inputs held to the late budget, the closest\
+    [lindex $closest 0] with [format %.1f [lindex $closest 1]] ps left"
+}
 # Hold each partition output to its early budget at SS. The outside delay
 # counts from the same mean register clock as the late budget, against the
 # time the capturing register needs the output held, with the SDC's own hold
