@@ -670,14 +670,7 @@ proc pins_latest_ps {pins} {
 # the pins in front of its own input until its registers do.
 proc outside_branch {name pins from_nets target} {
   set block [ord::get_db_block]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  lassign [off_blocks [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] to_x to_y
+  lassign [pins_centre $pins] to_x to_y
   set skip_until 1e12
   foreach from_net $from_nets {
     set output [$from_net getFirstOutput]
