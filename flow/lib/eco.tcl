@@ -178,47 +178,6 @@ proc cell_slack {cell_name direction kind} {
   return $worst
 }
 
-# Buffers on a register's clock path, nearest first, through clock gates, up
-# to the first cell that is no buffer or is a trunk, feed or pad buffer
-proc clock_path_buffers {pin} {
-  set buffers {}
-  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    if {![string match BUF* $master] || [regexp {^clock_(pad|feed|trunk)} [$inst getName]]} {
-      break
-    }
-    lappend buffers $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $buffers
-}
-
-# Worst hold slack of the paths that some cells launch into other cells.
-# Scan inputs are left to the hold repair below, which delays a chain hop
-# with one cell.
-proc launch_hold {cells} {
-  set hold 1e12
-  foreach path [find_timing_paths -from [get_cells [dict keys $cells]] -path_delay min \
-      -group_path_count 2000 -endpoint_path_count 1] {
-    set end_pin [get_full_name [get_property $path endpoint]]
-    set end_cell [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
-    if {![dict exists $cells $end_cell] && ![string match */SI $end_pin]} {
-      set hold [expr {min($hold, [get_property $path slack])}]
-    }
-  }
-  return $hold
-}
-
 # Largest distance of port registers from their mean, with their arrivals
 proc port_spread {arrivals} {
   set sum 0.0
@@ -249,13 +208,28 @@ if {$eco_port_window_ps ne "" && $round == 1} {
   set tried [dict create]
   while {$spread > $eco_port_window_ps && [dict get $arrivals $worst_pin] > $mean} {
     # Chain buffers on the worst register's clock path, nearest first
+    set net [[sta::sta_to_db_pin [get_pins $worst_pin]] getNet]
     set chain {}
-    foreach inst [clock_path_buffers $worst_pin] {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+        continue
+      }
+      if {![string match BUF* $master] || [regexp {^clock_(pad|feed|trunk)} [$inst getName]]} {
+        break
+      }
       set input_net [[$inst findITerm A] getNet]
-      if {[llength [[[$inst findITerm Y] getNet] getITerms]] == 2 && ![llength [$input_net getBTerms]] &&
+      if {[llength [$net getITerms]] == 2 && ![llength [$input_net getBTerms]] &&
           [$input_net getFirstOutput] ne "NULL" && ![dict exists $tried [$inst getName]]} {
         lappend chain $inst
       }
+      set net $input_net
     }
 
     # Judge each one against the whole set of port registers
@@ -284,8 +258,18 @@ if {$eco_port_window_ps ne "" && $round == 1} {
       foreach name $gates {
         set setup [expr {min($setup, [cell_slack $name input slack_max])}]
       }
-      # Hold of paths from these registers to cells that keep their clock
-      set hold [launch_hold $cells]
+      # Hold of paths from these registers to cells that keep their clock.
+      # Scan inputs are left to the hold repair below, which delays a chain
+      # hop with one cell.
+      set hold 1e12
+      foreach path [find_timing_paths -from [get_cells [dict keys $cells]] -path_delay min \
+          -group_path_count 2000 -endpoint_path_count 1] {
+        set end_pin [get_full_name [get_property $path endpoint]]
+        set end_cell [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
+        if {![dict exists $cells $end_cell] && ![string match */SI $end_pin]} {
+          set hold [expr {min($hold, [get_property $path slack])}]
+        }
+      }
       lassign [port_spread $trial] trial_mean trial_spread
       set verdict taken
       if {$reach > $eco_port_reach_um} {
@@ -332,11 +316,26 @@ if {$eco_port_window_ps ne "" && $round == 1} {
   # A resized cell keeps its wires, so its effect is timed, not estimated.
   set resized {}
   while {$spread > $eco_port_window_ps && [dict get $arrivals $worst_pin] > $mean} {
+    set net [[sta::sta_to_db_pin [get_pins $worst_pin]] getNet]
     set path_buffers {}
-    foreach inst [clock_path_buffers $worst_pin] {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+        continue
+      }
+      if {![string match BUF* $master] || [regexp {^clock_(pad|feed|trunk)} [$inst getName]]} {
+        break
+      }
       if {![dict exists $tried resize_[$inst getName]]} {
         lappend path_buffers $inst
       }
+      set net [[$inst findITerm A] getNet]
     }
     set best ""
     foreach inst $path_buffers {
@@ -362,7 +361,15 @@ if {$eco_port_window_ps ne "" && $round == 1} {
         foreach cell [concat [dict keys $cells] $gates] {
           set setup [expr {min($setup, [cell_slack $cell input slack_max])}]
         }
-        set hold [launch_hold $cells]
+        set hold 1e12
+        foreach path [find_timing_paths -from [get_cells [dict keys $cells]] -path_delay min \
+            -group_path_count 2000 -endpoint_path_count 1] {
+          set end_pin [get_full_name [get_property $path endpoint]]
+          set end_cell [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
+          if {![dict exists $cells $end_cell] && ![string match */SI $end_pin]} {
+            set hold [expr {min($hold, [get_property $path slack])}]
+          }
+        }
         set verdict kept
         if {$setup < $eco_port_setup_margin_ps} {
           set verdict "setup behind it is [format %.1f $setup] ps"
@@ -638,38 +645,6 @@ if {[llength $eco_upsize_map]} {
   puts "flow: $split nets over the slew limit split at their far half"
 }
 
-# A figure of the level's SDC, from the first line that the pattern matches
-proc sdc_figure {what pattern} {
-  set channel [open $::sdc_file]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line $pattern $text -> value]} {
-    error "eco: $::sdc_file gives no $what"
-  }
-  return $value
-}
-
-# Instances of the hardened partitions
-proc partition_names {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $::clock_blocks [[$inst getMaster] getName]] >= 0} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
-# Mean clock of a partition's registers at SS as flat timing counts the
-# budgets from it: the clock pin's late arrival plus the view's insertion,
-# brought to the midpoint of the SDC's cell derates
-proc partition_register_mean {name} {
-  set early [sdc_figure "early cell derate" {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$}]
-  set late [sdc_figure "late cell derate" {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$}]
-  set midpoint [expr {($early + $late) / (2.0 * $late)}]
-  return [expr {([arrival_ps $name/$::macro_clock_pin] + [block_insertion_ps]) * $midpoint}]
-}
-
 # Hold margin at the partitions' edges, added to the SDC's hold uncertainty
 # on the clock pins of the checks, in this stage only. A timing view has one
 # table for each arc, and it reads later than the partition's shortest path:
@@ -688,7 +663,12 @@ if {[llength $eco_partition_hold_ps]} {
           $sdc_text -> sdc_hold sdc_clocks] || [lsearch -exact $sdc_clocks $clock_port] < 0} {
     error "eco: $sdc_file gives $clock_port no hold uncertainty for the partition margins to add to"
   }
-  set partitions [partition_names]
+  set partitions {}
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] >= 0} {
+      lappend partitions [$inst getName]
+    }
+  }
   if {![llength $partitions]} {
     error "eco: partition hold margins set, but no instance of $clock_blocks"
   }
@@ -731,12 +711,25 @@ if {[llength $eco_partition_hold_ps]} {
 # works on it: in top-23 u_bank3's rt_valid ran 39.2 ps over its 533.3 ps at
 # SS with +126.8 ps of flat setup slack.
 if {[llength $eco_output_budget_ps]} {
-  set setup_uncertainty [sdc_figure "setup uncertainty" {^set_clock_uncertainty\s+-setup\s+([0-9.]+)\s}]
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $sdc_text -> setup_uncertainty] ||
+      ![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
+      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
+    error "eco: $sdc_file gives no setup uncertainty or cell derates for the output budgets"
+  }
   set budget [dict get $eco_output_budget_ps late]
   set period [get_property [get_clocks $clock_port] period]
+  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
+  set insertion [block_insertion_ps]
   set held {}
-  foreach name [partition_names] {
-    set register_mean [partition_register_mean $name]
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set name [$inst getName]
+    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
     foreach pin [get_pins $name/*] {
       if {[get_property $pin direction] ne "output"} {
         continue
@@ -762,55 +755,6 @@ if {[llength $eco_output_budget_ps]} {
   }
   puts "flow: [llength $held] partition outputs held to the late budget[expr {[llength $held] ? " ([join $held {, }])" : ""}]"
 }
-# Hold each partition input to its late budget at SS, so that hold repair
-# sees it as setup slack. Hold repair buffers the first driver on a path
-# whose loads leave room for the buffer, and a bus net in the hub feeds every
-# bank: in top-29 an HB4xp67 (111.3 ps at SS) for u_bank0's hold on
-# wq_planes[45] went on the hub's write station output, and u_bank3's pin
-# then came 37.9 ps after its budget in flat timing with +196.6 ps of setup
-# slack on the view. An input's max delay replaces the cycle in its setup
-# check, so its slack becomes the time left to the budget.
-if {[llength $eco_input_budget_ps]} {
-  lassign [lmap key {late margin ports} {dict get $eco_input_budget_ps $key}] budget margin ports
-  set period [get_property [get_clocks $clock_port] period]
-  set limits {}
-  set closest ""
-  foreach name [partition_names] {
-    set register_mean [partition_register_mean $name]
-    foreach pattern $ports {
-      foreach pin [get_pins -quiet $name/$pattern] {
-        if {[get_property $pin direction] ne "input"} {
-          continue
-        }
-        set arrival ""
-        foreach edge {rise fall} {
-          set value [get_property $pin arrival_max_$edge]
-          if {[string is double -strict $value] && ($arrival eq "" || $value > $arrival)} {
-            set arrival $value
-          }
-        }
-        set slack [get_property $pin slack_max]
-        if {$arrival eq "" || ![string is double -strict $slack]} {
-          continue
-        }
-        set left [expr {$register_mean + $budget - $margin - $arrival}]
-        lappend limits [list $pin [expr {$period - $slack + $left}]]
-        if {$closest eq "" || $left < [lindex $closest 1]} {
-          set closest [list [get_full_name $pin] $left]
-        }
-      }
-    }
-  }
-  if {![llength $limits]} {
-    error "eco: no partition input of $clock_blocks matches $ports for the late budget"
-  }
-  # Set the max delays after the search, since each one retimes the design
-  foreach item $limits {
-    set_max_delay [lindex $item 1] -to [lindex $item 0]
-  }
-  puts "flow: [llength $limits] partition inputs held to the late budget, the closest\
-    [lindex $closest 0] with [format %.1f [lindex $closest 1]] ps left"
-}
 # Hold each partition output to its early budget at SS. The outside delay
 # counts from the same mean register clock as the late budget, against the
 # time the capturing register needs the output held, with the SDC's own hold
@@ -825,12 +769,25 @@ if {[llength $eco_input_budget_ps]} {
 # round, and the rerouted return paths pushed two clock nets of return port 1
 # onto detours of 100 to 180 um, 150 ps late.
 if {[llength $eco_output_early_ps] && $round == 2} {
-  set early_hold [sdc_figure "hold uncertainty" {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s}]
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $sdc_text -> early_hold] ||
+      ![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
+      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
+    error "eco: $sdc_file gives no hold uncertainty or cell derates for the early output budgets"
+  }
   lassign [lmap key {early margin ratio} {dict get $eco_output_early_ps $key}] early_budget early_margin ratio
+  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
+  set insertion [block_insertion_ps]
   set extra_hold [expr {[llength $eco_partition_hold_ps] ? [dict get $eco_partition_hold_ps output] : 0.0}]
   set held {}
-  foreach name [partition_names] {
-    set register_mean [partition_register_mean $name]
+  foreach inst [$block_db getInsts] {
+    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set name [$inst getName]
+    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
     foreach pin [get_pins $name/*] {
       if {[get_property $pin direction] ne "output"} {
         continue
