@@ -124,3 +124,7 @@ top-29,asu_top,cts,-7.9,not recorded,5.8,not run,not routed,not measured,not mea
 top-29,asu_top,grt,-7.2,not recorded,-27.2,not recorded,not routed,,,,,hub_repairs.rst,report on placement estimates (EST-0005)
 top-29,asu_top,route,6.1,not recorded,-6.3,,0,,,,,hub_repairs.rst,extracted wires before the ECO (the ECO's first line)
 top-29,asu_top,final,6.1,not recorded,4.6,,0,5052.1,33597,53.00,2.11,hub_repairs.rst,"recorded sign-off SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); ECO rounds 1,141 and 519 cells; own checks fail on flat budgets (u_bank3 wq_planes[45] 37.9 ps late at SS behind an ECO hold buffer on the hub's write station output, u_bank2 2.5 ps, u_bank0 wq_planes[281] early 3.1 ps at FF) and on the clock tree (hub skew 79.7 ps at SS from rq_valid[2] alone, 44.2 ps at FF, latest 492.9 ps, banks within 18.9 ps)"
+top-30,asu_top,cts,-7.9,not recorded,5.8,not run,not routed,not measured,not measured,not measured,not measured,closure_top30.rst,"flow of commit c0a647e (free register pads outside the hub, partition input late budgets and a 24 ps input hold margin in the ECO) with bank-16; rq_valid[2] padded to 321.6 ps against 323.1 ps; commits reverted after the run"
+top-30,asu_top,grt,-13.1,not recorded,-27.2,not recorded,not routed,,,,,closure_top30.rst,report on placement estimates (EST-0005)
+top-30,asu_top,route,-2.3,not recorded,-6.8,,0,,,,,closure_top30.rst,extracted wires before the ECO (the ECO's first line)
+top-30,asu_top,final,-6.8,not recorded,2.9,,0,5057.7,33662,53.01,2.13,closure_top30.rst,"recorded sign-off in a fresh clone: SIGNOFF FAIL at the top (slack -6.8 ps at SS on remaining[0] to arbiter station 3; slew 3 pins over 320 ps), bank-16 PASS; ECO rounds took 1,275 and 444 hold buffers and routed every net again in round 1; every flat budget met (late +4.1 ps, early +0.3 ps at SS and +3.2 ps at FF); clock tree: hub 496.6 to 544.0 ps at SS, skew 47.4 ps; withdrawn"

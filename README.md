@@ -28,7 +28,10 @@ the hub's mean, so hub register skew reads 79.7 ps at SS against 45 ps,
 where the other 6,405 registers span 39.2 ps. The insertion (492.9 ps
 against 500 ps), the FF skew (44.2 ps) and every bank (within 18.9 ps of the
 hub's mean at both corners) now pass. The design is therefore not signed
-off, and both misses stand in `signoff/pending` with their causes. Release
+off, and both misses stand in `signoff/pending` with their causes. A trial
+on both, top-30, met every partition budget and padded the monitor gap
+register into the hub's spread, but failed the top's sign-off on setup and
+slew, so its flow changes were reverted (runs/closure_top30.rst). Release
 1.2 (tag `v1.2`, top-28) is the current release, since top-29 has not been
 through the release bars.
 
@@ -246,8 +249,12 @@ Open, the two rows of `signoff/pending`:
   the late budget step did not take it off. `u_bank0`'s `wq_planes[281]`
   has an early outside delay of 21.9 ps against 25.0 ps at FF. Flat setup
   on the late paths holds +147.1 and +191.3 ps, so these are budget
-  misses, not timing failures. The next step is to keep hold buffers for a
-  near bank's early budget off the shared part of a bus net.
+  misses, not timing failures. Top-30 held every partition input to its
+  late budget before hold repair and met every budget, but it also raised
+  the input hold margin to 24 ps, whose 1,275 hold buffers forced a full
+  reroute and a late hub (runs/closure_top30.rst). The next step is that
+  budget step with the 18 ps margin, and an early budget step for the few
+  inputs short of 25 ps, as the ECO has for the bank outputs.
 
 - The top's clock tree in the own check. In top-29 hub register skew reads
   79.7 ps at SS against 45 ps, and every other item passes (latest hub
@@ -257,12 +264,13 @@ Open, the two rows of `signoff/pending`:
   471.7 ps. It hangs straight on the monitor gap's branch, which the tree
   stage pads for the registers behind the region's clock gates, and the
   stage pads no free register of a region. Without it the hub's registers
-  span 39.2 ps (a probe of the final database, not committed). The next
-  step is a pad in front of a region's free registers, like the pads of its
-  clock gates. Six attempts are recorded (runs/closure_clock.rst,
-  runs/closure_top20.rst, runs/closure_top22.rst,
-  runs/closure_clock_tail.rst, runs/hub_repairs.rst), and the design is not
-  signed off.
+  span 39.2 ps (a probe of the final database, not committed). Top-30's
+  tree stage padded the region's free registers, and the register came at
+  496.6 ps inside the spread, but that run was withdrawn for the reasons
+  above, with the hub at 496.6 to 544.0 ps. Seven attempts are recorded
+  (runs/closure_clock.rst, runs/closure_top20.rst, runs/closure_top22.rst,
+  runs/closure_clock_tail.rst, runs/hub_repairs.rst,
+  runs/closure_top30.rst), and the design is not signed off.
 
 The `asu_top:ir` row, a `tool:` row up to release 1.1, is gone. Sign-off
 still counts each 64x28 SRAM at its Liberty power of about 3.2 mW against the
