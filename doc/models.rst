@@ -14,7 +14,7 @@ Running the models
 You run both models with `make model`, which calls `model/run.sh`. The models
 are not part of CI. The script needs Debian's `rumur` package and a C compiler.
 For each model it generates the checker with two threads, compiles it with
-`cc -O2 -mcx16` and runs it with a limit of 900 s. Output goes to `build/model/`.
+`cc -O2 -mcx16` and runs it with a limit of 300 s. Output goes to `build/model/`.
 The script reports PASS with the state count and time only when the checker
 prints "No error found". A missing tool, a compile error, a time-out or any
 error trace makes it fail.
@@ -100,8 +100,8 @@ What the message model leaves out
 The holding register is merged into the launch, so a launch writes the table in
 the same step, and the retire wait on the holding register is not checked. The
 retire station is merged into the record, because it never waits. With the
-station kept, a run explored more than 15.8 million states and reached the
-limit of 300 s in the liveness proof.
+station kept, a run explored more than 15.8 million states and did not finish
+its liveness proof within the limit.
 The hub picks the next retire round robin, and the model lets any ready retire
 go first, which covers that order. The read station has one entry, so no read
 can wait behind a tagged read, and the shader rule on reads with all slots open
@@ -153,8 +153,7 @@ shared the machine.
      - no error
 
 The message model explores its states in about 90 s and spends the rest in the
-liveness proof. The run's limit was then 300 s, and it was raised to 900 s so
-that a slower machine does not time out, which the script reports as a failure.
+liveness proof.
 
 The checks of the new freeing and retire rules were each seen to fail once on
 a changed copy of the model.
@@ -176,6 +175,10 @@ a changed copy of the model.
    * - retire of a one-quad warp never takes effect
      - liveness property "every accepted request completes" violated after
        7 486 299 states in 578 s
+
+The last change's counterexample took longer than the script's limit, so under
+`make model` that change ends in a time-out, which the script also reports as a
+failure.
 
 Before the cut, the message model explored about 27 million states in five
 minutes at every size tried and did not finish.

@@ -6,7 +6,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build="$here/../build/model"
 threads=2
-limit=900
+limit=300
 status=0
 
 mkdir -p "$build" || exit 1
