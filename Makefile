@@ -79,9 +79,10 @@ endef
 # The post-route ECO in two rounds, the second on the first one's routed and
 # extracted result
 define eco_stage
-$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key flow/$(1)/finish.tcl flow/lib/guides.tcl FORCE | $(BUILD)/$(1)
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key flow/$(1)/finish.tcl flow/lib/guides.tcl flow/lib/budgets.tcl FORCE | $(BUILD)/$(1)
 	@THREADS=$(call threads,$(1),eco) flow/lib/key.sh $$@ $(BUILD)/$(1)/route.key flow/lib/eco.tcl \
-	  flow/$(1)/setup.tcl constraints/$(1).sdc $(common_inputs) flow/$(1)/finish.tcl flow/lib/guides.tcl
+	  flow/$(1)/setup.tcl constraints/$(1).sdc $(common_inputs) flow/$(1)/finish.tcl flow/lib/guides.tcl \
+	  flow/lib/budgets.tcl
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	@echo "flow: $(1) eco"
@@ -99,7 +100,7 @@ $(eval $(call openroad_stage,asu_top,buses,scan,))
 $(eval $(call openroad_stage,asu_bank,global,scan,))
 $(eval $(call openroad_stage,asu_top,global,buses,))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),place,global,flow/lib/scan_chains.tcl)))
-$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),cts,place,flow/$(block)/finish.tcl)))
+$(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),cts,place,flow/$(block)/finish.tcl flow/lib/budgets.tcl)))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),grt,cts,flow/$(block)/finish.tcl)))
 $(foreach block,asu_bank asu_top,$(eval $(call openroad_stage,$(block),route,grt,flow/$(block)/finish.tcl flow/lib/guides.tcl)))
 $(foreach block,asu_bank asu_top,$(eval $(call eco_stage,$(block))))

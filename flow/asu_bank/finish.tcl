@@ -51,6 +51,7 @@ set eco_port_upsizes {}
 # No partition inside, so no margin or budget at partition edges
 set eco_partition_hold_ps {}
 set eco_output_budget_ps {}
+set eco_input_budget_ps {}
 set eco_output_early_ps {}
 # ECO placement without padding, as in bank-11. The ECO route may stop twice
 # with DRT-1231 before it routes every net again.

@@ -88,14 +88,23 @@ set eco_port_setup_margin_ps 10.0
 # Where no buffer can go, a buffer on the path may take a larger size
 set eco_port_upsizes {BUFx4 {BUFx6f BUFx8 BUFx12f} BUFx6f {BUFx8 BUFx12f} BUFx8 {BUFx12f BUFx16f} BUFx12f BUFx16f}
 # Hold margin at the partitions' edges, over the SDC's 8 ps: 18 ps at the
-# partitions' clock pins, since top-22's inputs that missed their early
-# budget at FF would have needed up to 15.6 ps more on their views' hold
-# slack (flat timing's port table against sign-off's hold slack at each pin),
-# and 12 ps at the registers that capture partition outputs, over the 9.8 ps
-# by which the view read u_bank0's rt_mask[5] late at FF
+# partitions' clock pins, and 12 ps at the registers that capture partition
+# outputs, over the 9.8 ps by which the view read u_bank0's rt_mask[5] late
+# at FF. Inputs that the margin leaves short of their early budget get the
+# early budget step below.
 set eco_partition_hold_ps {input 18.0 output 12.0}
-# Partition outputs keep 5 ps inside their 533.3 ps late budget at SS
-set eco_output_budget_ps {late 533.3 margin 5.0}
+# Partition outputs of the return buses keep 5 ps inside their 533.3 ps late
+# budget at SS
+set eco_output_budget_ps {late 533.3 margin 5.0 ports {rt_*}}
+# Partition inputs keep 5 ps inside their 533.3 ps late budget at SS, and
+# 13 ps more, because the view's latest-register insertion puts a bank's
+# mean register clock late: on top-29's final database the step's estimate
+# read u_bank3's and u_bank2's wq_planes[45] 12.6 and 12.3 ps earlier
+# against the budget than flat timing did. At FF they keep 3 ps above their
+# 25 ps early budget, less 9 ps for the same late mean: on top-29's final
+# database the early step's estimate read each of the 1,668 inputs 9.1 to
+# 11.0 ps below flat timing's early outside delay.
+set eco_input_budget_ps {late 533.3 margin 18.0 early 25.0 early_margin -6.0 ports {wq_* rq_* rst_n}}
 # Partition outputs keep 17 ps above their 0 ps early budget at SS, because
 # the view's latest-register insertion put u_bank0's mean register clock
 # 11.8 ps late in top-25 (465.4 ps against 453.6 ps flat). A hold cell is

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/budgets.tcl
 
 load_stage place {ss ff}
 source $platform_dir/setRC.tcl
@@ -670,14 +671,7 @@ proc pins_latest_ps {pins} {
 # the pins in front of its own input until its registers do.
 proc outside_branch {name pins from_nets target} {
   set block [ord::get_db_block]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  lassign [off_blocks [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] to_x to_y
+  lassign [pins_centre $pins] to_x to_y
   set skip_until 1e12
   foreach from_net $from_nets {
     set output [$from_net getFirstOutput]
@@ -754,6 +748,39 @@ proc outside_branch {name pins from_nets target} {
     }
     puts "flow: $gate_name registers at [format %.1f $mean] ps, $pads pad buffers"
   }
+
+  # Pad the early registers that hang straight on the branch. In top-29 the
+  # branch to the monitor gap was padded for the latest of its clock gates,
+  # and u_hub.u_read.u_arbiter.rq_valid[2] on its last net came 40.5 ps
+  # before the earliest other hub register at SS.
+  set registers [lsearch -all -inline -index 0 -exact [pin_groups $pins] registers]
+  if {![llength $registers]} {
+    return
+  }
+  set mean [lindex $registers 0 1]
+  set direct {}
+  foreach iterm $pins {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct $iterm
+    }
+  }
+  lassign [pins_centre $direct] x y
+  set pads 0
+  while {$mean < $target - $::clock_balance_ps} {
+    set pad_name ${name}_register_pad_$pads
+    set pad_net [add_clock_buffer $pad_name ${pad_name}_net $::clock_pad_buffer [[lindex $direct 0] getNet] $x $y]
+    foreach iterm $direct {
+      $iterm disconnect
+      $iterm connect $pad_net
+    }
+    incr pads
+    estimate_parasitics -placement
+    set mean [lindex [lsearch -inline -index 0 -exact [pin_groups $direct] registers] 1]
+    if {$pads > 20} {
+      error "cts: 20 pad buffers leave the registers of branch $name early"
+    }
+  }
+  puts "flow: [llength $direct] registers of branch $name at [format %.1f $mean] ps, $pads pad buffers"
 }
 
 set outside_gate_pads 0
@@ -1040,6 +1067,22 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
+# Repair with the post-route ECO's partition margins and budgets,
+# so that the bulk of the hold cells at the partition inputs is placed here
+# and routed by the route stage, and the ECO is left with the remainder. In
+# top-30's and top-31's ECOs the hold repair for the margins added 1,275 and
+# 1,150 cells, and the incremental route stopped with DRT-1231 and routed
+# every signal net again.
+if {[llength $eco_partition_hold_ps]} {
+  partition_hold_margins
+}
+if {[llength $eco_output_budget_ps]} {
+  output_late_budgets
+}
+if {[llength $eco_input_budget_ps]} {
+  input_late_budgets
+  input_early_budgets
+}
 repair_timing -setup -skip_last_gasp -max_passes 5
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement -max_displacement $displacement

@@ -178,6 +178,47 @@ proc cell_slack {cell_name direction kind} {
   return $worst
 }
 
+# Buffers on a register's clock path, nearest first, through clock gates, up
+# to the first cell that is no buffer or is a trunk, feed or pad buffer
+proc clock_path_buffers {pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![string match BUF* $master] || [regexp {^clock_(pad|feed|trunk)} [$inst getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# Worst hold slack of the paths that some cells launch into other cells.
+# Scan inputs are left to the hold repair below, which delays a chain hop
+# with one cell.
+proc launch_hold {cells} {
+  set hold 1e12
+  foreach path [find_timing_paths -from [get_cells [dict keys $cells]] -path_delay min \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    set end_pin [get_full_name [get_property $path endpoint]]
+    set end_cell [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
+    if {![dict exists $cells $end_cell] && ![string match */SI $end_pin]} {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  return $hold
+}
+
 # Largest distance of port registers from their mean, with their arrivals
 proc port_spread {arrivals} {
   set sum 0.0
@@ -208,28 +249,13 @@ if {$eco_port_window_ps ne "" && $round == 1} {
   set tried [dict create]
   while {$spread > $eco_port_window_ps && [dict get $arrivals $worst_pin] > $mean} {
     # Chain buffers on the worst register's clock path, nearest first
-    set net [[sta::sta_to_db_pin [get_pins $worst_pin]] getNet]
     set chain {}
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set net [[$inst findITerm CLK] getNet]
-        continue
-      }
-      if {![string match BUF* $master] || [regexp {^clock_(pad|feed|trunk)} [$inst getName]]} {
-        break
-      }
+    foreach inst [clock_path_buffers $worst_pin] {
       set input_net [[$inst findITerm A] getNet]
-      if {[llength [$net getITerms]] == 2 && ![llength [$input_net getBTerms]] &&
+      if {[llength [[[$inst findITerm Y] getNet] getITerms]] == 2 && ![llength [$input_net getBTerms]] &&
           [$input_net getFirstOutput] ne "NULL" && ![dict exists $tried [$inst getName]]} {
         lappend chain $inst
       }
-      set net $input_net
     }
 
     # Judge each one against the whole set of port registers
@@ -258,18 +284,8 @@ if {$eco_port_window_ps ne "" && $round == 1} {
       foreach name $gates {
         set setup [expr {min($setup, [cell_slack $name input slack_max])}]
       }
-      # Hold of paths from these registers to cells that keep their clock.
-      # Scan inputs are left to the hold repair below, which delays a chain
-      # hop with one cell.
-      set hold 1e12
-      foreach path [find_timing_paths -from [get_cells [dict keys $cells]] -path_delay min \
-          -group_path_count 2000 -endpoint_path_count 1] {
-        set end_pin [get_full_name [get_property $path endpoint]]
-        set end_cell [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
-        if {![dict exists $cells $end_cell] && ![string match */SI $end_pin]} {
-          set hold [expr {min($hold, [get_property $path slack])}]
-        }
-      }
+      # Hold of paths from these registers to cells that keep their clock
+      set hold [launch_hold $cells]
       lassign [port_spread $trial] trial_mean trial_spread
       set verdict taken
       if {$reach > $eco_port_reach_um} {
@@ -316,26 +332,11 @@ if {$eco_port_window_ps ne "" && $round == 1} {
   # A resized cell keeps its wires, so its effect is timed, not estimated.
   set resized {}
   while {$spread > $eco_port_window_ps && [dict get $arrivals $worst_pin] > $mean} {
-    set net [[sta::sta_to_db_pin [get_pins $worst_pin]] getNet]
     set path_buffers {}
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set net [[$inst findITerm CLK] getNet]
-        continue
-      }
-      if {![string match BUF* $master] || [regexp {^clock_(pad|feed|trunk)} [$inst getName]]} {
-        break
-      }
+    foreach inst [clock_path_buffers $worst_pin] {
       if {![dict exists $tried resize_[$inst getName]]} {
         lappend path_buffers $inst
       }
-      set net [[$inst findITerm A] getNet]
     }
     set best ""
     foreach inst $path_buffers {
@@ -361,15 +362,7 @@ if {$eco_port_window_ps ne "" && $round == 1} {
         foreach cell [concat [dict keys $cells] $gates] {
           set setup [expr {min($setup, [cell_slack $cell input slack_max])}]
         }
-        set hold 1e12
-        foreach path [find_timing_paths -from [get_cells [dict keys $cells]] -path_delay min \
-            -group_path_count 2000 -endpoint_path_count 1] {
-          set end_pin [get_full_name [get_property $path endpoint]]
-          set end_cell [string range $end_pin 0 [expr {[string last / $end_pin] - 1}]]
-          if {![dict exists $cells $end_cell] && ![string match */SI $end_pin]} {
-            set hold [expr {min($hold, [get_property $path slack])}]
-          }
-        }
+        set hold [launch_hold $cells]
         set verdict kept
         if {$setup < $eco_port_setup_margin_ps} {
           set verdict "setup behind it is [format %.1f $setup] ps"
@@ -645,115 +638,17 @@ if {[llength $eco_upsize_map]} {
   puts "flow: $split nets over the slew limit split at their far half"
 }
 
-# Hold margin at the partitions' edges, added to the SDC's hold uncertainty
-# on the clock pins of the checks, in this stage only. A timing view has one
-# table for each arc, and it reads later than the partition's shortest path:
-# top-22's flat timing at FF had u_bank0's rt_mask[5] 158.3 ps after the
-# partition's clock pin where the view gives 168.1 ps, so the return station
-# register behind it missed hold by 3.1 ps while the top read +6.0 ps. The
-# views' hold checks at the inputs do not carry the early budget either
-# (inputs held 25 ps after the partition's mean register clock): at FF
-# u_bank2's rq_slot[1] changed 11.7 ps after it, with +6.6 ps of hold on the
-# view. Sign-off reads the SDC as it stands.
+source flow/lib/budgets.tcl
+
 if {[llength $eco_partition_hold_ps]} {
-  set channel [open $sdc_file]
-  set sdc_text [read $channel]
-  close $channel
-  if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} \
-          $sdc_text -> sdc_hold sdc_clocks] || [lsearch -exact $sdc_clocks $clock_port] < 0} {
-    error "eco: $sdc_file gives $clock_port no hold uncertainty for the partition margins to add to"
-  }
-  set partitions {}
-  foreach inst [$block_db getInsts] {
-    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] >= 0} {
-      lappend partitions [$inst getName]
-    }
-  }
-  if {![llength $partitions]} {
-    error "eco: partition hold margins set, but no instance of $clock_blocks"
-  }
-  set outputs {}
-  foreach name $partitions {
-    set_clock_uncertainty -hold [expr {$sdc_hold + [dict get $eco_partition_hold_ps input]}] \
-      [get_pins $name/$macro_clock_pin]
-    foreach pin [get_pins $name/*] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
-      }
-    }
-  }
-  set capture [dict create]
-  # Partition inputs in the fanout keep the input margin
-  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-    if {[get_property $pin is_port] ||
-        [lsearch -exact $partitions [get_full_name [get_cells -of_objects $pin]]] >= 0} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"] {
-      dict set capture [get_full_name $clock_pin] 1
-    }
-  }
-  if {![dict size $capture]} {
-    error "eco: no register captures the outputs of $partitions"
-  }
-  set_clock_uncertainty -hold [expr {$sdc_hold + [dict get $eco_partition_hold_ps output]}] \
-    [get_pins [dict keys $capture]]
-  puts "flow: hold uncertainty [format %.1f [expr {$sdc_hold + [dict get $eco_partition_hold_ps input]}]] ps\
-    at [llength $partitions] partition clock pins and\
-    [format %.1f [expr {$sdc_hold + [dict get $eco_partition_hold_ps output]}]] ps at\
-    [dict size $capture] registers that capture the partitions' [llength $outputs] outputs"
+  set capture [partition_hold_margins]
 }
-# Hold each partition output to its late budget at SS. Flat timing counts the
-# outside delay from the mean clock of the partition's registers, which the
-# top sees as the clock pin's late arrival plus the view's insertion, brought
-# to the midpoint of the SDC's derates. An output whose slack leaves less than
-# the budget outside gets a max delay through its pin, so that setup repair
-# works on it: in top-23 u_bank3's rt_valid ran 39.2 ps over its 533.3 ps at
-# SS with +126.8 ps of flat setup slack.
 if {[llength $eco_output_budget_ps]} {
-  set channel [open $sdc_file]
-  set sdc_text [read $channel]
-  close $channel
-  if {![regexp -line {^set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $sdc_text -> setup_uncertainty] ||
-      ![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
-      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
-    error "eco: $sdc_file gives no setup uncertainty or cell derates for the output budgets"
-  }
-  set budget [dict get $eco_output_budget_ps late]
-  set period [get_property [get_clocks $clock_port] period]
-  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
-  set insertion [block_insertion_ps]
-  set held {}
-  foreach inst [$block_db getInsts] {
-    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
-      continue
-    }
-    set name [$inst getName]
-    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
-    foreach pin [get_pins $name/*] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set arrival ""
-      foreach edge {rise fall} {
-        set value [get_property $pin arrival_max_$edge]
-        if {[string is double -strict $value] && ($arrival eq "" || $value > $arrival)} {
-          set arrival $value
-        }
-      }
-      set slack [get_property $pin slack_max]
-      if {$arrival eq "" || ![string is double -strict $slack]} {
-        continue
-      }
-      set limit [expr {$budget + $setup_uncertainty - [dict get $eco_output_budget_ps margin] + $arrival - $register_mean}]
-      set estimate [expr {$slack - ($period - $limit)}]
-      if {$estimate < 0} {
-        set_max_delay $limit -through $pin
-        lappend held "[get_full_name $pin] [format %.1f $estimate] ps"
-      }
-    }
-  }
-  puts "flow: [llength $held] partition outputs held to the late budget[expr {[llength $held] ? " ([join $held {, }])" : ""}]"
+  output_late_budgets
+}
+if {[llength $eco_input_budget_ps]} {
+  input_late_budgets
+  input_early_budgets
 }
 # Hold each partition output to its early budget at SS. The outside delay
 # counts from the same mean register clock as the late budget, against the
@@ -769,25 +664,12 @@ if {[llength $eco_output_budget_ps]} {
 # round, and the rerouted return paths pushed two clock nets of return port 1
 # onto detours of 100 to 180 um, 150 ps late.
 if {[llength $eco_output_early_ps] && $round == 2} {
-  set channel [open $sdc_file]
-  set sdc_text [read $channel]
-  close $channel
-  if {![regexp -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $sdc_text -> early_hold] ||
-      ![regexp -line {^set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> early_derate] ||
-      ![regexp -line {^set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $sdc_text -> late_derate]} {
-    error "eco: $sdc_file gives no hold uncertainty or cell derates for the early output budgets"
-  }
+  set early_hold [sdc_figure "hold uncertainty" {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s}]
   lassign [lmap key {early margin ratio} {dict get $eco_output_early_ps $key}] early_budget early_margin ratio
-  set midpoint [expr {($early_derate + $late_derate) / (2.0 * $late_derate)}]
-  set insertion [block_insertion_ps]
   set extra_hold [expr {[llength $eco_partition_hold_ps] ? [dict get $eco_partition_hold_ps output] : 0.0}]
   set held {}
-  foreach inst [$block_db getInsts] {
-    if {[lsearch -exact $clock_blocks [[$inst getMaster] getName]] < 0} {
-      continue
-    }
-    set name [$inst getName]
-    set register_mean [expr {([arrival_ps $name/$macro_clock_pin] + $insertion) * $midpoint}]
+  foreach name [partition_names] {
+    set register_mean [partition_register_mean $name]
     foreach pin [get_pins $name/*] {
       if {[get_property $pin direction] ne "output"} {
         continue
