@@ -5,10 +5,10 @@ Every long bus of the top is a single-cycle segment between a hub station
 and a bank station, with repeaters but no register on the way. The layout
 figures below are read from the final database of run top-16b with bank-16,
 except the write bus stations, which came with run top-18. They were not
-read again on top-28, which the same flow placed afresh. The slack figures
-come from flat timing of top-28 with bank-16. The positions of the banks,
-channels and monitor gap are given in the integration guide (Outline and
-placement), and the bank's pin bands in its Pins section.
+read again on top-28 or top-32, which the flow placed afresh. The slack
+figures come from flat timing of top-32 with bank-16. The positions of the
+banks, channels and monitor gap are given in the integration guide (Outline
+and placement), and the bank's pin bands in its Pins section.
 
 Stations
 --------
@@ -250,22 +250,23 @@ station 3 through two `bus_` stations. Its nets carry 112 mm of wire, about
 The process monitor
 -------------------
 
-The monitor's keep-out takes the south 20 um of the monitor gap, at x 179.432
-to 199.432 um. Its rows are cut, so no repeater stands there, and no signal
-wire of top-16b crosses it. The lowest row above it starts at y 20.25 um and
-holds only tap and decap cells, and the lowest repeater above it stands at
-y 47.25 um. The gap is 24.624 um wide so that it holds the monitor's 20 um
-with a halo on either side, which neither 7.344 um channel can do. The south
-end of the gap is also the part that no bus station needs. The return station
-of `u_bank2` stands in the channel after `u_bank0` at y 2.16 to 38.34 um, and
-the stations of `u_bank3` stand at y 47.25 to 83.43 um, so the buses need no
-site or track in the keep-out.
+The monitor's keep-out takes the south 20 um of the monitor gap, at x
+179.432 to 199.432 um. Its rows are cut, so no repeater stands there, and no
+signal wire of top-16b crosses it. This was not probed on top-32. The lowest
+row above it starts at y 20.25 um and holds only tap and decap cells, and
+the lowest repeater above it stands at y 47.25 um. The gap is 24.624 um wide
+so that it holds the monitor's 20 um with a halo on either side, which
+neither 7.344 um channel can do. The south end of the gap is also the part
+that no bus station needs. The return station of `u_bank2` stands in the
+channel after `u_bank0` at y 2.16 to 38.34 um, and the stations of `u_bank3`
+stand at y 47.25 to 83.43 um, so the buses need no site or track in the
+keep-out.
 
 Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-28 and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-32 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -273,16 +274,17 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-28 are kept in `runs/flat_top28/`, those of top-26, top-25,
-top-23 and top-22 in `runs/flat_top26/`, `runs/flat_top25/`,
-`runs/flat_top23/` and `runs/flat_top22/`, and those of top-16b in
-`runs/flat_top16b/`. In top-28 the banks' registers arrive on average
-16.2 ps to 3.5 ps before the hub's at SS (hub 464.5 ps, banks 448.3 to
-461.0 ps) and 0.5 ps to 17.1 ps after it at FF (hub 271.7 ps, banks 272.2
-to 288.8 ps). In top-26 they arrived 7.9 ps before to 5.4 ps after the
-hub's at SS and at the hub's mean to 19.3 ps after it at FF.
+summaries of top-32 are kept in `runs/flat_top32/`, those of top-28,
+top-26, top-25, top-23 and top-22 in `runs/flat_top28/`,
+`runs/flat_top26/`, `runs/flat_top25/`, `runs/flat_top23/` and
+`runs/flat_top22/`, and those of top-16b in `runs/flat_top16b/`. In top-32
+the banks' registers arrive on average 20.4 ps to 9.4 ps before the hub's at
+SS (hub 461.3 ps, banks 440.9 to 451.9 ps) and from 3.1 ps before to 9.9 ps
+after it at FF (hub 270.4 ps, banks 267.3 to 280.3 ps). In top-28 they
+arrived 16.2 ps to 3.5 ps before the hub's at SS and 0.5 ps to 17.1 ps after
+it at FF.
 
-Figures of top-28 at SS in `func`, in ps:
+Figures of top-32 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -293,87 +295,87 @@ Figures of top-28 at SS in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +371.3
-     - +81.4
-     - +245.4
-     - +48.0
+     - +356.8
+     - +96.1
+     - +166.4
+     - +57.9
    * - write, `u_bank1`
-     - +318.0
-     - +151.3
-     - +108.8
-     - +112.7
-   * - write, `u_bank2`
-     - +223.1
-     - +224.1
-     - +26.9
-     - +184.5
-   * - write, `u_bank3`
-     - +166.9
-     - +230.0
-     - +19.4
-     - +188.1
-   * - request 0
-     - +426.3
-     - +80.7
-     - +259.4
-     - +45.9
-   * - request 1
-     - +395.1
-     - +86.7
-     - +175.0
-     - +63.4
-   * - request 2
-     - +378.7
-     - +71.7
-     - +296.1
-     - +46.8
-   * - request 3
-     - +326.3
-     - +100.4
-     - +229.1
-     - +80.6
-   * - return 0
-     - +374.8
-     - +77.2
-     - +196.1
-     - +29.7
-   * - return 1
-     - +328.0
-     - +48.5
-     - +224.8
-     - +2.7
-   * - return 2
-     - +236.4
-     - +162.1
+     - +294.0
+     - +150.8
      - +97.5
-     - +111.2
+     - +114.2
+   * - write, `u_bank2`
+     - +216.0
+     - +221.4
+     - +15.7
+     - +184.8
+   * - write, `u_bank3`
+     - +186.7
+     - +231.9
+     - +4.8
+     - +193.7
+   * - request 0
+     - +425.5
+     - +135.3
+     - +221.6
+     - +75.1
+   * - request 1
+     - +382.5
+     - +142.4
+     - +169.0
+     - +108.4
+   * - request 2
+     - +420.6
+     - +101.5
+     - +238.2
+     - +74.0
+   * - request 3
+     - +296.5
+     - +132.0
+     - +197.8
+     - +109.5
+   * - return 0
+     - +456.2
+     - +76.5
+     - +269.8
+     - +29.4
+   * - return 1
+     - +365.3
+     - +50.8
+     - +219.7
+     - +4.4
+   * - return 2
+     - +216.0
+     - +162.0
+     - +53.2
+     - +115.1
    * - return 3
-     - +188.9
-     - +158.0
-     - +22.1
-     - +113.9
+     - +273.0
+     - +138.9
+     - +107.5
+     - +94.2
    * - reset, `u_bank0`
-     - +560.4
-     - +117.1
-     - +360.5
-     - +63.5
+     - +413.5
+     - +232.8
+     - +229.3
+     - +169.1
    * - reset, `u_bank1`
-     - +491.5
-     - +178.6
-     - +305.1
-     - +104.8
+     - +493.4
+     - +178.8
+     - +306.9
+     - +103.4
    * - reset, `u_bank2`
-     - +336.5
-     - +314.7
-     - +149.1
-     - +237.7
-   * - reset, `u_bank3`
-     - +328.0
      - +323.2
-     - +141.2
-     - +244.4
+     - +325.1
+     - +134.4
+     - +248.8
+   * - reset, `u_bank3`
+     - +312.3
+     - +336.2
+     - +123.8
+     - +258.4
 
-Figures of top-28 at FF in `func`, in ps:
+Figures of top-32 at FF in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -384,121 +386,120 @@ Figures of top-28 at FF in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +620.7
-     - +20.3
-     - +405.5
-     - +2.9
+     - +620.0
+     - +35.5
+     - +358.1
+     - +13.4
    * - write, `u_bank1`
-     - +596.0
-     - +50.4
-     - +337.8
-     - +31.0
+     - +584.8
+     - +58.7
+     - +327.5
+     - +38.1
    * - write, `u_bank2`
-     - +545.5
-     - +92.7
-     - +280.2
-     - +68.4
+     - +547.0
+     - +95.4
+     - +284.3
+     - +72.3
    * - write, `u_bank3`
-     - +515.7
-     - +93.1
-     - +281.9
-     - +66.5
+     - +525.5
+     - +100.2
+     - +270.5
+     - +76.4
    * - request 0
-     - +654.0
-     - +23.2
-     - +409.9
-     - +3.5
+     - +655.7
+     - +48.3
+     - +390.0
+     - +20.2
    * - request 1
-     - +632.3
-     - +28.3
-     - +359.5
-     - +13.3
+     - +603.8
+     - +53.2
+     - +329.1
+     - +35.8
    * - request 2
-     - +612.4
-     - +23.7
-     - +406.5
-     - +8.3
+     - +631.9
+     - +47.6
+     - +380.9
+     - +31.0
    * - request 3
-     - +589.5
-     - +32.5
-     - +375.5
-     - +18.2
+     - +565.6
+     - +50.9
+     - +350.2
+     - +37.0
    * - return 0
-     - +621.3
-     - +34.3
-     - +367.5
-     - +15.6
+     - +641.2
+     - +33.5
+     - +408.9
+     - +15.5
    * - return 1
-     - +573.4
-     - +35.9
-     - +337.8
-     - +17.4
+     - +588.5
+     - +32.3
+     - +356.2
+     - +12.9
    * - return 2
-     - +500.8
-     - +106.8
-     - +258.7
-     - +86.5
+     - +484.3
+     - +99.7
+     - +242.3
+     - +80.6
    * - return 3
-     - +450.9
-     - +108.6
-     - +207.9
-     - +91.7
+     - +517.2
+     - +92.4
+     - +274.5
+     - +75.3
    * - reset, `u_bank0`
-     - +714.2
-     - +38.6
-     - +449.2
-     - +14.0
+     - +649.8
+     - +90.4
+     - +389.4
+     - +61.7
    * - reset, `u_bank1`
-     - +682.8
-     - +63.6
-     - +425.8
-     - +33.2
+     - +682.5
+     - +65.3
+     - +425.5
+     - +34.4
    * - reset, `u_bank2`
-     - +609.3
-     - +126.7
-     - +351.6
-     - +97.7
+     - +602.5
+     - +133.0
+     - +344.0
+     - +104.1
    * - reset, `u_bank3`
-     - +605.3
-     - +128.4
-     - +349.8
-     - +98.7
+     - +596.2
+     - +137.7
+     - +339.3
+     - +108.1
 
 In `shift` every segment has the same hold slack and early margin as in
 `func` and more than 4.2 ns of setup slack, and every margin is met.
 
-Every segment meets setup at both corners, and flat setup is +6.9 ps at SS.
-Flat hold is met at both corners (+16.4 ps at SS, +4.0 ps at FF). The write
-bus keeps at least 19.4 ps of budget margin, into `u_bank3` on
-`wq_planes[81]`. In top-26 it kept only 1.7 ps, on `wq_planes[28]`, where
-top-22 kept 24.2 ps. For the input margin at `u_bank0`, the ECO's hold
-repair of top-26 put HB4xp67 cells on more outputs of the hub's 396 write
-bus registers (138 against 112 in top-22, `wq_planes[28]` and
-`wq_planes[35]` among the new ones), and those nets feed the write stations
-of every bank. In top-28 `wq_planes[28]` keeps 89.1 ps into `u_bank3`. Which
-write bus registers carry hold cells in top-28 was not counted. Every late
-budget is met. Return 3's `rt_valid`, which ran 39.2 ps over in top-23
-behind a BUFx3 at 137.8 ps of slew and two station BUFx4, keeps 22.1 ps in
-top-28 as in top-26, after the ECO held it to the budget.
+Every segment meets setup at both corners, and flat setup is +12.5 ps at
+SS. Every segment meets hold at both corners. Flat hold as a whole misses by
+6.6 ps at SS in `func` on a top-level scan path (`scan_in[5]` into return
+port 1), which is not a bus segment, and reads +4.0 ps at FF. Every late
+budget is met. The write bus is the closest, with 4.8 ps of budget margin
+into `u_bank3` on `wq_planes[4]` and 15.7 ps into `u_bank2` on
+`wq_planes[45]`. In top-29 an HB4xp67 of the ECO's hold repair on the hub's
+write station output put `u_bank3`'s `wq_planes[45]` 37.9 ps over its
+budget, because that net feeds the write stations of every bank. From
+top-32 on the tree stage and the ECO hold every bank input to its late
+budget, and `wq_planes[45]` keeps 4.9 ps into `u_bank3`. Return 3's
+`rt_valid`, which ran 39.2 ps over in top-23 behind a BUFx3 at 137.8 ps of
+slew and two station BUFx4, keeps 107.5 ps in top-32.
 
 Every early budget is met. Return 0's outputs reach return station 0's
-registers without a cell on the way, while those registers took their clock
-about 17 ps after `u_bank0`'s mean register at FF in top-26, and the
-derates widen the gap at SS. This offset was not measured on top-28. Up to
-top-25 the outside delay of 201 of these pins fell below the 0 ps minimum,
-by up to 49.2 ps at SS and 22.9 ps at FF on `rt_planes[96]`, and from
-top-26 on the ECO's second round holds such outputs to their early budget.
-In top-28 it held 71 outputs of `u_bank0` and 194 of `u_bank1`, and return
-0 keeps 29.7 ps of early margin at SS and 15.6 ps at FF (`rt_mask[0]`).
-The closest output is return 1's `rt_planes[322]` (2.7 ps at SS). The
-closest inputs are `u_bank0`'s write inputs (2.9 ps of margin at FF,
-`wq_planes[222]`) and its request inputs (3.5 ps, `rq_mask[7]`), and its
-`rst_n` keeps 14.0 ps (top-26: 2.7 ps). The 17 request inputs of `u_bank2`
-that changed too soon at FF in top-22 keep 8.3 ps or more in top-28, behind
-the ECO's input hold margin.
+registers without a cell on the way, and their clock arrives after
+`u_bank0`'s mean register. Up to top-25 the outside delay of 201 of these
+pins fell below the 0 ps minimum, by up to 49.2 ps at SS and 22.9 ps at FF
+on `rt_planes[96]`, and from top-26 on the ECO's second round holds such
+outputs to their early budget. In top-32 it held 77 outputs of `u_bank0`
+and 119 of `u_bank1`, and return 0 keeps 29.4 ps of early margin at SS and
+15.5 ps at FF (`rt_planes[312]`). The closest output is return 1's
+`rt_attr[0]` (4.4 ps at SS). From top-32 on the tree stage also holds the
+bank inputs to their early budget, and it held 196 of them, 174 of
+`u_bank0`. The closest inputs are `u_bank0`'s write inputs (13.4 ps of
+margin at FF, `wq_planes[233]`) and its request inputs (20.2 ps,
+`rq_valid`), and its `rst_n` keeps 61.7 ps. `u_bank0`'s `wq_planes[281]`,
+which missed its early budget by 3.1 ps at FF in top-29, keeps 44.4 ps.
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its
-whole-design figures include those paths. Sign-off of top-28, with the bank's
-timing view, reads 1,998.0 ps of setup at SS in `shift` on the output path
+whole-design figures include those paths. Sign-off of top-32, with the bank's
+timing view, reads 1,990.6 ps of setup at SS in `shift` on the output path
 from `u_bank3/scan_out[3]` to the top's `scan_out[3]` (top-16b: 1,987.7 ps).

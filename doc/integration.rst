@@ -8,24 +8,23 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-Release 1.2 carries run top-28 at the top and run bank-16 of the bank.
-Both were built by the flow from an empty build folder at commit 20f000e,
-and the bank's rebuild gave every recorded figure of bank-16 unchanged.
-Top-28 keeps the outline, bank placement and pins of top-22, which are
-those of top-16b (the run of release 1.0), the write bus stations of top-18,
-the supply grid of top-20 and the two-round post-route ECO of top-26, with
-its hold margins at the bank edges and its late and early budget steps (see
-Port budgets). It differs from top-26 (release 1.1) in two ways. The clock
-tree stage gives the hub's registers and clock gates that stand outside the
-hub branches of their own, and both the tree stage and the ECO balance each
-bank at the midpoint of its SS and FF offsets (see Clocks and resets). The
-local supply grid over the two warp table SRAMs (`sram_grid local`) is now
-the default (see Power). A figure from an earlier run says so. The hand-off
-views in the build folder were written from top-28 and bank-16 (see
-Hand-off views). Sign-off reads SIGNOFF PASS at both levels, with 29
-checks passed at the top and 27 at the bank. Flat timing meets setup, hold
-and every bank budget at SS and FF. Every own check passes except the top's
-clock tree check, so the design is not signed off (see Status).
+Release 1.3 carries run top-32 and run bank-16. Top-32 was built by the
+flow of commit 3af2a7d with the hub repairs, by make in a fresh clone, and
+the bank's rebuild in that clone gave every recorded figure of bank-16
+unchanged. Top-32 keeps the outline, bank placement and pins of top-22,
+which are those of top-16b (the run of release 1.0), the write bus stations
+of top-18, the supply grid of top-28 and the two-round post-route ECO of
+top-26. Its tree stage copies a clock gate beside each group of two or more
+of its registers in another region, and it pads the free registers of each
+region outside the hub (see Clocks and resets). The tree stage and the ECO
+both repair hold with the margins at the bank edges and hold every bank pin
+to its budgets (see Port budgets). A figure from an earlier run says so.
+
+Sign-off reads SIGNOFF PASS at both levels, with 29 checks passed at the
+top and 27 at the bank. Flat timing meets every bank budget at SS and FF,
+but it misses hold by 6.6 ps on one scan path at SS in `func`. The top's
+clock tree check fails as well, so the design is not signed off (see
+Status).
 
 Outline and placement
 ---------------------
@@ -55,7 +54,7 @@ rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
 Every bank stands in R0 at y = 0, full height, as top-22 placed it. The
-placement file of top-28's hand-off set gives the same origins. From the
+placement file of top-32's hand-off set gives the same origins. From the
 west:
 
 .. list-table::
@@ -129,8 +128,8 @@ return station of `u_bank3` (403 BUFx4) and the second write bus station
 return stations of `u_bank2` and `u_bank3` (806) and the first write bus
 station (395). These counts were not taken again on top-22, whose placement
 is top-20's up to global routing, on top-23 to top-26, which keep top-22's
-placement and add only the ECO's cells, or on top-28, which was placed
-afresh by the same flow. The bus plan gives their sites.
+placement and add only the ECO's cells, or on top-28 and top-32, which were
+placed afresh by the flow. The bus plan gives their sites.
 
 Pins
 ~~~~
@@ -138,7 +137,7 @@ Pins
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
 of top-22 lie in these bands (centres), exactly where they lie in top-20, and
-the pin files of top-28's hand-off set give the same bands:
+the pin files of top-32's hand-off set give the same bands:
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +204,8 @@ The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. Top-28 keeps the grid of top-22,
-which is top-20's, and adds a grid over each warp table SRAM. It is built as
+The top is fed only through its M9 straps. Top-32 keeps the grid of top-28,
+which is top-20's with a grid added over each warp table SRAM. It is built as
 follows:
 
 - M8 straps 2.0 um wide in VDD and VSS pairs 1 um apart, VDD below, eleven
@@ -263,12 +262,12 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
    * - `fakeram7_64x28`
      - 2 in the hub
      - 1 mW
-     - its Liberty power at the workload, nothing added (3.162 and
-       3.165 mW in top-28)
+     - its Liberty power at the workload, nothing added (3.165 and
+       3.160 mW in top-32, as `check_ir.tcl` reads it)
      - 1 mW each
 
 Sign-off and `scripts/check_ir.tcl` count each bank at the 19.63 mW that
-bank-16's sign-off measured. In top-28 sign-off's `ir` check passes on both
+bank-16's sign-off measured. In top-32 sign-off's `ir` check passes on both
 rails with the SRAMs at their Liberty power, and the own check at the
 required power passes as well. The worst terminal in sign-off is `u_bank3`'s
 feed on both rails.
@@ -301,19 +300,18 @@ because it missed one early budget of `u_bank0` by 0.9 ps in flat timing.
      - 0.141% (0.984 mV)
      - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-28, sign-off
+   * - top-32, sign-off
      - 2.2%
-     - 2.1784% (15.2 mV)
-     - 1.8913% (13.2 mV)
+     - 2.1781% (15.2 mV)
+     - 1.891% (13.2 mV)
      - `u_bank3` at (265.458, 88.463) um for VDD and (265.443, 88.463) um
        for VSS
-   * - top-28, `check_ir.tcl`
+   * - top-32, `check_ir.tcl`
      - 2.2%
      - 2.10% (14.70 mV)
-     - 1.97% (13.80 mV)
-     - `u_bank3` at (265.458, 88.463) um for VDD, the `u_hub.u_warps` clock
-       buffer `clkbuf_1_1__f_u_hub.u_warps.g_window[4].first_clock` at
-       (3.942, 113.940) um for VSS
+     - 1.84% (12.90 mV)
+     - `u_bank3` at (265.458, 88.463) um for VDD and (265.443, 88.463) um
+       for VSS
    * - top-26, sign-off, without the local grid
      - 2.2%
      - 2.73% (19.1 mV)
@@ -358,27 +356,27 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 458.8 to 522.6
-     - 475.1
-     - 63.9
+     - 454.1 to 514.4
+     - 471.6
+     - 60.3
      - not read
    * - `asu_top` `clk`
      - FF
-     - 262.6 to 314.5
-     - 276.5
-     - 52.0
+     - 264.2 to 322.2
+     - 275.1
+     - 58.0
      - not read
    * - `asu_top` `pclk`
      - SS
-     - 131.3 to 149.9
-     - 142.1
-     - 18.6
+     - 130.7 to 145.4
+     - 139.9
+     - 14.7
      - not read
    * - `asu_top` `pclk`
      - FF
-     - 73.3 to 90.0
-     - 80.3
-     - 16.8
+     - 73.1 to 82.9
+     - 79.2
+     - 9.9
      - not read
    * - `asu_bank` `clk`
      - SS
@@ -393,39 +391,44 @@ clock pin:
      - 23.0
      - 36.0 to 136.6
 
-The top's rows are from the own check in the recorded run of top-28, and
-the bank's from bank-16. The clock tree paths in the top's views were not
-read for top-28. The own check limits insertion to 500 ps and register skew
-to 45 ps. The bank and the top's `pclk` meet both. The top's `clk` misses
-the insertion limit at SS by 22.6 ps and the skew limit by 18.9 ps at SS
-and 7.0 ps at FF. Its tree has 1,197 buffers and inverters, 156 clock gates
-and 20 levels (top-26: 1,242, 156 and 21). The hub's registers are counted
-without the banks' registers, and the views leave out the BUFx4 on the clock
-port (see Hand-off views).
+The top's rows are from the own check of top-32, and the bank's from
+bank-16. The clock tree paths in the top's views were not read for top-32.
+The own check limits insertion to 500 ps and register skew to 45 ps. The
+bank and the top's `pclk` meet both. The top's `clk` misses the insertion
+limit at SS by 14.4 ps and the skew limit by 15.3 ps at SS and 13.0 ps at
+FF. Its tree has 986 buffers and inverters, 94 clock gates and 20 levels
+(top-28: 1,197, 156 and 20). The hub's registers are counted without the
+banks' registers, and the views leave out the BUFx4 on the clock port (see
+Hand-off views).
 
-The whole tail is the nine registers of arbiter station 1 that stand in the
-channel after `u_bank0`. Top-28's tree stage gives them a branch of their
-own, but it feeds that branch from their clock gate, which stands in the
-hub, and the branch's one wire runs about 71 um over `u_bank0`. On the
-routed wires the branch comes 47.5 ps after the hub's mean at SS, where the
-tree stage had estimated 27.7 ps. The leaf balance can only pad the other
-leaves, and the four delay buffers ahead of the gate delay the branch as
-well. Without the nine registers the hub would read 39.2 ps of skew at SS
-and 36.6 ps at FF, with its latest register at 498.0 ps at SS. These are
-estimates from the measured arrivals, not from a rebuilt tree. The clock
-gates of stations 2 and 3 in the monitor gap, on branches of their own,
-arrive within the hub's spread. The run record "Hub clock tail" (section
-"Fifth attempt: top-28") gives the trace.
+The tree stage of top-32 made two gate copies, one for arbiter station 1's
+registers in the channel after `u_bank0` and one for station 3's registers
+in the channel after `u_bank2`, and moved no gate. In the monitor gap it
+padded the branch once, left the clock gates of stations 2 and 3 unpadded
+at an estimated 324.4 ps and 333.6 ps against the hub's mean of 323.1 ps at
+SS, and gave the free register `rq_valid[2]` three BUFx4 pads (estimated
+321.6 ps). On the routed wires the late tail is exactly these cells. Read
+from top-32's final database with the SDC's derates at SS, the hub's mean
+is 461.3 ps, station 2's registers arrive at 530.8 to 531.5 ps,
+`rq_valid[2]` at 534.7 ps and station 3's latest registers at 539.5 to
+540.1 ps. The own check, which times without derates, reads the latest hub
+register 42.8 ps after the hub's mean, where the tree stage had estimated
+station 3's registers 10.5 ps after it. Why the routed branch into the
+monitor gap comes so much later than the estimate has not been traced for
+top-32.
 
-Top-26 kept top-22's tree and read 514.9 ps at SS and a skew of 56.3 ps at
-SS and 56.1 ps at FF (top-22: 513.2 ps, 54.7 ps and 54.9 ps, top-20:
-594.3 ps, 89.0 ps and 73.0 ps). Its tail was the same nine registers, whose
-clock crossed `u_bank0` three times through a leaf buffer in the channel.
+The tails of earlier runs are kept here as history. In top-28 the tail was
+the nine registers of arbiter station 1 in the channel after `u_bank0`,
+fed over `u_bank0` from their clock gate in the hub, and it read 522.6 ps
+at SS with 63.9 ps of skew (record "Hub clock tail", section "Fifth
+attempt: top-28"). Top-26 read 514.9 ps at SS and a skew of 56.3 ps at SS
+and 56.1 ps at FF (top-22: 513.2 ps, 54.7 ps and 54.9 ps, top-20: 594.3 ps,
+89.0 ps and 73.0 ps).
 
 Inside the top, each bank's feed is padded so that the midpoint of the bank's
 SS and FF offsets from the hub's mean register arrival lies within 10 ps
 (see the specification, Clock trees). The own check allows 20 ps at each
-corner. In top-28 the banks' registers arrive as follows:
+corner. In top-32 the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -436,39 +439,35 @@ corner. In top-28 the banks' registers arrive as follows:
      - clock pin at FF (ps)
      - after the hub's mean at FF (ps)
    * - `u_bank0`
-     - 246.0
-     - -10.0
-     - 152.4
-     - +4.2
+     - 238.5
+     - -14.0
+     - 147.5
+     - +0.7
    * - `u_bank1`
-     - 258.8
-     - +2.9
-     - 163.4
-     - +15.1
+     - 249.8
+     - -2.7
+     - 155.4
+     - +8.6
    * - `u_bank2`
-     - 250.7
-     - -5.1
-     - 162.7
-     - +14.5
+     - 243.2
+     - -9.1
+     - 158.0
+     - +11.2
    * - `u_bank3`
-     - 251.7
-     - -4.3
-     - 169.3
-     - +21.0
+     - 240.4
+     - -12.1
+     - 160.7
+     - +13.9
 
-The check adds the bank's own register arrival behind its clock pin, 219.1 to
-219.2 ps at SS and 128.3 ps at FF, timed on bank-16. The post-route ECO
-balances the banks again on the routed wires, taking out the feed pads of a
-late bank and delaying the hub's root if needed. At SS every bank passes the
-own check. At FF `u_bank3` misses it by 1.0 ps, and the other banks pass.
-`u_bank3` has no pad on its feed, and its SS and FF offsets lie 25.3 ps
-apart, so both stay within 20 ps only while their midpoint lies within
-7.4 ps of the hub's mean. The check reads the midpoint at +8.4 ps. The ECO
-read the bank at -9.7 ps at SS and +24.0 ps at FF, a midpoint of +7.1 ps
-inside its 10 ps window, so it delayed nothing. A BUFx4 pad (about 24 ps at
-SS) is too coarse a step for the room that is left. In top-26, whose ECO
-balanced the banks at SS alone, `u_bank3` read +7.3 ps at SS and +23.2 ps
-at FF.
+The check adds the bank's own register arrival behind its clock pin, 219.2
+ps at SS and 128.3 ps at FF, timed on bank-16. The post-route ECO balances
+the banks again on the routed wires, taking out the feed pads of a late bank
+and delaying the hub's root if needed. In top-32 every bank passes the own
+check at both corners. The tree stage padded the feeds of `u_bank0` to
+`u_bank2` with 5, 3 and 1 BUFx4 and delayed the top's tree by 7 buffers.
+The ECO's first round took one feed pad out of a late bank and delayed
+nothing, and its second round read the banks' midpoints at -8.6 to +2.0 ps,
+inside the 10 ps window.
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -525,27 +524,27 @@ alternate directions. The top has eight chains:
      - as chains 0 and 2
    * - 4
      - `clk`
-     - 2,247
-     - inverting
-     - `u_hub.u_read.u_table.quad_valid[8]`,
-       `u_hub.u_read.u_queue.g_entry[1].requests[4]`
+     - 2,136
+     - non-inverting
+     - `u_hub.u_read.u_table.hold_slots[8]`,
+       `u_hub.u_setup_station.g_payload.g_entry[0].data[108]`
    * - 5
      - `clk`
-     - 2,247
+     - 2,135
      - inverting
-     - `u_hub.u_read.u_queue.g_entry[2].counts[31]`,
-       `u_hub.u_read.u_table.quad_valid[330]`
+     - `u_hub.u_read.u_return.g_port[1].planes[346]`,
+       `u_hub.u_read.u_return.g_station[2].planes[85]`
    * - 6
      - `clk`
-     - 2,246
-     - non-inverting
-     - `u_hub.u_read.u_table.quad_valid[360]`,
-       `u_hub.u_read.u_arbiter.g_station[3].warp[4]`
+     - 2,135
+     - inverting
+     - `u_hub.u_apb.snapshot_planes[7]`,
+       `u_hub.u_read.u_arbiter.g_station[3].slot[0]`
    * - 7
      - `pclk`
      - 126
      - non-inverting
-     - `u_hub.u_apb.shadow_open[0]`, `u_hub.u_apb.clear_toggle`
+     - `u_hub.u_apb.shadow_open[1]`, `u_hub.u_apb.clear_toggle`
 
 On its own the bank has four chains:
 
@@ -574,7 +573,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-28 and bank-16, with the resets
+flushed on sign-off's netlists of top-32 and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -595,10 +594,10 @@ the SDC. The flow loads SS and FF together and took a register that arrived at
 492.3 ps, so sign-off of top-18 missed setup by 12.1 ps at SS on two paths
 from `read_warp[3]`. The flow therefore tightens the late budgets of the core
 ports by 15 ps in its own mode (`io_margin` in the top's SDC). Sign-off's
-modes and the hand-off SDC keep the budgets below. In top-28 sign-off reads
-setup +6.9 ps at SS (top-26: +23.3 ps), worst on a path inside the hub from
-`u_hub.u_read.u_queue.count[26]` to the enable of arbiter station 2's clock
-gate, so every core input meets its full budget.
+modes and the hand-off SDC keep the budgets below. In top-32 sign-off reads
+setup +12.5 ps at SS (top-28: +6.9 ps), worst on a path inside the hub from
+`u_hub.u_read.u_table.hold_warp[1]` to an address pin of the warp table's
+`u_sram_high`, so every core input meets its full budget.
 
 .. list-table::
    :header-rows: 1
@@ -685,8 +684,9 @@ inside the bank, so it does not hold the input to its 25 ps early budget. In
 top-22 the return station register behind `rt_mask[5]` therefore missed flat
 hold by 3.1 ps at FF, and 17 request inputs of `u_bank2` changed as early as
 11.7 ps after the bank's mean register clock (`rq_slot[1]`), while sign-off
-of the top passed. Since top-23 the post-route ECO repairs hold with margin
-added to the SDC's 8 ps of hold uncertainty at the banks' edges:
+of the top passed. The hold repair of the tree stage and that of the
+post-route ECO therefore add margin to the SDC's 8 ps of hold uncertainty at
+the banks' edges:
 
 .. list-table::
    :header-rows: 1
@@ -701,30 +701,44 @@ added to the SDC's 8 ps of hold uncertainty at the banks' edges:
      - 12 ps
      - the view's late reading of the bank's outputs
 
-The margins apply in the ECO only, and sign-off and the hand-off SDC keep
-the SDC as it stands. They are fixed figures sized on top-22 and cover every
-path into those clock pins, scan inputs included. In top-23 they cost 1,535
-hold buffers over the ECO's two rounds, 92.5 um2 of cells. Among them, an
-HB4xp67 of about 111 ps at SS now follows each of the hub's `wq_planes[28]`
-and `wq_planes[35]` registers, on nets that feed the write bus of all four
-banks. These two pins of `u_bank3` kept 1.7 ps and 7.7 ps of their late
-budget at SS in top-23 and in top-26, where the closest write pin of
-top-22 kept 24.2 ps. In top-28 they keep 89.1 ps and 117.4 ps, and the
-closest write pin is `wq_planes[81]` with 19.4 ps. The repair sees only the
-setup slack of these paths (at least +202.0 ps flat at SS in top-23), not
-the budget. The ECO of top-28 applies the same margins (26.0 ps at the four
-bank clock pins and 20.0 ps at the 1,608 registers, with the 8 ps of the SDC
-included).
+Sign-off and the hand-off SDC keep the SDC as it stands. The margins are
+fixed figures sized on top-22 and cover every path into those clock pins,
+scan inputs included. Top-23 to top-28 applied them in the ECO only. From
+top-32 on the tree stage applies them before its own repair as well, so
+that most hold cells at the bank edges are placed before routing. In top-32
+every repair read 26.0 ps at the four bank clock pins and 20.0 ps at the
+1,608 registers, with the SDC's 8 ps included, and the ECO's two rounds
+inserted 510 and 197 hold buffers.
 
-The ECO also holds each bank output to its late budget at SS. It takes the
-bank's mean register clock as the clock pin's late arrival plus the view's
-insertion, at the midpoint of the SDC's derates, and an output whose slack
-leaves more than the budget less 5 ps outside gets a max delay through its
-pin, so that setup repair works on its path. In top-23 `u_bank3`'s
-`rt_valid` ran 39.2 ps over its budget behind a BUFx3 at 137.8 ps of slew,
-on a path with +126.8 ps of flat setup slack. In top-25 the step held it and
-repair resized six cells on its path. In top-28 the step held the same pin
-in the first round (25.4 ps over before the step) and none in the second.
+Both repairs also hold every bank pin to its late budget at SS. They take
+the bank's mean register clock as the clock pin's late arrival plus the
+view's insertion, at the midpoint of the SDC's derates. Every input of the
+write and request buses and every `rst_n` pin gets a max delay to the pin
+that leaves the 533.3 ps budget outside less 18 ps, and every return bus
+output gets a max delay through its pin that leaves the budget less 5 ps.
+Setup repair then works on a pin that is short of its budget, and hold
+repair adds no cell that would take a bus net shared by all four banks past
+the far banks' budgets. Up to top-29 only the outputs were held, in the ECO
+alone. In top-29 an ECO hold buffer of about 111 ps at SS on the hub's write
+station output put `u_bank3`'s `wq_planes[45]` 37.9 ps over its budget. In
+top-32 all 1,668 inputs and 1,612 outputs were held in the tree stage and
+in both ECO rounds. The tree stage found every input at least 71.8 ps
+inside its limit (`u_bank3`'s `wq_planes[339]`), and the ECO's second round
+estimated `u_bank3`'s `wq_planes[4]` 6.9 ps past its limit. Flat timing,
+which is the check of these pins, reads the closest write pin, `u_bank3`'s
+`wq_planes[4]`, 4.8 ps inside the budget at SS.
+
+The tree stage and the ECO also hold the inputs to their 25 ps early
+budget. An input
+whose earliest arrival at FF stands less than 19 ps after the bank's
+estimated mean register clock gets a min delay to its pin, so that hold
+repair raises it by the shortfall. The 19 ps keep 3 ps spare and allow
+for the view's latest-register insertion, which puts the mean 9.1 to
+11.0 ps late. In top-29, which had no such step, `u_bank0`'s
+`wq_planes[281]` kept 24.2 ps of hold on its view at FF and came 21.9 ps
+after the mean in flat timing. In top-32 the tree stage held 196 inputs
+(174 of `u_bank0`, 8 of `u_bank1`, 4 of `u_bank2` and 10 of `u_bank3`), with
+min delays up to 10.4 ps, and neither ECO round found another.
 
 Top-25 left 201 of `u_bank0`'s return outputs below their 0 ps early budget
 at SS, because nothing lies between the bank's pins and return station 0's
@@ -740,8 +754,8 @@ covers the shortfall at SS. The 17 ps cover the estimate's mean register
 clock, which the view's latest-register insertion puts 11.8 ps late on
 `u_bank0`. The step waits for the second round, because in the first round
 the extra hold cells on the return paths pushed two clock nets of return
-port 1 onto detours (runs top-26a and top-26b, both stopped). The step cost
-the following:
+port 1 onto detours (runs top-26a and top-26b, both stopped). The step is
+unchanged in top-32. The table keeps the earlier runs for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -750,50 +764,57 @@ the following:
      - top-25
      - top-26
      - top-28
+     - top-32
      - source
    * - outputs held in round 2
      - no such step
      - 342 of `u_bank0`, min delays 29.1 to 48.0 ps
      - 265, 71 of `u_bank0` and 194 of `u_bank1`, min delays 30.7 to
        54.1 ps
+     - 196, 77 of `u_bank0` and 119 of `u_bank1`, min delays 28.6 to
+       73.0 ps
      - ECO log
    * - hold buffers inserted in round 2
      - 202
      - 403
      - 334
+     - 197
      - ECO log
    * - placed cells at the top
      - 33,077
      - 33,278
      - 33,000
+     - 33,672
      - sign-off
    * - cell area at the top
      - 5,116.4 um2
      - 5,136.9 um2
      - 5,106.3 um2
+     - 5,060.1 um2
      - sign-off
    * - `u_bank0` return early margin, SS and FF
      - -49.2 ps and -22.9 ps
      - +14.8 ps and +15.8 ps
      - +29.7 ps and +15.6 ps
+     - +29.4 ps and +15.5 ps
      - flat timing
 
 In top-26 the 201 extra hold buffers added 20.5 um2 of cells. Compared pin
 by pin in flat timing at SS, the 201 outputs that top-25 left below the
 budget kept at least 73.5 ps of it, and the hold cells cost them up to
 157.2 ps of late margin, of which every one kept at least 298.2 ps. This
-comparison was not made on top-28, whose placement and tree differ from
-top-25's.
+comparison was not made on top-28 or top-32, whose placement and tree
+differ from top-25's.
 
-Flat timing of top-28 with bank-16 meets every budget. The closest late
-budget is `wq_planes[81]` into `u_bank3` with 19.4 ps to spare at SS, and
-`rt_valid` of `u_bank3` keeps 22.1 ps. The closest input early budgets are
-`u_bank0`'s `wq_planes[222]` with 2.9 ps and its `rq_mask[7]` with 3.5 ps
-to spare at FF. Every output keeps its 0 ps early budget. The closest is
-`u_bank1`'s `rt_planes[322]` with 2.7 ps at SS, which the step did not
-hold, and `u_bank0`'s outputs keep at least 29.7 ps at SS and 15.6 ps at FF
-(`rt_mask[0]`). The bus plan gives the figures of every segment (Flat slack
-of the segments).
+Flat timing of top-32 with bank-16 meets every budget. The closest late
+budget is `wq_planes[4]` into `u_bank3` with 4.8 ps to spare at SS, and the
+closest output is `rt_valid` of `u_bank2` with 53.2 ps. The closest input
+early budgets are `u_bank0`'s `wq_planes[233]` with 13.4 ps and its
+`rq_valid` with 20.2 ps to spare at FF. Every output keeps its 0 ps early
+budget. The closest is `u_bank1`'s `rt_attr[0]` with 4.4 ps at SS, and
+`u_bank0`'s outputs keep at least 29.4 ps at SS and 15.5 ps at FF
+(`rt_planes[312]`). The bus plan gives the figures of every segment (Flat
+slack of the segments).
 
 Rules for shader cores
 ----------------------
@@ -827,10 +848,10 @@ shader core must follow these rules:
 - Reset the shader side of each port with `rst_n`.
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
-on the workload run of the RTL in top-28's sign-off, and the same on
-sign-off's gate-level runs of the top-28 netlist from random and all-ones
+on the workload run of the RTL in top-32's sign-off, and the same on
+sign-off's gate-level runs of the top-32 netlist from random and all-ones
 initial states. Sign-off's bench read 10 cycles from read to port for every bank
-in top-28. The specification gives the
+in top-32. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
 
@@ -971,8 +992,8 @@ Note the following when you use the views:
   `u_hub.u_setup.tail_slot[4]`. Setup at FF stayed above +189 ps at every
   edge. Hold is tightest at the sharpest edge, +4.2 ps at FF at 18 ps. The
   BUFx4 row equals top-20's sign-off setup at SS and hold at FF, against
-  which top-28's sign-off reads 22.9 ps less setup (+6.9 ps, on a path
-  inside the hub) and 1.5 ps more hold (+6.0 ps). Top-18's probe gave a
+  which top-32's sign-off reads 17.3 ps less setup (+12.5 ps, on a path
+  inside the hub) and 0.1 ps less hold (+4.4 ps). Top-18's probe gave a
   limit of 50 ps only, because its open setup miss from `read_warp[3]` left
   no margin for slower edges. The probe did not cover TT, the `shift` mode,
   edges below 18 ps or different edges on different inputs. The output limit
@@ -993,16 +1014,16 @@ also stops unless every pin of the top's two views but the clocks and the
 supplies carries a limit and every data input carries the one set in
 `flow/asu_top/views.tcl`.
 
-The hand-off set in the build folder was made by `make handoff` from top-28
-and bank-16 after the recorded sign-off of both, and the manifest lists 36
-files. The checksums in its head equal those of the two final databases in
-the build folder. The top's two views limit 550 inputs to 100 ps and 850
-outputs to 320 ps, and the limit check passed, since the script wrote the
-manifest after it. The budget step read all 830 pins in place in each of the
-four instances (`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744 and
-263.088 um), found the bank abstract, with its M5 obstruction, equal to the
-top's master (library `asu_bank_flow`), and reported that pins, abstract and
-budgets agree. Run by hand on pin files written from top-22's final
+The hand-off set of top-32 was made by `make handoff` from top-32 and
+bank-16 in the run's clone, after the sign-off of both, and the manifest
+lists 36 files. The checksums in its head equal those of the two final
+databases in that clone. The top's two views limit 550 inputs to 100 ps and
+850 outputs to 320 ps, and the limit check passed, since the script wrote
+the manifest after it. The budget step read all 830 pins in place in each
+of the four instances (`u_bank0` to `u_bank3` at x 61.776, 123.120, 201.744
+and 263.088 um), found the bank abstract, with its M5 obstruction, equal to
+the top's master (library `asu_bank_flow`), and reported that pins,
+abstract and budgets agree. Run by hand on pin files written from top-22's final
 database, the same abstract comparison fails on the M5 obstruction when it
 is given the flow copy. Each of these checks was also seen to fail on
 altered copies of the top-12 and bank-11 databases: a bank pin moved by one
@@ -1017,12 +1038,10 @@ removed, and against an input limit other than the one set.
 Status
 ------
 
-This guide and its hand-off views describe release 1.2 (top-28 and bank-16).
-Main now carries run top-29, laid out again for two repairs of the hub (the
-tail's freeing and retires recorded by warp ID), with a tree stage that
-copies a clock gate beside its registers in another region. Top-29 has not
-been through the release bars. Its figures are in the README and the record
-"Hub repairs", and the rules for shader cores above already follow its RTL.
+Release 1.3 carries run top-32 and run bank-16, and this guide describes
+them. Top-32 is the layout of commit 3af2a7d with the hub repairs (the
+tail's freeing and retires recorded by warp ID), and the rules for shader
+cores above follow its RTL.
 
 Figures marked as estimates rest on the typical-only SRAM models. Slack
 includes the SRAM paths, timed on the typical views with the 10% derate.
@@ -1034,76 +1053,104 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-28
+     - top-32
      - bank-16
    * - sign-off
      - SIGNOFF PASS with 29 checks passed
      - SIGNOFF PASS with 27 checks passed
    * - placed cells
-     - 33,000
+     - 33,672
      - 9,701
    * - die area
      - 55,478 um2, against the goal of 55,510 um2
      - 9,448 um2
    * - utilization
-     - 53.10% flat with the routed banks, against 53%
+     - 53.02% flat with the routed banks, against 53%
      - 63.7%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +6.9 ps at SS
+     - +12.5 ps at SS
      - +43.8 ps at SS
    * - hold slack, worst corner
-     - +6.0 ps at FF
+     - +3.9 ps at SS
      - +4.0 ps at FF
    * - slew at SS
-     - none over its limit, worst `u_hub.u_read.u_return.g_port[0].u_gate.u_icg/ENA`
-       at 312.4 ps against 320 ps (at TT and FF `u_bank3/wq_planes[210]` at
-       165.7 ps and 155.3 ps against 200 ps)
+     - none over its limit, worst
+       `u_hub.u_read.u_arbiter.g_station[1].u_gate.u_icg_region_1/ENA` at
+       300.8 ps against 320 ps (at TT `u_bank3/wq_planes[216]` at 149.6 ps
+       against 200 ps)
      - none over 320 ps, worst 302.5 ps
    * - clock pin slew at TT
-     - none of 6,866 pins over 60 ps, worst 30.80 ps
+     - none of 6,532 pins over 60 ps, worst 35.1 ps
      - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 17.3 ps, none of 1,815 registers over 44.4 ps (14.2 ps at TT,
-       11.8 ps at FF)
+     - 17.5 ps, none of 1,813 registers over 44.4 ps (13.4 ps at TT,
+       15.5 ps at FF)
      - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.16 mW with each bank at 19.63 mW (estimate, top-26: 97.41 mW)
-     - 19.63 mW (estimate)
+     - 97.07 mW with each bank at 19.62 mW (estimate, top-28: 97.16 mW)
+     - 19.62 mW (estimate)
 
-Both levels' figures are from the recorded sign-off of top-28 and bank-16
-with sign-off 1.6d, and every check that applies passed at both levels. The
-utilization is the own check's figure from the same run.
+The top's figures are from sign-off 1.6d of top-32 in the run's clone, and
+the bank's from its sign-off there, which gave bank-16's figures. The
+utilization is the own check's figure from the same run. Every check of
+sign-off that applies passed at both levels.
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-28
+The own checks of top-32 read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - clock tree, top
+     - fail
+     - hub register skew 60.3 ps at SS and 58.0 ps at FF against 45 ps,
+       latest hub register 514.4 ps at SS against 500 ps, banks -14.0 to
+       -2.7 ps at SS and +0.7 to +13.9 ps at FF against 20 ps
+   * - flat timing
+     - fail
+     - hold -6.6 ps at SS in `func`, every bank budget met
+   * - clock tree, bank
+     - pass
+     - skew 29.5 ps at SS and 23.0 ps at FF, latest register 274.3 ps
+   * - latency
+     - pass
+     - grant to port 5 cycles for every bank in RTL and gate-level runs
+   * - utilization
+     - pass
+     - 53.02% flat against 53%, 5,228.2 um2 of top cells
+   * - SLVT share, top
+     - pass
+     - 2.23% of 33,672 cells against 35%
+   * - static drop, top
+     - pass
+     - 2.10% on VDD and 1.84% on VSS against 2.2%
+   * - scan shift, top
+     - pass
+     - 8 chains traced and flushed with the resets deasserted and asserted
+
+The bank's SLVT share, scan shift, power intent and the four-state reset
+check pass as well.
+
+Sign-off timed the top with the bank's timing views. Flat timing of top-32
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup +6.9 ps at SS and hold +16.4 ps at SS and +4.0 ps at FF in `func`,
-and hold +4.0 ps at FF in `shift`, and it meets every bank budget at SS
-and FF in both modes. Top-22 read -3.1 ps at FF from `u_bank0`'s `rt_mask[5]` into
-return station 0, a miss that the ECO's hold margins closed. Top-25 left
-201 of `u_bank0`'s return outputs below their 0 ps early budget, by up to
-49.2 ps at SS, and top-26's early budget step closed that (see Port
-budgets).
+setup +12.5 ps at SS and +204.7 ps at FF in `func`. Hold reads +4.0 ps at
+FF in both modes and +6.0 ps at SS in `shift`, but -6.6 ps at SS in `func`,
+on one path from `scan_in[5]` to the scan input of
+`u_hub.u_read.u_return.g_port[1].planes[346]`, the first flop of chain 5.
+Sign-off passes the same path at +3.9 ps. Every bank budget is met at SS
+and FF in both modes.
 
-One item is open, with its figure in the pending list of the sign-off
-configuration. The own clock tree check reads the hub's register skew at
-63.9 ps at SS and 52.0 ps at FF against 45 ps, the latest hub register at
-522.6 ps at SS against 500 ps, and `u_bank3` 21.0 ps after the hub's mean
-at FF against 20 ps. The cause is the branch that feeds arbiter station 1's
-nine channel registers over `u_bank0`, together with `u_bank3`'s unpadded
-feed (see Clocks and resets). Sign-off's static drop, open up to top-26,
-passes on the local grid, and its pending row has been removed.
+Two items are open. The flat hold miss lies on a top-level scan input, outside
+the bank budgets. The clock tree check misses on the hub alone, and its
+late tail is arbiter stations 2 and 3 and `rq_valid[2]` in the monitor gap
+(see Clocks and resets). Every bank now lies within 20 ps of the hub's mean
+at both corners, where `u_bank3` missed at FF in top-28.
 
-Flat utilization passes at 53.10% against 53% (top-26: 53.15%, top-22:
-52.95%), with 5,274.4 um2 of top cells in the own check's count.
-
-Port register skew and the bank abstract, open in top-20, pass sign-off in
-top-22 and every later run. Sign-off's electrical check passes as well, and every pin
-meets its slew limit at SS, TT and FF.
-
-No chip-level timing, drop or LVS has been run with these views, and the
-top's timing views have not been compared with flat timing. Sign-off's
-release bars pass at both levels on top-28 and bank-16 (top 30 checks,
-bank 28), where top-26 failed on ir alone.
+The hand-off views were made from top-32 and bank-16 by `make handoff` (see
+Hand-off views). No chip-level timing, drop or LVS has been run with these
+views, and the top's timing views have not been compared with flat timing.

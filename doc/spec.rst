@@ -549,20 +549,16 @@ and one at the centre of its pins:
   the chain with BUFx4 until its latest group meets the mean, and then pads
   each early clock gate of the region on its own input. Each of these
   clock gates drives its registers through one BUFx12f at their centre.
+  The region's free registers, which hang straight on the chain, are
+  padded with BUFx4 at their centre until they meet the mean within 10 ps.
 
 Because the branches hang on the hub's tree, they follow the hub's root
 pads, and a later or earlier mean of the hub comes off those pads.
 
-In run top-29 the tree stage made two gate copies, for station 1's nine
+In run top-32 the tree stage made two gate copies, for station 1's nine
 channel registers after `u_bank0` and station 3's registers in the channel
-after `u_bank2`, and every clock gate's registers then arrived within the
-hub's spread. One free register of the monitor gap, `rq_valid[2]` of the
-arbiter, came 58.5 ps before the hub's mean at SS on the routed wires,
-because it hangs straight on the region's branch while that branch is
-padded for the registers behind the region's clock gates, and the tree
-stage pads no free register of a region. It alone gives the hub 79.7 ps of
-skew at SS, and without it the hub reads 39.2 ps (record "Hub repairs",
-section "Top-29").
+after `u_bank2`, and gave the one free register of the monitor gap,
+`rq_valid[2]` of the arbiter, three pads.
 
 At the top a trunk of BUFx12f runs from the root along the banks' clock pin
 height, with one stage in front of each bank, and each stage drives its bank
@@ -640,43 +636,58 @@ positive. In run top-22 the step took `delaybuf_1_clk` off arbiter
 station 3's path and made `clkbuf_leaf_37_clk` a BUFx12f, and sign-off read
 19.9 ps of port register skew at SS.
 
-The ECO's hold repair takes more margin at the partitions' edges than the
-SDC's 8 ps of hold uncertainty, in the ECO only: 18 ps more at each
-partition's `clk` pin, whose view hold checks the partition inputs use, and
-12 ps more at the registers that capture a partition output. A timing view
-has one table for each arc, which reads a bank output later than its
+The hold repairs of the tree stage and the ECO take more margin at the
+partitions' edges than the SDC's 8 ps of hold uncertainty: 18 ps more at
+each partition's `clk` pin, whose view hold checks the partition inputs use,
+and 12 ps more at the registers that capture a partition output. A timing
+view has one table for each arc, which reads a bank output later than its
 shortest path: at FF the view put `u_bank0`'s `rt_mask[5]` 168.1 ps after
 the bank's clock pin, where flat timing of top-22 read 158.3 ps, and the
 return station register behind it missed hold by 3.1 ps flat while the top
-read +6.5 ps. The views' hold checks at the inputs are the bank's real ones,
-not the 25 ps early budget, and the input margin covers what top-22's inputs
-missed of that budget at FF (up to 15.6 ps). Sign-off reads the SDC as it
-stands. In run top-23 the margins took 1,535 hold buffers over both rounds,
-flat hold read +4.0 ps at FF and +16.4 ps at SS, and every input kept its
-early budget.
+read +6.5 ps. Sign-off reads the SDC as it stands. The margin at the
+capturing registers also holds their scan hops.
 
-The ECO also holds each partition output to its late budget at SS. The top
-sees the partition's mean register clock as the clock pin's late arrival plus
-the view's insertion, brought to the midpoint of the SDC's derates, and an
-output whose slack leaves more than the 533.3 ps budget less 5 ps outside
-gets a max delay through its pin for that round, so that setup repair works
-on its path. In run top-25 this held `u_bank3`'s `rt_valid`, estimated
-55.5 ps over, and repair resized six cells on its path.
+Both repairs hold the partitions' edges to their budgets with path
+exceptions, which last for the stage. The top sees a partition's mean
+register clock as its clock pin's late arrival plus the view's insertion,
+brought to the midpoint of the SDC's derates.
 
-In its second round the ECO also holds each partition output to its 0 ps
-early budget at SS. The outside delay is estimated from the same mean
-register clock and from the hold slack and arrival of the pin's worst path
-at SS, with the path's hold uncertainty added back. An output that stands
-less than 17 ps above the budget gets a min delay through its pin for that
-round, so that its FF hold check fails by the shortfall over 1.6, the lowest
-ratio of a hold cell's delay at SS to that at FF. The margin covers the
-mean estimate, which the view's latest-register insertion puts 11.8 ps late
-on `u_bank0`. The step waits for the second round because the first round
-reroutes clock nets, and with 401 more return paths to reroute in the first
-round two clock nets of return port 1 came out 100 to 180 um longer. In run
-top-26 the step held 342 outputs of `u_bank0`, whose return paths reach
-return station 0 without a cell on the way, and its hold buffers raised
-their early margin in flat timing from -49.2 ps to +14.8 ps at SS.
+* Every partition input of the write, request and reset buses gets a max
+  delay to its pin, and every return bus output a max delay through its
+  pin, that leaves the 533.3 ps late budget outside at SS, less 5 ps. An
+  input keeps 13 ps more, because the view's latest-register insertion
+  puts the mean late. Setup repair then works on a pin short of its budget,
+  and hold repair puts no cell on a path that the budget cannot take. A bus
+  net in the hub feeds every bank, and without the input limits hold repair
+  buffered it for the nearest bank: in run top-29 an HB4xp67 (111.3 ps at
+  SS) on the hub's write station output put `u_bank3`'s `wq_planes[45]`
+  37.9 ps over its budget.
+* Every partition input whose earliest arrival at FF stands less than
+  19 ps after the mean register clock gets a min delay to its pin that
+  raises its hold requirement by the shortfall. The view's latest-register
+  insertion puts the mean 9.1 to 11.0 ps late at FF, so the 19 ps keep the
+  25 ps early budget with 3 ps to spare. In run top-29, without this step,
+  `u_bank0`'s `wq_planes[281]` held 24.2 ps of hold on its view at FF and
+  came 21.9 ps after the mean in flat timing.
+* In its second round the ECO also holds each partition output to its 0 ps
+  early budget at SS. The outside delay is estimated from the hold slack and
+  arrival of the pin's worst path at SS, with the path's hold uncertainty
+  added back. An output that stands less than 17 ps above the budget gets a
+  min delay through its pin, so that its FF hold check fails by the
+  shortfall over 1.6, the lowest ratio of a hold cell's delay at SS to that
+  at FF. The margin covers the mean estimate, which the view puts 11.8 ps
+  late on `u_bank0`. The step waits for the second round because the first
+  round reroutes clock nets, and with 401 more return paths to reroute in
+  the first round two clock nets of return port 1 came out 100 to 180 um
+  longer.
+
+The tree stage applies the margins and budgets before its own repair, so
+that most hold cells at the partitions' edges are placed before routing.
+In run top-31, which left that to the ECO, the ECO's first round took 1,150
+hold cells and its incremental route stopped with DRT-1231 and routed every
+signal net again. In run top-32 the tree stage held 196 inputs to their
+early budget, and the ECO's rounds took 510 and 197 hold cells with no
+full reroute.
 
 APB registers
 -------------

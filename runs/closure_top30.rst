@@ -65,7 +65,7 @@ and captures at 473.8 ps on the branch to the channel after `u_bank2`.
 item                            top-30                   top-29
 =============================== ======================== ========================
 sign-off, top                   FAIL (slack, electrical) PASS, 29 checks
-setup at SS, worst hold        -6.8 ps, +2.9 ps         +6.1 ps, +4.6 ps
+setup at SS, worst hold         -6.8 ps, +2.9 ps         +6.1 ps, +4.6 ps
 hub registers at SS             496.6 to 544.0 ps        413.2 to 492.9 ps
 hub register skew, SS / FF      47.4 / 40.4 ps           79.7 / 44.2 ps
 hold buffers, ECO rounds        1,275 and 444            153 and not counted
@@ -93,6 +93,11 @@ inputs into repair, about eight times the hold buffers, and the full reroute
 that followed moved the banks' feeds, so the second round delayed the whole
 hub by two pads. That took the latest hub register to 544.0 ps and opened
 the setup path above.
+
+Correction, from top-31 (runs/closure_top32.rst): with the 18 ps margin the
+ECO's first round still took 1,150 hold buffers, so the 24 ps margin did not
+cause the count. The late budget step probably did, by keeping hold repair
+off nets that feed both a bus and return station scan inputs.
 
 The next run should keep the step and the pad, keep the 18 ps margin, and
 hold the few inputs short of their early budget with a step of their own,

@@ -128,3 +128,11 @@ top-30,asu_top,cts,-7.9,not recorded,5.8,not run,not routed,not measured,not mea
 top-30,asu_top,grt,-13.1,not recorded,-27.2,not recorded,not routed,,,,,closure_top30.rst,report on placement estimates (EST-0005)
 top-30,asu_top,route,-2.3,not recorded,-6.8,,0,,,,,closure_top30.rst,extracted wires before the ECO (the ECO's first line)
 top-30,asu_top,final,-6.8,not recorded,2.9,,0,5057.7,33662,53.01,2.13,closure_top30.rst,"recorded sign-off in a fresh clone: SIGNOFF FAIL at the top (slack -6.8 ps at SS on remaining[0] to arbiter station 3; slew 3 pins over 320 ps), bank-16 PASS; ECO rounds took 1,275 and 444 hold buffers and routed every net again in round 1; every flat budget met (late +4.1 ps, early +0.3 ps at SS and +3.2 ps at FF); clock tree: hub 496.6 to 544.0 ps at SS, skew 47.4 ps; withdrawn"
+top-31,asu_top,cts,-7.9,not recorded,5.8,not run,not routed,not measured,not measured,not measured,not measured,closure_top32.rst,"top-30's flow with the ECO's input hold margin back at 18 ps, from the tree stage in top-30's clone; rq_valid[2] padded to 321.6 ps against 323.1 ps"
+top-31,asu_top,grt,-13.1,not recorded,-27.2,not recorded,not routed,,,,,closure_top32.rst,report on placement estimates (EST-0005)
+top-31,asu_top,route,-2.3,not recorded,-6.8,,0,,,,,closure_top32.rst,extracted wires before the ECO (the ECO's first line)
+top-31,asu_top,final,0.4,not recorded,-1.0,,not measured,not measured,not measured,not measured,not measured,closure_top32.rst,"flow's timing after extraction; ECO round 1 took 1,150 hold buffers (mostly return station scan inputs), stopped with DRT-1231 and routed every net again; round 2 delayed the hub's tree by two pads; own clock check: hub 496.3 to 546.7 ps at SS (skew 50.4 ps), 46.7 ps at FF, u_bank2 -21.7 ps; sign-off stopped, flat timing not run"
+top-32,asu_top,cts,-7.9,not recorded,5.8,not run,not routed,not measured,not measured,not measured,not measured,closure_top32.rst,"flow of commit 3af2a7d (partition margins and budgets in the tree stage's repair, input early budget step) with bank-16; 196 inputs held to the early budget, 8 hold buffers"
+top-32,asu_top,grt,-13.1,not recorded,-27.2,not recorded,not routed,,,,,closure_top32.rst,report on placement estimates (EST-0005)
+top-32,asu_top,route,10.3,not recorded,-7.4,,0,,,,,closure_top32.rst,extracted wires before the ECO (the ECO's first line)
+top-32,asu_top,final,12.5,not recorded,3.9,,0,5060.1,33672,53.02,2.23,closure_top32.rst,"recorded sign-off in a fresh clone: SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); ECO rounds 510 and 197 hold buffers, no full reroute; every flat budget met (late +4.8 ps, early +13.4 ps inputs and +4.4 ps outputs); own checks fail on flat hold (-6.6 ps at SS in func, scan_in[5] to a return port scan input) and on the clock tree (hub skew 60.3 ps at SS and 58.0 ps at FF, latest 514.4 ps, tail in the monitor gap)"

@@ -10,82 +10,66 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-29): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-32): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
 The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on
-main is run top-29 on the 317.088 x 174.96 um outline, laid out again for
-two hub repairs after release 1.2: the tail no longer frees slots that warps
-in flight still name, and a read or retire that belongs to a queued launch
-no longer hangs the unit. Top-29 is routed, filled and streamed out, and it
-reads SIGNOFF PASS with 29 checks passed, beside bank-16's SIGNOFF PASS. In
-its recorded sign-off setup reads +6.1 ps at SS and hold +4.6 ps at FF, and
-flat setup and hold pass. Two own checks fail. Flat timing misses three
-partition budgets of the write bus, the worst `u_bank3`'s `wq_planes[45]` by
-37.9 ps at SS behind a hold buffer that the post-route ECO put on the hub's
-write station output. The top's clock tree check misses on one register
-alone: the arbiter's `rq_valid[2]` in the monitor gap comes 58.5 ps before
-the hub's mean, so hub register skew reads 79.7 ps at SS against 45 ps,
-where the other 6,405 registers span 39.2 ps. The insertion (492.9 ps
-against 500 ps), the FF skew (44.2 ps) and every bank (within 18.9 ps of the
-hub's mean at both corners) now pass. The design is therefore not signed
-off, and both misses stand in `signoff/pending` with their causes. A trial
-on both, top-30, met every partition budget and padded the monitor gap
-register into the hub's spread, but failed the top's sign-off on setup and
-slew, so its flow changes were reverted (runs/closure_top30.rst). Release
-1.2 (tag `v1.2`, top-28) is the current release, since top-29 has not been
-through the release bars.
+main is run top-32 on the 317.088 x 174.96 um outline. It is routed, filled
+and streamed out, and it reads SIGNOFF PASS with 29 checks passed, beside
+bank-16's SIGNOFF PASS. In its recorded sign-off setup reads +12.5 ps at SS
+and hold +3.9 ps at SS, and flat timing meets every partition budget. Two
+own checks fail. Flat timing misses hold by 6.6 ps at SS in `func` on one
+path from the top port `scan_in[5]` to a return port register's scan input,
+which sign-off passes and which holds +6.0 ps in `shift`. The top's clock
+tree check misses on a late tail in the monitor gap (arbiter stations 2 and
+3 and `rq_valid[2]`): hub register skew reads 60.3 ps at SS and 58.0 ps at
+FF against 45 ps, and the latest hub register 514.4 ps against 500 ps. Both
+misses stand in `signoff/pending` with their causes, so the design is not
+signed off. The run record is runs/closure_top32.rst.
 
 The RTL was frozen as of commit 3da8d1a. It has changed since for the APB
-snapshot request in a core reset (commit 5810ba0) and for the hub repairs
-(commits 1556a80 and 8f5ff82, record "Hub repairs"). A change to the RTL
-needs a reason from a report, a review or a failing test, given in its
-commit.
+snapshot request in a core reset (commit 5810ba0) and for the hub's freeing
+and retire rules (commits 1556a80 and 8f5ff82, record "Hub repairs"). A
+change to the RTL needs a reason from a report, a review or a failing test,
+given in its commit.
 
-## Hub repairs and top-29
+## The hub's freeing and retire rules
 
-Two faults of the hub were found after release 1.2 and mended in
-`asu_hub_warps` and `asu_hub_setup`:
+The hub keeps the first position of each warp in flight by warp ID and frees
+the tail when no warp in flight starts at it. Retires leave the retire
+station into a record by warp ID, and each takes effect on its own once its
+warp's reads are served, five edges after its transfer at the earliest. The
+bench's repairs run (`+test=cases +repairs`) and the message model check
+both rules.
 
-- The tail freed slots that warps in flight still named, because its test
-  read a registered copy of the oldest warp's first position that lagged a
-  retire by two edges. The hub now keeps the first position of each warp in
-  flight by warp ID and frees the tail when no warp in flight starts at it.
-  The launch indices and the limit of 64 of them are gone.
-- The unit hung when a read or a retire that belongs to a queued launch held
-  the head of its station while that launch waited for a retire behind it.
-  Retires now leave the retire station into a record by warp ID, and each
-  takes effect on its own once its warp's reads are served, five edges after
-  its transfer at the earliest (two before). The shader rule on retires
-  while 64 warps are in flight is withdrawn.
+## Top-32
 
-The bench's repairs run (`+test=cases +repairs`) fails on the old hub in
-every part and passes on the new one, and the message model finds the old
-hang once its shader may do what the specification allows. The new netlist
-placed arbiter stations' clock gates across the banks from their registers,
-so the tree stage now copies a clock gate beside each group of two or more
-of its registers in another region. CI's early sign-off now runs on both
-levels' stitched placement, where it found nothing to mend.
+Top-32 is the flow of commit 3af2a7d with bank-16. The tree stage copies a
+clock gate beside each group of two or more of its registers in another
+region, and pads a region's free registers as it pads its clock gates. The
+tree stage's repair and the post-route ECO hold every bank input and return
+bus output to its late budget and every bank input to its early budget, so
+that hold repair no longer buffers a bus net that every bank shares beyond
+the far banks' budgets. No script or patch of an ECO or metal change was
+made outside the flow for top-29 or top-32, so none stays behind. The table
+sets top-32 against top-29, the first layout of the repaired hub, and
+top-28 of release 1.2.
 
-| item | top-29 | top-28 (release 1.2) |
-|---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| setup at SS, hold at FF | +6.1 ps, +4.6 ps | +6.9 ps, +6.0 ps |
-| port register skew, SS/TT/FF | 16.8 / 24.7 / 29.0 ps | 17.3 / 14.2 / 11.8 ps |
-| hub register skew, own check | 79.7 ps at SS (39.2 ps without `rq_valid[2]`), 44.2 ps at FF | 63.9 ps, 52.0 ps |
-| latest hub register at SS | 492.9 ps | 522.6 ps |
-| banks against the hub's mean | -7.3 to +7.0 ps at SS, +5.7 to +18.9 ps at FF | -10.0 to +2.9 ps, +4.2 to +21.0 ps |
-| `clk` tree | 986 buffers and inverters, 94 clock gates, 20 levels | 1,197, 156 and 20 |
-| placed cells, top | 33,597 | 33,000 |
-| cell area, top | 5,052.13 um2 | 5,106.28 um2 |
-| synthesized cells, top | 24,539 | 24,217 |
-| power at TT | 97.03 mW | 97.16 mW |
-| static drop in sign-off | 2.18% VDD, 1.89% VSS | 2.18%, 1.89% |
-| flat utilization | 53.00% | 53.10% |
-| SLVT share, top | 2.11% | 1.21% |
-
-The runs, with the tools' lines, are in runs/hub_repairs.rst. No script or
-patch of an ECO or metal change was made for top-28 outside the flow, so
-none stays behind.
+| item | top-32 | top-29 | top-28 (release 1.2) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| setup at SS, worst hold | +12.5 ps, +3.9 ps | +6.1 ps, +4.6 ps | +6.9 ps, +6.0 ps |
+| port register skew, SS/TT/FF | 17.5 / 13.4 / 15.5 ps | 16.8 / 24.7 / 29.0 ps | 17.3 / 14.2 / 11.8 ps |
+| closest partition budget, late / early | +4.8 ps / +4.4 ps | -37.9 ps / -3.1 ps | +19.4 ps / +2.7 ps |
+| flat hold at SS, FF | -6.6 ps (`func`), +4.0 ps | +16.1 ps, +4.0 ps | +16.4 ps, +4.0 ps |
+| hub register skew at SS, FF | 60.3 ps, 58.0 ps | 79.7 ps, 44.2 ps | 63.9 ps, 52.0 ps |
+| latest hub register at SS | 514.4 ps | 492.9 ps | 522.6 ps |
+| banks against the hub's mean | -14.0 to -2.7 ps at SS, +0.7 to +13.9 ps at FF | -7.3 to +7.0 ps, +5.7 to +18.9 ps | -10.0 to +2.9 ps, +4.2 to +21.0 ps |
+| placed cells, top | 33,672 | 33,597 | 33,000 |
+| cell area, top | 5,060.09 um2 | 5,052.13 um2 | 5,106.28 um2 |
+| power at TT | 97.07 mW | 97.03 mW | 97.16 mW |
+| static drop in sign-off | 2.18% VDD, 1.89% VSS | 2.18%, 1.89% | 2.18%, 1.89% |
+| flat utilization | 53.02% | 53.00% | 53.10% |
+| SLVT share, top | 2.23% | 2.11% | 1.21% |
 
 ## Release 1.2
 
@@ -182,46 +166,46 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 
 ## Targets and results
 
-Every figure of the top below comes from the recorded run of top-29, `make
--j4 signoff RECORD=--record SIGNOFF_JOBS=6` on the build of commit 8f5ff82
-(runs/hub_repairs.rst), and every figure of the bank from bank-16 as
-rebuilt in that build, unless the row says otherwise. It ended with SIGNOFF
-PASS at both levels (bank 27 checks, top 29 checks passed), and the top's
-flat timing and clock tree failed of the own checks. Release 1.2's figures (top-28)
-are in its section and in runs/release_1.2.rst.
+Every figure of the top below comes from the recorded run of top-32, `make
+-j4 signoff RECORD=--record SIGNOFF_JOBS=6` in a fresh clone of the flow of
+commit 3af2a7d (runs/closure_top32.rst), and every figure of the bank from
+bank-16 as rebuilt in that build, unless the row says otherwise. It ended
+with SIGNOFF PASS at both levels (bank 27 checks, top 29 checks passed), and
+the top's flat timing and clock tree failed of the own checks. Release 1.2's
+figures (top-28) are in its section and in runs/release_1.2.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
-| core clock, top | as above | setup +6.1 ps at SS, hold +4.6 ps at FF, extracted | sign-off, top-29 |
-| flat setup and hold across both levels | met | setup +6.1 ps at SS; hold +16.1 ps at SS and +4.0 ps at FF | `flat_timing.sh levels`, top-29 |
-| partition budgets, four contexts | met | missed on three write bus pins: `u_bank3`'s `wq_planes[45]` 37.9 ps and `u_bank2`'s 2.5 ps after their 533.3 ps late budget at SS (flat setup +147.1 and +191.3 ps on those paths), and `u_bank0`'s `wq_planes[281]` 3.1 ps inside its 25.0 ps early budget at FF; every other budget met (top-28: all met) | `flat_timing.sh levels`, top-29 |
+| core clock, top | as above | setup +12.5 ps at SS, hold +3.9 ps at SS and +4.4 ps at FF, extracted | sign-off, top-32 |
+| flat setup and hold across both levels | met | setup +12.5 ps at SS; hold +4.0 ps at FF, and at SS +6.0 ps in `shift` but -6.6 ps in `func` on `scan_in[5]` to `u_hub.u_read.u_return.g_port[1].planes[346]` (scan input), which sign-off passes | `flat_timing.sh levels`, top-32 |
+| partition budgets, four contexts | met | met: closest late +4.8 ps (`u_bank3`'s `wq_planes[4]`, SS), closest input early +13.4 ps (`u_bank0`'s `wq_planes[233]`, FF), closest output early +4.4 ps (`u_bank1`'s `rt_attr[0]`, SS) | `flat_timing.sh levels`, top-32 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
 | write holding depth | 2 to 5 | 5 | bench |
-| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-29 |
-| utilization, top, flat | 53% | 53.00% (29,404.4 um2 of cells and SRAMs; top-28: 53.10%) | `check_utilization.tcl`, top-29 |
-| plain channels | at most 10 um | 7.344 um | floorplan, top-29 |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-32 |
+| utilization, top, flat | 53% | 53.02% (29,412.3 um2 of cells and SRAMs; top-28: 53.10%) | `check_utilization.tcl`, top-32 |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-29 (top-32 keeps the floorplan) |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.84% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-29 |
-| SLVT share | 35% per level | bank 0.23%, top 2.11% | `check_slvt.tcl`, top-29 |
+| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.84% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-32 |
+| SLVT share | 35% per level | bank 0.23%, top 2.23% | `check_slvt.tcl`, top-32 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
-| clock pin slew | 60 ps at TT | 35.29 ps | sign-off `clocks`, top-29 |
-| port register skew | 44.4 ps | 16.8 ps at SS, 24.7 ps at TT and 29.0 ps at FF, none of 1,813 registers over (worst at TT and FF `u_hub.u_read.u_arbiter.g_station[3].slot[0]`) | sign-off `clocks`, top-29 |
+| clock pin slew | 60 ps at TT | 35.09 ps | sign-off `clocks`, top-32 |
+| port register skew | 44.4 ps | 17.5 ps at SS, 13.4 ps at TT and 15.5 ps at FF, none of 1,813 registers over | sign-off `clocks`, top-32 |
 | slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 79.7 ps at SS (one register, `rq_valid[2]`, at 413.2 ps; the others span 39.2 ps) and 44.2 ps at FF, insertion 492.9 ps, banks -7.3 to +7.0 ps at SS and +5.7 to +18.9 ps at FF | `check_clock_tree.tcl`, top-29 |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 60.3 ps at SS and 58.0 ps at FF, insertion 514.4 ps, both from a late tail of arbiter stations 2 and 3 and `rq_valid[2]` in the monitor gap; banks -14.0 to -2.7 ps at SS and +0.7 to +13.9 ps at FF | `check_clock_tree.tcl`, top-32 |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 95%, bank 96.7% and 95% | sign-off `mutants` |
-| power | none | 97.03 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.62 mW; top-28: 97.16 mW) | sign-off `power`, top-29 |
-| placed cells | about 96,000 (estimate) | 72,401: 33,597 at the top and 9,701 in each bank | sign-off, top-29 |
+| power | none | 97.07 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.62 mW; top-28: 97.16 mW) | sign-off `power`, top-32 |
+| placed cells | about 96,000 (estimate) | 72,476: 33,672 at the top and 9,701 in each bank | sign-off, top-32 |
 
 The run table is `runs/runs.csv`, and the records of the closure work are
 `runs/closure_*.rst`. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top29/`
-(release 1.2: `runs/flat_top28/`, release 1.1: `runs/flat_top26/`, release
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top32/`
+(top-29: `runs/flat_top29/`, release 1.2: `runs/flat_top28/`, release 1.1: `runs/flat_top26/`, release
 1.0: `runs/flat_top16b/`).
 Figures that rest on the SRAMs' Liberty views are estimates, because the kit
 ships those views for the typical corner only; the constraints derate the
@@ -233,44 +217,37 @@ Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
 four-state reset check, the two protocol models, the constraints of both
 levels in both modes, sign-off of both levels (SIGNOFF PASS), the delivered
-bank abstract in the top's final database, flat setup and hold at SS and FF
-in both modes, flat utilization, the own static drop
-check, every other own check (each with a self-test that feeds it a bad
-input), and the hand-off views of top-28 with the integration guide and the
-bus plan.
+bank abstract in the top's final database, every partition budget in flat
+timing, flat setup at SS and FF and flat hold at FF in both modes, flat
+utilization, the own static drop check, every other own check (each with a
+self-test that feeds it a bad input), and the hand-off views of top-32 with
+the integration guide and the bus plan.
 
 Open, the two rows of `signoff/pending`:
 
-- The partition budgets in flat timing of top-29. Three write bus pins miss:
-  `u_bank3`'s `wq_planes[45]` arrives 37.9 ps after its 533.3 ps late
-  budget at SS and `u_bank2`'s 2.5 ps after it, because the post-route
-  ECO's hold repair put an HB4xp67 (111.3 ps at SS) on the hub's write
-  station output ahead of the bus repeaters that every bank shares, and
-  the late budget step did not take it off. `u_bank0`'s `wq_planes[281]`
-  has an early outside delay of 21.9 ps against 25.0 ps at FF. Flat setup
-  on the late paths holds +147.1 and +191.3 ps, so these are budget
-  misses, not timing failures. Top-30 held every partition input to its
-  late budget before hold repair and met every budget, but it also raised
-  the input hold margin to 24 ps, whose 1,275 hold buffers forced a full
-  reroute and a late hub (runs/closure_top30.rst). The next step is that
-  budget step with the 18 ps margin, and an early budget step for the few
-  inputs short of 25 ps, as the ECO has for the bank outputs.
+- Flat hold at SS in `func` on one path of top-32. The top port `scan_in[5]`
+  reaches the scan input of `u_hub.u_read.u_return.g_port[1].planes[346]`
+  through one BUFx2 and misses hold by 6.6 ps. Flat timing counts the port
+  from a launch clock of 416.9 ps against the register's 486.1 ps, while
+  sign-off's hold check of the same path passes (+3.9 ps is sign-off's worst
+  hold at SS). The path holds +6.0 ps in `shift`, the only mode in which a
+  scan input is used. Top-29's flat hold at SS read +16.1 ps.
 
-- The top's clock tree in the own check. In top-29 hub register skew reads
-  79.7 ps at SS against 45 ps, and every other item passes (latest hub
-  register 492.9 ps against 500 ps, 44.2 ps of skew at FF, every bank within
-  18.9 ps of the hub's mean at both corners). The miss is one register, the
-  arbiter's `rq_valid[2]` in the monitor gap, at 413.2 ps against a mean of
-  471.7 ps. It hangs straight on the monitor gap's branch, which the tree
-  stage pads for the registers behind the region's clock gates, and the
-  stage pads no free register of a region. Without it the hub's registers
-  span 39.2 ps (a probe of the final database, not committed). Top-30's
-  tree stage padded the region's free registers, and the register came at
-  496.6 ps inside the spread, but that run was withdrawn for the reasons
-  above, with the hub at 496.6 to 544.0 ps. Seven attempts are recorded
-  (runs/closure_clock.rst, runs/closure_top20.rst, runs/closure_top22.rst,
-  runs/closure_clock_tail.rst, runs/hub_repairs.rst,
-  runs/closure_top30.rst), and the design is not signed off.
+- The top's clock tree in the own check. In top-32 hub register skew reads
+  60.3 ps at SS and 58.0 ps at FF against 45 ps, and the latest hub register
+  514.4 ps against 500 ps, while every bank stands within 14.0 ps of the
+  hub's mean. The tail is the monitor gap: arbiter stations 2 and 3, behind
+  their clock gates, and `rq_valid[2]`, which the tree stage now pads with
+  the region's free registers, are the 30 latest hub registers (530.7 to
+  540.1 ps at SS with the derates, a probe of the final database, not
+  committed). The tree stage put them within 10.5 ps of the hub's mean on
+  its estimated wires, and the routed branch to the region comes later.
+  Top-32 improves release 1.2's skew at SS (63.9 ps) and latest register
+  (522.6 ps), but its skew at FF is worse (52.0 ps in top-28). The
+  attempts are recorded in runs/closure_clock.rst, runs/closure_top20.rst,
+  runs/closure_top22.rst, runs/closure_clock_tail.rst,
+  runs/hub_repairs.rst, runs/closure_top30.rst and runs/closure_top32.rst,
+  and the design is not signed off.
 
 The `asu_top:ir` row, a `tool:` row up to release 1.1, is gone. Sign-off
 still counts each 64x28 SRAM at its Liberty power of about 3.2 mW against the
@@ -294,17 +271,18 @@ Weaknesses found by the design review and the run records, not fixed:
 - The banks' midpoint balance holds each bank within 10 ps of the hub's
   mean at the midpoint only, so one corner can reach half the SS-to-FF
   spread plus 10 ps, and no step of the flow checks the corners apart
-  (design review row 49). In top-28 `u_bank3` read +21.0 ps at FF, and in top-29 +18.9 ps.
+  (design review row 49). In top-28 `u_bank3` read +21.0 ps at FF, in
+  top-29 +18.9 ps and in top-32 +13.9 ps.
 - The path of a clock gate outside the hub whose registers stand inside it
-  was never exercised, registers of a region that stand behind no clock
-  gate are never padded, and legalization is not checked against the
-  regions. The tree stage's line "clock pins behind cells other than a
+  was never exercised, and legalization is not checked against the regions.
+  A region's branch is padded on estimated wires only, and in top-32 the
+  monitor gap's routed branch came late (see the open rows above). The tree stage's line "clock pins behind cells other than a
   clock gate left to the tree" counts the two clock gates of `pclk`, which
   are left to the tree as they should be.
 - On the tree stage's estimated wires the warp table SRAMs' clock lead over
   the hub's registers fell from about 110 to 95 ps at SS, with about 400
   more hold buffers at that stage. Their hold was not timed apart before
-  routing. Sign-off's hold check passes at every corner in top-28.
+  routing. Sign-off's hold check passes at every corner in top-28 and top-32.
 - The scripts of the SRAM grid study, of the clock tail trace and of the
   probes that counted the hold cells and timed single registers in top-28
   were not committed. Their records (runs/closure_ir.rst,
@@ -316,21 +294,18 @@ Weaknesses found by the design review and the run records, not fixed:
   do not add up to flat hold (by about 19 ps at FF and 33 ps at SS on
   `u_bank0`'s `rt_planes[5]`), so flat hold is the only check of the bank's
   edge paths (design review row 46).
-- The ECO's early budget step estimates the bank's mean register clock from
-  the view's latest register (11.8 ps late on `u_bank0`), covers it with a
-  fixed 17 ps margin sized on `u_bank0`, and reads no output again after
-  repair (design review row 47).
-- The ECO's edge margins are fixed figures sized on top-22 and apply to every
-  path into those clock pins, scan inputs included.
-- `flow/lib/cts.tcl` finds the centre of a branch's pins in
-  `outside_branch` with the same lines as its new `pins_centre`, and the
-  bench's repairs run writes its directed cases as runs of the same shape
-  (the `duplicates` tool on the change since release 1.2). Merging the
-  first changes the tree stage's key, so it was left for the next run.
-- `flow/lib/eco.tcl` reads the SDC's derates and the partitions' mean
-  register clock twice, in the late and the early budget steps, and has a
-  duplicated clock path walk and hold test in its port register step.
-  Merging them changes the ECO's key, so they were left for the next run.
+- The budget steps estimate a bank's mean register clock from the view's
+  latest register, and cover the error with fixed margins sized on
+  `u_bank0` to `u_bank3` of top-25 and top-29 (11.8 ps for outputs, 12.3 to
+  12.6 ps late and 9.1 to 11.0 ps early for inputs). They read no pin again
+  after repair (design review row 47).
+- The edge hold margins are fixed figures sized on top-22. The margin at the
+  registers that capture bank outputs applies to every path into those
+  clock pins, scan inputs included. In top-29 and top-31 the ECO's first
+  round found about 1,150 hold violations, the worst at a return station
+  scan input, and the split of that count was not traced.
+- The bench's repairs run writes its directed cases as runs of the same
+  shape (the `duplicates` tool on the change since release 1.2).
 
 Sign-off keeps mutants 18 and 90 of the bank as survivors, because they
 change only the return payload during the bank's reset, which the
