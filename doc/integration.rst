@@ -1138,12 +1138,12 @@ check pass as well.
 
 Sign-off timed the top with the bank's timing views. Flat timing of top-32
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup +12.5 ps at SS and +204.7 ps at FF in `func`. Hold reads +4.0 ps at
-FF in both modes and +6.0 ps at SS in `shift`, but -6.6 ps at SS in `func`,
-on one path from `scan_in[5]` to the scan input of
+setup +12.5 ps at SS and +204.7 ps at FF in `func`. Hold reads +4.0 ps at FF
+in both modes and +6.0 ps at SS in `shift`, but -6.6 ps at SS in `func`, on
+one path from `scan_in[5]` to the scan input of
 `u_hub.u_read.u_return.g_port[1].planes[346]`, the first flop of chain 5.
-Sign-off passes the same path at +3.9 ps. Every bank budget is met at SS
-and FF in both modes.
+Sign-off, whose worst hold at SS is +3.9 ps, passes the same path. Every
+bank budget is met at SS and FF in both modes.
 
 Two items are open. The flat hold miss lies on a top-level scan input, outside
 the bank budgets. The clock tree check misses on the hub alone, and its

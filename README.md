@@ -24,7 +24,8 @@ tree check misses on a late tail in the monitor gap (arbiter stations 2 and
 3 and `rq_valid[2]`): hub register skew reads 60.3 ps at SS and 58.0 ps at
 FF against 45 ps, and the latest hub register 514.4 ps against 500 ps. Both
 misses stand in `signoff/pending` with their causes, so the design is not
-signed off. The run record is runs/closure_top32.rst.
+signed off. The run record is runs/closure_top32.rst. Release 1.3 (tag
+`v1.3`) carries top-32 and bank-16 with their hand-off views.
 
 The RTL was frozen as of commit 3da8d1a. It has changed since for the APB
 snapshot request in a core reset (commit 5810ba0) and for the hub's freeing
@@ -71,9 +72,25 @@ top-28 of release 1.2.
 | flat utilization | 53.02% | 53.00% | 53.10% |
 | SLVT share, top | 2.23% | 2.11% | 1.21% |
 
+## Release 1.3
+
+Release 1.3 is tag `v1.3`, the current release. It carries the repaired hub
+in top-32 and bank-16, built by `make -j4 signoff RECORD=--record
+SIGNOFF_JOBS=6` in a fresh clone of the flow of commit 3af2a7d with the
+locked limits beside it. The build folder took both levels' synthesis and
+the bank's stages up to placement by key from top-30's empty-build run,
+whose inputs for those stages are the same, and rebuilt the rest. It ended
+with SIGNOFF PASS at both levels, and bank-16's recorded figures came out
+unchanged. `signoff run --release` in that clone then passed at both levels
+(bank 28 checks, top 30 checks), and `make handoff` passed with 36 files.
+The release is not signed off, because the own flat timing and clock tree
+checks of the top fail (see Top-32), and both stand in `signoff/pending`.
+The tag adds documents and records to the flow of 3af2a7d. The record is
+runs/release_1.3.rst.
+
 ## Release 1.2
 
-Release 1.2 is tag `v1.2`, the current release. Its layouts are bank-16 and
+Release 1.2 is tag `v1.2`. Its layouts are bank-16 and
 top-28, built by make from an empty build folder in a fresh clone of commit
 20f000e, with the locked limits beside it. `make -j4 signoff RECORD=--record
 SIGNOFF_JOBS=6` took 18,327 s and ended with SIGNOFF PASS at both levels
@@ -306,6 +323,12 @@ Weaknesses found by the design review and the run records, not fixed:
   scan input, and the split of that count was not traced.
 - The bench's repairs run writes its directed cases as runs of the same
   shape (the `duplicates` tool on the change since release 1.2).
+- `flow/lib/budgets.tcl` reads a pin's latest arrival and slack with the
+  same lines in its output and input late budget steps, and its input early
+  budget step sets and reports its min delays with the lines of the ECO's
+  output early budget step (the `duplicates` tool on the change since
+  top-30's records). Merging them changes the stage keys of release 1.3, so
+  it was left for the next layout run.
 
 Sign-off keeps mutants 18 and 90 of the bank as survivors, because they
 change only the return payload during the bank's reset, which the
@@ -318,8 +341,8 @@ both.
 databases of both levels (for release 1.0, runs top-16b and bank-16) and
 from sign-off's extraction, and lists each file
 with its checksum, origin and command in `build/handoff/manifest.tsv`. The
-set in the build folder was last made from top-28 and bank-16, after the
-recorded sign-off of both. Run
+set was last made from top-32 and bank-16, after the recorded sign-off of
+both, in the clone of that run. Run
 `make signoff` first, because the script refuses parasitics that sign-off
 extracted from another database. The views are generated and never
 committed. The integration guide (Views) says how each one was made and what
