@@ -140,6 +140,25 @@ three pads, and the routed branch to the region comes later still. The
 skew at SS and the latest register are better than release 1.2's, and the
 skew at FF (58.0 ps against 52.0 ps) is worse.
 
+Top-33, a trial
+---------------
+
+Top-33 set the 12 ps output margin as a min delay through each return bus
+output instead of on the capturing registers' clock pins, so that it no
+longer held their scan hops. It ran in a clone of its own from the bank's
+tree stage, on a branch that was not merged. Its ECO rounds took 222 and
+573 hold buffers, and it met every partition budget (late +5.3 ps, output
+early +1.5 ps at SS, input early +4.6 ps at FF). But it failed sign-off on
+the path above::
+
+    SIGNOFF FAIL asu_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    fail hold/func/SS: -0.00125 ns (at least 0), scan_in[5] to u_hub.u_read.u_return.g_port[1].planes[346]$_DFF_P_/SI; 1 of 14825 endpoints miss, by 0.00125 ns in all
+
+Flat hold read -11.3 ps at SS on it, flat utilization fell to 52.89%
+against 53%, and the clock check read 453.7 to 513.0 ps at SS (59.3 ps) and
+55.6 ps at FF. The margin at the return stations' clock pins is therefore
+what holds that scan path in top-32, and top-33 was dropped.
+
 Not run or not checked: the probes of this record (hold cell count, late
 registers, min delay and estimate calibration) were not committed. Top-31's
 sign-off and flat timing did not finish.

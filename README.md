@@ -320,7 +320,10 @@ Weaknesses found by the design review and the run records, not fixed:
   registers that capture bank outputs applies to every path into those
   clock pins, scan inputs included. In top-29 and top-31 the ECO's first
   round found about 1,150 hold violations, the worst at a return station
-  scan input, and the split of that count was not traced.
+  scan input, and the split of that count was not traced. Top-33, which set
+  the margin on the return bus outputs alone, failed sign-off's hold by
+  1.25 ps on the `scan_in[5]` path that the margin holds in top-32
+  (runs/closure_top32.rst).
 - The bench's repairs run writes its directed cases as runs of the same
   shape (the `duplicates` tool on the change since release 1.2).
 - `flow/lib/budgets.tcl` reads a pin's latest arrival and slack with the
