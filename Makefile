@@ -77,18 +77,22 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(BUILD)/$(1)/$(if $(filter synth
 endef
 
 # The post-route ECO in two rounds, the second on the first one's routed and
-# extracted result
+# extracted result. The top's ECO ends with its clock tail round.
+asu_top_eco_tail := flow/lib/clock_tail.tcl flow/asu_top/tail.tcl
 define eco_stage
-$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key flow/$(1)/finish.tcl flow/lib/guides.tcl flow/lib/budgets.tcl FORCE | $(BUILD)/$(1)
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key flow/$(1)/finish.tcl flow/lib/guides.tcl flow/lib/budgets.tcl \
+  $($(1)_eco_tail) FORCE | $(BUILD)/$(1)
 	@THREADS=$(call threads,$(1),eco) flow/lib/key.sh $$@ $(BUILD)/$(1)/route.key flow/lib/eco.tcl \
 	  flow/$(1)/setup.tcl constraints/$(1).sdc $(common_inputs) flow/$(1)/finish.tcl flow/lib/guides.tcl \
-	  flow/lib/budgets.tcl
+	  flow/lib/budgets.tcl $($(1)_eco_tail)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	@echo "flow: $(1) eco"
 	$$(call run_openroad,$(1),ECO_ROUND=1,flow/lib/eco.tcl,$(BUILD)/$(1)/eco.log,eco)
 	@echo "flow: $(1) eco, second round"
 	$$(call run_openroad,$(1),ECO_ROUND=2,flow/lib/eco.tcl,$(BUILD)/$(1)/eco_2.log,eco)
+	$(if $($(1)_eco_tail),@echo "flow: $(1) eco clock tail round")
+	$(if $($(1)_eco_tail),$$(call run_openroad,$(1),,flow/lib/clock_tail.tcl,$(BUILD)/$(1)/eco_tail.log,eco))
 endef
 
 $(foreach block,asu_bank asu_top,$(eval $(call synth_stage,$(block))))
