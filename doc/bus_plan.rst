@@ -5,10 +5,10 @@ Every long bus of the top is a single-cycle segment between a hub station
 and a bank station, with repeaters but no register on the way. The layout
 figures below are read from the final database of run top-16b with bank-16,
 except the write bus stations, which came with run top-18. They were not
-read again on top-28 or top-32, which the flow placed afresh. The slack
-figures come from flat timing of top-32 with bank-16. The positions of the
-banks, channels and monitor gap are given in the integration guide (Outline
-and placement), and the bank's pin bands in its Pins section.
+read again on top-28, top-32 or top-34, which the flow placed afresh. The
+slack figures come from flat timing of top-34 with bank-16. The positions
+of the banks, channels and monitor gap are given in the integration guide
+(Outline and placement), and the bank's pin bands in its Pins section.
 
 Stations
 --------
@@ -252,9 +252,9 @@ The process monitor
 
 The monitor's keep-out takes the south 20 um of the monitor gap, at x
 179.432 to 199.432 um. Its rows are cut, so no repeater stands there, and no
-signal wire of top-16b crosses it. This was not probed on top-32. The lowest
-row above it starts at y 20.25 um and holds only tap and decap cells, and
-the lowest repeater above it stands at y 47.25 um. The gap is 24.624 um wide
+signal wire of top-16b crosses it. This was not probed on top-32 or
+top-34. The lowest row above it starts at y 20.25 um and holds only tap and
+decap cells, and the lowest repeater above it stands at y 47.25 um. The gap is 24.624 um wide
 so that it holds the monitor's 20 um with a halo on either side, which
 neither 7.344 um channel can do. The south end of the gap is also the part
 that no bus station needs. The return station of `u_bank2` stands in the
@@ -266,7 +266,7 @@ Flat slack of the segments
 --------------------------
 
 `scripts/flat_timing.sh levels` times the top's and the bank's netlists and
-parasitics that sign-off wrote for top-32 and bank-16, flat, with propagated
+parasitics that sign-off wrote for top-34 and bank-16, flat, with propagated
 clocks, at SS and FF in `func` and `shift`, with 25 ps of setup and 8 ps of
 hold uncertainty. For each bank and each bus of its ports it gives the worst
 setup and hold slack of the paths through the ports, the budget margin (the
@@ -274,17 +274,20 @@ bank's 533.3 ps budget less the latest outside delay of any port of the
 group), and the early margin (the earliest outside delay less the budget's
 minimum, 25 ps for inputs and 0 ps for outputs). The check writes a summary
 and a port list with each pin's figures for every corner and mode. The
-summaries of top-32 are kept in `runs/flat_top32/`, those of top-28,
-top-26, top-25, top-23 and top-22 in `runs/flat_top28/`,
-`runs/flat_top26/`, `runs/flat_top25/`, `runs/flat_top23/` and
-`runs/flat_top22/`, and those of top-16b in `runs/flat_top16b/`. In top-32
-the banks' registers arrive on average 20.4 ps to 9.4 ps before the hub's at
-SS (hub 461.3 ps, banks 440.9 to 451.9 ps) and from 3.1 ps before to 9.9 ps
-after it at FF (hub 270.4 ps, banks 267.3 to 280.3 ps). In top-28 they
-arrived 16.2 ps to 3.5 ps before the hub's at SS and 0.5 ps to 17.1 ps after
-it at FF.
+summaries of top-34 are kept in `runs/flat_top34/`, those of top-32 in
+`runs/flat_top32/`, those of top-28, top-26, top-25, top-23 and top-22 in
+`runs/flat_top28/`, `runs/flat_top26/`, `runs/flat_top25/`,
+`runs/flat_top23/` and `runs/flat_top22/`, and those of top-16b in
+`runs/flat_top16b/`. In top-34 the banks' registers arrive on average 22.0
+ps to 11.0 ps before the hub's at SS (hub 462.9 ps, banks 440.9 to 451.9 ps)
+and from 4.3 ps before to 8.7 ps after it at FF (hub 271.6 ps, banks 267.3
+to 280.3 ps). The earlier runs are kept for comparison. In top-32 the banks
+arrived 20.4 ps to 9.4 ps before the hub's at SS (hub 461.3 ps) and from 3.1
+ps before to 9.9 ps after it at FF (hub 270.4 ps), with the same bank
+figures as top-34. In top-28 they arrived 16.2 ps to 3.5 ps before the hub's
+at SS and 0.5 ps to 17.1 ps after it at FF.
 
-Figures of top-32 at SS in `func`, in ps:
+Figures of top-34 at SS in `func`, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -295,211 +298,219 @@ Figures of top-32 at SS in `func`, in ps:
      - budget margin
      - early margin
    * - write, `u_bank0`
-     - +356.8
-     - +96.1
-     - +166.4
-     - +57.9
+     - +354.5
+     - +97.9
+     - +164.2
+     - +59.6
    * - write, `u_bank1`
-     - +294.0
-     - +150.8
-     - +97.5
-     - +114.2
+     - +291.8
+     - +152.5
+     - +95.2
+     - +115.9
    * - write, `u_bank2`
-     - +216.0
-     - +221.4
-     - +15.7
-     - +184.8
-   * - write, `u_bank3`
-     - +186.7
-     - +231.9
-     - +4.8
-     - +193.7
-   * - request 0
-     - +425.5
-     - +135.3
-     - +221.6
-     - +75.1
-   * - request 1
-     - +382.5
-     - +142.4
-     - +169.0
-     - +108.4
-   * - request 2
-     - +420.6
-     - +101.5
-     - +238.2
-     - +74.0
-   * - request 3
-     - +296.5
-     - +132.0
-     - +197.8
-     - +109.5
-   * - return 0
-     - +456.2
-     - +76.5
-     - +269.8
-     - +29.4
-   * - return 1
-     - +365.3
-     - +50.8
-     - +219.7
-     - +4.4
-   * - return 2
-     - +216.0
-     - +162.0
-     - +53.2
-     - +115.1
-   * - return 3
-     - +273.0
-     - +138.9
-     - +107.5
-     - +94.2
-   * - reset, `u_bank0`
-     - +413.5
-     - +232.8
-     - +229.3
-     - +169.1
-   * - reset, `u_bank1`
-     - +493.4
-     - +178.8
-     - +306.9
-     - +103.4
-   * - reset, `u_bank2`
-     - +323.2
-     - +325.1
-     - +134.4
-     - +248.8
-   * - reset, `u_bank3`
-     - +312.3
-     - +336.2
-     - +123.8
-     - +258.4
-
-Figures of top-32 at FF in `func`, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - segment
-     - setup
-     - hold
-     - budget margin
-     - early margin
-   * - write, `u_bank0`
-     - +620.0
-     - +35.5
-     - +358.1
+     - +213.8
+     - +223.2
      - +13.4
-   * - write, `u_bank1`
-     - +584.8
-     - +58.7
-     - +327.5
-     - +38.1
-   * - write, `u_bank2`
-     - +547.0
-     - +95.4
-     - +284.3
-     - +72.3
+     - +186.5
    * - write, `u_bank3`
-     - +525.5
-     - +100.2
-     - +270.5
-     - +76.4
+     - +186.5
+     - +233.6
+     - +2.6
+     - +195.4
    * - request 0
-     - +655.7
-     - +48.3
-     - +390.0
-     - +20.2
-   * - request 1
-     - +603.8
-     - +53.2
-     - +329.1
-     - +35.8
-   * - request 2
-     - +631.9
-     - +47.6
-     - +380.9
-     - +31.0
-   * - request 3
-     - +565.6
-     - +50.9
-     - +350.2
-     - +37.0
-   * - return 0
-     - +641.2
-     - +33.5
-     - +408.9
-     - +15.5
-   * - return 1
-     - +588.5
-     - +32.3
-     - +356.2
-     - +12.9
-   * - return 2
-     - +484.3
-     - +99.7
-     - +242.3
-     - +80.6
-   * - return 3
-     - +517.2
-     - +92.4
-     - +274.5
+     - +425.2
+     - +135.5
+     - +219.4
      - +75.3
+   * - request 1
+     - +382.2
+     - +144.1
+     - +166.8
+     - +110.1
+   * - request 2
+     - +449.6
+     - +76.3
+     - +267.3
+     - +48.9
+   * - request 3
+     - +296.3
+     - +133.4
+     - +197.6
+     - +107.2
+   * - return 0
+     - +456.3
+     - +74.3
+     - +270.0
+     - +27.2
+   * - return 1
+     - +367.0
+     - +48.6
+     - +221.4
+     - +2.2
+   * - return 2
+     - +218.0
+     - +159.5
+     - +55.2
+     - +112.6
+   * - return 3
+     - +274.9
+     - +136.4
+     - +109.5
+     - +91.7
    * - reset, `u_bank0`
-     - +649.8
-     - +90.4
-     - +389.4
-     - +61.7
+     - +413.3
+     - +233.0
+     - +229.1
+     - +169.3
    * - reset, `u_bank1`
-     - +682.5
-     - +65.3
-     - +425.5
-     - +34.4
+     - +493.2
+     - +179.0
+     - +306.7
+     - +103.6
    * - reset, `u_bank2`
-     - +602.5
-     - +133.0
-     - +344.0
-     - +104.1
+     - +323.0
+     - +325.2
+     - +134.2
+     - +248.9
    * - reset, `u_bank3`
-     - +596.2
-     - +137.7
-     - +339.3
-     - +108.1
+     - +312.1
+     - +336.4
+     - +123.6
+     - +258.6
+
+Figures of top-34 at FF in `func`, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - setup
+     - hold
+     - budget margin
+     - early margin
+   * - write, `u_bank0`
+     - +619.9
+     - +36.8
+     - +356.4
+     - +14.8
+   * - write, `u_bank1`
+     - +584.7
+     - +60.0
+     - +325.9
+     - +39.4
+   * - write, `u_bank2`
+     - +545.4
+     - +96.7
+     - +282.7
+     - +73.6
+   * - write, `u_bank3`
+     - +523.9
+     - +101.5
+     - +268.9
+     - +77.7
+   * - request 0
+     - +655.6
+     - +48.4
+     - +388.4
+     - +20.3
+   * - request 1
+     - +602.2
+     - +54.5
+     - +327.5
+     - +37.1
+   * - request 2
+     - +648.6
+     - +32.9
+     - +397.6
+     - +16.4
+   * - request 3
+     - +565.5
+     - +51.9
+     - +350.1
+     - +38.1
+   * - return 0
+     - +642.5
+     - +31.9
+     - +410.2
+     - +13.9
+   * - return 1
+     - +589.8
+     - +30.8
+     - +357.5
+     - +11.3
+   * - return 2
+     - +485.8
+     - +98.0
+     - +243.8
+     - +78.8
+   * - return 3
+     - +518.6
+     - +90.7
+     - +275.9
+     - +73.6
+   * - reset, `u_bank0`
+     - +649.7
+     - +90.5
+     - +389.3
+     - +61.9
+   * - reset, `u_bank1`
+     - +682.4
+     - +65.4
+     - +425.3
+     - +34.6
+   * - reset, `u_bank2`
+     - +602.3
+     - +133.1
+     - +343.9
+     - +104.2
+   * - reset, `u_bank3`
+     - +596.0
+     - +137.8
+     - +339.2
+     - +108.2
 
 In `shift` every segment has the same hold slack and early margin as in
 `func` and more than 4.2 ns of setup slack, and every margin is met.
 
-Every segment meets setup at both corners, and flat setup is +12.5 ps at
-SS. Every segment meets hold at both corners. Flat hold as a whole misses by
-6.6 ps at SS in `func` on a top-level scan path (`scan_in[5]` into return
-port 1), which is not a bus segment, and reads +4.0 ps at FF. Every late
-budget is met. The write bus is the closest, with 4.8 ps of budget margin
-into `u_bank3` on `wq_planes[4]` and 15.7 ps into `u_bank2` on
+Every segment meets setup and hold at both corners. Flat setup is +6.3 ps
+at SS, on a path inside the hub, and flat hold is +16.4 ps at SS and
++4.0 ps at FF, where top-32 missed hold by 6.6 ps at SS on a top-level scan
+path (`scan_in[5]` into return port 1). Every late budget is met. The write
+bus is the closest, with 2.6 ps of budget margin into `u_bank3` on
+`wq_planes[4]` and `wq_planes[45]` and 13.4 ps into `u_bank2` on
 `wq_planes[45]`. In top-29 an HB4xp67 of the ECO's hold repair on the hub's
 write station output put `u_bank3`'s `wq_planes[45]` 37.9 ps over its
 budget, because that net feeds the write stations of every bank. From
 top-32 on the tree stage and the ECO hold every bank input to its late
-budget, and `wq_planes[45]` keeps 4.9 ps into `u_bank3`. Return 3's
-`rt_valid`, which ran 39.2 ps over in top-23 behind a BUFx3 at 137.8 ps of
-slew and two station BUFx4, keeps 107.5 ps in top-32.
+budget. Return 3's `rt_valid`, which ran 39.2 ps over in top-23 behind a
+BUFx3 at 137.8 ps of slew and two station BUFx4, keeps 109.5 ps in top-34.
+
+Request 2 changed most against top-32. It gained 29.0 ps of setup and
+lost 25.2 ps of hold and 25.1 ps of early margin at SS, and 16.7 ps, 14.7 ps
+and 14.6 ps at FF. Its station registers in the monitor gap are among the
+34 registers whose clock lost the branch pad `outside_branch_2_pad_0`
+(32.8 ps at SS) in the ECO's clock tail round of top-34. The paths were not
+compared one by one. Request 3, whose station shares that branch, changed
+by at most 2.3 ps, and why has not been traced.
 
 Every early budget is met. Return 0's outputs reach return station 0's
 registers without a cell on the way, and their clock arrives after
 `u_bank0`'s mean register. Up to top-25 the outside delay of 201 of these
 pins fell below the 0 ps minimum, by up to 49.2 ps at SS and 22.9 ps at FF
 on `rt_planes[96]`, and from top-26 on the ECO's second round holds such
-outputs to their early budget. In top-32 it held 77 outputs of `u_bank0`
-and 119 of `u_bank1`, and return 0 keeps 29.4 ps of early margin at SS and
-15.5 ps at FF (`rt_planes[312]`). The closest output is return 1's
-`rt_attr[0]` (4.4 ps at SS). From top-32 on the tree stage also holds the
-bank inputs to their early budget, and it held 196 of them, 174 of
-`u_bank0`. The closest inputs are `u_bank0`'s write inputs (13.4 ps of
-margin at FF, `wq_planes[233]`) and its request inputs (20.2 ps,
-`rq_valid`), and its `rst_n` keeps 61.7 ps. `u_bank0`'s `wq_planes[281]`,
-which missed its early budget by 3.1 ps at FF in top-29, keeps 44.4 ps.
+outputs to their early budget. In top-34 it held 77 outputs of `u_bank0`
+and 119 of `u_bank1`, and return 0 keeps 27.2 ps of early margin at SS and
+13.9 ps at FF (`rt_planes[312]`). The closest output is return 1's
+`rt_attr[0]` (2.2 ps at SS). From top-32 on the tree stage also holds the
+bank inputs to their early budget, and in top-34 it held 196 of them, 174
+of `u_bank0`. The closest inputs are `u_bank0`'s write inputs (14.8 ps of
+margin at FF, `wq_planes[233]`), `u_bank2`'s request inputs (16.4 ps,
+`rq_attr[0]`) and `u_bank0`'s request inputs (20.3 ps, `rq_valid`), and
+`u_bank0`'s `rst_n` keeps 61.9 ps. `u_bank0`'s `wq_planes[281]`, which
+missed its early budget by 3.1 ps at FF in top-29, keeps 45.7 ps.
 
 The scan feeds are not timed segment by segment. Flat timing reports no
 figure for `scan_in`, `scan_out` or `scan_en` of the banks, although its
-whole-design figures include those paths. Sign-off of top-32, with the bank's
-timing view, reads 1,990.6 ps of setup at SS in `shift` on the output path
+whole-design figures include those paths. Sign-off of top-34, with the bank's
+timing view, reads 1,992.5 ps of setup at SS in `shift` on the output path
 from `u_bank3/scan_out[3]` to the top's `scan_out[3]` (top-16b: 1,987.7 ps).

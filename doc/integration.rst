@@ -8,23 +8,25 @@ holds three 256x128 SRAMs and is delivered as a macro of its own, because the
 top's netlist refers to it. The core clock is 1.125 GHz at SS
 (`clk`, 888.9 ps), and the APB registers run on `pclk`.
 
-Release 1.3 carries run top-32 and run bank-16. Top-32 was built by the
-flow of commit 3af2a7d with the hub repairs, by make in a fresh clone, and
-the bank's rebuild in that clone gave every recorded figure of bank-16
-unchanged. Top-32 keeps the outline, bank placement and pins of top-22,
-which are those of top-16b (the run of release 1.0), the write bus stations
-of top-18, the supply grid of top-28 and the two-round post-route ECO of
-top-26. Its tree stage copies a clock gate beside each group of two or more
-of its registers in another region, and it pads the free registers of each
-region outside the hub (see Clocks and resets). The tree stage and the ECO
-both repair hold with the margins at the bank edges and hold every bank pin
-to its budgets (see Port budgets). A figure from an earlier run says so.
+Release 1.4 carries run top-34 and run bank-16. Top-34 was built by the
+flow of commit c6555c7 with `make -j4 signoff` in a clone, on a copy of
+top-32's build folder, so the bank and the top's stages before the ECO
+were taken by key and bank-16 is unchanged. Top-34 repeats the stages of
+top-32, with the same figures in the logs of the tree stage and both ECO
+rounds, and adds a clock tail round at the end
+of the post-route ECO (see Clocks and resets). Like top-32 it keeps the
+outline, bank placement and pins of top-22, which are those of top-16b (the
+run of release 1.0), the write bus stations of top-18, the supply grid of
+top-28 and the two-round post-route ECO of top-26. Its tree stage copies a
+clock gate beside each group of two or more of its registers in another
+region, and it pads the free registers of each region outside the hub. The
+tree stage and the ECO both repair hold with the margins at the bank edges
+and hold every bank pin to its budgets (see Port budgets). A figure from an
+earlier run says so.
 
-Sign-off reads SIGNOFF PASS at both levels, with 29 checks passed at the
-top and 27 at the bank. Flat timing meets every bank budget at SS and FF,
-but it misses hold by 6.6 ps on one scan path at SS in `func`. The top's
-clock tree check fails as well, so the design is not signed off (see
-Status).
+Sign-off of top-34 reads SIGNOFF PASS at both levels, with 29 checks passed
+at the top and 27 at the bank. Every own check of the project passes as
+well, flat timing and the top's clock tree check included (see Status).
 
 Outline and placement
 ---------------------
@@ -54,7 +56,7 @@ rotate it by 90 degrees, which would turn its M4 and M5 pins and its M8 and
 M9 straps across their layers' directions.
 
 Every bank stands in R0 at y = 0, full height, as top-22 placed it. The
-placement file of top-32's hand-off set gives the same origins. From the
+placement file of top-34's hand-off set gives the same origins. From the
 west:
 
 .. list-table::
@@ -128,8 +130,8 @@ return station of `u_bank3` (403 BUFx4) and the second write bus station
 return stations of `u_bank2` and `u_bank3` (806) and the first write bus
 station (395). These counts were not taken again on top-22, whose placement
 is top-20's up to global routing, on top-23 to top-26, which keep top-22's
-placement and add only the ECO's cells, or on top-28 and top-32, which were
-placed afresh by the flow. The bus plan gives their sites.
+placement and add only the ECO's cells, or on top-28, top-32 and top-34,
+which were placed afresh by the flow. The bus plan gives their sites.
 
 Pins
 ~~~~
@@ -137,7 +139,7 @@ Pins
 The pin-order files (`pins/LEVEL.EDGE.pins`) give every signal pin of one edge
 in order along the edge, with its layer and the centre of its shape. The pins
 of top-22 lie in these bands (centres), exactly where they lie in top-20, and
-the pin files of top-32's hand-off set give the same bands:
+the pin files of top-34's hand-off set give the same bands:
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +206,7 @@ The bank's pins of bank-16 are all on its west edge on M4, 0.096 um apart:
 Power
 -----
 
-The top is fed only through its M9 straps. Top-32 keeps the grid of top-28,
+The top is fed only through its M9 straps. Top-34 keeps the grid of top-28,
 which is top-20's with a grid added over each warp table SRAM. It is built as
 follows:
 
@@ -263,11 +265,11 @@ power and drop figure is an estimate. The SRAMs are counted as follows:
      - 2 in the hub
      - 1 mW
      - its Liberty power at the workload, nothing added (3.165 and
-       3.160 mW in top-32, as `check_ir.tcl` reads it)
+       3.160 mW in top-34, as `check_ir.tcl` reads it)
      - 1 mW each
 
 Sign-off and `scripts/check_ir.tcl` count each bank at the 19.63 mW that
-bank-16's sign-off measured. In top-32 sign-off's `ir` check passes on both
+bank-16's sign-off measured. In top-34 sign-off's `ir` check passes on both
 rails with the SRAMs at their Liberty power, and the own check at the
 required power passes as well. The worst terminal in sign-off is `u_bank3`'s
 feed on both rails.
@@ -300,13 +302,13 @@ because it missed one early budget of `u_bank0` by 0.9 ps in flat timing.
      - 0.141% (0.984 mV)
      - 0.138% (0.967 mV)
      - clock root buffers near (8.0, 126.0) um
-   * - top-32, sign-off
+   * - top-34, sign-off
      - 2.2%
      - 2.1781% (15.2 mV)
      - 1.891% (13.2 mV)
      - `u_bank3` at (265.458, 88.463) um for VDD and (265.443, 88.463) um
        for VSS
-   * - top-32, `check_ir.tcl`
+   * - top-34, `check_ir.tcl`
      - 2.2%
      - 2.10% (14.70 mV)
      - 1.84% (12.90 mV)
@@ -356,15 +358,15 @@ clock pin:
      - view clock tree path, rise (ps)
    * - `asu_top` `clk`
      - SS
-     - 454.1 to 514.4
-     - 471.6
-     - 60.3
+     - 454.4 to 493.7
+     - 473.3
+     - 39.3
      - not read
    * - `asu_top` `clk`
      - FF
-     - 264.2 to 322.2
-     - 275.1
-     - 58.0
+     - 264.9 to 306.3
+     - 276.3
+     - 41.4
      - not read
    * - `asu_top` `pclk`
      - SS
@@ -391,33 +393,51 @@ clock pin:
      - 23.0
      - 36.0 to 136.6
 
-The top's rows are from the own check of top-32, and the bank's from
-bank-16. The clock tree paths in the top's views were not read for top-32.
-The own check limits insertion to 500 ps and register skew to 45 ps. The
-bank and the top's `pclk` meet both. The top's `clk` misses the insertion
-limit at SS by 14.4 ps and the skew limit by 15.3 ps at SS and 13.0 ps at
-FF. Its tree has 986 buffers and inverters, 94 clock gates and 20 levels
-(top-28: 1,197, 156 and 20). The hub's registers are counted without the
-banks' registers, and the views leave out the BUFx4 on the clock port (see
-Hand-off views).
+The top's rows are from the own check of top-34, and the bank's from
+bank-16. The clock tree paths in the top's views were not read for top-34.
+The own check limits insertion to 500 ps and register skew to 45 ps, and
+both levels meet both limits on both clocks. The top's `clk` tree has 985
+buffers and inverters, 94 clock gates and 20 levels (top-32: 986, 94 and
+20). The hub's registers are counted without the banks' registers, and the
+views leave out the BUFx4 on the clock port (see Hand-off views).
 
-The tree stage of top-32 made two gate copies, one for arbiter station 1's
-registers in the channel after `u_bank0` and one for station 3's registers
-in the channel after `u_bank2`, and moved no gate. In the monitor gap it
-padded the branch once, left the clock gates of stations 2 and 3 unpadded
-at an estimated 324.4 ps and 333.6 ps against the hub's mean of 323.1 ps at
-SS, and gave the free register `rq_valid[2]` three BUFx4 pads (estimated
-321.6 ps). On the routed wires the late tail is exactly these cells. Read
-from top-32's final database with the SDC's derates at SS, the hub's mean
-is 461.3 ps, station 2's registers arrive at 530.8 to 531.5 ps,
-`rq_valid[2]` at 534.7 ps and station 3's latest registers at 539.5 to
-540.1 ps. The own check, which times without derates, reads the latest hub
-register 42.8 ps after the hub's mean, where the tree stage had estimated
-station 3's registers 10.5 ps after it. Why the routed branch into the
-monitor gap comes so much later than the estimate has not been traced for
-top-32.
+The tree stage pads branches, clock gates and free registers on estimated
+wires. In top-34, as in top-32, it made two gate copies, one for arbiter
+station 1's registers in the channel after `u_bank0` and one for station
+3's registers in the channel after `u_bank2`, and moved no gate. In the
+monitor gap it padded the branch once (`outside_branch_2_pad_0`), left the
+clock gates of stations 2 and 3 unpadded at an estimated 324.4 ps and
+333.6 ps against the hub's mean of 323.1 ps at SS, and gave the free
+register `rq_valid[2]` three BUFx4 pads (estimated 321.6 ps). On top-32's
+routed wires these cells formed the late tail. Read from top-32's final
+database with the SDC's derates at SS, the hub's mean was 461.3 ps,
+station 2's registers arrived at 530.8 to 531.5 ps, `rq_valid[2]` at
+534.7 ps and station 3's latest registers at 539.5 to 540.1 ps. Why the
+routed branch into the monitor gap comes so much later than the estimate
+has not been traced.
 
-The tails of earlier runs are kept here as history. In top-28 the tail was
+The ECO therefore ends with a clock tail round on the routed and extracted
+database of its second round. The round walks the clock path of the latest
+hub register at SS and takes off a tree stage pad on it where the registers
+behind the pad keep 10 ps of setup over the pad's stage delay at SS and the
+hub's register skew falls at both SS and FF. It then repeats for the new
+latest register. The root's pads and the banks' feed pads stay. In top-34
+the round read a hub register skew of 63.3 ps at SS and 60.9 ps at FF on its
+own timing, with `u_hub.u_read.u_arbiter.g_station[3].mask[5]` the latest
+register. It took off `outside_branch_2_pad_0` (32.8 ps at SS), which
+clocked the 34 registers of arbiter stations 2 and 3 and `rq_valid[2]`,
+and estimated 39.1 ps at SS and 42.3 ps at FF after it, with
+`u_hub.u_read.lookup_reuse` the latest register. It took off no other pad.
+
+Note that the round's setup guard reads the registers behind a pad, not the
+enables of the clock gates behind it. The removed pad now clocks the gate
+of arbiter station 2 earlier, and the top's worst setup at SS is the path
+from `u_hub.u_read.u_queue.count[16]` to that gate's enable, +6.3 ps in
+top-34 against +12.5 ps in top-32 (see Status).
+
+The tails of earlier runs are kept here as history. Top-32 read the latest
+hub register at 514.4 ps at SS, with a skew of 60.3 ps at SS and 58.0 ps at
+FF, and the own check failed on both limits. In top-28 the tail was
 the nine registers of arbiter station 1 in the channel after `u_bank0`,
 fed over `u_bank0` from their clock gate in the hub, and it read 522.6 ps
 at SS with 63.9 ps of skew (record "Hub clock tail", section "Fifth
@@ -428,7 +448,7 @@ and 56.1 ps at FF (top-22: 513.2 ps, 54.7 ps and 54.9 ps, top-20: 594.3 ps,
 Inside the top, each bank's feed is padded so that the midpoint of the bank's
 SS and FF offsets from the hub's mean register arrival lies within 10 ps
 (see the specification, Clock trees). The own check allows 20 ps at each
-corner. In top-32 the banks' registers arrive as follows:
+corner. In top-34 the banks' registers arrive as follows:
 
 .. list-table::
    :header-rows: 1
@@ -440,34 +460,37 @@ corner. In top-32 the banks' registers arrive as follows:
      - after the hub's mean at FF (ps)
    * - `u_bank0`
      - 238.5
-     - -14.0
+     - -15.7
      - 147.5
-     - +0.7
+     - -0.5
    * - `u_bank1`
      - 249.8
-     - -2.7
+     - -4.4
      - 155.4
-     - +8.6
+     - +7.4
    * - `u_bank2`
-     - 243.2
-     - -9.1
+     - 243.3
+     - -10.8
      - 158.0
-     - +11.2
+     - +10.0
    * - `u_bank3`
      - 240.4
-     - -12.1
+     - -13.8
      - 160.7
-     - +13.9
+     - +12.7
 
 The check adds the bank's own register arrival behind its clock pin, 219.2
 ps at SS and 128.3 ps at FF, timed on bank-16. The post-route ECO balances
 the banks again on the routed wires, taking out the feed pads of a late bank
-and delaying the hub's root if needed. In top-32 every bank passes the own
+and delaying the hub's root if needed. In top-34 every bank passes the own
 check at both corners. The tree stage padded the feeds of `u_bank0` to
 `u_bank2` with 5, 3 and 1 BUFx4 and delayed the top's tree by 7 buffers.
 The ECO's first round took one feed pad out of a late bank and delayed
 nothing, and its second round read the banks' midpoints at -8.6 to +2.0 ps,
-inside the 10 ps window.
+inside the 10 ps window. The tail round leaves the feeds alone. The own
+check reads the hub's mean 1.7 ps later at SS and 1.2 ps later at FF than in
+top-32, so every bank stands that much earlier against it (top-32: -14.0 to
+-2.7 ps at SS and +0.7 to +13.9 ps at FF).
 
 Both resets are active low, asynchronous at the pins, and pass a two-flop
 synchronizer in their own clock. The SDC bounds each reset input to one core
@@ -573,7 +596,7 @@ On its own the bank has four chains:
      - `write_planes[57]`, `write_planes[357]`
 
 The lengths and polarities are those that the scan shift check traced and
-flushed on sign-off's netlists of top-32 and bank-16, with the resets
+flushed on sign-off's netlists of top-34 and bank-16, with the resets
 deasserted and asserted. The first and last flops are from each level's scan
 stitching record. Chains never mix `clk` and `pclk`, so chain 7 shifts on
 `pclk` and the others on `clk`.
@@ -594,10 +617,10 @@ the SDC. The flow loads SS and FF together and took a register that arrived at
 492.3 ps, so sign-off of top-18 missed setup by 12.1 ps at SS on two paths
 from `read_warp[3]`. The flow therefore tightens the late budgets of the core
 ports by 15 ps in its own mode (`io_margin` in the top's SDC). Sign-off's
-modes and the hand-off SDC keep the budgets below. In top-32 sign-off reads
-setup +12.5 ps at SS (top-28: +6.9 ps), worst on a path inside the hub from
-`u_hub.u_read.u_table.hold_warp[1]` to an address pin of the warp table's
-`u_sram_high`, so every core input meets its full budget.
+modes and the hand-off SDC keep the budgets below. In top-34 sign-off reads
+setup +6.3 ps at SS (top-32: +12.5 ps), worst on a path inside the hub from
+`u_hub.u_read.u_queue.count[16]` to the enable of arbiter station 2's clock
+gate, so every core input meets its full budget.
 
 .. list-table::
    :header-rows: 1
@@ -705,40 +728,54 @@ Sign-off and the hand-off SDC keep the SDC as it stands. The margins are
 fixed figures sized on top-22 and cover every path into those clock pins,
 scan inputs included. Top-23 to top-28 applied them in the ECO only. From
 top-32 on the tree stage applies them before its own repair as well, so
-that most hold cells at the bank edges are placed before routing. In top-32
+that most hold cells at the bank edges are placed before routing. In top-34
 every repair read 26.0 ps at the four bank clock pins and 20.0 ps at the
 1,608 registers, with the SDC's 8 ps included, and the ECO's two rounds
-inserted 510 and 197 hold buffers.
+inserted 510 and 197 hold buffers, as in top-32.
 
-Both repairs also hold every bank pin to its late budget at SS. They take
-the bank's mean register clock as the clock pin's late arrival plus the
-view's insertion, at the midpoint of the SDC's derates. Every input of the
-write and request buses and every `rst_n` pin gets a max delay to the pin
-that leaves the 533.3 ps budget outside less 18 ps, and every return bus
+The clock tail round repairs hold once more with the same margins and
+budgets. It also holds the core clock's input ports 12 ps earlier, all but
+`scan_en`, because flat timing counts a top port from the register nearest
+the mean of every register, the banks' included. The banks' registers
+stand before the hub's at SS, and in top-32 this put the ports 10.5 ps
+earlier than the top's own timing, so `scan_in[5]` missed flat hold by
+6.6 ps where sign-off read +3.9 ps. `scan_in[7]` is counted from `pclk` and
+is left out. In top-34 the round held 492 input ports, found 392 endpoints
+below their hold target (worst -8.4 ps, at the scan input of
+`u_hub.u_read.u_return.g_port[1].planes[346]`, the first flop of chain 5),
+inserted 274 hold buffers and rerouted 549 nets with 0 violations. The
+12 ps are a setting of the flow (`flow/asu_top/tail.tcl`), so sign-off and
+the hand-off SDC do not carry them.
+
+The tree stage and the ECO also hold every bank pin to its late budget at
+SS. They take the bank's mean register clock as the clock pin's late arrival
+plus the view's insertion, at the midpoint of the SDC's derates. Every input
+of the write and request buses and every `rst_n` pin gets a max delay to the
+pin that leaves the 533.3 ps budget outside less 18 ps, and every return bus
 output gets a max delay through its pin that leaves the budget less 5 ps.
 Setup repair then works on a pin that is short of its budget, and hold
 repair adds no cell that would take a bus net shared by all four banks past
 the far banks' budgets. Up to top-29 only the outputs were held, in the ECO
 alone. In top-29 an ECO hold buffer of about 111 ps at SS on the hub's write
 station output put `u_bank3`'s `wq_planes[45]` 37.9 ps over its budget. In
-top-32 all 1,668 inputs and 1,612 outputs were held in the tree stage and
-in both ECO rounds. The tree stage found every input at least 71.8 ps
-inside its limit (`u_bank3`'s `wq_planes[339]`), and the ECO's second round
-estimated `u_bank3`'s `wq_planes[4]` 6.9 ps past its limit. Flat timing,
-which is the check of these pins, reads the closest write pin, `u_bank3`'s
-`wq_planes[4]`, 4.8 ps inside the budget at SS.
+top-34 all 1,668 inputs and 1,612 outputs were held in the tree stage, in
+both ECO rounds and in the tail round. The tree stage found every input at
+least 71.8 ps inside its limit (`u_bank3`'s `wq_planes[339]`), the ECO's
+second round estimated `u_bank3`'s `wq_planes[4]` 6.9 ps past its limit and
+the tail round 0.7 ps past it. Flat timing, which is the check of these
+pins, reads the closest write pins, `u_bank3`'s `wq_planes[4]` and
+`wq_planes[45]`, 2.6 ps inside the budget at SS (top-32: 4.8 ps).
 
-The tree stage and the ECO also hold the inputs to their 25 ps early
-budget. An input
-whose earliest arrival at FF stands less than 19 ps after the bank's
-estimated mean register clock gets a min delay to its pin, so that hold
-repair raises it by the shortfall. The 19 ps keep 3 ps spare and allow
-for the view's latest-register insertion, which puts the mean 9.1 to
-11.0 ps late. In top-29, which had no such step, `u_bank0`'s
-`wq_planes[281]` kept 24.2 ps of hold on its view at FF and came 21.9 ps
-after the mean in flat timing. In top-32 the tree stage held 196 inputs
-(174 of `u_bank0`, 8 of `u_bank1`, 4 of `u_bank2` and 10 of `u_bank3`), with
-min delays up to 10.4 ps, and neither ECO round found another.
+The tree stage and the ECO also hold the inputs to their 25 ps early budget.
+An input whose earliest arrival at FF stands less than 19 ps after the
+bank's estimated mean register clock gets a min delay to its pin, so that
+hold repair raises it by the shortfall. The 19 ps keep 3 ps spare and allow
+for the view's latest-register insertion, which puts the mean 9.1 to 11.0 ps
+late. In top-29, which had no such step, `u_bank0`'s `wq_planes[281]` kept
+24.2 ps of hold on its view at FF and came 21.9 ps after the mean in flat
+timing. In top-34 the tree stage held 196 inputs (174 of `u_bank0`, 8 of
+`u_bank1`, 4 of `u_bank2` and 10 of `u_bank3`), with min delays up to 10.4
+ps, and neither ECO round nor the tail round found another.
 
 Top-25 left 201 of `u_bank0`'s return outputs below their 0 ps early budget
 at SS, because nothing lies between the bank's pins and return station 0's
@@ -755,7 +792,7 @@ clock, which the view's latest-register insertion puts 11.8 ps late on
 `u_bank0`. The step waits for the second round, because in the first round
 the extra hold cells on the return paths pushed two clock nets of return
 port 1 onto detours (runs top-26a and top-26b, both stopped). The step is
-unchanged in top-32. The table keeps the earlier runs for comparison:
+unchanged in top-34. The table keeps the earlier runs for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -765,6 +802,7 @@ unchanged in top-32. The table keeps the earlier runs for comparison:
      - top-26
      - top-28
      - top-32
+     - top-34
      - source
    * - outputs held in round 2
      - no such step
@@ -773,11 +811,14 @@ unchanged in top-32. The table keeps the earlier runs for comparison:
        54.1 ps
      - 196, 77 of `u_bank0` and 119 of `u_bank1`, min delays 28.6 to
        73.0 ps
+     - 196, 77 of `u_bank0` and 119 of `u_bank1`, min delays 28.6 to
+       73.0 ps
      - ECO log
    * - hold buffers inserted in round 2
      - 202
      - 403
      - 334
+     - 197
      - 197
      - ECO log
    * - placed cells at the top
@@ -785,35 +826,41 @@ unchanged in top-32. The table keeps the earlier runs for comparison:
      - 33,278
      - 33,000
      - 33,672
+     - 33,945
      - sign-off
    * - cell area at the top
      - 5,116.4 um2
      - 5,136.9 um2
      - 5,106.3 um2
      - 5,060.1 um2
+     - 5,088.0 um2
      - sign-off
    * - `u_bank0` return early margin, SS and FF
      - -49.2 ps and -22.9 ps
      - +14.8 ps and +15.8 ps
      - +29.7 ps and +15.6 ps
      - +29.4 ps and +15.5 ps
+     - +27.2 ps and +13.9 ps
      - flat timing
 
 In top-26 the 201 extra hold buffers added 20.5 um2 of cells. Compared pin
 by pin in flat timing at SS, the 201 outputs that top-25 left below the
 budget kept at least 73.5 ps of it, and the hold cells cost them up to
 157.2 ps of late margin, of which every one kept at least 298.2 ps. This
-comparison was not made on top-28 or top-32, whose placement and tree
-differ from top-25's.
+comparison was not made on top-28, top-32 or top-34, whose placement and
+tree differ from top-25's. The placed cells of top-34 are 273 more than
+top-32's, the tail round's 274 hold buffers less the pad that it took
+off.
 
-Flat timing of top-32 with bank-16 meets every budget. The closest late
-budget is `wq_planes[4]` into `u_bank3` with 4.8 ps to spare at SS, and the
-closest output is `rt_valid` of `u_bank2` with 53.2 ps. The closest input
-early budgets are `u_bank0`'s `wq_planes[233]` with 13.4 ps and its
-`rq_valid` with 20.2 ps to spare at FF. Every output keeps its 0 ps early
-budget. The closest is `u_bank1`'s `rt_attr[0]` with 4.4 ps at SS, and
-`u_bank0`'s outputs keep at least 29.4 ps at SS and 15.5 ps at FF
-(`rt_planes[312]`). The bus plan gives the figures of every segment (Flat
+Flat timing of top-34 with bank-16 meets every budget. The closest late
+budgets are `wq_planes[4]` and `wq_planes[45]` into `u_bank3` with 2.6 ps to
+spare at SS, and the closest output is `rt_valid` of `u_bank2` with
+55.2 ps. The closest input early budgets are `u_bank0`'s `wq_planes[233]`
+with 14.8 ps, `u_bank2`'s `rq_attr[0]` with 16.4 ps and `u_bank0`'s
+`rq_valid` with 20.3 ps to spare at FF. Every output keeps its 0 ps early
+budget. The closest is `u_bank1`'s `rt_attr[0]` with 2.2 ps at SS and
+11.3 ps at FF, and `u_bank0`'s outputs keep at least 27.2 ps at SS and
+13.9 ps at FF (`rt_planes[312]`). The bus plan gives the figures of every segment (Flat
 slack of the segments).
 
 Rules for shader cores
@@ -848,10 +895,10 @@ shader core must follow these rules:
 - Reset the shader side of each port with `rst_n`.
 
 The latency check read a grant-to-port latency of 5 cycles for all four banks
-on the workload run of the RTL in top-32's sign-off, and the same on
-sign-off's gate-level runs of the top-32 netlist from random and all-ones
+on the workload run of the RTL in top-34's sign-off, and the same on
+sign-off's gate-level runs of the top-34 netlist from random and all-ones
 initial states. Sign-off's bench read 10 cycles from read to port for every bank
-in top-32. The specification gives the
+in top-34. The specification gives the
 reasons (Read, Retire, Shader ports and credits), and the interface document
 gives the outcome wherever two requests meet.
 
@@ -992,8 +1039,8 @@ Note the following when you use the views:
   `u_hub.u_setup.tail_slot[4]`. Setup at FF stayed above +189 ps at every
   edge. Hold is tightest at the sharpest edge, +4.2 ps at FF at 18 ps. The
   BUFx4 row equals top-20's sign-off setup at SS and hold at FF, against
-  which top-32's sign-off reads 17.3 ps less setup (+12.5 ps, on a path
-  inside the hub) and 0.1 ps less hold (+4.4 ps). Top-18's probe gave a
+  which top-34's sign-off reads 23.5 ps less setup (+6.3 ps, on a path
+  inside the hub) and 0.1 ps more hold (+4.6 ps). Top-18's probe gave a
   limit of 50 ps only, because its open setup miss from `read_warp[3]` left
   no margin for slower edges. The probe did not cover TT, the `shift` mode,
   edges below 18 ps or different edges on different inputs. The output limit
@@ -1014,7 +1061,7 @@ also stops unless every pin of the top's two views but the clocks and the
 supplies carries a limit and every data input carries the one set in
 `flow/asu_top/views.tcl`.
 
-The hand-off set of top-32 was made by `make handoff` from top-32 and
+The hand-off set of release 1.4 was made by `make handoff` from top-34 and
 bank-16 in the run's clone, after the sign-off of both, and the manifest
 lists 36 files. The checksums in its head equal those of the two final
 databases in that clone. The top's two views limit 550 inputs to 100 ps and
@@ -1038,10 +1085,10 @@ removed, and against an input limit other than the one set.
 Status
 ------
 
-Release 1.3 carries run top-32 and run bank-16, and this guide describes
-them. Top-32 is the layout of commit 3af2a7d with the hub repairs (the
-tail's freeing and retires recorded by warp ID), and the rules for shader
-cores above follow its RTL.
+Release 1.4 carries run top-34 and run bank-16, and this guide describes
+them. Top-34 is the layout of commit c6555c7, which adds the clock tail
+round to the flow of top-32, and the rules for shader cores above follow
+its RTL.
 
 Figures marked as estimates rest on the typical-only SRAM models. Slack
 includes the SRAM paths, timed on the typical views with the 10% derate.
@@ -1053,52 +1100,50 @@ includes the SRAM paths, timed on the typical views with the 10% derate.
      - `asu_top`
      - `asu_bank`
    * - run
-     - top-32
+     - top-34
      - bank-16
    * - sign-off
      - SIGNOFF PASS with 29 checks passed
      - SIGNOFF PASS with 27 checks passed
    * - placed cells
-     - 33,672
+     - 33,945
      - 9,701
    * - die area
      - 55,478 um2, against the goal of 55,510 um2
      - 9,448 um2
    * - utilization
-     - 53.02% flat with the routed banks, against 53%
+     - 53.07% flat with the routed banks, against 53%
      - 63.7%
    * - DRC and LVS
      - 0 and 0
      - 0 and 0
    * - setup slack, worst corner
-     - +12.5 ps at SS
+     - +6.3 ps at SS
      - +43.8 ps at SS
    * - hold slack, worst corner
-     - +3.9 ps at SS
+     - +4.6 ps at FF
      - +4.0 ps at FF
    * - slew at SS
-     - none over its limit, worst
-       `u_hub.u_read.u_arbiter.g_station[1].u_gate.u_icg_region_1/ENA` at
-       300.8 ps against 320 ps (at TT `u_bank3/wq_planes[216]` at 149.6 ps
-       against 200 ps)
+     - none over its limit, worst `scan_in_buffer_5/A` at 302.7 ps against
+       320 ps (at TT `u_bank3/wq_planes[216]` at 149.6 ps against 200 ps)
      - none over 320 ps, worst 302.5 ps
    * - clock pin slew at TT
      - none of 6,532 pins over 60 ps, worst 35.1 ps
      - none of 2,822 over, worst 54.4 ps
    * - port register skew at SS
-     - 17.5 ps, none of 1,813 registers over 44.4 ps (13.4 ps at TT,
-       15.5 ps at FF)
+     - 16.9 ps, none of 1,813 registers over 44.4 ps (13.0 ps at TT,
+       15.6 ps at FF)
      - 12.9 ps, none of 821 over 44.4 ps
    * - power at TT, workload
-     - 97.07 mW with each bank at 19.62 mW (estimate, top-28: 97.16 mW)
+     - 97.11 mW with each bank at 19.62 mW (estimate, top-32: 97.07 mW)
      - 19.62 mW (estimate)
 
-The top's figures are from sign-off 1.6d of top-32 in the run's clone, and
+The top's figures are from sign-off 1.6d of top-34 in the run's clone, and
 the bank's from its sign-off there, which gave bank-16's figures. The
 utilization is the own check's figure from the same run. Every check of
 sign-off that applies passed at both levels.
 
-The own checks of top-32 read as follows:
+The own checks of top-34 read as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1107,13 +1152,14 @@ The own checks of top-32 read as follows:
      - result
      - figures
    * - clock tree, top
-     - fail
-     - hub register skew 60.3 ps at SS and 58.0 ps at FF against 45 ps,
-       latest hub register 514.4 ps at SS against 500 ps, banks -14.0 to
-       -2.7 ps at SS and +0.7 to +13.9 ps at FF against 20 ps
+     - pass
+     - hub register skew 39.3 ps at SS and 41.4 ps at FF against 45 ps,
+       latest hub register 493.7 ps at SS against 500 ps, banks -15.7 to
+       -4.4 ps at SS and -0.5 to +12.7 ps at FF against 20 ps
    * - flat timing
-     - fail
-     - hold -6.6 ps at SS in `func`, every bank budget met
+     - pass
+     - setup +6.3 ps at SS, hold +16.4 ps at SS and +4.0 ps at FF, every
+       bank budget met
    * - clock tree, bank
      - pass
      - skew 29.5 ps at SS and 23.0 ps at FF, latest register 274.3 ps
@@ -1122,10 +1168,10 @@ The own checks of top-32 read as follows:
      - grant to port 5 cycles for every bank in RTL and gate-level runs
    * - utilization
      - pass
-     - 53.02% flat against 53%, 5,228.2 um2 of top cells
+     - 53.07% flat against 53%, 5,256.1 um2 of top cells
    * - SLVT share, top
      - pass
-     - 2.23% of 33,672 cells against 35%
+     - 2.22% of 33,945 cells against 35%
    * - static drop, top
      - pass
      - 2.10% on VDD and 1.84% on VSS against 2.2%
@@ -1136,21 +1182,19 @@ The own checks of top-32 read as follows:
 The bank's SLVT share, scan shift, power intent and the four-state reset
 check pass as well.
 
-Sign-off timed the top with the bank's timing views. Flat timing of top-32
+Sign-off timed the top with the bank's timing views. Flat timing of top-34
 with bank-16, on sign-off's netlists and parasitics of both levels, reads
-setup +12.5 ps at SS and +204.7 ps at FF in `func`. Hold reads +4.0 ps at FF
-in both modes and +6.0 ps at SS in `shift`, but -6.6 ps at SS in `func`, on
-one path from `scan_in[5]` to the scan input of
-`u_hub.u_read.u_return.g_port[1].planes[346]`, the first flop of chain 5.
-Sign-off, whose worst hold at SS is +3.9 ps, passes the same path. Every
-bank budget is met at SS and FF in both modes.
+setup +6.3 ps at SS and +203.6 ps at FF in `func`. Hold reads +16.4 ps at
+SS and +4.0 ps at FF in both modes, where top-32 missed by 6.6 ps at SS in
+`func` on the scan input path from `scan_in[5]`. Every bank budget is met
+at SS and FF in both modes.
 
-Two items are open. The flat hold miss lies on a top-level scan input, outside
-the bank budgets. The clock tree check misses on the hub alone, and its
-late tail is arbiter stations 2 and 3 and `rq_valid[2]` in the monitor gap
-(see Clocks and resets). Every bank now lies within 20 ps of the hub's mean
-at both corners, where `u_bank3` missed at FF in top-28.
+No item is open. Note that the worst setup of the top at SS fell from
++12.5 ps in top-32 to +6.3 ps in top-34. It lies on the path from
+`u_hub.u_read.u_queue.count[16]` to the enable of arbiter station 2's clock
+gate, which the pad that the tail round took off now clocks earlier (see
+Clocks and resets).
 
-The hand-off views were made from top-32 and bank-16 by `make handoff` (see
+The hand-off views were made from top-34 and bank-16 by `make handoff` (see
 Hand-off views). No chip-level timing, drop or LVS has been run with these
 views, and the top's timing views have not been compared with flat timing.

@@ -689,6 +689,34 @@ signal net again. In run top-32 the tree stage held 196 inputs to their
 early budget, and the ECO's rounds took 510 and 197 hold cells with no
 full reroute.
 
+The top's ECO ends with a clock tail round on the second round's routed and
+extracted result. The tree stage pads branches, clock gates and free
+registers on estimated wires, and where a branch then routes later than
+estimated its pads leave its registers the latest of the level. In run
+top-32 the 34 registers behind the monitor gap's branch pad
+(`outside_branch_2_pad_0`) came 529.7 to 540.1 ps at SS with the derates,
+against 516.0 ps for the next, and set the hub's register skew at 60.3 ps at
+SS and 58.0 ps at FF. The round walks the clock path of the latest hub
+register at SS and looks at the tree stage pads on it, which are the branch,
+clock gate, register and leaf pads that drive one clock cell. The root's
+pads and the banks' feeds set the balance against the banks and stay. A pad
+comes off where the registers behind it keep setup of 10 ps more than its
+stage delay at SS, and where the hub's register skew, with those registers
+moved earlier by the stage, falls at SS and at FF. The enables of the clock
+gates behind it are not read. The pad's load then joins its input net, and
+the round repeats for the new latest register.
+
+Hold repair follows with the partition margins and budgets above, and with
+the core clock's input ports other than `scan_en` held 12 ps earlier. Flat
+timing counts a port from the register nearest the mean of every register,
+the banks' included, and the banks' registers stand before the hub's at SS.
+In run top-32 that put the ports 10.5 ps earlier than the top's own timing,
+and `scan_in[5]` missed flat hold by 6.6 ps where the top read +3.9 ps. The
+round then routes the nets that it changed, and stops if one is left without
+wires. In run top-34 it took that pad off and added 274 hold cells, and the
+own clock check read 39.3 ps of hub register skew at SS and 41.4 ps at FF,
+with the latest hub register at 493.7 ps.
+
 APB registers
 -------------
 

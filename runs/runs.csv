@@ -137,3 +137,4 @@ top-32,asu_top,grt,-13.1,not recorded,-27.2,not recorded,not routed,,,,,closure_
 top-32,asu_top,route,10.3,not recorded,-7.4,,0,,,,,closure_top32.rst,extracted wires before the ECO (the ECO's first line)
 top-32,asu_top,final,12.5,not recorded,3.9,,0,5060.1,33672,53.02,2.23,closure_top32.rst,"recorded sign-off in a fresh clone: SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); ECO rounds 510 and 197 hold buffers, no full reroute; every flat budget met (late +4.8 ps, early +13.4 ps inputs and +4.4 ps outputs); own checks fail on flat hold (-6.6 ps at SS in func, scan_in[5] to a return port scan input) and on the clock tree (hub skew 60.3 ps at SS and 58.0 ps at FF, latest 514.4 ps, tail in the monitor gap)"
 top-33,asu_top,final,9.3,not recorded,-1.2,,0,4988.6,32981,52.89,2.27,closure_top32.rst,"trial: the 12 ps output hold margin as a min delay through each return bus output, on top-32's flow, branch not merged; ECO rounds 222 and 573 hold buffers; sign-off SIGNOFF FAIL at the top (hold -1.25 ps at SS on scan_in[5] to a return port scan input), bank-16 PASS; every flat budget met; flat hold -11.3 ps; flat utilization 52.89%; clock check 59.3 ps at SS and 55.6 ps at FF, latest 513.0 ps"
+top-34,asu_top,final,6.3,not recorded,4.6,,0,5088.0,33945,53.07,2.22,closure_top34.rst,"flow of commit c6555c7 (clock tail round at the end of the top's ECO) with bank-16, stages before the ECO taken by key from top-32; the round took off outside_branch_2_pad_0 (32.8 ps at SS) and 274 hold buffers with the core input ports held 12 ps earlier; recorded sign-off SIGNOFF PASS at both levels (top 29 passed; ir 2.18% and 1.89%); every own check passes: flat hold +16.4 ps at SS and +4.0 ps at FF, every flat budget met (late +2.6 ps, early +14.8 ps inputs and +2.2 ps outputs), hub skew 39.3 ps at SS and 41.4 ps at FF, latest 493.7 ps"

@@ -35,16 +35,16 @@ asu_top,bench_read_latency_cycles,10
 asu_top,bench_setup_bank_cycles_per_primitive_x100,1120
 asu_top,bench_setup_cycles_per_primitive_x100,1000
 asu_top,bench_wq_depth,5
-asu_top,cell_area_um2,5060.09
+asu_top,cell_area_um2,5087.95
 asu_top,core_area_um2,55477.7
 asu_top,die_area_um2,55477.7
 asu_top,excepted_endpoints,364
 asu_top,exceptions,8
-asu_top,hold_slack_ns,0.003943
+asu_top,hold_slack_ns,0.004584
 asu_top,max_delays_ns,5.8889
 asu_top,period_ns,0.8889
-asu_top,power_mw,97.0704
-asu_top,setup_slack_ns,0.012515
+asu_top,power_mw,97.1077
+asu_top,setup_slack_ns,0.00634
 asu_top,synth_cells,24539
 asu_top,timed_endpoints,31532
-asu_top,wire_length_um,639246
+asu_top,wire_length_um,639981

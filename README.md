@@ -10,22 +10,17 @@ credit-based shader ports. The block is built in ASAP7 for a core clock of
 1.125 GHz at SS, as four hardened bank partitions (`asu_bank`, three 256x128
 SRAMs each) east of a hub at the top level (`asu_top`, two 64x28 SRAMs).
 
-![Routed top level (run top-32): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
+![Routed top level (run top-34): the hub at the west end with its two warp table SRAMs, the four banks eastward as outlines, the long buses on M6 (violet) over the banks, M7 (blue) and the hub's M5 (green)](runs/asu_top_final.png)
 
 The bank partition is signed off (SIGNOFF PASS, run bank-16). The top on
-main is run top-32 on the 317.088 x 174.96 um outline. It is routed, filled
+main is run top-34 on the 317.088 x 174.96 um outline. It is routed, filled
 and streamed out, and it reads SIGNOFF PASS with 29 checks passed, beside
-bank-16's SIGNOFF PASS. In its recorded sign-off setup reads +12.5 ps at SS
-and hold +3.9 ps at SS, and flat timing meets every partition budget. Two
-own checks fail. Flat timing misses hold by 6.6 ps at SS in `func` on one
-path from the top port `scan_in[5]` to a return port register's scan input,
-which sign-off passes and which holds +6.0 ps in `shift`. The top's clock
-tree check misses on a late tail in the monitor gap (arbiter stations 2 and
-3 and `rq_valid[2]`): hub register skew reads 60.3 ps at SS and 58.0 ps at
-FF against 45 ps, and the latest hub register 514.4 ps against 500 ps. Both
-misses stand in `signoff/pending` with their causes, so the design is not
-signed off. The run record is runs/closure_top32.rst. Release 1.3 (tag
-`v1.3`) carries top-32 and bank-16 with their hand-off views.
+bank-16's SIGNOFF PASS. In its recorded sign-off setup reads +6.3 ps at SS
+and hold +4.6 ps at FF. Every own check passes, flat timing with the
+partition budgets and the top's clock tree included, and no pending row is
+left, so both levels are signed off. The run record is
+runs/closure_top34.rst. Release 1.4 (tag `v1.4`) carries top-34 and bank-16
+with their hand-off views.
 
 The RTL was frozen as of commit 3da8d1a. It has changed since for the APB
 snapshot request in a core reset (commit 5810ba0) and for the hub's freeing
@@ -42,51 +37,69 @@ warp's reads are served, five edges after its transfer at the earliest. The
 bench's repairs run (`+test=cases +repairs`) and the message model check
 both rules.
 
-## Top-32
+## Top-34
 
-Top-32 is the flow of commit 3af2a7d with bank-16. The tree stage copies a
-clock gate beside each group of two or more of its registers in another
-region, and pads a region's free registers as it pads its clock gates. The
-tree stage's repair and the post-route ECO hold every bank input and return
-bus output to its late budget and every bank input to its early budget, so
-that hold repair no longer buffers a bus net that every bank shares beyond
-the far banks' budgets. No script or patch of an ECO or metal change was
-made outside the flow for top-29 or top-32, so none stays behind. The table
-sets top-32 against top-29, the first layout of the repaired hub, and
-top-28 of release 1.2.
+Top-34 is the flow of commit c6555c7 with bank-16. It adds a clock tail
+round at the end of the top's post-route ECO (specification, Clock trees).
+On the routed wires the round took off the tree stage's branch pad in front
+of the monitor gap (`outside_branch_2_pad_0`, 32.8 ps at SS), behind which
+arbiter stations 2 and 3 and `rq_valid[2]` had been the hub's latest
+registers at both corners. It then repaired hold with the core clock's input
+ports held 12 ps earlier, because flat timing counts the ports from the mean
+of every register, the banks' included, which stands about 10 ps before the
+hub's at SS. That took 274 hold cells. The stages before the ECO are those
+of top-32. No script or patch of an ECO or metal change was made outside the
+flow, so none stays behind. The table sets top-34 against top-32 (release
+1.3) and top-28 (release 1.2).
 
-| item | top-32 | top-29 | top-28 (release 1.2) |
+| item | top-34 | top-32 (release 1.3) | top-28 (release 1.2) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| setup at SS, worst hold | +12.5 ps, +3.9 ps | +6.1 ps, +4.6 ps | +6.9 ps, +6.0 ps |
-| port register skew, SS/TT/FF | 17.5 / 13.4 / 15.5 ps | 16.8 / 24.7 / 29.0 ps | 17.3 / 14.2 / 11.8 ps |
-| closest partition budget, late / early | +4.8 ps / +4.4 ps | -37.9 ps / -3.1 ps | +19.4 ps / +2.7 ps |
-| flat hold at SS, FF | -6.6 ps (`func`), +4.0 ps | +16.1 ps, +4.0 ps | +16.4 ps, +4.0 ps |
-| hub register skew at SS, FF | 60.3 ps, 58.0 ps | 79.7 ps, 44.2 ps | 63.9 ps, 52.0 ps |
-| latest hub register at SS | 514.4 ps | 492.9 ps | 522.6 ps |
-| banks against the hub's mean | -14.0 to -2.7 ps at SS, +0.7 to +13.9 ps at FF | -7.3 to +7.0 ps, +5.7 to +18.9 ps | -10.0 to +2.9 ps, +4.2 to +21.0 ps |
-| placed cells, top | 33,672 | 33,597 | 33,000 |
-| cell area, top | 5,060.09 um2 | 5,052.13 um2 | 5,106.28 um2 |
-| power at TT | 97.07 mW | 97.03 mW | 97.16 mW |
+| setup at SS, worst hold | +6.3 ps, +4.6 ps | +12.5 ps, +3.9 ps | +6.9 ps, +6.0 ps |
+| port register skew, SS/TT/FF | 16.9 / 13.0 / 15.6 ps | 17.5 / 13.4 / 15.5 ps | 17.3 / 14.2 / 11.8 ps |
+| closest partition budget, late / early | +2.6 ps / +2.2 ps | +4.8 ps / +4.4 ps | +19.4 ps / +2.7 ps |
+| flat hold at SS, FF | +16.4 ps, +4.0 ps | -6.6 ps (`func`), +4.0 ps | +16.4 ps, +4.0 ps |
+| hub register skew at SS, FF | 39.3 ps, 41.4 ps | 60.3 ps, 58.0 ps | 63.9 ps, 52.0 ps |
+| latest hub register at SS | 493.7 ps | 514.4 ps | 522.6 ps |
+| banks against the hub's mean | -15.7 to -4.4 ps at SS, -0.5 to +12.7 ps at FF | -14.0 to -2.7 ps, +0.7 to +13.9 ps | -10.0 to +2.9 ps, +4.2 to +21.0 ps |
+| placed cells, top | 33,945 | 33,672 | 33,000 |
+| cell area, top | 5,087.95 um2 | 5,060.09 um2 | 5,106.28 um2 |
+| power at TT | 97.11 mW | 97.07 mW | 97.16 mW |
 | static drop in sign-off | 2.18% VDD, 1.89% VSS | 2.18%, 1.89% | 2.18%, 1.89% |
-| flat utilization | 53.02% | 53.00% | 53.10% |
-| SLVT share, top | 2.23% | 2.11% | 1.21% |
+| flat utilization | 53.07% | 53.02% | 53.10% |
+| SLVT share, top | 2.22% | 2.23% | 1.21% |
+
+The worst setup fell to +6.3 ps on the path from
+`u_hub.u_read.u_queue.count[16]` to the enable of arbiter station 2's clock
+gate, which the removed pad now clocks earlier (see the weaknesses below).
+
+## Release 1.4
+
+Release 1.4 is tag `v1.4`, the current release, and the first whose top
+passes every own check. It carries top-34 and bank-16, built by `make -j4
+signoff RECORD=--record SIGNOFF_JOBS=6` in a clone of the flow of commit
+c6555c7 with the locked limits beside it, on a copy of release 1.3's build
+folder. Only the top's ECO and the stages after it ran again, because the
+inputs of every other stage are unchanged. It ended with SIGNOFF PASS at
+both levels and every own check passing. `signoff run --release` in that
+clone then passed at both levels (bank 28 checks, top 30 checks), and `make
+handoff` passed with 36 files. The tag adds documents and records to the
+flow of c6555c7. The record is runs/release_1.4.rst.
 
 ## Release 1.3
 
-Release 1.3 is tag `v1.3`, the current release. It carries the repaired hub
-in top-32 and bank-16, built by `make -j4 signoff RECORD=--record
-SIGNOFF_JOBS=6` in a fresh clone of the flow of commit 3af2a7d with the
-locked limits beside it. The build folder took both levels' synthesis and
-the bank's stages up to placement by key from top-30's empty-build run,
-whose inputs for those stages are the same, and rebuilt the rest. It ended
-with SIGNOFF PASS at both levels, and bank-16's recorded figures came out
-unchanged. `signoff run --release` in that clone then passed at both levels
-(bank 28 checks, top 30 checks), and `make handoff` passed with 36 files.
-The release is not signed off, because the own flat timing and clock tree
-checks of the top fail (see Top-32), and both stand in `signoff/pending`.
-The tag adds documents and records to the flow of 3af2a7d. The record is
-runs/release_1.3.rst.
+Release 1.3 is tag `v1.3`. It carries the repaired hub in top-32 and
+bank-16, built by `make -j4 signoff RECORD=--record SIGNOFF_JOBS=6` in a
+fresh clone of the flow of commit 3af2a7d with the locked limits beside it.
+The build folder took both levels' synthesis and the bank's stages up to
+placement by key from top-30's empty-build run, whose inputs for those
+stages are the same, and rebuilt the rest. It ended with SIGNOFF PASS at
+both levels, and bank-16's recorded figures came out unchanged. `signoff run
+--release` in that clone then passed at both levels (bank 28 checks, top 30
+checks), and `make handoff` passed with 36 files. The release is not signed
+off, because the own flat timing and clock tree checks of top-32 failed
+(runs/closure_top32.rst). The tag adds documents and records to the flow of
+3af2a7d. The record is runs/release_1.3.rst.
 
 ## Release 1.2
 
@@ -183,46 +196,46 @@ set the ECO's repeaters on wires over 160 um of the stopped trial top-16c
 
 ## Targets and results
 
-Every figure of the top below comes from the recorded run of top-32, `make
--j4 signoff RECORD=--record SIGNOFF_JOBS=6` in a fresh clone of the flow of
-commit 3af2a7d (runs/closure_top32.rst), and every figure of the bank from
-bank-16 as rebuilt in that build, unless the row says otherwise. It ended
-with SIGNOFF PASS at both levels (bank 27 checks, top 29 checks passed), and
-the top's flat timing and clock tree failed of the own checks. Release 1.2's
-figures (top-28) are in its section and in runs/release_1.2.rst.
+Every figure of the top below comes from the recorded run of top-34, `make
+-j4 signoff RECORD=--record SIGNOFF_JOBS=6` in a clone of the flow of commit
+c6555c7 (runs/closure_top34.rst), and every figure of the bank from bank-16,
+unless the row says otherwise. It ended with SIGNOFF PASS at both levels
+(bank 27 checks, top 29 checks passed) and every own check passing.
+Top-32's figures are in its record, and release 1.2's (top-28) in
+runs/release_1.2.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, bank | 888.9 ps, setup and hold in every mode at SS, TT and FF | setup +43.8 ps, hold +4.0 ps, extracted | sign-off, bank-16 |
-| core clock, top | as above | setup +12.5 ps at SS, hold +3.9 ps at SS and +4.4 ps at FF, extracted | sign-off, top-32 |
-| flat setup and hold across both levels | met | setup +12.5 ps at SS; hold +4.0 ps at FF, and at SS +6.0 ps in `shift` but -6.6 ps in `func` on `scan_in[5]` to `u_hub.u_read.u_return.g_port[1].planes[346]` (scan input), which sign-off passes | `flat_timing.sh levels`, top-32 |
-| partition budgets, four contexts | met | met: closest late +4.8 ps (`u_bank3`'s `wq_planes[4]`, SS), closest input early +13.4 ps (`u_bank0`'s `wq_planes[233]`, FF), closest output early +4.4 ps (`u_bank1`'s `rt_attr[0]`, SS) | `flat_timing.sh levels`, top-32 |
+| core clock, top | as above | setup +6.3 ps at SS, hold +16.9 ps at SS and +4.6 ps at FF, extracted | sign-off, top-34 |
+| flat setup and hold across both levels | met | setup +6.3 ps at SS; hold +16.4 ps at SS and +4.0 ps at FF, in `func` and `shift` | `flat_timing.sh levels`, top-34 |
+| partition budgets, four contexts | met | met: closest late +2.6 ps (`u_bank3`'s `wq_planes[4]`, SS), closest input early +14.8 ps (`u_bank0`'s `wq_planes[233]`, FF), closest output early +2.2 ps (`u_bank1`'s `rt_attr[0]`, SS) | `flat_timing.sh levels`, top-34 |
 | attribute, two primitives in two banks | 1 cycle (100 x100) | 100 | bench `test=workload` |
 | attribute, eight primitives | 4 cycles (400 x100) | 400 | bench `test=workload` |
 | grant to shader port | 9 cycles, equal for all banks | 5 for every bank, on RTL and on the final netlist | `check_latency.sh` on the bench and on sign-off's gate-level runs |
 | write holding depth | 2 to 5 | 5 | bench |
-| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-32 |
-| utilization, top, flat | 53% | 53.02% (29,412.3 um2 of cells and SRAMs; top-28: 53.10%) | `check_utilization.tcl`, top-32 |
-| plain channels | at most 10 um | 7.344 um | floorplan, top-29 (top-32 keeps the floorplan) |
+| outline, top | 55,510 um2 | 55,478 um2 (317.088 x 174.96 um) | sign-off goal, top-34 |
+| utilization, top, flat | 53% | 53.07% (29,440.2 um2 of cells and SRAMs; top-32: 53.02%) | `check_utilization.tcl`, top-34 |
+| plain channels | at most 10 um | 7.344 um | floorplan, top-29 (top-34 keeps the floorplan) |
 | routing layers | bank M1 to M5, top M1 to M7 | as limited, routing clean | sign-off `routing` |
 | static IR drop, bank | 0.3% | 0.14% | sign-off, bank-16 |
-| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.84% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-32 |
-| SLVT share | 35% per level | bank 0.23%, top 2.23% | `check_slvt.tcl`, top-32 |
+| static IR drop, top | 2.2% | 2.18% VDD and 1.89% VSS, both at `u_bank3`, on the local SRAM grid (sign-off counts each 64x28 SRAM at its Liberty power of about 3.2 mW); 2.10% and 1.84% with each 64x28 at 1 mW (`check_ir.tcl`) | sign-off `ir` and `check_ir.tcl`, top-34 |
+| SLVT share | 35% per level | bank 0.23%, top 2.22% | `check_slvt.tcl`, top-34 |
 | DRC and LVS | clean | 0 and clean at both levels | sign-off |
-| clock pin slew | 60 ps at TT | 35.09 ps | sign-off `clocks`, top-32 |
-| port register skew | 44.4 ps | 17.5 ps at SS, 13.4 ps at TT and 15.5 ps at FF, none of 1,813 registers over | sign-off `clocks`, top-32 |
+| clock pin slew | 60 ps at TT | 35.09 ps | sign-off `clocks`, top-34 |
+| port register skew | 44.4 ps | 16.9 ps at SS, 13.0 ps at TT and 15.6 ps at FF, none of 1,813 registers over | sign-off `clocks`, top-34 |
 | slew | 320 ps, and 200 ps into a bank input | none over at either level | sign-off `electrical` |
 | clock tree, bank | 45 ps skew (own) | 29.5 ps at SS, 23.0 ps at FF | `check_clock_tree.tcl`, bank-16 |
-| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 60.3 ps at SS and 58.0 ps at FF, insertion 514.4 ps, both from a late tail of arbiter stations 2 and 3 and `rq_valid[2]` in the monitor gap; banks -14.0 to -2.7 ps at SS and +0.7 to +13.9 ps at FF | `check_clock_tree.tcl`, top-32 |
+| clock tree, top | 45 ps skew, 500 ps insertion, banks within 20 ps (own) | skew 39.3 ps at SS and 41.4 ps at FF, insertion 493.7 ps; banks -15.7 to -4.4 ps at SS and -0.5 to +12.7 ps at FF | `check_clock_tree.tcl`, top-34 |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 100% and 95%, bank 96.7% and 95% | sign-off `mutants` |
-| power | none | 97.07 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.62 mW; top-28: 97.16 mW) | sign-off `power`, top-32 |
-| placed cells | about 96,000 (estimate) | 72,476: 33,672 at the top and 9,701 in each bank | sign-off, top-32 |
+| power | none | 97.11 mW at TT on the sustained workload run `test=workload,seed=1` (each bank at its own run's 19.62 mW; top-32: 97.07 mW) | sign-off `power`, top-34 |
+| placed cells | about 96,000 (estimate) | 72,749: 33,945 at the top and 9,701 in each bank | sign-off, top-34 |
 
 The run table is `runs/runs.csv`, and the records of the closure work are
 `runs/closure_*.rst`. Both levels' sign-off figures are recorded in
-`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top32/`
-(top-29: `runs/flat_top29/`, release 1.2: `runs/flat_top28/`, release 1.1: `runs/flat_top26/`, release
+`runs/signoff.csv`, and the flat timing summaries are in `runs/flat_top34/`
+(top-32: `runs/flat_top32/`, top-29: `runs/flat_top29/`, release 1.2: `runs/flat_top28/`, release 1.1: `runs/flat_top26/`, release
 1.0: `runs/flat_top16b/`).
 Figures that rest on the SRAMs' Liberty views are estimates, because the kit
 ships those views for the typical corner only; the constraints derate the
@@ -234,37 +247,18 @@ Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
 four-state reset check, the two protocol models, the constraints of both
 levels in both modes, sign-off of both levels (SIGNOFF PASS), the delivered
-bank abstract in the top's final database, every partition budget in flat
-timing, flat setup at SS and FF and flat hold at FF in both modes, flat
-utilization, the own static drop check, every other own check (each with a
-self-test that feeds it a bad input), and the hand-off views of top-32 with
-the integration guide and the bus plan.
+bank abstract in the top's final database, flat timing with every partition
+budget at SS and FF in both modes, flat utilization, the top's and the
+bank's clock trees, the own static drop check, every other own check (each
+with a self-test that feeds it a bad input), and the hand-off views of
+top-34 with the integration guide and the bus plan.
 
-Open, the two rows of `signoff/pending`:
-
-- Flat hold at SS in `func` on one path of top-32. The top port `scan_in[5]`
-  reaches the scan input of `u_hub.u_read.u_return.g_port[1].planes[346]`
-  through one BUFx2 and misses hold by 6.6 ps. Flat timing counts the port
-  from a launch clock of 416.9 ps against the register's 486.1 ps, while
-  sign-off's hold check of the same path passes (+3.9 ps is sign-off's worst
-  hold at SS). The path holds +6.0 ps in `shift`, the only mode in which a
-  scan input is used. Top-29's flat hold at SS read +16.1 ps.
-
-- The top's clock tree in the own check. In top-32 hub register skew reads
-  60.3 ps at SS and 58.0 ps at FF against 45 ps, and the latest hub register
-  514.4 ps against 500 ps, while every bank stands within 14.0 ps of the
-  hub's mean. The tail is the monitor gap: arbiter stations 2 and 3, behind
-  their clock gates, and `rq_valid[2]`, which the tree stage now pads with
-  the region's free registers, are the 30 latest hub registers (530.7 to
-  540.1 ps at SS with the derates, a probe of the final database, not
-  committed). The tree stage put them within 10.5 ps of the hub's mean on
-  its estimated wires, and the routed branch to the region comes later.
-  Top-32 improves release 1.2's skew at SS (63.9 ps) and latest register
-  (522.6 ps), but its skew at FF is worse (52.0 ps in top-28). The
-  attempts are recorded in runs/closure_clock.rst, runs/closure_top20.rst,
-  runs/closure_top22.rst, runs/closure_clock_tail.rst,
-  runs/hub_repairs.rst, runs/closure_top30.rst and runs/closure_top32.rst,
-  and the design is not signed off.
+Open: no row of sign-off's pending list is left. The two rows of release
+1.3, flat hold on the `scan_in[5]` path and the top's clock tree, were
+closed by top-34's clock tail round (runs/closure_top34.rst), and the
+earlier attempts at the clock tree are recorded in runs/closure_clock.rst,
+runs/closure_top20.rst, runs/closure_top22.rst, runs/closure_clock_tail.rst,
+runs/hub_repairs.rst, runs/closure_top30.rst and runs/closure_top32.rst.
 
 The `asu_top:ir` row, a `tool:` row up to release 1.1, is gone. Sign-off
 still counts each 64x28 SRAM at its Liberty power of about 3.2 mW against the
@@ -289,17 +283,19 @@ Weaknesses found by the design review and the run records, not fixed:
   mean at the midpoint only, so one corner can reach half the SS-to-FF
   spread plus 10 ps, and no step of the flow checks the corners apart
   (design review row 49). In top-28 `u_bank3` read +21.0 ps at FF, in
-  top-29 +18.9 ps and in top-32 +13.9 ps.
+  top-29 +18.9 ps, in top-32 +13.9 ps and in top-34 +12.7 ps.
 - The path of a clock gate outside the hub whose registers stand inside it
   was never exercised, and legalization is not checked against the regions.
-  A region's branch is padded on estimated wires only, and in top-32 the
-  monitor gap's routed branch came late (see the open rows above). The tree stage's line "clock pins behind cells other than a
-  clock gate left to the tree" counts the two clock gates of `pclk`, which
+  A region's branch is padded on estimated wires, and the top's clock tail
+  round takes a pad off again only on the latest register's path. The tree
+  stage's line "clock pins behind cells other than a clock gate left to the
+  tree" counts the two clock gates of `pclk`, which
   are left to the tree as they should be.
 - On the tree stage's estimated wires the warp table SRAMs' clock lead over
   the hub's registers fell from about 110 to 95 ps at SS, with about 400
   more hold buffers at that stage. Their hold was not timed apart before
-  routing. Sign-off's hold check passes at every corner in top-28 and top-32.
+  routing. Sign-off's hold check passes at every corner in top-28, top-32
+  and top-34.
 - The scripts of the SRAM grid study, of the clock tail trace and of the
   probes that counted the hold cells and timed single registers in top-28
   were not committed. Their records (runs/closure_ir.rst,
@@ -330,8 +326,25 @@ Weaknesses found by the design review and the run records, not fixed:
   same lines in its output and input late budget steps, and its input early
   budget step sets and reports its min delays with the lines of the ECO's
   output early budget step (the `duplicates` tool on the change since
-  top-30's records). Merging them changes the stage keys of release 1.3, so
-  it was left for the next layout run.
+  top-30's records). Merging them changes the stage keys of both levels
+  from the tree stage on, so it was left for a run that rebuilds them.
+
+- The clock tail round's setup guard reads the registers behind a pad and
+  not the enables of the clock gates behind it. In top-34 the pad that it
+  took off left the enable of arbiter station 2's clock gate at +6.3 ps, the
+  level's worst setup, where top-32 read +12.5 ps at the worst.
+- The tail round holds all 492 input ports of the core clock 12 ps earlier
+  for hold repair, where flat timing of top-32 had one port path short. It
+  added 274 hold cells, and their split between the ports and the paths of
+  the registers that it clocked earlier was not counted. The 12 ps is a
+  fixed figure sized on top-32's flat means, not a figure that the round
+  reads from the banks.
+- `flow/lib/clock_tail.tcl` repeats lines of the ECO in several places (the
+  setup of the session, the locking of the placed cells, taking a buffer off
+  a clock path, and collecting and unrouting the changed nets), and its call
+  of the partition steps repeats those of the tree stage and the ECO (the `duplicates` tool on the change since release
+  1.3). Merging them into one procedure changes the stage keys of both
+  levels, so it was left for a run that rebuilds them.
 
 Sign-off keeps mutants 18 and 90 of the bank as survivors, because they
 change only the return payload during the bank's reset, which the
@@ -344,7 +357,7 @@ both.
 databases of both levels (for release 1.0, runs top-16b and bank-16) and
 from sign-off's extraction, and lists each file
 with its checksum, origin and command in `build/handoff/manifest.tsv`. The
-set was last made from top-32 and bank-16, after the recorded sign-off of
+set was last made from top-34 and bank-16, after the recorded sign-off of
 both, in the clone of that run. Run
 `make signoff` first, because the script refuses parasitics that sign-off
 extracted from another database. The views are generated and never
@@ -387,7 +400,7 @@ detailed router repeat exactly only at a fixed thread count, so the Makefile
 pins one for each level and stage (`asu_bank_threads`, its per-stage
 exceptions, and `asu_top_threads`): the bank runs at 6, and 8 from the
 post-route ECO on, the top at 6. The post-route ECO runs in two rounds in one
-make step.
+make step, and at the top the clock tail round follows in the same step.
 
 | folder | contents |
 |---|---|
