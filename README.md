@@ -385,7 +385,7 @@ need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2, 787 s at 162e83b on 8 CPUs beside a layout run, 1,241 s at 8f5ff82 on 4 CPUs beside sign-off): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint and tap checks of both levels on their stitched placement, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
+| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2, 787 s at 162e83b on 8 CPUs beside a layout run, 1,241 s at 8f5ff82 on 4 CPUs beside sign-off, 606 s at d11a5c0): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint and tap checks of both levels on their stitched placement, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
 | `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
 | `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv`. The bank's run is kept while its inputs stand; remove `build/checks` to repeat it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
