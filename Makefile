@@ -189,7 +189,7 @@ clean-top:
 SIGNOFF_JOBS ?= 6
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-early four-state model
+.PHONY: ci ci-signoff ci-early four-state launch-wait model
 
 # Sign-off's lock, design, bench, mutant and coverage checks of both levels
 ci-signoff:
@@ -206,6 +206,10 @@ ci-early: $(BUILD)/asu_bank/place.odb $(BUILD)/asu_top/place.odb views
 four-state:
 	tests/four_state.sh
 
+# Waiting launch timing check
+launch-wait:
+	tests/launch_wait.sh
+
 # Protocol models, outside CI
 model:
 	model/run.sh
@@ -218,7 +222,7 @@ ci:
 	@echo "ci: every check passed"
 
 .PHONY: ci-checks
-ci-checks: ci-signoff ci-flow ci-early check-floorplan four-state
+ci-checks: ci-signoff ci-flow ci-early check-floorplan four-state launch-wait
 
 
 FORCE:
@@ -230,7 +234,7 @@ FORCE:
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_OUT := $(BUILD)/checks
 RECORD ?=
-own_checks := scan-shift-bank scan-shift-top four-state bank-power-intent flat-timing slvt-bank slvt-top utilization \
+own_checks := scan-shift-bank scan-shift-top four-state launch-wait bank-power-intent flat-timing slvt-bank slvt-top utilization \
   clock-tree-bank clock-tree-top latency ir-top
 .PHONY: signoff signoff-bank signoff-top own-checks $(addprefix check-,$(own_checks))
 
@@ -272,6 +276,9 @@ check-scan-shift-top: signoff-top
 
 check-four-state:
 	@$(call run_step,four-state,tests/four_state.sh)
+
+check-launch-wait:
+	@$(call run_step,launch-wait,tests/launch_wait.sh)
 
 check-bank-power-intent:
 	@$(call run_step,bank-power-intent,tests/bank_power_intent.sh --out $(CHECK_OUT)/bank_power_intent)

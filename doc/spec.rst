@@ -108,6 +108,14 @@ that position opens. While it waits, R moves to its first valid quad as if it
 were a pass, because otherwise the tail could never free and the write that
 opens the slot would wait for ever. The hub checks a launch or a pass one cycle
 before it leaves the station, so launches leave at most every second cycle.
+A move of R discards the check made in that cycle. R moves to a waiting
+launch's first valid quad once, and not at all if it stands there already, so
+from then on the launch is checked in every cycle. When the setup write that
+opens its last named position is accepted at edge 0 into an empty setup
+station, with its bank's credit at hand, while the holding register is free
+and the warp ID is not in flight, the launch leaves the station at edge 3. If
+a second launch waits behind it, `launch_ready` is low until then and takes
+the next launch at edge 4.
 
 Freeing
 ~~~~~~~

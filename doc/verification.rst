@@ -238,6 +238,37 @@ These are the Verilator runs of the bank's sign-off with
 `--only lock,design,bench,mutants` on commit 615511e, with the bank testbench
 registered. All three pass.
 
+Waiting launch bench
+~~~~~~~~~~~~~~~~~~~~
+
+The reference model accepts a launch at any edge within its settle window of
+256 edges, so the testbench's runs do not time a launch that waits for its
+slot. `asu_launch_wait_tb` does. After a core reset it opens slot 0, queues a
+launch of warp 1 on slot 2 with a launch of warp 2 behind it, and opens slot
+1. The write that opens slot 2 then goes in 16 to 19 edges after the second
+launch is taken (phases 0 to 3), with a launch of warp 3 offered from the same
+edge. The third launch must be taken exactly 4 edges after that write
+(Lorne-ASU specification, "Naming, passes and the reached position"). In
+phases 2 and 3, quads 0 to 3 of warp 1 are invalid and name slot 9, so its
+first valid quad is quad 4.
+
+`tests/launch_wait.sh` runs the bench in Icarus Verilog and passes only on a
+last line of `BENCH PASS`. CI and `make signoff` run it. Sign-off also runs it
+as an extra bench of the top (run `test=launch_wait`), where it counts in the
+mutant and coverage checks, but not at a release.
+
+Sign-off's faults check plants `tests/faults/check_move_one.patch` in a copy
+of the project and expects the script to fail. The patch sets `check_move` in
+`asu_hub_warps` when the first valid quad is not 1 position past R, in place
+of not 0. A waiting launch then moves R again, to the same position, in every
+second cycle, which discards every second check. With the patch the bench
+fails at phases 0 and 2, where the third launch is taken after 5 edges (the
+faults check's log of `signoff run signoff/asu_top.toml --only
+lock,design,faults`), and the testbench's twelve runs still pass (`--only
+bench` on a copy of the RTL with the patch). The same patch leaves R one position
+short while a launch waits with its first quad 1 position past R, which
+changes when the tail can free. No test times that half of the change.
+
 Holding depth runs
 ------------------
 

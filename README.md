@@ -245,13 +245,13 @@ SRAMs by 10% for that reason.
 
 Closed: the specification and interface, the design review table, the RTL at
 full size, the testbench with its reference model and a bank-level bench, the
-four-state reset check, the two protocol models, the constraints of both
-levels in both modes, sign-off of both levels (SIGNOFF PASS), the delivered
-bank abstract in the top's final database, flat timing with every partition
-budget at SS and FF in both modes, flat utilization, the top's and the
-bank's clock trees, the own static drop check, every other own check (each
-with a self-test that feeds it a bad input), and the hand-off views of
-top-34 with the integration guide and the bus plan.
+four-state reset check, the waiting launch check, the two protocol models, the
+constraints of both levels in both modes, sign-off of both levels (SIGNOFF
+PASS), the delivered bank abstract in the top's final database, flat timing
+with every partition budget at SS and FF in both modes, flat utilization, the
+top's and the bank's clock trees, the own static drop check, every other own
+check (each with a self-test that feeds it a bad input), and the hand-off
+views of top-34 with the integration guide and the bus plan.
 
 Open: no row of sign-off's pending list is left. The two rows of release
 1.3, flat hold on the `scan_in[5]` path and the top's clock tree, were
@@ -385,11 +385,12 @@ need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2, 787 s at 162e83b on 8 CPUs beside a layout run, 1,241 s at 8f5ff82 on 4 CPUs beside sign-off, 606 s at d11a5c0): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint and tap checks of both levels on their stitched placement, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), and the four-state reset check |
+| `make ci` | the test command (701 s in a fresh clone of commit 4895913 with an empty HOME, 913 s at 54b70fe beside two layout runs, 1,056 s at 0ba3b4a beside the release bars of release 1.2, 787 s at 162e83b on 8 CPUs beside a layout run, 1,241 s at 8f5ff82 on 4 CPUs beside sign-off, 606 s at d11a5c0): sign-off's lock, design, bench, mutant and coverage checks of both levels, the bank through global placement with its checks, early constraint and tap checks of both levels on their stitched placement, the floorplan and scan checks of both placed levels (with the bank's views taken from placement), the four-state reset check and the waiting launch check |
 | `make bank`, `make top` | each level to GDS, with the bank's abstract and timing views |
 | `make signoff` | both levels to GDS, `signoff` at both levels, then the project's own checks; `RECORD=--record` renews `runs/signoff.csv`. The bank's run is kept while its inputs stand; remove `build/checks` to repeat it |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the Icarus reset check |
+| `make launch-wait` | the Icarus check of a waiting launch's timing |
 | `make images` | placement and routed pictures of both levels |
 | `make handoff` | hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS and FF, netlists, sign-off's SPEF of each corner, SDC of func and shift, pin orders, the bank's port budgets and a manifest); run `make signoff` first |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -408,7 +409,7 @@ make step, and at the top the clock tail round follows in the same step.
 | `sim/` | behavioural models of the two SRAM macros |
 | `tb/`, `model/asu_ref.sv` | the top-level testbench with its reference model, and the bank-level testbench |
 | `model/` | the Murphi protocol models |
-| `tests/` | the four-state reset check, the scan shift check, the bank's power-intent test, the snapshot handshake monitor, the mutant port comparison and the self-test of the own checks |
+| `tests/` | the four-state reset check, the waiting launch check with its planted fault (`tests/faults/`), the scan shift check, the bank's power-intent test, the snapshot handshake monitor, the mutant port comparison and the self-test of the own checks |
 | `constraints/` | SDC of both levels, modes selected by `SIGNOFF_MODE` |
 | `flow/` | the Tcl flow library and each level's setup, floorplan and power grid |
 | `scripts/` | the floorplan, SLVT, utilization, clock tree, IR and latency checks, flat timing with its list of unannotated drivers, the bump source generator, and the hand-off views, pin orders and port budgets |
